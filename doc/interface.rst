@@ -135,9 +135,11 @@ outstanding tag. A response (``ch_rsp_valid[c]`` with ``ch_rsp_tag``) to a
 tag that is not outstanding on that channel is dropped: it makes no
 completion and frees nothing.
 
-Two requests on one channel to the same bank are at least ``load_busy``
-cycles apart after a load and ``store_busy`` cycles apart after a store
-(the bank-timing settings, 4 and 6 after a core reset). A setting of 0 or 1
+A bank stays busy for ``load_busy`` cycles after the cycle in which a load
+to it is granted, and for ``store_busy`` cycles after a store (the
+bank-timing settings, 4 and 6 after a core reset). Two requests on one
+channel to the same bank are therefore at least ``load_busy + 1`` cycles
+apart after a load and ``store_busy + 1`` after a store. A setting of 0
 leaves only the limit of one request per channel per cycle.
 
 Completions
@@ -225,8 +227,12 @@ reset           effect
 ``rst_n``       Empties every queue, window and pipeline of the core side.
                 Credits return to 16 and all tags to the free lists. The
                 active settings return to their reset values. A ring update
-                that has started is applied after the release, before any
-                command is dispatched. The ring contents are kept.
+                whose request the core side had not yet acknowledged is
+                applied after the release, before any command is
+                dispatched. An update that was already being acknowledged
+                may or may not be applied again, so a ring controller that
+                needs its settings after a core reset issues
+                ``ring_update`` again. The ring contents are kept.
 ``ring_rst_n``  Clears the ring and its handshake. An update in progress is
                 either applied whole or not at all, and the active settings
                 are otherwise unchanged. Core traffic goes on.
@@ -241,7 +247,7 @@ reset, none of its ports accepts a transfer: ``vi_cmd_ready`` and
 and ``ring_busy`` is high. After ``rst_n`` rises, ``ch_rsp_valid`` and
 ``ch_credit`` are honoured from the fourth rising edge of ``clk`` on. After
 ``ring_rst_n`` rises, ``ring_shift`` and ``ring_update`` are honoured from
-the fourth rising edge of ``ring_clk`` on, and only while ``ring_busy`` is
+the fifth rising edge of ``ring_clk`` on, and only while ``ring_busy`` is
 low.
 
 The channel controllers share the core reset, so a core reset also empties

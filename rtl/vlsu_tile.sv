@@ -1,3 +1,4 @@
+// Address tile: lanes, bank hash and issue window for elements of one tile
 module vlsu_tile
   import vlsu_pkg::*;
 #(
@@ -33,8 +34,206 @@ module vlsu_tile
 
   // scan
   input  logic scan_en,
+  // Chains are stitched into the netlist after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0] scan_out
 );
+
+  localparam int POPS = (LANES + 1) / 2;
+  localparam int POP_W = $clog2(POPS + 1);
+
+  // The store flag matters only to the top.
+  /* verilator lint_off UNUSEDSIGNAL */
+  tile_command_t command_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2:0] tile_id_q;
+  logic command_valid;
+  logic [CID_W-1:0] command_cid;
+  logic [1:0] command_mode;
+  logic [1:0] command_size;
+  logic [ELEM_W-1:0] command_last;
+  logic [STRIDE_W-1:0] command_stride;
+  logic [ADDR_W-1:0] command_base;
+  logic index_push;
+  logic [2*IDX_W-1:0] index_data;
+  logic [CHANNELS*BANKS-1:0] busy;
+  logic apply;
+
+  logic accept;
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_load;
+  logic [LANES-1:0] lane_start;
+  logic [LANES-1:0] lane_indexed;
+  logic [LANES-1:0] lane_step_long;
+  logic [LANES-1:0] lane_step_add;
+  logic [LANES-1:0] lane_step_subtract;
+  logic [ADDR_W-1:0] lane_origin;
+  logic [STRIDE_W-1:0] lane_stride;
+  logic [LANES-1:0][IDX_W+2:0] lane_index;
+  logic [LANES-1:0][ADDR_W-1:0] lane_addr;
+  logic [LANES-1:0][3:0] lane_channel;
+  logic [LANES-1:0][2:0] lane_bank;
+  logic [4:0] group_number;
+  logic group_slot;
+  logic [3:0] index_count;
+  logic [2*IDX_W-1:0] index_head;
+  logic [2*IDX_W-1:0] index_next;
+  logic [POP_W-1:0] index_pop;
+  logic [1:0] window_pending;
+  logic [1:0][CID_W-1:0] slot_cid;
+  logic [HASH_BITS*MASK_W-1:0] segment;
+
+  // input registers
+  assign command_in = tile_command_t'(cmd);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      index_push <= 1'b0;
+      apply <= 1'b0;
+    end else begin
+      command_valid <= cmd_valid;
+      index_push <= |idx_valid;
+      apply <= cfg_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_id_q <= tile_id;
+    command_cid <= command_in.cid;
+    command_mode <= command_in.mode;
+    command_size <= command_in.size;
+    command_last <= command_in.last;
+    command_stride <= command_in.stride;
+    command_base <= command_in.base;
+    index_data <= idx_data;
+    busy <= bank_busy;
+  end
+
+  // commands
+  vlsu_tile_commands #(
+    .LANES(LANES)
+  ) u_commands (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .tile_id           (tile_id_q),
+    .cmd_valid         (command_valid),
+    .cmd_cid           (command_cid),
+    .cmd_mode          (command_mode),
+    .cmd_size          (command_size),
+    .cmd_last          (command_last),
+    .cmd_stride        (command_stride),
+    .cmd_base          (command_base),
+    .cmd_done          (cmd_done),
+    .accept            (accept),
+    .lane_valid        (lane_valid),
+    .lane_load         (lane_load),
+    .lane_start        (lane_start),
+    .lane_indexed      (lane_indexed),
+    .lane_step_long    (lane_step_long),
+    .lane_step_add     (lane_step_add),
+    .lane_step_subtract(lane_step_subtract),
+    .lane_origin       (lane_origin),
+    .lane_stride       (lane_stride),
+    .lane_index        (lane_index),
+    .group_number      (group_number),
+    .group_slot        (group_slot),
+    .index_count       (index_count),
+    .index_head        (index_head),
+    .index_next        (index_next),
+    .index_pop         (index_pop),
+    .window_pending    (window_pending),
+    .slot_cid          (slot_cid)
+  );
+
+  // indices
+  vlsu_tile_index_fifo #(
+    .POPS(POPS)
+  ) u_index_fifo (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .push     (index_push),
+    .push_data(index_data),
+    .pop      (index_pop),
+    .count    (index_count),
+    .head     (index_head),
+    .next     (index_next),
+    .credit   (idx_credit)
+  );
+
+  // lanes
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    vlsu_tile_lane #(
+      .LANE(l)
+    ) u_lane (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .load         (lane_load[l]),
+      .start        (lane_start[l]),
+      .indexed      (lane_indexed[l]),
+      .step_long    (lane_step_long[l]),
+      .step_add     (lane_step_add[l]),
+      .step_subtract(lane_step_subtract[l]),
+      .origin       (lane_origin),
+      .stride       (lane_stride),
+      .scaled_index (lane_index[l]),
+      .addr         (lane_addr[l])
+    );
+  end
+
+  // bank hash
+  vlsu_tile_hash #(
+    .LANES(LANES)
+  ) u_hash (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .apply       (apply),
+    .segment     (segment),
+    .lane_addr   (lane_addr),
+    .lane_channel(lane_channel),
+    .lane_bank   (lane_bank)
+  );
+
+  // issue window
+  vlsu_tile_window #(
+    .LANES(LANES)
+  ) u_window (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .tile_id     (tile_id_q),
+    .lane_valid  (lane_valid),
+    .lane_addr   (lane_addr),
+    .lane_channel(lane_channel),
+    .lane_bank   (lane_bank),
+    .group_number(group_number),
+    .group_slot  (group_slot),
+    .accept      (accept),
+    .slot_cid    (slot_cid),
+    .pending     (window_pending),
+    .bank_busy   (busy),
+    .grant       (grant),
+    .req_valid   (req_valid),
+    .req         (req)
+  );
+
+  // configuration ring
+  vlsu_tile_ring u_ring (
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en   (scan_en),
+    .shift_en  (ring_shift_en),
+    .serial_in (ring_si),
+    .serial_out(ring_so),
+    .segment   (segment)
+  );
+
+  assign scan_out = '0;
 
 endmodule

@@ -1,0 +1,73 @@
+# vlsu_tile through OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+ROOT ?= $(abspath .)
+BUILD ?= build
+THREADS ?= 4
+
+TILE_WORK ?= $(ROOT)/$(BUILD)/vlsu_tile
+TILE_VARIANT = $(if $(TILE_LANES),lanes$(TILE_LANES),base)
+TILE_RESULTS = $(TILE_WORK)/results/asap7/vlsu_tile/$(TILE_VARIANT)
+TILE_LOGS = $(TILE_WORK)/logs/asap7/vlsu_tile/$(TILE_VARIANT)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/vlsu_tile/$(TILE_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, which keeps synthesis on DFFHQN.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk \
+  WORK_HOME=$(TILE_WORK) \
+  FLOW_VARIANT=$(TILE_VARIANT) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  $(if $(TILE_LANES),TILE_LANES=$(TILE_LANES))
+
+# Constraint warnings that mean an SDC name matched nothing
+TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\].*(not found|no valid objects)
+
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-abstract
+
+tile: tile-place tile-abstract
+
+tile-synth:
+	$(TILE_ORFS) synth
+	grep -E 'Chip area|cells$$' $(TILE_REPORTS)/synth_stat.txt | head -2
+
+tile-floorplan:
+	$(TILE_ORFS) floorplan
+
+# Through global placement, then the constraint and supply checks. The
+# shift SDC is only read for names there: with scan_en held at 1 OpenSTA
+# passes no edge through the clock gates and calls their flops unclocked.
+tile-gpl:
+	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_func \
+	  CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/vlsu_tile.func.sdc
+	! grep -E '$(TILE_SDC_FAULTS)|^Warning: There (is|are) ' $(TILE_LOGS)/check_func.log
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_shift CHECK_SETUP=0 \
+	  CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/vlsu_tile.shift.sdc
+	! grep -E '$(TILE_SDC_FAULTS)' $(TILE_LOGS)/check_shift.log
+	! grep -E '$(TILE_SDC_FAULTS)' $(TILE_LOGS)/2_1_floorplan.log
+
+# Through detailed placement, then timing at the slow corner and the floorplan checks
+tile-place:
+	$(TILE_ORFS) place
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_DIR=$(TILE_WORK)
+	python3 $(ROOT)/scripts/vt_share.py $(TILE_WORK)/vlsu_tile.place.def --max-slvt 0.28
+	python3 $(ROOT)/scripts/check_floorplan.py vlsu_tile
+
+# Timing views and LEF of the placed tile, each corner in a session of its
+# own and from an SDC without the driving cell, which would otherwise be
+# counted into every arc of the view.
+tile-abstract: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(TILE_WORK)/abstract
+	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/abstract/vlsu_tile.abstract.sdc
+	for corner in slow fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc \
+	    ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
+	done
+
+$(TILE_RESULTS)/3_place.odb:
+	$(TILE_ORFS) place

@@ -1,0 +1,64 @@
+# vlsu top level on ASAP7: eight hardened vlsu_tile, four index buffers, sixteen tracking memories
+
+export DESIGN_NAME = vlsu
+export DESIGN_NICKNAME = vlsu
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/top
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# sources: the tile comes from its Liberty view, so its RTL stays out
+TOP_VERILOG ?= $(PROJECT_ROOT)/rtl/vlsu_pkg.sv \
+  $(filter-out %/vlsu_pkg.sv %/vlsu_tile.sv $(PROJECT_ROOT)/rtl/vlsu_tile_%.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TOP_VERILOG)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vlsu.func.sdc
+export TOP_FUNC_SDC = $(SDC_FILE)
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/vlsu.shift.sdc
+
+# Hardened tile: its own abstract once the tile flow has written one, else the
+# scratch abstract made from the tile's planned outline.
+TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(PROJECT_ROOT)/build/vlsu_tile/abstract/vlsu_tile.lef)) $(PROJECT_ROOT)/build/flow_scratch_top)
+export TILE_ABSTRACT
+export SYNTH_BLACKBOXES = vlsu_tile
+
+# macros
+export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/vlsu_tile.lef \
+                         $(KIT_LEF)/fakeram7_64x256.lef \
+                         $(KIT_LEF)/fakeregfile_32x46.lef
+MACRO_TYPICAL_LIBS = $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_32x46.lib
+export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: synthesis at the slow corner, repair at slow and fast
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/vlsu_tile_fast.lib $(MACRO_TYPICAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export TOP_FLOW
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_size.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 0
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_setup.tcl

@@ -1,0 +1,63 @@
+# Top floorplan geometry, derived from the tile and memory outlines
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 801 "floorplan: master $name is not loaded"
+  }
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc snap {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+lassign [master_size vlsu_tile] ::plan(tile_width) ::plan(tile_height)
+lassign [master_size fakeram7_64x256] ::plan(index_width) ::plan(index_height)
+lassign [master_size fakeregfile_32x46] ::plan(track_width) ::plan(track_height)
+
+set ::plan(site) 0.054
+set ::plan(row) 0.27
+
+# margins
+set ::plan(core_inset) 1.08
+# at most 10 um between tiles, on the site grid
+set ::plan(tile_gap) [expr {floor(10.0 / $::plan(site)) * $::plan(site)}]
+set ::plan(spine_height) [snap 80.0 $::plan(row)]
+set ::plan(index_edge) 2.16
+set ::plan(index_channel) [snap 16.0 $::plan(site)]
+set ::plan(track_gap) [snap 4.3 $::plan(site)]
+set ::plan(east_margin) [snap 8.6 $::plan(site)]
+
+# West head: an index buffer pair facing each other across a logic channel
+set ::plan(head_width) [snap [expr {$::plan(core_inset) + $::plan(index_edge) \
+  + 2 * $::plan(index_width) + $::plan(index_channel) + $::plan(tile_gap)}] $::plan(site)]
+
+# Tile rows: four tiles 10 um apart
+set ::plan(row_width) [expr {4 * $::plan(tile_width) + 3 * $::plan(tile_gap)}]
+
+# East end: eight tracking memories per row, then room for the port registers
+set ::plan(end_width) [snap [expr {$::plan(tile_gap) + 8 * $::plan(track_width) \
+  + 7 * $::plan(track_gap) + $::plan(east_margin) + $::plan(core_inset)}] $::plan(site)]
+
+set ::plan(die_width) [snap [expr {$::plan(head_width) + $::plan(row_width) + $::plan(end_width)}] $::plan(site)]
+set ::plan(die_height) [snap [expr {2 * $::plan(core_inset) + 2 * $::plan(tile_height) + $::plan(spine_height)}] $::plan(row)]
+
+# Spine band between the tile rows
+set ::plan(spine_bottom) [expr {$::plan(core_inset) + $::plan(tile_height)}]
+set ::plan(spine_top) [expr {$::plan(die_height) - $::plan(core_inset) - $::plan(tile_height)}]
+
+# Tile column origins, west to east
+set ::plan(tile_x) {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend ::plan(tile_x) [expr {$::plan(head_width) + $column * ($::plan(tile_width) + $::plan(tile_gap))}]
+}
+set ::plan(row_east) [expr {$::plan(head_width) + $::plan(row_width)}]
+
+# Bumps: a 50 um array centred on the die, VDD where column plus row is even
+set ::plan(bump_pitch) 50.0
+set ::plan(bump_size) 16.0
+set ::plan(bump_columns) [expr {int(floor(($::plan(die_width) - $::plan(bump_size)) / $::plan(bump_pitch))) + 1}]
+set ::plan(bump_rows) [expr {int(floor(($::plan(die_height) - $::plan(bump_size)) / $::plan(bump_pitch))) + 1}]
+set ::plan(bump_x0) [expr {($::plan(die_width) - ($::plan(bump_columns) - 1) * $::plan(bump_pitch)) / 2}]
+set ::plan(bump_y0) [expr {($::plan(die_height) - ($::plan(bump_rows) - 1) * $::plan(bump_pitch)) / 2}]

@@ -1,0 +1,99 @@
+# Tiles, index buffers and tracking memories, found by master and placed by the plan
+source $::env(TOP_FLOW)/floorplan_plan.tcl
+
+set block [ord::get_db_block]
+
+proc instances_of {master_name count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 820 "floorplan: expected $count instances of $master_name, found [llength $found]"
+  }
+  return [lsort -dictionary $found]
+}
+
+proc put_macro {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Tile index from its tile_id pins, which the RTL ties to constants
+proc tile_index {name} {
+  set index 0
+  foreach bit {0 1 2} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm "tile_id\[$bit\]"]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 821 "floorplan: $name tile_id\[$bit\] is unconnected"
+    }
+    set value ""
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} continue
+      set master_name [[[$driver getInst] getMaster] getName]
+      if {[string match TIEHI* $master_name]} { set value 1 }
+      if {[string match TIELO* $master_name]} { set value 0 }
+    }
+    if {$value eq ""} {
+      if {[$net getSigType] eq "POWER"} { set value 1 }
+      if {[$net getSigType] eq "GROUND"} { set value 0 }
+    }
+    if {$value eq ""} {
+      utl::error FLW 822 "floorplan: $name tile_id\[$bit\] is not tied to a constant"
+    }
+    set index [expr {$index | ($value << $bit)}]
+  }
+  return $index
+}
+
+# Tiles: 0 to 3 west to east in the north row facing south, 4 to 7 east to
+# west in the south row facing north, so the ring runs around the spine.
+set north_y [expr {$::plan(spine_top)}]
+set south_y [expr {$::plan(core_inset)}]
+set placed_tiles {}
+foreach name [instances_of vlsu_tile 8] {
+  set index [tile_index $name]
+  if {$index in $placed_tiles} {
+    utl::error FLW 823 "floorplan: two tiles carry tile_id $index"
+  }
+  lappend placed_tiles $index
+  if {$index < 4} {
+    put_macro $name [lindex $::plan(tile_x) $index] $north_y R0
+  } else {
+    put_macro $name [lindex $::plan(tile_x) [expr {7 - $index}]] $south_y R180
+  }
+  utl::info FLW 824 "floorplan: tile $index is $name"
+}
+
+# Index buffers: memories 0 and 1 in the north corner, 2 and 3 in the south,
+# each pair with its pin edges facing the index logic channel between them.
+set west_x [expr {$::plan(core_inset) + $::plan(index_edge)}]
+set east_x [expr {$west_x + $::plan(index_width) + $::plan(index_channel)}]
+set top_y [expr {$::plan(die_height) - $::plan(core_inset) - $::plan(index_height)}]
+set bottom_y $::plan(core_inset)
+lassign [instances_of fakeram7_64x256 4] memory0 memory1 memory2 memory3
+put_macro $memory0 $west_x $top_y MY
+put_macro $memory1 $east_x $top_y R0
+put_macro $memory2 $west_x $bottom_y R180
+put_macro $memory3 $east_x $bottom_y MX
+
+# Tracking memories: channels 0 to 7 along the spine's north edge and 8 to
+# 15 along its south edge, east of the tile rows, pin edges toward the spine.
+set track_pitch [expr {$::plan(track_width) + $::plan(track_gap)}]
+set track_x0 [expr {$::plan(row_east) + $::plan(tile_gap)}]
+set channel 0
+foreach name [instances_of fakeregfile_32x46 16] {
+  set x [expr {$track_x0 + ($channel % 8) * $track_pitch}]
+  if {$channel < 8} {
+    put_macro $name $x $::plan(spine_top) R0
+  } else {
+    put_macro $name $x [expr {$::plan(spine_bottom) - $::plan(track_height)}] MX
+  }
+  incr channel
+}

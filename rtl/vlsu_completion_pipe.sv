@@ -1,0 +1,90 @@
+// Completion pipeline from the tracking memories at the east end to the
+// completion outputs at the west edge. Stage 0 registers the memory read data
+// beside the memories, stage 1 stands in the middle of the spine and stage 2
+// drives the cp_* pins, so no leg is longer than about 250 um.
+module vlsu_completion_pipe
+  import vlsu_pkg::*;
+#(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [CHANNELS-1:0] read_valid,
+  // Row bits 45:27 are written as zero and are not carried.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [CHANNELS*$bits(track_entry_t)-1:0] read_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0] cp_valid,
+  output logic [15:0] cp_store,
+  output logic [16*VREG_W-1:0] cp_vreg,
+  output logic [16*ELEM_W-1:0] cp_elem,
+  output logic [16*TAG_W-1:0] cp_tag,
+  output logic [16*2-1:0] cp_size,
+  output logic [16*3-1:0] cp_offset
+);
+
+  // low bits of a tracking row
+  typedef struct packed {
+    logic store;
+    logic [2:0] offset;
+    logic [1:0] size;
+    logic [ELEM_W-1:0] elem;
+    logic [VREG_W-1:0] vreg;
+    logic [TAG_W-1:0] tag;
+  } completion_t;
+
+  localparam int ENTRY_W = $bits(track_entry_t);
+
+  logic [CHANNELS-1:0] valid [STAGES+1];
+  completion_t fields [STAGES+1][CHANNELS];
+
+  // memory read data
+  assign valid[0] = read_valid;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_read
+    assign fields[0][c] = completion_t'(read_entry[c*ENTRY_W +: $bits(completion_t)]);
+  end
+
+  // register stages
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[s+1] <= '0;
+      end else begin
+        valid[s+1] <= valid[s];
+      end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_lane
+      logic gated_clk;
+      completion_t held;
+
+      vlsu_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (valid[s][c]),
+        .test_enable(scan_en),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        held <= fields[s][c];
+      end
+
+      assign fields[s+1][c] = held;
+    end
+  end
+
+  // completion outputs
+  assign cp_valid = valid[STAGES];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_lane
+    assign cp_store[c] = fields[STAGES][c].store;
+    assign cp_vreg[c*VREG_W +: VREG_W] = fields[STAGES][c].vreg;
+    assign cp_elem[c*ELEM_W +: ELEM_W] = fields[STAGES][c].elem;
+    assign cp_tag[c*TAG_W +: TAG_W] = fields[STAGES][c].tag;
+    assign cp_size[c*2 +: 2] = fields[STAGES][c].size;
+    assign cp_offset[c*3 +: 3] = fields[STAGES][c].offset;
+  end
+
+endmodule

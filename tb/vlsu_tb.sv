@@ -1,0 +1,1808 @@
+// Self-checking top-level testbench of the load/store unit
+module vlsu_tb;
+  import vlsu_pkg::*;
+  import vlsu_model::*;
+
+  localparam int MAX_COMMANDS = 1024;
+  localparam int MAX_VECTORS = 1024;
+  localparam int MAX_VERSIONS = 64;
+  localparam int LATENCY_LIMIT = 64;
+  localparam int STALL_LIMIT = 3000;
+  localparam int MAX_ERRORS = 12;
+  localparam int RING_PERIOD_NS = 8;
+
+  // run options
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  int core_reset_cycles;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic vi_cmd_valid;
+  logic [127:0] vi_cmd_data;
+  logic vi_cmd_ready;
+  logic vi_idx_valid;
+  logic vi_idx_last;
+  logic [255:0] vi_idx_data;
+  logic vi_idx_ready;
+  logic [CHANNELS-1:0] cp_valid;
+  logic [CHANNELS-1:0] cp_store;
+  logic [CHANNELS*VREG_W-1:0] cp_vreg;
+  logic [CHANNELS*ELEM_W-1:0] cp_elem;
+  logic [CHANNELS*TAG_W-1:0] cp_tag;
+  logic [CHANNELS*2-1:0] cp_size;
+  logic [CHANNELS*3-1:0] cp_offset;
+  logic [CHANNELS-1:0] ch_req_valid;
+  logic [CHANNELS*48-1:0] ch_req_data;
+  logic [CHANNELS-1:0] ch_rsp_valid;
+  logic [CHANNELS*TRACK_TAG_W-1:0] ch_rsp_tag;
+  logic [CHANNELS-1:0] ch_credit;
+  logic ring_si;
+  logic ring_shift;
+  logic ring_update;
+  logic ring_so;
+  logic ring_busy;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  vlsu dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .vi_cmd_valid(vi_cmd_valid),
+    .vi_cmd_data (vi_cmd_data),
+    .vi_cmd_ready(vi_cmd_ready),
+    .vi_idx_valid(vi_idx_valid),
+    .vi_idx_last (vi_idx_last),
+    .vi_idx_data (vi_idx_data),
+    .vi_idx_ready(vi_idx_ready),
+    .cp_valid    (cp_valid),
+    .cp_store    (cp_store),
+    .cp_vreg     (cp_vreg),
+    .cp_elem     (cp_elem),
+    .cp_tag      (cp_tag),
+    .cp_size     (cp_size),
+    .cp_offset   (cp_offset),
+    .ch_req_valid(ch_req_valid),
+    .ch_req_data (ch_req_data),
+    .ch_rsp_valid(ch_rsp_valid),
+    .ch_rsp_tag  (ch_rsp_tag),
+    .ch_credit   (ch_credit),
+    .ring_si     (ring_si),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_so     (ring_so),
+    .ring_busy   (ring_busy),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  vlsu_channel_model channels (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .req_valid(ch_req_valid),
+    .req_data (ch_req_data),
+    .rsp_valid(ch_rsp_valid),
+    .rsp_tag  (ch_rsp_tag),
+    .credit   (ch_credit)
+  );
+
+  // ---------------------------------------------------------------------
+  // state of the checkers
+
+  typedef struct packed {
+    logic [ADDR_W-1:0] addr;
+    logic [1:0] size;
+    logic store;
+    logic [3:0] channel;
+    longint cycle;
+    longint response;
+    logic [MAX_VERSIONS-1:0] versions;
+  } request_t;
+
+  longint cycle;
+  longint ring_cycle;
+  int errors;
+  int core_edges;
+  int reset_edges;
+  int epoch;
+  longint last_progress;
+
+  // commands, by id in push order
+  command_t cmd_word [MAX_COMMANDS];
+  logic [ADDR_W-1:0] cmd_addr [MAX_COMMANDS][MAX_ELEMS];
+  bit cmd_done [MAX_COMMANDS][MAX_ELEMS];
+  int cmd_elements [MAX_COMMANDS];
+  int cmd_requested [MAX_COMMANDS];
+  int cmd_completed [MAX_COMMANDS];
+  longint cmd_accept [MAX_COMMANDS];
+  longint cmd_first_request [MAX_COMMANDS];
+  longint cmd_last_request [MAX_COMMANDS];
+  longint cmd_last_response [MAX_COMMANDS];
+  logic [MAX_VERSIONS-1:0] cmd_versions [MAX_COMMANDS];
+  int command_count;
+  typedef struct {
+    int id;
+    logic [1:0] mode;
+    logic store;
+    logic [1:0] size;
+    logic [ADDR_W-1:0] base;
+    logic [STRIDE_W-1:0] stride;
+    int elements;
+  } command_plan_t;
+  command_plan_t command_plans [$];
+  int cmd_queue [$];
+  int inflight [$];
+  int epoch_commands [$];
+  int tag_owner [256];
+  int expected_left [logic [54:0]];
+
+  // index vectors, by id in push order
+  logic [IDX_W-1:0] vector_index [MAX_VECTORS][MAX_ELEMS];
+  int vector_count;
+  typedef struct {
+    int id;
+    int words;
+    bit mark_last;
+    int kind;
+    int range;
+  } vector_plan_t;
+  vector_plan_t vector_plans [$];
+  int vector_base;
+  int indexed_accepted;
+  int vectors_started;
+  logic [255:0] idx_queue_data [$];
+  bit idx_queue_last [$];
+  bit idx_queue_first [$];
+
+  // channels
+  int credits [CHANNELS];
+  bit outstanding [CHANNELS][TRACK_DEPTH];
+  int outstanding_count [CHANNELS];
+  request_t live_request [CHANNELS][TRACK_DEPTH];
+  request_t lane_fifo [CHANNELS][$];
+  longint bank_last [CHANNELS][BANKS];
+  int bank_need [CHANNELS][BANKS];
+  int latency;
+  int stale_dropped;
+  int requests_seen;
+  int completions_seen;
+
+  // settings versions
+  settings_t version_settings [MAX_VERSIONS];
+  int version_count;
+  logic [MAX_VERSIONS-1:0] allowed_versions;
+  int pending_version;
+  int pending_edges;
+  bit pending_seen_busy;
+  int orphan_version;
+  longint orphan_cycle;
+  int reset_version;
+  int updates_done;
+
+  // ring side
+  ring_t ring_model;
+  bit ring_model_valid;
+  int ring_edges;
+  bit ring_bits [$];
+  settings_t ring_plans [$];
+  bit update_wanted;
+  bit ring_junk;
+  bit ring_early_shift;
+  bit ring_offered;
+  bit ring_low_before;
+  bit core_low_before;
+
+  // traffic knobs
+  int cmd_gap_pct;
+  int idx_gap_pct;
+  bit traffic_on;
+  int traffic_max_elements;
+  int traffic_store_pct;
+
+  // ---------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string request_text(int c, channel_request_t request);
+    return $sformatf("ch%0d addr %h tag %0d size %0d store %0d", c, request.addr, request.tag,
+                     request.size, request.store);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts at an irrational offset so that its edges sweep
+  // through the core cycle.
+  initial begin
+    ring_clk = 1'b0;
+    #(2.718281 * 1ns);
+    forever begin
+      #(RING_PERIOD_NS * 0.5 * 1ns);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // settings versions
+
+  function automatic int new_version(settings_t settings);
+    int id;
+    if (version_count >= MAX_VERSIONS) begin
+      fail("bench: too many settings versions in one run");
+      return MAX_VERSIONS - 1;
+    end
+    id = version_count;
+    version_count++;
+    version_settings[id] = settings;
+    return id;
+  endfunction
+
+  // versions among the given set whose hash puts addr on channel c
+  function automatic logic [MAX_VERSIONS-1:0] versions_for_channel(logic [ADDR_W-1:0] addr, int c,
+                                                                    logic [MAX_VERSIONS-1:0] among);
+    logic [MAX_VERSIONS-1:0] result;
+    result = '0;
+    for (int v = 0; v < version_count; v++) begin
+      if (among[v] && bank_hash(version_settings[v], addr)[3:0] == 4'(c)) begin
+        result[v] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int lowest_version(logic [MAX_VERSIONS-1:0] set, int from);
+    for (int v = from; v < MAX_VERSIONS; v++) begin
+      if (set[v]) begin
+        return v;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // commands and vectors
+
+  // Tests only note what they want. The clock process builds the command
+  // words and vectors, which keeps the test code small after inlining.
+  function automatic int push_command(logic [1:0] mode, logic store, logic [1:0] size,
+                                      logic [ADDR_W-1:0] base, logic [STRIDE_W-1:0] stride,
+                                      int elements);
+    int id;
+    id = command_count;
+    command_count++;
+    command_plans.push_back('{id: id, mode: mode, store: store, size: size, base: base,
+                              stride: stride, elements: elements});
+    return id;
+  endfunction
+
+  function automatic int push_vector(int words, bit mark_last, int kind, int range);
+    int id;
+    id = vector_count;
+    vector_count++;
+    vector_plans.push_back('{id: id, words: words, mark_last: mark_last, kind: kind, range: range});
+    return id;
+  endfunction
+
+  function automatic void build_command(command_plan_t plan);
+    if (plan.id >= MAX_COMMANDS) begin
+      fail("bench: command table full");
+      return;
+    end
+    cmd_word[plan.id] = make_command(plan.mode, plan.store, plan.size, plan.base, plan.stride,
+                                     plan.elements, VREG_W'($urandom()), TAG_W'(plan.id));
+    cmd_elements[plan.id] = plan.elements;
+    cmd_queue.push_back(plan.id);
+  endfunction
+
+  // Elements past the last word of a vector read as index zero.
+  function automatic void build_vector(vector_plan_t plan);
+    int id;
+    int words;
+    id = plan.id;
+    words = plan.words;
+    if (id >= MAX_VECTORS) begin
+      fail("bench: vector table full");
+      return;
+    end
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      logic [IDX_W-1:0] value;
+      case (plan.kind)
+        0: value = $urandom();
+        1: value = IDX_W'(e);
+        2: value = IDX_W'($urandom_range(plan.range));
+        default: value = IDX_W'($urandom_range(plan.range)) * 16;
+      endcase
+      vector_index[id][e] = (e < 8 * words) ? value : '0;
+    end
+    for (int w = 0; w < words; w++) begin
+      logic [255:0] data;
+      for (int j = 0; j < 8; j++) begin
+        data[32*j +: 32] = vector_index[id][8*w + j];
+      end
+      idx_queue_data.push_back(data);
+      idx_queue_last.push_back(plan.mark_last && w == words - 1);
+      idx_queue_first.push_back(w == 0);
+    end
+  endfunction
+
+  function automatic void build_plans();
+    while (vector_plans.size() > 0) begin
+      build_vector(vector_plans.pop_front());
+    end
+    while (command_plans.size() > 0) begin
+      build_command(command_plans.pop_front());
+    end
+  endfunction
+
+  function automatic void register_command(int id);
+    command_t word;
+    int vector;
+    word = cmd_word[id];
+    vector = -1;
+    if (word.mode == MODE_INDEXED) begin
+      vector = vector_base + indexed_accepted;
+      indexed_accepted++;
+      if (vector >= vector_count) begin
+        fail("bench: indexed command accepted with no vector planned");
+        vector = -1;
+      end
+    end
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      logic [ADDR_W-1:0] addr;
+      logic [54:0] key;
+      addr = element_address(word, e, vector >= 0 ? vector_index[vector][e] : '0);
+      cmd_addr[id][e] = addr;
+      cmd_done[id][e] = 1'b0;
+      key = {12'(id), request_key(addr, word.size, word.store)};
+      if (expected_left.exists(key)) begin
+        expected_left[key] = expected_left[key] + 1;
+      end else begin
+        expected_left[key] = 1;
+      end
+    end
+    if (tag_owner[word.tag] >= 0 && cmd_completed[tag_owner[word.tag]] < cmd_elements[tag_owner[word.tag]]) begin
+      fail("bench: command tag reused while its command is open");
+    end
+    tag_owner[word.tag] = id;
+    cmd_requested[id] = 0;
+    cmd_completed[id] = 0;
+    cmd_accept[id] = cycle;
+    cmd_first_request[id] = 64'h7fff_ffff_ffff_ffff;
+    cmd_last_request[id] = -1;
+    cmd_last_response[id] = -1;
+    cmd_versions[id] = '1;
+    inflight.push_back(id);
+    epoch_commands.push_back(id);
+    last_progress = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // order and settings checks over one reset epoch
+
+  function automatic void check_epoch(bit flushed);
+    int count;
+    int previous;
+    int chosen;
+    longint prefix_request;
+    longint prefix_response;
+    longint suffix_first [$];
+    int last_resolved;
+
+    count = epoch_commands.size();
+
+    // every element requested and completed once
+    if (!flushed) begin
+      foreach (epoch_commands[i]) begin
+        int id;
+        id = epoch_commands[i];
+        if (cmd_completed[id] != cmd_elements[id]) begin
+          fail($sformatf("command tag %0d: %0d of %0d elements completed (%0d requested)",
+                         cmd_word[id].tag, cmd_completed[id], cmd_elements[id], cmd_requested[id]));
+        end
+      end
+    end
+
+    // store order: a store's requests follow every earlier request, and
+    // every later command's requests follow the store's
+    suffix_first = {};
+    for (int i = 0; i < count; i++) begin
+      suffix_first.push_back(64'h7fff_ffff_ffff_ffff);
+    end
+    for (int i = count - 2; i >= 0; i--) begin
+      int next;
+      next = epoch_commands[i + 1];
+      suffix_first[i] = cmd_first_request[next] < suffix_first[i + 1] ? cmd_first_request[next] : suffix_first[i + 1];
+    end
+    prefix_request = -1;
+    for (int i = 0; i < count; i++) begin
+      int id;
+      id = epoch_commands[i];
+      if (cmd_word[id].store && cmd_completed[id] > 0) begin
+        if (prefix_request >= cmd_first_request[id]) begin
+          fail($sformatf("store tag %0d: first request at cycle %0d, an earlier command requested at cycle %0d",
+                         cmd_word[id].tag, cmd_first_request[id], prefix_request));
+        end
+        if (suffix_first[i] <= cmd_last_request[id]) begin
+          fail($sformatf("store tag %0d: last request at cycle %0d, a later command requested at cycle %0d",
+                         cmd_word[id].tag, cmd_last_request[id], suffix_first[i]));
+        end
+      end
+      if (cmd_last_request[id] > prefix_request) begin
+        prefix_request = cmd_last_request[id];
+      end
+    end
+
+    // Settings form one sequence in command order. A change happens only
+    // while the unit is idle, so every earlier request and response comes
+    // before the first request under new settings.
+    previous = 0;
+    prefix_request = -1;
+    prefix_response = -1;
+    last_resolved = -1;
+    foreach (epoch_commands[i]) begin
+      int id;
+      id = epoch_commands[i];
+      if (cmd_completed[id] == 0) begin
+        continue;
+      end
+      chosen = lowest_version(cmd_versions[id], previous);
+      if (chosen < 0) begin
+        fail($sformatf("command tag %0d: settings go back to an older version (candidates %h, earlier %0d)",
+                       cmd_word[id].tag, cmd_versions[id], previous));
+        chosen = previous;
+      end
+      if (last_resolved >= 0 && (cmd_versions[last_resolved] & cmd_versions[id]) == '0) begin
+        if (prefix_request >= cmd_first_request[id] || prefix_response >= cmd_first_request[id]) begin
+          fail($sformatf("command tag %0d: new settings used at cycle %0d while earlier traffic ran until request %0d, response %0d",
+                         cmd_word[id].tag, cmd_first_request[id], prefix_request, prefix_response));
+        end
+      end
+      previous = chosen;
+      last_resolved = id;
+      if (cmd_last_request[id] > prefix_request) begin
+        prefix_request = cmd_last_request[id];
+      end
+      if (cmd_last_response[id] > prefix_response) begin
+        prefix_response = cmd_last_response[id];
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // core reset bookkeeping
+
+  function automatic void clear_core_state();
+    command_plans.delete();
+    vector_plans.delete();
+    cmd_queue.delete();
+    inflight.delete();
+    epoch_commands.delete();
+    expected_left.delete();
+    idx_queue_data.delete();
+    idx_queue_last.delete();
+    idx_queue_first.delete();
+    for (int t = 0; t < 256; t++) begin
+      tag_owner[t] = -1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      credits[c] = CHANNEL_CREDITS;
+      outstanding_count[c] = 0;
+      lane_fifo[c].delete();
+      for (int t = 0; t < TRACK_DEPTH; t++) begin
+        outstanding[c][t] = 1'b0;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        bank_last[c][b] = -1;
+        bank_need[c][b] = 0;
+      end
+    end
+    vector_base = vector_count;
+    indexed_accepted = 0;
+    vectors_started = 0;
+  endfunction
+
+  function automatic void begin_core_reset();
+    check_epoch(1'b1);
+    clear_core_state();
+    epoch++;
+    reset_version = new_version(reset_settings());
+  endfunction
+
+  // A started update is applied after release, before any command. When the
+  // ring was also reset during this core reset, either outcome is allowed.
+  function automatic void end_core_reset();
+    if (pending_version >= 0) begin
+      allowed_versions = '0;
+      allowed_versions[pending_version] = 1'b1;
+    end else begin
+      allowed_versions = '0;
+      allowed_versions[reset_version] = 1'b1;
+      if (orphan_version >= 0 && cycle - orphan_cycle < 64 + core_reset_cycles) begin
+        allowed_versions[orphan_version] = 1'b1;
+      end
+    end
+    last_progress = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // port monitors
+
+  function automatic void observe_requests();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_request_t request;
+      logic [MAX_VERSIONS-1:0] versions;
+      logic [54:0] key;
+      int owner;
+      int bank;
+      bit bank_known;
+      int need;
+      if (!ch_req_valid[c]) begin
+        continue;
+      end
+      request = ch_req_data[48*c +: 48];
+      requests_seen++;
+      last_progress = cycle;
+
+      if (credits[c] <= 0) begin
+        fail($sformatf("request without a credit: %s", request_text(c, request)));
+      end
+      credits[c]--;
+      if (outstanding[c][request.tag]) begin
+        fail($sformatf("tracking tag reused while outstanding: %s", request_text(c, request)));
+      end
+      outstanding[c][request.tag] = 1'b1;
+      outstanding_count[c]++;
+
+      versions = versions_for_channel(request.addr, c, allowed_versions);
+      if (versions == '0) begin
+        fail($sformatf("request on the wrong channel for the active settings (hash gives ch%0d): %s",
+                       bank_hash(version_settings[lowest_version(allowed_versions, 0)], request.addr)[3:0],
+                       request_text(c, request)));
+      end
+
+      // any open command with this element
+      owner = -1;
+      foreach (inflight[i]) begin
+        key = {12'(inflight[i]), request_key(request.addr, request.size, request.store)};
+        if (expected_left.exists(key) && expected_left[key] > 0) begin
+          owner = i;
+          break;
+        end
+      end
+      if (owner < 0) begin
+        fail($sformatf("request matches no outstanding element of any command: %s", request_text(c, request)));
+      end else begin
+        int id;
+        id = inflight[owner];
+        key = {12'(id), request_key(request.addr, request.size, request.store)};
+        expected_left[key] = expected_left[key] - 1;
+        cmd_requested[id]++;
+        if (cmd_requested[id] == cmd_elements[id]) begin
+          inflight.delete(owner);
+        end
+      end
+
+      // bank spacing, where the candidate settings agree on the bank
+      bank = -1;
+      bank_known = 1'b1;
+      need = 16;
+      for (int v = 0; v < version_count; v++) begin
+        if (versions[v]) begin
+          int b;
+          int busy;
+          b = int'(bank_hash(version_settings[v], request.addr)[6:4]);
+          if (bank >= 0 && b != bank) begin
+            bank_known = 1'b0;
+          end
+          bank = b;
+          busy = busy_cycles(version_settings[v], request.store);
+          if (busy < need) begin
+            need = busy;
+          end
+        end
+      end
+      if (need < 1) begin
+        need = 1;
+      end
+      if (bank >= 0 && bank_known) begin
+        if (bank_last[c][bank] >= 0 && cycle - bank_last[c][bank] < bank_need[c][bank]) begin
+          fail($sformatf("bank %0d of ch%0d reused %0d cycles after the previous request, needs %0d: %s",
+                         bank, c, cycle - bank_last[c][bank], bank_need[c][bank], request_text(c, request)));
+        end
+        bank_last[c][bank] = cycle;
+        bank_need[c][bank] = need;
+      end
+
+      live_request[c][request.tag] = '{addr: request.addr, size: request.size, store: request.store,
+                                       channel: 4'(c), cycle: cycle, response: 0, versions: versions};
+    end
+  endfunction
+
+  function automatic void observe_responses();
+    for (int c = 0; c < CHANNELS; c++) begin
+      int tag;
+      if (!ch_rsp_valid[c]) begin
+        continue;
+      end
+      tag = int'(ch_rsp_tag[TRACK_TAG_W*c +: TRACK_TAG_W]);
+      if (outstanding[c][tag]) begin
+        request_t request;
+        outstanding[c][tag] = 1'b0;
+        outstanding_count[c]--;
+        request = live_request[c][tag];
+        request.response = cycle;
+        lane_fifo[c].push_back(request);
+      end else begin
+        stale_dropped++;
+      end
+    end
+  endfunction
+
+  function automatic void observe_credits();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ch_credit[c]) begin
+        credits[c]++;
+        if (credits[c] > CHANNEL_CREDITS) begin
+          fail($sformatf("bench: ch%0d returned more credits than it took", c));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void observe_completions();
+    for (int c = 0; c < CHANNELS; c++) begin
+      request_t request;
+      int tag;
+      int element;
+      int id;
+      int delay;
+      command_t word;
+      logic [ADDR_W-1:0] addr;
+      if (!cp_valid[c]) begin
+        continue;
+      end
+      completions_seen++;
+      last_progress = cycle;
+      tag = int'(cp_tag[TAG_W*c +: TAG_W]);
+      element = int'(cp_elem[ELEM_W*c +: ELEM_W]);
+      if (lane_fifo[c].size() == 0) begin
+        fail($sformatf("completion on lane %0d with no accepted response (tag %0d elem %0d)", c, tag, element));
+        continue;
+      end
+      request = lane_fifo[c].pop_front();
+      delay = int'(cycle - request.response);
+      if (latency < 0) begin
+        latency = delay;
+        $display("completion latency %0d cycles", latency);
+      end else if (delay != latency) begin
+        fail($sformatf("completion on lane %0d after %0d cycles, earlier ones took %0d", c, delay, latency));
+      end
+
+      id = tag_owner[tag];
+      if (id < 0) begin
+        fail($sformatf("completion on lane %0d names command tag %0d, which is not open", c, tag));
+        continue;
+      end
+      word = cmd_word[id];
+      if (element >= cmd_elements[id]) begin
+        fail($sformatf("completion on lane %0d names element %0d of command tag %0d, which has %0d",
+                       c, element, tag, cmd_elements[id]));
+        continue;
+      end
+      if (cmd_done[id][element]) begin
+        fail($sformatf("element %0d of command tag %0d completed twice", element, tag));
+        continue;
+      end
+      addr = cmd_addr[id][element];
+      if (request.addr != addr || request.size != word.size || request.store != word.store) begin
+        fail($sformatf("lane %0d: completion for element %0d of command tag %0d (addr %h) follows a request for addr %h size %0d store %0d",
+                       c, element, tag, addr, request.addr, request.size, request.store));
+      end
+      if (cp_vreg[VREG_W*c +: VREG_W] != word.vreg || cp_size[2*c +: 2] != word.size ||
+          cp_offset[3*c +: 3] != addr[2:0] || cp_store[c] != word.store) begin
+        fail($sformatf("lane %0d: completion fields vreg %0d size %0d offset %0d store %0d, expected %0d %0d %0d %0d",
+                       c, cp_vreg[VREG_W*c +: VREG_W], cp_size[2*c +: 2], cp_offset[3*c +: 3], cp_store[c],
+                       word.vreg, word.size, addr[2:0], word.store));
+      end
+      cmd_done[id][element] = 1'b1;
+      cmd_completed[id]++;
+      cmd_versions[id] = cmd_versions[id] & request.versions;
+      if (cmd_versions[id] == '0) begin
+        fail($sformatf("command tag %0d mixes settings: element %0d on ch%0d fits none of the settings of its other elements",
+                       tag, element, c));
+        cmd_versions[id] = request.versions;
+      end
+      if (request.cycle < cmd_first_request[id]) begin
+        cmd_first_request[id] = request.cycle;
+      end
+      if (request.cycle > cmd_last_request[id]) begin
+        cmd_last_request[id] = request.cycle;
+      end
+      if (request.response > cmd_last_response[id]) begin
+        cmd_last_response[id] = request.response;
+      end
+    end
+  endfunction
+
+  function automatic void check_overdue();
+    int limit;
+    limit = latency >= 0 ? latency : LATENCY_LIMIT;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lane_fifo[c].size() > 0 && cycle - lane_fifo[c][0].response > limit) begin
+        fail($sformatf("no completion on lane %0d for the response at cycle %0d (addr %h)",
+                       c, lane_fifo[c][0].response, lane_fifo[c][0].addr));
+        void'(lane_fifo[c].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void observe_ports();
+    if (vi_cmd_valid && vi_cmd_ready) begin
+      if (cmd_queue.size() == 0) begin
+        fail("bench: command taken with none offered");
+      end else begin
+        register_command(cmd_queue.pop_front());
+      end
+    end
+    if (vi_idx_valid && vi_idx_ready) begin
+      if (idx_queue_data.size() == 0) begin
+        fail("bench: index word taken with none offered");
+      end else begin
+        if (idx_queue_first[0]) begin
+          vectors_started++;
+          if (vectors_started - indexed_accepted > 8) begin
+            fail($sformatf("index port took a word of vector %0d while only %0d indexed commands were accepted",
+                           vectors_started, indexed_accepted));
+          end
+        end
+        void'(idx_queue_data.pop_front());
+        void'(idx_queue_last.pop_front());
+        void'(idx_queue_first.pop_front());
+        last_progress = cycle;
+      end
+    end
+  endfunction
+
+  // Inputs are driven after the edge. An offer stays until it is taken,
+  // unless a core reset withdraws it.
+  function automatic void drive_ports();
+    if (cmd_queue.size() > 0 && (vi_cmd_valid || int'($urandom_range(99)) >= cmd_gap_pct)) begin
+      vi_cmd_valid <= 1'b1;
+      vi_cmd_data <= cmd_word[cmd_queue[0]];
+    end else begin
+      vi_cmd_valid <= 1'b0;
+      vi_cmd_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+    if (idx_queue_data.size() > 0 && (vi_idx_valid || int'($urandom_range(99)) >= idx_gap_pct)) begin
+      vi_idx_valid <= 1'b1;
+      vi_idx_data <= idx_queue_data[0];
+      vi_idx_last <= idx_queue_last[0];
+    end else begin
+      vi_idx_valid <= 1'b0;
+      vi_idx_last <= 1'b0;
+    end
+  endfunction
+
+  function automatic bit work_pending();
+    if (command_plans.size() > 0 || cmd_queue.size() > 0 || inflight.size() > 0) begin
+      return 1'b1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lane_fifo[c].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!rst_n) begin
+      core_edges = 0;
+      reset_edges++;
+      if (reset_edges == 1) begin
+        begin_core_reset();
+      end
+      build_plans();
+      if (vi_cmd_valid && vi_cmd_ready) begin
+        fail("vi_cmd_ready accepted a command during core reset");
+      end
+      if (vi_idx_valid && vi_idx_ready) begin
+        fail("vi_idx_ready accepted an index word during core reset");
+      end
+      if (reset_edges >= 2) begin
+        if (vi_cmd_ready || vi_idx_ready) begin
+          fail($sformatf("ready high during core reset (vi_cmd_ready %b vi_idx_ready %b)", vi_cmd_ready, vi_idx_ready));
+        end
+        if (ch_req_valid != '0) begin
+          fail($sformatf("ch_req_valid %h during core reset", ch_req_valid));
+        end
+        if (cp_valid != '0) begin
+          fail($sformatf("cp_valid %h during core reset", cp_valid));
+        end
+      end
+    end else begin
+      if (reset_edges > 0) begin
+        end_core_reset();
+      end
+      reset_edges = 0;
+      core_edges++;
+      observe_completions();
+      observe_requests();
+      if (core_edges >= 4) begin
+        observe_responses();
+        observe_credits();
+      end
+      observe_ports();
+      build_plans();
+      check_overdue();
+      if (work_pending() && cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no progress for %0d cycles: %0d commands queued, %0d open", STALL_LIMIT,
+                       cmd_queue.size(), inflight.size()));
+        last_progress = cycle;
+      end
+    end
+    drive_ports();
+  end
+
+  // ---------------------------------------------------------------------
+  // ring controller and ring model
+
+  function automatic void start_update();
+    int id;
+    if (!ring_tiles_equal(ring_model)) begin
+      fail("bench: update of a ring whose tiles hold different masks");
+    end
+    id = new_version(ring_settings(ring_model));
+    pending_version = id;
+    pending_edges = 0;
+    pending_seen_busy = 1'b0;
+    allowed_versions[id] = 1'b1;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic busy;
+    logic shift;
+    logic update;
+    logic serial;
+    bit shifted;
+    busy = ring_busy;
+    shift = ring_shift;
+    update = ring_update;
+    serial = ring_si;
+    shifted = 1'b0;
+    ring_cycle++;
+
+    // busy while either domain is in reset
+    if (!ring_rst_n && ring_low_before && !busy) begin
+      fail("ring_busy low during ring reset");
+    end
+    if (!rst_n && core_low_before && !busy) begin
+      fail("ring_busy low during core reset");
+    end
+    ring_low_before = !ring_rst_n;
+    core_low_before = !rst_n;
+
+    if (ring_model_valid && ring_rst_n && ring_so !== ring_model[RING_BITS-1]) begin
+      fail($sformatf("ring_so %b, ring model bit 2079 is %b (ring cycle %0d)", ring_so, ring_model[RING_BITS-1], ring_cycle));
+    end
+
+    if (!ring_rst_n) begin
+      ring_model = '0;
+      ring_model_valid = 1'b1;
+      ring_edges = 0;
+      if (pending_version >= 0) begin
+        orphan_version = pending_version;
+        orphan_cycle = cycle;
+        pending_version = -1;
+      end
+    end else begin
+      ring_edges++;
+      if (ring_edges >= 4 && !busy) begin
+        if (shift) begin
+          ring_model = {ring_model[RING_BITS-2:0], serial};
+          shifted = 1'b1;
+        end
+        if (update) begin
+          start_update();
+          update_wanted = 1'b0;
+        end
+      end
+      if (pending_version >= 0) begin
+        pending_edges++;
+        if (busy) begin
+          pending_seen_busy = 1'b1;
+        end else if (pending_seen_busy) begin
+          allowed_versions = '0;
+          allowed_versions[pending_version] = 1'b1;
+          pending_version = -1;
+          updates_done++;
+        end else if (pending_edges >= 2) begin
+          fail("ring_busy did not rise after an update");
+          pending_seen_busy = 1'b1;
+        end
+      end
+    end
+
+    // a full image, V[2079] first
+    if (ring_plans.size() > 0 && ring_bits.size() == 0) begin
+      ring_t image;
+      image = ring_image(ring_plans.pop_front());
+      for (int i = RING_BITS - 1; i >= 0; i--) begin
+        ring_bits.push_back(image[i]);
+      end
+      ring_offered = 1'b0;
+    end else if (shifted && ring_offered && ring_bits.size() > 0) begin
+      void'(ring_bits.pop_front());
+    end
+    ring_offered = 1'b0;
+
+    // next edge
+    ring_shift <= 1'b0;
+    ring_update <= 1'b0;
+    ring_si <= 1'($urandom());
+    if (!ring_rst_n || ring_edges < 3) begin
+      if (ring_early_shift) begin
+        ring_shift <= 1'b1;
+        ring_si <= 1'b1;
+      end
+    end else if (busy) begin
+      if (ring_junk) begin
+        ring_shift <= 1'b1;
+      end
+    end else if (ring_bits.size() > 0) begin
+      ring_shift <= 1'b1;
+      ring_si <= ring_bits[0];
+      ring_offered = 1'b1;
+    end else if (update_wanted && pending_version < 0) begin
+      ring_update <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int minimum_core_reset();
+    int ring_span;
+    ring_span = int'($ceil(3.0 * RING_PERIOD_NS / period_ns)) + 1;
+    return ring_span > 32 ? ring_span : 32;
+  endfunction
+
+  // Asserts rst_n in the middle of a cycle for the given number of edges.
+  task automatic core_reset_assert();
+    #(period_ns * 0.37 * 1ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release(int length);
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.41 * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_assert();
+    core_reset_release(length);
+  endtask
+
+  // ring_rst_n is held low for four ring cycles and half a nanosecond
+  task automatic ring_reset_assert();
+    @(posedge ring_clk);
+    #(0.9 * 1ns);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_release();
+    #((4 * RING_PERIOD_NS + 0.5) * 1ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic set_channels(int service_low, int service_high, int response_low, int response_high);
+    channels.setup_service_min = service_low;
+    channels.setup_service_max = service_high;
+    channels.setup_response_min = response_low;
+    channels.setup_response_max = response_high;
+    channels.setup_pending = 1'b1;
+    while (channels.setup_pending) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit unit_idle();
+    if (work_pending() || channels.pending() > 0) begin
+      return 1'b0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (outstanding_count[c] > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!unit_idle() || !rst_n) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("unit not idle after %0d cycles: %0d queued, %0d open commands, %0d in channels",
+                       limit, cmd_queue.size(), inflight.size(), channels.pending()));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic ring_load(settings_t settings);
+    ring_plans.push_back(settings);
+  endtask
+
+  task automatic wait_ring_loaded();
+    while (ring_plans.size() > 0 || ring_bits.size() > 0) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_apply();
+    update_wanted = 1'b1;
+    while (update_wanted) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic wait_update_done(int limit);
+    int waited;
+    waited = 0;
+    while (pending_version >= 0 || update_wanted) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("ring update not done in time");
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [ADDR_W-1:0] random_address(int align);
+    logic [ADDR_W-1:0] addr;
+    addr = {$urandom(), $urandom()};
+    return addr & ~ADDR_W'(align - 1);
+  endfunction
+
+  function automatic int span(int id);
+    return int'(cmd_last_request[id] - cmd_first_request[id] + 1);
+  endfunction
+
+  // One random command of any mode, with its index vector.
+  function automatic int random_command(int max_elements, int store_pct);
+    int elements;
+    int kind;
+    logic [1:0] size;
+    logic [1:0] mode;
+    logic store;
+    logic [ADDR_W-1:0] base;
+    logic [STRIDE_W-1:0] stride;
+    elements = 1 + int'($urandom_range(max_elements - 1));
+    size = 2'($urandom());
+    kind = int'($urandom_range(99));
+    mode = kind < 35 ? MODE_UNIT : kind < 65 ? MODE_STRIDED : kind < 97 ? MODE_INDEXED : 2'd3;
+    store = int'($urandom_range(99)) < store_pct;
+    base = random_address(int'($urandom_range(9)) == 0 ? 1 : (1 << size));
+    if (int'($urandom_range(3)) == 0) begin
+      // a small pool of addresses makes commands meet
+      base = ADDR_W'(40'h12_3400_0000 + 8 * $urandom_range(63));
+    end
+    case ($urandom_range(5))
+      0: stride = STRIDE_W'(1 << size);
+      1: stride = -STRIDE_W'(1 << size);
+      2: stride = STRIDE_W'(128 * $urandom_range(8));
+      3: stride = -STRIDE_W'(8 * $urandom_range(300));
+      4: stride = '0;
+      default: stride = STRIDE_W'($urandom()) << $urandom_range(8);
+    endcase
+    if (mode == MODE_INDEXED) begin
+      int words;
+      words = (elements + 7) / 8;
+      case ($urandom_range(5))
+        0: void'(push_vector(1 + int'($urandom_range(31)), 1'b1, 0, 0));
+        1: void'(push_vector(32, 1'b0, 0, 0));
+        2: void'(push_vector(words, 1'b1, 2, 63));
+        3: void'(push_vector(words, 1'b1, 3, 15));
+        default: void'(push_vector(words, 1'b1, 0, 0));
+      endcase
+    end
+    return push_command(mode, store, size, base, stride, elements);
+  endfunction
+
+  // Background traffic, paused in core reset and while the queue is long.
+  task automatic traffic();
+    forever begin
+      @(posedge clk);
+      if (traffic_on && rst_n && core_edges > 2 && cmd_queue.size() < 3) begin
+        void'(random_command(traffic_max_elements, traffic_store_pct));
+        wait_cycles(int'($urandom_range(6)));
+      end
+    end
+  endtask
+
+  task automatic stop_traffic_and_drain(int limit);
+    traffic_on = 1'b0;
+    wait_idle(limit);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  task automatic test_unit_stride();
+    int id;
+    set_channels(0, 0, 1, 4);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    $display("FIGURE unit_stride_cycles %0d", span(id));
+
+    // a few more unit-stride commands of both kinds
+    for (int i = 0; i < 6; i++) begin
+      void'(push_command(MODE_UNIT, 1'(i % 3 == 2), 2'($urandom()), random_address(8), '0,
+                         1 + int'($urandom_range(255))));
+    end
+    wait_idle(4000);
+  endtask
+
+  task automatic test_gather();
+    int first;
+    int last;
+    int total;
+    longint start;
+    longint finish;
+    set_channels(0, 1, 1, 6);
+    idx_gap_pct = 0;
+    cmd_gap_pct = 0;
+    total = 0;
+    first = command_count;
+    for (int i = 0; i < 64; i++) begin
+      void'(push_vector(32, 1'b1, 0, 0));
+      last = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(8), '0, 256);
+      total += 256;
+    end
+    wait_idle(20000);
+    finish = -1;
+    start = 64'h7fff_ffff_ffff_ffff;
+    for (int id = first; id <= last; id++) begin
+      if (cmd_last_request[id] > finish) begin
+        finish = cmd_last_request[id];
+      end
+      if (cmd_first_request[id] < start) begin
+        start = cmd_first_request[id];
+      end
+    end
+    $display("FIGURE gather_cycles %0d", finish - start + 1);
+    $display("FIGURE gather_elements %0d", total);
+    $display("gather: %0d elements in %0d cycles, %0.2f elements per cycle", total, finish - start + 1,
+             real'(total) / real'(finish - start + 1));
+  endtask
+
+  task automatic measure(string name, logic [1:0] size, logic [ADDR_W-1:0] base, int elements);
+    int id;
+    id = push_command(MODE_UNIT, 1'b0, size, base, '0, elements);
+    wait_idle(4000);
+    $display("FIGURE %s %0d", name, span(id));
+  endtask
+
+  task automatic test_narrow_unaligned();
+    set_channels(0, 0, 1, 4);
+    measure("narrow4_cycles", 2'd2, random_address(128), 256);
+    measure("narrow2_cycles", 2'd1, random_address(128), 256);
+    measure("narrow1_cycles", 2'd0, random_address(128), 256);
+    measure("offset64_cycles", 2'd3, random_address(128) + 64, 256);
+    measure("unaligned_cycles", 2'd3, random_address(128) + 3, 256);
+    measure("unaligned4_cycles", 2'd2, random_address(128) + 6, 256);
+
+    // unaligned strided and indexed elements
+    void'(push_command(MODE_STRIDED, 1'b0, 2'd3, random_address(1), 40'd13, 100));
+    void'(push_vector(32, 1'b1, 2, 4095));
+    void'(push_command(MODE_INDEXED, 1'b1, 2'd2, random_address(1), '0, 256));
+    wait_idle(4000);
+  endtask
+
+  task automatic test_strided_scatter();
+    logic [STRIDE_W-1:0] strides [8];
+    strides = '{40'd8, 40'd72, 40'd4096, 40'd24, -40'd8, -40'd136, -40'd4096, 40'd0};
+    set_channels(0, 2, 1, 8);
+    for (int c = 0; c < CHANNELS; c += 3) begin
+      channels.service_min[c] = 2;
+      channels.service_max[c] = 9;
+      channels.response_min[c] = 4;
+      channels.response_max[c] = 24;
+    end
+    for (int i = 0; i < 8; i++) begin
+      void'(push_command(MODE_STRIDED, 1'b0, 2'($urandom_range(3)), random_address(8), strides[i],
+                         64 + int'($urandom_range(192))));
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 6; i++) begin
+      // indices on a few banks, some repeated
+      void'(push_vector(32, 1'b1, 3, 7 + 8 * i));
+      void'(push_command(MODE_INDEXED, 1'b1, 2'd3, random_address(128), '0, 256));
+      void'(push_command(MODE_STRIDED, 1'(i % 2), 2'd3, random_address(8), strides[i], 128));
+    end
+    wait_idle(20000);
+  endtask
+
+  task automatic test_credits_tags();
+    set_channels(0, 0, 1, 3);
+
+    // credits: half the channels serve nothing
+    for (int c = 0; c < 8; c++) begin
+      channels.withhold[c] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    end
+    wait_cycles(400);
+    for (int c = 0; c < 8; c++) begin
+      if (channels.queued(c) != CHANNEL_CREDITS) begin
+        fail($sformatf("ch%0d holds %0d queued requests with credits withheld, expected %0d",
+                       c, channels.queued(c), CHANNEL_CREDITS));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      channels.withhold[c] = 1'b0;
+    end
+    wait_idle(4000);
+
+    // tags: every channel serves its queue but holds the responses
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels.hold[c] = 1'b1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    end
+    wait_cycles(400);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (outstanding_count[c] != TRACK_DEPTH) begin
+        fail($sformatf("ch%0d has %0d tags outstanding with responses held, expected %0d", c,
+                       outstanding_count[c], TRACK_DEPTH));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels.hold[c] = 1'b0;
+    end
+    wait_idle(4000);
+
+    // both at once on some channels, then recovery
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      channels.withhold[c] = 1'(c % 4 == 0);
+      channels.hold[c] = 1'(c % 4 == 2);
+    end
+    for (int i = 0; i < 4; i++) begin
+      void'(random_command(256, 30));
+    end
+    wait_cycles(300);
+    set_channels(0, 0, 1, 3);
+    wait_idle(6000);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_idle(2000);
+  endtask
+
+  task automatic test_index_stream();
+    int id;
+    set_channels(0, 0, 1, 4);
+
+    // fully buffered vector
+    void'(push_vector(32, 1'b1, 1, 0));
+    while (vector_plans.size() > 0 || idx_queue_data.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    $display("FIGURE index_buffered_cycles %0d", span(id));
+    if (span(id) > 20) begin
+      fail($sformatf("buffered indexed load took %0d cycles, so fewer than 16 indices per cycle reach the tiles", span(id)));
+    end
+
+    // vector still arriving at the port rate
+    void'(push_vector(32, 1'b1, 1, 0));
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    $display("FIGURE index_stream_cycles %0d", span(id));
+    if (span(id) > 48) begin
+      fail($sformatf("streaming indexed load took %0d cycles for 32 index words", span(id)));
+    end
+
+    // short vectors, a full vector without a last flag, a long vector
+    void'(push_vector(5, 1'b1, 0, 0));
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(8), '0, 256));
+    void'(push_vector(1, 1'b1, 0, 0));
+    void'(push_command(MODE_INDEXED, 1'b1, 2'd2, random_address(4), '0, 12));
+    void'(push_vector(32, 1'b0, 0, 0));
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd1, random_address(2), '0, 256));
+    void'(push_vector(32, 1'b1, 0, 0));
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd0, random_address(1), '0, 20));
+    wait_idle(4000);
+
+    // ten vectors and no command: eight slots fill and the port stops
+    for (int i = 0; i < 10; i++) begin
+      void'(push_vector(1 + int'($urandom_range(31)), 1'b1, 0, 0));
+    end
+    wait_cycles(400);
+    if (vectors_started - indexed_accepted != 8) begin
+      fail($sformatf("index port took %0d vectors with no indexed command, expected 8", vectors_started - indexed_accepted));
+    end
+    if (vi_idx_ready) begin
+      fail("vi_idx_ready high with eight vectors buffered");
+    end
+    for (int i = 0; i < 10; i++) begin
+      void'(push_command(MODE_INDEXED, 1'(i % 4 == 3), 2'($urandom()), random_address(8), '0,
+                         1 + int'($urandom_range(255))));
+    end
+    wait_idle(6000);
+  endtask
+
+  task automatic test_store_order();
+    logic [ADDR_W-1:0] base;
+    base = random_address(128);
+    set_channels(0, 3, 1, 10);
+    for (int c = 0; c < CHANNELS; c += 4) begin
+      channels.service_min[c] = 3;
+      channels.service_max[c] = 12;
+    end
+
+    // overlapping stores back to back, then loads of the same words
+    void'(push_command(MODE_UNIT, 1'b1, 2'd3, base, '0, 256));
+    void'(push_command(MODE_UNIT, 1'b1, 2'd3, base, '0, 256));
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, base, '0, 256));
+    void'(push_command(MODE_STRIDED, 1'b1, 2'd3, base + 8, '0, 24));
+    void'(push_command(MODE_STRIDED, 1'b0, 2'd3, base + 8, '0, 24));
+    void'(push_command(MODE_UNIT, 1'b1, 2'd2, base + 4, '0, 200));
+    void'(push_vector(32, 1'b1, 3, 7));
+    void'(push_command(MODE_INDEXED, 1'b1, 2'd3, base, '0, 256));
+    void'(push_vector(32, 1'b1, 3, 7));
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, 256));
+    void'(push_command(MODE_STRIDED, 1'b1, 2'd3, base + 2048, -40'd8, 256));
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, base + 1024, '0, 256));
+
+    // withhold credits in bursts while the commands run
+    for (int i = 0; i < 40; i++) begin
+      int c;
+      c = int'($urandom_range(15));
+      channels.withhold[c] = 1'b1;
+      wait_cycles(int'($urandom_range(20, 5)));
+      channels.withhold[c] = 1'b0;
+    end
+    wait_idle(20000);
+
+    // random mixes with many stores over a small pool of addresses
+    for (int i = 0; i < 24; i++) begin
+      void'(random_command(64, 50));
+    end
+    wait_idle(20000);
+  endtask
+
+  task automatic test_ring_update();
+    settings_t first;
+    settings_t second;
+    set_channels(0, 2, 1, 8);
+    traffic_max_elements = 64;
+    traffic_store_pct = 25;
+    traffic_on = 1'b1;
+
+    // first update in mixed traffic, shifts attempted while busy
+    first = random_settings();
+    first.load_busy = 4'd6;
+    first.store_busy = 4'd9;
+    ring_load(first);
+    wait_ring_loaded();
+    ring_junk = 1'b1;
+    ring_apply();
+    wait_update_done(2000);
+    ring_junk = 1'b0;
+    wait_cycles(600);
+
+    // second update: the shift returns the first image on ring_so
+    second = random_settings();
+    second.load_busy = 4'd2;
+    second.store_busy = 4'd3;
+    ring_load(second);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    wait_cycles(600);
+
+    // a core reset restores the reset settings, and an update alone
+    // applies the kept ring again
+    stop_traffic_and_drain(20000);
+    core_reset(core_reset_cycles);
+    wait_cycles(8);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_idle(2000);
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    ring_apply();
+    wait_update_done(2000);
+    wait_cycles(400);
+    stop_traffic_and_drain(20000);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_idle(2000);
+  endtask
+
+  // Stale responses and credits around a core reset. Credits in the first
+  // three edges after release must be ignored, which the withheld channels
+  // below would expose as a seventeenth request.
+  task automatic core_reset_with_stale(int length);
+    logic [CHANNELS-1:0] touched;
+    core_reset_assert();
+    touched = '0;
+    for (int i = 0; i < length; i++) begin
+      @(posedge clk);
+      if (i == 4) begin
+        void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+        void'(push_vector(4, 1'b1, 0, 0));
+      end
+      if (i % 5 == 1) begin
+        int c;
+        c = int'($urandom_range(15));
+        channels.inject_credit[c] = 1'b1;
+        channels.inject_response[c] = 1'b1;
+        channels.inject_tag[c] = TRACK_TAG_W'($urandom());
+        touched[c] = 1'b1;
+      end
+    end
+    #(period_ns * 0.41 * 1ns);
+    rst_n = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      int c;
+      c = int'($urandom_range(15));
+      if (i < 2) begin
+        channels.inject_credit[c] = 1'b1;
+        touched[c] = 1'b1;
+      end
+      if (!outstanding[c][0]) begin
+        channels.inject_response[c] = 1'b1;
+        channels.inject_tag[c] = '0;
+      end
+      @(posedge clk);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels.withhold[c] = touched[c];
+    end
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_cycles(150);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (touched[c] && channels.queued(c) != CHANNEL_CREDITS) begin
+        fail($sformatf("ch%0d queued %0d requests after reset, expected %0d", c, channels.queued(c), CHANNEL_CREDITS));
+      end
+      channels.withhold[c] = 1'b0;
+    end
+  endtask
+
+  task automatic test_reset_core();
+    set_channels(0, 2, 1, 8);
+    traffic_max_elements = 128;
+    traffic_store_pct = 25;
+    traffic_on = 1'b1;
+
+    // mid-traffic, at the minimum length
+    wait_cycles(300 + int'($urandom_range(200)));
+    traffic_on = 1'b0;
+    set_channels(0, 0, 0, 0);
+    core_reset_with_stale(core_reset_cycles);
+    wait_idle(4000);
+    set_channels(0, 2, 1, 8);
+    traffic_on = 1'b1;
+    wait_cycles(300);
+
+    // during an update that waits for idle: applied after release
+    ring_load(random_settings());
+    wait_ring_loaded();
+    traffic_max_elements = 256;
+    wait_cycles(100);
+    ring_apply();
+    repeat (2) @(posedge ring_clk);
+    traffic_on = 1'b0;
+    core_reset(core_reset_cycles);
+    wait_cycles(4);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_update_done(400);
+    wait_idle(4000);
+
+    // reset first, update tried in reset: it waits until ring_busy falls
+    traffic_on = 1'b1;
+    traffic_max_elements = 64;
+    wait_cycles(200);
+    core_reset_assert();
+    wait_cycles(6);
+    update_wanted = 1'b1;
+    core_reset_release(core_reset_cycles);
+    wait_update_done(400);
+    wait_cycles(300);
+    stop_traffic_and_drain(20000);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_idle(2000);
+  endtask
+
+  // Ring reset at a point of an update handshake given in ring cycles after
+  // the update edge plus a fraction of a core cycle.
+  task automatic ring_reset_in_update(int ring_delay, real phase);
+    ring_load(random_settings());
+    wait_ring_loaded();
+    ring_apply();
+    repeat (ring_delay) @(posedge ring_clk);
+    #(phase * 1ns);
+    ring_rst_n = 1'b0;
+    ring_early_shift = 1'b1;
+    ring_reset_release();
+    repeat (4) @(posedge ring_clk);
+    ring_early_shift = 1'b0;
+  endtask
+
+  task automatic test_reset_ring();
+    set_channels(0, 1, 1, 4);
+    traffic_max_elements = 64;
+    traffic_store_pct = 20;
+    traffic_on = 1'b1;
+
+    // ring reset alone in mid-traffic and mid-shift
+    wait_cycles(200);
+    ring_load(random_settings());
+    repeat (300) @(posedge ring_clk);
+    ring_reset_assert();
+    ring_plans.delete();
+    ring_bits.delete();
+    ring_reset_release();
+    wait_cycles(300);
+
+    // sweep the assertion point through the handshake with light traffic
+    traffic_max_elements = 8;
+    for (int point = 0; point < 7; point++) begin
+      ring_reset_in_update(point, 0.7 + 1.9 * point);
+      wait_cycles(100);
+      stop_traffic_and_drain(6000);
+      void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+      wait_idle(2000);
+      traffic_on = 1'b1;
+    end
+
+    // and while the update waits for a long command to finish
+    traffic_max_elements = 256;
+    wait_cycles(50);
+    ring_reset_in_update(3, 3.3);
+    stop_traffic_and_drain(6000);
+    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+    wait_idle(2000);
+  endtask
+
+  task automatic test_reset_both();
+    for (int round = 0; round < 2; round++) begin
+      set_channels(0, 3, 1, 10);
+      traffic_max_elements = 256;
+      traffic_store_pct = 30;
+      traffic_on = 1'b1;
+      ring_load(random_settings());
+      wait_cycles(200 + int'($urandom_range(1500)));
+      traffic_on = 1'b0;
+      core_reset_assert();
+      #(0.2 * 1ns);
+      ring_rst_n = 1'b0;
+      ring_plans.delete();
+      ring_bits.delete();
+      update_wanted = 1'b0;
+      fork
+        core_reset_release(core_reset_cycles);
+        ring_reset_release();
+      join
+
+      // fresh workload
+      set_channels(0, 1, 1, 6);
+      void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+      for (int i = 0; i < 12; i++) begin
+        void'(random_command(128, 25));
+      end
+      wait_idle(20000);
+    end
+
+    // the ring works again after its reset
+    traffic_max_elements = 64;
+    traffic_on = 1'b1;
+    ring_load(random_settings());
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    wait_cycles(300);
+    stop_traffic_and_drain(20000);
+  endtask
+
+  task automatic test_random();
+    int rounds;
+    rounds = 6;
+    traffic_on = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      int low;
+      int high;
+      low = int'($urandom_range(3));
+      high = low + int'($urandom_range(12));
+      set_channels(low, high, int'($urandom_range(2)), 2 + int'($urandom_range(20)));
+      cmd_gap_pct = int'($urandom_range(50));
+      idx_gap_pct = int'($urandom_range(50));
+      for (int i = 0; i < 16; i++) begin
+        void'(random_command(256, 30));
+        if (int'($urandom_range(9)) == 0) begin
+          int c;
+          c = int'($urandom_range(15));
+          channels.withhold[c] = 1'b1;
+          channels.hold[(c + 5) % CHANNELS] = 1'b1;
+          wait_cycles(int'($urandom_range(60)));
+          channels.withhold[c] = 1'b0;
+          channels.hold[(c + 5) % CHANNELS] = 1'b0;
+        end
+      end
+      if (round == 3) begin
+        wait_cycles(int'($urandom_range(300)));
+        core_reset(core_reset_cycles + int'($urandom_range(8)));
+      end
+      wait_idle(30000);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run control
+
+  initial begin
+    longint limit_cycles;
+
+    // bench state
+    cycle = 0;
+    ring_cycle = 0;
+    errors = 0;
+    core_edges = 0;
+    reset_edges = 0;
+    epoch = 0;
+    last_progress = 0;
+    command_count = 0;
+    vector_count = 0;
+    version_count = 0;
+    pending_version = -1;
+    pending_edges = 0;
+    pending_seen_busy = 1'b0;
+    orphan_version = -1;
+    orphan_cycle = 0;
+    updates_done = 0;
+    latency = -1;
+    stale_dropped = 0;
+    requests_seen = 0;
+    completions_seen = 0;
+    ring_model = '0;
+    ring_model_valid = 1'b0;
+    ring_edges = 0;
+    update_wanted = 1'b0;
+    ring_junk = 1'b0;
+    ring_early_shift = 1'b0;
+    ring_offered = 1'b0;
+    ring_low_before = 1'b0;
+    core_low_before = 1'b0;
+    cmd_gap_pct = 10;
+    idx_gap_pct = 10;
+    traffic_on = 1'b0;
+    traffic_max_elements = 64;
+    traffic_store_pct = 25;
+    clear_core_state();
+    reset_version = new_version(reset_settings());
+    allowed_versions = '0;
+    allowed_versions[reset_version] = 1'b1;
+
+    // inputs
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    vi_cmd_valid = 1'b0;
+    vi_cmd_data = '0;
+    vi_idx_valid = 1'b0;
+    vi_idx_last = 1'b0;
+    vi_idx_data = '0;
+    ring_si = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "unit_stride";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    core_reset_cycles = minimum_core_reset();
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    limit_cycles = 400000;
+    fork
+      begin
+        #(real'(limit_cycles) * period_ns * 1ns);
+        fail("watchdog: run did not finish");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      traffic();
+    join_none
+
+    // both resets at their minimum lengths from power-up
+    fork
+      core_reset_release(core_reset_cycles);
+      begin
+        repeat (5) @(posedge ring_clk);
+        #(1.1 * 1ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(2);
+
+    case (test_name)
+      "unit_stride": test_unit_stride();
+      "gather": test_gather();
+      "narrow_unaligned": test_narrow_unaligned();
+      "strided_scatter": test_strided_scatter();
+      "credits_tags": test_credits_tags();
+      "index_stream": test_index_stream();
+      "store_order": test_store_order();
+      "ring_update": test_ring_update();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    traffic_on = 1'b0;
+    wait_idle(30000);
+    check_epoch(1'b0);
+    if (requests_seen == 0) begin
+      fail("no request seen");
+    end
+    $display("%0d requests, %0d completions, %0d stale responses dropped, %0d updates, %0d cycles",
+             requests_seen, completions_seen, stale_dropped, updates_done, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
