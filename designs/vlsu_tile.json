@@ -79,7 +79,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=random +seed=7"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/vlsu_model.sv",

@@ -226,13 +226,11 @@ reset           effect
 ==============  ===============================================================
 ``rst_n``       Empties every queue, window and pipeline of the core side.
                 Credits return to 16 and all tags to the free lists. The
-                active settings return to their reset values. A ring update
-                whose request the core side had not yet acknowledged is
-                applied after the release, before any command is
-                dispatched. An update that was already being acknowledged
-                may or may not be applied again, so a ring controller that
-                needs its settings after a core reset issues
-                ``ring_update`` again. The ring contents are kept.
+                active settings return to their reset values, and an
+                update in progress is cancelled. The ring contents are
+                kept, so the ring controller restores its settings after a
+                core reset with ``ring_update`` alone, once ``ring_busy``
+                is low.
 ``ring_rst_n``  Clears the ring and its handshake. An update in progress is
                 either applied whole or not at all, and the active settings
                 are otherwise unchanged. Core traffic goes on.
@@ -244,7 +242,11 @@ three ``ring_clk`` cycles, so that the ring side sees it. ``ring_rst_n``
 must stay low for at least four ``ring_clk`` cycles. While a domain is in
 reset, none of its ports accepts a transfer: ``vi_cmd_ready`` and
 ``vi_idx_ready`` are low, ``ch_rsp_valid`` and ``ch_credit`` are ignored,
-and ``ring_busy`` is high. After ``rst_n`` rises, ``ch_rsp_valid`` and
+and ``ring_busy`` is high. The readies fall as ``rst_n`` falls, and
+``cp_valid`` and ``ch_req_valid`` are low from the fourth rising edge of
+``clk`` after it falls until the reset ends. ``ring_busy`` rises as
+``ring_rst_n`` falls, and from the fourth rising edge of ``ring_clk`` after
+``rst_n`` falls. After ``rst_n`` rises, ``ch_rsp_valid`` and
 ``ch_credit`` are honoured from the fourth rising edge of ``clk`` on. After
 ``ring_rst_n`` rises, ``ring_shift`` and ``ring_update`` are honoured from
 the fifth rising edge of ``ring_clk`` on, and only while ``ring_busy`` is

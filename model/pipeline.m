@@ -32,14 +32,13 @@ type
   end;
 
   -- ring contents and active settings; Zero is a cleared ring
-  setting_t: enum { ResetValue, Zero, ValueA, ValueB };
+  setting_t: enum { ResetValue, Zero, ValueA };
 
   -- lane input per tile: 0 nothing, 1..BANKS an element to bank b-1, BANKS+1 command finished
   lane_t: 0..BANKS+1;
   -- requester that wins the channel, TILES*ENTRIES for none
   winner_t: 0..TILES*ENTRIES;
-  dispatch_t: enum { NoCommand, LoadCommand, StoreCommand };
-  ring_action_t: enum { RingIdle, ShiftA, ShiftB, Update, ShiftAUpdate };
+  ring_action_t: enum { RingIdle, Shift, Update, ShiftUpdate };
 
 var
   -- tiles
@@ -62,6 +61,8 @@ var
   core_running: boolean;
   request_seen_1: boolean;
   request_seen: boolean;
+  pending_seen_1: boolean;
+  pending_seen: boolean;
   cfg_apply: boolean;
   update_ack: boolean;
 
@@ -72,10 +73,13 @@ var
   ring_data_released: boolean;
   ring_data: setting_t;
   update_request: boolean;
+  update_pending: boolean;
+  update_again: boolean;
   ack_seen_1: boolean;
   ack_seen: boolean;
   core_seen_1: boolean;
   core_seen: boolean;
+  core_seen_late: boolean;
 
   -- clocks and reset lengths
   core_edges: ratio_t;
@@ -99,8 +103,7 @@ function load_busy(s: setting_t): busy_t;
 begin
   switch s
     case ResetValue: return 4;
-    case ValueA: return 2;
-    case ValueB: return 1;
+    case ValueA: return 1;
   else
     return 0;
   end;
@@ -110,8 +113,7 @@ function store_busy(s: setting_t): busy_t;
 begin
   switch s
     case ResetValue: return 6;
-    case ValueA: return 3;
-    case ValueB: return 5;
+    case ValueA: return 2;
   else
     return 0;
   end;
@@ -135,12 +137,13 @@ end;
 
 function ring_busy(): boolean;
 begin
-  return ring_flags_reset() | !ring_data_released | update_request | ack_seen | !core_seen;
+  return ring_flags_reset() | !ring_data_released | update_pending | update_request
+         | ack_seen | !core_seen_late;
 end;
 
 function dispatch_hold(): boolean;
 begin
-  return (request_seen & !update_ack) | cfg_apply;
+  return (request_seen & !update_ack) | pending_seen | cfg_apply;
 end;
 
 function requester(t: tile_t; e: entry_t): winner_t;
@@ -158,16 +161,20 @@ begin
   return window[t][e].phase = AtArbiter & timer[window[t][e].bank] = 0;
 end;
 
+function any_eligible(): boolean;
+begin
+  return exists t: tile_t do exists e: entry_t do eligible(t, e) endexists endexists;
+end;
+
 -- Choices of one core edge that the design can make: the arbiter grants one
--- eligible requester unless credit or tags are short, and a lane writes only
--- into a slot that was free at the start of the cycle.
-function winner_allowed(winner: winner_t; stall: boolean): boolean;
+-- eligible requester, or none when a credit or a tag is short, and a lane
+-- writes only into a slot that was free at the start of the cycle.
+function winner_allowed(winner: winner_t): boolean;
 begin
   if winner = TILES*ENTRIES then
-    return stall | tags_out = TAGS
-           | !(exists t: tile_t do exists e: entry_t do eligible(t, e) endexists endexists);
+    return true;
   end;
-  return !stall & tags_out < TAGS
+  return tags_out < TAGS
          & exists t: tile_t do exists e: entry_t do
              requester(t, e) = winner & eligible(t, e)
            endexists endexists;
@@ -188,6 +195,21 @@ begin
   return core_edges + 1 >= CLOCK_RATIO
          & ((!ring_data_released & ring_data != Zero)
             | (!ring_busy() & !ring_flags_reset()));
+end;
+
+-- Time since each bank's last grant; once past both timing checks the ghost
+-- goes to one value.
+procedure advance_since_grant();
+begin
+  for bank: bank_t do
+    if since_grant[bank] < MAX_BUSY + 1 then
+      since_grant[bank] := since_grant[bank] + 1;
+    end;
+    if since_grant[bank] > last_busy[bank] & since_grant[bank] >= 3 then
+      since_grant[bank] := MAX_BUSY + 1;
+      last_busy[bank] := 0;
+    end;
+  end;
 end;
 
 procedure free_entry(t: tile_t; e: entry_t);
@@ -232,6 +254,8 @@ begin
   core_running := false;
   request_seen_1 := false;
   request_seen := false;
+  pending_seen_1 := false;
+  pending_seen := false;
 
   ring_reset := true;
   ring_sync := 0;
@@ -239,10 +263,13 @@ begin
   ring_data_released := false;
   ring_data := Zero;
   update_request := false;
+  update_pending := false;
+  update_again := false;
   ack_seen_1 := false;
   ack_seen := false;
   core_seen_1 := false;
   core_seen := false;
+  core_seen_late := false;
 
   core_edges := CLOCK_RATIO;
   ring_reset_edges := 0;
@@ -265,30 +292,34 @@ var was_released: boolean;
 begin
   was_released := core_sync = 2;
   clear_core();
+  advance_since_grant();
   request_seen := request_seen_1;
   request_seen_1 := update_request;
+  pending_seen := pending_seen_1;
+  pending_seen_1 := update_pending;
   if !core_reset & core_sync < 2 then
     core_sync := core_sync + 1;
   end;
   core_running := was_released;
-  if core_running & update_open then
-    apply_first := true;
-  end;
   if core_edges < CLOCK_RATIO then core_edges := core_edges + 1; end;
 end;
 
 
 -- core clock edge with the core running
 
-ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; stall: boolean;
-        tag_return: boolean; dispatch: dispatch_t do
+-- A dispatch starts the command in every tile, so lanes have nothing to write
+-- in that cycle.
+ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; tag_return: boolean;
+        dispatch: 0..2 do
   rule "core edge"
     core_running
-    & winner_allowed(winner, stall)
-    & lane_allowed(0, lane0) & lane_allowed(1, lane1)
+    & winner_allowed(winner)
     & (tag_return -> tags_out > 0)
-    & (dispatch != NoCommand ->
-         !dispatch_hold() & forall t: tile_t do !command_active[t] endforall)
+    & (dispatch = 0
+       -> lane_allowed(0, lane0) & lane_allowed(1, lane1))
+    & (dispatch != 0
+       -> lane0 = 0 & lane1 = 0 & !dispatch_hold()
+          & forall t: tile_t do !command_active[t] endforall)
   ==>
   var
     next_window: array [tile_t] of array [entry_t] of entry_r;
@@ -348,9 +379,9 @@ ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; stall: boolean;
     end;
 
     -- The tile held an entry back on its busy view, yet the bank was free
-    -- and the channel had no grant.
+    -- and the channel had nothing to grant.
     for bank: bank_t do
-      if held_back[bank] & timer[bank] = 0 & !granted_any & !stall & tags_out < TAGS then
+      if held_back[bank] & timer[bank] = 0 & !any_eligible() & tags_out < TAGS then
         error "bank left idle by the late busy view";
       end;
     end;
@@ -408,21 +439,19 @@ ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; stall: boolean;
       busy_view[bank] := busy_out[bank];
       busy_out[bank] := next_timer[bank] > FREE_OFFSET;
       timer[bank] := next_timer[bank];
-      if since_grant[bank] < MAX_BUSY + 1 then
-        since_grant[bank] := since_grant[bank] + 1;
-      end;
     end;
+    advance_since_grant();
     held_back := next_held;
 
     -- dispatch
-    if dispatch != NoCommand then
+    if dispatch != 0 then
       if apply_first then
         error "command dispatched ahead of a pending update";
       end;
       for t: tile_t do
         command_active[t] := true;
       end;
-      command_store := dispatch = StoreCommand;
+      command_store := dispatch = 2;
       command_setting := top_setting;
     end;
 
@@ -445,6 +474,8 @@ ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; stall: boolean;
     cfg_apply := apply_next;
     request_seen := request_seen_1;
     request_seen_1 := update_request;
+    pending_seen := pending_seen_1;
+    pending_seen_1 := update_pending;
 
     -- core reset distribution
     core_running := core_sync = 2;
@@ -470,39 +501,57 @@ ruleset action: ring_action_t do
   begin
     busy := ring_busy();
     flags_reset := ring_flags_reset();
-    shift := action = ShiftA | action = ShiftB | action = ShiftAUpdate;
-    update := action = Update | action = ShiftAUpdate;
+    shift := action = Shift | action = ShiftUpdate;
+    update := action = Update | action = ShiftUpdate;
 
     -- ring data
     if !ring_data_released then
       if ring_data != Zero then ring_changed := true; end;
       ring_data := Zero;
     elsif shift & !busy then
-      ring_data := (action = ShiftB ? ValueB : ValueA);
+      ring_data := ValueA;
       ring_changed := true;
     end;
     ring_data_released := ring_delay_released;
     ring_delay_released := !flags_reset;
 
-    -- update request
+    -- Update request. A core reset seen while an update is pending may have
+    -- undone the copy, so the request is raised again once the core runs and
+    -- its acknowledge has fallen. ring_busy takes the core's state one stage
+    -- later than this logic, so an update can only end with ring_busy falling.
     if flags_reset then
       update_request := false;
+      update_pending := false;
+      update_again := false;
     elsif update_request then
       update_request := !ack_seen;
+      if !core_seen then update_again := true; end;
     elsif update & !busy then
       update_request := true;
+      update_pending := true;
       update_open := true;
       update_data := ring_data;
       ring_changed := false;
+    elsif update_pending then
+      if !core_seen then
+        update_again := true;
+      elsif !ack_seen & update_again then
+        update_request := true;
+        update_again := false;
+      elsif !ack_seen then
+        update_pending := false;
+      end;
     end;
 
     -- synchronizers into the ring domain
     if flags_reset then
       ack_seen := false;
       ack_seen_1 := false;
+      core_seen_late := false;
       core_seen := false;
       core_seen_1 := false;
     else
+      core_seen_late := core_seen;
       ack_seen := ack_seen_1;
       ack_seen_1 := update_ack;
       core_seen := core_seen_1;
@@ -550,6 +599,7 @@ rule "core reset releases"
 ==>
 begin
   core_reset := false;
+  apply_first := update_open;
 end;
 
 rule "ring reset asserts"

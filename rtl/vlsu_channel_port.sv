@@ -74,15 +74,17 @@ module vlsu_channel_port
   // Outstanding bits are set from the request register, so a tag counts as
   // outstanding from the cycle its request is on the pins.
   logic [TRACK_DEPTH-1:0] outstanding;
+  logic [TRACK_TAG_W-1:0] placed_tag;
   logic response_hit;
   logic [TRACK_DEPTH-1:0] placed_bit;
   logic [TRACK_DEPTH-1:0] returned_bit;
 
+  assign placed_tag = ch_req_data[ADDR_W +: TRACK_TAG_W];
   assign response_hit = response_valid & outstanding[response_tag];
 
   always_comb begin
     placed_bit = '0;
-    placed_bit[ch_req_data[ADDR_W +: TRACK_TAG_W]] = ch_req_valid;
+    placed_bit[placed_tag] = ch_req_valid;
     returned_bit = '0;
     returned_bit[response_tag] = response_hit;
   end

@@ -1,7 +1,7 @@
 // Free list of the 32 tracking tags of one channel.
-// The lowest free tag is picked one cycle ahead and held in next_tag, so an
-// allocation costs the arbiter only the select between two precomputed picks.
-// A released tag can be picked again in the following cycle.
+// The tag for the next allocation is picked one cycle ahead and held in
+// next_tag, so an allocation costs the arbiter only a select between the kept
+// tag and a precomputed pick. A released tag can be allocated in the next cycle.
 module vlsu_channel_tags
   import vlsu_pkg::*;
 (
@@ -37,12 +37,12 @@ module vlsu_channel_tags
   logic [TRACK_TAG_W-1:0] next_tag;
   logic [TRACK_DEPTH-1:0] next_one_hot;
 
-  // picks with and without this cycle's allocation
+  // next tag with and without this cycle's allocation
   logic [TRACK_DEPTH-1:0] released;
   logic [TRACK_DEPTH-1:0] kept;
   logic [TRACK_DEPTH-1:0] taken;
-  logic [TRACK_DEPTH-1:0] kept_pick;
   logic [TRACK_DEPTH-1:0] taken_pick;
+  logic [TRACK_TAG_W-1:0] kept_tag;
 
   always_comb begin
     next_one_hot = '0;
@@ -51,9 +51,11 @@ module vlsu_channel_tags
     released[release_tag] = release_valid;
   end
 
+  // Without an allocation the held tag stays free and stays next, unless the
+  // list was empty and the released tag is the only one.
   assign kept = free | released;
+  assign kept_tag = tag_free ? next_tag : release_tag;
   assign taken = (free & ~next_one_hot) | released;
-  assign kept_pick = lowest(kept);
   assign taken_pick = lowest(taken);
 
   always_ff @(posedge clk) begin
@@ -67,8 +69,8 @@ module vlsu_channel_tags
       tag_free <= |taken;
     end else begin
       free <= kept;
-      next_tag <= encode(kept_pick);
-      tag_free <= |kept;
+      next_tag <= kept_tag;
+      tag_free <= tag_free | release_valid;
     end
   end
 

@@ -45,20 +45,21 @@ module vlsu_channels
   localparam int ENTRY_W = $bits(track_entry_t);
 
   // requester decode
-  tile_request_t request [REQUESTERS];
   logic [REQUESTERS*BANKS-1:0] request_bank;
   logic [REQUESTERS-1:0] request_store;
   logic [CHANNELS*REQUESTERS-1:0] request_hit;
   logic [REQUESTERS*PAYLOAD_W-1:0] payload;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
-    assign request[r] = tile_request_t'(req[r*TILE_REQ_W +: TILE_REQ_W]);
-    assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request[r].bank;
-    assign request_store[r] = cmd_info[request[r].cid*INFO_W + INFO_W - 1];
-    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request[r].cid, request[r].elem, request[r].addr};
+    tile_request_t request;
+
+    assign request = tile_request_t'(req[r*TILE_REQ_W +: TILE_REQ_W]);
+    assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request.bank;
+    assign request_store[r] = cmd_info[request.cid*INFO_W + INFO_W - 1];
+    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign request_hit[c*REQUESTERS + r] = req_valid[r] & (request[r].channel == 4'(c));
+      assign request_hit[c*REQUESTERS + r] = req_valid[r] & (request.channel == 4'(c));
     end
   end
 

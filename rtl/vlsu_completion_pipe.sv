@@ -48,13 +48,17 @@ module vlsu_completion_pipe
 
   // register stages
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [CHANNELS-1:0] valid_held;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid[s+1] <= '0;
+        valid_held <= '0;
       end else begin
-        valid[s+1] <= valid[s];
+        valid_held <= valid[s];
       end
     end
+
+    assign valid[s+1] = valid_held;
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_lane
       logic gated_clk;
@@ -79,12 +83,15 @@ module vlsu_completion_pipe
   assign cp_valid = valid[STAGES];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_lane
-    assign cp_store[c] = fields[STAGES][c].store;
-    assign cp_vreg[c*VREG_W +: VREG_W] = fields[STAGES][c].vreg;
-    assign cp_elem[c*ELEM_W +: ELEM_W] = fields[STAGES][c].elem;
-    assign cp_tag[c*TAG_W +: TAG_W] = fields[STAGES][c].tag;
-    assign cp_size[c*2 +: 2] = fields[STAGES][c].size;
-    assign cp_offset[c*3 +: 3] = fields[STAGES][c].offset;
+    completion_t completion;
+
+    assign completion = fields[STAGES][c];
+    assign cp_store[c] = completion.store;
+    assign cp_vreg[c*VREG_W +: VREG_W] = completion.vreg;
+    assign cp_elem[c*ELEM_W +: ELEM_W] = completion.elem;
+    assign cp_tag[c*TAG_W +: TAG_W] = completion.tag;
+    assign cp_size[c*2 +: 2] = completion.size;
+    assign cp_offset[c*3 +: 3] = completion.offset;
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // acknowledge comes back. On clk, a synchronized request holds dispatch until
 // the unit is idle, then cfg_apply pulses once, the tiles and the bank-timing
 // copy here take the ring's contents, and the acknowledge stays high until the
-// request falls. ring_busy covers the whole handshake and both resets.
+// request falls. ring_busy covers the whole handshake and both resets, and a
+// core reset cancels an update in progress.
 module vlsu_front_ring
   import vlsu_pkg::*;
 (
@@ -63,8 +64,10 @@ module vlsu_front_ring
 
   assign segment_so = segment[2*BUSY_W-1];
 
+  // A core reset, once the ring side sees it, cancels the update, so the
+  // settings after any core reset are the reset values.
   always_ff @(posedge ring_clk) begin
-    if (!ring_flag_rst_n) begin
+    if (!ring_flag_rst_n || !core_running) begin
       update_request <= 1'b0;
     end else if (update_request) begin
       update_request <= !ack_seen;
@@ -87,9 +90,9 @@ module vlsu_front_ring
     .sync_out(core_running)
   );
 
-  // The request synchronizer has no reset, so a request raised before or
-  // during a core reset is seen in the first cycle after release and is
-  // applied before any dispatch.
+  // The request falls within three ring_clk edges of a core reset, which the
+  // minimum core reset length covers, so no request is still seen here at
+  // the release.
   vlsu_sync u_request_sync (
     .clk     (clk),
     .rst_n   (1'b1),
@@ -101,9 +104,7 @@ module vlsu_front_ring
   assign apply_next = request_seen && !update_ack && !cfg_apply && !applied && tiles_idle && tags_idle;
 
   // The acknowledge rises one cycle after the copy, when a tile that
-  // registers cfg_apply has copied too. A core reset in either cycle cancels
-  // the acknowledge with the copy, so the request stays up and is applied
-  // again after the release.
+  // registers cfg_apply has copied too.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cfg_apply <= 1'b0;

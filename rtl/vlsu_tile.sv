@@ -65,14 +65,12 @@ module vlsu_tile
   logic accept;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_load;
-  logic [LANES-1:0] lane_start;
-  logic [LANES-1:0] lane_indexed;
-  logic [LANES-1:0] lane_step_long;
-  logic [LANES-1:0] lane_step_add;
-  logic [LANES-1:0] lane_step_subtract;
+  logic lane_from_origin;
+  logic [LANES-1:0] lane_add_stride;
+  logic [LANES-1:0] lane_subtract_stride;
   logic [ADDR_W-1:0] lane_origin;
+  logic [LANES-1:0][ADDR_W-1:0] lane_operand;
   logic [STRIDE_W-1:0] lane_stride;
-  logic [LANES-1:0][IDX_W+2:0] lane_index;
   logic [LANES-1:0][ADDR_W-1:0] lane_addr;
   logic [LANES-1:0][3:0] lane_channel;
   logic [LANES-1:0][2:0] lane_bank;
@@ -132,14 +130,12 @@ module vlsu_tile
     .accept            (accept),
     .lane_valid        (lane_valid),
     .lane_load         (lane_load),
-    .lane_start        (lane_start),
-    .lane_indexed      (lane_indexed),
-    .lane_step_long    (lane_step_long),
-    .lane_step_add     (lane_step_add),
-    .lane_step_subtract(lane_step_subtract),
+    .lane_from_origin  (lane_from_origin),
+    .lane_add_stride   (lane_add_stride),
+    .lane_subtract_stride(lane_subtract_stride),
     .lane_origin       (lane_origin),
+    .lane_operand      (lane_operand),
     .lane_stride       (lane_stride),
-    .lane_index        (lane_index),
     .group_number      (group_number),
     .group_slot        (group_slot),
     .index_count       (index_count),
@@ -168,21 +164,17 @@ module vlsu_tile
 
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    vlsu_tile_lane #(
-      .LANE(l)
-    ) u_lane (
-      .clk          (clk),
-      .scan_en      (scan_en),
-      .load         (lane_load[l]),
-      .start        (lane_start[l]),
-      .indexed      (lane_indexed[l]),
-      .step_long    (lane_step_long[l]),
-      .step_add     (lane_step_add[l]),
-      .step_subtract(lane_step_subtract[l]),
-      .origin       (lane_origin),
-      .stride       (lane_stride),
-      .scaled_index (lane_index[l]),
-      .addr         (lane_addr[l])
+    vlsu_tile_lane u_lane (
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .load           (lane_load[l]),
+      .from_origin    (lane_from_origin),
+      .add_stride     (lane_add_stride[l]),
+      .subtract_stride(lane_subtract_stride[l]),
+      .origin         (lane_origin),
+      .operand        (lane_operand[l]),
+      .stride         (lane_stride),
+      .addr           (lane_addr[l])
     );
   end
 

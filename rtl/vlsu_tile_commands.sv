@@ -32,14 +32,12 @@ module vlsu_tile_commands
   input  logic accept,
   output logic [LANES-1:0] lane_valid,
   output logic [LANES-1:0] lane_load,
-  output logic [LANES-1:0] lane_start,
-  output logic [LANES-1:0] lane_indexed,
-  output logic [LANES-1:0] lane_step_long,
-  output logic [LANES-1:0] lane_step_add,
-  output logic [LANES-1:0] lane_step_subtract,
+  output logic lane_from_origin,
+  output logic [LANES-1:0] lane_add_stride,
+  output logic [LANES-1:0] lane_subtract_stride,
   output logic [ADDR_W-1:0] lane_origin,
+  output logic [LANES-1:0][ADDR_W-1:0] lane_operand,
   output logic [STRIDE_W-1:0] lane_stride,
-  output logic [LANES-1:0][IDX_W+2:0] lane_index,
   output logic [4:0] group_number,
   output logic group_slot,
 
@@ -67,6 +65,9 @@ module vlsu_tile_commands
   logic first_in_block;
   logic second_in_block;
   logic [5:0] setup_count;
+  logic [2:0][STRIDE_W-1:0] tile_stride;
+  logic [ADDR_W-1:0] strided_offset;
+  logic [ADDR_W-1:0] setup_offset;
 
   logic write_slot;
   logic form_slot;
@@ -76,6 +77,7 @@ module vlsu_tile_commands
   logic [1:0] slot_formed;
   logic [1:0][5:0] slot_remaining;
   logic [1:0][ADDR_W-1:0] slot_base;
+  logic [1:0][ADDR_W-1:0] slot_offset;
   logic [1:0][STRIDE_W-1:0] slot_stride;
   logic [1:0][1:0] slot_size;
   logic [1:0] slot_indexed;
@@ -86,11 +88,6 @@ module vlsu_tile_commands
   logic form_indexed;
   logic [STRIDE_W-1:0] form_stride;
   logic [1:0] form_size;
-  logic [1:0] tile_high;
-  logic [1:0] tile_low;
-  logic tile_low_negative;
-  logic [ADDR_W-1:0] tile_high_stride;
-  logic [ADDR_W-1:0] tile_low_stride;
   logic [2:0] group_size;
   logic [LANES-1:0] next_valid;
   logic index_half;
@@ -107,10 +104,13 @@ module vlsu_tile_commands
   logic group_load_clk;
   logic form_slot_q;
   logic [4:0] form_number_q;
-  logic [LANES-1:0] form_start_q;
-  logic [LANES-1:0] form_indexed_q;
+  logic form_start;
+  logic form_from_origin_q;
   logic [ADDR_W-1:0] form_origin_q;
-  logic [LANES-1:0][IDX_W+2:0] form_index_q;
+  logic [STRIDE_W-1:0] form_stride_q;
+  logic [LANES-1:0][ADDR_W-1:0] form_operand_q;
+  logic [LANES-1:0] form_add_q;
+  logic [LANES-1:0] form_subtract_q;
   logic lane_group_enable;
   logic lane_group_clk;
 
@@ -136,10 +136,29 @@ module vlsu_tile_commands
   assign second_in_block = cmd_last[3:0] >= {tile_id, 1'b1};
   assign setup_count = {1'b0, cmd_last[7:4], 1'b0} + 6'(first_in_block) + 6'(second_in_block);
 
+  // 2*tile_id strides, the distance from the base to the tile's element 0.
+  // The sum is taken from the command stride before the mode select, which
+  // keeps the select off the carry chain.
+  assign tile_stride[0] = tile_id[0] ? cmd_stride << 1 : '0;
+  assign tile_stride[1] = tile_id[1] ? cmd_stride << 2 : '0;
+  assign tile_stride[2] = tile_id[2] ? cmd_stride << 3 : '0;
+  assign strided_offset = tile_stride[0] + tile_stride[1] + tile_stride[2];
+
+  always_comb begin
+    if (setup_indexed) begin
+      setup_offset = '0;
+    end else if (cmd_mode == MODE_STRIDED) begin
+      setup_offset = strided_offset;
+    end else begin
+      setup_offset = ADDR_W'({tile_id, 1'b0}) << cmd_size;
+    end
+  end
+
   // slots
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic gated_clk;
     logic [ADDR_W-1:0] base;
+    logic [ADDR_W-1:0] offset;
     logic [STRIDE_W-1:0] stride;
     logic [1:0] size;
     logic indexed;
@@ -156,6 +175,7 @@ module vlsu_tile_commands
 
     always_ff @(posedge gated_clk) begin
       base <= cmd_base;
+      offset <= setup_offset;
       stride <= setup_stride;
       size <= cmd_size;
       indexed <= setup_indexed;
@@ -163,6 +183,7 @@ module vlsu_tile_commands
     end
 
     assign slot_base[s] = base;
+    assign slot_offset[s] = offset;
     assign slot_stride[s] = stride;
     assign slot_size[s] = size;
     assign slot_indexed[s] = indexed;
@@ -218,72 +239,8 @@ module vlsu_tile_commands
     assign index_half = 1'b0;
   end
 
-  // Origin, base plus 2*tile_id strides. The multiple is split into 0, 8 or
-  // 16 strides and 0, 2 or 4 strides added or taken away, so the origin is a
-  // sum of three terms.
   assign form_stride = slot_stride[form_slot];
   assign form_size = slot_size[form_slot];
-
-  always_comb begin
-    case (tile_id)
-      3'd1: begin
-        tile_high = 2'd0;
-        tile_low = 2'd1;
-        tile_low_negative = 1'b0;
-      end
-      3'd2: begin
-        tile_high = 2'd0;
-        tile_low = 2'd2;
-        tile_low_negative = 1'b0;
-      end
-      3'd3: begin
-        tile_high = 2'd1;
-        tile_low = 2'd1;
-        tile_low_negative = 1'b1;
-      end
-      3'd4: begin
-        tile_high = 2'd1;
-        tile_low = 2'd0;
-        tile_low_negative = 1'b0;
-      end
-      3'd5: begin
-        tile_high = 2'd1;
-        tile_low = 2'd1;
-        tile_low_negative = 1'b0;
-      end
-      3'd6: begin
-        tile_high = 2'd2;
-        tile_low = 2'd2;
-        tile_low_negative = 1'b1;
-      end
-      3'd7: begin
-        tile_high = 2'd2;
-        tile_low = 2'd1;
-        tile_low_negative = 1'b1;
-      end
-      default: begin
-        tile_high = 2'd0;
-        tile_low = 2'd0;
-        tile_low_negative = 1'b0;
-      end
-    endcase
-  end
-
-  always_comb begin
-    case (tile_high)
-      2'd1: tile_high_stride = form_stride << 3;
-      2'd2: tile_high_stride = form_stride << 4;
-      default: tile_high_stride = '0;
-    endcase
-    case (tile_low)
-      2'd1: tile_low_stride = form_stride << 1;
-      2'd2: tile_low_stride = form_stride << 2;
-      default: tile_low_stride = '0;
-    endcase
-    if (tile_low_negative) begin
-      tile_low_stride = ~tile_low_stride;
-    end
-  end
 
   // group register
   always_ff @(posedge clk) begin
@@ -306,19 +263,56 @@ module vlsu_tile_commands
   always_ff @(posedge group_load_clk) begin
     form_slot_q <= form_slot;
     form_number_q <= next_number[4:0];
-    form_start_q <= {LANES{(next_number == '0) && !form_indexed}};
-    form_indexed_q <= {LANES{form_indexed}};
-    form_origin_q <= slot_base[form_slot] + tile_high_stride + tile_low_stride + ADDR_W'(tile_low_negative);
+    form_from_origin_q <= form_start || form_indexed;
+    form_origin_q <= slot_base[form_slot] + slot_offset[form_slot];
+    form_stride_q <= form_stride;
   end
 
+  // Operands of every lane, prepared for the move into the lanes. A step
+  // starts from the lane's element now ahead of the group, LANES elements back.
+  assign form_start = (next_number == '0) && !form_indexed;
   assign index_words = {index_next, index_head};
 
-  for (genvar l = 0; l < LANES; l++) begin : g_index
+  for (genvar l = 0; l < LANES; l++) begin : g_operand
+    localparam logic OFFSET_SIXTEEN = l >= 2;
+    localparam logic OFFSET_ONE = (l % 2) == 1;
+    localparam logic STEP_PARITY = ((LANES + l) % 2) == 1;
+
     logic gate_enable;
     logic gated_clk;
-    logic [IDX_W+2:0] index;
+    logic odd;
+    logic [ADDR_W-1:0] operand;
+    logic add_stride;
+    logic subtract_stride;
+    logic [ADDR_W-1:0] operand_q;
+    logic add_q;
+    logic subtract_q;
 
-    assign gate_enable = load && form_indexed && next_valid[l];
+    assign odd = next_number[0] ^ STEP_PARITY;
+
+    // first element of lane l is 16*(l>>1) + (l&1) strides past the origin
+    always_comb begin
+      add_stride = 1'b0;
+      subtract_stride = 1'b0;
+      if (form_indexed) begin
+        operand = ADDR_W'(index_words[2'(index_half) + 2'(l)]) << form_size;
+      end else if (form_start) begin
+        if (OFFSET_SIXTEEN) begin
+          operand = form_stride << 4;
+          add_stride = OFFSET_ONE;
+        end else begin
+          operand = OFFSET_ONE ? form_stride : '0;
+        end
+      end else if (odd) begin
+        operand = ODD_LONG ? form_stride << 5 : form_stride << 4;
+        subtract_stride = ODD_SUBTRACT;
+      end else begin
+        operand = EVEN_LONG ? form_stride << 5 : form_stride << 4;
+        add_stride = EVEN_ADD;
+      end
+    end
+
+    assign gate_enable = load && next_valid[l];
 
     vlsu_clock_gate u_gate (
       .clk        (clk),
@@ -328,29 +322,24 @@ module vlsu_tile_commands
     );
 
     always_ff @(posedge gated_clk) begin
-      index <= (IDX_W+3)'(index_words[2'(index_half) + 2'(l)]) << form_size;
+      operand_q <= operand;
+      add_q <= add_stride;
+      subtract_q <= subtract_stride;
     end
 
-    assign form_index_q[l] = index;
-  end
-
-  // lane controls, one copy of the group flags for every lane
-  assign lane_start = form_start_q;
-  assign lane_indexed = form_indexed_q;
-  assign lane_origin = form_origin_q;
-  assign lane_stride = slot_stride[form_slot_q];
-  assign lane_index = form_index_q;
-
-  // The step starts from the lane's element now in the lanes.
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic odd;
-
+    assign form_operand_q[l] = operand_q;
+    assign form_add_q[l] = add_q;
+    assign form_subtract_q[l] = subtract_q;
     assign lane_load[l] = accept && group_valid[l];
-    assign odd = group_number[0] ^ (l % 2 == 1);
-    assign lane_step_long[l] = odd ? ODD_LONG : EVEN_LONG;
-    assign lane_step_add[l] = !odd && EVEN_ADD;
-    assign lane_step_subtract[l] = odd && ODD_SUBTRACT;
   end
+
+  // lane controls
+  assign lane_from_origin = form_from_origin_q;
+  assign lane_origin = form_origin_q;
+  assign lane_operand = form_operand_q;
+  assign lane_add_stride = form_add_q;
+  assign lane_subtract_stride = form_subtract_q;
+  assign lane_stride = form_stride_q;
 
   // lane group
   always_ff @(posedge clk) begin

@@ -43,6 +43,7 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] granting;
   logic [ENTRIES-1:0] issue_port;
   logic [ENTRIES-1:0][ADDR_W-1:0] entry_addr;
+  logic [ENTRIES-1:0][CHANNELS-1:0] entry_channel_select;
   logic [ENTRIES-1:0][3:0] entry_channel;
   logic [ENTRIES-1:0][BANKS-1:0] entry_bank_select;
   logic [ENTRIES-1:0][2:0] entry_bank;
@@ -54,6 +55,7 @@ module vlsu_tile_window
   logic [LANES-1:0] lane_room;
   logic [ENTRIES-1:0] write;
   logic [LANES-1:0][4:0] lane_number;
+  logic [LANES-1:0][CHANNELS-1:0] lane_channel_select;
   logic [LANES-1:0][BANKS-1:0] lane_bank_select;
   logic [ENTRIES-1:0] granted;
 
@@ -84,6 +86,7 @@ module vlsu_tile_window
 
     assign lane_room[l] = !lane_valid[l] || (|lane_free);
     assign lane_number[l] = group_number + 5'(l);
+    assign lane_channel_select[l] = CHANNELS'(1) << lane_channel[l];
     assign lane_bank_select[l] = BANKS'(1) << lane_bank[l];
   end
 
@@ -105,7 +108,7 @@ module vlsu_tile_window
 
     logic gated_clk;
     logic [ADDR_W-1:0] addr;
-    logic [3:0] channel;
+    logic [CHANNELS-1:0] channel_select;
     logic [BANKS-1:0] bank_select;
     logic [4:0] number;
     logic slot;
@@ -119,15 +122,26 @@ module vlsu_tile_window
 
     always_ff @(posedge gated_clk) begin
       addr <= lane_addr[LANE];
-      channel <= lane_channel[LANE];
+      channel_select <= lane_channel_select[LANE];
       bank_select <= lane_bank_select[LANE];
       number <= lane_number[LANE];
       slot <= group_slot;
     end
 
     assign entry_addr[i] = addr;
-    assign entry_channel[i] = channel;
+    assign entry_channel_select[i] = channel_select;
     assign entry_bank_select[i] = bank_select;
+
+    // binary channel and bank
+    for (genvar k = 0; k < 4; k++) begin : g_channel_bit
+      logic [CHANNELS-1:0] bit_set;
+
+      for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+        assign bit_set[c] = channel_select[c] && c[k];
+      end
+
+      assign entry_channel[i][k] = |bit_set;
+    end
 
     for (genvar k = 0; k < 3; k++) begin : g_bank_bit
       logic [BANKS-1:0] bit_set;
@@ -195,7 +209,18 @@ module vlsu_tile_window
   assign ready = valid & ~issued & ~granting;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
-    assign bank_free[i] = !(|(bank_busy[entry_channel[i]*BANKS +: BANKS] & entry_bank_select[i]));
+    logic [BANKS-1:0] busy_row;
+
+    always_comb begin
+      busy_row = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (entry_channel_select[i][c]) begin
+          busy_row = busy_row | bank_busy[c*BANKS +: BANKS];
+        end
+      end
+    end
+
+    assign bank_free[i] = !(|(busy_row & entry_bank_select[i]));
     assign candidate[i] = ready[i] && bank_free[i];
 
     for (genvar j = 0; j < ENTRIES; j++) begin : g_same

@@ -28,3 +28,6 @@ name = "vlsu_tile"
 lef = "build/vlsu_tile/abstract/vlsu_tile.lef"
 gds = "build/vlsu_tile/results/asap7/vlsu_tile/base/6_final.gds"
 lib = { slow = "build/vlsu_tile/abstract/vlsu_tile_slow.lib", fast = "build/vlsu_tile/abstract/vlsu_tile_fast.lib" }
+
+[power]
+workload = "test=gather"

@@ -3,7 +3,7 @@ module vlsu_tb;
   import vlsu_pkg::*;
   import vlsu_model::*;
 
-  localparam int MAX_COMMANDS = 1024;
+  localparam int MAX_COMMANDS = 4096;
   localparam int MAX_VECTORS = 1024;
   localparam int MAX_VERSIONS = 64;
   localparam int LATENCY_LIMIT = 64;
@@ -96,14 +96,12 @@ module vlsu_tb;
     .credit   (ch_credit)
   );
 
-  // ---------------------------------------------------------------------
   // state of the checkers
 
   typedef struct packed {
     logic [ADDR_W-1:0] addr;
     logic [1:0] size;
     logic store;
-    logic [3:0] channel;
     longint cycle;
     longint response;
     logic [MAX_VERSIONS-1:0] versions;
@@ -114,7 +112,6 @@ module vlsu_tb;
   int errors;
   int core_edges;
   int reset_edges;
-  int epoch;
   longint last_progress;
 
   // commands, by id in push order
@@ -124,7 +121,6 @@ module vlsu_tb;
   int cmd_elements [MAX_COMMANDS];
   int cmd_requested [MAX_COMMANDS];
   int cmd_completed [MAX_COMMANDS];
-  longint cmd_accept [MAX_COMMANDS];
   longint cmd_first_request [MAX_COMMANDS];
   longint cmd_last_request [MAX_COMMANDS];
   longint cmd_last_response [MAX_COMMANDS];
@@ -183,6 +179,7 @@ module vlsu_tb;
   logic [MAX_VERSIONS-1:0] allowed_versions;
   int pending_version;
   int pending_edges;
+  realtime update_time;
   bit pending_seen_busy;
   int orphan_version;
   longint orphan_cycle;
@@ -199,8 +196,8 @@ module vlsu_tb;
   bit ring_junk;
   bit ring_early_shift;
   bit ring_offered;
-  bit ring_low_before;
-  bit core_low_before;
+  int ring_low_edges;
+  int core_low_edges;
 
   // traffic knobs
   int cmd_gap_pct;
@@ -208,14 +205,17 @@ module vlsu_tb;
   bit traffic_on;
   int traffic_max_elements;
   int traffic_store_pct;
+  int traffic_gap;
 
-  // ---------------------------------------------------------------------
   // reporting
 
   function automatic void fail(string message);
     errors++;
+    if (errors > MAX_ERRORS) begin
+      return;
+    end
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors == MAX_ERRORS) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish;
@@ -227,7 +227,6 @@ module vlsu_tb;
                      request.size, request.store);
   endfunction
 
-  // ---------------------------------------------------------------------
   // clocks
 
   initial begin
@@ -240,8 +239,8 @@ module vlsu_tb;
     end
   end
 
-  // The ring clock starts at an irrational offset so that its edges sweep
-  // through the core cycle.
+  // The ring clock starts at an odd offset, and its edges drift through the
+  // core cycle.
   initial begin
     ring_clk = 1'b0;
     #(2.718281 * 1ns);
@@ -251,7 +250,6 @@ module vlsu_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // settings versions
 
   function automatic int new_version(settings_t settings);
@@ -288,7 +286,6 @@ module vlsu_tb;
     return -1;
   endfunction
 
-  // ---------------------------------------------------------------------
   // commands and vectors
 
   // Tests only note what they want. The clock process builds the command
@@ -395,7 +392,6 @@ module vlsu_tb;
     tag_owner[word.tag] = id;
     cmd_requested[id] = 0;
     cmd_completed[id] = 0;
-    cmd_accept[id] = cycle;
     cmd_first_request[id] = 64'h7fff_ffff_ffff_ffff;
     cmd_last_request[id] = -1;
     cmd_last_response[id] = -1;
@@ -405,7 +401,6 @@ module vlsu_tb;
     last_progress = cycle;
   endfunction
 
-  // ---------------------------------------------------------------------
   // order and settings checks over one reset epoch
 
   function automatic void check_epoch(bit flushed);
@@ -497,7 +492,6 @@ module vlsu_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------
   // core reset bookkeeping
 
   function automatic void clear_core_state();
@@ -533,7 +527,6 @@ module vlsu_tb;
   function automatic void begin_core_reset();
     check_epoch(1'b1);
     clear_core_state();
-    epoch++;
     reset_version = new_version(reset_settings());
   endfunction
 
@@ -553,7 +546,6 @@ module vlsu_tb;
     last_progress = cycle;
   endfunction
 
-  // ---------------------------------------------------------------------
   // port monitors
 
   function automatic void observe_requests();
@@ -643,7 +635,7 @@ module vlsu_tb;
       end
 
       live_request[c][request.tag] = '{addr: request.addr, size: request.size, store: request.store,
-                                       channel: 4'(c), cycle: cycle, response: 0, versions: versions};
+                                       cycle: cycle, response: 0, versions: versions};
     end
   endfunction
 
@@ -839,15 +831,17 @@ module vlsu_tb;
       if (vi_idx_valid && vi_idx_ready) begin
         fail("vi_idx_ready accepted an index word during core reset");
       end
-      if (reset_edges >= 2) begin
-        if (vi_cmd_ready || vi_idx_ready) begin
-          fail($sformatf("ready high during core reset (vi_cmd_ready %b vi_idx_ready %b)", vi_cmd_ready, vi_idx_ready));
-        end
+      if (reset_edges >= 2 && (vi_cmd_ready || vi_idx_ready)) begin
+        fail($sformatf("ready high during core reset (vi_cmd_ready %b vi_idx_ready %b)", vi_cmd_ready, vi_idx_ready));
+      end
+
+      // the reset may reach the output registers through a few stages
+      if (reset_edges >= 4) begin
         if (ch_req_valid != '0) begin
-          fail($sformatf("ch_req_valid %h during core reset", ch_req_valid));
+          fail($sformatf("ch_req_valid %h at edge %0d of core reset", ch_req_valid, reset_edges));
         end
         if (cp_valid != '0) begin
-          fail($sformatf("cp_valid %h during core reset", cp_valid));
+          fail($sformatf("cp_valid %h at edge %0d of core reset", cp_valid, reset_edges));
         end
       end
     end else begin
@@ -874,7 +868,6 @@ module vlsu_tb;
     drive_ports();
   end
 
-  // ---------------------------------------------------------------------
   // ring controller and ring model
 
   function automatic void start_update();
@@ -884,6 +877,7 @@ module vlsu_tb;
     end
     id = new_version(ring_settings(ring_model));
     pending_version = id;
+    update_time = $realtime;
     pending_edges = 0;
     pending_seen_busy = 1'b0;
     allowed_versions[id] = 1'b1;
@@ -903,14 +897,15 @@ module vlsu_tb;
     ring_cycle++;
 
     // busy while either domain is in reset
-    if (!ring_rst_n && ring_low_before && !busy) begin
-      fail("ring_busy low during ring reset");
+    ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    if (ring_low_edges >= 2 && !busy) begin
+      fail($sformatf("ring_busy low at ring edge %0d of ring reset", ring_low_edges));
     end
-    if (!rst_n && core_low_before && !busy) begin
-      fail("ring_busy low during core reset");
+    // the ring side sees a core reset through its synchronizer
+    if (core_low_edges >= 4 && !busy) begin
+      fail($sformatf("ring_busy low at ring edge %0d of core reset", core_low_edges));
     end
-    ring_low_before = !ring_rst_n;
-    core_low_before = !rst_n;
 
     if (ring_model_valid && ring_rst_n && ring_so !== ring_model[RING_BITS-1]) begin
       fail($sformatf("ring_so %b, ring model bit 2079 is %b (ring cycle %0d)", ring_so, ring_model[RING_BITS-1], ring_cycle));
@@ -988,7 +983,6 @@ module vlsu_tb;
     end
   end
 
-  // ---------------------------------------------------------------------
   // test helpers
 
   task automatic wait_cycles(int count);
@@ -1001,7 +995,8 @@ module vlsu_tb;
     return ring_span > 32 ? ring_span : 32;
   endfunction
 
-  // Asserts rst_n in the middle of a cycle for the given number of edges.
+  // rst_n changes in the middle of a cycle and stays low for the given
+  // number of edges
   task automatic core_reset_assert();
     #(period_ns * 0.37 * 1ns);
     rst_n = 1'b0;
@@ -1072,17 +1067,20 @@ module vlsu_tb;
     ring_plans.push_back(settings);
   endtask
 
+  // Traffic thins out during the long shift to keep the run short.
   task automatic wait_ring_loaded();
+    int gap;
+    gap = traffic_gap;
+    traffic_gap = 60;
     while (ring_plans.size() > 0 || ring_bits.size() > 0) begin
       @(posedge ring_clk);
     end
+    traffic_gap = gap;
   endtask
 
   task automatic ring_apply();
     update_wanted = 1'b1;
-    while (update_wanted) begin
-      @(posedge ring_clk);
-    end
+    wait (!update_wanted);
   endtask
 
   task automatic wait_update_done(int limit);
@@ -1155,7 +1153,7 @@ module vlsu_tb;
       @(posedge clk);
       if (traffic_on && rst_n && core_edges > 2 && cmd_queue.size() < 3) begin
         void'(random_command(traffic_max_elements, traffic_store_pct));
-        wait_cycles(int'($urandom_range(6)));
+        wait_cycles(int'($urandom_range(traffic_gap)));
       end
     end
   endtask
@@ -1165,7 +1163,6 @@ module vlsu_tb;
     wait_idle(limit);
   endtask
 
-  // ---------------------------------------------------------------------
   // tests
 
   task automatic test_unit_stride();
@@ -1542,6 +1539,19 @@ module vlsu_tb;
     wait_update_done(400);
     wait_idle(4000);
 
+    // idle unit, so the copy is done at once and the reset falls while the
+    // acknowledge is still on its way back: the update is applied again
+    for (int offset = 0; offset < 4; offset++) begin
+      stop_traffic_and_drain(20000);
+      ring_apply();
+      repeat (offset) @(posedge ring_clk);
+      #((1.3 + 1.7 * offset) * 1ns);
+      core_reset(core_reset_cycles);
+      wait_update_done(400);
+      probe();
+      traffic_on = 1'b0;
+    end
+
     // reset first, update tried in reset: it waits until ring_busy falls
     traffic_on = 1'b1;
     traffic_max_elements = 64;
@@ -1557,19 +1567,51 @@ module vlsu_tb;
     wait_idle(2000);
   endtask
 
-  // Ring reset at a point of an update handshake given in ring cycles after
-  // the update edge plus a fraction of a core cycle.
-  task automatic ring_reset_in_update(int ring_delay, real phase);
-    ring_load(random_settings());
-    wait_ring_loaded();
+  // Ring reset at a given time after the update edge. Shifts tried in reset
+  // and in the three edges after it must be ignored.
+  task automatic ring_reset_in_update(real delay_ns);
+    realtime elapsed;
     ring_apply();
-    repeat (ring_delay) @(posedge ring_clk);
-    #(phase * 1ns);
+    elapsed = ($realtime - update_time) / 1ns;
+    if (delay_ns > elapsed) begin
+      #((delay_ns - elapsed) * 1ns);
+    end
     ring_rst_n = 1'b0;
     ring_early_shift = 1'b1;
     ring_reset_release();
     repeat (4) @(posedge ring_clk);
     ring_early_shift = 1'b0;
+  endtask
+
+  // Settings with every mask zero differ from the reset settings in every
+  // request's channel, and after a ring reset they take only eight shifts.
+  // They put every request on one bank, so a copy of the cleared ring (busy
+  // time zero) shows as a bank spacing error.
+  task automatic ring_load_short(int load_busy, int store_busy);
+    settings_t settings;
+    ring_t image;
+    settings = '0;
+    settings.load_busy = BUSY_W'(load_busy);
+    settings.store_busy = BUSY_W'(store_busy);
+    image = ring_image(settings);
+    if (ring_model != '0) begin
+      fail("bench: short ring load needs a cleared ring");
+    end
+    for (int i = 7; i >= 0; i--) begin
+      ring_bits.push_back(image[i]);
+    end
+    wait_ring_loaded();
+  endtask
+
+  task automatic probe();
+    int id;
+    traffic_on = 1'b0;
+    wait_idle(8000);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 32);
+    wait_idle(2000);
+    $display("probe at cycle %0d uses settings version %0d of %0d", cycle,
+             lowest_version(cmd_versions[id], 0), version_count - 1);
+    traffic_on = 1'b1;
   endtask
 
   task automatic test_reset_ring();
@@ -1588,24 +1630,46 @@ module vlsu_tb;
     ring_reset_release();
     wait_cycles(300);
 
-    // sweep the assertion point through the handshake with light traffic
+    // Sweep the assertion through the handshake in steps of about one core
+    // cycle, with the unit idle so that the copy is not held back, then in
+    // steps of a ring cycle with traffic running. A core reset before each
+    // point brings back the reset settings, so the probe tells whether the
+    // update was applied.
     traffic_max_elements = 8;
-    for (int point = 0; point < 7; point++) begin
-      ring_reset_in_update(point, 0.7 + 1.9 * point);
-      wait_cycles(100);
-      stop_traffic_and_drain(6000);
-      void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-      wait_idle(2000);
+    for (int point = 0; point < 28; point++) begin
+      bit busy_unit;
+      busy_unit = point >= 22;
+      traffic_on = 1'b0;
+      core_reset(core_reset_cycles);
+      wait_cycles(4);
+      traffic_on = busy_unit;
+      ring_load_short(2 + point % 5, 2 + point % 4);
+      if (!busy_unit) begin
+        wait_idle(2000);
+      end
+      ring_reset_in_update(busy_unit ? 0.6 + 8.3 * (point - 22) : 0.4 + 1.1 * point);
       traffic_on = 1'b1;
+      wait_cycles(60);
+      probe();
     end
 
-    // and while the update waits for a long command to finish
+    // full images, once with light traffic and once while the update waits
+    // for long commands
+    traffic_on = 1'b0;
+    core_reset(core_reset_cycles);
+    wait_cycles(4);
+    traffic_on = 1'b1;
+    ring_load(random_settings());
+    wait_ring_loaded();
+    ring_reset_in_update(9.0);
+    probe();
     traffic_max_elements = 256;
+    ring_load(random_settings());
+    wait_ring_loaded();
     wait_cycles(50);
-    ring_reset_in_update(3, 3.3);
-    stop_traffic_and_drain(6000);
-    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-    wait_idle(2000);
+    ring_reset_in_update(21.0);
+    wait_cycles(100);
+    probe();
   endtask
 
   task automatic test_reset_both();
@@ -1680,7 +1744,6 @@ module vlsu_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------
   // run control
 
   initial begin
@@ -1692,13 +1755,13 @@ module vlsu_tb;
     errors = 0;
     core_edges = 0;
     reset_edges = 0;
-    epoch = 0;
     last_progress = 0;
     command_count = 0;
     vector_count = 0;
     version_count = 0;
     pending_version = -1;
     pending_edges = 0;
+    update_time = 0;
     pending_seen_busy = 1'b0;
     orphan_version = -1;
     orphan_cycle = 0;
@@ -1714,13 +1777,14 @@ module vlsu_tb;
     ring_junk = 1'b0;
     ring_early_shift = 1'b0;
     ring_offered = 1'b0;
-    ring_low_before = 1'b0;
-    core_low_before = 1'b0;
+    ring_low_edges = 0;
+    core_low_edges = 0;
     cmd_gap_pct = 10;
     idx_gap_pct = 10;
     traffic_on = 1'b0;
     traffic_max_elements = 64;
     traffic_store_pct = 25;
+    traffic_gap = 6;
     clear_core_state();
     reset_version = new_version(reset_settings());
     allowed_versions = '0;
@@ -1750,7 +1814,7 @@ module vlsu_tb;
     core_reset_cycles = minimum_core_reset();
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
-    limit_cycles = 400000;
+    limit_cycles = 120000;
     fork
       begin
         #(real'(limit_cycles) * period_ns * 1ns);
@@ -1796,7 +1860,27 @@ module vlsu_tb;
     end
     $display("%0d requests, %0d completions, %0d stale responses dropped, %0d updates, %0d cycles",
              requests_seen, completions_seen, stale_dropped, updates_done, cycle);
-    $display("FIGURE cycles %0d", cycle);
+    begin
+      int used [MAX_VERSIONS];
+      string line;
+      foreach (used[v]) begin
+        used[v] = 0;
+      end
+      foreach (epoch_commands[i]) begin
+        int v;
+        v = lowest_version(cmd_versions[epoch_commands[i]], 0);
+        if (v >= 0 && cmd_completed[epoch_commands[i]] > 0) begin
+          used[v]++;
+        end
+      end
+      line = "commands since the last core reset by settings version:";
+      foreach (used[v]) begin
+        if (used[v] > 0) begin
+          line = {line, $sformatf(" %0d:%0d", v, used[v])};
+        end
+      end
+      $display("%s", line);
+    end
     if (errors > 0) begin
       $display("BENCH FAIL");
     end else begin

@@ -40,11 +40,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# Outline 104.76 x 52.38 um (2:1), core inset 1.08 um on every side. The
-# synthesized cells (2,381 um2 at LANES = 4) grow by about 25% with scan,
-# repair and the clock tree to 2,976 um2, which is 58% of the 5,153 um2 core.
-export DIE_AREA = 0 0 104.76 52.38
-export CORE_AREA = 1.08 1.08 103.68 51.30
+# Outline 109.08 x 54.54 um (2:1), core inset 1.08 um on every side. The
+# synthesized cells (2,592 um2 at LANES = 4) grow by about 25% with scan,
+# repair and the clock tree to 3,240 um2, which is 57.9% of the 5,600 um2 core.
+export DIE_AREA = 0 0 109.08 54.54
+export CORE_AREA = 1.08 1.08 108.00 53.46
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl

@@ -34,7 +34,7 @@ proc place_pin_row {names edge layer offset pitch} {
       east  { set location [list $die_width $position]; set size {0.192 0.024} }
     }
     place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size $size -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
   return $position

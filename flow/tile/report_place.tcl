@@ -24,9 +24,10 @@ report_checks -path_delay max -scenes slow -group_path_count 20 \
   -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $out/place_worst_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $out/place_hold_paths.rpt
 
-# Failing endpoints with their logic depth, counted as combinational cell outputs on the data path
-set summary [open $out/place_failing_paths.txt w]
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+# Endpoints within 100 ps of failing, with their logic depth counted as
+# combinational cell outputs on the data path
+set summary [open $out/place_critical_paths.txt w]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 100 -sort_by_slack] {
   set levels 0
   set start ""
   foreach pin [lreverse [[$path_end path] pins]] {

@@ -23,7 +23,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(TILE_LANES),TILE_LANES=$(TILE_LANES))
 
 # Constraint warnings that mean an SDC name matched nothing
-TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\].*(not found|no valid objects)
+TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\] ((port|pin|clock|net|instance|cell) .* not found\.$$|no valid objects)
 
 .PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 

@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = vlsu
 export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_ROOT
 TOP_FLOW := $(PROJECT_ROOT)/flow/top
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -53,6 +54,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 
 # placement
@@ -61,4 +63,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 0
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl

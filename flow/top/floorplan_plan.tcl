@@ -8,6 +8,34 @@ proc master_size {name} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Tile index from its tile_id pins, which the RTL ties to constants
+proc tile_index {name} {
+  set index 0
+  foreach bit {0 1 2} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm "tile_id\[$bit\]"]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 821 "floorplan: $name tile_id\[$bit\] is unconnected"
+    }
+    set value ""
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT"} continue
+      set master_name [[[$driver getInst] getMaster] getName]
+      if {[string match TIEHI* $master_name]} { set value 1 }
+      if {[string match TIELO* $master_name]} { set value 0 }
+    }
+    if {$value eq ""} {
+      if {[$net getSigType] eq "POWER"} { set value 1 }
+      if {[$net getSigType] eq "GROUND"} { set value 0 }
+    }
+    if {$value eq ""} {
+      utl::error FLW 822 "floorplan: $name tile_id\[$bit\] is not tied to a constant"
+    }
+    set index [expr {$index | ($value << $bit)}]
+  }
+  return $index
+}
+
 proc snap {value grid} {
   return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
 }
