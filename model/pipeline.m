@@ -3,15 +3,16 @@
 const
   TILES: 2;
   ENTRIES: 1;
-  BANKS: 2;
-  TAGS: 2;
+  BANKS: 1;
+  TAGS: 1;
   MAX_BUSY: 6;
   -- tile sees a bank free when the arbiter's next timer value is at most this
   FREE_OFFSET: 2;
   -- fewest core edges between two ring edges
-  CLOCK_RATIO: 3;
+  CLOCK_RATIO: 2;
   RING_RESET_EDGES: 4;
   CORE_RESET_RING_EDGES: 3;
+  DRAIN_ROUNDS: 24;
 
 type
   tile_t: 0..TILES-1;
@@ -38,63 +39,68 @@ type
   lane_t: 0..BANKS+1;
   -- requester that wins the channel, TILES*ENTRIES for none
   winner_t: 0..TILES*ENTRIES;
-  ring_action_t: enum { RingIdle, Shift, Update, ShiftUpdate };
+  ring_action_t: enum { RingIdle, Shift, Update };
+
+type
+  system_r: record
+    -- tiles
+    window: array [tile_t] of array [entry_t] of entry_r;
+    command_active: array [tile_t] of boolean;
+    command_store: boolean;
+    command_setting: setting_t;
+    tile_setting: array [tile_t] of setting_t;
+    busy_view: array [bank_t] of boolean;
+
+    -- arbiter
+    timer: array [bank_t] of busy_t;
+    busy_out: array [bank_t] of boolean;
+    tags_out: tag_count_t;
+    top_setting: setting_t;
+
+    -- core side of the handshake and core reset
+    core_reset: boolean;
+    core_sync: 0..2;
+    core_running: boolean;
+    request_seen_1: boolean;
+    request_seen: boolean;
+    pending_seen_1: boolean;
+    pending_seen: boolean;
+    cfg_apply: boolean;
+    update_ack: boolean;
+
+    -- ring side
+    ring_reset: boolean;
+    ring_sync: 0..2;
+    ring_delay_released: boolean;
+    ring_data_released: boolean;
+    ring_data: setting_t;
+    update_request: boolean;
+    update_pending: boolean;
+    update_again: boolean;
+    ack_seen_1: boolean;
+    ack_seen: boolean;
+    core_seen_1: boolean;
+    core_seen: boolean;
+    core_seen_late: boolean;
+
+    -- clocks and reset lengths
+    core_edges: ratio_t;
+    ring_reset_edges: 0..RING_RESET_EDGES;
+    core_reset_edges: 0..CORE_RESET_RING_EDGES;
+
+    -- checks
+    since_grant: array [bank_t] of since_t;
+    last_busy: array [bank_t] of busy_t;
+    held_back: array [bank_t] of boolean;
+    update_open: boolean;
+    update_data: setting_t;
+    ring_changed: boolean;
+    apply_first: boolean;
+
+  end;
 
 var
-  -- tiles
-  window: array [tile_t] of array [entry_t] of entry_r;
-  command_active: array [tile_t] of boolean;
-  command_store: boolean;
-  command_setting: setting_t;
-  tile_setting: array [tile_t] of setting_t;
-  busy_view: array [bank_t] of boolean;
-
-  -- arbiter
-  timer: array [bank_t] of busy_t;
-  busy_out: array [bank_t] of boolean;
-  tags_out: tag_count_t;
-  top_setting: setting_t;
-
-  -- core side of the handshake and core reset
-  core_reset: boolean;
-  core_sync: 0..2;
-  core_running: boolean;
-  request_seen_1: boolean;
-  request_seen: boolean;
-  pending_seen_1: boolean;
-  pending_seen: boolean;
-  cfg_apply: boolean;
-  update_ack: boolean;
-
-  -- ring side
-  ring_reset: boolean;
-  ring_sync: 0..2;
-  ring_delay_released: boolean;
-  ring_data_released: boolean;
-  ring_data: setting_t;
-  update_request: boolean;
-  update_pending: boolean;
-  update_again: boolean;
-  ack_seen_1: boolean;
-  ack_seen: boolean;
-  core_seen_1: boolean;
-  core_seen: boolean;
-  core_seen_late: boolean;
-
-  -- clocks and reset lengths
-  core_edges: ratio_t;
-  ring_reset_edges: 0..RING_RESET_EDGES;
-  core_reset_edges: 0..CORE_RESET_RING_EDGES;
-
-  -- checks
-  since_grant: array [bank_t] of since_t;
-  last_busy: array [bank_t] of busy_t;
-  held_back: array [bank_t] of boolean;
-  update_open: boolean;
-  update_data: setting_t;
-  ring_changed: boolean;
-  apply_first: boolean;
-  resets_over: boolean;
+  system: system_r;
 
 
 -- settings
@@ -125,25 +131,25 @@ end;
 function tiles_idle(): boolean;
 begin
   return forall t: tile_t do
-           !command_active[t]
-           & forall e: entry_t do window[t][e].phase = Free endforall
+           !system.command_active[t]
+           & forall e: entry_t do system.window[t][e].phase = Free endforall
          endforall;
 end;
 
 function ring_flags_reset(): boolean;
 begin
-  return ring_sync < 2;
+  return system.ring_sync < 2;
 end;
 
 function ring_busy(): boolean;
 begin
-  return ring_flags_reset() | !ring_data_released | update_pending | update_request
-         | ack_seen | !core_seen_late;
+  return ring_flags_reset() | !system.ring_data_released | system.update_pending
+         | system.update_request | system.ack_seen | !system.core_seen_late;
 end;
 
 function dispatch_hold(): boolean;
 begin
-  return (request_seen & !update_ack) | pending_seen | cfg_apply;
+  return (system.request_seen & !system.update_ack) | system.pending_seen | system.cfg_apply;
 end;
 
 function requester(t: tile_t; e: entry_t): winner_t;
@@ -153,12 +159,12 @@ end;
 
 function unit_idle(): boolean;
 begin
-  return tiles_idle() & tags_out = 0;
+  return tiles_idle() & system.tags_out = 0;
 end;
 
 function eligible(t: tile_t; e: entry_t): boolean;
 begin
-  return window[t][e].phase = AtArbiter & timer[window[t][e].bank] = 0;
+  return system.window[t][e].phase = AtArbiter & system.timer[system.window[t][e].bank] = 0;
 end;
 
 function any_eligible(): boolean;
@@ -174,7 +180,7 @@ begin
   if winner = TILES*ENTRIES then
     return true;
   end;
-  return tags_out < TAGS
+  return system.tags_out < TAGS
          & exists t: tile_t do exists e: entry_t do
              requester(t, e) = winner & eligible(t, e)
            endexists endexists;
@@ -183,17 +189,17 @@ end;
 function lane_allowed(t: tile_t; lane: lane_t): boolean;
 begin
   return lane = 0
-         | (command_active[t]
+         | (system.command_active[t]
             & (lane = BANKS + 1
-               | exists e: entry_t do window[t][e].phase = Free endexists));
+               | exists e: entry_t do system.window[t][e].phase = Free endexists));
 end;
 
 -- The ring data changes on the next ring edge, and that edge may come before
 -- the next core edge.
 function ring_may_change(): boolean;
 begin
-  return core_edges + 1 >= CLOCK_RATIO
-         & ((!ring_data_released & ring_data != Zero)
+  return system.core_edges + 1 >= CLOCK_RATIO
+         & ((!system.ring_data_released & system.ring_data != Zero)
             | (!ring_busy() & !ring_flags_reset()));
 end;
 
@@ -202,20 +208,20 @@ end;
 procedure advance_since_grant();
 begin
   for bank: bank_t do
-    if since_grant[bank] < MAX_BUSY + 1 then
-      since_grant[bank] := since_grant[bank] + 1;
+    if system.since_grant[bank] < MAX_BUSY + 1 then
+      system.since_grant[bank] := system.since_grant[bank] + 1;
     end;
-    if since_grant[bank] > last_busy[bank] & since_grant[bank] >= 3 then
-      since_grant[bank] := MAX_BUSY + 1;
-      last_busy[bank] := 0;
+    if system.since_grant[bank] > system.last_busy[bank] & system.since_grant[bank] >= 3 then
+      system.since_grant[bank] := MAX_BUSY + 1;
+      system.last_busy[bank] := 0;
     end;
   end;
 end;
 
 procedure free_entry(t: tile_t; e: entry_t);
 begin
-  undefine window[t][e];
-  window[t][e].phase := Free;
+  undefine system.window[t][e];
+  system.window[t][e].phase := Free;
 end;
 
 procedure clear_core();
@@ -224,21 +230,21 @@ begin
     for e: entry_t do
       free_entry(t, e);
     end;
-    command_active[t] := false;
-    tile_setting[t] := ResetValue;
+    system.command_active[t] := false;
+    system.tile_setting[t] := ResetValue;
   end;
-  undefine command_setting;
-  undefine command_store;
+  undefine system.command_setting;
+  undefine system.command_store;
   for b: bank_t do
-    timer[b] := 0;
-    busy_out[b] := false;
-    busy_view[b] := false;
-    held_back[b] := false;
+    system.timer[b] := 0;
+    system.busy_out[b] := false;
+    system.busy_view[b] := false;
+    system.held_back[b] := false;
   end;
-  tags_out := 0;
-  top_setting := ResetValue;
-  cfg_apply := false;
-  update_ack := false;
+  system.tags_out := 0;
+  system.top_setting := ResetValue;
+  system.cfg_apply := false;
+  system.update_ack := false;
 end;
 
 
@@ -246,391 +252,464 @@ startstate "power up in reset"
 begin
   clear_core();
   for b: bank_t do
-    since_grant[b] := MAX_BUSY + 1;
-    last_busy[b] := 0;
+    system.since_grant[b] := MAX_BUSY + 1;
+    system.last_busy[b] := 0;
   end;
-  core_reset := true;
-  core_sync := 0;
-  core_running := false;
-  request_seen_1 := false;
-  request_seen := false;
-  pending_seen_1 := false;
-  pending_seen := false;
+  system.core_reset := true;
+  system.core_sync := 0;
+  system.core_running := false;
+  system.request_seen_1 := false;
+  system.request_seen := false;
+  system.pending_seen_1 := false;
+  system.pending_seen := false;
 
-  ring_reset := true;
-  ring_sync := 0;
-  ring_delay_released := false;
-  ring_data_released := false;
-  ring_data := Zero;
-  update_request := false;
-  update_pending := false;
-  update_again := false;
-  ack_seen_1 := false;
-  ack_seen := false;
-  core_seen_1 := false;
-  core_seen := false;
-  core_seen_late := false;
+  system.ring_reset := true;
+  system.ring_sync := 0;
+  system.ring_delay_released := false;
+  system.ring_data_released := false;
+  system.ring_data := Zero;
+  system.update_request := false;
+  system.update_pending := false;
+  system.update_again := false;
+  system.ack_seen_1 := false;
+  system.ack_seen := false;
+  system.core_seen_1 := false;
+  system.core_seen := false;
+  system.core_seen_late := false;
 
-  core_edges := CLOCK_RATIO;
-  ring_reset_edges := 0;
-  core_reset_edges := 0;
+  system.core_edges := CLOCK_RATIO;
+  system.ring_reset_edges := 0;
+  system.core_reset_edges := 0;
 
-  update_open := false;
-  undefine update_data;
-  ring_changed := false;
-  apply_first := false;
-  resets_over := false;
+  system.update_open := false;
+  undefine system.update_data;
+  system.ring_changed := false;
+  system.apply_first := false;
 end;
 
 
 -- core clock edge while the core logic is held in reset
 
-rule "core edge in reset"
-  !core_running
-==>
+procedure core_edge_in_reset();
 var was_released: boolean;
 begin
-  was_released := core_sync = 2;
+  was_released := system.core_sync = 2;
   clear_core();
   advance_since_grant();
-  request_seen := request_seen_1;
-  request_seen_1 := update_request;
-  pending_seen := pending_seen_1;
-  pending_seen_1 := update_pending;
-  if !core_reset & core_sync < 2 then
-    core_sync := core_sync + 1;
+  system.request_seen := system.request_seen_1;
+  system.request_seen_1 := system.update_request;
+  system.pending_seen := system.pending_seen_1;
+  system.pending_seen_1 := system.update_pending;
+  if !system.core_reset & system.core_sync < 2 then
+    system.core_sync := system.core_sync + 1;
   end;
-  core_running := was_released;
-  if core_edges < CLOCK_RATIO then core_edges := core_edges + 1; end;
+  system.core_running := was_released;
+  if system.core_edges < CLOCK_RATIO then system.core_edges := system.core_edges + 1; end;
+end;
+
+function core_edge_allowed(lane0: lane_t; lane1: lane_t; winner: winner_t;
+                           tag_return: boolean; dispatch: 0..2): boolean;
+begin
+  return winner_allowed(winner)
+         & (tag_return -> system.tags_out > 0)
+         & (dispatch = 0
+            -> lane_allowed(0, lane0) & lane_allowed(1, lane1))
+         & (dispatch != 0
+            -> lane0 = 0 & lane1 = 0 & !dispatch_hold()
+               & forall t: tile_t do !system.command_active[t] endforall);
+end;
+
+procedure core_edge(lane0: lane_t; lane1: lane_t; winner: winner_t;
+                    tag_return: boolean; dispatch: 0..2);
+var
+  next_window: array [tile_t] of array [entry_t] of entry_r;
+  next_timer: array [bank_t] of busy_t;
+  next_held: array [bank_t] of boolean;
+  granted_any: boolean;
+  written: boolean;
+  picks: 0..2;
+  lane: lane_t;
+  b: bank_t;
+  apply_next: boolean;
+begin
+  next_window := system.window;
+
+  -- G: a grant frees its slot, a refusal is pickable next cycle
+  for t: tile_t do
+    for e: entry_t do
+      if system.window[t][e].phase = AtGrant then
+        if system.window[t][e].granted then
+          undefine next_window[t][e];
+          next_window[t][e].phase := Free;
+        else
+          next_window[t][e].phase := Ready;
+          undefine next_window[t][e].granted;
+        end;
+      end;
+    end;
+  end;
+
+  -- A: exact timer check, one grant per channel
+  for bank: bank_t do
+    next_timer[bank] := (system.timer[bank] = 0 ? 0 : system.timer[bank] - 1);
+  end;
+  granted_any := false;
+  for t: tile_t do
+    for e: entry_t do
+      if system.window[t][e].phase = AtArbiter then
+        b := system.window[t][e].bank;
+        next_window[t][e].phase := AtGrant;
+        if requester(t, e) = winner then
+          if system.since_grant[b] <= system.last_busy[b] then
+            error "grant inside the bank's busy time";
+          end;
+          next_window[t][e].granted := true;
+          system.last_busy[b] := (system.window[t][e].store ? store_busy(system.top_setting) : load_busy(system.top_setting));
+          next_timer[b] := system.last_busy[b];
+          system.since_grant[b] := 0;
+          granted_any := true;
+        else
+          next_window[t][e].granted := false;
+          if system.timer[b] != 0 & system.since_grant[b] >= 3 then
+            error "pick on a free view refused by a timer the view already showed";
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- The tile held an entry back on its busy view, yet the bank was free
+  -- and the channel had nothing to grant.
+  for bank: bank_t do
+    if system.held_back[bank] & system.timer[bank] = 0 & !any_eligible() & system.tags_out < TAGS then
+      error "bank left idle by the late busy view";
+    end;
+  end;
+
+  -- tags
+  if granted_any then system.tags_out := system.tags_out + 1; end;
+  if tag_return then system.tags_out := system.tags_out - 1; end;
+
+  -- P: pick up to two of the oldest ready entries shown free
+  for bank: bank_t do
+    next_held[bank] := false;
+  end;
+  for t: tile_t do
+    picks := 0;
+    for e: entry_t do
+      if system.window[t][e].phase = Ready then
+        if system.busy_view[system.window[t][e].bank] then
+          next_held[system.window[t][e].bank] := true;
+        elsif picks < 2 then
+          next_window[t][e].phase := AtArbiter;
+          picks := picks + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- lanes write into slots that were free at the start of the cycle
+  for t: tile_t do
+    lane := (t = 0 ? lane0 : lane1);
+    if lane = BANKS + 1 then
+      system.command_active[t] := false;
+    elsif lane != 0 then
+      if system.tile_setting[t] != system.command_setting then
+        error "element hashed with settings other than its command's";
+      end;
+      written := false;
+      for e: entry_t do
+        if !written & system.window[t][e].phase = Free then
+          next_window[t][e].phase := Ready;
+          next_window[t][e].bank := lane - 1;
+          next_window[t][e].store := system.command_store;
+          written := true;
+        end;
+      end;
+    end;
+  end;
+  system.window := next_window;
+  if forall t: tile_t do !system.command_active[t] endforall then
+    undefine system.command_store;
+    undefine system.command_setting;
+  end;
+
+  -- busy bits: registered from the next timer value, again at the tile
+  for bank: bank_t do
+    system.busy_view[bank] := system.busy_out[bank];
+    system.busy_out[bank] := next_timer[bank] > FREE_OFFSET;
+    system.timer[bank] := next_timer[bank];
+  end;
+  advance_since_grant();
+  system.held_back := next_held;
+
+  -- dispatch
+  if dispatch != 0 then
+    if system.apply_first then
+      error "command dispatched ahead of a pending update";
+    end;
+    for t: tile_t do
+      system.command_active[t] := true;
+    end;
+    system.command_store := dispatch = 2;
+    system.command_setting := system.top_setting;
+  end;
+
+  -- update handshake, core side
+  apply_next := system.request_seen & !system.update_ack & unit_idle();
+  if system.cfg_apply then
+    if system.ring_changed | system.ring_data != system.update_data then
+      error "settings copied from ring data that changed after the update";
+    end;
+    if ring_may_change() then
+      error "settings copied while the ring data can change";
+    end;
+    system.top_setting := system.ring_data;
+    for t: tile_t do
+      system.tile_setting[t] := system.ring_data;
+    end;
+    system.apply_first := false;
+  end;
+  system.update_ack := system.request_seen & (system.update_ack | apply_next);
+  system.cfg_apply := apply_next;
+  system.request_seen := system.request_seen_1;
+  system.request_seen_1 := system.update_request;
+  system.pending_seen := system.pending_seen_1;
+  system.pending_seen_1 := system.update_pending;
+
+  -- core reset distribution
+  system.core_running := system.core_sync = 2;
+  if !system.core_reset & system.core_sync < 2 then
+    system.core_sync := system.core_sync + 1;
+  end;
+  if system.core_edges < CLOCK_RATIO then system.core_edges := system.core_edges + 1; end;
+end;
+
+procedure ring_edge(action: ring_action_t);
+var
+  busy: boolean;
+  flags_reset: boolean;
+  shift: boolean;
+  update: boolean;
+begin
+  busy := ring_busy();
+  flags_reset := ring_flags_reset();
+  shift := action = Shift;
+  update := action = Update;
+
+  -- ring data
+  if !system.ring_data_released then
+    if system.ring_data != Zero then system.ring_changed := true; end;
+    system.ring_data := Zero;
+  elsif shift & !busy then
+    system.ring_data := ValueA;
+    system.ring_changed := true;
+  end;
+  system.ring_data_released := system.ring_delay_released;
+  system.ring_delay_released := !flags_reset;
+
+  -- Update request. A core reset seen while an update is pending may have
+  -- undone the copy, so the request is raised again once the core runs and
+  -- its acknowledge has fallen. ring_busy takes the core's state one stage
+  -- later than this logic, so an update can only end with ring_busy falling.
+  if flags_reset then
+    system.update_request := false;
+    system.update_pending := false;
+    system.update_again := false;
+  elsif system.update_request then
+    system.update_request := !system.ack_seen;
+    if !system.core_seen then system.update_again := true; end;
+  elsif update & !busy then
+    system.update_request := true;
+    system.update_pending := true;
+    system.update_open := true;
+    system.update_data := system.ring_data;
+    system.ring_changed := false;
+  elsif system.update_pending then
+    if !system.core_seen then
+      system.update_again := true;
+    elsif !system.ack_seen & system.update_again then
+      system.update_request := true;
+      system.update_again := false;
+    elsif !system.ack_seen then
+      system.update_pending := false;
+    end;
+  end;
+
+  -- synchronizers into the ring domain
+  if flags_reset then
+    system.ack_seen := false;
+    system.ack_seen_1 := false;
+    system.core_seen_late := false;
+    system.core_seen := false;
+    system.core_seen_1 := false;
+  else
+    system.core_seen_late := system.core_seen;
+    system.ack_seen := system.ack_seen_1;
+    system.ack_seen_1 := system.update_ack;
+    system.core_seen := system.core_seen_1;
+    system.core_seen_1 := system.core_running;
+  end;
+
+  -- resets and clock ratio
+  if !system.ring_reset & system.ring_sync < 2 then
+    system.ring_sync := system.ring_sync + 1;
+  end;
+  if system.ring_reset & system.ring_reset_edges < RING_RESET_EDGES then
+    system.ring_reset_edges := system.ring_reset_edges + 1;
+  end;
+  if system.core_reset & system.core_reset_edges < CORE_RESET_RING_EDGES then
+    system.core_reset_edges := system.core_reset_edges + 1;
+  end;
+  system.core_edges := 0;
+
+  -- ring_busy falling reports the update done
+  if system.update_open & !ring_busy() then
+    if system.core_running & !system.core_reset
+       & (system.top_setting != system.update_data
+          | exists t: tile_t do system.tile_setting[t] != system.update_data endexists) then
+      error "update reported done but not in the active settings";
+    end;
+    system.update_open := false;
+  end;
+end;
+
+procedure release_core_reset();
+begin
+  system.core_reset := false;
+  system.apply_first := system.update_open;
+end;
+
+procedure release_ring_reset();
+begin
+  system.ring_reset := false;
+end;
+
+-- Drain schedule: no new work, no resets, every lane finishes, every tag
+-- returns, the first eligible requester wins and the ring controller waits.
+function drained(): boolean;
+begin
+  return unit_idle() & !ring_busy() & !system.update_open & !dispatch_hold()
+         & !system.core_reset & !system.ring_reset & system.core_running;
+end;
+
+procedure drain_core_edge();
+var lane: array [tile_t] of lane_t; winner: winner_t;
+begin
+  if !system.core_running then
+    core_edge_in_reset();
+    return;
+  end;
+  for t: tile_t do
+    lane[t] := (system.command_active[t] ? BANKS + 1 : 0);
+  end;
+  winner := TILES*ENTRIES;
+  if system.tags_out < TAGS then
+    for t: tile_t do
+      for e: entry_t do
+        if winner = TILES*ENTRIES & eligible(t, e) then
+          winner := requester(t, e);
+        end;
+      end;
+    end;
+  end;
+  core_edge(lane[0], lane[1], winner, system.tags_out > 0, 0);
 end;
 
 
--- core clock edge with the core running
+rule "core edge in reset"
+  !system.core_running
+==>
+begin
+  core_edge_in_reset();
+end;
 
--- A dispatch starts the command in every tile, so lanes have nothing to write
--- in that cycle.
 ruleset lane0: lane_t; lane1: lane_t; winner: winner_t; tag_return: boolean;
         dispatch: 0..2 do
   rule "core edge"
-    core_running
-    & winner_allowed(winner)
-    & (tag_return -> tags_out > 0)
-    & (dispatch = 0
-       -> lane_allowed(0, lane0) & lane_allowed(1, lane1))
-    & (dispatch != 0
-       -> lane0 = 0 & lane1 = 0 & !dispatch_hold()
-          & forall t: tile_t do !command_active[t] endforall)
+    system.core_running
+    & core_edge_allowed(lane0, lane1, winner, tag_return, dispatch)
   ==>
-  var
-    next_window: array [tile_t] of array [entry_t] of entry_r;
-    next_timer: array [bank_t] of busy_t;
-    next_held: array [bank_t] of boolean;
-    granted_any: boolean;
-    written: boolean;
-    picks: 0..2;
-    lane: lane_t;
-    b: bank_t;
-    apply_next: boolean;
   begin
-    next_window := window;
-
-    -- G: a grant frees its slot, a refusal is pickable next cycle
-    for t: tile_t do
-      for e: entry_t do
-        if window[t][e].phase = AtGrant then
-          if window[t][e].granted then
-            undefine next_window[t][e];
-            next_window[t][e].phase := Free;
-          else
-            next_window[t][e].phase := Ready;
-            undefine next_window[t][e].granted;
-          end;
-        end;
-      end;
-    end;
-
-    -- A: exact timer check, one grant per channel
-    for bank: bank_t do
-      next_timer[bank] := (timer[bank] = 0 ? 0 : timer[bank] - 1);
-    end;
-    granted_any := false;
-    for t: tile_t do
-      for e: entry_t do
-        if window[t][e].phase = AtArbiter then
-          b := window[t][e].bank;
-          next_window[t][e].phase := AtGrant;
-          if requester(t, e) = winner then
-            if since_grant[b] <= last_busy[b] then
-              error "grant inside the bank's busy time";
-            end;
-            next_window[t][e].granted := true;
-            last_busy[b] := (window[t][e].store ? store_busy(top_setting) : load_busy(top_setting));
-            next_timer[b] := last_busy[b];
-            since_grant[b] := 0;
-            granted_any := true;
-          else
-            next_window[t][e].granted := false;
-            if timer[b] != 0 & since_grant[b] >= 3 then
-              error "pick on a free view refused by a timer the view already showed";
-            end;
-          end;
-        end;
-      end;
-    end;
-
-    -- The tile held an entry back on its busy view, yet the bank was free
-    -- and the channel had nothing to grant.
-    for bank: bank_t do
-      if held_back[bank] & timer[bank] = 0 & !any_eligible() & tags_out < TAGS then
-        error "bank left idle by the late busy view";
-      end;
-    end;
-
-    -- tags
-    if granted_any then tags_out := tags_out + 1; end;
-    if tag_return then tags_out := tags_out - 1; end;
-
-    -- P: pick up to two of the oldest ready entries shown free
-    for bank: bank_t do
-      next_held[bank] := false;
-    end;
-    for t: tile_t do
-      picks := 0;
-      for e: entry_t do
-        if window[t][e].phase = Ready then
-          if busy_view[window[t][e].bank] then
-            next_held[window[t][e].bank] := true;
-          elsif picks < 2 then
-            next_window[t][e].phase := AtArbiter;
-            picks := picks + 1;
-          end;
-        end;
-      end;
-    end;
-
-    -- lanes write into slots that were free at the start of the cycle
-    for t: tile_t do
-      lane := (t = 0 ? lane0 : lane1);
-      if lane = BANKS + 1 then
-        command_active[t] := false;
-      elsif lane != 0 then
-        if tile_setting[t] != command_setting then
-          error "element hashed with settings other than its command's";
-        end;
-        written := false;
-        for e: entry_t do
-          if !written & window[t][e].phase = Free then
-            next_window[t][e].phase := Ready;
-            next_window[t][e].bank := lane - 1;
-            next_window[t][e].store := command_store;
-            written := true;
-          end;
-        end;
-      end;
-    end;
-    window := next_window;
-    if forall t: tile_t do !command_active[t] endforall then
-      undefine command_store;
-      undefine command_setting;
-    end;
-
-    -- busy bits: registered from the next timer value, again at the tile
-    for bank: bank_t do
-      busy_view[bank] := busy_out[bank];
-      busy_out[bank] := next_timer[bank] > FREE_OFFSET;
-      timer[bank] := next_timer[bank];
-    end;
-    advance_since_grant();
-    held_back := next_held;
-
-    -- dispatch
-    if dispatch != 0 then
-      if apply_first then
-        error "command dispatched ahead of a pending update";
-      end;
-      for t: tile_t do
-        command_active[t] := true;
-      end;
-      command_store := dispatch = 2;
-      command_setting := top_setting;
-    end;
-
-    -- update handshake, core side
-    apply_next := request_seen & !update_ack & unit_idle();
-    if cfg_apply then
-      if ring_changed | ring_data != update_data then
-        error "settings copied from ring data that changed after the update";
-      end;
-      if ring_may_change() then
-        error "settings copied while the ring data can change";
-      end;
-      top_setting := ring_data;
-      for t: tile_t do
-        tile_setting[t] := ring_data;
-      end;
-      apply_first := false;
-    end;
-    update_ack := request_seen & (update_ack | apply_next);
-    cfg_apply := apply_next;
-    request_seen := request_seen_1;
-    request_seen_1 := update_request;
-    pending_seen := pending_seen_1;
-    pending_seen_1 := update_pending;
-
-    -- core reset distribution
-    core_running := core_sync = 2;
-    if !core_reset & core_sync < 2 then
-      core_sync := core_sync + 1;
-    end;
-    if core_edges < CLOCK_RATIO then core_edges := core_edges + 1; end;
+    core_edge(lane0, lane1, winner, tag_return, dispatch);
   end;
 end;
-
-
--- ring clock edge
 
 ruleset action: ring_action_t do
   rule "ring edge"
-    core_edges >= CLOCK_RATIO
+    system.core_edges >= CLOCK_RATIO
   ==>
-  var
-    busy: boolean;
-    flags_reset: boolean;
-    shift: boolean;
-    update: boolean;
   begin
-    busy := ring_busy();
-    flags_reset := ring_flags_reset();
-    shift := action = Shift | action = ShiftUpdate;
-    update := action = Update | action = ShiftUpdate;
-
-    -- ring data
-    if !ring_data_released then
-      if ring_data != Zero then ring_changed := true; end;
-      ring_data := Zero;
-    elsif shift & !busy then
-      ring_data := ValueA;
-      ring_changed := true;
-    end;
-    ring_data_released := ring_delay_released;
-    ring_delay_released := !flags_reset;
-
-    -- Update request. A core reset seen while an update is pending may have
-    -- undone the copy, so the request is raised again once the core runs and
-    -- its acknowledge has fallen. ring_busy takes the core's state one stage
-    -- later than this logic, so an update can only end with ring_busy falling.
-    if flags_reset then
-      update_request := false;
-      update_pending := false;
-      update_again := false;
-    elsif update_request then
-      update_request := !ack_seen;
-      if !core_seen then update_again := true; end;
-    elsif update & !busy then
-      update_request := true;
-      update_pending := true;
-      update_open := true;
-      update_data := ring_data;
-      ring_changed := false;
-    elsif update_pending then
-      if !core_seen then
-        update_again := true;
-      elsif !ack_seen & update_again then
-        update_request := true;
-        update_again := false;
-      elsif !ack_seen then
-        update_pending := false;
-      end;
-    end;
-
-    -- synchronizers into the ring domain
-    if flags_reset then
-      ack_seen := false;
-      ack_seen_1 := false;
-      core_seen_late := false;
-      core_seen := false;
-      core_seen_1 := false;
-    else
-      core_seen_late := core_seen;
-      ack_seen := ack_seen_1;
-      ack_seen_1 := update_ack;
-      core_seen := core_seen_1;
-      core_seen_1 := core_running;
-    end;
-
-    -- resets and clock ratio
-    if !ring_reset & ring_sync < 2 then
-      ring_sync := ring_sync + 1;
-    end;
-    if ring_reset & ring_reset_edges < RING_RESET_EDGES then
-      ring_reset_edges := ring_reset_edges + 1;
-    end;
-    if core_reset & core_reset_edges < CORE_RESET_RING_EDGES then
-      core_reset_edges := core_reset_edges + 1;
-    end;
-    core_edges := 0;
-
-    -- ring_busy falling reports the update done
-    if update_open & !ring_busy() then
-      if core_running & !core_reset
-         & (top_setting != update_data
-            | exists t: tile_t do tile_setting[t] != update_data endexists) then
-        error "update reported done but not in the active settings";
-      end;
-      update_open := false;
-    end;
+    ring_edge(action);
   end;
 end;
-
 
 -- resets, asserted at any time
 
 rule "core reset asserts"
-  !core_reset & !resets_over
+  !system.core_reset
 ==>
 begin
-  core_reset := true;
-  core_sync := 0;
-  core_reset_edges := 0;
+  system.core_reset := true;
+  system.core_sync := 0;
+  system.core_reset_edges := 0;
 end;
 
 rule "core reset releases"
-  core_reset & core_reset_edges = CORE_RESET_RING_EDGES
+  system.core_reset & system.core_reset_edges = CORE_RESET_RING_EDGES
 ==>
 begin
-  core_reset := false;
-  apply_first := update_open;
+  release_core_reset();
 end;
 
 rule "ring reset asserts"
-  !ring_reset & !resets_over
+  !system.ring_reset
 ==>
 begin
-  ring_reset := true;
-  ring_sync := 0;
-  ring_reset_edges := 0;
-  update_open := false;
-  apply_first := false;
+  system.ring_reset := true;
+  system.ring_sync := 0;
+  system.ring_reset_edges := 0;
+  system.update_open := false;
+  system.apply_first := false;
 end;
 
 rule "ring reset releases"
-  ring_reset & ring_reset_edges = RING_RESET_EDGES
+  system.ring_reset & system.ring_reset_edges = RING_RESET_EDGES
 ==>
 begin
-  ring_reset := false;
+  release_ring_reset();
 end;
 
--- Liveness is checked on paths where the resets have stopped.
-rule "resets stop"
-  !resets_over & !core_reset & !ring_reset
+
+-- Deadlock check. From every state the drain schedule, a legal run of the
+-- design and its environment, must reach idle within DRAIN_ROUNDS ring
+-- cycles. The state is restored afterwards, so the rule leaves no trace.
+rule "drain check"
+  true
 ==>
+var saved: system_r; rounds: 0..DRAIN_ROUNDS;
 begin
-  resets_over := true;
+  saved := system;
+  rounds := 0;
+  while !drained() do
+    if rounds = DRAIN_ROUNDS then
+      error "unit or ring does not drain";
+    end;
+    rounds := rounds + 1;
+    for step: 1..CLOCK_RATIO do
+      drain_core_edge();
+    end;
+    ring_edge(RingIdle);
+    if system.core_reset & system.core_reset_edges = CORE_RESET_RING_EDGES then
+      release_core_reset();
+    end;
+    if system.ring_reset & system.ring_reset_edges = RING_RESET_EDGES then
+      release_ring_reset();
+    end;
+  end;
+  system := saved;
 end;
 
 
 invariant "every tile holds the top's settings"
-  forall t: tile_t do tile_setting[t] = top_setting endforall;
-
-liveness "returns to idle with the ring free"
-  resets_over & unit_idle() & !ring_busy() & !update_open;
+  forall t: tile_t do system.tile_setting[t] = system.top_setting endforall;

@@ -11,8 +11,8 @@ module vlsu_channel_arbiter
   input  logic [REQUESTERS-1:0] request_hit,
   input  logic [REQUESTERS*BANKS-1:0] request_bank,
   input  logic [REQUESTERS-1:0] request_store,
-  input  logic [BUSY_W-1:0] load_time,
-  input  logic [BUSY_W-1:0] store_time,
+  input  logic [BUSY_W-1:0] load_busy,
+  input  logic [BUSY_W-1:0] store_busy,
   input  logic credit_return,
   input  logic tag_free,
   output logic [REQUESTERS-1:0] win,
@@ -97,12 +97,13 @@ module vlsu_channel_arbiter
   end
 
   assign grant_store = |(win & request_store);
-  assign grant_time = grant_store ? store_time : load_time;
-  assign grant_time_zero = grant_store ? (store_time == '0) : (load_time == '0);
-  assign grant_time_long = grant_store ? (store_time > 4'd2) : (load_time > 4'd2);
+  assign grant_time = grant_store ? store_busy : load_busy;
+  assign grant_time_zero = grant_store ? (store_busy == '0) : (load_busy == '0);
+  assign grant_time_long = grant_store ? (store_busy > 4'd2) : (load_busy > 4'd2);
 
-  // A bank granted in cycle A may be granted again in cycle A + time + 1.
-  // bank_busy is high while the timer will still be nonzero two cycles on.
+  // A bank granted in cycle A with a busy setting of N can be granted again in
+  // cycle A + N + 1. bank_busy is high while the timer will still be running
+  // two cycles on, when a pick made on it reaches the arbiter.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin

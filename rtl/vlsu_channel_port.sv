@@ -8,7 +8,6 @@ module vlsu_channel_port
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic accept,
 
   // granted request from the crossbar
   input  logic request_valid,
@@ -53,7 +52,9 @@ module vlsu_channel_port
     end
   end
 
-  // return register
+  // The return register leaves reset with the rest of the spine, on the third
+  // clk edge after the top's rst_n rises, so it first samples the pins on the
+  // fourth.
   logic response_valid;
   logic [TRACK_TAG_W-1:0] response_tag;
 
@@ -62,8 +63,8 @@ module vlsu_channel_port
       response_valid <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      response_valid <= ch_rsp_valid & accept;
-      credit_return <= ch_credit & accept;
+      response_valid <= ch_rsp_valid;
+      credit_return <= ch_credit;
     end
   end
 

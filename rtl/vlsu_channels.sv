@@ -63,14 +63,6 @@ module vlsu_channels
     end
   end
 
-  // The timers load the busy setting minus one, so a bank granted in cycle A
-  // is eligible again in cycle A plus the setting. Settings 0 and 1 load zero.
-  logic [BUSY_W-1:0] load_time;
-  logic [BUSY_W-1:0] store_time;
-
-  assign load_time = (load_busy == '0) ? '0 : load_busy - 1'b1;
-  assign store_time = (store_busy == '0) ? '0 : store_busy - 1'b1;
-
   // arbiters and free lists
   logic [CHANNELS*REQUESTERS-1:0] win;
   logic [CHANNELS-1:0] granted;
@@ -91,8 +83,8 @@ module vlsu_channels
       .request_hit  (request_hit[c*REQUESTERS +: REQUESTERS]),
       .request_bank (request_bank),
       .request_store(request_store),
-      .load_time    (load_time),
-      .store_time   (store_time),
+      .load_busy    (load_busy),
+      .store_busy   (store_busy),
       .credit_return(credit_return[c]),
       .tag_free     (tag_free),
       .win          (win[c*REQUESTERS +: REQUESTERS]),
@@ -166,18 +158,6 @@ module vlsu_channels
     .info    (channel_info)
   );
 
-  // The channel controllers leave reset with the unit, and the first return
-  // they may send is sampled on the fourth clk edge after the top's rst_n rises.
-  logic accept;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept <= 1'b0;
-    end else begin
-      accept <= 1'b1;
-    end
-  end
-
   // channel ports
   logic [CHANNELS*ENTRY_W-1:0] read_entry;
 
@@ -209,7 +189,6 @@ module vlsu_channels
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .accept       (accept),
       .request_valid(winner_valid[c]),
       .request      (channel_request),
       .entry        (entry),

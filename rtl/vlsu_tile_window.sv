@@ -69,6 +69,8 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] second;
   logic [1:0][ENTRIES-1:0] pick;
   logic [ENTRIES-1:0][CID_W-1:0] entry_cid;
+  logic request_enable;
+  logic request_clk;
   tile_request_t [1:0] request_next;
   tile_request_t [1:0] request;
 
@@ -102,7 +104,8 @@ module vlsu_tile_window
     assign write[i] = accept && lane_valid[i % LANES] && free[i] && !(|lower_free);
   end
 
-  // entries
+  // Entries hold channel and bank one-hot, which makes the busy lookup in the
+  // pick a short AND-OR instead of a 128-way multiplexer.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     localparam int LANE = i % LANES;
 
@@ -152,6 +155,7 @@ module vlsu_tile_window
 
       assign entry_bank[i][k] = |bit_set;
     end
+
     assign entry_number[i] = number;
     assign entry_slot[i] = slot;
   end
@@ -254,10 +258,19 @@ module vlsu_tile_window
   assign pick[0] = first;
   assign pick[1] = second;
 
+  // Any ready entry opens the request register gate, which keeps the late
+  // pick off the gate enable. Data loaded without a pick is not marked valid.
+  assign request_enable = |ready;
+
+  vlsu_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_enable),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
   // request registers
   for (genvar s = 0; s < 2; s++) begin : g_port
-    logic gate_enable;
-    logic gated_clk;
     logic [ADDR_W-1:0] addr;
     logic [3:0] channel;
     logic [2:0] bank;
@@ -290,18 +303,7 @@ module vlsu_tile_window
     assign request_next[s].elem = {number[4:1], tile_id, number[0]};
     assign request_next[s].addr = addr;
 
-    // Any ready entry opens the gate, which keeps the late pick off the
-    // gate enable. Data loaded without a pick is not marked valid.
-    assign gate_enable = |ready;
-
-    vlsu_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (gate_enable),
-      .test_enable(scan_en),
-      .gated_clk  (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge request_clk) begin
       stored <= request_next[s];
     end
 

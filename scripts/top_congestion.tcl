@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $::env(TOP_WORK)/congestion.rpt -allow_congestion -verbose
 write_db $::env(TOP_WORK)/5_1_grt.odb
+write_def $::env(TOP_WORK)/5_1_grt.def
 
 # cuts: the head, every tile column and channel, the middle, the east end
 set cuts [list [expr {$::plan(head_width) - $::plan(tile_gap) / 2}]]

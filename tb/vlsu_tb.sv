@@ -181,9 +181,8 @@ module vlsu_tb;
   int pending_edges;
   realtime update_time;
   bit pending_seen_busy;
-  int orphan_version;
-  longint orphan_cycle;
   int reset_version;
+  int update_version;
   int updates_done;
 
   // ring side
@@ -193,11 +192,16 @@ module vlsu_tb;
   bit ring_bits [$];
   settings_t ring_plans [$];
   bit update_wanted;
+  bit ring_applied;
+  bit restore_wanted;
+  bit restore_hold;
   bit ring_junk;
   bit ring_early_shift;
+  bit ring_early_update;
   bit ring_offered;
   int ring_low_edges;
   int core_low_edges;
+  bit powered_up;
 
   // traffic knobs
   int cmd_gap_pct;
@@ -524,24 +528,25 @@ module vlsu_tb;
     vectors_started = 0;
   endfunction
 
+  // A core reset cancels an update in progress, and the ring controller
+  // restores the kept ring with an update alone once ring_busy falls.
   function automatic void begin_core_reset();
     check_epoch(1'b1);
     clear_core_state();
     reset_version = new_version(reset_settings());
+    pending_version = -1;
+    if (ring_applied) begin
+      restore_wanted = 1'b1;
+    end
   endfunction
 
-  // A started update is applied after release, before any command. When the
-  // ring was also reset during this core reset, either outcome is allowed.
+  // The reset values hold after release, whether or not the cancelled update
+  // had been copied before the reset.
   function automatic void end_core_reset();
+    allowed_versions = '0;
+    allowed_versions[reset_version] = 1'b1;
     if (pending_version >= 0) begin
-      allowed_versions = '0;
       allowed_versions[pending_version] = 1'b1;
-    end else begin
-      allowed_versions = '0;
-      allowed_versions[reset_version] = 1'b1;
-      if (orphan_version >= 0 && cycle - orphan_cycle < 64 + core_reset_cycles) begin
-        allowed_versions[orphan_version] = 1'b1;
-      end
     end
     last_progress = cycle;
   endfunction
@@ -606,7 +611,7 @@ module vlsu_tb;
       // bank spacing, where the candidate settings agree on the bank
       bank = -1;
       bank_known = 1'b1;
-      need = 16;
+      need = 17;
       for (int v = 0; v < version_count; v++) begin
         if (versions[v]) begin
           int b;
@@ -616,14 +621,11 @@ module vlsu_tb;
             bank_known = 1'b0;
           end
           bank = b;
-          busy = busy_cycles(version_settings[v], request.store);
+          busy = busy_cycles(version_settings[v], request.store) + 1;
           if (busy < need) begin
             need = busy;
           end
         end
-      end
-      if (need < 1) begin
-        need = 1;
       end
       if (bank >= 0 && bank_known) begin
         if (bank_last[c][bank] >= 0 && cycle - bank_last[c][bank] < bank_need[c][bank]) begin
@@ -831,7 +833,7 @@ module vlsu_tb;
       if (vi_idx_valid && vi_idx_ready) begin
         fail("vi_idx_ready accepted an index word during core reset");
       end
-      if (reset_edges >= 2 && (vi_cmd_ready || vi_idx_ready)) begin
+      if ((reset_edges >= 2 || (powered_up && reset_edges >= 1)) && (vi_cmd_ready || vi_idx_ready)) begin
         fail($sformatf("ready high during core reset (vi_cmd_ready %b vi_idx_ready %b)", vi_cmd_ready, vi_idx_ready));
       end
 
@@ -870,12 +872,22 @@ module vlsu_tb;
 
   // ring controller and ring model
 
+  // An update taken while the core is in reset is cancelled by that reset,
+  // so it only asks for a restore after release.
   function automatic void start_update();
     int id;
+    ring_applied = 1'b1;
+    update_wanted = 1'b0;
+    restore_wanted = 1'b0;
+    if (!rst_n) begin
+      restore_wanted = 1'b1;
+      return;
+    end
     if (!ring_tiles_equal(ring_model)) begin
       fail("bench: update of a ring whose tiles hold different masks");
     end
     id = new_version(ring_settings(ring_model));
+    update_version = id;
     pending_version = id;
     update_time = $realtime;
     pending_edges = 0;
@@ -899,7 +911,7 @@ module vlsu_tb;
     // busy while either domain is in reset
     ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
     core_low_edges = rst_n ? 0 : core_low_edges + 1;
-    if (ring_low_edges >= 2 && !busy) begin
+    if ((ring_low_edges >= 2 || (powered_up && ring_low_edges >= 1)) && !busy) begin
       fail($sformatf("ring_busy low at ring edge %0d of ring reset", ring_low_edges));
     end
     // the ring side sees a core reset through its synchronizer
@@ -911,25 +923,24 @@ module vlsu_tb;
       fail($sformatf("ring_so %b, ring model bit 2079 is %b (ring cycle %0d)", ring_so, ring_model[RING_BITS-1], ring_cycle));
     end
 
+    // A ring reset leaves both outcomes of an update in progress allowed.
     if (!ring_rst_n) begin
       ring_model = '0;
       ring_model_valid = 1'b1;
       ring_edges = 0;
-      if (pending_version >= 0) begin
-        orphan_version = pending_version;
-        orphan_cycle = cycle;
-        pending_version = -1;
-      end
+      ring_applied = 1'b0;
+      restore_wanted = 1'b0;
+      pending_version = -1;
     end else begin
       ring_edges++;
-      if (ring_edges >= 4 && !busy) begin
+      if (ring_edges >= 5 && !busy) begin
         if (shift) begin
           ring_model = {ring_model[RING_BITS-2:0], serial};
+          ring_applied = 1'b0;
           shifted = 1'b1;
         end
         if (update) begin
           start_update();
-          update_wanted = 1'b0;
         end
       end
       if (pending_version >= 0) begin
@@ -965,9 +976,10 @@ module vlsu_tb;
     ring_shift <= 1'b0;
     ring_update <= 1'b0;
     ring_si <= 1'($urandom());
-    if (!ring_rst_n || ring_edges < 3) begin
+    if (!ring_rst_n || ring_edges < 4) begin
       if (ring_early_shift) begin
         ring_shift <= 1'b1;
+        ring_update <= ring_early_update;
         ring_si <= 1'b1;
       end
     end else if (busy) begin
@@ -978,8 +990,24 @@ module vlsu_tb;
       ring_shift <= 1'b1;
       ring_si <= ring_bits[0];
       ring_offered = 1'b1;
-    end else if (update_wanted && pending_version < 0) begin
+    end else if ((update_wanted || (restore_wanted && !restore_hold)) && pending_version < 0) begin
       ring_update <= 1'b1;
+    end
+  end
+
+  // The readies fall with rst_n and ring_busy rises with ring_rst_n, before
+  // any clock edge.
+  always @(negedge rst_n) begin
+    #(0.01 * 1ns);
+    if (powered_up && !rst_n && (vi_cmd_ready !== 1'b0 || vi_idx_ready !== 1'b0)) begin
+      fail($sformatf("ready still high after rst_n fell (vi_cmd_ready %b vi_idx_ready %b)", vi_cmd_ready, vi_idx_ready));
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    #(0.01 * 1ns);
+    if (powered_up && !ring_rst_n && ring_busy !== 1'b1) begin
+      fail($sformatf("ring_busy %b after ring_rst_n fell", ring_busy));
     end
   end
 
@@ -1086,7 +1114,7 @@ module vlsu_tb;
   task automatic wait_update_done(int limit);
     int waited;
     waited = 0;
-    while (pending_version >= 0 || update_wanted) begin
+    while (pending_version >= 0 || update_wanted || (restore_wanted && !restore_hold)) begin
       @(posedge ring_clk);
       waited++;
       if (waited > limit) begin
@@ -1095,6 +1123,16 @@ module vlsu_tb;
       end
     end
   endtask
+
+  // the command ran under exactly this settings version
+  function automatic void expect_settings(int id, int version, string when);
+    if (id < 0 || version < 0 || cmd_completed[id] == 0) begin
+      fail($sformatf("bench: no request of the command %s to judge its settings", when));
+    end else if (cmd_versions[id] != MAX_VERSIONS'(1) << version) begin
+      fail($sformatf("command tag %0d %s fits settings versions %h, expected version %0d alone",
+                     cmd_word[id].tag, when, cmd_versions[id], version));
+    end
+  endfunction
 
   function automatic logic [ADDR_W-1:0] random_address(int align);
     logic [ADDR_W-1:0] addr;
@@ -1161,6 +1199,36 @@ module vlsu_tb;
   task automatic stop_traffic_and_drain(int limit);
     traffic_on = 1'b0;
     wait_idle(limit);
+  endtask
+
+  // A core reset with a load offered from the first cycle after release,
+  // which must use the reset values. The ring controller holds its restore
+  // until that load is done, so every request up to the restoring update
+  // is checked against the reset values alone. A second load must then use
+  // the ring's contents.
+  task automatic reset_then_restore();
+    int id;
+    restore_hold = 1'b1;
+    id = -1;
+    $display("core reset at cycle %0d, %s", cycle,
+             pending_version >= 0 ? "update in progress" : "no update in progress");
+    fork
+      core_reset(core_reset_cycles);
+      begin
+        wait_cycles(4);
+        id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+      end
+    join
+    wait_idle(4000);
+    expect_settings(id, reset_version, "offered at the end of a core reset");
+    if (!restore_wanted) begin
+      fail("bench: ring controller has no settings to restore after the core reset");
+    end
+    restore_hold = 1'b0;
+    wait_update_done(400);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    expect_settings(id, update_version, "after the restoring update");
   endtask
 
   // tests
@@ -1441,21 +1509,13 @@ module vlsu_tb;
     wait_update_done(2000);
     wait_cycles(600);
 
-    // a core reset restores the reset settings, and an update alone
+    // a core reset brings back the reset values, and an update alone
     // applies the kept ring again
     stop_traffic_and_drain(20000);
-    core_reset(core_reset_cycles);
-    wait_cycles(8);
-    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-    wait_idle(2000);
+    reset_then_restore();
     traffic_on = 1'b1;
-    wait_cycles(200);
-    ring_apply();
-    wait_update_done(2000);
     wait_cycles(400);
     stop_traffic_and_drain(20000);
-    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-    wait_idle(2000);
   endtask
 
   // Stale responses and credits around a core reset. Credits in the first
@@ -1525,7 +1585,7 @@ module vlsu_tb;
     traffic_on = 1'b1;
     wait_cycles(300);
 
-    // during an update that waits for idle: applied after release
+    // during an update that waits for idle: cancelled by the reset
     ring_load(random_settings());
     wait_ring_loaded();
     traffic_max_elements = 256;
@@ -1533,26 +1593,24 @@ module vlsu_tb;
     ring_apply();
     repeat (2) @(posedge ring_clk);
     traffic_on = 1'b0;
-    core_reset(core_reset_cycles);
-    wait_cycles(4);
-    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-    wait_update_done(400);
-    wait_idle(4000);
+    reset_then_restore();
 
-    // idle unit, so the copy is done at once and the reset falls while the
-    // acknowledge is still on its way back: the update is applied again
+    // Idle unit, so the copy is done at once. The reset falls before the
+    // copy, between copy and acknowledge, or after ring_busy has fallen, and
+    // the reset values follow in every case.
     for (int offset = 0; offset < 4; offset++) begin
+      traffic_on = 1'b1;
+      wait_cycles(100);
       stop_traffic_and_drain(20000);
       ring_apply();
       repeat (offset) @(posedge ring_clk);
       #((1.3 + 1.7 * offset) * 1ns);
-      core_reset(core_reset_cycles);
-      wait_update_done(400);
-      probe();
-      traffic_on = 1'b0;
+      reset_then_restore();
     end
 
-    // reset first, update tried in reset: it waits until ring_busy falls
+    // Reset first and an update tried in it. One taken in the first ring
+    // edges of the reset is cancelled and restored, so the ring's contents
+    // hold in the end either way.
     traffic_on = 1'b1;
     traffic_max_elements = 64;
     wait_cycles(200);
@@ -1563,13 +1621,17 @@ module vlsu_tb;
     wait_update_done(400);
     wait_cycles(300);
     stop_traffic_and_drain(20000);
-    void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
-    wait_idle(2000);
+    begin
+      int id;
+      id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+      wait_idle(2000);
+      expect_settings(id, update_version, "after an update asked for in a core reset");
+    end
   endtask
 
-  // Ring reset at a given time after the update edge. Shifts tried in reset
-  // and in the three edges after it must be ignored.
-  task automatic ring_reset_in_update(real delay_ns);
+  // Ring reset at a given time after the update edge. Shifts and updates
+  // tried in reset and in the four edges after it must be ignored.
+  task automatic ring_reset_in_update(real delay_ns, bit early_update);
     realtime elapsed;
     ring_apply();
     elapsed = ($realtime - update_time) / 1ns;
@@ -1578,9 +1640,11 @@ module vlsu_tb;
     end
     ring_rst_n = 1'b0;
     ring_early_shift = 1'b1;
+    ring_early_update = early_update;
     ring_reset_release();
     repeat (4) @(posedge ring_clk);
     ring_early_shift = 1'b0;
+    ring_early_update = 1'b0;
   endtask
 
   // Settings with every mask zero differ from the reset settings in every
@@ -1647,7 +1711,7 @@ module vlsu_tb;
       if (!busy_unit) begin
         wait_idle(2000);
       end
-      ring_reset_in_update(busy_unit ? 0.6 + 8.3 * (point - 22) : 0.4 + 1.1 * point);
+      ring_reset_in_update(busy_unit ? 0.6 + 8.3 * (point - 22) : 0.4 + 1.1 * point, 1'(point % 2));
       traffic_on = 1'b1;
       wait_cycles(60);
       probe();
@@ -1661,13 +1725,13 @@ module vlsu_tb;
     traffic_on = 1'b1;
     ring_load(random_settings());
     wait_ring_loaded();
-    ring_reset_in_update(9.0);
+    ring_reset_in_update(9.0, 1'b1);
     probe();
     traffic_max_elements = 256;
     ring_load(random_settings());
     wait_ring_loaded();
     wait_cycles(50);
-    ring_reset_in_update(21.0);
+    ring_reset_in_update(21.0, 1'b0);
     wait_cycles(100);
     probe();
   endtask
@@ -1763,8 +1827,7 @@ module vlsu_tb;
     pending_edges = 0;
     update_time = 0;
     pending_seen_busy = 1'b0;
-    orphan_version = -1;
-    orphan_cycle = 0;
+    update_version = -1;
     updates_done = 0;
     latency = -1;
     stale_dropped = 0;
@@ -1774,11 +1837,16 @@ module vlsu_tb;
     ring_model_valid = 1'b0;
     ring_edges = 0;
     update_wanted = 1'b0;
+    ring_applied = 1'b0;
+    restore_wanted = 1'b0;
+    restore_hold = 1'b0;
     ring_junk = 1'b0;
     ring_early_shift = 1'b0;
+    ring_early_update = 1'b0;
     ring_offered = 1'b0;
     ring_low_edges = 0;
     core_low_edges = 0;
+    powered_up = 1'b0;
     cmd_gap_pct = 10;
     idx_gap_pct = 10;
     traffic_on = 1'b0;
@@ -1835,6 +1903,7 @@ module vlsu_tb;
       end
     join
     wait_cycles(2);
+    powered_up = 1'b1;
 
     case (test_name)
       "unit_stride": test_unit_stride();

@@ -8,9 +8,11 @@ module vlsu_reset_x_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
 
-  // Outputs are judged from this edge of each reset on, because the reset
-  // reaches the output registers through a few synchronous stages.
+  // The readies and ring_busy follow their resets at once. The valids are
+  // judged from the fourth clk edge of the core reset on, because the reset
+  // reaches their registers through a few synchronous stages.
   localparam int SETTLE_EDGES = 4;
+  localparam real SETTLE_NS = 0.01;
   localparam int RUN_CYCLES = 400;
 
   logic clk;
@@ -85,6 +87,7 @@ module vlsu_reset_x_tb;
   integer ring_edges;
   integer core_checks;
   integer ring_checks;
+  integer reset_checks;
   integer errors;
   bit done;
 
@@ -99,18 +102,49 @@ module vlsu_reset_x_tb;
     forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
-  // core outputs, from the settle edge of the core reset on
+  task automatic check_readies();
+    if ((^{vi_cmd_ready, vi_idx_ready}) === 1'bx) begin
+      errors = errors + 1;
+      if (errors <= 10) begin
+        $display("ERROR %0t: unknown ready: vi_cmd_ready %b vi_idx_ready %b", $time, vi_cmd_ready, vi_idx_ready);
+      end
+    end
+  endtask
+
+  task automatic check_ring_busy();
+    if ((^ring_busy) === 1'bx) begin
+      errors = errors + 1;
+      if (errors <= 10) begin
+        $display("ERROR %0t: unknown ring_busy %b", $time, ring_busy);
+      end
+    end
+  endtask
+
+  // readies and ring_busy just after their resets fall
+  always @(negedge rst_n) begin
+    #(SETTLE_NS);
+    reset_checks = reset_checks + 1;
+    check_readies();
+  end
+
+  always @(negedge ring_rst_n) begin
+    #(SETTLE_NS);
+    reset_checks = reset_checks + 1;
+    check_ring_busy();
+  end
+
+  // core outputs on every clk edge, the valids from the settle edge on
   always @(posedge clk) begin
     if (core_edges >= 0) begin
       core_edges = core_edges + 1;
     end
-    if (core_edges >= SETTLE_EDGES && !done) begin
+    if (core_edges >= 1 && !done) begin
       core_checks = core_checks + 1;
-      if ((^{vi_cmd_ready, vi_idx_ready, cp_valid, ch_req_valid}) === 1'bx) begin
+      check_readies();
+      if (core_edges >= SETTLE_EDGES && (^{cp_valid, ch_req_valid}) === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10) begin
-          $display("ERROR %0t: unknown control output: vi_cmd_ready %b vi_idx_ready %b cp_valid %b ch_req_valid %b",
-                   $time, vi_cmd_ready, vi_idx_ready, cp_valid, ch_req_valid);
+          $display("ERROR %0t: unknown valid output: cp_valid %b ch_req_valid %b", $time, cp_valid, ch_req_valid);
         end
       end
     end
@@ -120,14 +154,9 @@ module vlsu_reset_x_tb;
     if (ring_edges >= 0) begin
       ring_edges = ring_edges + 1;
     end
-    if (ring_edges >= SETTLE_EDGES && !done) begin
+    if (ring_edges >= 1 && !done) begin
       ring_checks = ring_checks + 1;
-      if ((^ring_busy) === 1'bx) begin
-        errors = errors + 1;
-        if (errors <= 10) begin
-          $display("ERROR %0t: unknown ring_busy %b", $time, ring_busy);
-        end
-      end
+      check_ring_busy();
     end
   end
 
@@ -136,6 +165,7 @@ module vlsu_reset_x_tb;
     ring_edges = -1;
     core_checks = 0;
     ring_checks = 0;
+    reset_checks = 0;
     errors = 0;
     done = 1'b0;
 
@@ -177,8 +207,8 @@ module vlsu_reset_x_tb;
 
     repeat (RUN_CYCLES) @(posedge clk);
     done = 1'b1;
-    $display("%0d core and %0d ring cycles checked", core_checks, ring_checks);
-    if (errors == 0 && core_checks > 0 && ring_checks > 0) begin
+    $display("%0d core and %0d ring cycles checked, %0d reset edges", core_checks, ring_checks, reset_checks);
+    if (errors == 0 && core_checks > 0 && ring_checks > 0 && reset_checks == 2) begin
       $display("X CHECK PASS");
     end else begin
       $display("X CHECK FAIL");

@@ -5,7 +5,9 @@ read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set faults 0
 
-# Constraints as written, in a session of their own
+# Constraints as signed off, in a session of their own. The flow's own
+# reading of the SDC is in the floorplan log.
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 puts "check: reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 puts "check: constraints read"

@@ -9,11 +9,9 @@ export PLATFORM = asap7
 # Design
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/vlsu_pkg.sv \
                        $(PROJECT_ROOT)/rtl/vlsu_clock_gate.sv \
-                       $(PROJECT_ROOT)/rtl/vlsu_sync.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/vlsu_tile*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vlsu_tile.func.sdc
 export TILE_SDC_FUNC = $(PROJECT_ROOT)/constraints/vlsu_tile.func.sdc
-export TILE_SDC_SHIFT = $(PROJECT_ROOT)/constraints/vlsu_tile.shift.sdc
 export SYNTH_HDL_FRONTEND = slang
 ifneq ($(TILE_LANES),)
 export VERILOG_TOP_PARAMS = LANES $(TILE_LANES)
@@ -41,7 +39,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
 # Outline 109.08 x 54.54 um (2:1), core inset 1.08 um on every side. The
-# synthesized cells (2,592 um2 at LANES = 4) grow by about 25% with scan,
+# largest synthesis at LANES = 4 (2,592 um2) grows by about 25% with scan,
 # repair and the clock tree to 3,240 um2, which is 57.9% of the 5,600 um2 core.
 export DIE_AREA = 0 0 109.08 54.54
 export CORE_AREA = 1.08 1.08 108.00 53.46

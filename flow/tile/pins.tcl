@@ -71,19 +71,20 @@ proc on_m5_track {x} {
   return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
 }
 
-# The issue group is centred on the edge with clk in its middle.
+# The issue group is centred on the edge with clk in its middle, moved east
+# only as far as the command group needs to fit west of it.
 set issue_half [expr {[llength $issue_pins] / 2}]
 set issue_pins [linsert $issue_pins $issue_half clk]
-set issue_start [on_m5_track [expr {$die_width / 2 - $issue_half * $pitch}]]
-place_pin_row $issue_pins south M5 $issue_start $pitch
-
-set command_start [on_m5_track [expr {$issue_start - $group_gap - [llength $command_pins] * $pitch}]]
-if {$command_start < $corner_keepout} {
-  set command_start [on_m5_track $corner_keepout]
-}
+set command_start [on_m5_track $corner_keepout]
+set issue_start [on_m5_track [expr {max($die_width / 2 - $issue_half * $pitch, \
+  $command_start + [llength $command_pins] * $pitch + $group_gap)}]]
+set issue_end [place_pin_row $issue_pins south M5 $issue_start $pitch]
 place_pin_row $command_pins south M5 $command_start $pitch
 
 set control_start [on_m5_track [expr {$die_width - $corner_keepout - [llength $control_pins] * $pitch}]]
+if {$control_start < $issue_end + $group_gap} {
+  utl::error FLW 704 "pin plan: the control pins overlap the issue group"
+}
 place_pin_row $control_pins south M5 $control_start $pitch
 
 # Ring pins at mid-height on the short edges on M4

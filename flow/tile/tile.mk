@@ -60,7 +60,8 @@ tile-place:
 # Timing views and LEF of the placed tile, each corner in a session of its
 # own and from an SDC without the driving cell, which would otherwise be
 # counted into every arc of the view.
-tile-abstract: $(TILE_RESULTS)/3_place.odb
+tile-abstract:
+	$(TILE_ORFS) place
 	mkdir -p $(TILE_WORK)/abstract
 	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/abstract/vlsu_tile.abstract.sdc
 	for corner in slow fast; do \
@@ -68,6 +69,3 @@ tile-abstract: $(TILE_RESULTS)/3_place.odb
 	    ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc \
 	    ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
 	done
-
-$(TILE_RESULTS)/3_place.odb:
-	$(TILE_ORFS) place

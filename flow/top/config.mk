@@ -52,15 +52,25 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/channels.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 
 # placement
+# The placer's own congestion estimate spreads every net over its bounding
+# box, tiles included, and judged a third of the die overflowed, so it
+# inflated cells until placement diverged. Congestion is judged at global
+# route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl

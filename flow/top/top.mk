@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps
+.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -30,6 +30,7 @@ top-place: top-floorplan
 
 top-grt: top-place
 	$(MAKE) top-congestion
+	$(MAKE) top-pictures
 
 top-bumps:
 	TOP_RESULTS=$(TOP_RESULTS) TOP_FLOW=$(ROOT)/flow/top BUMP_SOURCES=$(TOP_WORK)/bump_sources.toml \
@@ -40,3 +41,12 @@ top-congestion:
 	TOP_RESULTS=$(TOP_RESULTS) TOP_FLOW=$(ROOT)/flow/top TOP_WORK=$(TOP_WORK) \
 	openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  -log $(TOP_WORK)/congestion.log $(ROOT)/scripts/top_congestion.tcl
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
+
+top-pictures:
+	$(PYTHON_EXE) $(ROOT)/scripts/top_pictures.py $(TOP_WORK)/5_1_grt.def $(TOP_WORK)/congestion_map.txt \
+	  $(TOP_WORK)/pictures $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeregfile_32x46.lef $(TILE_ABSTRACT)/vlsu_tile.lef

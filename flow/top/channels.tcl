@@ -1,0 +1,60 @@
+# No rows in the narrow channels beside the tiles
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set tiles {}
+set west_members {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    vlsu_tile { lappend tiles $inst; lappend west_members $inst }
+    fakeram7_64x256 { lappend west_members $inst }
+  }
+}
+
+# A tile or index buffer and the next tile east of it in the same row leave a
+# channel at most 10 um wide that only the ring crosses. Cells placed there
+# would be cut off from the spine. A placement blockage is not enough, since
+# the end caps in those rows then fail the placement check, so the row
+# segments go with their end caps and taps.
+set channels {}
+foreach west $west_members {
+  set west_box [$west getBBox]
+  foreach east $tiles {
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$gap <= 0 || $gap > 10.5 * $dbu} continue
+    set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+    set top [expr {min([$west_box yMax], [$east_box yMax])}]
+    if {$top <= $bottom} continue
+    lappend channels [list [$west_box xMax] $bottom [$east_box xMin] $top]
+  }
+}
+
+# Within a channel's width and reaching into its height
+proc inside_channel {box channels} {
+  foreach channel $channels {
+    lassign $channel x_min y_min x_max y_max
+    if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_channel [$row getBBox] $channels]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  if {[inside_channel [$inst getBBox] $channels]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+utl::info FLW 830 "floorplan: [llength $channels] channels, $removed_rows row segments and $removed_cells end caps and taps removed"
