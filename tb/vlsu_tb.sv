@@ -1210,8 +1210,11 @@ module vlsu_tb;
     int id;
     restore_hold = 1'b1;
     id = -1;
-    $display("core reset at cycle %0d, %s", cycle,
-             pending_version >= 0 ? "update in progress" : "no update in progress");
+    if (pending_version >= 0) begin
+      $display("core reset at cycle %0d with an update in progress", cycle);
+    end else begin
+      $display("core reset at cycle %0d with no update in progress", cycle);
+    end
     fork
       core_reset(core_reset_cycles);
       begin
@@ -1596,8 +1599,8 @@ module vlsu_tb;
     reset_then_restore();
 
     // Idle unit, so the copy is done at once. The reset falls before the
-    // copy, between copy and acknowledge, or after ring_busy has fallen, and
-    // the reset values follow in every case.
+    // copy or while the acknowledge is on its way back, and the reset values
+    // follow in both cases.
     for (int offset = 0; offset < 4; offset++) begin
       traffic_on = 1'b1;
       wait_cycles(100);
