@@ -188,29 +188,38 @@ The handshake as first written failed twice. Both cases lose an update
 that ``ring_busy`` then reports as done. Each case below calls for a
 directed bench test.
 
-========================================  ======================================  ==========================================
-case                                      cause                                   bench test
-========================================  ======================================  ==========================================
-``rst_n`` falls after the copy, with      The ring drops its request on the       Start an update with the unit idle. Assert
-``update_ack`` high, before the ring      acknowledge. The reset restores the     ``rst_n`` for 32 cycles, once in each
-sees the reset (692,321 states)           reset values, and after release         ``clk`` cycle from the copy until
-                                          nothing requests again.                 ``ring_busy`` falls. After it falls,
-                                                                                  check that the traffic uses the ring's
-                                                                                  bank timing and masks.
-``rst_n`` is seen by the ring side on     The update ended on the same edge as    As above, with ``rst_n`` falling in each
-the edge where the handshake ends         the reset became visible, so            of the last three ring cycles before
-                                          ``ring_busy`` never fell before the     ``ring_busy`` falls.
-                                          reset.
-Timers loaded with the setting minus      Off by one against the specification    Two loads from different tiles to one
-one (205 states)                                                                  channel and bank. Grants are 5 cycles
-                                                                                  apart with reset settings, 7 for stores,
-                                                                                  and 1 with settings of 0.
-A stale response after the first grant    The tag was reused, so the outstanding  Core reset with responses pending. Drive
-following a core reset (9,209 states)     bit is set.                             the old tags on ``ch_rsp_valid`` from
-                                                                                  release until the first request. No
-                                                                                  completion comes, and the tags then serve
-                                                                                  normally.
-========================================  ======================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - case
+     - cause
+     - bench test
+   * - ``rst_n`` falls after the copy, with ``update_ack`` high, before the
+       ring sees the reset (692,321 states)
+     - The ring drops its request on the acknowledge. The reset restores the
+       reset values, and after release nothing requests again.
+     - Start an update with the unit idle. Assert ``rst_n`` for 32 cycles,
+       once in each ``clk`` cycle from the copy until ``ring_busy`` falls.
+       After it falls, check that the traffic uses the ring's bank timing
+       and masks.
+   * - ``rst_n`` is seen by the ring side on the edge where the handshake
+       ends
+     - The update ended on the same edge as the reset became visible, so
+       ``ring_busy`` never fell before the reset.
+     - As above, with ``rst_n`` falling in each of the last three ring
+       cycles before ``ring_busy`` falls.
+   * - Timers loaded with the setting minus one (205 states)
+     - Off by one against the specification.
+     - Two loads from different tiles to one channel and bank. Grants are 5
+       cycles apart with reset settings, 7 for stores, and 1 with settings
+       of 0.
+   * - A stale response after the first grant following a core reset
+       (9,209 states)
+     - The tag was reused, so the outstanding bit is set.
+     - Core reset with responses pending. Drive the old tags on
+       ``ch_rsp_valid`` from release until the first request. No completion
+       comes, and the tags then serve normally.
 
 The other faults put in by hand were caught by the following checks.
 

@@ -13,3 +13,61 @@ sdc = ["constraints/vlsu_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vlsu_tile.shift.sdc"]
+
+# Port budgets from the floorplan. The request registers drive arbiters up
+# to about 210 um away, which decide and register a grant in the same cycle;
+# grants come back from registers over the same distance; every other port
+# is registered at the tile edge on both sides.
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "grant*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "bank_busy*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "cmd*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "idx*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "cfg_apply"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
