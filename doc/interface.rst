@@ -155,7 +155,9 @@ controller writes element ``cp_elem`` of register ``cp_vreg``, already
 aligned to the element's low bits. For a store the returned tag asks for the
 data: the completion with ``cp_store`` set is a read of element ``cp_elem``
 of register ``cp_vreg``, which the register file sends to channel ``c`` with
-the tracking tag. Vector issue must not let a later instruction write a
+the tracking tag. The tag is free for a new request once its completion
+leaves, so the channel controller matches store data to its stores in the
+order in which it returned their tags. Vector issue must not let a later instruction write a
 store's source register until every completion of that store has been seen.
 
 Order
@@ -237,8 +239,12 @@ reset           effect
 both            Both of the above.
 ==============  ===============================================================
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles, which also spans
-three ``ring_clk`` cycles, so that the ring side sees it. ``ring_rst_n``
+``rst_n`` must stay low for at least 32 ``clk`` cycles and for at least
+four rising edges of ``ring_clk``, so that the ring side sees it and has
+cancelled any update before the core side leaves reset. The ring data is
+cleared two ``ring_clk`` edges after the ring's handshake, which is safe
+because a ``ring_clk`` period spans at least two ``clk`` periods; the two
+clocks must keep that ratio. ``ring_rst_n``
 must stay low for at least four ``ring_clk`` cycles. While a domain is in
 reset, none of its ports accepts a transfer: ``vi_cmd_ready`` and
 ``vi_idx_ready`` are low, ``ch_rsp_valid`` and ``ch_credit`` are ignored,
@@ -253,7 +259,9 @@ the fifth rising edge of ``ring_clk`` on, and only while ``ring_busy`` is
 low.
 
 The channel controllers share the core reset, so a core reset also empties
-their queues and drops their pending responses.
+their queues and drops their pending responses. A response to a request
+made before a core reset must not arrive after the first request that
+follows the release, because that request can reuse its tag.
 
 Scan
 ----

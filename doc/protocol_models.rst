@@ -86,8 +86,11 @@ edges. This is far looser than the clocks of the specification, which give
 7.2. Synchronizers are modelled as chains of flops. Each reset asserts at
 any step, asynchronously, and is held for its minimum length. The handshake
 follows the interface specification, sections Configuration ring and
-Resets. The cycle structure is that of the front end RTL, with the changes
-listed under Decisions. The ring controller shifts, updates or waits on
+Resets. A core reset cancels an update in progress, and the ring side
+drops its request once it sees the core in reset. The cycle structure is
+that of the front end RTL. The copy happens on the edge that ends the
+``cfg_apply`` cycle, the acknowledge rises one cycle later, and dispatch is
+held through both. The ring controller shifts, updates or waits on
 each ring edge, whatever ``ring_busy`` shows, and the design ignores it
 while busy.
 
@@ -100,7 +103,7 @@ bank timing (load, store)   4 and 6 after reset, 1 and 2 or 0 and 0 from
                             the ring
 ring contents               cleared, or one value
 clock ratio                 at least 2 core edges per ring edge
-reset lengths               ring 4 ring edges, core 3 ring edges
+reset lengths               ring 4 ring edges, core 4 ring edges
 ==========================  ==================================================
 
 The model checks the following:
@@ -118,9 +121,10 @@ The model checks the following:
 * Every tile always holds the top's settings.
 * An element is hashed only with its own command's settings.
 * When ``ring_busy`` falls after an update, the active settings are that
-  update's values, unless the core is in reset at that moment.
-* An update started before ``rst_n`` rises is applied before the next
-  dispatch.
+  update's values, unless a core reset cancelled it. An update is cancelled
+  when ``rst_n`` falls while it is in progress, or when the ring accepts it
+  while the core is in reset.
+* A cancelled update is never copied after the core reset ends.
 * From every state a drain run must reach idle, with the ring free and no
   update open, within 24 ring cycles. In that run the design and its
   environment make no new work, every lane finishes, every tag returns,
@@ -139,9 +143,9 @@ bit set when the timer's next value exceeds the offset.
 ========  ==========================================================
 offset    result
 ========  ==========================================================
-1         fails: the bank stays idle for a cycle (114 states)
+1         fails: the bank stays idle for a cycle (193 states)
 2         passes every check
-3         fails: a pick on a free view is refused (230 states)
+3         fails: a pick on a free view is refused (343 states)
 ========  ==========================================================
 
 The largest safe offset and the smallest that keeps full rate are both 2.
@@ -166,26 +170,22 @@ specification should state them.
   ``clk`` edge, which the command path's latency ensures. The outstanding
   bit alone is not enough, because a stale response to a reused tag
   completes the new request.
-* The ring side keeps ``update_pending`` from an accepted ``ring_update``
-  until the handshake ends with the core seen running throughout. If it
-  sees a core reset while the update is pending, it raises the request
-  again once the core runs and its acknowledge has fallen. ``ring_busy``
-  includes ``update_pending`` and takes the core's running state one
-  synchronizer stage later than the request logic, so an update ends
-  exactly when ``ring_busy`` falls.
-* The core synchronizes ``update_pending`` without a reset, like the
-  request, and holds dispatch while it is high.
-* "An update that has started" means one that the ring accepted before
-  ``rst_n`` rises. One accepted in the last core cycles before release can
-  lose the race with the synchronizers.
+* The minimum ``rst_n`` length must cover four ``ring_clk`` edges, not
+  three. A ``ring_update`` accepted on the first ring edge after ``rst_n``
+  falls, before the core side has seen the reset, is dropped only on the
+  fourth edge. A reset released after three edges lets the core copy the
+  cancelled update. The specification's 32 cycles (35.6 ns) always hold
+  four ring edges, so only the wording is affected.
 * The ring data clears two ring edges after the handshake flags. That is
   safe only while a ring cycle spans at least two core cycles.
 
 Counterexamples and bench tests
 -------------------------------
 
-The handshake as first written failed twice. Both cases lose an update
-that ``ring_busy`` then reports as done. Each case below calls for a
+The first handshake rule promised that an update in progress at a core
+reset would be applied after the release. The pipeline model found that
+update lost while ``ring_busy`` reported it done, and the specification
+now cancels such an update instead. The cases below each call for a
 directed bench test.
 
 .. list-table::
@@ -196,19 +196,21 @@ directed bench test.
      - cause
      - bench test
    * - ``rst_n`` falls after the copy, with ``update_ack`` high, before the
-       ring sees the reset (692,321 states)
-     - The ring drops its request on the acknowledge. The reset restores the
-       reset values, and after release nothing requests again.
+       ring sees the reset (found against the earlier rule)
+     - The ring drops its request on the acknowledge, the reset restores the
+       reset values, and nothing requests again.
      - Start an update with the unit idle. Assert ``rst_n`` for 32 cycles,
-       once in each ``clk`` cycle from the copy until ``ring_busy`` falls.
-       After it falls, check that the traffic uses the ring's bank timing
-       and masks.
-   * - ``rst_n`` is seen by the ring side on the edge where the handshake
-       ends
-     - The update ended on the same edge as the reset became visible, so
-       ``ring_busy`` never fell before the reset.
-     - As above, with ``rst_n`` falling in each of the last three ring
-       cycles before ``ring_busy`` falls.
+       once in each ``clk`` cycle from ``ring_update`` until ``ring_busy``
+       falls. Afterwards the settings must be the reset values, and after
+       one more ``ring_update`` the ring's values.
+   * - ``ring_update`` accepted on the first ring edge after ``rst_n``
+       falls, with the reset released after three ring edges (310,247
+       states)
+     - The ring side sees the core in reset only on its third edge and drops
+       the request on the fourth.
+     - Assert ``rst_n`` for exactly 32 cycles and present ``ring_update`` on
+       each of the first two ``ring_clk`` edges after it falls. The update
+       must not be applied after the release.
    * - Timers loaded with the setting minus one (205 states)
      - Off by one against the specification.
      - Two loads from different tiles to one channel and bank. Grants are 5
@@ -232,22 +234,20 @@ tile reports done with an element still in flight           unexpected message (
                                                             command)
 credit on its way kept through a core reset                 credits conserved                               273
 controller stops serving when no credit is left             drains to idle (liveness)                       921,798
-apply waiting for its own dispatch hold                     drain                                           308,673
-ring data cleared together with the handshake flags         copy from changed ring data                     313,672
-one core edge per ring edge                                 copy from changed ring data                     138,922
+request kept when the ring side sees a core reset           cancelled update applied after release          246,123
+apply waiting for its own dispatch hold                     drain                                           113,243
+ring data cleared together with the handshake flags         copy while the ring data can change             537,878
+one core edge per ring edge                                 copy from changed ring data                     191,196
 ==========================================================  ==============================================  =========
 
 Apart from the counterexamples above, nothing was found at these sizes on
 the order of loads and stores, on tag ownership or on credits.
 
 The bench tests named in the design review for store ordering, busy banks,
-withheld credits and resets cover the remaining cases. Two more directed
-tests follow from the decisions. One accepts ``ring_update`` in the last
-ring cycle before ``rst_n`` rises and offers a command in the first cycle
-that ``vi_cmd_ready`` is high. Its requests must use the new settings. The
-other asserts ``ring_rst_n`` in each ring cycle from ``ring_update`` until
-``ring_busy`` falls. The settings must end as either the old or the new
-set, whole, and never as a cleared ring.
+withheld credits and resets cover the remaining cases. One more directed
+test follows from the decisions. It asserts ``ring_rst_n`` in each ring
+cycle from ``ring_update`` until ``ring_busy`` falls. The settings must end
+as either the old or the new set, whole, and never as a cleared ring.
 
 Results
 -------
@@ -255,8 +255,8 @@ Results
 ======== ========== ======== =====================
 model    states     time     result
 ======== ========== ======== =====================
-messages 1,114,734  25 s     no error found
-pipeline 5,761,881  194 s    no error found
+messages 1,114,734  33 s     no error found
+pipeline 7,039,593  217 s    no error found
 ======== ========== ======== =====================
 
 These figures come from ``make model`` with four threads.

@@ -11,7 +11,7 @@ const
   -- fewest core edges between two ring edges
   CLOCK_RATIO: 2;
   RING_RESET_EDGES: 4;
-  CORE_RESET_RING_EDGES: 3;
+  CORE_RESET_RING_EDGES: 4;
   DRAIN_ROUNDS: 24;
 
 type
@@ -63,9 +63,8 @@ type
     core_running: boolean;
     request_seen_1: boolean;
     request_seen: boolean;
-    pending_seen_1: boolean;
-    pending_seen: boolean;
     cfg_apply: boolean;
+    applied: boolean;
     update_ack: boolean;
 
     -- ring side
@@ -75,13 +74,10 @@ type
     ring_data_released: boolean;
     ring_data: setting_t;
     update_request: boolean;
-    update_pending: boolean;
-    update_again: boolean;
     ack_seen_1: boolean;
     ack_seen: boolean;
     core_seen_1: boolean;
     core_seen: boolean;
-    core_seen_late: boolean;
 
     -- clocks and reset lengths
     core_edges: ratio_t;
@@ -95,7 +91,7 @@ type
     update_open: boolean;
     update_data: setting_t;
     ring_changed: boolean;
-    apply_first: boolean;
+    update_cancelled: boolean;
 
   end;
 
@@ -143,13 +139,13 @@ end;
 
 function ring_busy(): boolean;
 begin
-  return ring_flags_reset() | !system.ring_data_released | system.update_pending
-         | system.update_request | system.ack_seen | !system.core_seen_late;
+  return ring_flags_reset() | !system.ring_data_released | system.update_request
+         | system.ack_seen | !system.core_seen;
 end;
 
 function dispatch_hold(): boolean;
 begin
-  return (system.request_seen & !system.update_ack) | system.pending_seen | system.cfg_apply;
+  return (system.request_seen & !system.update_ack) | system.cfg_apply | system.applied;
 end;
 
 function requester(t: tile_t; e: entry_t): winner_t;
@@ -244,6 +240,7 @@ begin
   system.tags_out := 0;
   system.top_setting := ResetValue;
   system.cfg_apply := false;
+  system.applied := false;
   system.update_ack := false;
 end;
 
@@ -260,8 +257,6 @@ begin
   system.core_running := false;
   system.request_seen_1 := false;
   system.request_seen := false;
-  system.pending_seen_1 := false;
-  system.pending_seen := false;
 
   system.ring_reset := true;
   system.ring_sync := 0;
@@ -269,13 +264,10 @@ begin
   system.ring_data_released := false;
   system.ring_data := Zero;
   system.update_request := false;
-  system.update_pending := false;
-  system.update_again := false;
   system.ack_seen_1 := false;
   system.ack_seen := false;
   system.core_seen_1 := false;
   system.core_seen := false;
-  system.core_seen_late := false;
 
   system.core_edges := CLOCK_RATIO;
   system.ring_reset_edges := 0;
@@ -284,7 +276,7 @@ begin
   system.update_open := false;
   undefine system.update_data;
   system.ring_changed := false;
-  system.apply_first := false;
+  system.update_cancelled := false;
 end;
 
 
@@ -298,8 +290,6 @@ begin
   advance_since_grant();
   system.request_seen := system.request_seen_1;
   system.request_seen_1 := system.update_request;
-  system.pending_seen := system.pending_seen_1;
-  system.pending_seen_1 := system.update_pending;
   if !system.core_reset & system.core_sync < 2 then
     system.core_sync := system.core_sync + 1;
   end;
@@ -445,9 +435,6 @@ begin
 
   -- dispatch
   if dispatch != 0 then
-    if system.apply_first then
-      error "command dispatched ahead of a pending update";
-    end;
     for t: tile_t do
       system.command_active[t] := true;
     end;
@@ -456,8 +443,12 @@ begin
   end;
 
   -- update handshake, core side
-  apply_next := system.request_seen & !system.update_ack & unit_idle();
+  apply_next := system.request_seen & !system.update_ack & !system.cfg_apply
+                & !system.applied & unit_idle();
   if system.cfg_apply then
+    if system.update_cancelled & !system.core_reset & system.core_sync = 2 then
+      error "update cancelled by a core reset applied after the release";
+    end;
     if system.ring_changed | system.ring_data != system.update_data then
       error "settings copied from ring data that changed after the update";
     end;
@@ -468,14 +459,12 @@ begin
     for t: tile_t do
       system.tile_setting[t] := system.ring_data;
     end;
-    system.apply_first := false;
   end;
-  system.update_ack := system.request_seen & (system.update_ack | apply_next);
+  system.update_ack := system.request_seen & (system.update_ack | system.applied);
+  system.applied := system.cfg_apply;
   system.cfg_apply := apply_next;
   system.request_seen := system.request_seen_1;
   system.request_seen_1 := system.update_request;
-  system.pending_seen := system.pending_seen_1;
-  system.pending_seen_1 := system.update_pending;
 
   -- core reset distribution
   system.core_running := system.core_sync = 2;
@@ -508,43 +497,26 @@ begin
   system.ring_data_released := system.ring_delay_released;
   system.ring_delay_released := !flags_reset;
 
-  -- Update request. A core reset seen while an update is pending may have
-  -- undone the copy, so the request is raised again once the core runs and
-  -- its acknowledge has fallen. ring_busy takes the core's state one stage
-  -- later than this logic, so an update can only end with ring_busy falling.
-  if flags_reset then
+  -- update request, cancelled by a core reset that the ring side sees
+  if flags_reset | !system.core_seen then
     system.update_request := false;
-    system.update_pending := false;
-    system.update_again := false;
   elsif system.update_request then
     system.update_request := !system.ack_seen;
-    if !system.core_seen then system.update_again := true; end;
   elsif update & !busy then
     system.update_request := true;
-    system.update_pending := true;
     system.update_open := true;
     system.update_data := system.ring_data;
+    system.update_cancelled := system.core_reset | !system.core_running;
     system.ring_changed := false;
-  elsif system.update_pending then
-    if !system.core_seen then
-      system.update_again := true;
-    elsif !system.ack_seen & system.update_again then
-      system.update_request := true;
-      system.update_again := false;
-    elsif !system.ack_seen then
-      system.update_pending := false;
-    end;
   end;
 
   -- synchronizers into the ring domain
   if flags_reset then
     system.ack_seen := false;
     system.ack_seen_1 := false;
-    system.core_seen_late := false;
     system.core_seen := false;
     system.core_seen_1 := false;
   else
-    system.core_seen_late := system.core_seen;
     system.ack_seen := system.ack_seen_1;
     system.ack_seen_1 := system.update_ack;
     system.core_seen := system.core_seen_1;
@@ -563,9 +535,9 @@ begin
   end;
   system.core_edges := 0;
 
-  -- ring_busy falling reports the update done
+  -- ring_busy falling reports the update done, or cancelled after a core reset
   if system.update_open & !ring_busy() then
-    if system.core_running & !system.core_reset
+    if !system.update_cancelled
        & (system.top_setting != system.update_data
           | exists t: tile_t do system.tile_setting[t] != system.update_data endexists) then
       error "update reported done but not in the active settings";
@@ -577,7 +549,6 @@ end;
 procedure release_core_reset();
 begin
   system.core_reset := false;
-  system.apply_first := system.update_open;
 end;
 
 procedure release_ring_reset();
@@ -650,6 +621,9 @@ rule "core reset asserts"
   !system.core_reset
 ==>
 begin
+  if system.update_open then
+    system.update_cancelled := true;
+  end;
   system.core_reset := true;
   system.core_sync := 0;
   system.core_reset_edges := 0;
@@ -670,7 +644,6 @@ begin
   system.ring_sync := 0;
   system.ring_reset_edges := 0;
   system.update_open := false;
-  system.apply_first := false;
 end;
 
 rule "ring reset releases"

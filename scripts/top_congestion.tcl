@@ -1,7 +1,13 @@
 # Global route of the placed top, and its spine cut by cut: horizontal tracks
 # in the band against the nets that cross it and the routes that use it
 
-read_db $::env(TOP_RESULTS)/3_place.odb
+# TOP_REUSE_ROUTE=1 reads the last global route again for the analysis alone
+set reuse [expr {[info exists ::env(TOP_REUSE_ROUTE)] && $::env(TOP_REUSE_ROUTE)}]
+if {$reuse} {
+  read_db $::env(TOP_WORK)/5_1_grt.odb
+} else {
+  read_db $::env(TOP_RESULTS)/3_place.odb
+}
 source $::env(TOP_FLOW)/floorplan_plan.tcl
 
 set block [ord::get_db_block]
@@ -9,11 +15,16 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # global route
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $::env(TOP_WORK)/congestion.rpt -allow_congestion -verbose
-write_db $::env(TOP_WORK)/5_1_grt.odb
-write_def $::env(TOP_WORK)/5_1_grt.def
+if {!$reuse} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  # Five rip-up rounds are enough to tell a congested spine from a clean one,
+  # and each round takes about a minute here.
+  global_route -congestion_report_file $::env(TOP_WORK)/congestion.rpt -allow_congestion \
+    -congestion_iterations 5 -verbose
+  write_db $::env(TOP_WORK)/5_1_grt.odb
+  write_def $::env(TOP_WORK)/5_1_grt.def
+}
 
 # cuts: the head, every tile column and channel, the middle, the east end
 set cuts [list [expr {$::plan(head_width) - $::plan(tile_gap) / 2}]]
@@ -58,34 +69,44 @@ proc free_tracks {layer_name x} {
   return [list [llength $lines] $free]
 }
 
-# Nets whose pins span x, and their route guides on each layer across x
+# Span of each signal net's pins, and its horizontal route guides in the band
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok pin_x
+    if {!$ok} { set pin_x [[[$iterm getInst] getBBox] xMin] }
+    lappend xs $pin_x
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+  }
+  if {[llength $xs] < 2} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set layer_name [[$guide getLayer] getName]
+    if {$layer_name ni $horizontal} continue
+    set box [$guide getBox]
+    if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} continue
+    lappend guides [list [$box xMin] [$box xMax] $layer_name]
+  }
+  lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $guides]
+}
+
+# Nets whose pins span x, and their guides on each horizontal layer across x
 proc crossing {x} {
-  global block band_bottom band_top horizontal
+  global spans horizontal
   set nets 0
   foreach layer_name $horizontal { set used($layer_name) 0 }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set x_min ""
-    set x_max ""
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok pin_x
-      if {!$ok} { set pin_x [[[$iterm getInst] getBBox] xMin] }
-      if {$x_min eq "" || $pin_x < $x_min} { set x_min $pin_x }
-      if {$x_max eq "" || $pin_x > $x_max} { set x_max $pin_x }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      if {$x_min eq "" || [$box xMin] < $x_min} { set x_min [$box xMin] }
-      if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
-    }
-    if {$x_min eq "" || $x_min >= $x || $x_max <= $x} continue
+  foreach span $spans {
+    lassign $span x_min x_max guides
+    if {$x_min >= $x || $x_max <= $x} continue
     incr nets
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[$box xMin] >= $x || [$box xMax] <= $x} continue
-      if {[$box yMax] <= $band_bottom || [$box yMin] >= $band_top} continue
-      set layer_name [[$guide getLayer] getName]
-      if {$layer_name in $horizontal} { incr used($layer_name) }
+    foreach guide $guides {
+      lassign $guide g_min g_max layer_name
+      if {$g_min < $x && $g_max > $x} { incr used($layer_name) }
     }
   }
   return [list $nets [array get used]]

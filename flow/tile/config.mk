@@ -34,7 +34,9 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the tile reads 4 to 6 ps worse in the top's flat timing than
+# alone, so the flow repairs to 20 ps beyond the SDC's 8 ps uncertainty.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -55,3 +57,13 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# One strong buffer for every level keeps the insertion delay short; the wire
+# estimate is set in the hook before the tree is built.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Timing repair after the tree waits for the hook, which first measures the
+# port budgets against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl

@@ -13,21 +13,25 @@ TILE_REPORTS = $(TILE_WORK)/reports/asap7/vlsu_tile/$(TILE_VARIANT)
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, which keeps synthesis on DFFHQN.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# From the clock tree on, the swapped scan flops may be resized like any other.
+TILE_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   FLOW_VARIANT=$(TILE_VARIANT) \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(TILE_DONT_USE)' \
-  $(if $(TILE_LANES),TILE_LANES=$(TILE_LANES))
+  $(if $(TILE_LANES),TILE_LANES=$(TILE_LANES)) \
+  DONT_USE_CELLS=
+TILE_ORFS = $(TILE_ORFS_WITH)'$(TILE_DONT_USE)'
+TILE_ORFS_LATE = $(TILE_ORFS_WITH)'$(TILE_DONT_USE_LATE)'
 
 # Constraint warnings that mean an SDC name matched nothing
 TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\] ((port|pin|clock|net|instance|cell) .* not found\.$$|no valid objects)
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-abstract
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract
 
-tile: tile-place tile-abstract
+tile: tile-final tile-abstract
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -56,6 +60,25 @@ tile-place:
 	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_DIR=$(TILE_WORK)
 	python3 $(ROOT)/scripts/vt_share.py $(TILE_WORK)/vlsu_tile.place.def --max-slvt 0.28
 	python3 $(ROOT)/scripts/check_floorplan.py vlsu_tile
+
+# Clock tree and the repair after it, then insertion delay and skew at the
+# port registers at each corner
+tile-cts: tile-place
+	$(TILE_ORFS_LATE) cts
+	for corner in slow fast; do \
+	  $(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_cts_$$corner CORNERS=$$corner \
+	    CLOCK_ODB=$(TILE_RESULTS)/4_cts.odb CLOCK_SDC=$(ROOT)/constraints/vlsu_tile.func.sdc || exit 1; \
+	done
+
+# Global route first, judged on its overflow, then detailed route and fill
+tile-route: tile-cts
+	$(TILE_ORFS_LATE) grt
+	! grep -E 'GRT-0116|GRT-0118|overflow' $(TILE_LOGS)/5_1_grt.log | grep -v -E 'Total overflow: *0$$|^\s*$$' | grep -E '[1-9]'
+	$(TILE_ORFS_LATE) route
+
+# Final database, parasitics, GDS
+tile-final: tile-route
+	$(TILE_ORFS_LATE) finish
 
 # Timing views and LEF of the placed tile, each corner in a session of its
 # own and from an SDC without the driving cell, which would otherwise be

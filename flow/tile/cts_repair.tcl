@@ -1,0 +1,22 @@
+# Timing repair against the built tree, at the slow and fast corners
+
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC_FUNC)
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "cts: after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
