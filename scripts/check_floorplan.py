@@ -9,6 +9,8 @@ import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# Filler and decap cells of a routed layout take no part in utilization
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def expand(path):
@@ -89,7 +91,7 @@ def trace_chains(plan, components, nets, faults):
     port_net = {pin: net for (instance, pin), net in pin_net.items() if instance == "PIN"}
 
     def is_buffer(instance):
-        return instance in components and components[instance][0].startswith("BUF")
+        return instance in components and components[instance][0].startswith(("BUF", "HB"))
 
     def reach(net, pin_name):
         """Pins named pin_name and ports reached from a net through buffers."""
@@ -149,6 +151,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", help="design level named in a flow/*/floorplan.toml, e.g. vlsu_tile")
     parser.add_argument("--def", dest="def_path", help="DEF to check in place of the plan's")
+    parser.add_argument("--routed", action="store_true", help="check the routed DEF of the plan's [routed] table")
     args = parser.parse_args()
 
     plans = {}
@@ -160,6 +163,11 @@ def main():
         print(f"check_floorplan: no plan for {args.level} in flow/*/floorplan.toml")
         return 1
     plan = plans[args.level]
+    if args.routed:
+        if "routed" not in plan:
+            print(f"check_floorplan: the plan of {args.level} has no [routed] table")
+            return 1
+        plan = {**plan, **plan["routed"]}
     def_path = args.def_path or expand(plan["def"])
     if not os.path.exists(def_path):
         print(f"check_floorplan: {def_path} does not exist")
@@ -177,7 +185,7 @@ def main():
             faults.append(f"{name}: master {master} is in no LEF")
             continue
         width, height, kind = macros[master]
-        if kind == "BLOCK":
+        if kind == "BLOCK" or FILL.match(master):
             continue
         cell_area += width * height
     utilization = cell_area / row_area if row_area else 0.0

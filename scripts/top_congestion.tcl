@@ -150,14 +150,14 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
     set vertical_usage 0
     set vertical_capacity 0
     foreach name {M2 M4 M6} {
-      incr horizontal_usage [$grid getUsage $layer($name) $i $j]
-      incr horizontal_capacity [$grid getCapacity $layer($name) $i $j]
+      set horizontal_usage [expr {$horizontal_usage + [$grid getUsage $layer($name) $i $j]}]
+      set horizontal_capacity [expr {$horizontal_capacity + [$grid getCapacity $layer($name) $i $j]}]
     }
     foreach name {M3 M5 M7} {
-      incr vertical_usage [$grid getUsage $layer($name) $i $j]
-      incr vertical_capacity [$grid getCapacity $layer($name) $i $j]
+      set vertical_usage [expr {$vertical_usage + [$grid getUsage $layer($name) $i $j]}]
+      set vertical_capacity [expr {$vertical_capacity + [$grid getCapacity $layer($name) $i $j]}]
     }
-    puts $map [format "%.3f %.3f %.3f %.3f %d %d %d %d" \
+    puts $map [format "%.3f %.3f %.3f %.3f %.1f %.1f %.1f %.1f" \
       [expr {[lindex $grid_x $i] / double($dbu)}] [expr {[lindex $grid_y $j] / double($dbu)}] \
       [expr {[lindex $grid_x [expr {$i + 1}]] / double($dbu)}] [expr {[lindex $grid_y [expr {$j + 1}]] / double($dbu)}] \
       $horizontal_usage $horizontal_capacity $vertical_usage $vertical_capacity]

@@ -44,16 +44,14 @@ with open(map_path) as map_file:
         if line.startswith("#"):
             continue
         x_min, y_min, x_max, y_max, h_use, h_cap, v_use, v_cap = line.split()
-        ratio = max(int(h_use) / max(1, int(h_cap)), int(v_use) / max(1, int(v_cap)))
+        ratio = max(float(h_use) / max(1.0, float(h_cap)), float(v_use) / max(1.0, float(v_cap)))
         index = next(i for i, (limit, _) in enumerate(bins) if ratio <= limit)
         box = db.DBox(float(x_min), float(y_min), float(x_max), float(y_max))
         top.shapes(layers[index]).insert(box)
 placed = view.active_cellview().layout()
-placed_top = placed.top_cell()
-for instance in placed_top.each_inst():
-    cell = instance.cell
-    if cell.bbox().width() > 5000:
-        top.shapes(outline).insert(db.DBox.from_ibox(instance.bbox()).transformed(db.DCplxTrans(placed.dbu / layout.dbu * 0.001)))
+for instance in placed.top_cell().each_inst():
+    if instance.cell.name in ("vlsu_tile", "fakeram7_64x256", "fakeregfile_32x46"):
+        top.shapes(outline).insert(instance.dbbox())
 map_view = lay.LayoutView()
 map_view.show_layout(layout, False)
 for index, (limit, colour) in enumerate(bins):

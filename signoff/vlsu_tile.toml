@@ -71,3 +71,28 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan flops are swapped in after floorplan and stitched into two core
+# chains and one ring chain after placement, so the synthesized netlist has
+# the ports but neither the scan flops nor the chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted on the placed database, after synthesis"
+
+# The active masks copy the ring segment in the clk cycle after cfg_apply.
+# The synchronizer of the ring request and the flop that drives cfg_apply
+# are in the top, so within the tile the enable is a plain clk input and no
+# synchronizer can be traced (the scheme qualified fails for that reason).
+# The ring holds its value while ring_busy is high, from before cfg_apply
+# rises until after the copy, so the segment is stable data taken under an
+# enable. The top's own crossing check covers the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.segment"]
+to = ["u_hash.mask"]
+reason = "ring segment held stable by the ring_busy handshake and copied on cfg_apply, whose synchronizer is in the top"
+
+[power]
+workload = "test=gather"

@@ -31,6 +31,13 @@ module vlsu_channel_model
   bit inject_response [CHANNELS];
   logic [TRACK_TAG_W-1:0] inject_tag [CHANNELS];
 
+  // Tags from before a core reset, driven in turn on every edge from
+  // stale_from to stale_to after the release
+  int unsigned stale_tags [CHANNELS][$];
+  int stale_from;
+  int stale_to;
+  int stale_driven;
+
   // queue and response order
   int unsigned queue_tag [CHANNELS][$];
   longint queue_time [CHANNELS][$];
@@ -45,6 +52,9 @@ module vlsu_channel_model
     cycle = 0;
     edges = 0;
     setup_pending = 0;
+    stale_from = 0;
+    stale_to = 0;
+    stale_driven = 0;
     rsp_valid = '0;
     rsp_tag = '0;
     credit = '0;
@@ -141,6 +151,11 @@ module vlsu_channel_model
         next_valid[c] = 1'b1;
         next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = inject_tag[c];
         inject_response[c] = 0;
+      end else if (rst_n && stale_tags[c].size() > 0 && edges + 1 >= stale_from && edges + 1 <= stale_to) begin
+        next_valid[c] = 1'b1;
+        next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = TRACK_TAG_W'(stale_tags[c][0]);
+        stale_tags[c].push_back(stale_tags[c].pop_front());
+        stale_driven++;
       end else if (live && !hold[c] && response_tag[c].size() > 0 && response_time[c][0] <= cycle) begin
         next_valid[c] = 1'b1;
         next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = TRACK_TAG_W'(response_tag[c].pop_front());

@@ -5,11 +5,13 @@ module vlsu_tb;
 
   localparam int MAX_COMMANDS = 4096;
   localparam int MAX_VECTORS = 1024;
-  localparam int MAX_VERSIONS = 64;
+  localparam int MAX_VERSIONS = 256;
   localparam int LATENCY_LIMIT = 64;
   localparam int STALL_LIMIT = 3000;
   localparam int MAX_ERRORS = 12;
   localparam int RING_PERIOD_NS = 8;
+  localparam int FAIR_GRANTS = 16;
+  localparam int FAIR_BACKLOG = 8;
 
   // run options
   string test_name;
@@ -172,6 +174,20 @@ module vlsu_tb;
   int stale_dropped;
   int requests_seen;
   int completions_seen;
+  int first_request_edge;
+
+  // requests of one watched command
+  int watch_command;
+  longint watch_cycles [$];
+  int watch_channels [$];
+
+  // grants by channel and tile
+  bit fair_on;
+  int fair_first;
+  int fair_pending [CHANNELS][TILES];
+  int fair_others [CHANNELS][TILES];
+  int fair_worst;
+  int fair_grants;
 
   // settings versions
   settings_t version_settings [MAX_VERSIONS];
@@ -199,6 +215,8 @@ module vlsu_tb;
   bit ring_early_shift;
   bit ring_early_update;
   bit ring_offered;
+  int ring_update_burst;
+  int updates_in_reset;
   int ring_low_edges;
   int core_low_edges;
   bit powered_up;
@@ -535,6 +553,7 @@ module vlsu_tb;
     clear_core_state();
     reset_version = new_version(reset_settings());
     pending_version = -1;
+    first_request_edge = -1;
     if (ring_applied) begin
       restore_wanted = 1'b1;
     end
@@ -548,10 +567,47 @@ module vlsu_tb;
     if (pending_version >= 0) begin
       allowed_versions[pending_version] = 1'b1;
     end
+    first_request_edge = -1;
     last_progress = cycle;
   endfunction
 
   // port monitors
+
+  // A round-robin arbiter grants a requester that waits within the next
+  // 16 grants of its channel. A tile with a backlog keeps both of its
+  // request registers full, so it may not see 16 grants go to other tiles.
+  function automatic void note_fair_grant(int id, int c, logic [ADDR_W-1:0] addr);
+    int element;
+    int tile;
+    element = -1;
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      if (cmd_addr[id][e] == addr) begin
+        element = e;
+        break;
+      end
+    end
+    if (element < 0) begin
+      fail($sformatf("bench: granted address %h not found in command tag %0d", addr, cmd_word[id].tag));
+      return;
+    end
+    tile = (element >> 1) & 7;
+    fair_grants++;
+    for (int t = 0; t < TILES; t++) begin
+      if (t != tile && fair_pending[c][t] >= FAIR_BACKLOG) begin
+        fair_others[c][t]++;
+        if (fair_others[c][t] > fair_worst) begin
+          fair_worst = fair_others[c][t];
+        end
+        if (fair_others[c][t] >= FAIR_GRANTS) begin
+          fail($sformatf("ch%0d: tile %0d with %0d elements waiting saw %0d grants in a row go to other tiles",
+                         c, t, fair_pending[c][t], fair_others[c][t]));
+          fair_others[c][t] = 0;
+        end
+      end
+    end
+    fair_others[c][tile] = 0;
+    fair_pending[c][tile]--;
+  endfunction
 
   function automatic void observe_requests();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -567,6 +623,9 @@ module vlsu_tb;
       end
       request = ch_req_data[48*c +: 48];
       requests_seen++;
+      if (first_request_edge < 0) begin
+        first_request_edge = core_edges;
+      end
       last_progress = cycle;
 
       if (credits[c] <= 0) begin
@@ -603,6 +662,13 @@ module vlsu_tb;
         key = {12'(id), request_key(request.addr, request.size, request.store)};
         expected_left[key] = expected_left[key] - 1;
         cmd_requested[id]++;
+        if (id == watch_command) begin
+          watch_cycles.push_back(cycle);
+          watch_channels.push_back(c);
+        end
+        if (fair_on && id >= fair_first) begin
+          note_fair_grant(id, c, request.addr);
+        end
         if (cmd_requested[id] == cmd_elements[id]) begin
           inflight.delete(owner);
         end
@@ -861,7 +927,10 @@ module vlsu_tb;
       observe_ports();
       build_plans();
       check_overdue();
-      if (work_pending() && cycle - last_progress > STALL_LIMIT) begin
+      // an idle unit is not stalled
+      if (!work_pending()) begin
+        last_progress = cycle;
+      end else if (cycle - last_progress > STALL_LIMIT) begin
         fail($sformatf("no progress for %0d cycles: %0d commands queued, %0d open", STALL_LIMIT,
                        cmd_queue.size(), inflight.size()));
         last_progress = cycle;
@@ -881,6 +950,7 @@ module vlsu_tb;
     restore_wanted = 1'b0;
     if (!rst_n) begin
       restore_wanted = 1'b1;
+      updates_in_reset++;
       return;
     end
     if (!ring_tiles_equal(ring_model)) begin
@@ -992,6 +1062,10 @@ module vlsu_tb;
       ring_offered = 1'b1;
     end else if ((update_wanted || (restore_wanted && !restore_hold)) && pending_version < 0) begin
       ring_update <= 1'b1;
+    end
+    if (ring_update_burst > 0) begin
+      ring_update <= 1'b1;
+      ring_update_burst--;
     end
   end
 
@@ -1307,6 +1381,103 @@ module vlsu_tb;
     wait_idle(4000);
   endtask
 
+  // Every element of a stride-0 command hits one bank of one channel, and
+  // the elements of a command spread over all tiles, so its requests show
+  // how soon the bank is taken again.
+  task automatic bank_reuse(bit store, int busy, string settings_name);
+    int id;
+    int smallest;
+    id = push_command(MODE_STRIDED, store, 2'd3, random_address(8), '0, 16);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    wait_idle(4000);
+    watch_command = -1;
+    if (watch_cycles.size() != 16) begin
+      fail($sformatf("bench: %0d requests of the stride-0 command seen, expected 16", watch_cycles.size()));
+      return;
+    end
+    smallest = 1000;
+    for (int i = 1; i < watch_cycles.size(); i++) begin
+      int gap;
+      gap = int'(watch_cycles[i] - watch_cycles[i - 1]);
+      if (watch_channels[i] != watch_channels[0]) begin
+        fail($sformatf("stride-0 requests on ch%0d and ch%0d", watch_channels[0], watch_channels[i]));
+      end
+      if (gap < busy + 1) begin
+        fail($sformatf("%s bank reuse after %0d cycles with %s settings, needs %0d",
+                       store ? "store" : "load", gap, settings_name, busy + 1));
+      end
+      if (gap < smallest) begin
+        smallest = gap;
+      end
+    end
+
+    // A busy time of 0 leaves the channel's one request per cycle as the
+    // only limit, so the waiting elements go out back to back.
+    if (busy == 0 && smallest != 1) begin
+      fail($sformatf("%s bank reuse never closer than %0d cycles with a busy time of 0",
+                     store ? "store" : "load", smallest));
+    end
+    $display("bank reuse with %s settings: %s requests %0d cycles apart at least, busy time %0d",
+             settings_name, store ? "store" : "load", smallest, busy);
+  endtask
+
+  // Two unit-stride loads whose 512 requests go to channels pair and
+  // pair + 4, even elements to one and odd elements to the other, so every
+  // tile has work for both channels in each cycle. The settings take the
+  // channel from address bits 38:35 and 3 and leave the banks free.
+  task automatic fairness(settings_t settings, int pair);
+    logic [ADDR_W-1:0] base;
+    base = (ADDR_W'(pair) << 35) | (random_address(16) & 40'h83_ffff_fff0);
+    fair_on = 1'b1;
+    fair_first = command_count;
+    fair_worst = 0;
+    fair_grants = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int t = 0; t < TILES; t++) begin
+        fair_pending[c][t] = 0;
+        fair_others[c][t] = 0;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      logic [ADDR_W-1:0] start;
+      start = base + ADDR_W'(2048 * i);
+      void'(push_command(MODE_UNIT, 1'b0, 2'd3, start, '0, 256));
+      for (int e = 0; e < 256; e++) begin
+        fair_pending[bank_hash(settings, start + ADDR_W'(8 * e))[3:0]][(e >> 1) & 7]++;
+      end
+    end
+    wait_idle(4000);
+    fair_on = 1'b0;
+    if (fair_grants != 512) begin
+      fail($sformatf("bench: %0d of 512 requests seen in the fairness check", fair_grants));
+    end
+    $display("fairness on ch%0d and ch%0d: at most %0d grants in a row to other tiles", pair, pair + 4, fair_worst);
+  endtask
+
+  task automatic test_bank_spacing();
+    settings_t settings;
+    set_channels(0, 0, 1, 4);
+    bank_reuse(1'b0, 4, "reset");
+    bank_reuse(1'b1, 6, "reset");
+
+    settings = '0;
+    for (int h = 0; h < 4; h++) begin
+      settings.mask[h] = MASK_W'(1) << (32 + h);
+    end
+    settings.mask[2][0] = 1'b1;
+    ring_load(settings);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    bank_reuse(1'b0, 0, "zero");
+    bank_reuse(1'b1, 0, "zero");
+    for (int i = 0; i < 8; i++) begin
+      fairness(settings, 8 * (i / 4) + i % 4);
+    end
+  endtask
+
   task automatic test_strided_scatter();
     logic [STRIDE_W-1:0] strides [8];
     strides = '{40'd8, 40'd72, 40'd4096, 40'd24, -40'd8, -40'd136, -40'd4096, 40'd0};
@@ -1329,6 +1500,7 @@ module vlsu_tb;
       void'(push_command(MODE_STRIDED, 1'(i % 2), 2'd3, random_address(8), strides[i], 128));
     end
     wait_idle(20000);
+    test_bank_spacing();
   endtask
 
   task automatic test_credits_tags();
@@ -1572,6 +1744,156 @@ module vlsu_tb;
     end
   endtask
 
+  // A core reset of the minimum length in each clk cycle of an update
+  // handshake, from the update edge until ring_busy falls. The unit is
+  // idle, so the copy is not held back.
+  task automatic reset_sweep();
+    int handshake;
+    bit seen_busy;
+    stop_traffic_and_drain(20000);
+    ring_apply();
+    handshake = 0;
+    seen_busy = 1'b0;
+    while (!seen_busy || ring_busy) begin
+      @(posedge clk);
+      handshake++;
+      seen_busy = seen_busy | ring_busy;
+      if (handshake > 400) begin
+        fail("ring_busy did not fall within 400 cycles of an update");
+        break;
+      end
+    end
+    wait_update_done(400);
+    $display("update handshake of %0d cycles, swept with a core reset in each", handshake);
+    for (int offset = 0; offset <= handshake; offset++) begin
+      ring_apply();
+      repeat (offset) @(posedge clk);
+      reset_then_restore();
+    end
+  endtask
+
+  // ring_update offered on the first two ring edges after rst_n falls, the
+  // given time before the first. The reset cancels the update, so the reset
+  // values hold until a later update.
+  task automatic reset_with_update_offered(real lead_ns);
+    int id;
+    int offered;
+    stop_traffic_and_drain(20000);
+    restore_hold = 1'b1;
+    offered = updates_in_reset;
+    @(posedge ring_clk);
+    #((RING_PERIOD_NS - lead_ns) * 1ns);
+    rst_n = 1'b0;
+    ring_update = 1'b1;
+    ring_update_burst = 1;
+    id = -1;
+    fork
+      core_reset_release(core_reset_cycles);
+      begin
+        wait_cycles(4);
+        id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+      end
+    join
+    wait_idle(4000);
+    expect_settings(id, reset_version, "offered at the end of a core reset with an update in its first ring edges");
+    wait_cycles(200);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    expect_settings(id, reset_version, "200 cycles after a core reset with an update in its first ring edges");
+    $display("update offered %0.1f ns before a ring edge in a core reset, taken on %0d edges", lead_ns,
+             updates_in_reset - offered);
+    restore_hold = 1'b0;
+    wait_update_done(400);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(2000);
+    expect_settings(id, update_version, "after the update that follows");
+  endtask
+
+  // Responses held, then a core reset. The old tags are driven again from
+  // the fourth edge after release until the edge before the first request,
+  // which a first pass with the same stimulus finds. None may complete.
+  task automatic reset_with_old_tags();
+    int first_edge;
+    first_edge = -1;
+    for (int pass = 0; pass < 2; pass++) begin
+      int held;
+      int dropped;
+      int driven;
+      int completed;
+      stop_traffic_and_drain(20000);
+      set_channels(0, 0, 1, 4);
+      for (int c = 0; c < CHANNELS; c++) begin
+        channels.hold[c] = 1'b1;
+      end
+      for (int i = 0; i < 3; i++) begin
+        void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+      end
+      wait_cycles(300);
+      held = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        channels.stale_tags[c].delete();
+        for (int t = 0; t < TRACK_DEPTH; t++) begin
+          if (outstanding[c][t]) begin
+            channels.stale_tags[c].push_back(t);
+            held++;
+          end
+        end
+      end
+      if (held == 0) begin
+        fail("bench: no response pending at the core reset");
+      end
+      channels.stale_from = 4;
+      channels.stale_to = pass == 0 ? 0 : first_edge - 1;
+      if (pass == 1 && channels.stale_to < channels.stale_from) begin
+        fail($sformatf("bench: first request at edge %0d after release leaves no edge for old tags", first_edge));
+      end
+
+      core_reset_assert();
+      for (int i = 0; i < core_reset_cycles; i++) begin
+        @(posedge clk);
+        if (i == 4) begin
+          void'(push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256));
+        end
+      end
+      #(period_ns * 0.41 * 1ns);
+      rst_n = 1'b1;
+      dropped = stale_dropped;
+      driven = channels.stale_driven;
+      completed = completions_seen;
+      for (int i = 0; i < 400 && first_request_edge < 0; i++) begin
+        @(posedge clk);
+      end
+      if (first_request_edge < 0) begin
+        fail("no request within 400 cycles of a core reset");
+      end
+
+      // responses of the new requests are still held
+      wait_cycles((latency >= 0 ? latency : LATENCY_LIMIT) + 8);
+      if (pass == 0) begin
+        first_edge = first_request_edge;
+      end else begin
+        if (first_request_edge <= channels.stale_to) begin
+          fail($sformatf("bench: first request at edge %0d after release, old tags driven until edge %0d",
+                         first_request_edge, channels.stale_to));
+        end
+        if (channels.stale_driven == driven || stale_dropped - dropped != channels.stale_driven - driven) begin
+          fail($sformatf("bench: %0d old tags driven, %0d seen as stale", channels.stale_driven - driven,
+                         stale_dropped - dropped));
+        end
+        if (completions_seen != completed) begin
+          fail($sformatf("%0d completions for old tags driven after a core reset", completions_seen - completed));
+        end
+        $display("old tags on edges %0d to %0d after a core reset, first request on edge %0d: %0d dropped",
+                 channels.stale_from, channels.stale_to, first_request_edge, stale_dropped - dropped);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        channels.stale_tags[c].delete();
+        channels.hold[c] = 1'b0;
+      end
+      wait_idle(4000);
+    end
+  endtask
+
   task automatic test_reset_core();
     set_channels(0, 2, 1, 8);
     traffic_max_elements = 128;
@@ -1630,6 +1952,12 @@ module vlsu_tb;
       wait_idle(2000);
       expect_settings(id, update_version, "after an update asked for in a core reset");
     end
+
+    reset_sweep();
+    reset_with_update_offered(0.3);
+    reset_with_update_offered(2.9);
+    reset_with_update_offered(6.4);
+    reset_with_old_tags();
   endtask
 
   // Ring reset at a given time after the update edge. Shifts and updates
@@ -1836,6 +2164,14 @@ module vlsu_tb;
     stale_dropped = 0;
     requests_seen = 0;
     completions_seen = 0;
+    first_request_edge = -1;
+    watch_command = -1;
+    fair_on = 1'b0;
+    fair_first = 0;
+    fair_worst = 0;
+    fair_grants = 0;
+    ring_update_burst = 0;
+    updates_in_reset = 0;
     ring_model = '0;
     ring_model_valid = 1'b0;
     ring_edges = 0;

@@ -11,6 +11,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
+# Hold repair needs a delay cell or buffer on nearly every shift path and
+# input register. The platform bars the HB delay cells with the other *xp*
+# cells, so we free them here: each gives two to four times the delay of a
+# BUFx2 in about the same area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

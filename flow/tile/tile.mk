@@ -29,9 +29,11 @@ TILE_ORFS_LATE = $(TILE_ORFS_WITH)'$(TILE_DONT_USE_LATE)'
 # Constraint warnings that mean an SDC name matched nothing
 TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\] ((port|pin|clock|net|instance|cell) .* not found\.$$|no valid objects)
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract tile-checks
 
-tile: tile-final tile-abstract
+# The abstract is taken from the final database, so it follows the GDS.
+tile: tile-final
+	$(MAKE) --no-print-directory tile-abstract
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -73,22 +75,40 @@ tile-cts: tile-place
 # Global route first, judged on its overflow, then detailed route and fill
 tile-route: tile-cts
 	$(TILE_ORFS_LATE) grt
-	! grep -E 'GRT-0116|GRT-0118|overflow' $(TILE_LOGS)/5_1_grt.log | grep -v -E 'Total overflow: *0$$|^\s*$$' | grep -E '[1-9]'
+	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TILE_LOGS)/5_1_grt.log
 	$(TILE_ORFS_LATE) route
 
 # Final database, parasitics, GDS
 tile-final: tile-route
 	$(TILE_ORFS_LATE) finish
 
-# Timing views and LEF of the placed tile, each corner in a session of its
-# own and from an SDC without the driving cell, which would otherwise be
-# counted into every arc of the view.
+# Timing views and LEF of the tile, each corner in a session of its own and
+# from an SDC without the driving cell, which would otherwise be counted into
+# every arc of the view. The routed database with its extracted parasitics
+# is used once it exists, else the placed one, so the top can start early.
 tile-abstract:
 	$(TILE_ORFS) place
 	mkdir -p $(TILE_WORK)/abstract
 	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/abstract/vlsu_tile.abstract.sdc
+	if [ -f $(TILE_RESULTS)/6_final.odb ]; then \
+	  source="ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef"; \
+	else \
+	  source="ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb"; \
+	fi; \
 	for corner in slow fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	    ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc \
-	    ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
+	    ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
 	done
+
+# The project's own checks of the routed tile: SLVT share, utilization,
+# port-register clocks at each corner and a shift through every chain
+tile-checks: tile-final
+	python3 $(ROOT)/scripts/vt_share.py $(TILE_RESULTS)/6_final.def --max-slvt 0.28
+	python3 $(ROOT)/scripts/check_floorplan.py vlsu_tile --routed
+	for corner in slow fast; do \
+	  $(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
+	    CLOCK_ODB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    CLOCK_SDC=$(ROOT)/constraints/vlsu_tile.func.sdc || exit 1; \
+	done
+	python3 $(ROOT)/scripts/scan_shift.py $(TILE_RESULTS)/6_final.v --work $(TILE_WORK)/scan_shift \
+	  --chain 'scan_in[0]:scan_out[0]:clk' --chain 'scan_in[1]:scan_out[1]:clk' --chain 'scan_in[2]:scan_out[2]:ring_clk'

@@ -71,6 +71,8 @@ export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/port_regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_adopt.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl

@@ -2,13 +2,16 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK ?= $(ROOT)/$(BUILD)/vlsu
-TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/base
+FLOW_VARIANT ?= base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/$(FLOW_VARIANT)
+TOP_ANALYSIS = $(TOP_WORK)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
@@ -38,15 +41,16 @@ top-bumps:
 	  -log $(TOP_WORK)/bumps.log $(ROOT)/scripts/top_bumps.tcl
 
 top-congestion:
-	TOP_RESULTS=$(TOP_RESULTS) TOP_FLOW=$(ROOT)/flow/top TOP_WORK=$(TOP_WORK) \
+	mkdir -p $(TOP_ANALYSIS)
+	TOP_RESULTS=$(TOP_RESULTS) TOP_FLOW=$(ROOT)/flow/top TOP_WORK=$(TOP_ANALYSIS) \
 	openroad -no_init -no_splash -exit -threads $(THREADS) \
-	  -log $(TOP_WORK)/congestion.log $(ROOT)/scripts/top_congestion.tcl
+	  -log $(TOP_ANALYSIS)/congestion.log $(ROOT)/scripts/top_congestion.tcl
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
 
 top-pictures:
-	$(PYTHON_EXE) $(ROOT)/scripts/top_pictures.py $(TOP_WORK)/5_1_grt.def $(TOP_WORK)/congestion_map.txt \
+	$(PYTHON_EXE) $(ROOT)/scripts/top_pictures.py $(TOP_ANALYSIS)/5_1_grt.def $(TOP_ANALYSIS)/congestion_map.txt \
 	  $(TOP_WORK)/pictures $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeregfile_32x46.lef $(TILE_ABSTRACT)/vlsu_tile.lef

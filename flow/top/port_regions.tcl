@@ -1,0 +1,108 @@
+# Port stages held at their edges by placement regions
+source $::env(TOP_FLOW)/floorplan_plan.tcl
+
+set ::region_block [ord::get_db_block]
+set ::region_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Names carry hierarchy as '/' or '.' and escaped brackets, so they are
+# compared in one plain form.
+proc plain_name {inst} {
+  return [string map {\\ "" / .} [$inst getName]]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::region_block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getBBox]
+    }
+  }
+  return $found
+}
+
+proc um {value} {
+  return [expr {round($value * $::region_dbu)}]
+}
+
+# One region with its group, every standard cell whose name matches a pattern
+proc make_region {name boxes patterns} {
+  set region [odb::dbRegion_create $::region_block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    odb::dbBox_create $region [um $x_min] [um $y_min] [um $x_max] [um $y_max]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::region_block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set inst_name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 860 "regions: nothing matches the $name region"
+  }
+  utl::info FLW 861 "regions: $name holds $members cells in [llength $boxes] boxes"
+}
+
+# The port buffers stand between a pin and its register, outside any
+# region, so a strip this wide is left free along each pin edge.
+set pin_strip 4.0
+set halo 1.08
+set inset $::plan(core_inset)
+
+# West head: command queue, index front end, ring head and the last
+# completion stage, between the index buffer pairs and in the channel of
+# each pair, which their pin edges face.
+set buffers [macros_of fakeram7_64x256]
+set south_top 0
+set north_bottom [um $::plan(die_height)]
+set buffer_east 0
+foreach box $buffers {
+  set buffer_east [expr {max($buffer_east, [$box xMax])}]
+  if {[$box yMin] < [um [expr {$::plan(die_height) / 2}]]} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set head_east [expr {$buffer_east / double($::region_dbu)}]
+set west_boxes [list [list [expr {$inset + $pin_strip}] [expr {$south_top / double($::region_dbu) + $halo}] \
+  $head_east [expr {$north_bottom / double($::region_dbu) - $halo}]]]
+foreach pair {south north} {
+  set pair_boxes {}
+  foreach box $buffers {
+    set is_north [expr {[$box yMin] > [um [expr {$::plan(die_height) / 2}]]}]
+    if {$is_north == ($pair eq "north")} { lappend pair_boxes $box }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pair_boxes] west_buffer east_buffer
+  lappend west_boxes [list [expr {[$west_buffer xMax] / double($::region_dbu) + $halo}] \
+    [expr {[$west_buffer yMin] / double($::region_dbu)}] \
+    [expr {[$east_buffer xMin] / double($::region_dbu) - $halo}] \
+    [expr {[$west_buffer yMax] / double($::region_dbu)}]]
+}
+make_region west_head $west_boxes [list {u_command_queue.*} {u_index.*} {u_ring.*} \
+  {u_channels.u_completion.g_stage\[2\].*}]
+
+# East end: channel request and return registers with the tracking memory
+# logic, and the first completion stage, which reads the memories. The band
+# east of the tile rows, and the strip east of the memories where the pins
+# reach past the band.
+set memory_east 0
+set memory_west [um $::plan(die_width)]
+foreach box [macros_of fakeregfile_32x46] {
+  set memory_east [expr {max($memory_east, [$box xMax])}]
+  set memory_west [expr {min($memory_west, [$box xMin])}]
+}
+set east_edge [expr {$::plan(die_width) - $inset - $pin_strip}]
+set east_boxes [list \
+  [list [expr {$memory_west / double($::region_dbu)}] $::plan(spine_bottom) $east_edge $::plan(spine_top)] \
+  [list [expr {$memory_east / double($::region_dbu) + $halo}] $inset $east_edge $::plan(spine_bottom)] \
+  [list [expr {$memory_east / double($::region_dbu) + $halo}] $::plan(spine_top) $east_edge [expr {$::plan(die_height) - $inset}]]]
+make_region east_end $east_boxes [list {u_channels.g_port\[*\].*} {u_channels.u_completion.g_stage\[0\].*}]
