@@ -142,6 +142,10 @@ channel to the same bank are therefore at least ``load_busy + 1`` cycles
 apart after a load and ``store_busy + 1`` after a store. A setting of 0
 leaves only the limit of one request per channel per cycle.
 
+Each channel grants its requesters round-robin: while a tile has elements
+waiting for a channel, at most 15 requests of other tiles are placed on
+that channel between two of its requests.
+
 Completions
 -----------
 
