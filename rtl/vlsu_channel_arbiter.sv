@@ -1,8 +1,15 @@
 // Round-robin arbiter of one channel, with its eight bank timers and its credits.
-// A requester is eligible when it names this channel and its bank timer is zero,
-// and one eligible requester wins per cycle while a credit and a tracking tag are
-// free. The bank_busy bits look two cycles ahead of the timers, because a pick
-// made on them reaches the arbiter two cycles after they are registered.
+// A requester is eligible when it names this channel, its bank is free and the
+// channel holds a credit and a free tracking tag, and one eligible requester
+// wins per cycle. Nothing downstream of the decision is updated in the cycle
+// itself. Timers, credits, tags and the priority pointer follow the registered
+// winner one cycle later, and their "can grant" terms look ahead over it, so the
+// decision stays exact. The request path ends at the winner registers and, by a
+// shorter branch from the candidates, at the busy report.
+// We round-robin over the eligible requesters rather than over the channel
+// matches alone. The bank check is a short AND-OR on registered free bits, and
+// synthesis gives both forms about the same depth, so a busy bank is never
+// allowed to block the channel.
 module vlsu_channel_arbiter
   import vlsu_pkg::*;
 (
@@ -15,8 +22,9 @@ module vlsu_channel_arbiter
   input  logic [BUSY_W-1:0] store_busy,
   input  logic credit_return,
   input  logic tag_free,
+  input  logic [2:0] winner_bank,
+  input  logic winner_store,
   output logic [REQUESTERS-1:0] win,
-  output logic granted,
   output logic [REQUESTERS-1:0] winner,
   output logic winner_valid,
   output logic [BANKS-1:0] bank_busy
@@ -34,18 +42,103 @@ module vlsu_channel_arbiter
     return seen;
   endfunction
 
+  logic [REQUESTERS-1:0] candidates;
+
+  // bank timers
+  // The timers run one cycle behind the grants, so the bank of last cycle's
+  // winner is taken as busy here unless its setting is zero.
   logic [BUSY_W-1:0] timer [BANKS];
+  logic [BANKS-1:0] timer_zero;
+  logic [BANKS-1:0] loaded;
   logic [BANKS-1:0] bank_free;
+  logic [BUSY_W-1:0] busy_time;
+  logic busy_time_zero;
+
+  assign busy_time = winner_store ? store_busy : load_busy;
+  assign busy_time_zero = busy_time == '0;
+  assign loaded = winner_valid ? (BANKS'(1) << winner_bank) : '0;
+  assign bank_free = timer_zero & ~(loaded & {BANKS{!busy_time_zero}});
+
+  // A bank granted in cycle A with a busy setting of N can be granted again in
+  // cycle A + N + 1. Loaded in cycle A + 1, the timer starts at N - 1. bank_busy
+  // is high while the timer will still be running two cycles on.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        timer[b] <= '0;
+        timer_zero[b] <= 1'b1;
+      end else if (loaded[b]) begin
+        timer[b] <= busy_time_zero ? '0 : busy_time - 1'b1;
+        timer_zero[b] <= busy_time <= 4'd1;
+      end else begin
+        timer[b] <= timer_zero[b] ? '0 : timer[b] - 1'b1;
+        timer_zero[b] <= timer[b] <= 4'd1;
+      end
+    end
+  end
+
+  // busy report
+  // The timers cannot show this cycle's grant in time, so every bank that an
+  // eligible requester names is reported for one cycle instead. That covers the
+  // winner exactly and only delays picks for the others, and it comes from the
+  // candidates, not from the round robin.
+  logic [BANKS-1:0] claimed;
+  logic [BANKS-1:0] timer_long;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      claimed[b] = 1'b0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        claimed[b] = claimed[b] | (candidates[r] & request_bank[r*BANKS + b] &
+                                   (request_store[r] ? store_busy > 4'd2 : load_busy > 4'd2));
+      end
+      timer_long[b] = loaded[b] ? busy_time > 4'd3 : timer[b] > 4'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      bank_busy <= timer_long | claimed;
+    end
+  end
+
+  // credits
+  // The count leaves out last cycle's grant, so one credit is free when the
+  // count exceeds that grant.
   logic [CREDIT_W-1:0] credit_count;
   logic credit_free;
+
+  assign credit_free = credit_count != CREDIT_W'(winner_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_count <= CREDIT_W'(CHANNEL_CREDITS);
+    end else begin
+      credit_count <= credit_count + CREDIT_W'(credit_return) - CREDIT_W'(winner_valid);
+    end
+  end
+
+  // priority pointer
+  logic [REQUESTERS-1:0] priority_kept;
   logic [REQUESTERS-1:0] priority_mask;
 
-  // eligible requesters
-  logic [REQUESTERS-1:0] candidates;
-  logic channel_open;
+  assign priority_mask = winner_valid ? above_lowest(winner) : priority_kept;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_kept <= '0;
+    end else begin
+      priority_kept <= priority_mask;
+    end
+  end
+
+  // eligible requesters
   // The reset also holds the grants low, which clears winner and winner_valid
   // without reset terms of their own.
+  logic channel_open;
+
   assign channel_open = credit_free & tag_free & rst_n;
 
   always_comb begin
@@ -58,88 +151,15 @@ module vlsu_channel_arbiter
   logic [REQUESTERS-1:0] upper;
   logic [REQUESTERS-1:0] upper_above;
   logic [REQUESTERS-1:0] all_above;
-  logic use_upper;
 
   assign upper = candidates & priority_mask;
   assign upper_above = above_lowest(upper);
   assign all_above = above_lowest(candidates);
-  assign use_upper = |upper;
-  assign win = use_upper ? (upper & ~upper_above) : (candidates & ~all_above);
-  assign granted = |candidates;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_mask <= '0;
-    end else if (granted) begin
-      priority_mask <= use_upper ? upper_above : all_above;
-    end
-  end
+  assign win = (|upper) ? (upper & ~upper_above) : (candidates & ~all_above);
 
   always_ff @(posedge clk) begin
     winner <= win;
-    winner_valid <= granted;
-  end
-
-  // bank timers
-  logic [BANKS-1:0] grant_bank;
-  logic grant_store;
-  logic [BUSY_W-1:0] grant_time;
-  logic grant_time_zero;
-  logic grant_time_long;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      grant_bank[b] = 1'b0;
-      for (int r = 0; r < REQUESTERS; r++) begin
-        grant_bank[b] = grant_bank[b] | (win[r] & request_bank[r*BANKS + b]);
-      end
-    end
-  end
-
-  assign grant_store = |(win & request_store);
-  assign grant_time = grant_store ? store_busy : load_busy;
-  assign grant_time_zero = grant_store ? (store_busy == '0) : (load_busy == '0);
-  assign grant_time_long = grant_store ? (store_busy > 4'd2) : (load_busy > 4'd2);
-
-  // A bank granted in cycle A with a busy setting of N can be granted again in
-  // cycle A + N + 1. bank_busy is high while the timer will still be running
-  // two cycles on, when a pick made on it reaches the arbiter.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (!rst_n) begin
-        timer[b] <= '0;
-        bank_free[b] <= 1'b1;
-        bank_busy[b] <= 1'b0;
-      end else if (grant_bank[b]) begin
-        timer[b] <= grant_time;
-        bank_free[b] <= grant_time_zero;
-        bank_busy[b] <= grant_time_long;
-      end else begin
-        timer[b] <= (timer[b] == '0) ? '0 : timer[b] - 1'b1;
-        bank_free[b] <= timer[b] <= 4'd1;
-        bank_busy[b] <= timer[b] > 4'd3;
-      end
-    end
-  end
-
-  // credits
-  logic [CREDIT_W-1:0] credit_kept;
-  logic [CREDIT_W-1:0] credit_spent;
-
-  assign credit_kept = credit_count + CREDIT_W'(credit_return);
-  assign credit_spent = credit_kept - 1'b1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_count <= CREDIT_W'(CHANNEL_CREDITS);
-      credit_free <= 1'b1;
-    end else if (granted) begin
-      credit_count <= credit_spent;
-      credit_free <= credit_spent != '0;
-    end else begin
-      credit_count <= credit_kept;
-      credit_free <= credit_kept != '0;
-    end
+    winner_valid <= |candidates;
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Free list of the 32 tracking tags of one channel.
-// The tag for the next allocation is picked one cycle ahead and held in
-// next_tag, so an allocation costs the arbiter only a select between the kept
-// tag and a precomputed pick. A released tag can be allocated in the next cycle.
+// The list is updated from the registered grant, one cycle after the decision,
+// so the grant path ends at the arbiter's winner registers. Both outcomes of
+// that grant (the next tag with and without it) are prepared a cycle ahead and
+// selected by the registered grant, which keeps tag_free and the tag order
+// exact. A released tag can be allocated in the next cycle.
 module vlsu_channel_tags
   import vlsu_pkg::*;
 (
@@ -33,48 +35,57 @@ module vlsu_channel_tags
     return index;
   endfunction
 
+  // free_kept still holds the tag of last cycle's grant, which is allocated_tag.
+  logic [TRACK_DEPTH-1:0] free_kept;
+  logic [TRACK_TAG_W-1:0] taken_tag;
+  logic [TRACK_TAG_W-1:0] kept_tag;
+  logic taken_any;
+  logic kept_any;
+
+  logic [TRACK_DEPTH-1:0] allocated_one_hot;
   logic [TRACK_DEPTH-1:0] free;
   logic [TRACK_TAG_W-1:0] next_tag;
   logic [TRACK_DEPTH-1:0] next_one_hot;
-
-  // next tag with and without this cycle's allocation
   logic [TRACK_DEPTH-1:0] released;
-  logic [TRACK_DEPTH-1:0] kept;
   logic [TRACK_DEPTH-1:0] taken;
-  logic [TRACK_DEPTH-1:0] taken_pick;
-  logic [TRACK_TAG_W-1:0] kept_tag;
 
   always_comb begin
-    next_one_hot = '0;
-    next_one_hot[next_tag] = tag_free;
+    allocated_one_hot = '0;
+    allocated_one_hot[allocated_tag] = allocate;
     released = '0;
     released[release_tag] = release_valid;
   end
 
-  // Without an allocation the held tag stays free and stays next, unless the
-  // list was empty and the released tag is the only one.
-  assign kept = free | released;
-  assign kept_tag = tag_free ? next_tag : release_tag;
-  assign taken = (free & ~next_one_hot) | released;
-  assign taken_pick = lowest(taken);
+  // this cycle's list and next tag
+  assign free = free_kept & ~allocated_one_hot;
+  assign next_tag = allocate ? taken_tag : kept_tag;
+  assign tag_free = allocate ? taken_any : kept_any;
 
+  always_comb begin
+    next_one_hot = '0;
+    next_one_hot[next_tag] = tag_free;
+  end
+
+  // next tag if this cycle grants
+  assign taken = (free & ~next_one_hot) | released;
+
+  // Without a grant the next tag stays, unless the list was empty and the
+  // released tag is the only one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free <= '1;
-      next_tag <= '0;
-      tag_free <= 1'b1;
-    end else if (allocate) begin
-      free <= taken;
-      next_tag <= encode(taken_pick);
-      tag_free <= |taken;
+      free_kept <= '1;
+      kept_tag <= '0;
+      kept_any <= 1'b1;
     end else begin
-      free <= kept;
-      next_tag <= kept_tag;
-      tag_free <= tag_free | release_valid;
+      free_kept <= free | released;
+      kept_tag <= tag_free ? next_tag : release_tag;
+      kept_any <= tag_free | release_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    taken_tag <= encode(lowest(taken));
+    taken_any <= |taken;
     allocated_tag <= next_tag;
   end
 

@@ -3,6 +3,8 @@
 // east-edge ports with their tracking memories, and the completion pipeline.
 // A request is arbitrated in cycle A, crosses in cycle G and is on ch_req_* in
 // the cycle after. A returned tag reaches cp_* five cycles after ch_rsp_valid.
+// Channel and bank are decoded once per requester here, so each arbiter gets
+// only its own channel bit of every request.
 module vlsu_channels
   import vlsu_pkg::*;
 (
@@ -39,7 +41,7 @@ module vlsu_channels
   output logic [16*3-1:0] cp_offset
 );
 
-  localparam int PAYLOAD_W = CID_W + ELEM_W + ADDR_W;
+  localparam int PAYLOAD_W = 3 + CID_W + ELEM_W + ADDR_W;
   localparam int INFO_W = 16;
   localparam int REQUEST_W = $bits(channel_request_t);
   localparam int ENTRY_W = $bits(track_entry_t);
@@ -52,21 +54,52 @@ module vlsu_channels
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
     tile_request_t request;
+    logic [CHANNELS-1:0] channel_select;
 
     assign request = tile_request_t'(req[r*TILE_REQ_W +: TILE_REQ_W]);
+    assign channel_select = req_valid[r] ? (CHANNELS'(1) << request.channel) : '0;
     assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request.bank;
     assign request_store[r] = cmd_info[request.cid*INFO_W + INFO_W - 1];
-    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.cid, request.elem, request.addr};
+    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.bank, request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign request_hit[c*REQUESTERS + r] = req_valid[r] & (request.channel == 4'(c));
+      assign request_hit[c*REQUESTERS + r] = channel_select[c];
     end
   end
 
+  // staging and crossbar
+  logic [REQUESTERS*PAYLOAD_W-1:0] staged;
+  logic [CHANNELS*REQUESTERS-1:0] winner;
+  logic [CHANNELS*3-1:0] channel_bank;
+  logic [CHANNELS*ADDR_W-1:0] channel_addr;
+  logic [CHANNELS*ELEM_W-1:0] channel_elem;
+  logic [CHANNELS*INFO_W-1:0] channel_info;
+
+  vlsu_channel_staging #(
+    .PAYLOAD_W(PAYLOAD_W)
+  ) u_staging (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .req_valid(req_valid),
+    .payload  (payload),
+    .staged   (staged)
+  );
+
+  vlsu_channel_crossbar #(
+    .PAYLOAD_W(PAYLOAD_W),
+    .INFO_W   (INFO_W)
+  ) u_crossbar (
+    .winner  (winner),
+    .staged  (staged),
+    .cmd_info(cmd_info),
+    .bank    (channel_bank),
+    .addr    (channel_addr),
+    .elem    (channel_elem),
+    .info    (channel_info)
+  );
+
   // arbiters and free lists
   logic [CHANNELS*REQUESTERS-1:0] win;
-  logic [CHANNELS-1:0] granted;
-  logic [CHANNELS*REQUESTERS-1:0] winner;
   logic [CHANNELS-1:0] winner_valid;
   logic [CHANNELS-1:0] credit_return;
   logic [CHANNELS-1:0] release_valid;
@@ -87,8 +120,9 @@ module vlsu_channels
       .store_busy   (store_busy),
       .credit_return(credit_return[c]),
       .tag_free     (tag_free),
+      .winner_bank  (channel_bank[c*3 +: 3]),
+      .winner_store (channel_info[c*INFO_W + 15]),
       .win          (win[c*REQUESTERS +: REQUESTERS]),
-      .granted      (granted[c]),
       .winner       (winner[c*REQUESTERS +: REQUESTERS]),
       .winner_valid (winner_valid[c]),
       .bank_busy    (bank_busy[c*BANKS +: BANKS])
@@ -97,7 +131,7 @@ module vlsu_channels
     vlsu_channel_tags u_tags (
       .clk          (clk),
       .rst_n        (rst_n),
-      .allocate     (granted[c]),
+      .allocate     (winner_valid[c]),
       .release_valid(release_valid[c]),
       .release_tag  (release_tag[c*TRACK_TAG_W +: TRACK_TAG_W]),
       .tag_free     (tag_free),
@@ -129,34 +163,6 @@ module vlsu_channels
       tags_idle <= (&all_free) & ~(|req_valid);
     end
   end
-
-  // staging and crossbar
-  logic [REQUESTERS*PAYLOAD_W-1:0] staged;
-  logic [CHANNELS*ADDR_W-1:0] channel_addr;
-  logic [CHANNELS*ELEM_W-1:0] channel_elem;
-  logic [CHANNELS*INFO_W-1:0] channel_info;
-
-  vlsu_channel_staging #(
-    .PAYLOAD_W(PAYLOAD_W)
-  ) u_staging (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .req_valid(req_valid),
-    .payload  (payload),
-    .staged   (staged)
-  );
-
-  vlsu_channel_crossbar #(
-    .PAYLOAD_W(PAYLOAD_W),
-    .INFO_W   (INFO_W)
-  ) u_crossbar (
-    .winner  (winner),
-    .staged  (staged),
-    .cmd_info(cmd_info),
-    .addr    (channel_addr),
-    .elem    (channel_elem),
-    .info    (channel_info)
-  );
 
   // channel ports
   logic [CHANNELS*ENTRY_W-1:0] read_entry;
