@@ -29,10 +29,13 @@ ci-function:
 	signoff run signoff/vlsu_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
 	signoff run signoff/vlsu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
-ci-flow: tile-gpl
-	python3 scripts/check_floorplan.py vlsu_tile --def $(BUILD)/vlsu_tile/vlsu_tile.gpl.def
+ci-flow:
+	$(MAKE) tile-gpl
+	$(MAKE) tile-place
 
-ci-early: tile-gpl top-synth
+ci-early: ci-flow
+	$(MAKE) tile-abstract
+	$(MAKE) top-synth
 	signoff run signoff/vlsu_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/vlsu.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
 
