@@ -96,3 +96,12 @@ reason = "ring segment held stable by the ring_busy handshake and copied on cfg_
 
 [power]
 workload = "test=gather"
+
+# memories of the top, for the top's bench that tests the tile where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
