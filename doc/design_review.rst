@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in
 it, and rows R1 to R12 are the faults they showed with a failing case. Rows S1
-to S4 come from a second review of the same kind. Bench runs are named by
-their ``+test=`` argument, and the status says whether the covering check has
-been run.
+to S4 come from a second review of the same kind. Rows M1 to M4 are faults
+that the protocol models found and that changed the interface specification
+(the Protocol models document, section Counterexamples and bench tests).
+Bench runs are named by their ``+test=`` argument, and the status gives only
+what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ been run.
      - bench run ``store_order``, with refusals forced by busy banks and
        withheld credits, and the order check of the Murphi message model
        (``make model``)
-     - planned
+     - passes
    * - R2
      - The reader alternates between memories 0 and 1 and memories 2 and 3
        while an arriving vector writes each memory in turn. With writes first,
@@ -40,9 +42,10 @@ been run.
        each memory takes its oldest waiting word whenever the reader leaves it
        free, and the reader takes a word that is still in the buffer from
        there.
-     - bench runs ``index_stream`` (sixteen indices per cycle while the port
-       streams) and ``gather`` (full index rate on every tile)
-     - planned
+     - bench runs ``index_stream`` (a buffered vector at sixteen indices per
+       cycle, and a vector still arriving at the port's rate) and ``gather``
+       (full index rate on every tile)
+     - passes
    * - R3
      - With toggle flags a ring reset alone turns the request flag from 1 to
        0, which the core takes as a new request. It copies the cleared ring,
@@ -50,15 +53,15 @@ been run.
        reset alone, with the flag at 1, sees a change after release and
        overwrites the reset settings under the first traffic.
      - high
-     - Request and acknowledge are levels of a four-phase handshake. The core
-       sees the ring reset through its own reset synchronizer and drops an
-       update it has not applied, without copying. ``ring_busy`` holds the
-       ring still until the copy is done. What a core reset does to a started
-       update is set by S3.
+     - Request and acknowledge are levels of a four-phase handshake, and
+       ``ring_busy`` holds the ring still until the copy is done. After a ring
+       reset the core sees the request fall and makes no copy that has not
+       started. A core reset cancels any update in progress, so the settings
+       after it are the reset values (S3, M1).
      - bench runs ``reset_core``, ``reset_ring`` and ``reset_both``, each
        reset in each cycle of an update from a random start, and the Murphi
        pipeline model
-     - planned
+     - passes
    * - R4
      - With the 46.8 um index buffers standing across a 56 um spine, the cut
        east of the third buffer has about 870 usable horizontal tracks (M6
@@ -68,9 +71,9 @@ been run.
      - The index buffers move to a west head beyond the tile rows. The spine
        band is about 80 um tall with no macro across it, and the crossbar
        stands with the arbiters so that payloads cross the spine once. The
-       wire count per cut is in the plan, section Spine band.
-     - the top's global-route congestion map
-     - planned
+       plan's section Spine band gives the wire count and the measured cuts.
+     - the top's global route and its congestion map
+     - run, failing, fix in progress
    * - R5
      - A store to X is granted to channel 3, an update then moves X to channel
        9, and a later load of X on channel 9 reads memory before the store
@@ -78,11 +81,11 @@ been run.
        different cycles.
      - medium
      - Settings are applied only while the unit is idle (dispatch held, every
-       tag returned), by one apply that reaches the top and all tiles in the
+       tag returned), by one apply flop whose pulse every tile takes in the
        same cycle.
      - bench run ``ring_update``, an update under mixed traffic, checking
        order and that no request uses mixed settings
-     - planned
+     - passes
    * - R6
      - After a core reset the channel controllers still hold 12 queued
        requests while the credits restart at 16 and climb to 28. A stale
@@ -90,9 +93,10 @@ been run.
      - medium
      - The channel controllers share the core reset (an integration rule).
        Each tag has an outstanding bit, and a response to a tag that is not
-       outstanding is dropped.
+       outstanding is dropped. Stale responses must also stop before the
+       first request after release (M4).
      - bench run ``reset_core``, with stale responses injected after release
-     - planned
+     - passes
    * - R7
      - A clock-gated group whose enable stays low during reset keeps an old or
        random value, so phantom entries issue in the first cycle after reset.
@@ -101,14 +105,15 @@ been run.
        reset values.
      - four-state reset simulation (``tests/reset_x_check.sh``), and bench
        runs ``reset_core`` and ``reset_both`` from a random start
-     - planned
+     - passes
    * - R8
      - An outline sized for 58% from the first synthesis ends near 70% once
        scan (11 to 13%) and repair and clock tree (8 to 24%) are added.
      - medium
-     - The outline is sized for 58% of the routed cell area (synthesized area
-       plus about 25%) and confirmed at the first placement with scan.
-     - utilization script on the routed tile
+     - The outline is sized for 58% of the routed cell area (the largest
+       synthesized area plus 25%), which gives 109.08 x 54.54 um.
+     - utilization script on the routed tile (55.4% at the tile's global
+       route, run R13)
      - planned
    * - R9
      - From the west end to the eastern tiles is 315 to 400 um, about 555 ps
@@ -133,7 +138,7 @@ been run.
        are recorded.
      - bench runs ``unit_stride`` (its ``unit_stride_cycles`` figure against
        the specification's goal) and ``narrow_unaligned``
-     - planned
+     - passes
    * - R11
      - 1.25 times 100 mW at 0.7 V is about 180 mA per rail, not the 140 mA
        first stated, so a grid sized for that figure drops too much.
@@ -151,19 +156,19 @@ been run.
        input without a ready is honoured.
      - bench runs ``reset_core``, ``reset_ring`` and ``reset_both``, each with
        an access in the first cycle after the reset ends
-     - planned
+     - passes
    * - S1
      - A ring reset lands while the core copies the ring. Tiles that copy
        before the ring clears get the old masks and the others get zeros, so
        one address hashes to different channels in different tiles.
      - high
-     - The apply is one flop in the top, used by all tiles in the same cycle.
-       The ring data is cleared only two ``ring_clk`` cycles after the ring
-       reset asserts. The core sees the ring reset at once and, within a few
-       ``clk`` cycles, either finishes a copy whose apply has fired or drops
-       the update.
+     - The apply is one flop in the top, and every tile takes its pulse in
+       the same cycle. The ring data is cleared only two ``ring_clk`` edges
+       after the handshake flags, so a copy whose apply has fired reads the
+       old data whole, and the core sees the request fall before it starts
+       another.
      - bench run ``reset_ring`` and the Murphi pipeline model
-     - planned
+     - passes
    * - S2
      - Stores had no defined data handshake. A store request reached the
        channel, but nothing said when the register file sends the data or
@@ -175,22 +180,96 @@ been run.
        the store has been seen.
      - completion checks in bench runs ``store_order`` and
        ``strided_scatter``
-     - planned
+     - passes
    * - S3
      - An update started while the core was in reset was accepted, reported
        done by ``ring_busy`` falling, and lost, because the core reset
        discarded it.
      - high
      - ``ring_busy`` stays high while the core is in reset, as seen through a
-       synchronizer in the ring domain. An update already started when the
-       core reset comes waits and is applied after release, before any
-       dispatch.
+       synchronizer in the ring domain. The first fix, which applied an
+       update already started after the release, lost updates too (M1), so a
+       core reset now cancels any update in progress, and the controller
+       restores the settings with ``ring_update`` alone.
      - bench run ``reset_core`` and the Murphi pipeline model
-     - planned
+     - passes
    * - S4
      - Element size and byte offset never reached the register file, so it
        could not place an element narrower than 8 bytes within its word.
      - medium
      - ``cp_size`` and ``cp_offset`` were added to every completion lane.
      - completion checks of every bench run
-     - planned
+     - passes
+   * - M1
+     - Under the first fix of S3, ``rst_n`` falls after the copy with the
+       acknowledge high and before the ring side sees the reset. The ring
+       drops its request on the acknowledge, the reset restores the reset
+       values, and nothing requests again, so the update is lost while
+       ``ring_busy`` reports it done.
+     - high
+     - A core reset cancels any update in progress, and the settings after
+       any core reset are the reset values. The ring keeps its contents.
+     - bench run ``reset_core``, sweeping a 32-cycle core reset over every
+       ``clk`` cycle of an update, then one more ``ring_update``
+     - passes
+   * - M2
+     - The minimum ``rst_n`` length was worded as three ``ring_clk`` edges. A
+       ``ring_update`` accepted on the first ring edge after ``rst_n`` falls
+       is dropped only on the fourth, so a reset released after three lets
+       the core copy the cancelled update.
+     - low
+     - The interface specification requires four ``ring_clk`` edges. Its 32
+       ``clk`` cycles always hold four, so only the wording changed.
+     - bench run ``reset_core``, a core reset of exactly 32 cycles with
+       ``ring_update`` on each of the first two ring edges after it falls
+     - passes
+   * - M3
+     - Bank timers loaded with the setting minus one at the grant let a bank
+       be granted one cycle early.
+     - medium
+     - A bank is busy for ``load_busy`` or ``store_busy`` cycles after its
+       grant cycle, so two requests to it are the setting plus one apart. The
+       timer is now loaded one cycle after the grant, with the setting minus
+       one, which gives that spacing.
+     - bench run ``strided_scatter``, its bank spacing check with reset
+       settings, longer store settings and settings of 0
+     - passes
+   * - M4
+     - A response that the controller returned before a core reset arrives
+       after the first request that follows the release. That request reused
+       the tag, so the outstanding bit is set and the stale response
+       completes it.
+     - high
+     - Stale responses must stop before the first request after release, an
+       integration rule in the interface specification, because the
+       outstanding bit alone cannot tell them apart.
+     - bench run ``reset_core``, with the old tags driven on ``ch_rsp_*``
+       from release until the first request
+     - passes
+
+Results
+-------
+
+The statuses above rest on these runs. The bench runs go through the sign-off
+command, and the other checks are the project's own.
+
+==========================================  ================================================================
+check                                       result
+==========================================  ================================================================
+bench, twelve runs                          16 of 16 items pass
+bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,106 cycles for 16,384
+                                            elements, ``narrow4`` 26, ``narrow2`` 42, ``narrow1`` 84,
+                                            ``unaligned4`` 29, ``index_buffered`` 17, ``index_stream`` 30
+coverage                                    passes, lines and branches over 90%
+mutants                                     pass, 27 of 30 and 19 of 20 caught
+``make model``, message model               passes, 1,114,734 states in 33 s
+``make model``, pipeline model              passes, 7,039,593 states in 217 s
+four-state reset check (Icarus)             passes
+top global route                            overflow 71,984 on an earlier placement
+flat timing, IR maps at 1.25 times          not run
+==========================================  ================================================================
+
+The top's global route overflowed because the channel output and index input
+registers were placed near the middle of the spine, so their port nets ran
+along it to the pins. It is being run again with placement regions that hold
+those registers to their edges.

@@ -22,16 +22,16 @@ Normal operation
 ----------------
 
 A unit-stride load shows the normal flow. Vector issue offers the command on
-``vi_cmd_*``. The front end takes it into the command table, where it gets a
-command slot number (``cid``), and broadcasts it to all eight tiles once each
-tile has a free command slot. Tile ``t`` owns the elements ``e`` with
-``(e >> 1) & 7 = t``, two of every sixteen. Tile 0, for example, takes
-elements 0, 1, 16, 17, 32 and so on. Its lanes form the element addresses, the hash gives each
-address a channel and a bank, and the addresses wait in the tile's issue
-window. Each cycle the window offers its two oldest ready entries to the
-sixteen channel arbiters in the spine. Each arbiter grants one of the offers
-that name its channel, and the granted requests leave on the east edge two
-cycles after the arbitration.
+``vi_cmd_*``. The front end queues it, gives it a command slot number
+(``cid``), and broadcasts it to all eight tiles once each tile has room for
+it. Tile ``t`` owns the elements ``e`` with ``(e >> 1) & 7 = t``, two of every
+sixteen. Tile 0, for example, takes elements 0, 1, 16, 17, 32 and so on. Its
+lanes form the element addresses, the hash gives each address a channel and a
+bank, and the addresses wait in the tile's issue window. Each cycle the window
+offers up to two ready entries on different channels to the sixteen channel
+arbiters in the spine. Each arbiter grants one of the offers that name its
+channel, and the granted requests leave on the east edge two cycles after the
+arbitration.
 
 For the conflict-free load of the interface specification (section
 Throughput) every tile offers two elements on two different channels each
@@ -47,6 +47,21 @@ are read out two per tile per cycle. Stores take the same path under the
 ordering rule of section Order, and the completion of a store asks the
 register file for the element's data.
 
+In an idle unit a command taken at the pins in cycle 0 places its first
+request on ``ch_req_*`` in cycle 12.
+
+======  ==========================================================
+cycle   register at the end of the cycle
+======  ==========================================================
+0       skid buffer at the west edge
+1       command queue
+2       broadcast register (dispatch)
+3       mid-spine register, and the command table entry at its cid
+4 to 9  tile stages I, S, X, L, W and P (section Tile pipeline)
+10      winner and grant registers of the arbiters (cycle A)
+11      channel request register and tracking memory (cycle G)
+======  ==========================================================
+
 Tile
 ----
 
@@ -56,122 +71,194 @@ list of ``vlsu_tile``.
 =======================  ===========================  ==========================================
 state                    size                         purpose
 =======================  ===========================  ==========================================
+input registers          command, index pair, busy    everything that arrives from the spine
 command slots            2                            broadcast commands and their progress
-address lanes            ``LANES`` (4 planned)        one element address each per cycle
+group register           ``LANES`` operands           the next group of elements, ready for the lanes
+address lanes            ``LANES`` (4)                one element address each per cycle
 index queue              8 pairs                      indices for indexed commands, in order
 active masks             7 x 37 bits                  the hash in use
 ring segment             259 bits on ``ring_clk``     the next masks, shifted in by the ring
 issue window             16 entries, age matrix       addresses waiting for a grant
 request registers        2                            offers to the arbiters, at the tile edge
-busy input register      128 bits                     the bank-busy broadcast, as the tile sees it
 =======================  ===========================  ==========================================
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+A command passes six tile stages before its first request leaves. Each stage
+ends in the register named in the table.
+
+=====  ====================  =================================================================
+stage  register              what happens
+=====  ====================  =================================================================
+I      input register        the broadcast is registered at the tile pins
+S      command slot          the slot takes the command with this tile's element count and its
+                             offset from the base (``2 * tile_id`` strides)
+X      group register        the oldest slot with elements left forms a group of ``LANES``
+                             elements, with the origin, one operand per lane and, for an
+                             indexed command, its indices from the index queue
+L      lane registers        each lane adds its operand to its running address or the origin
+W      window entries        the hash folds each lane address and every lane writes its own
+                             window entry
+P      request registers     the window picks up to two entries
+=====  ====================  =================================================================
+
+The request is at the arbiters in the cycle after P, which is cycle A of the
+issue pipeline. A group moves on only when every lane has a free entry, so a
+full window stalls stages X to W together.
 
 Command slots
 ~~~~~~~~~~~~~
 
 Each slot holds one broadcast command (``tile_command_t``: cid, mode, size,
-store flag, element count, base and stride) with a count of the elements that
-this tile still has to form and a count of those not yet granted. A command
-whose share in this tile is empty still takes a slot and finishes at once. A
-slot is freed when every element of its command in this tile has been
-granted, and the tile then pulses ``cmd_done``. Slots finish in the order they
-were filled. This is how the top knows which command a ``cmd_done`` refers
-to, since the pulse carries no cid.
+store flag, element count, base and stride) with the count of this tile's
+elements that are still to be formed. A command whose share in this tile is
+empty still takes a slot and finishes at once. A slot is done when its last
+group has formed and none of its elements is left in the group register, the
+lanes or the window, so every one of them has been granted. The tile then
+pulses ``cmd_done`` and frees the slot. Slots finish in the order they were
+filled. This is how the top knows which command a ``cmd_done`` refers to,
+since the pulse carries no cid.
 
 Address lanes
 ~~~~~~~~~~~~~
 
 Lane ``l`` forms the tile's own elements ``l``, ``l + LANES`` and so on, where
 the tile's element ``i`` is element ``16 * (i >> 1) + 2t + (i & 1)`` of the
-command. Unit-stride and strided lanes keep a running address and add the
-distance to their next element. With four lanes that distance is always 32
-elements, and each lane adds a fixed step (32 times the stride, or 32 times
-the element size). Indexed lanes add the index, scaled by the element size,
-to the base. They take their indices from the index queue, which the top fills two
-indices at a time. The lanes form addresses ahead of the picks and stop when
-the window has no free entry. Two lanes would be enough for the issue rate,
-and the other two keep the window full while entries wait on busy banks.
+command. Unit-stride and strided lanes keep a running address. The group
+register prepares each lane's operand in stage X, which is the lane's offset
+from the origin in the first group and a fixed step after that. With four
+lanes the step is always 32 elements (32 times the stride, or 32 times the
+element size). With two or three lanes it is 16 or 32 elements, and one stride
+is added or taken away where the distance is 17 or 31. Indexed lanes add the
+index, scaled by the element size, to the base. They take their indices from
+the index queue, which the top fills two indices at a time. Two lanes would be
+enough for the issue rate, and the other two keep the window full while
+entries wait on busy banks.
 
 Bank hash
 ~~~~~~~~~
 
 Every lane address passes through seven parity trees, one per hash bit, over
-``addr[39:3]`` under the active masks (section Bank hash). The channel and bank
-are written into the window entry with the address. The masks are programmable,
-so every tree has all 37 inputs.
+``addr[39:3]`` under the active masks (section Bank hash), in stage W. The
+masks are programmable, so every tree has all 37 inputs. The masks copy the
+ring segment in the cycle after ``cfg_apply``, because the tile registers that
+pulse at its pin.
 
 Issue window
 ~~~~~~~~~~~~
 
-The window holds 16 entries, each with its address, channel, bank, cid and
-element number, and an age matrix that records which entry was written first.
-An entry is free, waiting or in flight. Each cycle the window picks up to two
-of the oldest waiting entries whose bank is not busy in the tile's copy of the
-busy bits, marks them in flight and loads them into the request registers.
-Section Issue pipeline gives what follows.
+The window holds 16 entries and an age matrix that records which entry was
+written first. Entry ``i`` is written only by lane ``i mod LANES``, into the
+lowest free entry of that lane, so no entry needs a lane multiplexer. A group
+is written whole or not at all. Each entry keeps its address, cid, element
+number, and its channel and bank one-hot, which turns the busy lookup into a
+short AND-OR.
+
+An entry is free, ready or in flight. Each cycle the window picks the oldest
+ready entry whose bank is free in the tile's copy of the busy bits, and the
+oldest such entry on another channel. When every ready entry shares the first
+pick's channel there is no second pick, because that channel grants only one
+of them. A picked entry is in flight while it stands in its request register
+and during the grant cycle after it. Section Issue pipeline gives what
+follows.
 
 Top
 ---
 
-Front end and command table
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Command front end and command table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command and index ports each enter a two-entry skid buffer, so
-``vi_cmd_ready`` and ``vi_idx_ready`` come straight from flops. The command
-table has four entries, one per cid. A command takes an entry when it is
-accepted and keeps it until all eight tiles have reported it done, because the
-crossbar looks up its store flag, size, register and tag by cid until its last
-grant. Commands are dispatched in arrival order.
+The command port enters a two-entry skid buffer, so ``vi_cmd_ready`` comes
+straight from a flop, and then a four-entry queue. Dispatch takes the head of
+the queue into the broadcast register, and the mid-spine stage registers the
+broadcast on its way to the tiles. As it passes, the mid-spine stage writes
+the command's store flag, size, register and tag into the command table, at
+the entry of its cid. The crossbar reads them there by cid. Cids go round
+0 to 3, and a tile holds at most two commands, so an entry is rewritten only
+after its earlier command has left every tile. Commands are dispatched in
+arrival order.
 
 Tile credits and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top keeps a credit count for each tile, two after reset. A broadcast
-spends one credit of every tile and each ``cmd_done`` returns one. The oldest
-waiting command is dispatched when every tile has a credit, the ordering rule
-allows it (section Order) and no settings update is pending. The broadcast
-passes through the mid-spine register stage on its way to the eastern tiles.
+Dispatch counts the commands held by each tile, up to two. A broadcast adds one
+to every count and each ``cmd_done`` takes one away. The head of the queue is
+dispatched when every tile has room, the ordering rule allows it (section
+Order) and no settings update is pending. The unit counts as idle for an
+update when every count is zero, every tag is in its free list and no request
+waits at the arbiters.
 
 Index buffers and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four ``fakeram7_64x256`` memories behind ``vlsu_index_ram`` hold eight index
-vectors. The write side and the read side share them under the rule of
-section Index buffers. The reader serves the active indexed command, which
-holds the oldest unread vector, and reads two words (sixteen indices) per
-cycle. It sends each tile its two indices (elements ``16k + 2t`` and
-``16k + 2t + 1`` of word pair ``k``) and reads the next pair only while every
-tile has room in its index queue, which the tiles report with ``idx_credit``.
+vectors. An arriving word goes straight into the four-word write buffer, and
+``vi_idx_ready`` is a flop that is low while the buffer or all eight vector
+slots are full. The write side and the read side share the memories under the
+rule of section Index buffers.
+
+The reader serves indexed commands in dispatch order and reads two words
+(sixteen indices) per cycle. Word ``2k`` feeds tiles 0 to 3 and word
+``2k + 1`` tiles 4 to 7, two indices each, and the reader goes on only while
+every tile has a credit for its index queue, which the tiles return with
+``idx_credit``. The read path has an address stage that drives the memories, a
+data stage in which the memories and the write-buffer bypass answer, the row
+registers beside the memories, the mid-spine register and the tile's input
+register, after which the pair enters the tile's index queue.
 
 Channel arbiters, credits and tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There is one arbiter per channel (``vlsu_channel_arbiter``). It decodes the
-channel field of all sixteen request registers and grants one requester per
-cycle, round-robin, among those that name its channel and whose bank timer has
-run out, while it holds a channel credit and a free tracking tag. Each arbiter
-keeps eight bank timers, loaded at a grant from ``load_busy`` or
-``store_busy`` and counted down every cycle. They keep two requests to one
-bank at the spacing given in the interface specification (section Channel
-requests).
-It also keeps the channel's credit count. The tag free list
-(``vlsu_channel_tags``) picks the lowest free tag one cycle ahead, and a grant
-only selects between two prepared picks. The channel port keeps an outstanding
-bit per tag and drops a response to a tag that is not outstanding.
+There is one arbiter per channel (``vlsu_channel_arbiter``). The spine decodes
+the channel field of each of the sixteen requests once, into a one-hot
+select, so every arbiter gets only its own bit of every request, together with
+the request's bank (one-hot) and its store flag from the command table. A
+requester is eligible when it names the channel and its bank is free, and the
+channel holds a credit and a free tracking tag. One eligible requester wins,
+round-robin over the eligible ones, so a busy bank never blocks the channel.
+The winner is registered at the end of cycle A, and so is the grant to its
+tile.
 
-The arbiter also drives the eight busy bits of its channel. They are
-registered there and again at every tile input, which makes them two cycles
-late by the time a pick uses them. A bank is therefore reported busy while its timer will still be running
-two cycles on, and the arbiter always checks the timer itself.
+Nothing else is updated in cycle A. The eight bank timers, the credit count,
+the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow
+the registered winner one cycle later, in G. Each of their terms in the
+decision looks ahead over that winner. The bank of last cycle's winner counts
+as busy, one credit fewer is free, and the free list has prepared its next tag
+both with and without last cycle's grant and selects by the registered grant.
+The decision is therefore exact, and the request path ends at the winner
+registers. The top's placement run R6 found the credit and tag updates at the
+end of its worst paths, which is why they moved out of cycle A.
+
+A timer is loaded in G with the ``load_busy`` or ``store_busy`` setting minus
+one and counts down to zero, which gives the bank spacing of the interface
+specification (section Channel requests), counted from the grant in A. A
+released tag can be granted again in the next cycle. The channel port keeps an
+outstanding bit per tag and drops a response to a tag that is not outstanding.
+
+Busy report
+~~~~~~~~~~~
+
+Each arbiter registers the eight busy bits of its channel, and every tile
+registers the 128 bits again at its input. A pick therefore acts on a view
+that is three cycles older than the arbitration its request meets. A bank is
+reported busy while its timer would still be running when such a pick
+arrives. The timer does not yet show the grant of the present cycle, so every
+bank named by an eligible requester is also reported busy for one cycle,
+unless its setting is too short to matter by then. That covers the winner
+exactly and delays the other requesters' picks of that bank by one cycle at
+most. The arbiter still checks the exact timer itself, so the report only
+decides how early a tile offers an entry.
 
 Staging registers and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen staging registers, one per requester, take the payload (cid, element
-number and address) of every valid request in cycle A. In cycle G the crossbar
-(``vlsu_channel_crossbar``) selects, for each channel, the staged payload named
-by the registered one-hot grant, and looks up the command's store flag, size,
-register and tag by cid. The result goes east to the channel port.
+Sixteen staging registers, one per requester, take the payload (bank, cid,
+element number and address) of every valid request in cycle A. In cycle G the
+crossbar (``vlsu_channel_crossbar``) selects, for each channel, the staged
+payload named by the registered winner, and looks up the command's store flag,
+size, register and tag by cid. The result goes east to the channel port with
+the tag that the free list prepared.
 
 Channel ports and tracking memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,35 +267,36 @@ Each channel port (``vlsu_channel_port``) at the east edge holds the channel
 request register, the return register and one ``fakeregfile_32x46`` behind
 ``vlsu_track_ram``. The granted request is written into the tracking memory
 at its tag (the row) in the cycle it enters the request register, with the
-fields of ``track_entry_t``. A returned tag is registered at the edge, checked
+fields of ``track_entry_t``, and the tag is outstanding from the cycle the
+request is on the pins. A returned tag is registered at the edge, checked
 against the outstanding bits and read from the memory in the next cycle, and
 that read frees the tag.
 
 Completion pipeline
 ~~~~~~~~~~~~~~~~~~~
 
-The tracking row runs west through three registers (``vlsu_completion_pipe``):
-one beside the memories, one in the middle of the spine and the output register
-at the west edge. With the return register and the memory read that makes five
-cycles from ``ch_rsp_valid`` to ``cp_valid``, on the lane of the returning
-channel.
+A response on ``ch_rsp_*`` in cycle 0 is registered at the edge, checked and
+read in cycle 1, and the tracking row then runs west through three registers
+(``vlsu_completion_pipe``), one beside the memories, one in the middle of the
+spine and the output register at the west edge. The completion is on ``cp_*``
+in cycle 5, on the lane of the returning channel.
 
 Mid-spine register stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command broadcast, the index read-out and the completions each pass one
-register in the middle of the spine. Each leg is then a single wire between
-registers. The longest is the completions' leg from the middle of the spine
-to the west edge, about 300 um or 270 ps of wire, well inside the cycle.
+The command broadcast with the command table, the index pairs, the tiles'
+``cmd_done`` and ``idx_credit``, and the completions each pass one register
+in the middle of the spine. Each leg is then a single wire between registers,
+and no leg is longer than about 330 um on the die of section Floorplan.
 
 Ring segment and handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own ring segment holds ``load_busy`` and ``store_busy`` and sits
-first on the ring after ``ring_si``. The top also holds the ring side of the
+first on the ring after ``ring_si``. The top also holds both sides of the
 update handshake, ``ring_busy``, the qualified shift enable for the tiles
-(``ring_shift_en``) and, on the core side, the single apply flop that drives
-``cfg_apply`` to every tile (section Configuration ring).
+(``ring_shift_en``) and the flop that drives ``cfg_apply`` to every tile
+(section Configuration ring).
 
 Issue pipeline
 --------------
@@ -220,26 +308,25 @@ cycle   tile                                                     spine and east 
 ======  =======================================================  ================================================
 P       The window picks up to two entries, marks them in
         flight and loads the request registers.
-A       The request registers drive ``req_valid`` and ``req``.   Each arbiter decodes the sixteen requests,
-                                                                 masks those behind a running bank timer and,
-                                                                 with a credit and a free tag, grants one.
-                                                                 The grant, tag, timer, credit count and busy
-                                                                 bits are registered at the end of A, and each
-                                                                 staging register with a valid request takes
-                                                                 its payload.
-G       ``grant`` arrives. Granted entries are freed and         The crossbar selects each channel's staged
-        refused entries return to waiting.                       payload by the registered grant and adds the
-                                                                 command fields. The request register and the
-                                                                 tracking memory take the request at the end
-                                                                 of G.
+A       The request registers drive ``req_valid`` and ``req``.   Each arbiter takes its own bit of every decoded
+                                                                 request and grants one eligible requester. The
+                                                                 winner, the grant and the busy report are
+                                                                 registered at the end of A, and each staging
+                                                                 register with a valid request takes its
+                                                                 payload.
+G       ``grant`` arrives. Granted entries are freed and         Timers, credits, free list and round-robin
+        refused entries return to ready.                         pointer follow the registered winner. The
+                                                                 crossbar selects each channel's staged payload
+                                                                 and adds the command fields and the tag. The
+                                                                 request register and the tracking memory take
+                                                                 the request at the end of G.
 G+1     A lane can write a freed entry and the window can pick   The request is on ``ch_req_*`` and its tag is
         a refused one.                                           outstanding.
 ======  =======================================================  ================================================
 
 A tile can therefore offer an entry again one cycle after its refusal. With
-two picks per cycle and three cycles in flight, up to six entries are in
-flight at a time, and the other ten let the window look past busy banks.
-
+two picks per cycle and two cycles in flight, at most four entries are in
+flight at a time, and the other twelve let the window look past busy banks.
 Tile and top interface
 ----------------------
 
@@ -279,13 +366,13 @@ gives what each group does and when.
      - the busy broadcast, registered at the pin
    * - ``cfg_apply``
      - in
-     - one-cycle pulse on ``clk`` that copies the ring segment into the active masks
+     - one-cycle pulse on ``clk``, registered at the pin, after which the masks copy the ring segment
    * - ``ring_shift_en``, ``ring_si``, ``ring_so``
      - in, out
      - the ring segment, on ``ring_clk``
    * - ``rst_n``, ``ring_rst_n``
      - in
-     - the synchronized resets, used as synchronous resets
+     - the distributed core reset and the delayed ring reset (section Resets), used as synchronous resets
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - two core chains and one ring chain
@@ -380,13 +467,16 @@ an acknowledge flag on ``clk``, each seen by the other side through a
 ``vlsu_sync``. The request is set by the ``ring_clk`` edge that takes
 ``ring_update`` while ``ring_busy`` is low. The core side, seeing it, holds
 dispatch and waits until the unit is idle (no command in the tiles and every
-tag back in its free list). The apply flop then pulses ``cfg_apply``, and the
-top and all eight tiles copy the ring into their active settings at the same
-``clk`` edge. The core raises the acknowledge. The ring side, seeing it, clears
-the request, the core then clears the acknowledge, and ``ring_busy`` falls once
-the ring side sees the acknowledge low. ``ring_busy`` is high whenever the
-request or the acknowledge as seen on the ring side is high, which keeps the
-ring still while the core copies it.
+tag back in its free list). The apply flop then pulses ``cfg_apply``. The top
+copies the bank timing at the edge that ends the pulse, and the eight tiles,
+which register the pulse, copy their masks together one cycle later. The core
+raises the acknowledge at the edge of the tiles' copy and holds dispatch until
+then.
+The ring side, seeing the acknowledge, clears the request, the core then
+clears the acknowledge, and ``ring_busy`` falls once the ring side sees the
+acknowledge low. ``ring_busy`` is high while the request or the acknowledge
+as seen on the ring side is high, and while either domain is in reset, which
+keeps the ring still while the core copies it.
 
 The diagram shows an update of an idle unit, one character per nanosecond.
 
@@ -399,32 +489,34 @@ The diagram shows an update of an idle unit, one character per nanosecond.
     cfg_apply         _________________/\___________________________________________________
     acknowledge       __________________/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\_____________________________
     acknowledge seen  _____________________________/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\________________
-    ring_busy         _____________/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\________
+    ring_busy         _____________/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\________________
 
 Edge 1 takes the update. The core sees the request about two ``clk`` cycles
-later, applies and acknowledges within the same ``ring_clk`` cycle. The
+later and applies and acknowledges within the same ``ring_clk`` cycle. The
 acknowledge is seen on the ring side after edge 3, the request clears at edge
-4, and the acknowledge is seen low after edge 6. A busy unit stretches the time
-between the request and ``cfg_apply`` by its wait for idle. Because the flags
-are levels, a copy that is repeated after a reset applies the same settings
-again and does no harm.
+4, and the acknowledge is seen low after edge 6, when ``ring_busy`` falls. A
+busy unit stretches the time between the request and ``cfg_apply`` by its
+wait for idle. The ring keeps its contents after an update, so the controller
+can apply the same settings again with ``ring_update`` alone.
 
 Resets
 ------
 
 Each domain has a ``vlsu_reset_sync`` (asynchronous assertion, release at the
-second clock edge, bypassed by ``scan_mode``), and each domain also sees the
-other's reset through one.
+second clock edge, bypassed by ``scan_mode``), and the ring side also sees the
+core reset through a ``vlsu_sync``.
 
-=========================  ============  ===============  =====================================================
-synchronizer               clock         reset pin        drives
-=========================  ============  ===============  =====================================================
-core reset                 ``clk``       ``rst_n``        every ``clk`` flop of the top, and the tiles' ``rst_n``
-ring reset                 ``ring_clk``  ``ring_rst_n``   the ring segments, the ring-side flags and
-                                                          ``ring_shift_en``
-ring reset seen by core    ``clk``       ``ring_rst_n``   the core-side flags and the pending update
-core reset seen by ring    ``ring_clk``  ``rst_n``        ``ring_busy``
-=========================  ============  ===============  =====================================================
+============================  ============  ===================  ===================================================
+synchronizer                  clock         input                drives
+============================  ============  ===================  ===================================================
+core reset                    ``clk``       ``rst_n``            the readies at once, and through one register stage
+                                                                 every ``clk`` flop of the top and the tiles
+ring reset                    ``ring_clk``  ``ring_rst_n``       the handshake flags and ``ring_busy`` at once, and
+                                                                 through two more flops the ring data of the top
+                                                                 and the tiles
+core reset seen by the ring   ``ring_clk``  distributed core     ``ring_busy``, and the clear of the update request
+                                            reset
+============================  ============  ===================  ===================================================
 
 Every flop that needs a reset value takes it synchronously, because the kit's
 scan flops have no asynchronous reset, and every clock-gated group with reset
@@ -432,35 +524,38 @@ values has the reset in its gate enable. The port behaviour during and after
 each reset is given in the interface specification (section Resets). Inside
 the unit it works as follows.
 
-A core reset empties the command table, the tile slots, windows and index
-queues, the staging and channel registers and the completion pipeline. Credits
-return to 16, all tags to the free lists and all outstanding bits clear. The
-active settings take their reset values. The ring side sees the core reset and
-holds ``ring_busy`` high, and no new update can start. An update whose request was
-already set stays set, because the ring is not reset. After release the core
-side sees that request through its synchronizer, which starts from zero, and
-the front end holds dispatch until the synchronizer has had time to show it.
-The update is then applied before the first command.
+A core reset empties the command queue and table, the tile slots, windows and
+index queues, the staging and channel registers and the completion pipeline.
+Credits return to 16, all tags to the free lists and all outstanding bits
+clear, and the active settings take their reset values. The ring side sees the
+core reset through its synchronizer, raises ``ring_busy`` and clears the
+update request, and the reset itself clears the acknowledge. An update in
+progress is therefore cancelled in whatever phase it is, and the settings after
+any core reset are the reset values. The ring is not reset, so the controller
+restores its settings with ``ring_update`` alone once ``ring_busy`` is low.
 
-A ring reset clears the ring's flags at its first ``ring_clk`` edge and the
-ring data two ``ring_clk`` cycles after it asserts. The core side sees the
-ring reset at once, clears its acknowledge and drops a pending update that it
-has not yet applied. A copy whose apply has fired finishes within a few ``clk`` cycles,
-well inside those two ring cycles, and it copies the old data whole. The
-active settings keep their values either way and core traffic goes on.
+The request synchronizer on the core side has no reset of its own. The
+minimum core reset length lets the cleared request reach it before the core
+leaves reset, so the core never acts on a request that the reset cancelled.
+The pipeline model of the Protocol models document (section Decisions) shows
+why the length must cover four ``ring_clk`` edges and not three.
 
-Both resets together do both of the above. No update is applied because the
-request is cleared, and the settings come back at their reset values.
+A ring reset clears the handshake flags at its first ``ring_clk`` edge and
+raises ``ring_busy`` at once. The ring data is cleared two ``ring_clk`` edges
+after the flags. The core side sees the request fall through its
+synchronizer. If ``cfg_apply`` has not fired by then it does not fire, and if
+it has, the top and the tiles finish their copies on the old ring data
+before it is cleared. That margin rests on the clock ratio that the interface
+specification requires. The active settings keep their values either way and
+core traffic goes on. Both resets together do both of the above, and the
+settings come back at their reset values.
 
-The minimum lengths in the interface specification follow from this. The ring
-side must see a core reset for one edge to raise ``ring_busy`` and two more
-to flush its acknowledge synchronizer, and the core reset's minimum of 32
-``clk`` cycles (35.6 ns) spans at least four ``ring_clk`` edges. A ring reset
-must last past the delayed clear of the ring data and one edge more, which its
-minimum of four ``ring_clk`` cycles covers. After release the synchronizer
-lets go at the second edge and the port logic leaves reset at the third, so
-honouring the inputs without a ready from the fourth edge leaves one edge of
-margin.
+After release, the core reset synchronizer lets go at the second ``clk``
+edge and the distributed reset at the third, so the return registers first
+sample ``ch_rsp_*`` and ``ch_credit`` at the fourth. On the ring side the
+flags leave reset at the second ``ring_clk`` edge and the ring data at the
+fourth, so ``ring_shift`` and ``ring_update`` are honoured from the fifth, as
+the interface specification states.
 
 Clocking
 --------
@@ -476,116 +571,185 @@ The top's ``clk`` tree reaches the eight tile clock pins and its own spine,
 west-head and east-end registers. The request and grant paths run from a tile
 register to a spine register and back within one cycle, so the tree balances
 the tiles' insertion delay, taken from the tile abstract, against the spine
-registers. ``ring_clk`` drives only a few hundred flops per tile and is slow,
-so its tree is small and is not balanced against ``clk``.
+registers. The tile's own tree, built in the tile's run R12, has an insertion
+delay of 217 to 254 ps at the slow corner. ``ring_clk`` drives only a few
+hundred flops per tile and is slow, so its tree is small and is not balanced
+against ``clk``.
 
-Apart from the resets, which enter each domain through the synchronizers of
-section Resets, only two signals cross between the clocks, the request and the
-acknowledge, each through a ``vlsu_sync``. The copy of the ring into the active
+Apart from the resets, only the request and the acknowledge cross between the
+clocks, each through a ``vlsu_sync``. The copy of the ring into the active
 settings also crosses, from ``ring_clk`` flops into ``clk`` flops, but the ring
 is held still by ``ring_busy`` while it happens. That path is therefore given a
 maximum delay of one ``clk`` period instead of a timing check between the
 clocks.
 
-Register groups that share an enable (window entries, lane registers, command
-slots and the command table, setting copies, staging registers, completion
-stages) are clock gated through ``vlsu_clock_gate``, which wraps the kit's
-ICG cell. Its test enable is ``scan_en``, which opens every gate during shift.
+Register groups that share an enable (window entries, lane and group
+registers, command slots, the command queue and table, setting copies, staging
+registers, completion stages) are clock gated through ``vlsu_clock_gate``,
+which wraps the kit's ICG cell. Its test enable is ``scan_en``, which opens
+every gate during shift.
 
 Scan is inserted after synthesis by swapping each flop for a scan flop and
 stitching the chains by location. In ``shift`` both clocks run at 100 MHz from
 the tester, ``scan_en`` is high, and ``scan_mode`` makes both reset
 synchronizers pass their reset pins through. Each tile has two core chains and
-one ring chain. The top strings the sixteen tile core chains and its own
-``clk`` flops into its six core chains and the tile ring chains and its own
-ring flops into its two ring chains. No chain crosses between the clocks.
+one ring chain (1,555, 1,555 and 259 flops in the tile's run R6). The top
+strings the sixteen tile core chains and its own ``clk`` flops into its six
+core chains and the tile ring chains and its own ring flops into its two ring
+chains. No chain crosses between the clocks.
 
 Floorplan
 ---------
 
-The tile is one hardened block, placed eight times unchanged. Its signals use
-M1 to M6. The arbiter, busy, command and index pins stand on the south long
-edge on M5 and the ring pins on the short edges on M4. The tile grid has M1
-and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The tile is one hardened block, placed eight times unchanged. Its outline is
+109.08 x 54.54 um (2:1) with a core inset of 1.08 um, and its signals use M1 to
+M6. All pins but the four ring pins stand on the south long edge on M5, at a
+pitch of 0.192 um (four M5 tracks), in three groups. The ring pins
+(``ring_si``, ``ring_clk`` and ``ring_rst_n`` west, ``ring_so`` east) are on
+the short edges on M4.
 
-At the top the tiles stand in two rows of four, 10 um apart, with the spine
-between the rows. The north row is placed R0, so its pin edge faces south onto
-the spine. The south row is placed R180, so its pins face north and its ring
-pins swap ends. The top routes signals on M1 to M7. Over a tile it has only
-M7, which is vertical, so every horizontal top wire runs in the spine.
+=============  ==========================================  ================
+group          pins                                        south edge, um
+=============  ==========================================  ================
+command        command, index pairs, ``cmd_done``,         1.98 to 33.3
+               ``idx_credit``
+issue          requests, grants, busy, with ``clk`` at     35.5 to 82.7
+               59.1 um
+control        settings apply, ring shift enable,          104.6 to 106.9
+               ``rst_n``, tile number, scan
+=============  ==========================================  ================
+
+The positions are those of the tile's run R6. The tile grid has M1 and M2
+rails, VDD and VSS straps on M5 every 2.7 um and on M6 every 10.8 um, and its
+supply pins on M6.
+
+At the top the tiles stand in two rows of four, 9.99 um apart, with an
+80.19 um spine band between the rows. The north row is placed R0, so its pin
+edge faces south onto the spine. The south row is placed R180, so its pins
+face north and its ring pins swap ends. The top routes signals on M1 to M7.
+Over a tile it has only M7, which is vertical, so every horizontal top wire
+runs in the spine.
 
 - The west head, west of the tile rows and the full height of the die, holds
   the command and index front end, the completion output registers and the four
   index buffers, two in each of its north and south corners with their pin
-  edges facing the index logic between them.
+  edges facing across a 16.04 um channel for the index logic.
 - The middle of the spine holds the sixteen arbiters, the staging registers,
-  the crossbar and the mid-spine register stage, at most about 210 um from the
-  farthest tile pin.
+  the crossbar and the mid-spine register stage.
 - The east end holds the channel ports and the sixteen tracking memories in
-  two rows of eight along the band's north and south edges, east of the tile
-  rows.
+  two rows of eight just outside the band's north and south edges, pins west,
+  east of the tile rows.
 
-The top grid has M1 and M2 rails, M5 and M6 straps in the spine, M7 straps over
-everything, and M8 and M9 straps for power only, with M9 landing the bumps.
-The crossbar sits under the densest straps, and the M7 strap pitch over it is
-chosen from the IR map and the global-route congestion together.
+The die is 660.69 x 191.43 um with the real tile, which is the floorplan
+script's figure (section Top outline). The top's runs so far, R2 to R8, used a
+placeholder tile of 95.04 x 48.06 um and a die of 604.53 x 178.47 um, and the
+figures that the top's sections quote from them refer to that die.
+
+The top grid, as built in the top's run R2, is as follows.
+
+======  ==========================================================================
+layer   straps
+======  ==========================================================================
+M1, M2  rails
+M5, M6  0.12 um and 0.288 um, a pair every 5.4 um over the standard cells
+M5      every 2.16 um over the memories, connected to their M4 pins
+M7      0.544 um, a pair every 10.8 um over the whole die, reaching the tiles' M6
+M8      1.6 um, a pair every 12.5 um
+M9      1.6 um, a VDD and a VSS strap 8 um apart under each bump column
+======  ==========================================================================
+
+The bumps stand on a 50 um array centred on the die, VDD and VSS alternating.
+Run R2 placed 12 x 4 bumps, 24 VDD and 24 VSS, and gave signoff 96 feed points
+per rail on the M9 straps under the bumps. The same rule gives 13 x 4 bumps
+(26 per rail) on the 660.69 um die, which has not yet been run. The crossbar
+sits under the densest straps, and the M7 strap pitch over it is chosen from
+the IR map and the global-route congestion together.
 
 Derived sizes and margins
 -------------------------
+
+Figures from the flows are named by their run, the tile's and the top's runs
+being numbered apart. Every timing or power figure that passes through a
+memory rests on typical-only SRAM models and is an estimate.
 
 Tile outline
 ~~~~~~~~~~~~
 
 The outline is sized so that the routed tile, with scan, repair and clock tree,
-sits at 58% utilization. We take the synthesized cell area ``A``, add 25% for
-scan, repair and tree, and divide by 0.58. At 2:1 the width is
-``sqrt(2 * 1.25 * A / 0.58) = 2.08 * sqrt(A)``. The flow has not yet given a
-synthesized area, and the figures below are the plan's estimate.
+sits at 58% utilization. We take the largest synthesized cell area, add 25%
+for scan, repair and tree, and divide by 0.58.
 
-====================================  =============
-step                                  value
-====================================  =============
-instances (requirements' estimate)    22,000
-synthesized area, plan's estimate     2,110 um2
-plus 25%                              2,640 um2
-divided by 0.58                       4,550 um2
-2:1 outline                           95 x 48 um
-====================================  =============
+==================================================  =========================
+step                                                value
+==================================================  =========================
+largest synthesized area, ``LANES`` = 4 (run R3)    2,592 um2
+plus 25%                                            3,240 um2
+divided by 0.58                                     5,586 um2
+core on the site and row grid                       106.92 x 52.38 um, 5,600 um2
+outline with a 1.08 um inset                        109.08 x 54.54 um
+==================================================  =========================
 
-The estimate assumes about 0.096 um2 per instance. The first placement with
-scan confirms the outline, and the utilization script checks it on the routed
-tile.
+The synthesized area moved between 2,381 and 2,592 um2 while the RTL
+settled, so we sized from the largest. The later tile runs agree with it.
 
-The south edge carries all but the four ring pins, 424 pins on 95 um. M5 has a
-pitch of 0.048 um, so the edge has about 1,980 tracks, and after 2 um at each
-corner and between pin groups each pin still has four of them.
+==============================================  ==========================
+tile run                                        result
+==============================================  ==========================
+R9, synthesis of the final RTL                  2,497.0 um2
+R8, placement with scan                         50.0% utilization
+R13, global route after clock tree and repair   3,103.7 um2, 55.4%
+==============================================  ==========================
+
+The routed tile has not been measured yet. The 424 pins of the south edge
+take 81.4 um of its 109.08 um at four M5 tracks each, with 2 um clear at each
+corner and between the groups.
+
+Lanes and cell counts
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile's run R9 synthesized each lane count on one RTL.
+
+=======  ======  ========  =====
+LANES    cells   area um2  flops
+=======  ======  ========  =====
+2        14,301  2,126.9   3,241
+3        17,685  2,504.7   3,374
+4        17,433  2,497.0   3,439
+=======  ======  ========  =====
+
+Four lanes come nearest the requirements' estimate of 22,000 instances per
+tile (18,385 once placed with taps, port buffers and repair, before the clock
+tree), and three lanes are no smaller, so ``LANES`` is 4. The top's run R1
+synthesized 68,334 cells of the top's own, against the requirements' estimate
+of 18,000, and its run R6 placed 72,075. That difference has not yet been
+traced to its units.
 
 Top outline
 ~~~~~~~~~~~
 
-The top is built around the tile outline and the two memory outlines. With
-the plan's tile estimate it comes to about 604 x 178 um (0.108 mm2).
+The floorplan script builds the die from the tile and memory outlines. With
+the real tile it comes to 660.69 x 191.43 um (0.126 mm2).
 
 =============  ==============================================================  ========
 part           made of                                                         um
 =============  ==============================================================  ========
-height         two tile rows, the spine band and a 1.08 um inset at each edge  178
-west head      two index buffers (33.25 um each) facing each other across a     96
-               16 um logic channel, plus edge space and one tile gap
-tile rows      four tiles and three 10 um gaps                                 410
-east end       one tile gap, eight tracking memories (6.08 um each) with       99
-               4.3 um gaps, and 8.6 um for the channel registers
+height         two tile rows, the spine band (80.19 um, 297 rows) and a        191.43
+               1.08 um inset at each edge
+west head      3.24 um of edge space, two index buffers (33.25 um each)         95.80
+               facing each other across a 16.04 um channel, one tile gap
+tile rows      four tiles and three 9.99 um gaps                               466.29
+east end       one tile gap, eight tracking memories (6.08 um each) with        98.60
+               4.32 um gaps, 8.64 um for the channel registers, the inset
 =============  ==============================================================  ========
 
 Each index buffer pair takes one corner of the head, and the front end sits in
-the channel between them and in the band's height between the pairs. The
-tracking memories stand east of the tile rows, just outside the band's north
-and south edges, and no macro stands in the band.
+the channel between them and in the band's height between the pairs. No macro
+stands in the band.
 
 Spine band
 ~~~~~~~~~~
 
-The busiest cut across the spine is at the east face of the arbiter and
+We planned the band from the busiest cut, at the east face of the arbiter and
 crossbar block. West of it run the requests of the western tiles, which end at
 the arbiters. East of it the crossbar's outputs run to the channel ports
 alongside the requests of the eastern tiles.
@@ -639,56 +803,68 @@ alongside the requests of the eastern tiles.
      -
      - 2,566
 
-The west face carries about 1,450 wires, because the crossbar outputs are
-absent there.
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um (pitches of 0.036,
+0.048 and 0.064 um in ASAP7's technology LEF), 64.2 in all. We planned on 55%
+of them for through wires, 35 per um, which puts the 2,566 wires in 73 um of
+an 80 um band.
 
-The horizontal layers give these tracks, from the pitches in ASAP7's
-technology LEF.
+The top's run R7 routed the placement of its run R6 globally on the
+placeholder die and measured every cut. Each cut has 4,542 free horizontal
+tracks once the supply wires are taken out (M2 1,782, M4 1,671 and M6 1,089),
+56.6 per um.
 
-=====  =========  ==============
-layer  pitch      tracks per um
-=====  =========  ==============
-M2     0.036 um   27.8
-M4     0.048 um   20.8
-M6     0.064 um   15.6
-sum               64.2
-=====  =========  ==============
+=============  ==============================  =============  ==========================
+cut at x, um   position on that die            nets crossing  route guides, % of tracks
+=============  ==============================  =============  ==========================
+90.8           west head                       832            19.4
+195.8          between tile columns 0 and 1    1,376          30.0
+300.9          between tile columns 1 and 2    2,359          70.6
+405.9          between tile columns 2 and 3    3,027          79.7
+510.9          east end                        1,070          24.2
+=============  ==============================  =============  ==========================
 
-We plan on 55% of these for through wires (35 per um). The rest goes to the M2
-rails (one track in every 0.27 um row), the M6 straps and the local nets of the
-arbiters and crossbar, which stand in the band. The east face then needs
-2,566 / 35 = 73 um of band. In the 80 um band the through wires use 91% of
-the planned tracks. The margin is thin. If the global route overflows at that
-cut, the crossbar can send the cid instead of the store flag, size, register
-and tag, and the east end can look them up in its own copy of the four command
-entries, which takes 224 wires off the cut.
+The busiest cut carries 3,027 nets against 4,542 free tracks, more than the
+2,566 planned. Its 3,619 route guides are about 106% of the router's derated
+capacity, and the route overflowed. The excess comes from the channel output
+and index input registers, which were placed near the middle of the spine, so
+their port nets run along it to the edges. Placement regions that hold these
+registers to their edges are the fix now being run. If the cut is still too
+full after that, the crossbar can send the cid instead of the store flag,
+size, register and tag, and the east end can look them up in its own copy of
+the four command entries, which takes 224 wires off the cut.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The request leaves a tile register, crosses up to about 210 um to the
-arbiters and must be decided within the same cycle, and the grant comes back
-the same distance in the next. A buffered M4 or M6 wire at SS (BUFx4 every
-150 um, 0.18 fF/um and about 16 ohm/um) costs about 0.9 ps/um, so 210 um costs
-about 190 ps. A flop's clock to output at SS is about 100 ps, and the pin
-driver adds about 40 ps.
+A request leaves a tile register, crosses up to about 210 um to the
+arbiters and must be decided and registered within the same cycle. The grant
+comes back from a register over the same distance in the next cycle. We take
+about 250 ps for 210 um of buffered wire at the slow corner. Every other
+signal between a tile and the top runs from a register to a register at most
+about 250 um away. The tile's SDC gives the outside share of each cycle, and
+what is left inside, after the 30 ps setup uncertainty, is shown beside it.
 
-=============================================================  ============  ============
-share of the 1,111 ps cycle                                    request (A)   grant (G)
-=============================================================  ============  ============
-setup uncertainty                                              30            30
-sending register to its pin                                    140           140
-210 um of buffered wire                                        190           190
-arbiter decision (A) or window update (G), with setup          751           751
-=============================================================  ============  ============
+=============================  =========  ========  =====================================================
+tile pins                      outside    inside    the outside share covers
+=============================  =========  ========  =====================================================
+``req_valid``, ``req`` (out)   800 ps     281 ps    250 ps of wire and about 550 ps of channel decode,
+                                                    bank check, round robin and winner register
+``grant`` (in)                 350 ps     731 ps    about 100 ps from the grant register and 250 ps of
+                                                    wire
+``bank_busy``, ``cmd*``,       700 ps     381 ps    a register and up to 250 um of wire, with room for
+``idx*``, ``cfg_apply`` (in)                        the busy broadcast's fanout to eight tiles
+``cmd_done``, ``idx_credit``   700 ps     381 ps    the same path in the other direction
+(out)
+=============================  =========  ========  =====================================================
 
-The 751 ps also carry the 5% derate of the whole path, about 55 ps. The tile's
-SDC therefore gives ``req_valid`` and ``req`` an output delay of 941 ps, and
-``grant`` an input delay of 330 ps. ``bank_busy`` takes the grant's input
-delay and is registered at the pin. The command, index, done and credit pins
-connect to registers in the head or the middle of the spine, at most about
-250 um away, and their outside share is 140 + 225 = 365 ps. The flat timing
-of the whole block is the check on these budgets.
+The 281 ps inside the tile hold the request register's clock to output (117.8
+ps at the slow corner in the abstract of the tile's run R6) and its pin
+wire. The reset, tile number and scan pins get half a cycle on each side, and
+the ring pins half a ``ring_clk`` cycle. The flat timing of the whole block
+is the check on these budgets and has not been run. Note that the top's run
+R6, on the earlier arbiter and the placeholder die, measured 457 ps of wire
+and buffers from the north-west tile to the arbiters, well over the 250 ps
+taken here.
 
 IR drop
 ~~~~~~~
@@ -706,9 +882,28 @@ top    2.0%                            1.6%                           11.2 mV
 
 Signoff measures the drop at the workload's own power, and a static drop
 scales with the current. Its limits are therefore the shares divided by
-1.25. The
-tile's share is checked in every tile instance, and the grid is sized from the
-tile instance with the highest power.
+1.25. The tile's share is checked in every tile instance, and the grid is
+sized from the tile instance with the highest power.
+
+Two static-drop estimates have been made outside signoff, with OpenROAD's
+PSM on placed databases. Both are estimates, because the activity is assumed
+and the top's rests on typical-only SRAM models.
+
+=====  ========  ==============================================  =================================================
+level  run       conditions                                      worst drop
+=====  ========  ==============================================  =================================================
+tile   R7        input activity 0.2, M5 straps every 2.7 um      2.38 mV at 8.5 mW, about 0.55% at the estimated
+                                                                 1.25 times the tile's power
+top    R8        placeholder die, typical libraries, 1.25 times  3.07% on VDD and 3.62% on VSS, at the tracking
+                 the memories' power, PSM's own bump model       memories
+=====  ========  ==============================================  =================================================
+
+The tile's M5 pitch went from 5.4 to 2.7 um on the strength of R7, because
+the rails and their via stacks to M5 carry most of the drop. In the top the
+cells and tiles stay within about 0.7%, and the worst nodes sit at the
+tracking memories, which reach the grid through only two or three of the
+2.16 um M5 straps. A denser M5 grid over those memories is the next step and
+has not been run.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -720,9 +915,11 @@ gather power, estimate                                 about 100 mW
 of which memories (4 x 3 mW and 16 x 1 mW)             28 mW
 1.25 times that power                                  125 mW
 current per rail at 0.7 V                              about 180 mA
-bumps on the 50 um array over 0.108 mm2                about 43
-current per bump, with about 21 per rail               about 9 mA
+bumps per rail on the 660.69 x 191.43 um die           26
+current per bump                                       about 7 mA
 =====================================================  =============
 
 The logic's share of the power is an estimate until the gather run gives its
-activity.
+activity. The top's run R8 assumed 147 mW in all, 127 mW of it in the top's
+own cells with the clock power of ideal clocks, so the estimate above may be
+low.
