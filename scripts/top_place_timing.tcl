@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*]] {
   read_liberty $lib
 }
-read_liberty $::env(TILE_ABSTRACT)/vlsu_tile_slow.lib
+read_liberty $::env(TILE_VIEWS)/vlsu_tile_slow.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 set stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : "3_place"}]

@@ -31,3 +31,216 @@ lib = { slow = "build/vlsu_tile/abstract/vlsu_tile_slow.lib", fast = "build/vlsu
 
 [power]
 workload = "test=gather"
+# feed points on the M9 straps under each bump (scripts/top_bumps.tcl)
+sources.VDD = [
+  ["M9", 25.545, 14.715],
+  ["M9", 25.545, 18.715],
+  ["M9", 25.545, 22.715],
+  ["M9", 25.545, 26.715],
+  ["M9", 25.545, 114.715],
+  ["M9", 25.545, 118.715],
+  ["M9", 25.545, 122.715],
+  ["M9", 25.545, 126.715],
+  ["M9", 75.545, 64.715],
+  ["M9", 75.545, 68.715],
+  ["M9", 75.545, 72.715],
+  ["M9", 75.545, 76.715],
+  ["M9", 75.545, 164.715],
+  ["M9", 75.545, 168.715],
+  ["M9", 75.545, 172.715],
+  ["M9", 75.545, 176.715],
+  ["M9", 125.545, 14.715],
+  ["M9", 125.545, 18.715],
+  ["M9", 125.545, 22.715],
+  ["M9", 125.545, 26.715],
+  ["M9", 125.545, 114.715],
+  ["M9", 125.545, 118.715],
+  ["M9", 125.545, 122.715],
+  ["M9", 125.545, 126.715],
+  ["M9", 175.545, 64.715],
+  ["M9", 175.545, 68.715],
+  ["M9", 175.545, 72.715],
+  ["M9", 175.545, 76.715],
+  ["M9", 175.545, 164.715],
+  ["M9", 175.545, 168.715],
+  ["M9", 175.545, 172.715],
+  ["M9", 175.545, 176.715],
+  ["M9", 225.545, 14.715],
+  ["M9", 225.545, 18.715],
+  ["M9", 225.545, 22.715],
+  ["M9", 225.545, 26.715],
+  ["M9", 225.545, 114.715],
+  ["M9", 225.545, 118.715],
+  ["M9", 225.545, 122.715],
+  ["M9", 225.545, 126.715],
+  ["M9", 275.545, 64.715],
+  ["M9", 275.545, 68.715],
+  ["M9", 275.545, 72.715],
+  ["M9", 275.545, 76.715],
+  ["M9", 275.545, 164.715],
+  ["M9", 275.545, 168.715],
+  ["M9", 275.545, 172.715],
+  ["M9", 275.545, 176.715],
+  ["M9", 325.545, 14.715],
+  ["M9", 325.545, 18.715],
+  ["M9", 325.545, 22.715],
+  ["M9", 325.545, 26.715],
+  ["M9", 325.545, 114.715],
+  ["M9", 325.545, 118.715],
+  ["M9", 325.545, 122.715],
+  ["M9", 325.545, 126.715],
+  ["M9", 375.545, 64.715],
+  ["M9", 375.545, 68.715],
+  ["M9", 375.545, 72.715],
+  ["M9", 375.545, 76.715],
+  ["M9", 375.545, 164.715],
+  ["M9", 375.545, 168.715],
+  ["M9", 375.545, 172.715],
+  ["M9", 375.545, 176.715],
+  ["M9", 425.545, 14.715],
+  ["M9", 425.545, 18.715],
+  ["M9", 425.545, 22.715],
+  ["M9", 425.545, 26.715],
+  ["M9", 425.545, 114.715],
+  ["M9", 425.545, 118.715],
+  ["M9", 425.545, 122.715],
+  ["M9", 425.545, 126.715],
+  ["M9", 475.545, 64.715],
+  ["M9", 475.545, 68.715],
+  ["M9", 475.545, 72.715],
+  ["M9", 475.545, 76.715],
+  ["M9", 475.545, 164.715],
+  ["M9", 475.545, 168.715],
+  ["M9", 475.545, 172.715],
+  ["M9", 475.545, 176.715],
+  ["M9", 525.545, 14.715],
+  ["M9", 525.545, 18.715],
+  ["M9", 525.545, 22.715],
+  ["M9", 525.545, 26.715],
+  ["M9", 525.545, 114.715],
+  ["M9", 525.545, 118.715],
+  ["M9", 525.545, 122.715],
+  ["M9", 525.545, 126.715],
+  ["M9", 575.545, 64.715],
+  ["M9", 575.545, 68.715],
+  ["M9", 575.545, 72.715],
+  ["M9", 575.545, 76.715],
+  ["M9", 575.545, 164.715],
+  ["M9", 575.545, 168.715],
+  ["M9", 575.545, 172.715],
+  ["M9", 575.545, 176.715],
+  ["M9", 625.545, 14.715],
+  ["M9", 625.545, 18.715],
+  ["M9", 625.545, 22.715],
+  ["M9", 625.545, 26.715],
+  ["M9", 625.545, 114.715],
+  ["M9", 625.545, 118.715],
+  ["M9", 625.545, 122.715],
+  ["M9", 625.545, 126.715],
+]
+sources.VSS = [
+  ["M9", 33.545, 64.715],
+  ["M9", 33.545, 68.715],
+  ["M9", 33.545, 72.715],
+  ["M9", 33.545, 76.715],
+  ["M9", 33.545, 164.715],
+  ["M9", 33.545, 168.715],
+  ["M9", 33.545, 172.715],
+  ["M9", 33.545, 176.715],
+  ["M9", 83.545, 14.715],
+  ["M9", 83.545, 18.715],
+  ["M9", 83.545, 22.715],
+  ["M9", 83.545, 26.715],
+  ["M9", 83.545, 114.715],
+  ["M9", 83.545, 118.715],
+  ["M9", 83.545, 122.715],
+  ["M9", 83.545, 126.715],
+  ["M9", 133.545, 64.715],
+  ["M9", 133.545, 68.715],
+  ["M9", 133.545, 72.715],
+  ["M9", 133.545, 76.715],
+  ["M9", 133.545, 164.715],
+  ["M9", 133.545, 168.715],
+  ["M9", 133.545, 172.715],
+  ["M9", 133.545, 176.715],
+  ["M9", 183.545, 14.715],
+  ["M9", 183.545, 18.715],
+  ["M9", 183.545, 22.715],
+  ["M9", 183.545, 26.715],
+  ["M9", 183.545, 114.715],
+  ["M9", 183.545, 118.715],
+  ["M9", 183.545, 122.715],
+  ["M9", 183.545, 126.715],
+  ["M9", 233.545, 64.715],
+  ["M9", 233.545, 68.715],
+  ["M9", 233.545, 72.715],
+  ["M9", 233.545, 76.715],
+  ["M9", 233.545, 164.715],
+  ["M9", 233.545, 168.715],
+  ["M9", 233.545, 172.715],
+  ["M9", 233.545, 176.715],
+  ["M9", 283.545, 14.715],
+  ["M9", 283.545, 18.715],
+  ["M9", 283.545, 22.715],
+  ["M9", 283.545, 26.715],
+  ["M9", 283.545, 114.715],
+  ["M9", 283.545, 118.715],
+  ["M9", 283.545, 122.715],
+  ["M9", 283.545, 126.715],
+  ["M9", 333.545, 64.715],
+  ["M9", 333.545, 68.715],
+  ["M9", 333.545, 72.715],
+  ["M9", 333.545, 76.715],
+  ["M9", 333.545, 164.715],
+  ["M9", 333.545, 168.715],
+  ["M9", 333.545, 172.715],
+  ["M9", 333.545, 176.715],
+  ["M9", 383.545, 14.715],
+  ["M9", 383.545, 18.715],
+  ["M9", 383.545, 22.715],
+  ["M9", 383.545, 26.715],
+  ["M9", 383.545, 114.715],
+  ["M9", 383.545, 118.715],
+  ["M9", 383.545, 122.715],
+  ["M9", 383.545, 126.715],
+  ["M9", 433.545, 64.715],
+  ["M9", 433.545, 68.715],
+  ["M9", 433.545, 72.715],
+  ["M9", 433.545, 76.715],
+  ["M9", 433.545, 164.715],
+  ["M9", 433.545, 168.715],
+  ["M9", 433.545, 172.715],
+  ["M9", 433.545, 176.715],
+  ["M9", 483.545, 14.715],
+  ["M9", 483.545, 18.715],
+  ["M9", 483.545, 22.715],
+  ["M9", 483.545, 26.715],
+  ["M9", 483.545, 114.715],
+  ["M9", 483.545, 118.715],
+  ["M9", 483.545, 122.715],
+  ["M9", 483.545, 126.715],
+  ["M9", 533.545, 64.715],
+  ["M9", 533.545, 68.715],
+  ["M9", 533.545, 72.715],
+  ["M9", 533.545, 76.715],
+  ["M9", 533.545, 164.715],
+  ["M9", 533.545, 168.715],
+  ["M9", 533.545, 172.715],
+  ["M9", 533.545, 176.715],
+  ["M9", 583.545, 14.715],
+  ["M9", 583.545, 18.715],
+  ["M9", 583.545, 22.715],
+  ["M9", 583.545, 26.715],
+  ["M9", 583.545, 114.715],
+  ["M9", 583.545, 118.715],
+  ["M9", 583.545, 122.715],
+  ["M9", 583.545, 126.715],
+  ["M9", 633.545, 64.715],
+  ["M9", 633.545, 68.715],
+  ["M9", 633.545, 72.715],
+  ["M9", 633.545, 76.715],
+  ["M9", 633.545, 164.715],
+  ["M9", 633.545, 168.715],
+  ["M9", 633.545, 172.715],
+  ["M9", 633.545, 176.715],
+]

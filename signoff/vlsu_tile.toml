@@ -94,6 +94,13 @@ from = ["u_ring.segment"]
 to = ["u_hash.mask"]
 reason = "ring segment held stable by the ring_busy handshake and copied on cfg_apply, whose synchronizer is in the top"
 
+# The store flag of the command broadcast is decoded in the top alone; the
+# tile takes the broadcast word whole.
+[[allow]]
+what = "unread_input"
+names = ["cmd[92]"]
+reason = "bit 92 of the broadcast command is the store flag, which only the top uses"
+
 [power]
 workload = "test=gather"
 

@@ -59,11 +59,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# One strong buffer for every level keeps the insertion delay short; the wire
-# estimate is set in the hook before the tree is built.
+# One strong buffer for every level keeps the insertion delay short. The
+# hook before the tree sets the clock wire estimate.
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Timing repair after the tree waits for the hook, which first measures the
 # port budgets against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
+
+# Final report
+# Paths that detailed routing left short of setup get faster flavours on
+# the routed database before the final views are written.
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_vt_swap.tcl

@@ -78,8 +78,11 @@ tile-route: tile-cts
 	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TILE_LOGS)/5_1_grt.log
 	$(TILE_ORFS_LATE) route
 
-# Final database, parasitics, GDS
+# Final database, parasitics, GDS. The threshold swap ahead of the final
+# report reads parasitics extracted in a session of their own.
 tile-final: tile-route
+	$(TILE_ORFS_LATE) $(TILE_RESULTS)/6_1_fill.odb
+	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/tile/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TILE_ORFS_LATE) finish
 
 # Timing views and LEF of the tile, each corner in a session of its own and

@@ -30,20 +30,28 @@ export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/vlsu_tile.lef \
                          $(KIT_LEF)/fakeram7_64x256.lef \
                          $(KIT_LEF)/fakeregfile_32x46.lef
 MACRO_TYPICAL_LIBS = $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_32x46.lib
-export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
+# The tile's Liberty is a run-time copy without clock tree arcs, which would
+# shift every tile arc by the tile's pre-tree clock latency under ideal clocks.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/vlsu/tile_views
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners: synthesis at the slow corner, repair at slow and fast
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/vlsu_tile_fast.lib $(MACRO_TYPICAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vlsu_tile_fast.lib $(MACRO_TYPICAL_LIBS)
 
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Every module keeps its hierarchy, so that the placement regions find the
+# edge logic by name and cells can be counted per block. It also gave fewer
+# cells than the flat netlist with the same mapping.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
 export TOP_FLOW

@@ -24,13 +24,19 @@ proc um {value} {
   return [expr {round($value * $::region_dbu)}]
 }
 
-# One region with its group, every standard cell whose name matches a pattern
+# One region with its group, every standard cell whose name matches a pattern.
+# The boxes shrink onto the site and row grid, because the legalizer checks
+# a cell's snapped outline against them.
 proc make_region {name boxes patterns} {
   set region [odb::dbRegion_create $::region_block $name]
   $region setRegionType EXCLUSIVE
+  set site [um $::plan(site)]
+  set row [um $::plan(row)]
   foreach box $boxes {
     lassign $box x_min y_min x_max y_max
-    odb::dbBox_create $region [um $x_min] [um $y_min] [um $x_max] [um $y_max]
+    odb::dbBox_create $region \
+      [expr {(([um $x_min] + $site - 1) / $site) * $site}] [expr {(([um $y_min] + $row - 1) / $row) * $row}] \
+      [expr {([um $x_max] / $site) * $site}] [expr {([um $y_max] / $row) * $row}]
   }
   set group [odb::dbGroup_create $region $name]
   set members 0

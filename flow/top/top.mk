@@ -16,9 +16,21 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures
+.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views
 
-top-synth:
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
+
+# The tile's Liberty without its clock tree arcs, for timing with ideal clocks
+TILE_VIEWS = $(TOP_WORK)/tile_views
+
+top-tile-views: $(TILE_VIEWS)/vlsu_tile_slow.lib
+
+$(TILE_VIEWS)/vlsu_tile_slow.lib: $(TILE_ABSTRACT)/vlsu_tile_slow.lib $(TILE_ABSTRACT)/vlsu_tile_fast.lib $(ROOT)/scripts/top_tile_views.py
+	mkdir -p $(TILE_VIEWS)
+	python3 $(ROOT)/scripts/top_tile_views.py $(TILE_ABSTRACT) $(TILE_VIEWS)
+
+top-synth: top-tile-views
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -46,11 +58,13 @@ top-congestion:
 	openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  -log $(TOP_ANALYSIS)/congestion.log $(ROOT)/scripts/top_congestion.tcl
 
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
-
 top-pictures:
 	$(PYTHON_EXE) $(ROOT)/scripts/top_pictures.py $(TOP_ANALYSIS)/5_1_grt.def $(TOP_ANALYSIS)/congestion_map.txt \
 	  $(TOP_WORK)/pictures $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeregfile_32x46.lef $(TILE_ABSTRACT)/vlsu_tile.lef
+
+top-timing:
+	TOP_RESULTS=$(TOP_RESULTS) TILE_VIEWS=$(TILE_VIEWS) \
+	openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(TOP_ANALYSIS)/place_timing.log $(ROOT)/scripts/top_place_timing.tcl

@@ -1,0 +1,8 @@
+# Parasitics of the routed tile for the threshold swap before the final report
+# Extraction drops the router's patches from the block it reads, so it runs
+# in a session of its own that writes no database.
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
