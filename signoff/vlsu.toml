@@ -27,7 +27,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "vlsu_tile"
 lef = "build/vlsu_tile/abstract/vlsu_tile.lef"
 gds = "build/vlsu_tile/results/asap7/vlsu_tile/base/6_final.gds"
-lib = { slow = "build/vlsu_tile/abstract/vlsu_tile_slow.lib", fast = "build/vlsu_tile/abstract/vlsu_tile_fast.lib" }
+lib = { slow = "build/vlsu_tile/abstract/vlsu_tile_slow.lib", typical = "build/vlsu_tile/abstract/vlsu_tile_typical.lib", fast = "build/vlsu_tile/abstract/vlsu_tile_fast.lib" }
 
 [power]
 workload = "test=gather"

@@ -34,6 +34,8 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# typical view of the abstract only, for the top's typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Hold inside the tile reads 4 to 6 ps worse in the top's flat timing than
 # alone, so the flow repairs to 10 ps beyond the SDC's 8 ps uncertainty.
 export HOLD_SLACK_MARGIN = 10

@@ -98,7 +98,7 @@ tile-abstract:
 	else \
 	  source="ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb"; \
 	fi; \
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
 	    ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
 	done
