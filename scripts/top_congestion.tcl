@@ -20,8 +20,9 @@ if {!$reuse} {
   set_global_routing_layer_adjustment M2-M7 0.25
   # Five rip-up rounds are enough to tell a congested spine from a clean one,
   # and each round takes about a minute here.
+  set rounds [expr {[info exists ::env(TOP_GRT_ROUNDS)] ? $::env(TOP_GRT_ROUNDS) : 5}]
   global_route -congestion_report_file $::env(TOP_WORK)/congestion.rpt -allow_congestion \
-    -congestion_iterations 5 -verbose
+    -congestion_iterations $rounds -verbose
   write_db $::env(TOP_WORK)/5_1_grt.odb
   write_def $::env(TOP_WORK)/5_1_grt.def
 }

@@ -80,7 +80,12 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/port_regions.tcl
+# The region script buffers the ports itself.
+export DONT_BUFFER_PORTS = 1
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_adopt.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/region_release.tcl
+# Setup repair at placement aims at the worst paths first.
+export TNS_END_PERCENT = 5
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl

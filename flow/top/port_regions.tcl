@@ -57,9 +57,13 @@ proc make_region {name boxes patterns} {
   utl::info FLW 861 "regions: $name holds $members cells in [llength $boxes] boxes"
 }
 
-# The port buffers stand between a pin and its register, outside any
-# region, so a strip this wide is left free along each pin edge.
-set pin_strip 4.0
+# Port buffers are made here rather than at global placement, so that each
+# joins the region of its pin edge. Left out of the groups, the placer found
+# no pull on them across a region and left them near the die centre, 300 um
+# from their pins.
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+set pin_strip 0.0
 set halo 1.08
 set inset $::plan(core_inset)
 
@@ -112,3 +116,24 @@ set east_boxes [list \
   [list [expr {$memory_east / double($::region_dbu) + $halo}] $inset $east_edge $::plan(spine_bottom)] \
   [list [expr {$memory_east / double($::region_dbu) + $halo}] $::plan(spine_top) $east_edge [expr {$::plan(die_height) - $inset}]]]
 make_region east_end $east_boxes [list {u_channels.g_port\[*\].*} {u_channels.u_completion.g_stage\[0\].*}]
+
+# Each port buffer joins the region on its pin's side.
+set middle [um [expr {$::plan(die_width) / 2}]]
+set buffered 0
+foreach bterm [$::region_block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set group [$::region_block findGroup [expr {[[$bterm getBBox] xMin] < $middle ? "west_head" : "east_end"}]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+      if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getName] ne "" && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        # held until detailed placement, or the placer's buffer removal takes it
+        $inst setDoNotTouch 1
+        incr buffered
+      }
+    }
+  }
+}
+utl::info FLW 864 "regions: $buffered port buffers joined their edge's region"

@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views
+.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -42,6 +42,10 @@ top-gpl: top-floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+# Setup repair of the placed top, for judging placed slack (CTS starts from 3_place)
+top-place-repair: top-place
+	$(TOP_ORFS) do-3_6_place_repair_timing
 
 top-grt: top-place
 	$(MAKE) top-congestion
