@@ -1,0 +1,389 @@
+Run records
+===========
+
+These are the implementation runs of ``vlsu_tile`` and ``vlsu`` in run order,
+each level numbered on its own. Timing is setup at the slow corner and hold at
+the worst corner the run reported. Every top timing figure is an estimate,
+since it passes through tile views (the placeholder tile up to R10) and SRAM
+views for the typical corner only. An empty cell means the run did not
+measure that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 20 10 10 8 9 12 12 14
+
+   * - level
+     - run
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+     - utilization or cells
+   * - tile
+     - R0
+     - stand-in body, floorplan check failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 68.5% (check failed), 1,813 flops
+   * - tile
+     - R1
+     - synthesis, floorplan repair
+     - -677
+     -
+     -
+     -
+     -
+     - 2,380.6 (synthesis)
+     - 17,855 cells
+   * - tile
+     - R2
+     - global placement
+     - -63.86
+     - -2,910.67
+     -
+     -
+     -
+     - 3,058.55 (placed)
+     - 18,785 cells
+   * - tile
+     - LANES sweep
+     - synthesis, RTL still changing
+     -
+     -
+     -
+     -
+     -
+     - 2,498.1 / 2,500.8 / 2,156.6
+     - 18,785 / 18,836 / 15,859 cells (LANES 4 / 3 / 2)
+   * - tile
+     - R3
+     - placement, pin check failed (204 faults)
+     -
+     -
+     -
+     -
+     -
+     - 2,591.6 (synthesis)
+     - 19,514 cells
+   * - tile
+     - R4
+     - placement
+     - +61.3
+     - 0
+     - -0.4 (before the tree)
+     -
+     -
+     - 2,474.2 (synthesis)
+     - 49.6%, 17,284 cells
+   * - tile
+     - R5
+     - global placement, scratch, two settings
+     - +89.7 / -264.8
+     - 0 / -6,264
+     -
+     -
+     -
+     - 2,530.5 / 2,521.1
+     - 17,517 / 17,925 cells (ours / stock)
+   * - tile
+     - R6
+     - placement, abstract
+     - +65.4
+     - 0
+     -
+     -
+     -
+     - 2,497.0 (synthesis)
+     - 50.0%, 17,433 cells
+   * - tile
+     - R7
+     - static drop estimate, scratch
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile
+     - R8
+     - placement, early sign-off PARTIAL
+     - +65.4
+     - 0
+     -
+     -
+     -
+     - 2,497.0 (synthesis)
+     - 50.0%, 17,433 cells
+   * - tile
+     - R9
+     - synthesis, LANES on one RTL
+     -
+     -
+     -
+     -
+     -
+     - 2,497.0 / 2,504.7 / 2,126.9
+     - 17,433 / 17,685 / 14,301 cells (LANES 4 / 3 / 2)
+   * - tile
+     - R10
+     - final placement
+     - +65.4
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile
+     - R11
+     - clock tree, hold repair failed (RSZ-0060)
+     - +3.0
+     - 0
+     - -5.4
+     -
+     -
+     - +9.5% from repair
+     -
+   * - tile
+     - R12
+     - clock tree
+     - +6.6
+     - 0
+     - +9.8
+     -
+     -
+     - +5.7% from repair
+     -
+   * - tile
+     - R13
+     - global route
+     - +2.7
+     - 0
+     - +10.0
+     - 0
+     -
+     - 3,103.7
+     - 55.4%
+   * - tile
+     - R14
+     - detailed route, final report
+     - -6.0
+     - -32.4
+     - +5.9
+     -
+     - 0 (router)
+     - 3,103.7
+     - 55.4%
+   * - tile
+     - R15
+     - sign-off FAIL
+     - -6.0
+     - -32.4
+     -
+     -
+     -
+     -
+     -
+   * - tile
+     - R16
+     - threshold swap, final report
+     - +10.6
+     - 0
+     - +5.9
+     -
+     -
+     -
+     - SLVT 9.2%
+   * - tile
+     - R17
+     - sign-off PARTIAL (five groups)
+     - +10.6
+     - 0
+     - +8.0
+     -
+     - 0 (router), 21,299 stock-rule markers not judged
+     -
+     -
+   * - tile
+     - R18
+     - sign-off OPEN (record only)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile
+     - recorded
+     - sign-off PASS
+     - +10.6
+     -
+     - +8.0
+     -
+     - 21,299 stock-rule markers not judged
+     - 3,078.1 (cells)
+     - 16,207 counted cells
+   * - top
+     - R1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 52,220 with macros
+     - 68,334 own cells
+   * - top
+     - R2
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - die 0.1079 mm2
+     - 68,334 own cells
+   * - top
+     - R3
+     - placement, failed (DPL-0036)
+     -
+     -
+     -
+     - 0.226 (placer, not converged)
+     -
+     - +11.8% from repair
+     -
+   * - top
+     - R4
+     - placement, failed (DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     - 10,397.04 (placed)
+     -
+   * - top
+     - R5
+     - placement, failed (DPL-0004, 4 cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R6
+     - detailed placement
+     - -186.4 (flow) / -280.4 (script)
+     - -6,089 / -123,906
+     - +38.9 (script)
+     -
+     -
+     - 54,154 with macros
+     - 51%, 72,075 own cells
+   * - top
+     - R7
+     - global route
+     -
+     -
+     -
+     - 71,984
+     -
+     -
+     -
+   * - top
+     - R8
+     - static drop estimate, scratch
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R9
+     - synthesis, eight settings
+     -
+     -
+     -
+     -
+     -
+     -
+     - 57,093 counted (base), 54,701 at best
+   * - top
+     - R10
+     - timing views of the tile
+     - -186.40 (tile paths dropped)
+     - -6,089.07
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R11 base
+     - detailed placement, real tile, regions
+     - -748.4
+     - -333,056
+     - +11.1
+     -
+     -
+     - 65,394 with macros
+     - 52%
+   * - top
+     - R11 keeparea
+     - detailed placement, real tile, regions
+     - -1,183.5
+     - -429,273
+     -
+     -
+     -
+     - 65,190 with macros
+     -
+   * - top
+     - R12a
+     - global route, two rounds
+     -
+     -
+     -
+     - 224,359
+     -
+     -
+     -
+
+The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
+the global router's total. Area is the figure the run reported, which is the
+synthesized area in early tile runs and includes the macros at the top. The
+R6 flow report dropped the tile paths (see the R10 record), so its -186.4 ps
+is not a real slack.
+
+Records:
+
+- `Tile first runs (R0 to R2) <tile_r01_first_runs.rst>`_
+- `Tile pin plan (R3, R4, R6) <tile_r03_pins.rst>`_
+- `Tile synthesis settings and LANES (R5, R9) <tile_r05_r09_synthesis.rst>`_
+- `Tile grid pitch (R7, R8) <tile_r07_grid.rst>`_
+- `Tile clock tree and hold repair (R10 to R12) <tile_r11_cts.rst>`_
+- `Tile route and threshold swap (R13 to R16) <tile_r14_route.rst>`_
+- `Tile sign-off (R17, R18 and the recorded run) <tile_r18_signoff.rst>`_
+- `Top first floorplan (R2) <top_r02_floorplan.rst>`_
+- `Top first placement (R3) <top_r03_place.rst>`_
+- `Top end caps in the channels (R4 to R6) <top_r04_endcaps.rst>`_
+- `Top global route with the port registers mid-spine (R7) <top_r07_grt.rst>`_
+- `Top static drop estimate (R8) <top_r08_ir.rst>`_
+- `Top synthesis settings and cell breakdown (R1, R9) <top_r09_synthesis.rst>`_
+- `Top timing views of the tile (R6, R10) <top_r10_tile_views.rst>`_
+- `Top real tile and port regions (R11) <top_r11_regions.rst>`_
+- `Top global route of the port regions (R12a) <top_r12_grt.rst>`_
