@@ -129,11 +129,19 @@ foreach bterm [$::region_block getBTerms] {
     if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
       if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getName] ne "" && ![[$inst getMaster] isBlock]} {
         $group addInst $inst
-        # held until detailed placement, or the placer's buffer removal takes it
-        $inst setDoNotTouch 1
         incr buffered
       }
     }
+  }
+}
+# The port nets are held until detailed placement, or the placer's buffer
+# removal takes the port buffers again. The scan ports stay free for the
+# chain stitching after global placement.
+foreach bterm [$::region_block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    $net setDoNotTouch 1
   }
 }
 utl::info FLW 864 "regions: $buffered port buffers joined their edge's region"

@@ -22,10 +22,11 @@ foreach group [$block getGroups] {
     }
   }
 }
-# The port buffers were held through global placement only.
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L" && [$inst getGroup] ne "NULL"} {
-    $inst setDoNotTouch 0
+# The port nets were held through global placement only.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
   }
 }
 utl::info FLW 862 "regions: $adopted cells inside a region joined its group"
