@@ -27,7 +27,7 @@ ci: ci-function ci-flow ci-early xcheck
 
 ci-function:
 	signoff run signoff/vlsu_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
-	signoff run signoff/vlsu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/vlsu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-flow:
 	$(MAKE) tile-gpl

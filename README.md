@@ -75,8 +75,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels with mutants at
-the top, the tile through global and detailed placement with its constraint,
+It runs `signoff run --only lock,design,bench` on both levels with coverage
+and mutants at the top, the tile through global and detailed placement with its constraint,
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes.
