@@ -29,7 +29,7 @@ flow runs, recorded in `runs/`.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -748 ps (placed, before repair) | tile sign-off; top R11 |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -804 ps (placed, before repair) | tile sign-off; top R12c |
 | hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | not run | tile sign-off |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | not run | tile sign-off |
 | static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.18% (0.147% at the workload's 3.64 mW) | not run | tile sign-off |
@@ -55,11 +55,15 @@ Open, each with its figure in `signoff/pending`:
 - The top's own logic is 57,093 cells at synthesis against the 54,000 that
   the size check allows. The arbiters, tag lists, crossbar and index front
   end are two thirds of it, so the cut needs RTL changes.
-- The top misses placed timing by 748 ps. The worst paths run inside the
-  east-end ports (response tag to the tracking memory read), and the
-  tile-to-arbiter cycle is the next limit.
-- The top's global route overflows (224,359 in run R12a), on the port nets
-  whose buffers the placer left mid-die. A fix is written but not yet judged.
+- The top misses placed timing by 804 ps before repair (run R12c, TNS
+  -46.3 ns). The worst paths are in the channel port whose tracking memory
+  stands 80 um west of its return pins: the returned-tag check and the
+  memory read enable span that distance in one cycle.
+- The top's global route overflows. With the port buffers held in their
+  edge regions, only a route without rip-up finishes (174,713, run R12c);
+  with rip-up the router stops on GRT-0229 at the east edge. The overflow
+  lies along the tile edges that face the spine and in the east-end corners.
+  Pictures: `doc/images/vlsu_placed_r12c.png`, `doc/images/vlsu_congestion_r12c.png`.
 - The top's clock tree, routing, GDS, sign-off, flat timing across the
   hierarchy and IR maps at 1.25 times are not run yet.
 
