@@ -362,6 +362,26 @@ measure that figure.
      -
      -
      -
+   * - top
+     - R12b
+     - detailed placement, port buffers in their regions
+     - -804.4
+     - -46,296
+     - -61.5
+     -
+     -
+     - 65,156 with macros
+     - 52%
+   * - top
+     - R12c
+     - global route, no rip-up
+     -
+     -
+     -
+     - 174,713
+     -
+     -
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -387,3 +407,4 @@ Records:
 - `Top timing views of the tile (R6, R10) <top_r10_tile_views.rst>`_
 - `Top real tile and port regions (R11) <top_r11_regions.rst>`_
 - `Top global route of the port regions (R12a) <top_r12_grt.rst>`_
+- `Top port buffers in their regions (R12b, R12c) <top_r12c_port_buffers.rst>`_
