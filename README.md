@@ -43,9 +43,9 @@ flow runs, recorded in `runs/`.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), two Murphi models of the protocol and the
-pipeline (`doc/protocol_models.rst`, `make model`), the RTL of both levels,
+Closed: the specification (the plan and the interface specification, in
+`doc/`), the design review table, two Murphi models of the protocol and the
+pipeline with their document (`make model`), the RTL of both levels,
 the testbench with twelve runs that all pass, coverage over 90% of lines and
 branches, mutants (27 of 30 and 19 of 20 caught), the four-state reset check,
 and the tile from RTL to GDS with SIGNOFF PASS.
