@@ -112,9 +112,9 @@ what has been run.
      - medium
      - The outline is sized for 58% of the routed cell area (the largest
        synthesized area plus 25%), which gives 109.08 x 54.54 um.
-     - utilization script on the routed tile (55.4% at the tile's global
-       route, run R13)
-     - planned
+     - utilization script on the routed tile (55.4% after detailed route,
+       tile-checks) and signoff's placement check
+     - passes
    * - R9
      - From the west end to the eastern tiles is 315 to 400 um, about 555 ps
        at SS with the index memory read, while one cycle leaves room for only
@@ -147,7 +147,9 @@ what has been run.
        power, and the tile's share from the tile instance with the highest
        power.
      - IR maps at 1.25 times for every tile instance and the top
-     - planned
+     - tile: signoff's ir check passes at 0.147% of the supply at the
+       workload's power (0.18% at 1.25 times); per-instance maps and the
+       top: planned
    * - R12
      - A response, credit or ring command that arrives while a reset
        synchronizer is still releasing is lost without notice.
