@@ -22,7 +22,9 @@ its misses are listed in `signoff/pending`.
 
 ## Targets against results
 
-Figures come from commit `b28d016` and the runs named in the last column.
+The RTL has not changed since commit `93efb3a`. The tile's figures come
+from its sign-off run at commit `b28d016`, and the top's from its flow runs
+R9 to R12c on the same RTL, as the last column names.
 The tile's figures are from its whole sign-off run (`runs/signoff.csv`,
 excerpt in `runs/excerpts/vlsu_tile_signoff.txt`); the top's are from its
 flow runs, recorded in `runs/`.
