@@ -38,10 +38,10 @@ what has been run.
        the reader gets a pair only every other cycle, eight indices per cycle
        instead of sixteen, and a gather never recovers from a stall.
      - high
-     - Reads have priority. Arriving words wait in a four-word write buffer,
-       each memory takes its oldest waiting word whenever the reader leaves it
-       free, and the reader takes a word that is still in the buffer from
-       there.
+     - Reads have priority. Arriving words wait in a write buffer with one
+       entry for each memory, each memory takes its waiting word whenever the
+       reader leaves it free, and the reader takes a word that is still in the
+       buffer from there.
      - bench runs ``index_stream`` (a buffered vector at sixteen indices per
        cycle, and a vector still arriving at the port's rate) and ``gather``
        (full index rate on every tile)

@@ -193,9 +193,9 @@ Index buffers and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four ``fakeram7_64x256`` memories behind ``vlsu_index_ram`` hold eight index
-vectors. An arriving word goes straight into the four-word write buffer, and
-``vi_idx_ready`` is a flop that is low while the buffer or all eight vector
-slots are full. The write side and the read side share the memories under the
+vectors. An arriving word goes straight into the write buffer, which has one
+entry for each memory, and ``vi_idx_ready`` is a flop that is low while the
+entry of the next word or all eight vector slots are full. The write side and the read side share the memories under the
 rule of section Index buffers.
 
 The reader serves indexed commands in dispatch order and reads two words
@@ -268,9 +268,11 @@ request register, the return register and one ``fakeregfile_32x46`` behind
 ``vlsu_track_ram``. The granted request is written into the tracking memory
 at its tag (the row) in the cycle it enters the request register, with the
 fields of ``track_entry_t``, and the tag is outstanding from the cycle the
-request is on the pins. A returned tag is registered at the edge, checked
-against the outstanding bits and read from the memory in the next cycle, and
-that read frees the tag.
+request is on the pins. A returned tag is registered at the edge and read
+from the memory in the next cycle. The read is made for every returned tag,
+so that the memory's read enable comes straight from the return register,
+and the same cycle's check against the outstanding bits decides whether the
+read frees the tag and goes on to the completion pipeline.
 
 Completion pipeline
 ~~~~~~~~~~~~~~~~~~~
@@ -429,12 +431,14 @@ Index buffers
 Word ``w`` of vector slot ``s`` lies in memory ``w mod 4`` at row
 ``8s + w / 4``. Word 13 of slot 2, for example, is in memory 1, row 19. The reader takes
 words ``2k`` and ``2k + 1`` in one cycle, which uses memories 0 and 1 and
-memories 2 and 3 in turn. The reader has priority. An arriving word waits in a
-write buffer of four words, and each memory takes its oldest waiting word in
-any cycle that the reader leaves it free. A reader that needs a word still in
-the buffer takes it from there. Every memory is free at least every other
-cycle, so both sides run at the full rate together, and in steady streaming
-no more than two words wait.
+memories 2 and 3 in turn. The reader has priority. An arriving word waits in
+the write-buffer entry of its memory (entry ``w mod 4``), and each memory takes
+its waiting word in any cycle that the reader leaves it free. A reader that
+needs a word still in the buffer takes it from there. Every memory is free at
+least every other cycle, so both sides run at the full rate together, and in
+steady streaming no more than two words wait. A vector whose length is not a
+multiple of four words can hold the first word of the next vector back by one
+or two cycles, while that word's entry still waits for its memory.
 
 The example has the reader on an older vector, on memories 0 and 1 in even
 cycles, while words 0 to 7 of a new vector arrive one per cycle.

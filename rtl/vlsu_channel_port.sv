@@ -1,7 +1,8 @@
 // East-edge port of one channel: request register, tracking memory and return path.
 // A granted request is written into the tracking memory at its tag in the cycle
-// it enters the request register. A returned tag is registered, checked against
-// the outstanding bits and read in the next cycle, and the read releases the tag.
+// it enters the request register. A returned tag is registered and read in the
+// next cycle, and its check against the outstanding bits decides whether that
+// read releases the tag.
 module vlsu_channel_port
   import vlsu_pkg::*;
 (
@@ -111,12 +112,15 @@ module vlsu_channel_port
   end
 
   // tracking memory
+  // Every returned tag is read, hit or not, so the memory's read enable comes
+  // straight from the return register rather than through the outstanding
+  // select. A read that misses is never used, because release_valid stays low.
   vlsu_track_ram u_track_ram (
     .clk          (clk),
     .write_enable (request_valid),
     .write_address(request[ADDR_W +: TRACK_TAG_W]),
     .write_data   (entry),
-    .read_enable  (response_hit),
+    .read_enable  (response_valid),
     .read_address (response_tag),
     .read_data    (read_entry)
   );

@@ -71,11 +71,22 @@ module vlsu_completion_pipe
         .gated_clk  (gated_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        held <= fields[s][c];
-      end
+      // The kit's scan flops have only an inverted output, so odd stages hold
+      // their fields inverted. A flop then feeds the next stage straight from
+      // that output, and only the last stage needs inverters.
+      if (s % 2 == 1) begin : g_inverted
+        always_ff @(posedge gated_clk) begin
+          held <= ~fields[s][c];
+        end
 
-      assign fields[s+1][c] = held;
+        assign fields[s+1][c] = ~held;
+      end else begin : g_true
+        always_ff @(posedge gated_clk) begin
+          held <= fields[s][c];
+        end
+
+        assign fields[s+1][c] = held;
+      end
     end
   end
 

@@ -1,7 +1,7 @@
 // Index buffers: four memories hold eight vectors of up to 32 words, word w of
-// slot s in memory w mod 4, row 8s + w/4. Arriving words wait in a four-entry
-// write buffer, and each memory takes its oldest waiting word in any cycle
-// that the reader leaves it free. The reader serves indexed commands in
+// slot s in memory w mod 4, row 8s + w/4. An arriving word waits in the write
+// buffer entry of its memory, and each memory takes its waiting word in any
+// cycle that the reader leaves it free. The reader serves indexed commands in
 // dispatch order and vectors in arrival order, reading words 2k and 2k+1
 // together (memories 0 and 1, then 2 and 3) and taking any word that is still
 // in the write buffer from there. Word 2k feeds tiles 0 to 3 and word 2k+1
@@ -55,14 +55,11 @@ module vlsu_front_index
   logic [ENTRIES-1:0] entry_written;
   logic [255:0] entry_data [ENTRIES];
   logic [2:0] entry_slot [ENTRIES];
-  logic [4:0] entry_word [ENTRIES];
-  logic [1:0] entry_next;
-  logic [1:0] entry_next_next;
+  logic [2:0] entry_row [ENTRIES];
+  logic [4:0] words_written_next;
 
   // memory ports
   logic [MEMORIES-1:0] read_use;
-  logic [MEMORIES-1:0] pending;
-  logic [1:0] pending_entry [MEMORIES];
   logic [MEMORIES-1:0] write_use;
   logic [255:0] read_data [MEMORIES];
 
@@ -105,13 +102,9 @@ module vlsu_front_index
   logic data_zero_odd;
   logic data_hit_even;
   logic data_hit_odd;
-  logic [1:0] data_entry_even;
-  logic [1:0] data_entry_odd;
   logic [2*TILES-1:0] data_mask;
   logic hit_even;
   logic hit_odd;
-  logic [1:0] hit_entry_even;
-  logic [1:0] hit_entry_odd;
   logic [255:0] even_q;
   logic [255:0] odd_q;
   logic [2*TILES-1:0] row_valid_q;
@@ -126,12 +119,13 @@ module vlsu_front_index
 
   assign writing_next = take ? !vector_end : writing;
   assign vectors_started_next = vectors_started + {3'b0, take && !writing};
-  assign entry_next_next = entry_next + {1'b0, take};
+  assign words_written_next = take ? (vector_end ? 5'd0 : words_written + 5'd1) : words_written;
 
+  // Word w waits in entry w mod 4, the entry of its memory.
   always_comb begin
     entry_valid_next = entry_valid & ~entry_written;
     if (take) begin
-      entry_valid_next[entry_next] = 1'b1;
+      entry_valid_next[words_written[1:0]] = 1'b1;
     end
   end
 
@@ -145,17 +139,13 @@ module vlsu_front_index
       words_written <= '0;
       vectors_started <= '0;
       entry_valid <= '0;
-      entry_next <= '0;
     end else begin
-      ready_q <= !entry_valid_next[entry_next_next]
+      ready_q <= !entry_valid_next[words_written_next[1:0]]
               && (writing_next || vectors_started_next - vectors_read != 4'd8);
       writing <= writing_next;
-      if (take) begin
-        words_written <= vector_end ? 5'd0 : words_written + 5'd1;
-      end
+      words_written <= words_written_next;
       vectors_started <= vectors_started_next;
       entry_valid <= entry_valid_next;
-      entry_next <= entry_next_next;
     end
   end
 
@@ -169,7 +159,7 @@ module vlsu_front_index
     logic load;
     logic entry_clk;
 
-    assign load = take && entry_next == e;
+    assign load = take && words_written[1:0] == e;
 
     vlsu_clock_gate u_gate (
       .clk        (clk),
@@ -180,58 +170,33 @@ module vlsu_front_index
 
     logic [255:0] data;
     logic [2:0] slot;
-    logic [4:0] word;
+    logic [2:0] row;
 
     always_ff @(posedge entry_clk) begin
       data <= vi_idx_data;
       slot <= write_slot;
-      word <= words_written;
+      row <= words_written[4:2];
     end
 
     assign entry_data[e] = data;
     assign entry_slot[e] = slot;
-    assign entry_word[e] = word;
-  end
-
-  // Oldest waiting word per memory. Entries are taken in turn, so age runs
-  // upwards from entry_next, and the scan goes youngest first so that the
-  // last match wins.
-  always_comb begin
-    for (int m = 0; m < MEMORIES; m++) begin
-      pending[m] = 1'b0;
-      pending_entry[m] = '0;
-      for (int age = ENTRIES - 1; age >= 0; age--) begin
-        if (entry_valid[2'(entry_next + 2'(age))] && entry_word[2'(entry_next + 2'(age))][1:0] == 2'(m)) begin
-          pending[m] = 1'b1;
-          pending_entry[m] = 2'(entry_next + 2'(age));
-        end
-      end
-    end
+    assign entry_row[e] = row;
   end
 
   assign read_use[0] = address_valid && address_read_even && !address_upper;
   assign read_use[1] = address_valid && address_read_odd && !address_upper;
   assign read_use[2] = address_valid && address_read_even && address_upper;
   assign read_use[3] = address_valid && address_read_odd && address_upper;
-  assign write_use = pending & ~read_use;
-
-  always_comb begin
-    entry_written = '0;
-    for (int m = 0; m < MEMORIES; m++) begin
-      if (write_use[m]) begin
-        entry_written[pending_entry[m]] = 1'b1;
-      end
-    end
-  end
+  assign write_use = entry_valid & ~read_use;
+  assign entry_written = write_use;
 
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
     vlsu_index_ram u_ram (
       .clk       (clk),
       .enable    (read_use[m] || write_use[m]),
       .write     (write_use[m]),
-      .address   (read_use[m] ? {address_slot, address_pair[3:1]}
-                              : {entry_slot[pending_entry[m]], entry_word[pending_entry[m]][4:2]}),
-      .write_data(entry_data[pending_entry[m]]),
+      .address   (read_use[m] ? {address_slot, address_pair[3:1]} : {entry_slot[m], entry_row[m]}),
+      .write_data(entry_data[m]),
       .read_data (read_data[m])
     );
   end
@@ -321,26 +286,19 @@ module vlsu_front_index
     end
   end
 
-  // Bypass of words that are still in the write buffer. A matching entry
-  // stays put until the end of the next cycle, because its memory is being
-  // read in this one.
+  // Bypass of words that are still in the write buffer. Word 2k waits in
+  // entry 0 or 2 and word 2k+1 in entry 1 or 3, by the parity of k. A
+  // matching entry stays put until the end of the next cycle, because its
+  // memory is being read in this one.
+  logic [1:0] even_entry;
+  logic [1:0] odd_entry;
 
-  always_comb begin
-    hit_even = 1'b0;
-    hit_odd = 1'b0;
-    hit_entry_even = '0;
-    hit_entry_odd = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid[e] && entry_slot[e] == address_slot && entry_word[e] == {address_pair, 1'b0}) begin
-        hit_even = 1'b1;
-        hit_entry_even = 2'(e);
-      end
-      if (entry_valid[e] && entry_slot[e] == address_slot && entry_word[e] == {address_pair, 1'b1}) begin
-        hit_odd = 1'b1;
-        hit_entry_odd = 2'(e);
-      end
-    end
-  end
+  assign even_entry = {address_upper, 1'b0};
+  assign odd_entry = {address_upper, 1'b1};
+  assign hit_even = entry_valid[even_entry] && entry_slot[even_entry] == address_slot
+                 && entry_row[even_entry] == address_pair[3:1];
+  assign hit_odd = entry_valid[odd_entry] && entry_slot[odd_entry] == address_slot
+                && entry_row[odd_entry] == address_pair[3:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,8 +315,6 @@ module vlsu_front_index
       data_zero_odd <= !address_read_odd;
       data_hit_even <= hit_even;
       data_hit_odd <= hit_odd;
-      data_entry_even <= hit_entry_even;
-      data_entry_odd <= hit_entry_odd;
       data_mask <= address_mask;
     end
   end
@@ -377,14 +333,14 @@ module vlsu_front_index
     if (data_zero_even) begin
       even_q <= '0;
     end else if (data_hit_even) begin
-      even_q <= entry_data[data_entry_even];
+      even_q <= data_upper ? entry_data[2] : entry_data[0];
     end else begin
       even_q <= data_upper ? read_data[2] : read_data[0];
     end
     if (data_zero_odd) begin
       odd_q <= '0;
     end else if (data_hit_odd) begin
-      odd_q <= entry_data[data_entry_odd];
+      odd_q <= data_upper ? entry_data[3] : entry_data[1];
     end else begin
       odd_q <= data_upper ? read_data[3] : read_data[1];
     end
