@@ -88,14 +88,18 @@ module vlsu_channel_port
     placed_bit = '0;
     placed_bit[placed_tag] = ch_req_valid;
     returned_bit = '0;
-    returned_bit[response_tag] = response_hit;
+    returned_bit[response_tag] = response_valid;
   end
 
+  // A tag on the pins came from the free list, so it was not outstanding
+  // before. The placed bit therefore wins over a return to the same tag,
+  // and the clear needs no hit check: a return that misses clears a bit that
+  // is already low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= (outstanding | placed_bit) & ~returned_bit;
+      outstanding <= placed_bit | (outstanding & ~returned_bit);
     end
   end
 
