@@ -22,8 +22,6 @@ module vlsu_channel_arbiter
   input  logic [BUSY_W-1:0] store_busy,
   input  logic credit_return,
   input  logic tag_free,
-  input  logic [2:0] winner_bank,
-  input  logic winner_store,
   output logic [REQUESTERS-1:0] win,
   output logic [REQUESTERS-1:0] winner,
   output logic winner_valid,
@@ -54,9 +52,15 @@ module vlsu_channel_arbiter
   logic [BUSY_W-1:0] busy_time;
   logic busy_time_zero;
 
+  // The winner's bank and store flag are registered here with the winner,
+  // from the requests themselves. Taken from the crossbar, they put its
+  // select into the path from the winner back to the next decision.
+  logic [BANKS-1:0] winner_bank;
+  logic winner_store;
+
   assign busy_time = winner_store ? store_busy : load_busy;
   assign busy_time_zero = busy_time == '0;
-  assign loaded = winner_valid ? (BANKS'(1) << winner_bank) : '0;
+  assign loaded = winner_valid ? winner_bank : '0;
   assign bank_free = timer_zero & ~(loaded & {BANKS{!busy_time_zero}});
 
   // A bank granted in cycle A with a busy setting of N can be granted again in
@@ -149,6 +153,8 @@ module vlsu_channel_arbiter
 
   // round robin
   logic [REQUESTERS-1:0] upper;
+  logic [BANKS-1:0] winner_bank_next;
+  logic winner_store_next;
   logic [REQUESTERS-1:0] upper_above;
   logic [REQUESTERS-1:0] all_above;
 
@@ -160,6 +166,20 @@ module vlsu_channel_arbiter
   always_ff @(posedge clk) begin
     winner <= win;
     winner_valid <= |candidates;
+  end
+
+  always_comb begin
+    winner_bank_next = '0;
+    winner_store_next = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      winner_bank_next = winner_bank_next | ({BANKS{win[r]}} & request_bank[r*BANKS +: BANKS]);
+      winner_store_next = winner_store_next | (win[r] & request_store[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    winner_bank <= winner_bank_next;
+    winner_store <= winner_store_next;
   end
 
 endmodule

@@ -1,17 +1,16 @@
 // Crossbar from the sixteen staged payloads to the sixteen channels.
-// Each channel's one-hot winner selects one staged payload ({bank, cid, elem,
-// addr}) through an AND-OR tree, and the payload's command slot selects that
-// command's fields. The bank and the store flag also load the arbiter's timer.
+// Each channel's one-hot winner selects one staged payload ({cid, elem, addr})
+// through an AND-OR tree, and the payload's command slot selects that
+// command's fields.
 module vlsu_channel_crossbar
   import vlsu_pkg::*;
 #(
-  parameter int PAYLOAD_W = 3 + CID_W + ELEM_W + ADDR_W,
+  parameter int PAYLOAD_W = CID_W + ELEM_W + ADDR_W,
   parameter int INFO_W = 16
 ) (
   input  logic [CHANNELS*REQUESTERS-1:0] winner,
   input  logic [REQUESTERS*PAYLOAD_W-1:0] staged,
   input  logic [(1 << CID_W)*INFO_W-1:0] cmd_info,
-  output logic [CHANNELS*3-1:0] bank,
   output logic [CHANNELS*ADDR_W-1:0] addr,
   output logic [CHANNELS*ELEM_W-1:0] elem,
   output logic [CHANNELS*INFO_W-1:0] info
@@ -29,7 +28,6 @@ module vlsu_channel_crossbar
     end
 
     assign cid = selected[ADDR_W + ELEM_W +: CID_W];
-    assign bank[c*3 +: 3] = selected[PAYLOAD_W-1 -: 3];
     assign addr[c*ADDR_W +: ADDR_W] = selected[ADDR_W-1:0];
     assign elem[c*ELEM_W +: ELEM_W] = selected[ADDR_W +: ELEM_W];
     assign info[c*INFO_W +: INFO_W] = cmd_info[cid*INFO_W +: INFO_W];

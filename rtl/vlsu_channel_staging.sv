@@ -2,7 +2,7 @@
 module vlsu_channel_staging
   import vlsu_pkg::*;
 #(
-  parameter int PAYLOAD_W = 3 + CID_W + ELEM_W + ADDR_W
+  parameter int PAYLOAD_W = CID_W + ELEM_W + ADDR_W
 ) (
   input  logic clk,
   input  logic scan_en,

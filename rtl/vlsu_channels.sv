@@ -41,7 +41,7 @@ module vlsu_channels
   output logic [16*3-1:0] cp_offset
 );
 
-  localparam int PAYLOAD_W = 3 + CID_W + ELEM_W + ADDR_W;
+  localparam int PAYLOAD_W = CID_W + ELEM_W + ADDR_W;
   localparam int INFO_W = 16;
   localparam int REQUEST_W = $bits(channel_request_t);
   localparam int ENTRY_W = $bits(track_entry_t);
@@ -60,7 +60,7 @@ module vlsu_channels
     assign channel_select = req_valid[r] ? (CHANNELS'(1) << request.channel) : '0;
     assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request.bank;
     assign request_store[r] = cmd_info[request.cid*INFO_W + INFO_W - 1];
-    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.bank, request.cid, request.elem, request.addr};
+    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       assign request_hit[c*REQUESTERS + r] = channel_select[c];
@@ -70,7 +70,6 @@ module vlsu_channels
   // staging and crossbar
   logic [REQUESTERS*PAYLOAD_W-1:0] staged;
   logic [CHANNELS*REQUESTERS-1:0] winner;
-  logic [CHANNELS*3-1:0] channel_bank;
   logic [CHANNELS*ADDR_W-1:0] channel_addr;
   logic [CHANNELS*ELEM_W-1:0] channel_elem;
   logic [CHANNELS*INFO_W-1:0] channel_info;
@@ -92,7 +91,6 @@ module vlsu_channels
     .winner  (winner),
     .staged  (staged),
     .cmd_info(cmd_info),
-    .bank    (channel_bank),
     .addr    (channel_addr),
     .elem    (channel_elem),
     .info    (channel_info)
@@ -120,8 +118,6 @@ module vlsu_channels
       .store_busy   (store_busy),
       .credit_return(credit_return[c]),
       .tag_free     (tag_free),
-      .winner_bank  (channel_bank[c*3 +: 3]),
-      .winner_store (channel_info[c*INFO_W + 15]),
       .win          (win[c*REQUESTERS +: REQUESTERS]),
       .winner       (winner[c*REQUESTERS +: REQUESTERS]),
       .winner_valid (winner_valid[c]),
