@@ -18,6 +18,8 @@ module vlsu_channel_arbiter
   input  logic [REQUESTERS-1:0] request_hit,
   input  logic [REQUESTERS*BANKS-1:0] request_bank,
   input  logic [REQUESTERS-1:0] request_store,
+  input  logic [REQUESTERS*BANKS-1:0] staged_bank,
+  input  logic [REQUESTERS-1:0] staged_store,
   input  logic [BUSY_W-1:0] load_busy,
   input  logic [BUSY_W-1:0] store_busy,
   input  logic credit_return,
@@ -52,11 +54,21 @@ module vlsu_channel_arbiter
   logic [BUSY_W-1:0] busy_time;
   logic busy_time_zero;
 
-  // The winner's bank and store flag are registered here with the winner,
-  // from the requests themselves. Taken from the crossbar, they put its
-  // select into the path from the winner back to the next decision.
+  // The winner's bank and store flag come from the staged requests, which
+  // were registered with the winner. Taken through the crossbar and the
+  // command table, they made the loop back into the next decision too long,
+  // and selected before the winner registers they lengthen the request path.
   logic [BANKS-1:0] winner_bank;
   logic winner_store;
+
+  always_comb begin
+    winner_bank = '0;
+    winner_store = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      winner_bank = winner_bank | ({BANKS{winner[r]}} & staged_bank[r*BANKS +: BANKS]);
+      winner_store = winner_store | (winner[r] & staged_store[r]);
+    end
+  end
 
   assign busy_time = winner_store ? store_busy : load_busy;
   assign busy_time_zero = busy_time == '0;
@@ -153,8 +165,6 @@ module vlsu_channel_arbiter
 
   // round robin
   logic [REQUESTERS-1:0] upper;
-  logic [BANKS-1:0] winner_bank_next;
-  logic winner_store_next;
   logic [REQUESTERS-1:0] upper_above;
   logic [REQUESTERS-1:0] all_above;
 
@@ -168,18 +178,5 @@ module vlsu_channel_arbiter
     winner_valid <= |candidates;
   end
 
-  always_comb begin
-    winner_bank_next = '0;
-    winner_store_next = 1'b0;
-    for (int r = 0; r < REQUESTERS; r++) begin
-      winner_bank_next = winner_bank_next | ({BANKS{win[r]}} & request_bank[r*BANKS +: BANKS]);
-      winner_store_next = winner_store_next | (win[r] & request_store[r]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    winner_bank <= winner_bank_next;
-    winner_store <= winner_store_next;
-  end
 
 endmodule

@@ -41,7 +41,8 @@ module vlsu_channels
   output logic [16*3-1:0] cp_offset
 );
 
-  localparam int PAYLOAD_W = CID_W + ELEM_W + ADDR_W;
+  localparam int SELECT_W = CID_W + ELEM_W + ADDR_W;
+  localparam int PAYLOAD_W = 4 + SELECT_W;
   localparam int INFO_W = 16;
   localparam int REQUEST_W = $bits(channel_request_t);
   localparam int ENTRY_W = $bits(track_entry_t);
@@ -60,7 +61,7 @@ module vlsu_channels
     assign channel_select = req_valid[r] ? (CHANNELS'(1) << request.channel) : '0;
     assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request.bank;
     assign request_store[r] = cmd_info[request.cid*INFO_W + INFO_W - 1];
-    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.cid, request.elem, request.addr};
+    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request_store[r], request.bank, request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       assign request_hit[c*REQUESTERS + r] = channel_select[c];
@@ -69,6 +70,9 @@ module vlsu_channels
 
   // staging and crossbar
   logic [REQUESTERS*PAYLOAD_W-1:0] staged;
+  logic [REQUESTERS*SELECT_W-1:0] staged_select;
+  logic [REQUESTERS*BANKS-1:0] staged_bank;
+  logic [REQUESTERS-1:0] staged_store;
   logic [CHANNELS*REQUESTERS-1:0] winner;
   logic [CHANNELS*ADDR_W-1:0] channel_addr;
   logic [CHANNELS*ELEM_W-1:0] channel_elem;
@@ -84,12 +88,23 @@ module vlsu_channels
     .staged   (staged)
   );
 
+  // The staged bank and store flag of each requester feed the arbiters'
+  // timers from the registered winner, the crossbar the rest.
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_staged
+    logic [PAYLOAD_W-1:0] held;
+
+    assign held = staged[r*PAYLOAD_W +: PAYLOAD_W];
+    assign staged_select[r*SELECT_W +: SELECT_W] = held[SELECT_W-1:0];
+    assign staged_bank[r*BANKS +: BANKS] = BANKS'(1) << held[SELECT_W +: 3];
+    assign staged_store[r] = held[PAYLOAD_W-1];
+  end
+
   vlsu_channel_crossbar #(
-    .PAYLOAD_W(PAYLOAD_W),
+    .PAYLOAD_W(SELECT_W),
     .INFO_W   (INFO_W)
   ) u_crossbar (
     .winner  (winner),
-    .staged  (staged),
+    .staged  (staged_select),
     .cmd_info(cmd_info),
     .addr    (channel_addr),
     .elem    (channel_elem),
@@ -114,6 +129,8 @@ module vlsu_channels
       .request_hit  (request_hit[c*REQUESTERS +: REQUESTERS]),
       .request_bank (request_bank),
       .request_store(request_store),
+      .staged_bank  (staged_bank),
+      .staged_store (staged_store),
       .load_busy    (load_busy),
       .store_busy   (store_busy),
       .credit_return(credit_return[c]),
