@@ -17,8 +17,8 @@ module vlsu_channel_arbiter
   input  logic rst_n,
   input  logic [REQUESTERS-1:0] request_hit,
   input  logic [REQUESTERS*BANKS-1:0] request_bank,
-  input  logic [REQUESTERS-1:0] request_store,
-  input  logic [REQUESTERS*BANKS-1:0] staged_bank,
+  input  logic [REQUESTERS*BANKS-1:0] request_claims,
+  input  logic [REQUESTERS*3-1:0] staged_bank,
   input  logic [REQUESTERS-1:0] staged_store,
   input  logic [BUSY_W-1:0] load_busy,
   input  logic [BUSY_W-1:0] store_busy,
@@ -58,21 +58,21 @@ module vlsu_channel_arbiter
   // were registered with the winner. Taken through the crossbar and the
   // command table, they made the loop back into the next decision too long,
   // and selected before the winner registers they lengthen the request path.
-  logic [BANKS-1:0] winner_bank;
+  logic [2:0] winner_bank;
   logic winner_store;
 
   always_comb begin
     winner_bank = '0;
     winner_store = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      winner_bank = winner_bank | ({BANKS{winner[r]}} & staged_bank[r*BANKS +: BANKS]);
+      winner_bank = winner_bank | ({3{winner[r]}} & staged_bank[r*3 +: 3]);
       winner_store = winner_store | (winner[r] & staged_store[r]);
     end
   end
 
   assign busy_time = winner_store ? store_busy : load_busy;
   assign busy_time_zero = busy_time == '0;
-  assign loaded = winner_valid ? winner_bank : '0;
+  assign loaded = winner_valid ? (BANKS'(1) << winner_bank) : '0;
   assign bank_free = timer_zero & ~(loaded & {BANKS{!busy_time_zero}});
 
   // A bank granted in cycle A with a busy setting of N can be granted again in
@@ -105,8 +105,7 @@ module vlsu_channel_arbiter
     for (int b = 0; b < BANKS; b++) begin
       claimed[b] = 1'b0;
       for (int r = 0; r < REQUESTERS; r++) begin
-        claimed[b] = claimed[b] | (candidates[r] & request_bank[r*BANKS + b] &
-                                   (request_store[r] ? store_busy > 4'd2 : load_busy > 4'd2));
+        claimed[b] = claimed[b] | (candidates[r] & request_claims[r*BANKS + b]);
       end
       timer_long[b] = loaded[b] ? busy_time > 4'd3 : timer[b] > 4'd3;
     end

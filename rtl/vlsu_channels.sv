@@ -50,6 +50,7 @@ module vlsu_channels
   // requester decode
   logic [REQUESTERS*BANKS-1:0] request_bank;
   logic [REQUESTERS-1:0] request_store;
+  logic [REQUESTERS*BANKS-1:0] request_claims;
   logic [CHANNELS*REQUESTERS-1:0] request_hit;
   logic [REQUESTERS*PAYLOAD_W-1:0] payload;
 
@@ -61,6 +62,10 @@ module vlsu_channels
     assign channel_select = req_valid[r] ? (CHANNELS'(1) << request.channel) : '0;
     assign request_bank[r*BANKS +: BANKS] = BANKS'(1) << request.bank;
     assign request_store[r] = cmd_info[request.cid*INFO_W + INFO_W - 1];
+    // Banks that an arbiter reports busy for a cycle when this request is
+    // eligible, shared by all sixteen arbiters.
+    assign request_claims[r*BANKS +: BANKS] = (request_store[r] ? store_busy > 4'd2 : load_busy > 4'd2)
+                                            ? request_bank[r*BANKS +: BANKS] : '0;
     assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request_store[r], request.bank, request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -71,7 +76,7 @@ module vlsu_channels
   // staging and crossbar
   logic [REQUESTERS*PAYLOAD_W-1:0] staged;
   logic [REQUESTERS*SELECT_W-1:0] staged_select;
-  logic [REQUESTERS*BANKS-1:0] staged_bank;
+  logic [REQUESTERS*3-1:0] staged_bank;
   logic [REQUESTERS-1:0] staged_store;
   logic [CHANNELS*REQUESTERS-1:0] winner;
   logic [CHANNELS*ADDR_W-1:0] channel_addr;
@@ -95,7 +100,7 @@ module vlsu_channels
 
     assign held = staged[r*PAYLOAD_W +: PAYLOAD_W];
     assign staged_select[r*SELECT_W +: SELECT_W] = held[SELECT_W-1:0];
-    assign staged_bank[r*BANKS +: BANKS] = BANKS'(1) << held[SELECT_W +: 3];
+    assign staged_bank[r*3 +: 3] = held[SELECT_W +: 3];
     assign staged_store[r] = held[PAYLOAD_W-1];
   end
 
@@ -128,7 +133,7 @@ module vlsu_channels
       .rst_n        (rst_n),
       .request_hit  (request_hit[c*REQUESTERS +: REQUESTERS]),
       .request_bank (request_bank),
-      .request_store(request_store),
+      .request_claims(request_claims),
       .staged_bank  (staged_bank),
       .staged_store (staged_store),
       .load_busy    (load_busy),
