@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck clean
+.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top
 
 all: tile top
 
@@ -41,3 +41,26 @@ ci-early: ci-flow
 
 xcheck:
 	bash tests/reset_x_check.sh
+
+# Static IR maps at 1.25 times the gather power. Each level's activity comes
+# from a sign-off power run in a folder of its own.
+IR_MAPS = $(BUILD)/ir_map
+
+ir-maps: ir-map-top
+
+ir-map-tile:
+	signoff run signoff/vlsu_tile.toml --only power -j $(THREADS) --out $(IR_MAPS)/signoff_tile
+	$(PYTHON_EXE) scripts/ir_map.py tile --config signoff/vlsu_tile.toml \
+	  --signoff-run $(IR_MAPS)/signoff_tile --out $(IR_MAPS)/vlsu_tile --threads $(THREADS)
+
+ir-map-top: ir-map-tile
+	signoff run signoff/vlsu.toml --only power -j $(THREADS) --out $(IR_MAPS)/signoff_top
+	$(PYTHON_EXE) scripts/ir_map.py top --config signoff/vlsu.toml \
+	  --signoff-run $(IR_MAPS)/signoff_top --tile-map $(IR_MAPS)/vlsu_tile --out $(IR_MAPS)/vlsu --threads $(THREADS)
+
+# Every level from a clean checkout to GDS, the sign-off command on each and
+# the project's own checks. It takes hours and runs outside CI.
+signoff: tile-checks top-checks
+	signoff run signoff/vlsu_tile.toml -j $(THREADS)
+	signoff run signoff/vlsu.toml -j $(THREADS)
+	$(MAKE) ir-maps

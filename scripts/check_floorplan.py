@@ -93,6 +93,11 @@ def trace_chains(plan, components, nets, faults):
     def is_buffer(instance):
         return instance in components and components[instance][0].startswith(("BUF", "HB"))
 
+    def is_block_chain(instance, pin):
+        """A hardened block's chain input, which the chain leaves by the matching output."""
+        return (instance in components and components[instance][0] in plan.get("scan_blocks", [])
+                and pin.startswith("scan_in["))
+
     def reach(net, pin_name):
         """Pins named pin_name and ports reached from a net through buffers."""
         found, seen, queue = [], set(), [net]
@@ -106,6 +111,8 @@ def trace_chains(plan, components, nets, faults):
                     found.append(("PIN", pin))
                 elif is_buffer(instance) and pin == "A":
                     queue.append(pin_net.get((instance, "Y")))
+                elif is_block_chain(instance, pin):
+                    queue.append(pin_net.get((instance, pin.replace("scan_in", "scan_out"))))
                 elif pin == pin_name:
                     found.append((instance, pin))
         return found

@@ -35,6 +35,8 @@ MACRO_TYPICAL_LIBS = $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeregfile_32x46
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/vlsu/tile_views
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/vlsu_tile_slow.lib $(MACRO_TYPICAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+# the routed tile's layout goes into the top's GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/vlsu_tile/results/asap7/vlsu_tile/base/6_final.gds
 
 # corners: synthesis at the slow corner, repair at slow and fast
 export CORNER = WC
@@ -86,6 +88,12 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_adopt.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/region_release.tcl
 # Setup repair at placement aims at the worst paths first.
 export TNS_END_PERCENT = 5
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl

@@ -36,7 +36,7 @@ proc place_column {names edge layer y_start pitch} {
     set on_track [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
     set x [expr {$edge eq "west" ? 0.0 : $die_width}]
     place_pin -pin_name $name -layer $layer -location [list $x $on_track] \
-      -pin_size {0.192 0.032} -force_to_die_boundary -placed_status
+      -pin_size {0.192 0.032} -force_to_die_boundary
     set y [expr {$y - $pitch}]
   }
   return $y
@@ -65,20 +65,24 @@ for {set lane 0} {$lane < 16} {incr lane} {
 set m6_pitch 0.128
 place_column $completion_pins west M6 [expr {$middle + [llength $completion_pins] * $m6_pitch / 2}] $m6_pitch
 
-# East edge, M4: channel by channel, channel 0 at the north
+# East edge, M4: channel by channel, channel 0 at the north. At two tracks a
+# pin the column is 86 um tall, so it ends beside the spine band rather than
+# beside the tracking memories, whose rows leave only the east margin for
+# wires that would have to turn back into the band.
 set channel_pins {}
 for {set channel 0} {$channel < 16} {incr channel} {
   lappend channel_pins {*}[lane_bits ch_req_valid $channel 1] {*}[lane_bits ch_req_data $channel 48] \
     {*}[lane_bits ch_rsp_valid $channel 1] {*}[lane_bits ch_rsp_tag $channel 5] {*}[lane_bits ch_credit $channel 1]
 }
-place_column $channel_pins east M4 [expr {$middle + [llength $channel_pins] * $m4_pitch / 2}] $m4_pitch
+set channel_pitch 0.096
+place_column $channel_pins east M4 [expr {$middle + [llength $channel_pins] * $channel_pitch / 2}] $channel_pitch
 
 # clk enters at the middle of the die from the south, down the channel
 # between the two middle tiles of the south row.
 set clock_x [expr {[lindex $::plan(tile_x) 2] - $::plan(tile_gap) / 2}]
 set clock_x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.024 0.192} \
-  -force_to_die_boundary -placed_status
+  -force_to_die_boundary
 
 # every port has a place
 foreach bterm [$::pin_block getBTerms] {

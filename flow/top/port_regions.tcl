@@ -101,20 +101,17 @@ make_region west_head $west_boxes [list {u_command_queue.*} {u_index.*} {u_ring.
   {u_channels.u_completion.g_stage\[2\].*}]
 
 # East end: channel request and return registers with the tracking memory
-# logic, and the first completion stage, which reads the memories. The band
-# east of the tile rows, and the strip east of the memories where the pins
-# reach past the band.
-set memory_east 0
+# logic, and the first completion stage, which reads the memories. The whole
+# east end is one box, memory rows included. With the band alone, the ports
+# packed into its corners beside the memories' pin edges at over 80% density,
+# while the die corners above and below the memory rows stayed empty.
 set memory_west [um $::plan(die_width)]
 foreach box [macros_of fakeregfile_32x46] {
-  set memory_east [expr {max($memory_east, [$box xMax])}]
   set memory_west [expr {min($memory_west, [$box xMin])}]
 }
 set east_edge [expr {$::plan(die_width) - $inset - $pin_strip}]
-set east_boxes [list \
-  [list [expr {$memory_west / double($::region_dbu)}] $::plan(spine_bottom) $east_edge $::plan(spine_top)] \
-  [list [expr {$memory_east / double($::region_dbu) + $halo}] $inset $east_edge $::plan(spine_bottom)] \
-  [list [expr {$memory_east / double($::region_dbu) + $halo}] $::plan(spine_top) $east_edge [expr {$::plan(die_height) - $inset}]]]
+set east_boxes [list [list [expr {$memory_west / double($::region_dbu)}] $inset \
+  $east_edge [expr {$::plan(die_height) - $inset}]]]
 make_region east_end $east_boxes [list {u_channels.g_port\[*\].*} {u_channels.u_completion.g_stage\[0\].*}]
 
 # Each port buffer joins the region on its pin's side.

@@ -37,12 +37,9 @@ proc tile_chain_input {tile chain} {
   return $iterm
 }
 
-# One top chain: the port, the top's flops in snake order, then tile chains,
-# then the scan output port
-proc stitch_top_chain {scan_in scan_out flops tile_chains} {
-  set net [scan_input_net $scan_in]
-  set length 0
-  foreach inst [scan_order $flops] {
+# Top flops in the given order from net, and the net after the last one
+proc stitch_flops {net flops} {
+  foreach inst $flops {
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -50,13 +47,21 @@ proc stitch_top_chain {scan_in scan_out flops tile_chains} {
       set net [odb::dbNet_create $::scan_block "[$inst getName]_scan_q"]
       $output connect $net
     }
-    incr length
   }
+  return $net
+}
+
+# One top chain: the port, the outbound flops in snake order west to east,
+# the tile chains, the homebound flops east to west, and the scan output port
+proc stitch_top_chain {scan_in scan_out outbound tile_chains homebound} {
+  set net [stitch_flops [scan_input_net $scan_in] [scan_order $outbound]]
   foreach {tile_index chain} $tile_chains {
     set tile [tile_by_index $tile_index]
     [tile_chain_input $tile $chain] connect $net
     set net [tile_chain_output $tile $chain]
   }
+  set net [stitch_flops $net [lreverse [scan_order $homebound]]]
+  set length [expr {[llength $outbound] + [llength $homebound]}]
   set buffer_input [scan_output_buffer $scan_out BUFx2_ASAP7_75t_L]
   $buffer_input connect $net
   set buffer [$buffer_input getInst]
@@ -85,8 +90,11 @@ foreach clock {clk ring_clk} {
   set sorted($clock) [lmap entry [lsort -integer -index 0 [dict get $by_clock $clock]] { lindex $entry 1 }]
 }
 
-# Core chains: six shares of the top's flops west to east, each followed by
-# the tile chains nearest its share, north row then south row.
+# Core chains: six interleaved shares of the top's flops, so that every share
+# spans the die. Each chain runs east through half its share, through its
+# tile chains and back west through the other half, so that it ends on a top
+# flop near its scan_out pin. Ended at a tile, a chain's last path ran 500 um
+# to the west edge within the port budget of the functional mode.
 set core_tiles {
   {0 0 0 1 1 0}
   {1 1 2 0 2 1}
@@ -95,17 +103,28 @@ set core_tiles {
   {6 1 5 0 5 1}
   {4 0 4 1}
 }
-set total [llength $sorted(clk)]
 for {set k 0} {$k < 6} {incr k} {
-  set share [lrange $sorted(clk) [expr {$k * $total / 6}] [expr {($k + 1) * $total / 6 - 1}]]
-  stitch_top_chain "scan_in\[$k\]" "scan_out\[$k\]" $share [lindex $core_tiles $k]
+  set outbound {}
+  set homebound {}
+  set position 0
+  foreach inst [lrange $sorted(clk) $k end] {
+    if {$position % 6 == 0} {
+      if {$position % 12 == 0} {
+        lappend outbound $inst
+      } else {
+        lappend homebound $inst
+      }
+    }
+    incr position
+  }
+  stitch_top_chain "scan_in\[$k\]" "scan_out\[$k\]" $outbound [lindex $core_tiles $k] $homebound
 }
 
 # Ring chains: the ring's own flops in two shares, then the north row's and
 # the south row's ring chains in ring order.
 set total [llength $sorted(ring_clk)]
 set half [expr {$total / 2}]
-stitch_top_chain {scan_in[6]} {scan_out[6]} [lrange $sorted(ring_clk) 0 [expr {$half - 1}]] {0 2 1 2 2 2 3 2}
-stitch_top_chain {scan_in[7]} {scan_out[7]} [lrange $sorted(ring_clk) $half end] {4 2 5 2 6 2 7 2}
+stitch_top_chain {scan_in[6]} {scan_out[6]} [lrange $sorted(ring_clk) 0 [expr {$half - 1}]] {0 2 1 2 2 2 3 2} {}
+stitch_top_chain {scan_in[7]} {scan_out[7]} [lrange $sorted(ring_clk) $half end] {4 2 5 2 6 2 7 2} {}
 
 global_connect

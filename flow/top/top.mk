@@ -7,16 +7,23 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/$(FLOW_VARIANT)
 TOP_ANALYSIS = $(TOP_WORK)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# From the clock tree on, the swapped scan flops may be resized like any other.
+TOP_DONT_USE_LATE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+TOP_ORFS_WITH = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
+TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
+# With the tree built, clocks are propagated and the tile is timed by its
+# abstract as written, whose clock tree arcs also give the tree builder the
+# tile's insertion delay.
+TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair
+.PHONY: top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-final
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -40,8 +47,13 @@ top-floorplan: top-synth
 top-gpl: top-floorplan
 	$(TOP_ORFS) 3_3_place_gp
 
+# The pin plan must come through placement unchanged: the flow's pin placer
+# moves every pin that is not fixed.
+TOP_PINS_MOVED = \[INFO PPL-0002\] Number of I/O +[1-9]
+
 top-place: top-floorplan
 	$(TOP_ORFS) place
+	! grep -E '$(TOP_PINS_MOVED)' $(TOP_WORK)/logs/asap7/vlsu/$(FLOW_VARIANT)/3_2_place_iop.log
 
 # Setup repair of the placed top, for judging placed slack (CTS starts from 3_place)
 top-place-repair: top-place
@@ -72,3 +84,37 @@ top-timing:
 	TOP_RESULTS=$(TOP_RESULTS) TILE_VIEWS=$(TILE_VIEWS) \
 	openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  -log $(TOP_ANALYSIS)/place_timing.log $(ROOT)/scripts/top_place_timing.tcl
+
+# Clock tree with the memories on the register tree, and repair against it
+top-cts: top-place
+	$(TOP_ORFS_TREE) cts
+
+# Global route first, judged on its overflow, then detailed route and fill
+top-route: top-cts
+	$(TOP_ORFS_TREE) grt
+	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TOP_WORK)/logs/asap7/vlsu/$(FLOW_VARIANT)/5_1_grt.log
+	$(TOP_ORFS_TREE) route
+
+# Final database, parasitics and GDS merged with the tile's
+top-final: top-route
+	$(TOP_ORFS_TREE) finish
+
+top: top-final
+
+# The project's own checks of the routed top: SLVT share, utilization and
+# floorplan, port-register clocks at each corner and a shift through every chain
+TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
+  $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
+
+top-checks: top-final
+	python3 $(ROOT)/scripts/vt_share.py $(TOP_RESULTS)/6_final.def --max-slvt 0.28
+	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed
+	for corner in slow fast; do \
+	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
+	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || exit 1; \
+	done
+	python3 $(ROOT)/scripts/scan_shift.py $(TOP_RESULTS)/6_final.v --top vlsu \
+	  --block vlsu_tile=$(TILE_RESULTS)/6_final.v \
+	  --model $(ROOT)/tb/models/fakeram7_64x256.sv --model $(ROOT)/tb/models/fakeregfile_32x46.sv \
+	  --hold scan_mode=1 --work $(TOP_WORK)/scan_shift --jobs $(THREADS) $(TOP_CHAINS)
