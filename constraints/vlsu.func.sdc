@@ -21,7 +21,15 @@ foreach memory {fakeram7_64x256 fakeregfile_32x46} {
 }
 
 # Scan enable and test mode are held inactive in functional mode.
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The implementation flow leaves the enable free, so that its net is
+  # buffered and the shift paths get hold repair. It is static in both
+  # modes, so its paths into the ring domain are no crossing.
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -253,12 +253,16 @@ decides how early a tile offers an entry.
 Staging registers and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen staging registers, one per requester, take the payload (bank, cid,
-element number and address) of every valid request in cycle A. In cycle G the
-crossbar (``vlsu_channel_crossbar``) selects, for each channel, the staged
-payload named by the registered winner, and looks up the command's store flag,
-size, register and tag by cid. The result goes east to the channel port with
-the tag that the free list prepared.
+Sixteen staging registers, one per requester, take the payload (store flag,
+bank, cid, element number and address) of every valid request in cycle A. In
+cycle G the crossbar (``vlsu_channel_crossbar``) selects, for each channel,
+the staged cid, element number and address named by the registered winner,
+and looks up the command's store flag, size, register and tag by cid. The
+result goes east to the channel port with the tag that the free list
+prepared. Each arbiter selects the staged bank and store flag of its own
+winner to load the bank timer, so that neither the crossbar nor the command
+table lies in the loop from the winner registers back into the next
+decision.
 
 Channel ports and tracking memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

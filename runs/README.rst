@@ -382,6 +382,46 @@ measure that figure.
      -
      -
      -
+   * - top
+     - R13
+     - global route, five rounds (pins moved by the pin placer)
+     - -281.7
+     - -25,709.7
+     -
+     - 22,604
+     -
+     -
+     - 51,489 counted cells
+   * - top
+     - R14
+     - placement and placement repair
+     - -102.7 (after repair)
+     - -364.8
+     - +0.2
+     -
+     -
+     -
+     - 51,341 counted cells
+   * - top
+     - R15
+     - placement, stopped in repair
+     - -381.7 (before repair)
+     - -19,467.1
+     -
+     -
+     -
+     -
+     - 54,083 counted cells
+   * - top
+     - R16
+     - clock tree, pins fixed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 51,153 counted cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -408,3 +448,4 @@ Records:
 - `Top real tile and port regions (R11) <top_r11_regions.rst>`_
 - `Top global route of the port regions (R12a) <top_r12_grt.rst>`_
 - `Top port buffers in their regions (R12b, R12c) <top_r12c_port_buffers.rst>`_
+- `Top RTL cuts, east-end region, pin plan lost at placement (R13 to R16) <top_r13_r16_east_end.rst>`_

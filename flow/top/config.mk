@@ -18,6 +18,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vlsu.func.sdc
 export TOP_FUNC_SDC = $(SDC_FILE)
 export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/vlsu.shift.sdc
+# scan_en stays free in the flow's timing (see the functional SDC)
+export FLOW_SCAN_EN_FREE = 1
 
 # Hardened tile: its own abstract once the tile flow has written one, else the
 # scratch abstract made from the tile's planned outline.

@@ -1,4 +1,7 @@
-# Clock wires and memory clock pins ahead of the tree builder
+# Regions, clock wires and memory clock pins ahead of the tree builder
+
+# The tree's buffers belong to no region group, so the regions go first.
+source $::env(TOP_FLOW)/region_release.tcl
 
 # The platform's clock estimate is 51 ohm/um. The tree runs on M4 to M7, so
 # the builder sizes for M5 (19 ohm/um) instead.
