@@ -414,11 +414,21 @@ measure that figure.
      - 54,083 counted cells
    * - top
      - R16
-     - clock tree, pins fixed
+     - placement with the pin plan fixed, global route stopped (GRT-0228)
      -
      -
      -
      -
+     -
+     -
+     - 51,153 counted cells
+   * - top
+     - R17
+     - clock tree and its repair
+     - -168.7
+     - -25,737.3
+     - -128.1
+     - 6,400 (adjustment 0.10, ten rounds, placement)
      -
      -
      - 51,153 counted cells
@@ -449,3 +459,4 @@ Records:
 - `Top global route of the port regions (R12a) <top_r12_grt.rst>`_
 - `Top port buffers in their regions (R12b, R12c) <top_r12c_port_buffers.rst>`_
 - `Top RTL cuts, east-end region, pin plan lost at placement (R13 to R16) <top_r13_r16_east_end.rst>`_
+- `Top first clock tree and global route settings (R17) <top_r17_clock_tree.rst>`_

@@ -17,30 +17,31 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
-placed and globally routed but not yet routed, so it has no sign-off run;
-its misses are listed in `signoff/pending`.
+placed and has its first clock tree, but it is not routed, so it has no
+sign-off run; its misses are listed in `signoff/pending`.
 
 ## Targets against results
 
-The RTL has not changed since commit `93efb3a`. The tile's figures come
-from its sign-off run at commit `b28d016`, and the top's from its flow runs
-R9 to R12c on the same RTL, as the last column names.
-The tile's figures are from its whole sign-off run (`runs/signoff.csv`,
-excerpt in `runs/excerpts/vlsu_tile_signoff.txt`); the top's are from its
-flow runs, recorded in `runs/`.
+The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
+changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
+run, repeated on a rebuild from commit `f456a97` with the same figures as the
+recorded run of commit `b28d016` (`runs/signoff.csv`, excerpt in
+`runs/excerpts/vlsu_tile_signoff.txt`). The top's figures come from its flow
+runs R13 to R17 (`runs/`), on the RTL the last column names, and are
+estimates, since they rest on the tile's abstract and typical-only SRAM views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -804 ps (placed, before repair) | tile sign-off; top R12c |
-| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | not run | tile sign-off |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -168.7 ps after the clock tree and repair | tile sign-off; top R17 |
+| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -128.1 ps after the clock tree and repair | tile sign-off; top R17 |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | not run | tile sign-off |
-| static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.18% (0.147% at the workload's 3.64 mW) | not run | tile sign-off |
+| static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.169% VDD, 0.183% VSS (`scripts/ir_map.py`); 0.147% at the workload's 3.64 mW | not run on a routed top | tile sign-off and `make ir-map-tile` |
 | SLVT share | at most 28% of cells | 9.2% | 11.1% (placed, R6) | `scripts/vt_share.py` |
 | tile outline | 2:1 at 58% | 2:1, 55.4% routed | | `scripts/check_floorplan.py` |
 | channels between tiles | at most 10 um | | 9.99 um | top R11 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; timing not met | top early run |
-| size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 57,093 counted at synthesis | tile sign-off; top R9 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; channel outputs miss by 188 ps after the tree | top R17 |
+| size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 51,153 logic cells at synthesis | tile sign-off; top `signoff --only size` on `a5bea1e` |
 | routed with no DRC beyond a stock block, LVS clean | | passed | not routed | tile sign-off |
 
 ## What is closed and what is open
@@ -49,25 +50,42 @@ Closed: the specification (the plan and the interface specification, in
 `doc/`), the design review table, two Murphi models of the protocol and the
 pipeline with their document (`make model`), the RTL of both levels,
 the testbench with twelve runs that all pass, coverage over 90% of lines and
-branches, mutants (27 of 30 and 19 of 20 caught), the four-state reset check,
-and the tile from RTL to GDS with SIGNOFF PASS.
+branches, mutants (three survivors, listed below), the four-state reset
+check, the tile from RTL to GDS with SIGNOFF PASS, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's own logic is 57,093 cells at synthesis against the 54,000 that
-  the size check allows. The arbiters, tag lists, crossbar and index front
-  end are two thirds of it, so the cut needs RTL changes.
-- The top misses placed timing by 804 ps before repair (run R12c, TNS
-  -46.3 ns). The worst paths are in the channel port whose tracking memory
-  stands 80 um west of its return pins: the returned-tag check and the
-  memory read enable span that distance in one cycle.
-- The top's global route overflows. With the port buffers held in their
-  edge regions, only a route without rip-up finishes (174,713, run R12c);
-  with rip-up the router stops on GRT-0229 at the east edge. The overflow
-  lies along the tile edges that face the spine and in the east-end corners.
-  Pictures: `doc/images/vlsu_placed_r12c.png`, `doc/images/vlsu_congestion_r12c.png`.
-- The top's clock tree, routing, GDS, sign-off, flat timing across the
-  hierarchy and IR maps at 1.25 times are not run yet.
+- The top's timing. After the first clock tree and its repair (run R17) the
+  worst setup paths are the channel request outputs, whose registers sit
+  behind clock gates that the tree builder leaves 355 ps behind the free
+  registers, and the path from the winner registers through the crossbar to
+  the tracking memories' write data (-160 ps). Hold stops at -128 ps on
+  shift paths into the port registers. Placed timing before repair is
+  -337.6 ps, so the placement criterion (within 5% of the period) is not met
+  at the top either.
+- The top's global route. With the flow's layer adjustment (0.25) the router
+  stops in its rip-up rounds on a saturated usage counter at a tile edge
+  (GRT-0228); with 0.10 it finishes ten rounds at an overflow of 6,400, most
+  of it along the tile edges that face the spine.
+- The top's routing, GDS, sign-off, flat timing across the hierarchy, IR maps
+  at 1.25 times and scan flush on the final netlists. The scripts for the
+  last three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with
+  `--block`, and `scripts/flat_timing.tcl`). The scan flush passed on every
+  top chain of run R14's placed netlist with the tile's routed netlist,
+  before the chains were reordered to end near their pins; the reordered
+  chains have not been flushed.
+- The top's runs R1 to R15 were placed with pins that the flow's pin placer
+  had moved, not the pin plan (found in R16, record
+  `runs/top_r13_r16_east_end.rst`), so their congestion and timing figures
+  are not those of the plan.
+
+- Three mutants survive the top's bench: the tile's `idx_valid[1]` term of
+  `index_push`, which no legal input reaches; one bank bit of a tile's busy
+  view, which changes only throughput, so no functional check sees it; and
+  the reset synchronizer's `scan_mode` branch, which the bench never drives
+  because scan mode is only exercised by the scan shift script.
+
+Pictures: `doc/images/vlsu_congestion_r13.png` (global-route usage of R13).
 
 ## Building and testing
 
@@ -94,6 +112,10 @@ Other targets:
 | `make tile` | the tile from RTL to GDS, its abstract and its own checks |
 | `make tile-checks` | SLVT share, routed utilization, port-register skew, scan shift through every chain |
 | `make top-place`, `make top-grt` | the top through placement and global route, with congestion per spine cut and pictures |
+| `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
+| `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
+| `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top |
+| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks |
 | `make model` | the Murphi models |
 | `signoff run signoff/vlsu_tile.toml` | the tile's whole sign-off |
 
