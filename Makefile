@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top
+.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top flat-timing flat-timing-tile
 
 all: tile top
 
@@ -58,9 +58,17 @@ ir-map-top: ir-map-tile
 	$(PYTHON_EXE) scripts/ir_map.py top --config signoff/vlsu.toml \
 	  --signoff-run $(IR_MAPS)/signoff_top --tile-map $(IR_MAPS)/vlsu_tile --out $(IR_MAPS)/vlsu --threads $(THREADS)
 
+# Flat timing across the hierarchy at SS and FF in both modes
+flat-timing:
+	python3 scripts/flat_timing.py --level vlsu --threads $(THREADS) --out $(BUILD)/flat_timing/vlsu
+
+flat-timing-tile:
+	python3 scripts/flat_timing.py --level vlsu_tile --threads $(THREADS) --out $(BUILD)/flat_timing/vlsu_tile
+
 # Every level from a clean checkout to GDS, the sign-off command on each and
 # the project's own checks. It takes hours and runs outside CI.
 signoff: tile-checks top-checks
 	signoff run signoff/vlsu_tile.toml -j $(THREADS)
 	signoff run signoff/vlsu.toml -j $(THREADS)
+	$(MAKE) flat-timing
 	$(MAKE) ir-maps
