@@ -70,10 +70,10 @@ Open, each with its figure in `signoff/pending`:
 - The top's routing, GDS, sign-off, flat timing across the hierarchy, IR maps
   at 1.25 times and scan flush on the final netlists. The scripts for the
   last three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with
-  `--block`, and `scripts/flat_timing.tcl`). The scan flush passed on every
-  top chain of run R14's placed netlist with the tile's routed netlist,
-  before the chains were reordered to end near their pins; the reordered
-  chains have not been flushed.
+  `--block`, and `scripts/flat_timing.py`). The scan flush passes on all
+  eight top chains of run R17's netlist after the clock tree, with the
+  tile's routed netlist (4,700 to 6,291 flops a core chain, 17 minutes at
+  six runs at once); flat timing and IR maps pass on the tile alone.
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
   had moved, not the pin plan (found in R16, record
   `runs/top_r13_r16_east_end.rst`), so their congestion and timing figures
