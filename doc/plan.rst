@@ -580,7 +580,12 @@ west-head and east-end registers. The request and grant paths run from a tile
 register to a spine register and back within one cycle, so the tree balances
 the tiles' insertion delay, taken from the tile abstract, against the spine
 registers. The tile's own tree, built in the tile's run R12, has an insertion
-delay of 217 to 254 ps at the slow corner. ``ring_clk`` drives only a few
+delay of 217 to 254 ps at the slow corner. The memories' clock pins are kept
+off the tree builder's macro tree and joined to the nearest register leaf
+once the tree is built. The builder also puts the clock gates on its macro
+tree, so the gated registers arrive later than the free ones (355 ps at the
+channel request registers in the top's run R17), and that balance is still
+open. ``ring_clk`` drives only a few
 hundred flops per tile and is slow, so its tree is small and is not balanced
 against ``clk``.
 
@@ -647,6 +652,14 @@ runs in the spine.
 - The east end holds the channel ports and the sixteen tracking memories in
   two rows of eight just outside the band's north and south edges, pins west,
   east of the tile rows.
+
+The west edge carries the vector issue, ring, reset and test pins on M4,
+three tracks apart, and the completion pins on M6. The east edge carries the
+896 channel pins on M4, two tracks apart, channel 0 at the north, so that the
+column is 86 um tall and ends beside the 80 um spine band rather than beside
+the tracking memories. ``clk`` enters from the south edge on M5, in the
+channel between the two middle tiles of the south row. The pins are placed
+fixed, because the flow's pin placer moves every pin that is not.
 
 The die is 660.69 x 191.43 um with the real tile, which is the floorplan
 script's figure (section Top outline). The top's runs so far, R2 to R8, used a

@@ -42,7 +42,13 @@ so every gated register hangs below a tree balanced for the tiles, whose
 abstract asks for their own insertion delay, and its subtree is built apart
 from the free registers. CTS_ARGS with ``-balance_levels`` changed nothing
 (``[WARNING CTS-0132] -balance_levels is obsolete``). Taking the gates off
-the macro tree, as the memories already are, is the next change to try.
+the macro tree, as the memories already are, is the next change to try. A
+script that moved each late gate onto a net of the free tree arriving early
+by the gate's lateness was tried on R17's tree and not kept: with 30 gates
+moved the worst setup went from -168.7 to -305.7 ps, since the free-tree
+nets that arrive early enough lie far from the gates, and the wire to them
+gave back more than the move gained (port 3's request registers stayed at
+about 960 ps).
 The next worst run from the winner registers through the crossbar to the
 tracking memories' write data (15 levels, -160 ps). Hold repair stopped at
 -132.7 ps on shift paths into the port registers.
@@ -60,7 +66,9 @@ router's own fault rather than a real demand. The overflow without rip-up was
 on M4). With an adjustment of 0.10 the router finished ten rounds without the
 fault, at an overflow of 6,400 (M2 1,520, M3 1,693, M4 887, M5 1,218, M6 620,
 M7 462). A run with 0.25 and another random seed also went past the round
-where the fault had come.
+where the fault had come. On the tree's database, an adjustment of 0.15 went
+26 of 30 rounds without the fault before its 40-minute time-out stopped it,
+so its overflow is not known.
 
 .. list-table::
    :header-rows: 1
