@@ -115,6 +115,7 @@ Other targets:
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top |
+| `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks |
 | `make model` | the Murphi models |
 | `signoff run signoff/vlsu_tile.toml` | the tile's whole sign-off |
