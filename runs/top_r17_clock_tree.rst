@@ -68,7 +68,14 @@ fault, at an overflow of 6,400 (M2 1,520, M3 1,693, M4 887, M5 1,218, M6 620,
 M7 462). A run with 0.25 and another random seed also went past the round
 where the fault had come. On the tree's database, an adjustment of 0.15 went
 26 of 30 rounds without the fault before its 40-minute time-out stopped it,
-so its overflow is not known.
+so its overflow is not known. With 0.10 on the tree's database the router
+still had overflow after 30 rounds (45 minutes): it then dropped a clock
+net's non-default rule and started 30 more::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_channels\/g_port\[13\].u_port\/request_clk
+
+So no setting tried gives a global route without overflow, and the flow's
+own global-route stage has not been run.
 
 .. list-table::
    :header-rows: 1
