@@ -86,7 +86,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/port_regions.tcl
 # The region script buffers the ports itself.
 export DONT_BUFFER_PORTS = 1
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_adopt.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/region_end.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/region_release.tcl
 # Setup repair at placement aims at the worst paths first.
 export TNS_END_PERCENT = 5
@@ -94,6 +94,14 @@ export TNS_END_PERCENT = 5
 # clock tree
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The builder puts the clock gates and the memory clock buffers on its macro
+# tree with the tiles, and by default clusters those sinks over up to 218 um
+# (a third of the die's length). Clusters of at most four within 40 um keep
+# each gate's branch short. Set together with the memory clock buffers in
+# run R18, whose gain it shares; its own part was not measured apart.
+# CTS_ARGS replaces the flow's list, so its flags are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_max_diameter 40 -macro_clustering_size 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 

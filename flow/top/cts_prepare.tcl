@@ -7,21 +7,61 @@ source $::env(TOP_FLOW)/region_release.tcl
 # the builder sizes for M5 (19 ohm/um) instead.
 set_wire_rc -clock -layer M5
 
-# The builder would put the memories on a macro tree of their own, balanced
-# apart from the registers and clocked well ahead of them. Their clock pins
-# come off the net here and go onto the nearest register leaf after the tree.
-set ::memory_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fake* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {$pin_name ni {clk rclk wclk}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 870 "cts: [$inst getName]/$pin_name has no clock net"
-    }
-    lappend ::memory_clock_pins [list [$inst getName] $pin_name [$net getName]]
-    $iterm disconnect
-  }
+# The builder puts macros on a tree of their own, balanced apart from the
+# registers: the memories were clocked well ahead of their registers, and
+# when their pins were instead hung on the nearest register leaf after the
+# tree, one leaf drove 16 memory pins and 15 clock gates over 378 fF (422 ps
+# of slew). Each memory gets a clock buffer beside its clock pins instead.
+# The builder then treats the buffer's input as one more sink, like a clock
+# gate's, and balances it with the registers; the memory is clocked one
+# buffer after them.
+set block [ord::get_db_block]
+set memory_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$memory_buffer_master eq "NULL"} {
+  utl::error FLW 870 "cts: no BUFx4f_ASAP7_75t_L for the memory clocks"
 }
-utl::info FLW 871 "cts: [llength $::memory_clock_pins] memory clock pins held off the tree"
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend clock_pins $iterm }
+  }
+  if {![llength $clock_pins]} {
+    utl::error FLW 872 "cts: [$inst getName] has no clock pin"
+  }
+  set root [[lindex $clock_pins 0] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $clock_pins {
+    if {[$iterm getNet] ne $root || $root eq "NULL"} {
+      utl::error FLW 873 "cts: [$inst getName] clock pins are not on one clock net"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      utl::error FLW 874 "cts: [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set pin_x [expr {$sum_x / [llength $clock_pins]}]
+  set pin_y [expr {$sum_y / [llength $clock_pins]}]
+  set name "clkmem_$memory_buffers"
+  set buffer [odb::dbInst_create $block $memory_buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  # West of the pins, which stand on the memory's west edge; the tree's
+  # legalization moves it onto a free site.
+  set macro_box [$inst getBBox]
+  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 2500}]
+  $buffer setLocation [expr {max(0, $x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
+}
+utl::info FLW 871 "cts: $memory_buffers memory clock buffers beside their pins"
