@@ -580,12 +580,16 @@ west-head and east-end registers. The request and grant paths run from a tile
 register to a spine register and back within one cycle, so the tree balances
 the tiles' insertion delay, taken from the tile abstract, against the spine
 registers. The tile's own tree, built in the tile's run R12, has an insertion
-delay of 217 to 254 ps at the slow corner. The memories' clock pins are kept
-off the tree builder's macro tree and joined to the nearest register leaf
-once the tree is built. The builder also puts the clock gates on its macro
-tree, so the gated registers arrive later than the free ones (355 ps at the
-channel request registers in the top's run R17), and that balance is still
-open. ``ring_clk`` drives only a few
+delay of 217 to 254 ps at the slow corner. Each memory has a clock buffer of its own
+beside its clock pins, placed ahead of the tree builder, which then balances
+the buffer's input like a clock gate's and clocks the memory one buffer after
+its registers. The builder puts the clock gates and these buffers on its
+macro tree with the tiles, clustered four at most within 40 um, and balances
+each gate's input with the registers, so gated registers come one gate and
+its subtree (about 100 ps) after that point; in the top's run R19 the
+registers behind the 107 clock gates arrive between 581 and 712 ps at the
+slow corner, against a mean of 633 ps over all registers, with placement
+parasitics. ``ring_clk`` drives only a few
 hundred flops per tile and is slow, so its tree is small and is not balanced
 against ``clk``.
 
@@ -636,8 +640,13 @@ The positions are those of the tile's run R6. The tile grid has M1 and M2
 rails, VDD and VSS straps on M5 every 2.7 um and on M6 every 10.8 um, and its
 supply pins on M6.
 
-At the top the tiles stand in two rows of four, 9.99 um apart, with an
-80.19 um spine band between the rows. The north row is placed R0, so its pin
+At the top the tiles stand in two rows of four, 9.96 um apart, with an
+80.19 um spine band between the rows. Each tile's origin lies on the top's
+M4 and M5 track grid (0.048 um pitch), so that all its pins stand on top
+tracks: off that grid the router found no access point for one pin of each
+tile. The north row's origin is on the grid and the south row's 0.012 um
+past it, since the R180 copies mirror their pins about the 54.54 um
+height. The north row is placed R0, so its pin
 edge faces south onto the spine. The south row is placed R180, so its pins
 face north and its ring pins swap ends. The top routes signals on M1 to M7.
 Over a tile it has only M7, which is vertical, so every horizontal top wire
@@ -758,7 +767,8 @@ height         two tile rows, the spine band (80.19 um, 297 rows) and a        1
                1.08 um inset at each edge
 west head      3.24 um of edge space, two index buffers (33.25 um each)         95.80
                facing each other across a 16.04 um channel, one tile gap
-tile rows      four tiles and three 9.99 um gaps                               466.29
+tile rows      four tiles and three 9.99 um gaps (9.96 um as placed on         466.29
+               the track grid)
 east end       one tile gap, eight tracking memories (6.08 um each) with        98.60
                4.32 um gaps, 8.64 um for the channel registers, the inset
 =============  ==============================================================  ========

@@ -17,7 +17,7 @@ set dbu [$tech getDbUnitsPerMicron]
 # global route
 if {!$reuse} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M7 0.15
   # Five rip-up rounds are enough to tell a congested spine from a clean one,
   # and each round takes about a minute here.
   set rounds [expr {[info exists ::env(TOP_GRT_ROUNDS)] ? $::env(TOP_GRT_ROUNDS) : 5}]

@@ -105,5 +105,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
+# global route
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl

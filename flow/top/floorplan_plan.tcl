@@ -75,12 +75,30 @@ set ::plan(die_height) [snap [expr {2 * $::plan(core_inset) + 2 * $::plan(tile_h
 set ::plan(spine_bottom) [expr {$::plan(core_inset) + $::plan(tile_height)}]
 set ::plan(spine_top) [expr {$::plan(die_height) - $::plan(core_inset) - $::plan(tile_height)}]
 
-# Tile column origins, west to east
-set ::plan(tile_x) {}
-for {set column 0} {$column < 4} {incr column} {
-  lappend ::plan(tile_x) [expr {$::plan(head_width) + $column * ($::plan(tile_width) + $::plan(tile_gap))}]
+# Tile origins on the M4 and M5 track grids (0.048 um pitch, offset 0.012),
+# so that every tile pin stands on a top-level track. Off the grid, the
+# router's pin access found no access point for one pin of each tile
+# (DRT-0073). Columns step by the largest track multiple that keeps the
+# channels within 10 um, from the head edge rounded up onto the grid. The
+# north row (R0) needs its origin on the grid, the south row (R180), whose
+# pins are mirrored about a height of 54.54 um, an origin 0.012 past it.
+proc snap_up {value grid offset} {
+  return [expr {$offset + ceil(($value - $offset) / $grid - 1e-6) * $grid}]
 }
-set ::plan(row_east) [expr {$::plan(head_width) + $::plan(row_width)}]
+proc snap_down {value grid offset} {
+  return [expr {$offset + floor(($value - $offset) / $grid + 1e-6) * $grid}]
+}
+set ::plan(track) 0.048
+set ::plan(tile_pitch) [snap_down [expr {$::plan(tile_width) + 10.0}] $::plan(track) 0.0]
+set ::plan(tile_x) {}
+set first_x [snap_up $::plan(head_width) $::plan(track) 0.0]
+for {set column 0} {$column < 4} {incr column} {
+  lappend ::plan(tile_x) [expr {$first_x + $column * $::plan(tile_pitch)}]
+}
+set ::plan(tile_gap) [expr {$::plan(tile_pitch) - $::plan(tile_width)}]
+set ::plan(row_east) [expr {[lindex $::plan(tile_x) 3] + $::plan(tile_width)}]
+set ::plan(north_tile_y) [snap_down $::plan(spine_top) $::plan(track) 0.0]
+set ::plan(south_tile_y) [snap_up $::plan(core_inset) $::plan(track) 0.012]
 
 # Bumps: a 50 um array centred on the die, VDD where column plus row is even
 set ::plan(bump_pitch) 50.0

@@ -26,8 +26,8 @@ proc put_macro {name x y orientation} {
 
 # Tiles: 0 to 3 west to east in the north row facing south, 4 to 7 east to
 # west in the south row facing north, so the ring runs around the spine.
-set north_y [expr {$::plan(spine_top)}]
-set south_y [expr {$::plan(core_inset)}]
+set north_y $::plan(north_tile_y)
+set south_y $::plan(south_tile_y)
 set placed_tiles {}
 foreach name [instances_of vlsu_tile 8] {
   set index [tile_index $name]
