@@ -107,6 +107,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # global route
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_merge.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_setup.tcl
