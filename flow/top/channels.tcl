@@ -31,6 +31,25 @@ foreach west $west_members {
   }
 }
 
+# The tracking memories stand 4.32 um apart with their pins on their west
+# edges, so each gap between two of them is the only way out for the pins
+# of the memory east of it. Cells placed there take the tracks those pins
+# need, so the gaps get no rows either.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} { lappend memories $inst }
+}
+foreach west $memories {
+  set west_box [$west getBBox]
+  foreach east $memories {
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {$gap <= 0 || $gap > 5.0 * $dbu} continue
+    if {[$east_box yMin] != [$west_box yMin]} continue
+    lappend channels [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  }
+}
+
 # Within a channel's width and reaching into its height
 proc inside_channel {box channels} {
   foreach channel $channels {
