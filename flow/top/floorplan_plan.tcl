@@ -54,8 +54,14 @@ set ::plan(tile_gap) [expr {floor(10.0 / $::plan(site)) * $::plan(site)}]
 set ::plan(spine_height) [snap 80.0 $::plan(row)]
 set ::plan(index_edge) 2.16
 set ::plan(index_channel) [snap 16.0 $::plan(site)]
-set ::plan(track_gap) [snap 4.3 $::plan(site)]
-set ::plan(east_margin) [snap 8.6 $::plan(site)]
+# The tracking memories stand one M7 strap pair apart (10.8 um), so that each
+# pin edge keeps the same 2.24 um from the nearest M7 strap. At 10.4 um the
+# edges walked across the strap pattern, and the memory whose pin edge came
+# 0.22 um east of a strap, under its M6 via pads, could not be routed
+# (DRT-0255 in runs R19 and R20). The east margin gives back what the wider
+# gaps take, so the die keeps its width.
+set ::plan(track_gap) 4.72
+set ::plan(east_margin) [snap 5.8 $::plan(site)]
 
 # West head: an index buffer pair facing each other across a logic channel
 set ::plan(head_width) [snap [expr {$::plan(core_inset) + $::plan(index_edge) \

@@ -24,6 +24,47 @@ proc put_macro {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# A memory's pins on the M4 and M5 track grids (0.048 um pitch, offset
+# 0.012): the memory moves by less than a track, in the directions given
+# (1 up or east, -1 down or west), until its first M4 signal pin's centre
+# lies on an M4 track in y and an M5 track in x. The memories' origins from
+# the plan leave their pins off the tracks, as the tiles' did.
+proc align_pins {name x_direction y_direction} {
+  set inst [[ord::get_db_block] findInst $name]
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} { set pin $iterm }
+      }
+    }
+    if {$pin ne ""} break
+  }
+  if {$pin eq ""} {
+    utl::error FLW 825 "floorplan: $name has no M4 signal pin to align"
+  }
+  set box [$pin getBBox]
+  set pitch 48
+  set offset 12
+  lassign [$inst getLocation] x y
+  set moves {}
+  foreach {centre direction} [list [expr {([$box xMin] + [$box xMax]) / 2}] $x_direction \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $y_direction] {
+    set residual [expr {(($centre - $offset) % $pitch + $pitch) % $pitch}]
+    if {$residual == 0} {
+      lappend moves 0
+    } elseif {$direction > 0} {
+      lappend moves [expr {$pitch - $residual}]
+    } else {
+      lappend moves [expr {-$residual}]
+    }
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + [lindex $moves 0]}] [expr {$y + [lindex $moves 1]}]
+  $inst setPlacementStatus FIRM
+}
+
 # Tiles: 0 to 3 west to east in the north row facing south, 4 to 7 east to
 # west in the south row facing north, so the ring runs around the spine.
 set north_y $::plan(north_tile_y)
@@ -54,6 +95,10 @@ put_macro $memory0 $west_x $top_y MY
 put_macro $memory1 $east_x $top_y R0
 put_macro $memory2 $west_x $bottom_y R180
 put_macro $memory3 $east_x $bottom_y MX
+align_pins $memory0 1 -1
+align_pins $memory1 1 -1
+align_pins $memory2 1 1
+align_pins $memory3 1 1
 
 # Tracking memories: channels 0 to 7 along the spine's north edge and 8 to
 # 15 along its south edge, east of the tile rows, pin edges toward the spine.
@@ -64,8 +109,10 @@ foreach name [instances_of fakeregfile_32x46 16] {
   set x [expr {$track_x0 + ($channel % 8) * $track_pitch}]
   if {$channel < 8} {
     put_macro $name $x $::plan(spine_top) R0
+    align_pins $name 1 -1
   } else {
     put_macro $name $x [expr {$::plan(spine_bottom) - $::plan(track_height)}] MX
+    align_pins $name 1 -1
   }
   incr channel
 }
