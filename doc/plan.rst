@@ -660,7 +660,11 @@ runs in the spine.
   the crossbar and the mid-spine register stage.
 - The east end holds the channel ports and the sixteen tracking memories in
   two rows of eight just outside the band's north and south edges, pins west,
-  east of the tile rows.
+  east of the tile rows. The memories stand 10.8 um apart, one pair of the
+  grid's M7 straps, so that each pin edge keeps 2.24 um from the nearest M7
+  strap, and the 4.72 um gaps between them carry no rows: each gap is the
+  only way out for the pins of the memory east of it. Every memory sits on
+  the M4 and M5 track grid, as the tiles do.
 
 The west edge carries the vector issue, ring, reset and test pins on M4,
 three tracks apart, and the completion pins on M6. The east edge carries the
@@ -770,7 +774,7 @@ west head      3.24 um of edge space, two index buffers (33.25 um each)         
 tile rows      four tiles and three 9.99 um gaps (9.96 um as placed on         466.29
                the track grid)
 east end       one tile gap, eight tracking memories (6.08 um each) with        98.60
-               4.32 um gaps, 8.64 um for the channel registers, the inset
+               4.72 um gaps, 5.83 um for the channel registers, the inset
 =============  ==============================================================  ========
 
 Each index buffer pair takes one corner of the head, and the front end sits in

@@ -432,6 +432,46 @@ measure that figure.
      -
      -
      - 51,153 counted cells
+   * - top
+     - R18
+     - R17's placement legalized without regions, memory clock buffers, clock tree; flow's global route stopped in pin access (DRT-0073)
+     - -1.9
+     - -4.0
+     - -50.5
+     - 0 (own script, adjustment 0.15)
+     -
+     -
+     - 51,153 counted cells
+   * - top
+     - R19
+     - from synthesis, tiles on the track grid; global route; detailed route stopped (DRT-0255), also after the tie merge (R19b)
+     - -11.8 (global route; R19b -50.8)
+     - -22.8 (R19b -588)
+     - -44.2 (R19b -41.7)
+     - 0
+     -
+     -
+     - 51,153 counted cells
+   * - top
+     - R20
+     - from the floorplan, no rows in the memory gaps; detailed route stopped (DRT-0255)
+     - -7.6 (global route)
+     - -16.6
+     - -30.2
+     - 0
+     -
+     -
+     - 51,153 counted cells
+   * - top
+     - R21
+     - from the floorplan, memories on the track grid and 10.8 um apart; detailed route past its first pass (56,777 violations), not finished in the session
+     - -33.5 (global route; -0.6 after the tree)
+     - -301.6
+     - -57.7
+     - 0
+     -
+     -
+     - 51,153 counted cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -460,3 +500,4 @@ Records:
 - `Top port buffers in their regions (R12b, R12c) <top_r12c_port_buffers.rst>`_
 - `Top RTL cuts, east-end region, pin plan lost at placement (R13 to R16) <top_r13_r16_east_end.rst>`_
 - `Top first clock tree and global route settings (R17) <top_r17_clock_tree.rst>`_
+- `Top legalization, memory clock buffers, track grid, first detailed routes (R18 to R21) <top_r18_r21_route.rst>`_

@@ -60,6 +60,11 @@ foreach clock [all_clocks] {
   set all {}
   set ports {}
   foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
+    # Macros (hardened blocks, memories) are clocked by design apart from the
+    # registers, so only the level's own registers count, as in sign-off.
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {

@@ -17,8 +17,9 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
-placed and has its first clock tree, but it is not routed, so it has no
-sign-off run; its misses are listed in `signoff/pending`.
+placed, has its clock tree and a global route without overflow (run R21);
+its detailed route and sign-off are listed below as they stand, and its
+misses are in `signoff/pending`.
 
 ## Targets against results
 
@@ -27,22 +28,24 @@ changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
 run, repeated on a rebuild from commit `f456a97` with the same figures as the
 recorded run of commit `b28d016` (`runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`). The top's figures come from its flow
-runs R13 to R17 (`runs/`), on the RTL the last column names, and are
-estimates, since they rest on the tile's abstract and typical-only SRAM views.
+run R21 (commit `49287cb`, RTL `a5bea1e`; record `runs/top_r18_r21_route.rst`)
+unless the last column names another, and are the flow's own estimates at
+global route, since the top has no sign-off run and they rest on the tile's
+abstract and typical-only SRAM views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -168.7 ps after the clock tree and repair | tile sign-off; top R17 |
-| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -128.1 ps after the clock tree and repair | tile sign-off; top R17 |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -33.5 ps, TNS -301.6 ps, after the global-route repair (-0.6 ps after the tree) | tile sign-off; top R21 |
+| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -57.7 ps after the global-route repair, on port 15's response-tag inputs | tile sign-off; top R21 |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | not run | tile sign-off |
 | static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.169% VDD, 0.183% VSS (`scripts/ir_map.py`); 0.147% at the workload's 3.64 mW | not run on a routed top | tile sign-off and `make ir-map-tile` |
 | SLVT share | at most 28% of cells | 9.2% | 11.1% (placed, R6) | `scripts/vt_share.py` |
 | tile outline | 2:1 at 58% | 2:1, 55.4% routed | | `scripts/check_floorplan.py` |
-| channels between tiles | at most 10 um | | 9.99 um | top R11 |
+| channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R21 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; channel outputs miss by 188 ps after the tree | top R17 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; met after the tree, but the east-end port registers are clocked up to 159.5 ps after the mean at SS (`scripts/clock_report.tcl`, limit 30 ps), which makes the hold miss above | top R21 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 51,153 logic cells at synthesis | tile sign-off; top `signoff --only size` on `a5bea1e` |
-| routed with no DRC beyond a stock block, LVS clean | | passed | not routed | tile sign-off |
+| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route not finished (see below) | tile sign-off; top R21 |
 
 ## What is closed and what is open
 
@@ -55,29 +58,32 @@ check, the tile from RTL to GDS with SIGNOFF PASS, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's timing. After the first clock tree and its repair (run R17) the
-  worst setup paths are the channel request outputs, whose registers sit
-  behind clock gates that the tree builder leaves 355 ps behind the free
-  registers, and the path from the winner registers through the crossbar to
-  the tracking memories' write data (-160 ps). Hold stops at -128 ps on
-  shift paths into the port registers. Placed timing before repair is
-  -337.6 ps, so the placement criterion (within 5% of the period) is not met
-  at the top either.
-- The top's global route. With the flow's layer adjustment (0.25) the router
-  stops in its rip-up rounds on a saturated usage counter at a tile edge
-  (GRT-0228); with 0.10 it finishes ten rounds at an overflow of 6,400, most
-  of it along the tile edges that face the spine.
-- The top's routing, GDS, sign-off, flat timing across the hierarchy, IR maps
-  at 1.25 times and scan flush on the final netlists. The scripts for the
-  last three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with
-  `--block`, and `scripts/flat_timing.py`). The scan flush passes on all
-  eight top chains of run R17's netlist after the clock tree, with the
-  tile's routed netlist (4,700 to 6,291 flops a core chain, 17 minutes at
-  six runs at once); flat timing and IR maps pass on the tile alone.
+- The top's detailed route. Run R21 (tiles and memories on the track grid,
+  no rows in the memory gaps, one tie cell of each kind per memory) is the
+  first whose detailed route passed its first pass, which ended with 56,777
+  violations after 21 minutes at 12 threads; the state at the end of the
+  session is in the run record. R19 and R20 stopped in that pass
+  (DRT-0255) at the one tracking memory in each row whose pin edge stood
+  0.22 um from an M7 strap, with its pins off the M4 tracks.
+- The top's timing. After the tree and its repair R21 is at -0.6 ps setup and
+  -59.2 ps hold; after the global-route repair at -33.5 ps setup (TNS
+  -301.6 ps, 15 endpoints) and -57.7 ps hold. The hold miss and the port
+  skew come from the east-end port registers, which are clocked up to
+  159.5 ps after the mean at SS: their leaves hang on long wires that the
+  repair after the tree buffered (three buffers ahead of one leaf of port
+  15), outside the tree builder's balance. A tree with buffers every 60 um
+  (`-distance_between_buffers`) was being tried at the end of the session.
+- The top's GDS, sign-off, flat timing across the hierarchy, IR maps at
+  1.25 times and scan flush on the final netlists. The scripts for the last
+  three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with `--block`,
+  and `scripts/flat_timing.py`). The scan flush passes on all eight top
+  chains of run R17's netlist after the clock tree; flat timing and IR maps
+  pass on the tile alone.
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
-  had moved, not the pin plan (found in R16, record
-  `runs/top_r13_r16_east_end.rst`), so their congestion and timing figures
-  are not those of the plan.
+  had moved, not the pin plan (found in R16), and R1 to R17 were legalized
+  with the placement regions, which moved the east end's cells into the
+  region's corners (found in R18); their congestion and timing figures are
+  not those of the plan.
 
 - Three mutants survive the top's bench: the tile's `idx_valid[1]` term of
   `index_push`, which no legal input reaches; one bank bit of a tile's busy
@@ -85,7 +91,11 @@ Open, each with its figure in `signoff/pending`:
   the reset synchronizer's `scan_mode` branch, which the bench never drives
   because scan mode is only exercised by the scan shift script.
 
-Pictures: `doc/images/vlsu_congestion_r13.png` (global-route usage of R13).
+![Top of run R21 after global route: tiles (blue), memories (green), standard cells](doc/images/vlsu_r21_grt.png)
+
+The picture is run R21's global-route database, drawn by
+`scripts/top_picture.tcl` (supply wires hidden). Also
+`doc/images/vlsu_congestion_r13.png` (global-route usage of R13).
 
 ## Building and testing
 
