@@ -136,3 +136,22 @@ every tracking memory's pin edge stands 2.24 um from the nearest M7 strap::
    R21 cts: after repair     worst slack max   -0.6   tns max    -0.8   worst slack min  -59.2
    R21 global route          Total overflow 0
    R21 after its repair      setup -33.5 ps, TNS -301.6 ps (15 endpoints), hold -57.7 ps (port 15 response tags)
+
+Port-register clocks after the global route of R21 (``scripts/clock_report.tcl``,
+with the database's placement estimate, the tiles' and memories' pins left
+out)::
+
+   clock_report: slow clk: 9123 registers, insertion 521.0 to 752.6 ps, mean 593.0, skew 231.7 ps
+   clock_report: slow clk: 1408 port registers, insertion 521.0 to 752.5 ps, skew 231.6 ps, farthest 159.5 ps from the mean (u_channels/g_port[15].u_port/response_tag[4]$_DFF_P_/CLK), limit 30
+   clock_report: fast clk: 1408 port registers, insertion 313.7 to 484.6 ps, skew 170.9 ps, farthest 124.7 ps from the mean (u_channels/g_port[15].u_port/response_tag[4]$_DFF_P_/CLK), limit 30
+
+The clock path to that register runs down the register tree and then, after
+its level-5 buffer, through three buffers that the repair after the tree put
+on a long wire (``max_length33195``, ``wire33194``, ``wire33193``, 190 ps at
+SS with the leaf) before its leaf. The same registers are the ones whose
+input hold the repairs cannot mend (-57.7 ps). A tree built with buffers
+every 60 um (``-distance_between_buffers 60``, variant c4 from R21's
+placement, not kept) brought the farthest port register only to 148.3 ps
+from the mean at SS and 114.3 ps at FF, with setup -10.6 ps and hold
+-80.0 ps after its repair, so it is no cure; the east end needs a trunk of
+its own or skewed leaves.

@@ -12,26 +12,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channels between each west instance and each east one whose facing edges
+# stand at most max_gap um apart and overlap in height
+proc channels_between {wests easts max_gap} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach west $wests {
+    set west_box [$west getBBox]
+    foreach east $easts {
+      set east_box [$east getBBox]
+      set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+      if {$gap <= 0 || $gap > $max_gap * $dbu} continue
+      set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+      set top [expr {min([$west_box yMax], [$east_box yMax])}]
+      if {$top <= $bottom} continue
+      lappend found [list [$west_box xMax] $bottom [$east_box xMin] $top]
+    }
+  }
+  return $found
+}
+
 # A tile or index buffer and the next tile east of it in the same row leave a
 # channel at most 10 um wide that only the ring crosses. Cells placed there
 # would be cut off from the spine. A placement blockage is not enough, since
 # the end caps in those rows then fail the placement check, so the row
 # segments go with their end caps and taps.
-set channels {}
-foreach west $west_members {
-  set west_box [$west getBBox]
-  foreach east $tiles {
-    set east_box [$east getBBox]
-    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
-    if {$gap <= 0 || $gap > 10.5 * $dbu} continue
-    set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
-    set top [expr {min([$west_box yMax], [$east_box yMax])}]
-    if {$top <= $bottom} continue
-    lappend channels [list [$west_box xMax] $bottom [$east_box xMin] $top]
-  }
-}
+set channels [channels_between $west_members $tiles 10.5]
 
-# The tracking memories stand 4.32 um apart with their pins on their west
+# The tracking memories stand 4.72 um apart with their pins on their west
 # edges, so each gap between two of them is the only way out for the pins
 # of the memory east of it. Cells placed there take the tracks those pins
 # need, so the gaps get no rows either.
@@ -39,16 +47,7 @@ set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} { lappend memories $inst }
 }
-foreach west $memories {
-  set west_box [$west getBBox]
-  foreach east $memories {
-    set east_box [$east getBBox]
-    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
-    if {$gap <= 0 || $gap > 5.0 * $dbu} continue
-    if {[$east_box yMin] != [$west_box yMin]} continue
-    lappend channels [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-  }
-}
+lappend channels {*}[channels_between $memories $memories 5.0]
 
 # Within a channel's width and reaching into its height
 proc inside_channel {box channels} {

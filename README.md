@@ -72,7 +72,8 @@ Open, each with its figure in `signoff/pending`:
   159.5 ps after the mean at SS: their leaves hang on long wires that the
   repair after the tree buffered (three buffers ahead of one leaf of port
   15), outside the tree builder's balance. A tree with buffers every 60 um
-  (`-distance_between_buffers`) was being tried at the end of the session.
+  (`-distance_between_buffers`) left the farthest at 148.3 ps, so the east
+  end needs a clock trunk of its own or skewed leaves.
 - The top's GDS, sign-off, flat timing across the hierarchy, IR maps at
   1.25 times and scan flush on the final netlists. The scripts for the last
   three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with `--block`,
