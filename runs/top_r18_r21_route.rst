@@ -155,3 +155,17 @@ placement, not kept) brought the farthest port register only to 148.3 ps
 from the mean at SS and 114.3 ps at FF, with setup -10.6 ps and hold
 -80.0 ps after its repair, so it is no cure; the east end needs a trunk of
 its own or skewed leaves.
+
+Detailed route of R21 (12 threads), violations at the end of each pass::
+
+   pass 0   56,777   21 min 07 s
+   pass 1   18,471   about 19 min
+   pass 2   15,833   19 min 20 s (peak memory 30.8 GB)
+
+Pass 2's violations were mostly end-of-line keep-out and spacing on M2 to M4
+(M2 eolKeepOut 3,804, M4 2,521, M3 1,388; shorts M2 1,148, M3 674, M4 488).
+At some 2,600 fewer a pass the route was not converging within the session,
+and the run was stopped in pass 3 before the session ended, so R21 has no
+routed database. Where the violations lie was not mapped; that and the
+route's settings (the flow's default passes, no layer adjustment for
+detailed routing) are the next things to read.

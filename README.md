@@ -45,7 +45,7 @@ abstract and typical-only SRAM views.
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
 | port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; met after the tree, but the east-end port registers are clocked up to 159.5 ps after the mean at SS (`scripts/clock_report.tcl`, limit 30 ps), which makes the hold miss above | top R21 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 51,153 logic cells at synthesis | tile sign-off; top `signoff --only size` on `a5bea1e` |
-| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route not finished (see below) | tile sign-off; top R21 |
+| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route stopped at 15,833 violations after three passes | tile sign-off; top R21 |
 
 ## What is closed and what is open
 
@@ -60,9 +60,11 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's detailed route. Run R21 (tiles and memories on the track grid,
   no rows in the memory gaps, one tie cell of each kind per memory) is the
-  first whose detailed route passed its first pass, which ended with 56,777
-  violations after 21 minutes at 12 threads; the state at the end of the
-  session is in the run record. R19 and R20 stopped in that pass
+  first whose detailed route passed its first pass: 56,777 violations after
+  21 minutes at 12 threads, then 18,471 and 15,833 after the next two passes
+  (about 20 minutes each), mostly end-of-line and spacing on M2 to M4. It was
+  not converging within the session and was stopped in its fourth pass, so
+  the top has no routed database. R19 and R20 stopped in that pass
   (DRT-0255) at the one tracking memory in each row whose pin edge stood
   0.22 um from an M7 strap, with its pins off the M4 tracks.
 - The top's timing. After the tree and its repair R21 is at -0.6 ps setup and
@@ -114,7 +116,10 @@ It runs `signoff run --only lock,design,bench` on both levels with coverage
 and mutants at the top, the tile through global and detailed placement with its constraint,
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
-(`tests/reset_x_check.sh`). It takes about 25 minutes.
+(`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
+clean clone of commit `25ab37f` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 24 minutes at 8 threads beside another run); the commits after it
+change only the top's channel script, which CI does not run, and documents.
 
 Other targets:
 
