@@ -164,8 +164,8 @@ Detailed route of R21 (12 threads), violations at the end of each pass::
 
 Pass 2's violations were mostly end-of-line keep-out and spacing on M2 to M4
 (M2 eolKeepOut 3,804, M4 2,521, M3 1,388; shorts M2 1,148, M3 674, M4 488).
-At some 2,600 fewer a pass the route was not converging within the session,
-and the run was stopped in pass 3 before the session ended, so R21 has no
+At some 2,600 fewer a pass the route was not converging, and the run was
+stopped in pass 3, so R21 has no
 routed database. Where the violations lie was not mapped; that and the
 route's settings (the flow's default passes, no layer adjustment for
 detailed routing) are the next things to read.

@@ -63,8 +63,8 @@ Open, each with its figure in `signoff/pending`:
   first whose detailed route passed its first pass: 56,777 violations after
   21 minutes at 12 threads, then 18,471 and 15,833 after the next two passes
   (about 20 minutes each), mostly end-of-line and spacing on M2 to M4. It was
-  not converging within the session and was stopped in its fourth pass, so
-  the top has no routed database. R19 and R20 stopped in that pass
+  not converging at that rate and was stopped in its fourth pass, so the
+  top has no routed database. R19 and R20 stopped in the first pass
   (DRT-0255) at the one tracking memory in each row whose pin edge stood
   0.22 um from an M7 strap, with its pins off the M4 tracks.
 - The top's timing. After the tree and its repair R21 is at -0.6 ps setup and
