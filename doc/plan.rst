@@ -580,18 +580,32 @@ west-head and east-end registers. The request and grant paths run from a tile
 register to a spine register and back within one cycle, so the tree balances
 the tiles' insertion delay, taken from the tile abstract, against the spine
 registers. The tile's own tree, built in the tile's run R12, has an insertion
-delay of 217 to 254 ps at the slow corner. Each memory has a clock buffer of its own
-beside its clock pins, placed ahead of the tree builder, which then balances
-the buffer's input like a clock gate's and clocks the memory one buffer after
-its registers. The builder puts the clock gates and these buffers on its
-macro tree with the tiles, clustered four at most within 40 um, and balances
-each gate's input with the registers, so gated registers come one gate and
-its subtree (about 100 ps) after that point; in the top's run R19 the
-registers behind the 107 clock gates arrive between 581 and 712 ps at the
-slow corner, against a mean of 633 ps over all registers, with placement
-parasitics. ``ring_clk`` drives only a few
-hundred flops per tile and is slow, so its tree is small and is not balanced
-against ``clk``.
+delay of 217 to 254 ps at the slow corner.
+
+The die is a strip 660 um long with the clock pin at the middle of its south
+edge, so the top's own sinks are split by quarters of the die's length. Four
+clock taps stand in the middle of the spine, one at the centre of each
+quarter, and every sink of ``clk`` other than the tiles (registers, clock
+gates and memory clock buffers) is moved onto the tap of its quarter before
+the tree is built. The builder then makes one tree for each tap within its
+quarter, and a tree from the clock pin to the four taps and the eight tiles,
+in which it balances the taps' subtrees against each other and against the
+tiles' insertion delay. Without the taps the builder split the registers into
+halves of equal count rather than equal area, hung east-end leaves on branches
+near the die's middle and buffered those wires after balancing, so that the
+east end's port registers came up to 159 ps after the mean (the top's run
+R21). With the taps, in run R22, the port registers lie within 51.7 ps of the
+mean of all registers at the slow corner with placement parasitics after the
+tree, against a limit of 5% of the period (55.6 ps).
+
+Each memory has a clock buffer of its own beside its clock pins, placed ahead
+of the tree builder, which then balances the buffer's input like a clock
+gate's and clocks the memory one buffer after its registers. The builder puts
+the clock gates and these buffers on the macro tree of their tap, clustered
+four at most within 40 um, and balances each gate's input with the registers,
+so gated registers come one gate and its subtree after that point.
+``ring_clk`` drives only a few hundred flops per tile and is slow, so its tree
+is small and is not balanced against ``clk``.
 
 Apart from the resets, only the request and the acknowledge cross between the
 clocks, each through a ``vlsu_sync``. The copy of the ring into the active

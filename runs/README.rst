@@ -472,6 +472,16 @@ measure that figure.
      -
      -
      - 51,153 counted cells
+   * - top
+     - R22
+     - R21's placement, clock taps by quarter; global route
+     - +0.8 (global route; +0.7 after the tree)
+     - 0
+     - +9.9
+     - 0
+     -
+     -
+     - 51,153 counted cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -501,3 +511,4 @@ Records:
 - `Top RTL cuts, east-end region, pin plan lost at placement (R13 to R16) <top_r13_r16_east_end.rst>`_
 - `Top first clock tree and global route settings (R17) <top_r17_clock_tree.rst>`_
 - `Top legalization, memory clock buffers, track grid, first detailed routes (R18 to R21) <top_r18_r21_route.rst>`_
+- `Top clock taps by quarter of the die (R22) <top_r22_clock_taps.rst>`_

@@ -53,10 +53,11 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
     if {$inst ne "NULL"} { dict set port_pins [get_full_name $inst] 1 }
   }
 }
-set limit [expr {[info exists ::env(CLOCK_LIMIT_PS)] ? $::env(CLOCK_LIMIT_PS) : 30.0}]
 set faults 0
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
+  # Port registers within 5% of the clock's period of the mean, as at sign-off
+  set limit [expr {[info exists ::env(CLOCK_LIMIT_PS)] ? $::env(CLOCK_LIMIT_PS) : 0.05 * [get_property $clock period]}]
   set all {}
   set ports {}
   foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
@@ -89,7 +90,7 @@ foreach clock [all_clocks] {
   puts [format "clock_report: %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
     $corner $name [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean \
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-  puts [format "clock_report: %s %s: %d port registers, insertion %.1f to %.1f ps, skew %.1f ps, farthest %.1f ps from the mean (%s), limit %.0f" \
+  puts [format "clock_report: %s %s: %d port registers, insertion %.1f to %.1f ps, skew %.1f ps, farthest %.1f ps from the mean (%s), limit %.1f" \
     $corner $name [llength $ports] $low $high [expr {$high - $low}] {*}$worst $limit]
   if {[lindex $worst 0] > $limit} {
     puts "clock_report: FAIL $name: [lindex $worst 1] is [format %.1f [lindex $worst 0]] ps from the mean"

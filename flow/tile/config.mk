@@ -73,4 +73,4 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 # Final report
 # Paths that detailed routing left short of setup get faster flavours on
 # the routed database before the final views are written.
-export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_vt_swap.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_vt_swap.tcl

@@ -82,7 +82,7 @@ tile-route: tile-cts
 # report reads parasitics extracted in a session of their own.
 tile-final: tile-route
 	$(TILE_ORFS_LATE) $(TILE_RESULTS)/6_1_fill.odb
-	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/tile/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
+	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TILE_ORFS_LATE) finish
 
 # Timing views and LEF of the tile, each corner in a session of its own and

@@ -65,3 +65,42 @@ foreach inst [$block getInsts] {
   incr memory_buffers
 }
 utl::info FLW 871 "cts: $memory_buffers memory clock buffers beside their pins"
+
+# Clock taps, one for each quarter of the die along the spine
+# Left to itself, the builder split clk's 3,212 register sinks into halves
+# of equal count, not of equal area, and hung leaves at the east end on
+# branches near the die's middle: the wires of up to 330 um were buffered
+# after balancing and the east-end port registers came 159 ps after the
+# mean. Every sink but the tiles now moves onto the tap of its quarter, so
+# each tap's tree spans one quarter and the builder balances the four taps
+# and the tiles from the clock pin.
+set clock_net [$block findNet clk]
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set die [$block getDieArea]
+set tap_count 4
+set quarter [expr {double([$die dx]) / $tap_count}]
+set spine_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set tap_nets {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+  set buffer [odb::dbInst_create $block $tap_master "clktap_$tap"]
+  set net [odb::dbNet_create $block "clktap_${tap}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {[$die xMin] + round(($tap + 0.5) * $quarter)}] $spine_middle
+  $buffer setPlacementStatus PLACED
+  lappend tap_nets $net
+}
+set tap_sinks 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match clktap_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set tap [expr {min($tap_count - 1, int(($x - [$die xMin]) / $quarter))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $tap]
+  incr tap_sinks
+}
+utl::info FLW 875 "cts: $tap_sinks clock sinks on $tap_count taps"

@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-final
+.PHONY: top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -95,9 +95,26 @@ top-route: top-cts
 	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TOP_WORK)/logs/asap7/vlsu/$(FLOW_VARIANT)/5_1_grt.log
 	$(TOP_ORFS_TREE) route
 
-# Final database, parasitics and GDS merged with the tile's
-top-final: top-route
+# Detailed route and fill again from the saved global-route database, for a
+# run whose earlier stages are unchanged
+top-droute:
+	$(TOP_ORFS_TREE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, parasitics and GDS merged with the tile's. The threshold
+# swap ahead of the final report reads parasitics extracted in a session of
+# their own.
+TOP_FINAL_STEPS = \
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics && \
 	$(TOP_ORFS_TREE) finish
+
+top-final: top-route
+	$(TOP_ORFS_TREE) $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_FINAL_STEPS)
+
+# The same from the routed database of top-droute
+top-dfinal:
+	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_FINAL_STEPS)
 
 top: top-final
 

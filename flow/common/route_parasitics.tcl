@@ -1,4 +1,4 @@
-# Parasitics of the routed tile for the threshold swap before the final report
+# Parasitics of a routed level for the threshold swap before the final report
 # Extraction drops the router's patches from the block it reads, so it runs
 # in a session of its own that writes no database.
 source $::env(SCRIPTS_DIR)/util.tcl

@@ -1,6 +1,6 @@
-# Threshold swap on the routed tile, ahead of the final report
+# Threshold swap on a routed level, ahead of the final report
 # Detailed routing lost about 9 ps of setup against the global-route
-# estimate on the busy-to-request paths. A swap to the next faster flavour
+# estimate on the tile's busy-to-request paths. A swap to the next faster flavour
 # keeps footprint, pins and wires, so the routing stays as it is and only
 # the GDS is streamed again.
 
