@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
+source $::env(TOP_FLOW)/memory_clock_skew.tcl
 
 puts "cts: before repair"
 report_worst_slack -max -digits 1
