@@ -600,10 +600,15 @@ tree, against a limit of 5% of the period (55.6 ps).
 
 Each memory has a clock buffer of its own beside its clock pins, placed ahead
 of the tree builder, which then balances the buffer's input like a clock
-gate's and clocks the memory one buffer after its registers. The builder puts
-the clock gates and these buffers on the macro tree of their tap, clustered
-four at most within 40 um, and balances each gate's input with the registers,
-so gated registers come one gate and its subtree after that point.
+gate's. The builder puts the clock gates and these buffers on the macro tree
+of their tap, clustered four at most within 40 um, and balances each gate's
+input with the registers, so gated registers come one gate and its subtree
+after that point. After the tree each memory clock buffer takes its clock
+from the tree node about 80 ps earlier, so the memories are clocked ahead of
+their registers. Every memory input has a 50 ps hold check, and clocked one
+buffer after their registers the index buffers needed over a thousand delay
+cells in their channels (run R22). The read side keeps its hold, because a
+memory's clock to output is 218 ps.
 ``ring_clk`` drives only a few hundred flops per tile and is slow, so its tree
 is small and is not balanced against ``clk``.
 

@@ -474,12 +474,12 @@ measure that figure.
      - 51,153 counted cells
    * - top
      - R22
-     - R21's placement, clock taps by quarter; global route
+     - R21's placement, clock taps by quarter; global route; detailed route at 2,032 violations after eleven passes (2,000 in the index channels), stopped
      - +0.8 (global route; +0.7 after the tree)
      - 0
      - +9.9
      - 0
-     -
+     - 2,032 (router, pass 10)
      -
      - 51,153 counted cells
 
@@ -511,4 +511,4 @@ Records:
 - `Top RTL cuts, east-end region, pin plan lost at placement (R13 to R16) <top_r13_r16_east_end.rst>`_
 - `Top first clock tree and global route settings (R17) <top_r17_clock_tree.rst>`_
 - `Top legalization, memory clock buffers, track grid, first detailed routes (R18 to R21) <top_r18_r21_route.rst>`_
-- `Top clock taps by quarter of the die (R22) <top_r22_clock_taps.rst>`_
+- `Top clock taps by quarter of the die, detailed route hot spots (R22) <top_r22_clock_taps.rst>`_

@@ -91,3 +91,60 @@ R21's detailed route was restarted from its global-route database at the
 start of the session and reproduced its earlier passes exactly (56,777 and
 18,471 violations); it was stopped in its third pass once R22's global route
 had met timing, since R22 replaces it.
+
+Detailed route
+--------------
+
+R22's detailed route (12 threads) ran eleven passes and was stopped in its
+twelfth, to leave the session time for CI, without a routed database::
+
+   pass        0       1       2      3      4      5      6      7      8      9     10
+   R21    56,777  18,471  15,833      (stopped)
+   R22    66,039  22,249  19,220  5,717  4,290  3,748  3,287  2,722  2,555  2,323  2,032
+
+The first pass took 27 minutes, the later ones 8 to 30. After pass 5 the
+router's report (``5_route_drc.rpt-5.rpt``, 3,748 markers) put 3,300 of them
+in the two index-buffer channels of the west head, between each pair of
+``fakeram7_64x256`` (x 36 to 53 um, 2,088 in one 10 um square at x 40, y 30),
+and about 430 over the channel arbiters in the spine's middle (x 420 to 430,
+y 80 to 110). Kinds: end-of-line keep-out 1,681, shorts 1,003, end-of-line
+spacing 381, metal spacing 372, cut spacing 295. After pass 10
+(``5_route_drc.rpt-10.rpt``) 2,000 of the 2,032 markers were in the index
+channels and 32 over the arbiters: the rest of the die had routed.
+
+The cell area in 10 um squares of R22's global-route database reads 97%,
+97%, 93% and 86% in those channels, against 50 to 63% at the densest places
+elsewhere. The channels hold the index entries' flops beside the memories'
+pin edges, and R22's hold repair added 1,085 ``HB`` delay cells there
+(R21: 829), on the entries' paths into the memories' write data, address and
+enables. Every memory input has a 50 ps hold check in its Liberty view, and
+the tree clocks each memory one buffer after its registers.
+
+A trial of reordering the top's scan chains by clock leaf after the tree
+(hold endpoints after the tree 5,270 to 4,679, hold cells 220 to 210) was
+not kept, since the hold cells are not on the shift paths.
+
+Memories clocked ahead (for the next run)
+-----------------------------------------
+
+``flow/top/memory_clock_skew.tcl`` (after the tree, ahead of its repair)
+moves each memory clock buffer's input up the tree to the node about 80 ps
+earlier. The read side keeps its hold, since the memories' clock to output is
+218 ps. On R22's placement (variant m1, clock tree and global route at 3
+threads)::
+
+                                     R22             m1
+   memory clocks at SS               668 to 733 ps   570 to 654 ps
+   hold endpoints after the tree     5,270           4,558
+   delay cells in index channels     1,085           360
+   after global-route repair         +0.8 / +9.9     +0.1 / +9.6 ps (setup / hold)
+   overflow                          0               0
+   densest 10 um squares             97, 97, 93, 86% 96, 86, 84, 77%
+
+Two squares of the channels stay above 85%, so the next run also needs more
+room there (a wider index channel, or the entries' flops let out into the
+west head's spine part). m1 was not routed.
+
+R22's global-route database is drawn in ``doc/images/vlsu_r22_grt.png``
+(``scripts/top_picture.tcl``): the two wedges of cells between each pair of
+index buffers at the west end are the channels named above.

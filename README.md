@@ -17,8 +17,9 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
-placed, has its clock tree and a global route without overflow (run R21);
-its detailed route and sign-off are listed below as they stand, and its
+placed, has its clock tree and a global route without overflow that meets
+setup and hold at the flow's estimate (run R22); its detailed route had not
+converged when it was stopped, so it has no GDS and no sign-off run. Its
 misses are in `signoff/pending`.
 
 ## Targets against results
@@ -28,24 +29,24 @@ changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
 run, repeated on a rebuild from commit `f456a97` with the same figures as the
 recorded run of commit `b28d016` (`runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`). The top's figures come from its flow
-run R21 (commit `49287cb`, RTL `a5bea1e`; record `runs/top_r18_r21_route.rst`)
+run R22 (commit `bcce756`, RTL `a5bea1e`; record `runs/top_r22_clock_taps.rst`)
 unless the last column names another, and are the flow's own estimates at
 global route, since the top has no sign-off run and they rest on the tile's
 abstract and typical-only SRAM views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -33.5 ps, TNS -301.6 ps, after the global-route repair (-0.6 ps after the tree) | tile sign-off; top R21 |
-| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -57.7 ps after the global-route repair, on port 15's response-tag inputs | tile sign-off; top R21 |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +0.8 ps, TNS 0, after the global-route repair (+0.7 ps after the tree) | tile sign-off; top R22 |
+| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +9.9 ps after the global-route repair (10 ps repair margin) | tile sign-off; top R22 |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | not run | tile sign-off |
 | static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.169% VDD, 0.183% VSS (`scripts/ir_map.py`); 0.147% at the workload's 3.64 mW | not run on a routed top | tile sign-off and `make ir-map-tile` |
 | SLVT share | at most 28% of cells | 9.2% | 11.1% (placed, R6) | `scripts/vt_share.py` |
 | tile outline | 2:1 at 58% | 2:1, 55.4% routed | | `scripts/check_floorplan.py` |
-| channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R21 |
+| channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R22 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; met after the tree, but the east-end port registers are clocked up to 159.5 ps after the mean at SS (`scripts/clock_report.tcl`, limit 30 ps), which makes the hold miss above | top R21 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; met at global route, with the port registers within 51.7 ps of the mean of all registers at SS and 37.6 ps at FF (`scripts/clock_report.tcl`, limit 5% of the period, 55.6 ps; placement parasitics) | top R22 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 51,153 logic cells at synthesis | tile sign-off; top `signoff --only size` on `a5bea1e` |
-| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route stopped at 15,833 violations after three passes | tile sign-off; top R21 |
+| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route stopped at 2,032 violations after eleven passes, 2,000 of them in the index channels | tile sign-off; top R22 |
 
 ## What is closed and what is open
 
@@ -58,24 +59,27 @@ check, the tile from RTL to GDS with SIGNOFF PASS, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's detailed route. Run R21 (tiles and memories on the track grid,
-  no rows in the memory gaps, one tie cell of each kind per memory) is the
-  first whose detailed route passed its first pass: 56,777 violations after
-  21 minutes at 12 threads, then 18,471 and 15,833 after the next two passes
-  (about 20 minutes each), mostly end-of-line and spacing on M2 to M4. It was
-  not converging at that rate and was stopped in its fourth pass, so the
-  top has no routed database. R19 and R20 stopped in the first pass
-  (DRT-0255) at the one tracking memory in each row whose pin edge stood
-  0.22 um from an M7 strap, with its pins off the M4 tracks.
-- The top's timing. After the tree and its repair R21 is at -0.6 ps setup and
-  -59.2 ps hold; after the global-route repair at -33.5 ps setup (TNS
-  -301.6 ps, 15 endpoints) and -57.7 ps hold. The hold miss and the port
-  skew come from the east-end port registers, which are clocked up to
-  159.5 ps after the mean at SS: their leaves hang on long wires that the
-  repair after the tree buffered (three buffers ahead of one leaf of port
-  15), outside the tree builder's balance. A tree with buffers every 60 um
-  (`-distance_between_buffers`) left the farthest at 148.3 ps, so the east
-  end needs a clock trunk of its own or skewed leaves.
+- The top's detailed route. Run R22 passed 66,039, 22,249, 19,220, 5,717
+  and then 4,290 down to 2,032 violations in eleven passes (8 to 30 minutes
+  each at 12 threads) and was stopped, so the top has no routed database.
+  After pass 10 the router's report put 2,000 of its markers in the two
+  index-buffer channels of the west head, where the cell area reaches 97%
+  of a 10 um square, and 32 over the channel arbiters in the spine's
+  middle. Hold repair had put 1,085 delay cells in
+  those channels, on the paths into the memories, whose inputs each have a
+  50 ps hold check and which the tree clocked one buffer after their
+  registers. `flow/top/memory_clock_skew.tcl` (commit `a3f0cc9`) now clocks
+  every memory about 80 ps ahead of its registers: on R22's placement it
+  left 360 delay cells in the channels, with setup and hold met at global
+  route, but two squares stay above 85%, so the next run also needs a wider
+  index channel or room for the entries' flops in the west head. Neither is
+  routed yet.
+- The top's clock. Four clock taps, one for each quarter of the die, carry
+  every sink but the tiles (R22). Before them the builder split the
+  registers into halves of equal count rather than equal area and the
+  east-end port registers came 159.5 ps after the mean (R21). The port
+  registers now lie within 51.7 ps of the mean at SS against 55.6 ps, with
+  placement parasitics only, so the margin is small.
 - The top's GDS, sign-off, flat timing across the hierarchy, IR maps at
   1.25 times and scan flush on the final netlists. The scripts for the last
   three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with `--block`,
@@ -94,9 +98,9 @@ Open, each with its figure in `signoff/pending`:
   the reset synchronizer's `scan_mode` branch, which the bench never drives
   because scan mode is only exercised by the scan shift script.
 
-![Top of run R21 after global route: tiles (blue), memories (green), standard cells](doc/images/vlsu_r21_grt.png)
+![Top of run R22 after global route: tiles (blue), memories (green), standard cells](doc/images/vlsu_r22_grt.png)
 
-The picture is run R21's global-route database, drawn by
+The picture is run R22's global-route database, drawn by
 `scripts/top_picture.tcl` (supply wires hidden). Also
 `doc/images/vlsu_congestion_r13.png` (global-route usage of R13).
 
