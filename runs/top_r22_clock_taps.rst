@@ -148,3 +148,26 @@ west head's spine part). m1 was not routed.
 R22's global-route database is drawn in ``doc/images/vlsu_r22_grt.png``
 (``scripts/top_picture.tcl``): the two wedges of cells between each pair of
 index buffers at the west end are the channels named above.
+
+Index channels left out of the west-head region (for the next run)
+------------------------------------------------------------------
+
+``flow/top/port_regions.tcl`` now leaves the channel of each index-buffer
+pair out of the west-head region, so the index entries are placed between
+the pairs. Variant w1 ran from R22's floorplan through global route with
+this change and the memory clocks above (placement at 6 threads, tree at 6,
+global route at 12)::
+
+                                       R22                  w1
+   densest 10 um square, placed        86%                  61%
+   densest square, global route        97%                  77%
+   delay cells in index channels       1,085                26
+   placed, before repair               -90.6 ps, TNS -1685  -113.6 ps, TNS -6799
+   after the tree's repair             +0.7 / -15.3 ps      -4.0 / -16.3 ps
+   after global-route repair           +0.8 / +9.9 ps       -0.6 / +10.0 ps (setup / hold)
+   hold cells                          823                  772
+   overflow                            0                    0
+
+The entries now sit farther from the memories' pin edges, which costs setup
+before repair; after the global-route repair one endpoint is 0.6 ps short.
+w1 was not routed.

@@ -68,8 +68,10 @@ set halo 1.08
 set inset $::plan(core_inset)
 
 # West head: command queue, index front end, ring head and the last
-# completion stage, between the index buffer pairs and in the channel of
-# each pair, which their pin edges face.
+# completion stage, between the index buffer pairs. The channel of each pair,
+# which their pin edges face, is left out: with it in the region the index
+# entries and their hold cells filled it to 97% of a 10 um square, where the
+# detailed route did not converge (run R22).
 set buffers [macros_of fakeram7_64x256]
 set south_top 0
 set north_bottom [um $::plan(die_height)]
@@ -85,18 +87,6 @@ foreach box $buffers {
 set head_east [expr {$buffer_east / double($::region_dbu)}]
 set west_boxes [list [list [expr {$inset + $pin_strip}] [expr {$south_top / double($::region_dbu) + $halo}] \
   $head_east [expr {$north_bottom / double($::region_dbu) - $halo}]]]
-foreach pair {south north} {
-  set pair_boxes {}
-  foreach box $buffers {
-    set is_north [expr {[$box yMin] > [um [expr {$::plan(die_height) / 2}]]}]
-    if {$is_north == ($pair eq "north")} { lappend pair_boxes $box }
-  }
-  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $pair_boxes] west_buffer east_buffer
-  lappend west_boxes [list [expr {[$west_buffer xMax] / double($::region_dbu) + $halo}] \
-    [expr {[$west_buffer yMin] / double($::region_dbu)}] \
-    [expr {[$east_buffer xMin] / double($::region_dbu) - $halo}] \
-    [expr {[$west_buffer yMax] / double($::region_dbu)}]]
-}
 make_region west_head $west_boxes [list {u_command_queue.*} {u_index.*} {u_ring.*} \
   {u_channels.u_completion.g_stage\[2\].*}]
 

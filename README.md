@@ -71,9 +71,11 @@ Open, each with its figure in `signoff/pending`:
   registers. `flow/top/memory_clock_skew.tcl` (commit `a3f0cc9`) now clocks
   every memory about 80 ps ahead of its registers: on R22's placement it
   left 360 delay cells in the channels, with setup and hold met at global
-  route, but two squares stay above 85%, so the next run also needs a wider
-  index channel or room for the entries' flops in the west head. Neither is
-  routed yet.
+  route, but two squares stay above 85%. The channels are now also left out
+  of the west-head placement region (commit after `a3f0cc9`): with both
+  changes, variant w1 of R22's floorplan reaches 77% at most, keeps 26
+  delay cells in the channels, and reads -0.6 ps setup (one endpoint) and
+  +10.0 ps hold after the global-route repair. It is not routed yet.
 - The top's clock. Four clock taps, one for each quarter of the die, carry
   every sink but the tiles (R22). Before them the builder split the
   registers into halves of equal count rather than equal area and the
@@ -121,9 +123,10 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `25ab37f` with an empty HOME (`.ci/run`: 4 passed,
+clean clone of commit `3959eb0` with an empty HOME (`.ci/run`: 4 passed,
 0 failed, 24 minutes at 8 threads beside another run); the commits after it
-change only the top's channel script, which CI does not run, and documents.
+change only the top's placement regions, which CI does not run, and
+documents.
 
 Other targets:
 
