@@ -142,6 +142,11 @@ channel to the same bank are therefore at least ``load_busy + 1`` cycles
 apart after a load and ``store_busy + 1`` after a store. A setting of 0
 leaves only the limit of one request per channel per cycle.
 
+A tile that is already waiting for a busy bank offers its request in time
+for the first cycle in which the bank is free. With no other request for
+that bank in between, its request therefore follows the first exactly
+``load_busy + 1`` or ``store_busy + 1`` cycles later.
+
 Each channel grants its requesters round-robin: while a tile has elements
 waiting for a channel, at most 15 requests of other tiles are placed on
 that channel between two of its requests.

@@ -155,6 +155,7 @@ module vlsu_tb;
     int range;
   } vector_plan_t;
   vector_plan_t vector_plans [$];
+  logic [IDX_W-1:0] listed_indices [$];
   int vector_base;
   int indexed_accepted;
   int vectors_started;
@@ -180,6 +181,7 @@ module vlsu_tb;
   int watch_command;
   longint watch_cycles [$];
   int watch_channels [$];
+  int watch_banks [$];
 
   // grants by channel and tile
   bit fair_on;
@@ -358,7 +360,8 @@ module vlsu_tb;
         0: value = $urandom();
         1: value = IDX_W'(e);
         2: value = IDX_W'($urandom_range(plan.range));
-        default: value = IDX_W'($urandom_range(plan.range)) * 16;
+        3: value = IDX_W'($urandom_range(plan.range)) * 16;
+        default: value = (e < 8 * words && listed_indices.size() > 0) ? listed_indices.pop_front() : '0;
       endcase
       vector_index[id][e] = (e < 8 * words) ? value : '0;
     end
@@ -519,6 +522,7 @@ module vlsu_tb;
   function automatic void clear_core_state();
     command_plans.delete();
     vector_plans.delete();
+    listed_indices.delete();
     cmd_queue.delete();
     inflight.delete();
     epoch_commands.delete();
@@ -665,6 +669,7 @@ module vlsu_tb;
         if (id == watch_command) begin
           watch_cycles.push_back(cycle);
           watch_channels.push_back(c);
+          watch_banks.push_back(int'(bank_hash(reset_settings(), request.addr)[6:4]));
         end
         if (fair_on && id >= fair_first) begin
           note_fair_grant(id, c, request.addr);
@@ -1381,13 +1386,28 @@ module vlsu_tb;
     wait_idle(4000);
   endtask
 
+  // Under the reset masks addr[9:3] feeds hash bits 0 to 6 and nothing else,
+  // so flipping those bits moves an address to any channel and bank.
+  function automatic logic [ADDR_W-1:0] steer(logic [ADDR_W-1:0] addr, int channel, int bank);
+    logic [HASH_BITS-1:0] wanted;
+    wanted = {3'(bank), 4'(channel)};
+    return addr ^ (ADDR_W'(wanted ^ bank_hash(reset_settings(), addr)) << 3);
+  endfunction
+
   // Every element of a stride-0 command hits one bank of one channel, and
   // the elements of a command spread over all tiles, so its requests show
-  // how soon the bank is taken again.
-  task automatic bank_reuse(bit store, int busy, string settings_name);
+  // how soon the bank is taken again. A channel below 0 leaves the address
+  // random, otherwise the reset masks must be active.
+  task automatic bank_reuse(bit store, int busy, string settings_name, int channel, int bank);
     int id;
     int smallest;
-    id = push_command(MODE_STRIDED, store, 2'd3, random_address(8), '0, 16);
+    int largest;
+    logic [ADDR_W-1:0] addr;
+    addr = random_address(8);
+    if (channel >= 0) begin
+      addr = steer(addr, channel, bank);
+    end
+    id = push_command(MODE_STRIDED, store, 2'd3, addr, '0, 16);
     watch_command = id;
     watch_cycles.delete();
     watch_channels.delete();
@@ -1398,6 +1418,7 @@ module vlsu_tb;
       return;
     end
     smallest = 1000;
+    largest = 0;
     for (int i = 1; i < watch_cycles.size(); i++) begin
       int gap;
       gap = int'(watch_cycles[i] - watch_cycles[i - 1]);
@@ -1411,6 +1432,9 @@ module vlsu_tb;
       if (gap < smallest) begin
         smallest = gap;
       end
+      if (gap > largest) begin
+        largest = gap;
+      end
     end
 
     // A busy time of 0 leaves the channel's one request per cycle as the
@@ -1419,8 +1443,71 @@ module vlsu_tb;
       fail($sformatf("%s bank reuse never closer than %0d cycles with a busy time of 0",
                      store ? "store" : "load", smallest));
     end
-    $display("bank reuse with %s settings: %s requests %0d cycles apart at least, busy time %0d",
-             settings_name, store ? "store" : "load", smallest, busy);
+
+    // Other tiles wait for the bank all along. The busy report lets them
+    // offer in time for the cycle in which it frees, and counts the winner
+    // of each arbitration as busy, so no grant is lost to a refusal.
+    if (channel >= 0 && busy >= 3 && largest != busy + 1) begin
+      fail($sformatf("%s bank %0d of ch%0d taken again up to %0d cycles apart with other tiles waiting, expected %0d",
+                     store ? "store" : "load", bank, channel, largest, busy + 1));
+    end
+    if (channel < 0) begin
+      $display("bank reuse with %s settings: %s requests %0d cycles apart at least, busy time %0d",
+               settings_name, store ? "store" : "load", smallest, busy);
+    end
+  endtask
+
+  // One indexed command in which the pair of elements 2k and 2k+1 of each
+  // tile t meets on bank b of channel t, while the tile's earlier elements
+  // go to channel t + 8. Each pair has its bank to itself, so the second
+  // element waits on the first alone and must be placed exactly busy + 1
+  // cycles after it. An address with its low 24 bits clear keeps the hash
+  // of base plus index linear in the index.
+  task automatic bank_pairs(bit store, int busy, int bank, int slot);
+    int id;
+    int elements;
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    longint seen [CHANNELS][$];
+    elements = 16 * (slot + 1);
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    for (int e = 0; e < elements; e++) begin
+      int tile;
+      int number;
+      logic [HASH_BITS-1:0] wanted;
+      int copy;
+      tile = (e >> 1) & 7;
+      number = 2 * (e >> 4) + (e & 1);
+      if (number >= 2 * slot) begin
+        wanted = {3'(bank), 4'(tile)};
+        copy = e & 1;
+      end else begin
+        wanted = {3'(number % 8), 4'(8 + tile)};
+        copy = number / 8;
+      end
+      // bits 7 and 14 of an index fold into the same hash bit
+      listed_indices.push_back(IDX_W'(wanted ^ base_hash) + IDX_W'(copy * 16512));
+    end
+    void'(push_vector(elements / 8, 1'b1, 4, 0));
+    id = push_command(MODE_INDEXED, store, 2'd3, base, '0, elements);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    wait_idle(4000);
+    watch_command = -1;
+    foreach (watch_cycles[i]) begin
+      seen[watch_channels[i]].push_back(watch_cycles[i]);
+    end
+    for (int c = 0; c < TILES; c++) begin
+      if (seen[c].size() != 2) begin
+        fail($sformatf("bench: %0d requests of the bank pair on ch%0d, expected 2", seen[c].size(), c));
+      end else if (seen[c][1] - seen[c][0] != busy + 1) begin
+        fail($sformatf("tile %0d: %s pair on bank %0d of ch%0d placed %0d cycles apart, expected %0d (elements %0d and %0d)",
+                       c, store ? "store" : "load", bank, c, seen[c][1] - seen[c][0], busy + 1,
+                       16 * slot + 2 * c, 16 * slot + 2 * c + 1));
+      end
+    end
   endtask
 
   // Two unit-stride loads whose 512 requests go to channels pair and
@@ -1456,11 +1543,119 @@ module vlsu_tb;
     $display("fairness on ch%0d and ch%0d: at most %0d grants in a row to other tiles", pair, pair + 4, fair_worst);
   endtask
 
+  // Tile X offers an element for bank b of channel c as the only requester
+  // of that bank, behind lead elements of its own on other banks of c. Tile
+  // Y reaches an element for the same bank a few cycles later, behind delay
+  // elements of its own on two other channels, so that it picks just after
+  // X's arbitration. The busy report must count X's claim, and the bank is
+  // taken again exactly busy + 1 cycles after X's request. Four tile pairs
+  // run at once, each on its own four channels, and turn rotates the
+  // channels and the roles of the tiles.
+  task automatic bank_claims(int busy, int bank, int turn, int lead, int delay);
+    int id;
+    int elements;
+    int x_side;
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    longint seen [CHANNELS][$];
+    int target [4];
+    x_side = turn & 1;
+    elements = 16 * ((delay > lead ? delay : lead) / 2 + 1);
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    for (int p = 0; p < 4; p++) begin
+      target[p] = 4 * ((p + turn / 2) % 4) + (turn / 8) % 4;
+    end
+    for (int e = 0; e < elements; e++) begin
+      int tile;
+      int number;
+      int c;
+      int group;
+      int d;
+      int b;
+      int copy;
+      tile = (e >> 1) & 7;
+      number = 2 * (e >> 4) + (e & 1);
+      c = target[tile / 2];
+      group = c & ~3;
+      if ((tile & 1) == x_side) begin
+        if (number < lead) begin
+          d = c;
+          b = (bank + 1 + number) % 8;
+          copy = 2;
+        end else if (number == lead) begin
+          d = c;
+          b = bank;
+          copy = 0;
+        end else begin
+          d = group + (c + 3) % 4;
+          b = 4 + number % 4;
+          copy = 3 + number / 4;
+        end
+      end else begin
+        if (number < delay) begin
+          d = group + (c + 1 + number % 2) % 4;
+          b = number / 2;
+          copy = 0;
+        end else if (number == delay) begin
+          d = c;
+          b = bank;
+          copy = 1;
+        end else begin
+          d = group + (c + 1) % 4;
+          b = 4 + number % 4;
+          copy = 1 + number / 4;
+        end
+      end
+      listed_indices.push_back(IDX_W'({3'(b), 4'(d)} ^ base_hash) + IDX_W'(copy * 16512));
+    end
+    void'(push_vector(elements / 8, 1'b1, 4, 0));
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, elements);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    watch_banks.delete();
+    wait_idle(4000);
+    watch_command = -1;
+    foreach (watch_cycles[i]) begin
+      if (watch_banks[i] == bank) begin
+        seen[watch_channels[i]].push_back(watch_cycles[i]);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      int c;
+      c = target[p];
+      if (seen[c].size() != 2) begin
+        fail($sformatf("bench: %0d requests to bank %0d of ch%0d in the claim check, expected 2", seen[c].size(), bank, c));
+      end else if (seen[c][1] - seen[c][0] != busy + 1) begin
+        fail($sformatf("bank %0d of ch%0d taken %0d cycles after tile %0d, expected %0d while tile %0d waits",
+                       bank, c, seen[c][1] - seen[c][0], 2 * p + x_side, busy + 1, 2 * p + 1 - x_side));
+      end
+    end
+  endtask
+
   task automatic test_bank_spacing();
     settings_t settings;
     set_channels(0, 0, 1, 4);
-    bank_reuse(1'b0, 4, "reset");
-    bank_reuse(1'b1, 6, "reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_reuse(1'b0, 4, "reset", c, b);
+      end
+      bank_reuse(1'b1, 6, "reset", c, (c * 3) % BANKS);
+    end
+    bank_reuse(1'b0, 4, "reset", -1, 0);
+    bank_reuse(1'b1, 6, "reset", -1, 0);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        bank_pairs(1'b0, 4, b, slot);
+      end
+      bank_pairs(1'b1, 6, b, 0);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int turn = 0; turn < 32; turn++) begin
+        bank_claims(4, b, turn, 2, 6);
+      end
+    end
 
     settings = '0;
     for (int h = 0; h < 4; h++) begin
@@ -1471,8 +1666,8 @@ module vlsu_tb;
     wait_ring_loaded();
     ring_apply();
     wait_update_done(2000);
-    bank_reuse(1'b0, 0, "zero");
-    bank_reuse(1'b1, 0, "zero");
+    bank_reuse(1'b0, 0, "zero", -1, 0);
+    bank_reuse(1'b1, 0, "zero", -1, 0);
     for (int i = 0; i < 8; i++) begin
       fairness(settings, 8 * (i / 4) + i % 4);
     end
@@ -2067,7 +2262,80 @@ module vlsu_tb;
     probe();
   endtask
 
+  // Both resets at their minimum lengths. The edges from the release of
+  // rst_n to the first one after which vi_cmd_ready is high are counted.
+  task automatic both_resets(output int ready_edges);
+    core_reset_assert();
+    #(0.2 * 1ns);
+    ring_rst_n = 1'b0;
+    ring_plans.delete();
+    ring_bits.delete();
+    update_wanted = 1'b0;
+    ready_edges = 0;
+    fork
+      core_reset_release(core_reset_cycles);
+      ring_reset_release();
+      begin
+        wait (rst_n);
+        while (ready_edges < 20) begin
+          @(posedge clk);
+          ready_edges++;
+          @(negedge clk);
+          if (vi_cmd_ready) begin
+            break;
+          end
+        end
+      end
+    join
+  endtask
+
+  // With scan_mode high both reset synchronizers pass their pins through.
+  // The ports stay closed while the pins are low (the reset checks above
+  // apply unchanged), the unit works once they rise, and the command port
+  // opens sooner after the release than in functional mode, because the
+  // synchronizer stages are skipped. A reset in functional mode follows.
+  task automatic scan_mode_resets();
+    int id;
+    int functional_edges;
+    int scan_edges;
+    stop_traffic_and_drain(20000);
+    set_channels(0, 1, 1, 6);
+    both_resets(functional_edges);
+    wait_cycles(20);
+
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    both_resets(scan_edges);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    void'(random_command(64, 50));
+    wait_idle(4000);
+    expect_settings(id, reset_version, "after both resets with scan_mode high");
+    $display("vi_cmd_ready high %0d edges after the core reset ends with scan_mode high, %0d without",
+             scan_edges, functional_edges);
+    if (scan_edges >= functional_edges) begin
+      fail($sformatf("vi_cmd_ready rose %0d edges after reset with scan_mode high, %0d without: the synchronizer is not bypassed",
+                     scan_edges, functional_edges));
+    end
+    ring_load_short(5, 7);
+    ring_apply();
+    wait_update_done(2000);
+    id = push_command(MODE_UNIT, 1'b1, 2'd3, random_address(128), '0, 32);
+    wait_idle(4000);
+    expect_settings(id, update_version, "after an update with scan_mode high");
+
+    @(posedge clk);
+    #(period_ns * 0.3 * 1ns);
+    scan_mode = 1'b0;
+    both_resets(functional_edges);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(4000);
+    expect_settings(id, reset_version, "after both resets back in functional mode");
+  endtask
+
   task automatic test_reset_both();
+    int ready_edges;
     for (int round = 0; round < 2; round++) begin
       set_channels(0, 3, 1, 10);
       traffic_max_elements = 256;
@@ -2076,16 +2344,7 @@ module vlsu_tb;
       ring_load(random_settings());
       wait_cycles(200 + int'($urandom_range(1500)));
       traffic_on = 1'b0;
-      core_reset_assert();
-      #(0.2 * 1ns);
-      ring_rst_n = 1'b0;
-      ring_plans.delete();
-      ring_bits.delete();
-      update_wanted = 1'b0;
-      fork
-        core_reset_release(core_reset_cycles);
-        ring_reset_release();
-      join
+      both_resets(ready_edges);
 
       // fresh workload
       set_channels(0, 1, 1, 6);
@@ -2105,6 +2364,7 @@ module vlsu_tb;
     wait_update_done(2000);
     wait_cycles(300);
     stop_traffic_and_drain(20000);
+    scan_mode_resets();
   endtask
 
   task automatic test_random();

@@ -54,7 +54,7 @@ Closed: the specification (the plan and the interface specification, in
 `doc/`), the design review table, two Murphi models of the protocol and the
 pipeline with their document (`make model`), the RTL of both levels,
 the testbench with twelve runs that all pass, coverage over 90% of lines and
-branches, mutants (three survivors, listed below), the four-state reset
+branches, mutants (two survivors, both unreachable, listed below), the four-state reset
 check, the tile from RTL to GDS with SIGNOFF PASS, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
@@ -94,11 +94,19 @@ Open, each with its figure in `signoff/pending`:
   region's corners (found in R18); their congestion and timing figures are
   not those of the plan.
 
-- Three mutants survive the top's bench: the tile's `idx_valid[1]` term of
-  `index_push`, which no legal input reaches; one bank bit of a tile's busy
-  view, which changes only throughput, so no functional check sees it; and
-  the reset synchronizer's `scan_mode` branch, which the bench never drives
-  because scan mode is only exercised by the scan shift script.
+- Two of the 30 mutants that the sign-off draws at the top survive its
+  bench (control mutants 20 of 20 killed), and neither can be reached by a
+  legal input. One is the tile's `idx_valid[1]` term of `index_push`: the
+  front end's element mask is a prefix, so the second valid bit is never set
+  without the first. The other is one input bit of the window's late busy
+  view of channel 13, which holds the busy bits of channels 0 to 12 and is
+  used only when channel 13 is selected, and the channel select is one-hot.
+  The bench now also checks the exact bank spacing that a waiting tile gets
+  (`bank_pairs`, `bank_claims` and a stride-0 sweep of every bank) and a
+  reset phase in scan mode, which kill the earlier survivors in the
+  arbiter's bank claims and in the reset synchronizer's scan bypass. A
+  hand-made fault that drops the bank claim of a tile's second request
+  register still passes the bench; the sign-off's draw does not contain it.
 
 ![Top of run R22 after global route: tiles (blue), memories (green), standard cells](doc/images/vlsu_r22_grt.png)
 
