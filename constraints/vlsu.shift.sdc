@@ -22,6 +22,10 @@ foreach memory {fakeram7_64x256 fakeregfile_32x46} {
 
 # Scan enable and test mode are held active while the chains shift.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Both resets stay released while the chains shift. With scan_mode high they
+# reach the synchronizer flops directly, whose removal checks would otherwise
+# time a tester edge that never comes during shift.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -46,9 +50,9 @@ set_output_delay {*}$ring_clock -max 4000 $ring_scan_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
 
 # functional ports on the tester clocks
-set core_inputs [get_ports {rst_n vi_cmd_valid vi_cmd_data[*] vi_idx_valid vi_idx_last vi_idx_data[*] ch_rsp_valid[*] ch_rsp_tag[*] ch_credit[*]}]
+set core_inputs [get_ports {vi_cmd_valid vi_cmd_data[*] vi_idx_valid vi_idx_last vi_idx_data[*] ch_rsp_valid[*] ch_rsp_tag[*] ch_credit[*]}]
 set core_outputs [get_ports {vi_cmd_ready vi_idx_ready cp_valid[*] cp_store[*] cp_vreg[*] cp_elem[*] cp_tag[*] cp_size[*] cp_offset[*] ch_req_valid[*] ch_req_data[*]}]
-set ring_inputs [get_ports {ring_rst_n ring_si ring_shift ring_update}]
+set ring_inputs [get_ports {ring_si ring_shift ring_update}]
 set ring_outputs [get_ports {ring_so ring_busy}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

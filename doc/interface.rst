@@ -281,3 +281,5 @@ clock gates are open. ``scan_in[5:0]`` and ``scan_out[5:0]`` are the core
 chains on ``clk``, and ``scan_in[7:6]`` and ``scan_out[7:6]`` the ring chains
 on ``ring_clk``. Scan flops invert, so a chain's output is its input
 inverted once for each flop.
+
+``rst_n`` and ``ring_rst_n`` must be held high while the chains shift.

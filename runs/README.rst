@@ -482,6 +482,16 @@ measure that figure.
      - 2,032 (router, pass 10)
      -
      - 51,153 counted cells
+   * - top
+     - R23
+     - w1 routed (R22's synthesis and floorplan, channels out of the west-head region, memories clocked ahead); final, GDS; whole sign-off, both modes
+     - -19.4 (sign-off, after the final threshold swap; -92.3 before it)
+     - -74.1 (flow)
+     - -32.8 (sign-off, SS)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 65,371 (flow, macros in)
+     - 15.9% of the rows (`check_floorplan.py`); SLVT 18.8%
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -512,3 +522,4 @@ Records:
 - `Top first clock tree and global route settings (R17) <top_r17_clock_tree.rst>`_
 - `Top legalization, memory clock buffers, track grid, first detailed routes (R18 to R21) <top_r18_r21_route.rst>`_
 - `Top clock taps by quarter of the die, detailed route hot spots (R22) <top_r22_clock_taps.rst>`_
+- `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_

@@ -1,4 +1,28 @@
 name,figure,value
+vlsu,bench_gather_cycles,2106
+vlsu,bench_gather_elements,16384
+vlsu,bench_index_buffered_cycles,17
+vlsu,bench_index_stream_cycles,30
+vlsu,bench_narrow1_cycles,84
+vlsu,bench_narrow2_cycles,42
+vlsu,bench_narrow4_cycles,26
+vlsu,bench_offset64_cycles,16
+vlsu,bench_unaligned4_cycles,29
+vlsu,bench_unaligned_cycles,16
+vlsu,bench_unit_stride_cycles,16
+vlsu,cell_area_um2,9694.74
+vlsu,core_area_um2,124640
+vlsu,die_area_um2,126476
+vlsu,excepted_endpoints,56
+vlsu,exceptions,15
+vlsu,hold_slack_ns,-0.082921
+vlsu,max_delays_ns,1.111
+vlsu,period_ns,1.111
+vlsu,power_mw,183.796
+vlsu,setup_slack_ns,-0.019433
+vlsu,synth_cells,57563
+vlsu,timed_endpoints,47404
+vlsu,wire_length_um,1.63917e+06
 vlsu_tile,bench_gather_cycles,2106
 vlsu_tile,bench_gather_elements,16384
 vlsu_tile,bench_index_buffered_cycles,17

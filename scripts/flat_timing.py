@@ -19,8 +19,12 @@ def in_root(path):
     return path if os.path.isabs(path) else os.path.join(ROOT, path)
 
 
+# The top's final database comes from its timing ECO, in a variant of its own.
+FINAL_VARIANT = {"vlsu": "eco", "vlsu_tile": "base"}
+
+
 def flow_results(level):
-    return os.path.join(ROOT, "build", level, "results", "asap7", level, "base")
+    return os.path.join(ROOT, "build", level, "results", "asap7", level, FINAL_VARIANT[level])
 
 
 def digest(path):

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vlsu/results/asap7/vlsu/base/1_2_yosys.v"
-odb = "build/vlsu/results/asap7/vlsu/base/6_final.odb"
-gds = "build/vlsu/results/asap7/vlsu/base/6_final.gds"
+odb = "build/vlsu/results/asap7/vlsu/eco/6_final.odb"
+gds = "build/vlsu/results/asap7/vlsu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,60 @@ sdc = ["constraints/vlsu.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vlsu.shift.sdc"]
+
+# Scan flops are swapped in after the floorplan and stitched after placement,
+# the top's chains running through the tiles' own, so the synthesized
+# netlist has the ports but neither the scan flops nor the chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted on the placed database, after synthesis"
+
+# Synthesis flattens each arbiter's unpacked timer array into one vector
+# (timer[0][4*bank + bit]) and the dispatch's outstanding array likewise, so
+# their names no longer match the RTL's.
+[[retimed]]
+registers = ["u_channels.g_arbiter*.u_arbiter.timer", "u_dispatch.outstanding"]
+reason = "synthesis flattens these unpacked arrays, which renames their bits"
+
+# Bits 127 to 106 of the command word are reserved and ignored.
+[[allow]]
+what = "unread_input"
+names = ["vi_cmd_data[106]", "vi_cmd_data[107]", "vi_cmd_data[108]", "vi_cmd_data[109]", "vi_cmd_data[110]", "vi_cmd_data[111]", "vi_cmd_data[112]", "vi_cmd_data[113]", "vi_cmd_data[114]", "vi_cmd_data[115]", "vi_cmd_data[116]", "vi_cmd_data[117]", "vi_cmd_data[118]", "vi_cmd_data[119]", "vi_cmd_data[120]", "vi_cmd_data[121]", "vi_cmd_data[122]", "vi_cmd_data[123]", "vi_cmd_data[124]", "vi_cmd_data[125]", "vi_cmd_data[126]", "vi_cmd_data[127]"]
+reason = "reserved bits of the command word, which the unit ignores"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_request", "u_ring.update_ack"]
+reason = "the update request and acknowledge toggles each enter the other domain through a two-stage vlsu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.first_stage", "u_reset.u_ring_sync.second_stage"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and is released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the ring side only through the ring's core-reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.segment"]
+to = ["u_ring.load_busy", "u_ring.store_busy"]
+reason = "the ring segment is held by ring_busy and copied into the bank timings under the synchronized update request"
 
 [[macro]]
 name = "fakeram7_64x256"

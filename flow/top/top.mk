@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -116,22 +116,44 @@ top-dfinal:
 	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_FINAL_STEPS)
 
+# Timing ECO on the routed top, against the parasitics extracted for its
+# final report, into a variant of its own. Its fill, parasitics, final
+# report and GDS follow by the single-step targets, so that the variant
+# needs none of the earlier stages' files.
+ECO_SOURCE ?= $(TOP_WORK)/results/asap7/vlsu/base
+
+top-eco:
+	$(MAKE) top-eco-stage FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS)
+
+top-eco-stage:
+	mkdir -p $(TOP_RESULTS)
+	cp $(ECO_SOURCE)/5_route.odb $(TOP_RESULTS)/5_4_eco_in.odb
+	cp $(ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_4_eco_in.sdc
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef
+	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
+	$(TOP_ORFS_TREE) do-6_final.sdc do-6_report do-gds
+
 top: top-final
+	$(MAKE) top-eco
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-top-checks: top-final
-	python3 $(ROOT)/scripts/vt_share.py $(TOP_RESULTS)/6_final.def --max-slvt 0.28
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco
+
+top-checks: top
+	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
 	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed
 	for corner in slow fast; do \
 	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
-	    CLOCK_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CLOCK_ODB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
 	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || exit 1; \
 	done
-	python3 $(ROOT)/scripts/scan_shift.py $(TOP_RESULTS)/6_final.v --top vlsu \
+	python3 $(ROOT)/scripts/scan_shift.py $(TOP_FINAL)/6_final.v --top vlsu \
 	  --block vlsu_tile=$(TILE_RESULTS)/6_final.v \
 	  --model $(ROOT)/tb/models/fakeram7_64x256.sv --model $(ROOT)/tb/models/fakeregfile_32x46.sv \
 	  --hold scan_mode=1 --work $(TOP_WORK)/scan_shift --jobs $(THREADS) $(TOP_CHAINS)
