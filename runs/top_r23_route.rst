@@ -87,6 +87,29 @@ Before the reroute the ECO read (flow's STA, pre-swap)::
    slew repair             518 pins           257 buffers, 222 resized
    hold cells                                 134 by repair, 97 by endpoint
 
+The ECO's detailed route (12 threads) passed 14,979 and then 2,351
+violations, and stopped ten minutes into its third pass::
+
+   [ERROR DRT-1231] Pin u_channels/g_arbiter\[2\].u_tags/taken_tag\[3\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_channels/g_arbiter\[10\].u_tags/taken_tag\[3\]$_DFF_P_/SI does not have access point
+
+Neither net was touched by the ECO. The next round must also remove those
+nets' wires before the route. The ECO therefore has no database, and the
+sign-off's figures above stay those of R23.
+
+Flat timing and IR maps of R23
+------------------------------
+
+``scripts/flat_timing.py`` on R23's final netlists (the tile's SPEF on every
+instance) fails: setup -302.6 ps at SS inside ``g_tile[7]`` (73 endpoints,
+TNS -2703.7 ps), hold -9.1 ps at FF inside ``g_tile[0]``, and the top's own
+hold as sign-off reads it. The tile alone meets timing, so the paths into
+the tiles from the top need their budgets checked against the routed top's
+clock; they were not analysed in this run. ``scripts/ir_map.py`` at 1.25
+times the gather power (``runs/ir/``) reads 9.84% on VDD and 8.49% on VSS at
+the tracking memories, and 1.46 to 1.57% for the tile instances with their
+own drop.
+
 Left alone
 ----------
 

@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 TCL = os.path.join(ROOT, "scripts", "ir_map.tcl")
-LAYER_RC = os.path.join(ROOT, "flow", "top", "final_report_setup.tcl")
+LAYER_RC = os.path.join(ROOT, "flow", "top", "layer_rc.tcl")
 RAILS = ("VDD", "VSS")
 # Each feed point becomes a square as wide as the M9 straps under the bumps.
 SOURCE_SIZE_UM = 1.6

@@ -17,83 +17,105 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
-placed, has its clock tree and a global route without overflow that meets
-setup and hold at the flow's estimate (run R22); its detailed route had not
-converged when it was stopped, so it has no GDS and no sign-off run. Its
+routed without a violation (run R23), has a GDS merged with the tile's, and
+has been through the whole sign-off in both modes: its layout, LVS,
+gate-level simulation, power, mutants and bench pass, while its timing,
+slew, port-register clock skew and static IR drop at the tracking memories
+miss. A timing ECO on the routed top (`make top-eco`) repaired its timing
+before rerouting, but its detailed route stopped in the third pass on
+DRT-1231 (a pin without an access point), so it has no database yet. The
 misses are in `signoff/pending`.
+
+![Routed top of run R23: tiles (blue), memories (green), signal wires](doc/images/vlsu_r23_routed.png)
+
+The picture is run R23's final database, drawn by `scripts/top_picture.tcl`
+(supply wires hidden). The index buffers stand at the west end, the
+sixteen tracking memories at the east end, and the spine's wiring runs
+between the two rows of tiles.
 
 ## Targets against results
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
-run, repeated on a rebuild from commit `f456a97` with the same figures as the
-recorded run of commit `b28d016` (`runs/signoff.csv`, excerpt in
-`runs/excerpts/vlsu_tile_signoff.txt`). The top's figures come from its flow
-run R22 (commit `bcce756`, RTL `a5bea1e`; record `runs/top_r22_clock_taps.rst`)
-unless the last column names another, and are the flow's own estimates at
-global route, since the top has no sign-off run and they rest on the tile's
-abstract and typical-only SRAM views.
+run on commit `920fdb3` (`runs/signoff.csv`, excerpt in
+`runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
+recorded runs. The top's figures come from its whole sign-off run on run
+R23's final database (configuration of commit `920fdb3`, excerpt in
+`runs/excerpts/vlsu_r23_signoff.txt`, record `runs/top_r23_route.rst`)
+unless the last column names another. Paths through the SRAMs rest on
+their typical-only timing views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +0.8 ps, TNS 0, after the global-route repair (+0.7 ps after the tree) | tile sign-off; top R22 |
-| hold at SS and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +9.9 ps after the global-route repair (10 ps repair margin) | tile sign-off; top R22 |
-| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | not run | tile sign-off |
-| static IR drop at 1.25 x gather power | 3% per rail, shared 1.0% tile, 2.0% top | 0.169% VDD, 0.183% VSS (`scripts/ir_map.py`); 0.147% at the workload's 3.64 mW | not run on a routed top | tile sign-off and `make ir-map-tile` |
-| SLVT share | at most 28% of cells | 9.2% | 11.1% (placed, R6) | `scripts/vt_share.py` |
-| tile outline | 2:1 at 58% | 2:1, 55.4% routed | | `scripts/check_floorplan.py` |
-| channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R22 |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -19.4 ps, 9 endpoints (arbiter grant paths) | sign-off of each level; top R23 |
+| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -32.8 ps SS, -25.0 TT, -23.9 FF (17, 41, 188 endpoints) | sign-off; top R23 |
+| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | hold as in func; removal at the reset synchronizers -82.9 ps (constraint since corrected, not re-run) | sign-off; top R23 |
+| slew | 0.32 ns data, 60 ps clock | passed | 795 data pins over at SS; clock 158.8 ps at TT | sign-off; top R23 |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 99.8 ps at SS, 70.9 ps at TT | sign-off; top R23 |
+| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.44% VDD, 7.53% VSS at the tracking memories | sign-off; top R23 |
+| SLVT share | at most 28% of cells | 9.2% | 18.8% | `scripts/vt_share.py`; top R23 |
+| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 15.9% of the rows between the macros | `scripts/check_floorplan.py`; top R23 |
+| channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; met at global route, with the port registers within 51.7 ps of the mean of all registers at SS and 37.6 ps at FF (`scripts/clock_report.tcl`, limit 5% of the period, 55.6 ps; placement parasitics) | top R22 |
-| size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | 51,153 logic cells at synthesis | tile sign-off; top `signoff --only size` on `a5bea1e` |
-| routed with no DRC beyond a stock block, LVS clean | | passed | global route without overflow; detailed route stopped at 2,032 violations after eleven passes, 2,000 of them in the index channels | tile sign-off; top R22 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the misses above include the channel ports' hold | top R23 |
+| size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
+| routed with no DRC beyond a stock block, LVS clean | | passed | passed: router 0 violations, sign-off drc and lvs | sign-off; top R23 |
+| scan flush through every chain | every chain | passed | all eight chains pass (`scripts/scan_shift.py`) | `make top-checks` pieces on R23 |
 
 ## What is closed and what is open
 
 Closed: the specification (the plan and the interface specification, in
 `doc/`), the design review table, two Murphi models of the protocol and the
-pipeline with their document (`make model`), the RTL of both levels,
-the testbench with twelve runs that all pass, coverage over 90% of lines and
-branches, mutants (two survivors, both unreachable, listed below), the four-state reset
-check, the tile from RTL to GDS with SIGNOFF PASS, and the top's size.
+pipeline with their document (`make model`), the RTL of both levels, the
+testbench with twelve runs that all pass, coverage over 90% of lines and
+branches, mutants (two survivors at the top, both unreachable, listed
+below), the four-state reset check, the tile from RTL to GDS with SIGNOFF
+PASS, the top from RTL to a routed GDS with its layout, LVS, gate-level and
+power checks passing, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's detailed route. Run R22 passed 66,039, 22,249, 19,220, 5,717
-  and then 4,290 down to 2,032 violations in eleven passes (8 to 30 minutes
-  each at 12 threads) and was stopped, so the top has no routed database.
-  After pass 10 the router's report put 2,000 of its markers in the two
-  index-buffer channels of the west head, where the cell area reaches 97%
-  of a 10 um square, and 32 over the channel arbiters in the spine's
-  middle. Hold repair had put 1,085 delay cells in
-  those channels, on the paths into the memories, whose inputs each have a
-  50 ps hold check and which the tree clocked one buffer after their
-  registers. `flow/top/memory_clock_skew.tcl` (commit `a3f0cc9`) now clocks
-  every memory about 80 ps ahead of its registers: on R22's placement it
-  left 360 delay cells in the channels, with setup and hold met at global
-  route, but two squares stay above 85%. The channels are now also left out
-  of the west-head placement region (commit after `a3f0cc9`): with both
-  changes, variant w1 of R22's floorplan reaches 77% at most, keeps 26
-  delay cells in the channels, and reads -0.6 ps setup (one endpoint) and
-  +10.0 ps hold after the global-route repair. It is not routed yet.
-- The top's clock. Four clock taps, one for each quarter of the die, carry
-  every sink but the tiles (R22). Before them the builder split the
-  registers into halves of equal count rather than equal area and the
-  east-end port registers came 159.5 ps after the mean (R21). The port
-  registers now lie within 51.7 ps of the mean at SS against 55.6 ps, with
-  placement parasitics only, so the margin is small.
-- The top's GDS, sign-off, flat timing across the hierarchy, IR maps at
-  1.25 times and scan flush on the final netlists. The scripts for the last
-  three exist (`scripts/ir_map.py`, `scripts/scan_shift.py` with `--block`,
-  and `scripts/flat_timing.py`). The scan flush passes on all eight top
-  chains of run R17's netlist after the clock tree; flat timing and IR maps
-  pass on the tile alone.
+- Top timing. The extracted routed top (R23) read -92.3 ps setup at the
+  flow's own extraction, -19.4 ps after the final threshold swap, and -32.8
+  ps hold; its grant paths drive nets routed much longer than their
+  global-route estimate. `flow/top/eco.tcl` repairs slew, setup and hold
+  on the routed database against its extracted parasitics, puts a delay
+  cell in front of each hold endpoint that repair leaves short, and
+  reroutes the nets it touches into variant `eco`, which the sign-off and
+  the project's checks now read. Before its reroute it read -21.3 ps setup
+  (ahead of the final threshold swap) and +0.7 ps hold. Its detailed route
+  passed 14,979 and 2,351 violations and then stopped on DRT-1231 at the
+  scan pins of two `taken_tag[3]` flops, on nets it had not touched; those
+  nets' wires must be removed too before the route is run again.
+- Top clock. After routing the port registers of `clk` lie up to 99.8 ps
+  from the mean arrival at SS (limit 55.6 ps; 51.7 ps at global route), and
+  one clock net's slew reaches 158.8 ps at TT. The tree needs rebuilding
+  with the routed parasitics in view, which the ECO does not do.
+- Static IR drop at the tracking memories: 8.44% on VDD. Each
+  `fakeregfile_32x46` draws 5.0 mW by its Liberty view, 80 of the 127 mW
+  that the power check gives the top's own instances, at the die's east
+  end. That grid needs more straps or feed points, hence a new floorplan.
+- Equivalence with the RTL: the top's RTL ties the tiles' scan inputs that
+  the layout stitches into the top's chains, so 24 tile scan inputs differ
+  in `equiv` and `rtl`, and `u_index.row_valid[0]` differs in `rtl` only from
+  an unreset start, since synthesis removed its constant mask bit. The
+  chains through the tiles belong in the RTL.
+- RTL freeze is not declared: the last item is an RTL change.
+- Flat timing across the hierarchy on R23's final netlists
+  (`scripts/flat_timing.py`) fails: setup -302.6 ps at SS inside
+  `g_tile[7]` (73 endpoints in all) and hold -9.1 ps at FF inside `g_tile[0]`,
+  besides the top's own -32.8 and -23.9 ps hold. The tile meets timing
+  alone, so the tiles' paths from the top's registers need their budgets
+  checked against the routed top's clock. Not yet analysed.
+- The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on R23
+  (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking memories,
+  against 2.0%; every tile instance passes its 3.0% with its own drop
+  (1.46 to 1.57%).
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
   had moved, not the pin plan (found in R16), and R1 to R17 were legalized
   with the placement regions, which moved the east end's cells into the
   region's corners (found in R18); their congestion and timing figures are
   not those of the plan.
-
 - Two of the 30 mutants that the sign-off draws at the top survive its
   bench (control mutants 20 of 20 killed), and neither can be reached by a
   legal input. One is the tile's `idx_valid[1]` term of `index_push`: the
@@ -107,12 +129,10 @@ Open, each with its figure in `signoff/pending`:
   arbiter's bank claims and in the reset synchronizer's scan bypass. A
   hand-made fault that drops the bank claim of a tile's second request
   register still passes the bench; the sign-off's draw does not contain it.
-
-![Top of run R22 after global route: tiles (blue), memories (green), standard cells](doc/images/vlsu_r22_grt.png)
-
-The picture is run R22's global-route database, drawn by
-`scripts/top_picture.tcl` (supply wires hidden). Also
-`doc/images/vlsu_congestion_r13.png` (global-route usage of R13).
+- At the tile's own level the sign-off's draw leaves three survivors in the
+  issue window (a bank-select bit of entry 11, one same-channel term and the
+  reset value of one age-order bit); the tile's mutant check passes its bar
+  with them, and they have no test of their own yet.
 
 ## Building and testing
 
@@ -131,10 +151,10 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `3959eb0` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 24 minutes at 8 threads beside another run); the commits after it
-change only the top's placement regions, which CI does not run, and
-documents.
+clean clone of commit `3cb73e7` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 29 minutes at 8 threads beside a detailed route); the commit after
+it changes documents and records, and moves the top layers' resistance into
+a file of its own for `scripts/ir_map.py`, which CI does not run.
 
 Other targets:
 
@@ -144,6 +164,7 @@ Other targets:
 | `make tile-checks` | SLVT share, routed utilization, port-register skew, scan shift through every chain |
 | `make top-place`, `make top-grt` | the top through placement and global route, with congestion per spine cut and pictures |
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
+| `make top-eco` | the timing ECO on the routed top, its final report and GDS (variant `eco`) |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top |
 | `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
