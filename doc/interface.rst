@@ -145,7 +145,10 @@ leaves only the limit of one request per channel per cycle.
 A tile that is already waiting for a busy bank offers its request in time
 for the first cycle in which the bank is free. With no other request for
 that bank in between, its request therefore follows the first exactly
-``load_busy + 1`` or ``store_busy + 1`` cycles later.
+``load_busy + 1`` or ``store_busy + 1`` cycles later. Two cases are
+excepted, because a tile makes at most two requests a cycle and a channel
+grants one: more than two of one tile's waiting banks becoming free in the
+same cycle, and another tile winning the channel in that cycle.
 
 Each channel grants its requesters round-robin: while a tile has elements
 waiting for a channel, at most 15 requests of other tiles are placed on

@@ -183,6 +183,10 @@ module vlsu_tb;
   int watch_channels [$];
   int watch_banks [$];
 
+  // requests of the commands from chain_first on, by channel and bank
+  int chain_first;
+  longint chain_cycles [CHANNELS][BANKS][$];
+
   // grants by channel and tile
   bit fair_on;
   int fair_first;
@@ -666,6 +670,9 @@ module vlsu_tb;
         key = {12'(id), request_key(request.addr, request.size, request.store)};
         expected_left[key] = expected_left[key] - 1;
         cmd_requested[id]++;
+        if (chain_first >= 0 && id >= chain_first) begin
+          chain_cycles[c][bank_hash(reset_settings(), request.addr)[6:4]].push_back(cycle);
+        end
         if (id == watch_command) begin
           watch_cycles.push_back(cycle);
           watch_channels.push_back(c);
@@ -1170,6 +1177,13 @@ module vlsu_tb;
     wait_cycles(4);
   endtask
 
+  task automatic wait_vectors_taken();
+    while (vector_plans.size() > 0 || idx_queue_data.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
   task automatic ring_load(settings_t settings);
     ring_plans.push_back(settings);
   endtask
@@ -1550,8 +1564,12 @@ module vlsu_tb;
   // X's arbitration. The busy report must count X's claim, and the bank is
   // taken again exactly busy + 1 cycles after X's request. Four tile pairs
   // run at once, each on its own four channels, and turn rotates the
-  // channels and the roles of the tiles.
-  task automatic bank_claims(int busy, int bank, int turn, int lead, int delay);
+  // channels and the roles of the tiles. With second set, X's lead elements
+  // go to a fourth channel, so X offers its element from its second request
+  // register beside its first lead element. The index vector is then taken
+  // in whole before the command, which puts Y's pick in the cycle after X's
+  // arbitration every time.
+  task automatic bank_claims(int busy, int bank, int turn, int lead, int delay, bit second);
     int id;
     int elements;
     int x_side;
@@ -1580,7 +1598,7 @@ module vlsu_tb;
       group = c & ~3;
       if ((tile & 1) == x_side) begin
         if (number < lead) begin
-          d = c;
+          d = second ? group + (c + 3) % 4 : c;
           b = (bank + 1 + number) % 8;
           copy = 2;
         end else if (number == lead) begin
@@ -1610,6 +1628,9 @@ module vlsu_tb;
       listed_indices.push_back(IDX_W'({3'(b), 4'(d)} ^ base_hash) + IDX_W'(copy * 16512));
     end
     void'(push_vector(elements / 8, 1'b1, 4, 0));
+    if (second) begin
+      wait_vectors_taken();
+    end
     id = push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, elements);
     watch_command = id;
     watch_cycles.delete();
@@ -1634,6 +1655,83 @@ module vlsu_tb;
     end
   endtask
 
+  // channel and bank of a tile's element in the window chains
+  function automatic logic [HASH_BITS-1:0] chain_target(int layout, int tile, bit first, int number);
+    int lane;
+    lane = number % 4;
+    case (layout)
+      0: return {3'(tile + 1), 4'(tile)};
+      1: return (lane == 0 || lane == 3) ? {3'(1 + tile % 7), 4'(tile)} : {3'd0, 4'(tile)};
+      default: return (first ? number % 2 == 0 : lane < 2) ? {3'(tile), 4'(tile)} : {3'(tile + 3), 4'(tile + 8)};
+    endcase
+  endfunction
+
+  // Two indexed loads that keep the window of every tile t full of elements
+  // waiting on one or two banks of its own, so each bank must be taken again
+  // exactly busy + 1 cycles after its previous request. The short first load
+  // leaves the lanes out of step for the second, which moves the oldest
+  // elements to other entries. Layout 0 puts all of tile t on one bank of
+  // channel t and runs after first loads of three lengths. Layout 1 sends
+  // elements 4k and 4k+3 of the tile to another bank than the rest, and bank
+  // 0 is then taken a cycle after it, so each bank frees while the other
+  // still shows busy. Layout 2 splits the tile over channels t and t + 8,
+  // after a first load that starts both in the same cycle, so the first pick
+  // has a second ready entry on its own channel while the other channel's
+  // bank frees.
+  task automatic window_chains(int layout, int first_elements, int elements);
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    int lengths [2];
+    int copies [CHANNELS][BANKS];
+    int gap;
+    int total;
+    lengths = '{first_elements, elements};
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    foreach (lengths[k]) begin
+      for (int e = 0; e < 8 * ((lengths[k] + 7) / 8); e++) begin
+        logic [HASH_BITS-1:0] wanted;
+        wanted = chain_target(layout, (e >> 1) & 7, k == 0, 2 * (e >> 4) + (e & 1));
+        listed_indices.push_back(IDX_W'(wanted ^ base_hash) + IDX_W'(copies[wanted[3:0]][wanted[6:4]] * 16512));
+        copies[wanted[3:0]][wanted[6:4]]++;
+      end
+      void'(push_vector((lengths[k] + 7) / 8, 1'b1, 4, 0));
+    end
+
+    // both loads offered back to back, with their indices already taken
+    wait_vectors_taken();
+    gap = cmd_gap_pct;
+    cmd_gap_pct = 0;
+    foreach (chain_cycles[c, b]) begin
+      chain_cycles[c][b].delete();
+    end
+    chain_first = command_count;
+    foreach (lengths[k]) begin
+      void'(push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, lengths[k]));
+    end
+    wait_idle(4000);
+    chain_first = -1;
+    cmd_gap_pct = gap;
+
+    total = 0;
+    foreach (chain_cycles[c, b]) begin
+      total += chain_cycles[c][b].size();
+      for (int i = 1; i < chain_cycles[c][b].size(); i++) begin
+        if (chain_cycles[c][b][i] - chain_cycles[c][b][i - 1] != int'(RESET_LOAD_BUSY) + 1) begin
+          fail($sformatf("window chain layout %0d: bank %0d of ch%0d taken %0d cycles after its request %0d, expected %0d while tile %0d waits",
+                         layout, b, c, chain_cycles[c][b][i] - chain_cycles[c][b][i - 1], i - 1, int'(RESET_LOAD_BUSY) + 1, c % 8));
+        end
+      end
+    end
+    if (total != first_elements + elements) begin
+      fail($sformatf("bench: %0d requests seen in window chain layout %0d, expected %0d", total, layout,
+                     first_elements + elements));
+    end
+  endtask
+
   task automatic test_bank_spacing();
     settings_t settings;
     set_channels(0, 0, 1, 4);
@@ -1653,9 +1751,17 @@ module vlsu_tb;
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int turn = 0; turn < 32; turn++) begin
-        bank_claims(4, b, turn, 2, 6);
+        bank_claims(4, b, turn, 2, 6, 1'b0);
+      end
+      for (int turn = b % 2; turn < 32; turn += 8) begin
+        bank_claims(4, b, turn, 2, 6, 1'b1);
       end
     end
+    window_chains(0, 14, 256);
+    window_chains(0, 18, 256);
+    window_chains(0, 24, 256);
+    window_chains(1, 16, 256);
+    window_chains(2, 16, 256);
 
     settings = '0;
     for (int h = 0; h < 4; h++) begin
@@ -2426,6 +2532,7 @@ module vlsu_tb;
     completions_seen = 0;
     first_request_edge = -1;
     watch_command = -1;
+    chain_first = -1;
     fair_on = 1'b0;
     fair_first = 0;
     fair_worst = 0;
