@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top flat-timing flat-timing-tile
+.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top ir-map-top-stated flat-timing flat-timing-tile
 
 all: tile top
 
@@ -46,7 +46,7 @@ xcheck:
 # from a sign-off power run in a folder of its own.
 IR_MAPS = $(BUILD)/ir_map
 
-ir-maps: ir-map-top
+ir-maps: ir-map-top ir-map-top-stated
 
 ir-map-tile:
 	signoff run signoff/vlsu_tile.toml --only power -j $(THREADS) --out $(IR_MAPS)/signoff_tile
@@ -57,6 +57,13 @@ ir-map-top: ir-map-tile
 	signoff run signoff/vlsu.toml --only power -j $(THREADS) --out $(IR_MAPS)/signoff_top
 	$(PYTHON_EXE) scripts/ir_map.py top --config signoff/vlsu.toml \
 	  --signoff-run $(IR_MAPS)/signoff_top --tile-map $(IR_MAPS)/vlsu_tile --out $(IR_MAPS)/vlsu --threads $(THREADS)
+
+# The same with each memory at the power that the requirements state, in
+# place of its kit view's clock-pin power and power.macro_mw on top of it
+ir-map-top-stated: ir-map-top
+	$(PYTHON_EXE) scripts/ir_map.py top --config signoff/vlsu.toml \
+	  --signoff-run $(IR_MAPS)/signoff_top --tile-map $(IR_MAPS)/vlsu_tile --out $(IR_MAPS)/vlsu_stated --threads $(THREADS) \
+	  --stated-power fakeregfile_32x46=1.0 --stated-power fakeram7_64x256=3.0
 
 # Flat timing across the hierarchy at SS and FF in both modes
 flat-timing:

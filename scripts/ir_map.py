@@ -274,6 +274,8 @@ def main():
     parser.add_argument("--estimate", choices=("placement", "global_routing"), help="estimated parasitics, in place of a SPEF")
     parser.add_argument("--input-activity", type=float, help="input activity, in place of the workload's")
     parser.add_argument("--connect", action="store_true", help="connect supply pins first, for a stage before the final one")
+    parser.add_argument("--stated-power", action="append", default=[], metavar="MASTER=MW",
+                        help="count each instance of a macro at this power in place of its view's and power.macro_mw")
     parser.add_argument("--scale", type=float, default=1.25, help="multiple of the workload's power")
     parser.add_argument("--limit-pct", type=float, help="largest drop of the level's own grid in % of the supply; "
                         "default: its sign-off limit times the scale")
@@ -341,6 +343,14 @@ def run(args):
             args.total_limit_pct = round(args.limit_pct + tile["limit_pct"], 6)
         tile["drops"] = {rail: read_voltages(os.path.join(tile_dir, f"{rail}.voltage.csv"), rail, tile["volts"]) for rail in RAILS}
 
+    stated_mw = {}
+    for item in args.stated_power:
+        name, _, value = item.partition("=")
+        try:
+            stated_mw[name] = float(value)
+        except ValueError:
+            raise Failure(f"--stated-power {item} is not MASTER=MW")
+
     sources, source_layer = write_sources(config, volts, out_dir)
     environment = {
         "IR_OUT": out_dir, "IR_ODB": odb, "IR_SPEF": spef, "IR_SDC": sdc,
@@ -348,6 +358,7 @@ def run(args):
         "IR_RC_TCL": os.path.join(PLATFORM, "setRC.tcl"), "IR_ESTIMATE": args.estimate or "",
         "IR_ACTIVITY": activity, "IR_INPUT_ACTIVITY": str(args.input_activity or 0.0),
         "IR_MACRO_MW": " ".join(f"{name} {value}" for name, value in macro_mw.items()),
+        "IR_STATED_MW": " ".join(f"{name} {value}" for name, value in stated_mw.items()),
         "IR_CONNECT": "1" if args.connect else "0", "IR_LAYER_RC": need(LAYER_RC, "M8 and M9 resistance"),
         "IR_SCALE": str(args.scale), "IR_VOLTAGE": str(volts),
         "IR_SOURCES_VDD": sources["VDD"], "IR_SOURCES_VSS": sources["VSS"], "IR_SOURCE_LAYER": source_layer,
@@ -359,12 +370,20 @@ def run(args):
     if not found:
         raise Failure("no workload power in the power log")
     workload_w = float(found.group(1))
+    found = re.search(r"^ir_map: stated macro power (\S+) W in place of (\S+) W", power_log, re.M)
+    if not found:
+        raise Failure("no stated macro power in the power log")
+    stated_w, replaced_w = float(found.group(1)), float(found.group(2))
+    if stated_mw and stated_w == 0.0:
+        raise Failure(f"no instance of {', '.join(stated_mw)} in the design")
     share = annotated_share(power_log)
     if args.input_activity is None:
         if share < MIN_ANNOTATED:
             raise Failure(f"activity reaches only {100 * share:.1f}% of the pins")
-        if abs(1e3 * workload_w / reference_mw - 1) > POWER_TOLERANCE:
-            raise Failure(f"workload power {1e3 * workload_w:.3f} mW against sign-off's {reference_mw:.3f} mW")
+        # Sign-off's power counts the macros as their views and power.macro_mw give them
+        signoff_w = workload_w - stated_w + replaced_w
+        if abs(1e3 * signoff_w / reference_mw - 1) > POWER_TOLERANCE:
+            raise Failure(f"workload power {1e3 * signoff_w:.3f} mW against sign-off's {reference_mw:.3f} mW")
 
     # Grid at the scaled power
     grid_log = run_openroad("grid", environment, out_dir, args.threads)
@@ -383,7 +402,7 @@ def run(args):
     limit_v = args.limit_pct / 100 * volts
     summary = {"design": design, "level": args.level, "scale": args.scale, "volts": volts, "limit_pct": args.limit_pct,
                "estimate": bool(args.estimate or args.input_activity is not None),
-               "workload_mw": 1e3 * workload_w, "signoff_mw": reference_mw, "rails": {}}
+               "workload_mw": 1e3 * workload_w, "signoff_mw": reference_mw, "stated_mw": stated_mw, "replaced_mw": 1e3 * replaced_w, "rails": {}}
     for rail in RAILS:
         worst_name = max(drops[rail], key=lambda name: drops[rail][name][2])
         worst_v = max(reports[rail]["worst"], drops[rail][worst_name][2])
@@ -441,7 +460,8 @@ def run(args):
 
 
 def power_name(args):
-    return "gather power" if args.input_activity is None else f"power at an input activity of {args.input_activity}"
+    name = "gather power" if args.input_activity is None else f"power at an input activity of {args.input_activity}"
+    return name + (", memories at stated power" if args.stated_power else "")
 
 
 def list_table(header, rows):
@@ -461,6 +481,10 @@ def write_table(path, args, design, summary, rows, tile_rows, tile, odb, volts, 
     else:
         basis = (f"The gather workload's activity gives {summary['workload_mw']:.3f} mW "
                  f"(sign-off's power check {summary['signoff_mw']:.3f} mW).")
+        if summary["stated_mw"]:
+            stated = ", ".join(f"{name} at {value} mW" for name, value in summary["stated_mw"].items())
+            basis += (f" Each instance of {stated} counts at that power in place of its view's and"
+                      f" power.macro_mw, which together gave {summary['replaced_mw']:.3f} mW for them.")
     feed = f"the bump feed points on {source_layer}" if source_layer else "the block pins"
     lines = [f".. Generated by scripts/ir_map.py from {os.path.relpath(odb, ROOT)}", "", title, "=" * len(title), "",
              f"{basis} Every instance is scaled by {args.scale} to {args.scale * summary['workload_mw']:.3f} mW. "

@@ -30,6 +30,9 @@ if {$::env(IR_STEP) eq "power"} {
 
   # Instance power, with each macro's stated power added
   set macro_mw $::env(IR_MACRO_MW)
+  set stated_mw $::env(IR_STATED_MW)
+  set replaced 0.0
+  set stated 0.0
   set scene [sta::cmd_scene]
   set table [open $out_dir/instances.csv w]
   puts $table "instance,master,power_w"
@@ -41,6 +44,11 @@ if {$::env(IR_STEP) eq "power"} {
     if {[dict exists $macro_mw $master]} {
       set power [expr {$power + [dict get $macro_mw $master] * 1e-3}]
     }
+    if {[dict exists $stated_mw $master]} {
+      set replaced [expr {$replaced + $power}]
+      set power [expr {[dict get $stated_mw $master] * 1e-3}]
+      set stated [expr {$stated + $power}]
+    }
     if {$power > 0.0} {
       puts $table "[$db_inst getName],$master,$power"
       set total [expr {$total + $power}]
@@ -48,6 +56,7 @@ if {$::env(IR_STEP) eq "power"} {
   }
   close $table
   puts [format "ir_map: workload power %.6e W" $total]
+  puts [format "ir_map: stated macro power %.6e W in place of %.6e W" $stated $replaced]
 
 } else {
 
