@@ -492,6 +492,16 @@ measure that figure.
      - 0 (router); sign-off drc passes
      - 65,371 (flow, macros in)
      - 15.9% of the rows (`check_floorplan.py`); SLVT 18.8%
+   * - top
+     - R24
+     - timing ECO on R23 with tile-input buffers, clock-sink splitting and delayed early port registers; every signal net rerouted; delay cells used as repeaters
+     - -548.3 (flow, before the final threshold swap; -21.3 before the reroute)
+     - -32,260 (flow)
+     - -16.4 (flow)
+     -
+     - 0 (router)
+     -
+     - sign-off clocks: slew passes, port registers 61.9 ps at SS
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -523,3 +533,5 @@ Records:
 - `Top legalization, memory clock buffers, track grid, first detailed routes (R18 to R21) <top_r18_r21_route.rst>`_
 - `Top clock taps by quarter of the die, detailed route hot spots (R22) <top_r22_clock_taps.rst>`_
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
+- `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
+- `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_
