@@ -21,10 +21,13 @@ routed without a violation (run R23), has a GDS merged with the tile's, and
 has been through the whole sign-off in both modes: its layout, LVS,
 gate-level simulation, power, mutants and bench pass, while its timing,
 slew, port-register clock skew and static IR drop at the tracking memories
-miss. A timing ECO on the routed top (`make top-eco`) repaired its timing
-before rerouting, but its detailed route stopped in the third pass on
-DRT-1231 (a pin without an access point), so it has no database yet. The
-misses are in `signoff/pending`.
+miss. The timing ECO on the routed top (`make top-eco`) now also repairs
+the clock tree's slew and port-register skew and the slew at the tiles'
+inputs, and routes every signal net again. Its run R24 brought the clock
+checks within their limits but for 47 late port registers, and missed
+timing badly because its slew repair had used hold delay cells as
+repeaters; that is fixed and the ECO is being run again (R25). The misses
+are in `signoff/pending`.
 
 ![Routed top of run R23: tiles (blue), memories (green), signal wires](doc/images/vlsu_r23_routed.png)
 
@@ -37,7 +40,7 @@ between the two rows of tiles.
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
-run on commit `920fdb3` (`runs/signoff.csv`, excerpt in
+run on commit `eb89183` (`runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs. The top's figures come from its whole sign-off run on run
 R23's final database (configuration of commit `920fdb3`, excerpt in
@@ -50,9 +53,9 @@ their typical-only timing views.
 | setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -19.4 ps, 9 endpoints (arbiter grant paths) | sign-off of each level; top R23 |
 | hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -32.8 ps SS, -25.0 TT, -23.9 FF (17, 41, 188 endpoints) | sign-off; top R23 |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | hold as in func; removal at the reset synchronizers -82.9 ps (constraint since corrected, not re-run) | sign-off; top R23 |
-| slew | 0.32 ns data, 60 ps clock | passed | 795 data pins over at SS; clock 158.8 ps at TT | sign-off; top R23 |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 99.8 ps at SS, 70.9 ps at TT | sign-off; top R23 |
-| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.44% VDD, 7.53% VSS at the tracking memories | sign-off; top R23 |
+| slew | 0.32 ns data, 60 ps clock | passed | 795 data pins over at SS (R23); clock slew passes (R24, 158.8 ps in R23) | sign-off; top R23, R24 clocks group |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 61.9 ps at SS, 47 of 2,639 over; TT passes (R23: 99.8 and 70.9 ps) | sign-off; R24 clocks group |
+| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.44% VDD, 7.53% VSS at the tracking memories as sign-off counts them; 1.986% and 1.690% of 2.0% at 1.25 x with the memories at the power the requirements state | sign-off; top R23; `scripts/ir_map.py --stated-power` |
 | SLVT share | at most 28% of cells | 9.2% | 18.8% | `scripts/vt_share.py`; top R23 |
 | utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 15.9% of the rows between the macros | `scripts/check_floorplan.py`; top R23 |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
@@ -80,21 +83,27 @@ Open, each with its figure in `signoff/pending`:
   ps hold; its grant paths drive nets routed much longer than their
   global-route estimate. `flow/top/eco.tcl` repairs slew, setup and hold
   on the routed database against its extracted parasitics, puts a delay
-  cell in front of each hold endpoint that repair leaves short, and
-  reroutes the nets it touches into variant `eco`, which the sign-off and
-  the project's checks now read. Before its reroute it read -21.3 ps setup
-  (ahead of the final threshold swap) and +0.7 ps hold. Its detailed route
-  passed 14,979 and 2,351 violations and then stopped on DRT-1231 at the
-  scan pins of two `taken_tag[3]` flops, on nets it had not touched; those
-  nets' wires must be removed too before the route is run again.
-- Top clock. After routing the port registers of `clk` lie up to 99.8 ps
-  from the mean arrival at SS (limit 55.6 ps; 51.7 ps at global route), and
-  one clock net's slew reaches 158.8 ps at TT. The tree needs rebuilding
-  with the routed parasitics in view, which the ECO does not do.
-- Static IR drop at the tracking memories: 8.44% on VDD. Each
-  `fakeregfile_32x46` draws 5.0 mW by its Liberty view, 80 of the 127 mW
-  that the power check gives the top's own instances, at the die's east
-  end. That grid needs more straps or feed points, hence a new floorplan.
+  cell in front of each hold endpoint that repair leaves short, and routes
+  every signal net again on its guide into variant `eco`, which the
+  sign-off and the project's checks read. Its run R24 routed clean in 2 h
+  21 min but read -548.3 ps once extracted: its slew repair had taken the
+  delay cells, freed for hold repair, as repeaters on long nets. They are
+  now freed only for the hold step, and R25 runs the ECO again
+  (`runs/top_r24_eco.rst`).
+- Top clock. R23's port registers of `clk` lay up to 99.8 ps from the mean
+  arrival at SS (limit 55.6 ps) and one clock net's slew reached 158.8 ps at
+  TT. The ECO splits slow clock nets and delays the early port registers:
+  on R24 the clock slew passes and 47 port registers, late ones at the east
+  end, stay up to 61.9 ps from the mean at SS. Those need a shorter tree to
+  the east end.
+- Static IR drop at the tracking memories: 8.44% on VDD as sign-off counts
+  them. The locked `power.macro_mw` adds its 1 mW per tracking memory (3 mW
+  per index buffer) to the kit view's clock-pin power of 4.98 mW (2.56 mW),
+  whereas the requirements state 1 mW and 3 mW in all, so that limit
+  misstates the requirement. At the stated powers `scripts/ir_map.py`
+  reads 1.986% and 1.690% on R23 (limit 2.0% at 1.25 times). The grid
+  study in `runs/top_grid_study.rst` gives a grid for the next floorplan
+  run that halves the drop as sign-off counts it, which still misses.
 - Equivalence with the RTL: the top's RTL ties the tiles' scan inputs that
   the layout stitches into the top's chains, so 24 tile scan inputs differ
   in `equiv` and `rtl`, and `u_index.row_valid[0]` differs in `rtl` only from
@@ -104,35 +113,36 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing across the hierarchy on R23's final netlists
   (`scripts/flat_timing.py`) fails: setup -302.6 ps at SS inside
   `g_tile[7]` (73 endpoints in all) and hold -9.1 ps at FF inside `g_tile[0]`,
-  besides the top's own -32.8 and -23.9 ps hold. The tile meets timing
-  alone, so the tiles' paths from the top's registers need their budgets
-  checked against the routed top's clock. Not yet analysed.
+  besides the top's own -32.8 and -23.9 ps hold. The setup miss comes from
+  top nets that reach tile inputs with up to 3.4 ns of slew, which the
+  tile's timing view, with scalar input constraints, does not see; the tile's
+  input delay cell then takes up to 995 ps. The ECO buffers every tile input
+  slower than 60 ps; no routed result of it has been timed flat yet.
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on R23
   (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking memories,
-  against 2.0%; every tile instance passes its 3.0% with its own drop
-  (1.46 to 1.57%).
+  against 2.0%, with the memories as sign-off counts them; 1.986% and
+  1.690% with the stated memory powers; every tile instance passes its 3.0%
+  with its own drop (1.46 to 1.57%).
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
   had moved, not the pin plan (found in R16), and R1 to R17 were legalized
   with the placement regions, which moved the east end's cells into the
   region's corners (found in R18); their congestion and timing figures are
   not those of the plan.
 - Two of the 30 mutants that the sign-off draws at the top survive its
-  bench (control mutants 20 of 20 killed), and neither can be reached by a
+  bench (run R23, before the latest bench) (control mutants 20 of 20 killed), and neither can be reached by a
   legal input. One is the tile's `idx_valid[1]` term of `index_push`: the
   front end's element mask is a prefix, so the second valid bit is never set
   without the first. The other is one input bit of the window's late busy
   view of channel 13, which holds the busy bits of channels 0 to 12 and is
   used only when channel 13 is selected, and the channel select is one-hot.
-  The bench now also checks the exact bank spacing that a waiting tile gets
-  (`bank_pairs`, `bank_claims` and a stride-0 sweep of every bank) and a
-  reset phase in scan mode, which kill the earlier survivors in the
-  arbiter's bank claims and in the reset synchronizer's scan bypass. A
-  hand-made fault that drops the bank claim of a tile's second request
-  register still passes the bench; the sign-off's draw does not contain it.
-- At the tile's own level the sign-off's draw leaves three survivors in the
-  issue window (a bank-select bit of entry 11, one same-channel term and the
-  reset value of one age-order bit); the tile's mutant check passes its bar
-  with them, and they have no test of their own yet.
+  The bench checks the exact bank spacing that a waiting tile gets
+  (`bank_pairs`, `bank_claims` with a second-register case, a stride-0
+  sweep of every bank, and window chains that keep every tile's window full
+  of waiting elements) and a reset phase in scan mode. At the tile's own
+  level all 30 drawn mutants are now killed (commit `eb89183`), including
+  the three earlier survivors in the issue window, and a hand-made fault
+  that drops the bank claim of a tile's second request register fails the
+  bench.
 
 ## Building and testing
 
@@ -151,10 +161,10 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `3cb73e7` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 29 minutes at 8 threads beside a detailed route); the commit after
-it changes documents and records, and moves the top layers' resistance into
-a file of its own for `scripts/ir_map.py`, which CI does not run.
+clean clone of commit `eb89183` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 33 minutes at 8 threads beside a detailed route). The commits
+after it change the ECO, the IR map script, the grid study scripts,
+records and documents, none of which CI runs.
 
 Other targets:
 
@@ -166,7 +176,7 @@ Other targets:
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
 | `make top-eco` | the timing ECO on the routed top, its final report and GDS (variant `eco`) |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
-| `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top |
+| `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
 | `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks |
 | `make model` | the Murphi models |
