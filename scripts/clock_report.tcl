@@ -31,28 +31,10 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Registers at the ports: ends of the timed paths from inputs, and starts
-# of those to outputs
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend inputs $port
-  }
-}
-set port_pins {}
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set inst [[$path_end pin] instance]
-  if {$inst ne "NULL"} { dict set port_pins [get_full_name $inst] 1 }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 100 -unique_paths_to_endpoint] {
-  set pins [[$path_end path] pins]
-  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
-    set inst [$pin instance]
-    if {$inst ne "NULL"} { dict set port_pins [get_full_name $inst] 1 }
-  }
-}
+# Registers at the ports. A search by timing paths kept only 100 paths an
+# output and found 1,408 of them on run R23, where sign-off counts 2,639.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_pins [port_registers]
 set faults 0
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
@@ -73,7 +55,7 @@ foreach clock [all_clocks] {
     }
     set latency [expr {($early + $late) / 2.0}]
     lappend all $latency
-    if {[dict exists $port_pins [get_full_name [$pin instance]]]} {
+    if {[dict exists $port_pins [[sta::sta_to_db_inst [$pin instance]] getName]]} {
       lappend ports [list $latency [get_full_name $pin]]
     }
   }
