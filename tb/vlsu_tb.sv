@@ -185,6 +185,9 @@ module vlsu_tb;
 
   // requests of the commands from chain_first on, by channel and bank
   int chain_first;
+
+  // ring reset released at power-up
+  bit ring_up;
   longint chain_cycles [CHANNELS][BANKS][$];
 
   // grants by channel and tile
@@ -2599,15 +2602,20 @@ module vlsu_tb;
       traffic();
     join_none
 
-    // both resets at their minimum lengths from power-up
+    // Both resets at their minimum lengths from power-up. The ring side runs
+    // on its own and is awaited by a flag, since Verilator splits this
+    // block in the gate-level build and then loses a fork's join.
+    ring_up = 1'b0;
     fork
-      core_reset_release(core_reset_cycles);
       begin
         repeat (5) @(posedge ring_clk);
         #(1.1 * 1ns);
         ring_rst_n = 1'b1;
+        ring_up = 1'b1;
       end
-    join
+    join_none
+    core_reset_release(core_reset_cycles);
+    wait (ring_up);
     wait_cycles(2);
     powered_up = 1'b1;
 
