@@ -502,6 +502,16 @@ measure that figure.
      - 0 (router)
      -
      - sign-off clocks: slew passes, port registers 61.9 ps at SS
+   * - top
+     - R25
+     - R24's ECO with the delay cells held back until hold repair; final, GDS; whole sign-off, both modes
+     - -18.4 (sign-off; flow -77.3 before the final swap, +5.1 after)
+     - -411.1 (sign-off, 38 endpoints)
+     - -16.0 (sign-off, FF)
+     - 0
+     - 1 (router, M3 spacing at a tile edge); sign-off drc passes
+     - 10,068 um2 cells (sign-off)
+     - 16.5% of the rows; SLVT 18.2%; port registers 62.9 ps
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -534,4 +544,5 @@ Records:
 - `Top clock taps by quarter of the die, detailed route hot spots (R22) <top_r22_clock_taps.rst>`_
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
+- `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

@@ -10,19 +10,18 @@ vlsu,bench_offset64_cycles,16
 vlsu,bench_unaligned4_cycles,29
 vlsu,bench_unaligned_cycles,16
 vlsu,bench_unit_stride_cycles,16
-vlsu,cell_area_um2,9694.74
+vlsu,cell_area_um2,10068.4
 vlsu,core_area_um2,124640
 vlsu,die_area_um2,126476
 vlsu,excepted_endpoints,56
-vlsu,exceptions,15
-vlsu,hold_slack_ns,-0.082921
+vlsu,exceptions,16
+vlsu,hold_slack_ns,-0.016017
 vlsu,max_delays_ns,1.111
 vlsu,period_ns,1.111
-vlsu,power_mw,183.796
-vlsu,setup_slack_ns,-0.019433
+vlsu,setup_slack_ns,-0.01841
 vlsu,synth_cells,57563
-vlsu,timed_endpoints,47404
-vlsu,wire_length_um,1.63917e+06
+vlsu,timed_endpoints,47398
+vlsu,wire_length_um,1.63915e+06
 vlsu_tile,bench_gather_cycles,2106
 vlsu_tile,bench_gather_elements,16384
 vlsu_tile,bench_index_buffered_cycles,17

@@ -17,21 +17,20 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 `scripts/layout_picture.py`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
-routed without a violation (run R23), has a GDS merged with the tile's, and
-has been through the whole sign-off in both modes: its layout, LVS,
-gate-level simulation, power, mutants and bench pass, while its timing,
-slew, port-register clock skew and static IR drop at the tracking memories
-miss. The timing ECO on the routed top (`make top-eco`) now also repairs
-the clock tree's slew and port-register skew and the slew at the tiles'
-inputs, and routes every signal net again. Its run R24 brought the clock
-checks within their limits but for 47 late port registers, and missed
-timing badly because its slew repair had used hold delay cells as
-repeaters; that is fixed and the ECO is being run again (R25). The misses
-are in `signoff/pending`.
+routed (run R23) and has been through the timing ECO of `make top-eco`
+(run R25), which repairs slew, setup and hold against the routed
+parasitics, the clock tree's slew and port-register skew and the slew at
+the tiles' inputs, and routes every signal net again. R25 has a GDS merged
+with the tile's and has had the whole sign-off in both modes: layout
+placement, grid, LVS, parasitics, mutants, bench, coverage and, on the
+fixed bench, gate-level simulation and power pass. Its timing misses by
+18.4 ps setup and 16.0 ps hold, and slew, 48 late port registers, one M3
+spacing marker and the static IR drop at the tracking memories miss. The
+misses are in `signoff/pending`.
 
 ![Routed top of run R23: tiles (blue), memories (green), signal wires](doc/images/vlsu_r23_routed.png)
 
-The picture is run R23's final database, drawn by `scripts/top_picture.tcl`
+The picture is run R23's final database, before the ECO, drawn by `scripts/top_picture.tcl`
 (supply wires hidden). The index buffers stand at the west end, the
 sixteen tracking memories at the east end, and the spine's wiring runs
 between the two rows of tiles.
@@ -43,27 +42,30 @@ changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
 run on commit `eb89183` (`runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs. The top's figures come from its whole sign-off run on run
-R23's final database (configuration of commit `920fdb3`, excerpt in
-`runs/excerpts/vlsu_r23_signoff.txt`, record `runs/top_r23_route.rst`)
-unless the last column names another. Paths through the SRAMs rest on
+R25's final database (configuration of commit `b83962c`, excerpt in
+`runs/excerpts/vlsu_r25_signoff.txt`, record `runs/top_r25_eco.rst`)
+unless the last column names another; gate-level simulation, power and IR
+drop come from `signoff run --only bench,gatesim,power,ir` on R25 with the
+bench of commit `ed36dbe`. Paths through the SRAMs rest on
 their typical-only timing views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -19.4 ps, 9 endpoints (arbiter grant paths) | sign-off of each level; top R23 |
-| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -32.8 ps SS, -25.0 TT, -23.9 FF (17, 41, 188 endpoints) | sign-off; top R23 |
-| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | hold as in func; removal at the reset synchronizers -82.9 ps (constraint since corrected, not re-run) | sign-off; top R23 |
-| slew | 0.32 ns data, 60 ps clock | passed | 795 data pins over at SS (R23); clock slew passes (R24, 158.8 ps in R23) | sign-off; top R23, R24 clocks group |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 61.9 ps at SS, 47 of 2,639 over; TT passes (R23: 99.8 and 70.9 ps) | sign-off; R24 clocks group |
-| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.44% VDD, 7.53% VSS at the tracking memories as sign-off counts them; 1.986% and 1.690% of 2.0% at 1.25 x with the memories at the power the requirements state | sign-off; top R23; `scripts/ir_map.py --stated-power` |
-| SLVT share | at most 28% of cells | 9.2% | 18.8% | `scripts/vt_share.py`; top R23 |
-| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 15.9% of the rows between the macros | `scripts/check_floorplan.py`; top R23 |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -18.4 ps, 38 endpoints (channel response inputs) | sign-off of each level |
+| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -5.2 ps SS, -3.2 TT, -16.0 FF (2, 2, 13 endpoints, scan inputs) | sign-off |
+| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup and removal pass; hold as in func | sign-off |
+| slew | 0.32 ns data, 60 ps clock | passed | 694 data pins over at SS (at the tile-input buffers' inputs); clock slew passes | sign-off |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 62.9 ps at SS, 48 of 2,639 over (late, east end); TT and FF pass | sign-off |
+| flat timing across the hierarchy | slack >= 0 | | inside the tiles -1.4 ps setup at SS, -11.6 ps hold at FF; the top's own -78.3 ps setup, -16.0 ps hold with the flow's extraction | `scripts/flat_timing.py` on R25 |
+| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the limit of 2.0%, judged over) and 1.700% VSS | sign-off on R25; `scripts/ir_map.py --stated-power` |
+| SLVT share | at most 28% of cells | 9.2% | 18.2% | `scripts/vt_share.py` |
+| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.5% of the rows between the macros | `scripts/check_floorplan.py` |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
 | port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the misses above include the channel ports' hold | top R23 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
-| routed with no DRC beyond a stock block, LVS clean | | passed | passed: router 0 violations, sign-off drc and lvs | sign-off; top R23 |
-| scan flush through every chain | every chain | passed | all eight chains pass (`scripts/scan_shift.py`) | `make top-checks` pieces on R23 |
+| routed with no DRC beyond a stock block, LVS clean | | passed | one M3 spacing marker from the router at a tile edge; lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
+| scan flush through every chain | every chain | passed | all eight chains pass on R25 | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
@@ -78,30 +80,28 @@ power checks passing, and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing. The extracted routed top (R23) read -92.3 ps setup at the
-  flow's own extraction, -19.4 ps after the final threshold swap, and -32.8
-  ps hold; its grant paths drive nets routed much longer than their
-  global-route estimate. `flow/top/eco.tcl` repairs slew, setup and hold
-  on the routed database against its extracted parasitics, puts a delay
-  cell in front of each hold endpoint that repair leaves short, and routes
-  every signal net again on its guide into variant `eco`, which the
-  sign-off and the project's checks read. Its run R24 routed clean in 2 h
-  21 min but read -548.3 ps once extracted: its slew repair had taken the
-  delay cells, freed for hold repair, as repeaters on long nets. They are
-  now freed only for the hold step, and R25 runs the ECO again
-  (`runs/top_r24_eco.rst`).
-- Top clock. R23's port registers of `clk` lay up to 99.8 ps from the mean
-  arrival at SS (limit 55.6 ps) and one clock net's slew reached 158.8 ps at
-  TT. The ECO splits slow clock nets and delays the early port registers:
-  on R24 the clock slew passes and 47 port registers, late ones at the east
-  end, stay up to 61.9 ps from the mean at SS. Those need a shorter tree to
-  the east end.
+- Top timing. R23 read -19.4 ps setup and -32.8 ps hold at sign-off, on
+  grant nets routed much longer than their global-route estimate.
+  `flow/top/eco.tcl` repairs the routed database against its extracted
+  parasitics and routes every signal net again on its guide (variant
+  `eco`, which the sign-off and the project's checks read). R24 missed
+  badly because its slew repair used hold delay cells as repeaters
+  (`runs/top_r24_eco.rst`); R25, with those held back, reads -18.4 ps
+  setup at the channel response inputs and -16.0 ps hold at FF on scan
+  inputs (`runs/top_r25_eco.rst`). The slew at the new tile-input buffers'
+  inputs (694 pins) was not seen by the ECO, whose cut nets keep the old
+  net's parasitics. The router left one M3 spacing marker at a tile edge.
+- Top clock. The ECO splits slow clock nets and delays the early port
+  registers: on R25 the clock slew passes and 48 port registers, late ones
+  at the east end, stay up to 62.9 ps from the mean at SS (R23: 99.8 ps,
+  732 registers). Those need a shorter tree to the east end.
 - Static IR drop at the tracking memories: 8.44% on VDD as sign-off counts
   them. The locked `power.macro_mw` adds its 1 mW per tracking memory (3 mW
   per index buffer) to the kit view's clock-pin power of 4.98 mW (2.56 mW),
   whereas the requirements state 1 mW and 3 mW in all, so that limit
   misstates the requirement. At the stated powers `scripts/ir_map.py`
-  reads 1.986% and 1.690% on R23 (limit 2.0% at 1.25 times). The grid
+  reads 2.000% on VDD (at the limit, judged over) and 1.700% on VSS on
+  R25, 1.986% and 1.690% on R23 (limit 2.0% at 1.25 times). The grid
   study in `runs/top_grid_study.rst` gives a grid for the next floorplan
   run that halves the drop as sign-off counts it, which still misses.
 - Equivalence with the RTL: the top's RTL ties the tiles' scan inputs that
@@ -110,14 +110,14 @@ Open, each with its figure in `signoff/pending`:
   an unreset start, since synthesis removed its constant mask bit. The
   chains through the tiles belong in the RTL.
 - RTL freeze is not declared: the last item is an RTL change.
-- Flat timing across the hierarchy on R23's final netlists
-  (`scripts/flat_timing.py`) fails: setup -302.6 ps at SS inside
-  `g_tile[7]` (73 endpoints in all) and hold -9.1 ps at FF inside `g_tile[0]`,
-  besides the top's own -32.8 and -23.9 ps hold. The setup miss comes from
-  top nets that reach tile inputs with up to 3.4 ns of slew, which the
-  tile's timing view, with scalar input constraints, does not see; the tile's
-  input delay cell then takes up to 995 ps. The ECO buffers every tile input
-  slower than 60 ps; no routed result of it has been timed flat yet.
+- Flat timing across the hierarchy (`scripts/flat_timing.py`). On R23 it
+  read -302.6 ps setup at SS inside `g_tile[7]`: top nets reached tile
+  inputs with up to 3.4 ns of slew, which the tile's timing view, with
+  scalar input constraints, does not see. With the ECO's tile-input buffers
+  R25 reads -1.4 ps inside the tiles at SS and -11.6 ps hold inside
+  `g_tile[0]` at FF; the top's own paths read -78.3 ps setup and -16.0 ps
+  hold with the flow's extraction, against sign-off's -18.4 and -16.0 ps,
+  a difference not yet analysed.
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on R23
   (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking memories,
   against 2.0%, with the memories as sign-off counts them; 1.986% and
