@@ -161,10 +161,8 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `eb89183` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 33 minutes at 8 threads beside a detailed route). The commits
-after it change the ECO, the IR map script, the grid study scripts,
-records and documents, none of which CI runs.
+clean clone of commit `d9695c4` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 20 minutes at 8 threads).
 
 Other targets:
 
