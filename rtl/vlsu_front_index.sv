@@ -93,7 +93,9 @@ module vlsu_front_index
   logic [3:0] address_pair;
   logic address_read_even;
   logic address_read_odd;
-  logic [2*TILES-1:0] address_mask;
+  // Word 0 of a row is wanted in every row (mask[0] always holds), so the
+  // stages carry only the other bits of the mask.
+  logic [2*TILES-1:1] address_mask;
 
   // data stage
   logic data_valid;
@@ -102,7 +104,7 @@ module vlsu_front_index
   logic data_zero_odd;
   logic data_hit_even;
   logic data_hit_odd;
-  logic [2*TILES-1:0] data_mask;
+  logic [2*TILES-1:1] data_mask;
   logic hit_even;
   logic hit_odd;
   logic [255:0] even_q;
@@ -282,7 +284,7 @@ module vlsu_front_index
       address_pair <= pair;
       address_read_even <= !even_beyond;
       address_read_odd <= need_odd && !odd_beyond;
-      address_mask <= mask;
+      address_mask <= mask[2*TILES-1:1];
     end
   end
 
@@ -350,7 +352,7 @@ module vlsu_front_index
     if (!rst_n) begin
       row_valid_q <= '0;
     end else begin
-      row_valid_q <= data_valid ? data_mask : '0;
+      row_valid_q <= data_valid ? {data_mask, 1'b1} : '0;
     end
   end
 

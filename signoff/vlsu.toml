@@ -17,12 +17,17 @@ sdc = ["constraints/vlsu.shift.sdc"]
 
 # Scan flops are swapped in after the floorplan and stitched after placement,
 # the top's chains running through the tiles' own, so the synthesized
-# netlist has the ports but neither the scan flops nor the chains.
+# netlist has the ports but neither the scan flops nor the chains. The RTL
+# ties each tile's scan inputs to 0, where the layout drives them from the
+# top's chains. The tile's RTL reads no scan input, and its layout only with
+# scan_en at 1 (the tile's own equivalence holds scan_en at 0), so they are
+# held at 0 here as well. scripts/scan_shift.py shifts through every chain,
+# the tiles' included.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "vlsu_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted on the placed database, after synthesis"
+reason = "scan flops and chains, the tiles' scan inputs among them, are inserted on the placed database, after synthesis"
 
 # Synthesis flattens each arbiter's unpacked timer array into one vector
 # (timer[0][4*bank + bit]) and the dispatch's outstanding array likewise, so

@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top-eco top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -122,28 +122,38 @@ top-dfinal:
 # needs none of the earlier stages' files.
 ECO_SOURCE ?= $(TOP_WORK)/results/asap7/vlsu/base
 
+ECO_SCRIPT ?= $(ROOT)/flow/top/eco.tcl
+ECO_ARGS ?=
+
 top-eco:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS)
+
+# Closing ECO on the timing ECO's routed database (flow/top/eco_close.tcl);
+# the net named is that of the one spacing marker which run R25 left.
+top-eco-close:
+	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
+	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_REROUTE_NETS=u_channels/u_crossbar/net26519"
 
 top-eco-stage:
 	mkdir -p $(TOP_RESULTS)
 	cp $(ECO_SOURCE)/5_route.odb $(TOP_RESULTS)/5_4_eco_in.odb
 	cp $(ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_4_eco_in.sdc
-	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef $(ECO_ARGS)
 	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TOP_ORFS_TREE) do-6_final.sdc do-6_report do-gds
 
 top: top-final
 	$(MAKE) top-eco
+	$(MAKE) top-eco-close
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28

@@ -1,0 +1,361 @@
+# Closing ECO on the routed top, after the timing ECO of flow/top/eco.tcl
+#
+# Sign-off of run R25 read setup -18.4 ps at SS where the flow read +5.1 ps:
+# the flow's written SDC keeps the port budgets' reference register that was
+# nearest the mean clock arrival when the tree was built, and the first ECO's
+# clock-buffer chains moved the mean. This stage reads the functional SDC
+# again on the extracted parasitics, so that the budgets count from the
+# register that sign-off picks. It then mends slew (the tile-input buffers'
+# long input nets, now extracted), setup at the channel response inputs,
+# hold at FF, the late port registers at the east end, and the one spacing
+# marker that R25's detailed route left. Only the nets on new, resized or
+# moved cells and their neighbours are routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "5_4_eco_in.odb"}]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics first, so that the SDC's reference registers are chosen on the
+# routed tree; then the SPEF again, since the SDC's loads come after it
+# ('signoff help timing').
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+read_parasitics
+foreach {clock name} [array get ::clock_arrival::chosen] {
+  puts "eco: port budgets of [lindex [split $clock ,] 0] count from [lindex [split $clock ,] 1]"
+}
+
+# Nets changed from here on are estimated from their placement, while every
+# other net keeps its extracted parasitics. In R25 the nets that the first
+# ECO cut kept no estimate of their new far ends, and sign-off found 694
+# slew misses there.
+est::set_parasitics_src placement
+
+proc worst_slack_at {corner side} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+proc report_state {stage} {
+  puts "eco: $stage"
+  foreach corner $::env(CORNERS) {
+    puts "eco: $stage: $corner setup [format %.1f [worst_slack_at $corner max]] ps, hold [format %.1f [worst_slack_at $corner min]] ps"
+  }
+  report_tns -digits 1
+  set slow 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */A] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 320.0} {
+      incr slow
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts "eco: $stage: $slow cell inputs A over 320 ps, slowest [format %.1f $worst] ps"
+  # Sign-off's worst setup endpoint of R25
+  foreach path_end [find_timing_paths -path_delay max -corner slow -to {u_channels/g_port[4].u_port/response_tag[0]$_DFF_P_/D} -group_path_count 1] {
+    puts "eco: $stage: slow setup at g_port[4] response_tag[0] [format %.1f [sta::time_sta_ui [$path_end slack]]] ps"
+  }
+}
+
+# Port registers late against the mean clock arrival. Sign-off holds each
+# register on a port path within 5% of the period of the mean of all the
+# top's registers; R25 read 62.9 ps at SS (48 of 2,639 over, the late ones
+# at the east end, such as g_port[3] ch_req_data[44]). Each group of such
+# registers under one leaf buffer is moved to a new clock buffer fed from
+# that leaf buffer's input net, which saves the leaf's stage.
+source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+set ::late_limit 45.0
+
+proc clock_arrivals {registers} {
+  set all {}
+  set ports {}
+  foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend all $arrival
+    if {[dict exists $registers [$inst getName]]} {
+      lappend ports [list $arrival $pin]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [list $mean $ports]
+}
+
+proc report_port_skew {stage registers} {
+  lassign [clock_arrivals $registers] mean ports
+  set late 0
+  set early 0
+  foreach entry $ports {
+    set offset [expr {[lindex $entry 0] - $mean}]
+    if {$offset > $::late_limit} {
+      incr late
+    } elseif {$offset < -$::late_limit} {
+      incr early
+    }
+  }
+  set arrivals [lmap entry $ports { lindex $entry 0 }]
+  puts [format "eco: %s: %d port registers of clk at %.1f to %.1f ps, mean %.1f ps; %d later and %d earlier than %.0f ps from it" \
+    $stage [llength $ports] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $late $early $::late_limit]
+}
+
+proc advance_late_port_registers {registers} {
+  lassign [clock_arrivals $registers] mean ports
+  set groups [dict create]
+  foreach entry $ports {
+    lassign $entry arrival pin
+    if {$arrival - $mean <= $::late_limit} {
+      continue
+    }
+    set leaf [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco: [get_full_name $pin] is not behind a clock buffer, left as it is"
+      continue
+    }
+    dict lappend groups [$leaf getName] $pin
+  }
+  set count 0
+  set moved 0
+  dict for {leaf_name pins} $groups {
+    set leaf [$::block findNet $leaf_name]
+    set buffer [[$leaf getFirstOutput] getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+      set x [expr {$x + double($pin_x) / $::dbu / [llength $pins]}]
+      set y [expr {$y + double($pin_y) / $::dbu / [llength $pins]}]
+    }
+    incr count
+    # The new buffer takes over the registers from the leaf net, and the
+    # leaf buffer's input net then feeds it.
+    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_early_$count -net_name eco_early_net_$count
+    set new [$::block findInst eco_early_$count]
+    set input [$new findITerm A]
+    $input disconnect
+    $input connect $parent
+    incr moved [llength $pins]
+  }
+  puts "eco: $count clock buffers take $moved late port registers one stage up their tree"
+}
+
+report_state "before"
+set ::port_register_set [port_registers]
+report_port_skew "before" $::port_register_set
+
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
+  # Diagnosis only: the worst paths and the slowest inputs
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -corner $corner -group_path_count 2 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -corner $corner -group_path_count 2 -fields {slew cap fanout} -digits 1
+  }
+  exit
+}
+
+# Placement as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+advance_late_port_registers $::port_register_set
+report_port_skew "advanced" $::port_register_set
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_state "after repair_design"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+report_state "after setup repair"
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -verbose
+report_state "after hold repair"
+report_port_skew "after" $::port_register_set
+
+# Only new and resized cells may move in legalization.
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells that are new, resized or moved, and the nets on them
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed $name]
+      || [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+    lappend touched $inst
+  }
+}
+proc signal_nets_of {inst nets_var} {
+  upvar $nets_var nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set nets [dict create]
+foreach inst $touched {
+  signal_nets_of $inst nets
+}
+set own [dict size $nets]
+
+# Neighbours: in run R23, rerouting only the touched nets left pins of
+# routed nets beside them without an access point (DRT-1231). The nets of
+# every cell within 4 um of a touched cell are routed again with them, and
+# so is the net of R25's one spacing marker.
+set reach [expr {4 * $dbu}]
+set bin [expr {20 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+}
+set neighbour_nets [dict create]
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins [list $bx $by]]} {
+        continue
+      }
+      foreach other [dict get $bins [list $bx $by]] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        signal_nets_of $other neighbour_nets
+      }
+    }
+  }
+}
+foreach name [dict keys $neighbour_nets] {
+  dict set nets $name [dict get $neighbour_nets $name]
+}
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 760 "eco: no net $name to reroute"
+    }
+    dict set nets $name $net
+  }
+}
+puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched; $own nets on them, [dict size $nets] with their neighbours'"
+
+global_route -end_incremental -allow_congestion
+
+proc destroy_wires {nets} {
+  set destroyed 0
+  set unguided 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getGuides]] == 0 && [$net getBTermCount] + [$net getITermCount] > 1} {
+      incr unguided
+      puts "eco: [$net getName] has no global route guide"
+    }
+  }
+  puts "eco: $destroyed wires removed"
+  if {$unguided > 0} {
+    utl::error FLW 743 "eco: $unguided nets have no global route guide"
+  }
+}
+destroy_wires [dict values $nets]
+
+# Detailed route with the flow's settings for the top. Where a pin is left
+# without an access point, its net's wire goes too and the route runs again.
+set_propagated_clock [all_clocks]
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $log_file]
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+                 -verbose 1 -drc_report_iter_step 5} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    utl::error FLW 761 "eco: detailed route stopped: $message"
+  }
+  set channel [open $log_file r]
+  seek $channel $log_start
+  set text [read $channel]
+  close $channel
+  set more {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 762 "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin has no access point; net [$net getName] is routed again"
+    lappend more $net
+  }
+  if {![llength $more]} {
+    utl::error FLW 763 "eco: DRT-1231 without a pin in the log"
+  }
+  destroy_wires $more
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+if {![design_is_routed]} {
+  utl::error FLW 741 "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
