@@ -977,3 +977,18 @@ The logic's share of the power is an estimate until the gather run gives its
 activity. The top's run R8 assumed 147 mW in all, 127 mW of it in the top's
 own cells with the clock power of ideal clocks, so the estimate above may be
 low.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``f1b06be``. The tile's RTL has
+not changed since commit ``93efb3a``. The top's last change (commit
+``f1b06be``) stops the index buffer's address and data stages from
+registering bit 0 of the row mask, which holds in every row; the routed top
+of runs R25 and R26 comes from the RTL before it, and sign-off's ``rtl`` and
+``equiv`` checks prove that netlist equal to the frozen RTL in functional
+mode. Every run of the bench passes on it, its coverage is over 90% of
+lines and branches, and the two mutants that survive at the top cannot be
+reached by a legal input (README, "What is closed and what is open"). Any
+later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, and runs the whole flow of the level again.

@@ -104,12 +104,14 @@ Open, each with its figure in `signoff/pending`:
   R25, 1.986% and 1.690% on R23 (limit 2.0% at 1.25 times). The grid
   study in `runs/top_grid_study.rst` gives a grid for the next floorplan
   run that halves the drop as sign-off counts it, which still misses.
-- Equivalence with the RTL: the top's RTL ties the tiles' scan inputs that
-  the layout stitches into the top's chains, so 24 tile scan inputs differ
-  in `equiv` and `rtl`, and `u_index.row_valid[0]` differs in `rtl` only from
-  an unreset start, since synthesis removed its constant mask bit. The
-  chains through the tiles belong in the RTL.
-- RTL freeze is not declared: the last item is an RTL change.
+- RTL freeze is declared at commit `f1b06be` (doc/plan.rst, "RTL
+  freeze"). That commit's RTL change (the index buffer's stages no longer
+  register the row mask's bit 0, which holds in every row) and the
+  configuration's hold of the tiles' scan inputs at 0 in the compare (the
+  RTL ties them, the layout's chains drive them, and the tile reads them
+  only in shift) make sign-off's `equiv` and `rtl` pass on run R25's
+  netlists (`signoff run --only lock,design,equiv,bench,rtl,coverage`, all
+  pass; mutants pass with the same two survivors).
 - Flat timing across the hierarchy (`scripts/flat_timing.py`). On R23 it
   read -302.6 ps setup at SS inside `g_tile[7]`: top nets reached tile
   inputs with up to 3.4 ns of slew, which the tile's timing view, with
