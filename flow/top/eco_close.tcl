@@ -134,12 +134,11 @@ proc advance_late_port_registers {registers} {
       puts "eco: [get_full_name $pin] is not behind a clock buffer, left as it is"
       continue
     }
-    dict lappend groups [$leaf getName] $pin
+    dict lappend groups $leaf $pin
   }
   set count 0
   set moved 0
-  dict for {leaf_name pins} $groups {
-    set leaf [$::block findNet $leaf_name]
+  dict for {leaf pins} $groups {
     set buffer [[$leaf getFirstOutput] getInst]
     set parent [[$buffer findITerm A] getNet]
     set x 0.0
@@ -154,7 +153,11 @@ proc advance_late_port_registers {registers} {
     # leaf buffer's input net then feeds it.
     insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
       -buffer_name eco_early_$count -net_name eco_early_net_$count
-    set new [$::block findInst eco_early_$count]
+    # The new buffer now drives the registers (its name may carry their module).
+    set new [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    if {[[$new getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+      utl::error FLW 764 "eco: no new clock buffer in front of [get_full_name [lindex $pins 0]]"
+    }
     set input [$new findITerm A]
     $input disconnect
     $input connect $parent
@@ -282,6 +285,9 @@ foreach name [dict keys $neighbour_nets] {
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
   foreach name $::env(ECO_REROUTE_NETS) {
     set net [$block findNet $name]
+    if {$net eq "NULL" && [llength [get_nets -quiet $name]] == 1} {
+      set net [sta::sta_to_db_net [get_nets $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 760 "eco: no net $name to reroute"
     }
@@ -316,6 +322,9 @@ destroy_wires [dict values $nets]
 # Detailed route with the flow's settings for the top. Where a pin is left
 # without an access point, its net's wire goes too and the route runs again.
 set_propagated_clock [all_clocks]
+if {![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
+  utl::error FLW 765 "eco: no log file to read the router's messages from"
+}
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
   set log_start [file size $log_file]
