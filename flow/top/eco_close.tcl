@@ -184,9 +184,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# No incremental global route during the repairs: with it, the first setup
+# move stopped with GRT-0703 (no segment at a pin position). The guides are
+# made again for every net after legalization.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 advance_late_port_registers $::port_register_set
@@ -296,7 +297,8 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched; $own nets on them, [dict size $nets] with their neighbours'"
 
-global_route -end_incremental -allow_congestion
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose
 
 proc destroy_wires {nets} {
   set destroyed 0
