@@ -229,59 +229,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
 
-# With the extracted parasitics the hold repair stops on endpoints it could
-# mend (RSZ-0064), so a delay cell goes in front of each endpoint that is
-# still short, sized from its delay and kept within its setup slack.
-set hold_margin 5.0
-set hold_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 42}
-set hold_count 0
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin]
-  if {[llength $ends] == 0} {
-    break
-  }
-  # Paths do not survive an edit of the netlist, so only the pins are kept.
-  set pins [lmap path_end $ends { $path_end pin }]
-  foreach pin $pins {
-    # A delay cell's slow edge must not reach a tile input (see above).
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "vlsu_tile"} {
-      puts "eco: [get_full_name $pin] is a tile input, left to the hold repair's buffers"
-      continue
-    }
-    set need -1e6
-    foreach hold_end [find_timing_paths -path_delay min -to [list $pin] -group_path_count 1] {
-      set need [expr {$hold_margin - [sta::time_sta_ui [$hold_end slack]]}]
-    }
-    if {$need <= 0} {
-      continue
-    }
-    set setup 1e6
-    foreach setup_end [find_timing_paths -path_delay max -to [list $pin] -group_path_count 1] {
-      set setup [sta::time_sta_ui [$setup_end slack]]
-    }
-    # The smallest cell that mends the endpoint, or else the largest that
-    # setup leaves room for; a later round adds to it.
-    set chosen ""
-    dict for {cell delay} $hold_cells {
-      if {$setup >= 1.5 * $delay + 5.0} {
-        set chosen $cell
-      }
-      if {$delay >= $need} {
-        break
-      }
-    }
-    if {$chosen eq ""} {
-      puts "eco: [get_full_name $pin] keeps hold [format %.1f [expr {$hold_margin - $need}]] ps, setup slack [format %.1f $setup] ps"
-      continue
-    }
-    incr hold_count
-    if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell $chosen \
-                  -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count} message]} {
-      utl::error FLW 742 "eco: no delay cell at [get_full_name $pin]: $message"
-    }
-  }
-}
-puts "eco: $hold_count delay cells at hold endpoints"
+source $::env(TOP_FLOW)/hold_cells.tcl
+insert_hold_cells eco_hold 5.0
 buffer_slow_tile_inputs "after hold repair"
 count_slow_tile_inputs "after"
 set slow_sinks [llength [lsearch -all -inline -not [lmap pin [get_pins -hierarchical */CLK] {

@@ -7,8 +7,7 @@
 # again on the extracted parasitics, so that the budgets count from the
 # register that sign-off picks. It then mends slew (the tile-input buffers'
 # long input nets, now extracted), setup at the channel response inputs,
-# hold at FF, the late port registers at the east end, and the one spacing
-# marker that R25's detailed route left. Only the nets on new, resized or
+# hold at FF, and the one spacing marker that R25's detailed route left. Only the nets on new, resized or
 # moved cells and their neighbours are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -73,12 +72,14 @@ proc report_state {stage} {
   }
 }
 
-# Port registers late against the mean clock arrival. Sign-off holds each
-# register on a port path within 5% of the period of the mean of all the
-# top's registers; R25 read 62.9 ps at SS (48 of 2,639 over, the late ones
-# at the east end, such as g_port[3] ch_req_data[44]). Each group of such
-# registers under one leaf buffer is moved to a new clock buffer fed from
-# that leaf buffer's input net, which saves the leaf's stage.
+# Port registers against the mean clock arrival, reported before and after.
+# Sign-off holds each register on a port path within 5% of the period of the
+# mean of all the top's registers; R25 read 62.9 ps at SS (48 of 2,639 over,
+# the late ones at the east end, such as g_port[3] ch_req_data[44]). A first
+# run of this stage (R26a) hung each group of them on a new clock buffer fed
+# from its leaf buffer's input net: the latest moved only from 744.4 to
+# 737.1 ps, and the detailed route then stopped on that input net
+# (DRT-0222, a driver pin outside its guide), so the step was dropped.
 source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
 set ::late_limit 45.0
 
@@ -120,52 +121,6 @@ proc report_port_skew {stage registers} {
     $stage [llength $ports] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $late $early $::late_limit]
 }
 
-proc advance_late_port_registers {registers} {
-  lassign [clock_arrivals $registers] mean ports
-  set groups [dict create]
-  foreach entry $ports {
-    lassign $entry arrival pin
-    if {$arrival - $mean <= $::late_limit} {
-      continue
-    }
-    set leaf [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts "eco: [get_full_name $pin] is not behind a clock buffer, left as it is"
-      continue
-    }
-    dict lappend groups $leaf $pin
-  }
-  set count 0
-  set moved 0
-  dict for {leaf pins} $groups {
-    set buffer [[$leaf getFirstOutput] getInst]
-    set parent [[$buffer findITerm A] getNet]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
-      set x [expr {$x + double($pin_x) / $::dbu / [llength $pins]}]
-      set y [expr {$y + double($pin_y) / $::dbu / [llength $pins]}]
-    }
-    incr count
-    # The new buffer takes over the registers from the leaf net, and the
-    # leaf buffer's input net then feeds it.
-    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
-      -buffer_name eco_early_$count -net_name eco_early_net_$count
-    # The new buffer now drives the registers (its name may carry their module).
-    set new [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-    if {[[$new getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
-      utl::error FLW 764 "eco: no new clock buffer in front of [get_full_name [lindex $pins 0]]"
-    }
-    set input [$new findITerm A]
-    $input disconnect
-    $input connect $parent
-    incr moved [llength $pins]
-  }
-  puts "eco: $count clock buffers take $moved late port registers one stage up their tree"
-}
-
 report_state "before"
 set ::port_register_set [port_registers]
 report_port_skew "before" $::port_register_set
@@ -190,14 +145,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
-advance_late_port_registers $::port_register_set
-report_port_skew "advanced" $::port_register_set
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state "after repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 report_state "after setup repair"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
+# R26a: the hold repair left -5.1 ps at FF (RSZ-0064).
+source $::env(TOP_FLOW)/hold_cells.tcl
+insert_hold_cells eco_close_hold 5.0
 report_state "after hold repair"
 report_port_skew "after" $::port_register_set
 
