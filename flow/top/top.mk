@@ -129,7 +129,8 @@ top-eco:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS)
 
 # Closing ECO on the timing ECO's routed database (flow/top/eco_close.tcl);
-# the net named is that of the one spacing marker which run R25 left.
+# the net named is that of the one spacing marker which run R25 left. It has
+# not yet completed a detailed route (run R26), so make top stops at top-eco.
 top-eco-close:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
 	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_REROUTE_NETS=u_channels/u_crossbar/net26519"
@@ -146,14 +147,13 @@ top-eco-stage:
 
 top: top-final
 	$(MAKE) top-eco
-	$(MAKE) top-eco-close
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
