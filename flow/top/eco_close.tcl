@@ -253,29 +253,46 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched; $own nets on them, [dict size $nets] with their neighbours'"
 
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose
-
 proc destroy_wires {nets} {
   set destroyed 0
-  set unguided 0
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+  }
+  puts "eco: $destroyed wires removed"
+}
+
+proc check_guides {nets} {
+  set unguided 0
+  foreach net $nets {
     if {[llength [$net getGuides]] == 0 && [$net getBTermCount] + [$net getITermCount] > 1} {
       incr unguided
       puts "eco: [$net getName] has no global route guide"
     }
   }
-  puts "eco: $destroyed wires removed"
   if {$unguided > 0} {
     utl::error FLW 743 "eco: $unguided nets have no global route guide"
   }
 }
+
+# The wires go first, so that the global route, which routes only the nets
+# without wires, makes fresh guides for every net to be routed again. In
+# R26 the global route ran after the repairs with the wires still in place,
+# so it routed only the 772 new nets and every other net kept R25's guides;
+# the detailed route stopped after its third pass with DRT-0206 (a pin of
+# ch_req_valid[14] that none of its 33 guides visits).
 destroy_wires [dict values $nets]
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose
+check_guides [dict values $nets]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "eco: stopped before the detailed route, as asked"
+  exit
+}
 
 # Detailed route with the flow's settings for the top. Where a pin is left
 # without an access point, its net's wire goes too and the route runs again.
@@ -313,6 +330,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $more]} {
     utl::error FLW 763 "eco: DRT-1231 without a pin in the log"
   }
+  # Untouched nets, whose guides still fit their pins
   destroy_wires $more
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
