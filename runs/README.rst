@@ -512,6 +512,26 @@ measure that figure.
      - 1 (router, M3 spacing at a tile edge); sign-off drc passes
      - 10,068 um2 cells (sign-off)
      - 16.5% of the rows; SLVT 18.2%; port registers 62.9 ps
+   * - top
+     - R26a
+     - closing ECO on R25 (SDC read again on the extracted parasitics, changed nets estimated), four tries stopped before a routed database (Tcl errors, GRT-0703, DRT-0222)
+     - +1.1 (flow, after repair; -77.3 before)
+     -
+     - -5.1 (flow, FF)
+     - 0
+     -
+     -
+     - late port registers moved one tree stage: 744.4 to 737.1 ps, dropped
+   * - top
+     - R26
+     - R26a with delay cells after the hold repair and no register move; detailed route stopped after three passes (DRT-0206, R25's guides kept)
+     - +1.1 (flow, after repair)
+     -
+     - +5.0 (flow, FF)
+     - 0 (772 new nets)
+     - 6,657 (router, pass 2)
+     -
+     - no routed database
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -545,4 +565,5 @@ Records:
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
 - `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
+- `Closing ECO on the timing ECO's routed top (R26a, R26) <top_r26_close.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

@@ -1,0 +1,114 @@
+Top: closing ECO on the timing ECO's routed top (R26)
+=====================================================
+
+R26 is the stage ``make top-eco-close`` (``flow/top/eco_close.tcl``,
+variant ``eco_close``) on run R25's routed database, at 12 threads.
+
+Why the flow read R25 better than sign-off
+------------------------------------------
+
+Sign-off of R25 read setup -18.4 ps at SS on the channel response inputs
+(``ch_rsp_tag[20]`` to ``g_port[4].u_port/response_tag[0]``), where the
+flow's final report read +5.1 ps. The port budgets count from the register
+nearest the mean clock arrival (``at_mean_arrival``), and the SDC that the
+flow writes keeps the reference register chosen when the tree was built
+(``u_command_queue/g_entry[0].stored[18]``). The timing ECO's clock-buffer
+chains then moved the mean by 8.5 ps, and sign-off, which sources the SDC
+on the final layout, counts from ``u_channels/u_completion/fields[1282]``.
+A first load of R25 in this stage, with the functional SDC read again after
+the extracted parasitics, read -14.9 ps at that endpoint, near sign-off's
+figure.
+
+The same load read -77.3 ps setup at SS in all, at tile inputs behind the
+timing ECO's tile-input buffers (``u_spine/command[54]`` to
+``g_tile[4].u_tile/cmd[54]`` through ``eco_tile_121041866``, 518 ps for
+the buffer and its input wire, with 0.92 ns of slew at its input), where
+sign-off reads +66.8 ps at that pin. Both see the same slew at the buffer's
+input; the difference in the path's delay was not traced further.
+
+What the stage does
+-------------------
+
+- Reads R25's extracted parasitics, then the functional SDC (so that the
+  reference registers are chosen on the routed tree: ``clk`` from
+  ``u_dispatch/store_outstanding``), then the parasitics again.
+- Estimates only the nets that it changes from their placement
+  (``est::set_parasitics_src placement``); every other net keeps its
+  extraction. In R25 the nets that the timing ECO cut kept no estimate of
+  their new far ends.
+- repair_design, repair_timing for setup, then for hold with the delay
+  cells freed, then a delay cell at each hold endpoint still short
+  (``flow/top/hold_cells.tcl``, shared with the timing ECO).
+- Legalizes only new and resized cells, and removes the wires of the nets
+  on touched cells and on every cell within 4 um of one, and of the net of
+  R25's spacing marker (``u_channels/u_crossbar/net26519``), before the
+  detailed route.
+
+Attempts that stopped (R26a)
+----------------------------
+
+=====  ==========================================  ==============================================
+try    where it stopped                            what followed
+=====  ==========================================  ==============================================
+1, 2   Tcl errors in the step that moved late       the new buffer is found through the
+       port registers (no instance by the name      registers' net
+       given, once the buffer took its module's
+       prefix)
+3      ``GRT-0703`` (no segment at a pin            no incremental global route during the
+       position) at the first setup move, with      repairs
+       ``global_route -start_incremental``
+4      ``DRT-0222`` at the start of the detailed    the move of late port registers dropped
+       route: the input net of a leaf clock         (it had moved the latest register only from
+       buffer, to which the move had joined a new   744.4 to 737.1 ps); delay cells added after
+       buffer, had no guide at its driver. Before   the hold repair
+       it, the flow read +1.1 ps setup at SS and
+       -5.1 ps hold at FF (``RSZ-0064``)
+=====  ==========================================  ==============================================
+
+The run
+-------
+
+::
+
+   eco: before: slow setup -77.3 ps, hold -5.1 ps
+   eco: before: fast setup 164.1 ps, hold -16.0 ps
+   eco: before: 670 cell inputs A over 320 ps, slowest 1976.4 ps
+   eco: before: slow setup at g_port[4] response_tag[0] -14.9 ps
+   [INFO RSZ-0038] Inserted 637 buffers in 367 nets.
+   eco: after repair_design: 0 cell inputs A over 320 ps, slowest 288.0 ps
+   [INFO RSZ-0059] Removed 79 buffers.
+   [INFO RSZ-0051] Resized 75 instances: 21 up, 0 up match, 0 down, 54 VT
+   eco: after setup repair: slow setup 5.0 ps, hold -5.1 ps
+   eco: after setup repair: fast setup 173.5 ps, hold -44.6 ps
+   eco: 49 delay cells at hold endpoints
+   eco: after hold repair: slow setup 1.1 ps, hold 10.2 ps
+   eco: after hold repair: fast setup 173.5 ps, hold 5.0 ps
+   eco: 851 new or resized cells, 851 touched; 1410 nets on them, 32210 with their neighbours'
+   eco: 31438 wires removed
+
+The port registers stay as in R25 (48 more than 45 ps after the mean in
+the flow's measure).
+
+The global route after the repairs ran with every wire still in place, so
+it routed only the 772 new nets (``GRT-0014``; no overflow), and every
+other net, the resized cells' nets among them, kept R25's guides. The
+wires of the 32,210 nets were then removed and the detailed route began::
+
+   pass     0       1       2
+   R26      69,464  10,053  6,657 (after 32, 42 and 25 minutes)
+   R25      60,718  15,230  13,476
+
+After its third pass it stopped on its connectivity check::
+
+   Error: ch_req_valid[14] 1 pin not visited #guides = 33
+   [ERROR DRT-0206] checkConnectivity error.
+
+The run wrote no routed database. The stage now removes the wires before
+its global route, so that every net to be routed again gets fresh guides,
+and writes ``5_4_eco_guided.odb`` before the detailed route
+(``ECO_STOP_BEFORE_ROUTE=1`` stops there). ``make top`` ends at the
+timing ECO (R25) until this stage has routed.
+
+The first pass took 32 minutes, as long as for a whole reroute: the router
+visits every part of the die in its passes, so removing 31,438 of about
+72,000 wires saved little against R25's whole reroute (2 h 11 min).
