@@ -105,8 +105,10 @@ After its third pass it stopped on its connectivity check::
 
 The run wrote no routed database. The stage now removes the wires before
 its global route, so that every net to be routed again gets fresh guides,
-and writes ``5_4_eco_guided.odb`` before the detailed route
-(``ECO_STOP_BEFORE_ROUTE=1`` stops there). ``make top`` ends at the
+and writes ``5_4_eco_guided.odb``; the detailed route is a stage of its
+own (``flow/top/eco_close_route.tcl``, ``make top-eco-close-route``). A
+run of the first part on R25 (7 minutes at 4 threads) routed all 32,210
+nets globally with no overflow (1,069,657 um). ``make top`` ends at the
 timing ECO (R25) until this stage has routed.
 
 The first pass took 32 minutes, as long as for a whole reroute: the router

@@ -7,8 +7,10 @@
 # again on the extracted parasitics, so that the budgets count from the
 # register that sign-off picks. It then mends slew (the tile-input buffers'
 # long input nets, now extracted), setup at the channel response inputs,
-# hold at FF, and the one spacing marker that R25's detailed route left. Only the nets on new, resized or
-# moved cells and their neighbours are routed again.
+# hold at FF, and the one spacing marker that R25's detailed route left.
+# The nets on new, resized or moved cells and their neighbours lose their
+# wires and get fresh guides here (5_4_eco_guided.odb), and
+# flow/top/eco_close_route.tcl routes them again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -253,30 +255,7 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched; $own nets on them, [dict size $nets] with their neighbours'"
 
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: $destroyed wires removed"
-}
-
-proc check_guides {nets} {
-  set unguided 0
-  foreach net $nets {
-    if {[llength [$net getGuides]] == 0 && [$net getBTermCount] + [$net getITermCount] > 1} {
-      incr unguided
-      puts "eco: [$net getName] has no global route guide"
-    }
-  }
-  if {$unguided > 0} {
-    utl::error FLW 743 "eco: $unguided nets have no global route guide"
-  }
-}
+source $::env(TOP_FLOW)/eco_wires.tcl
 
 # The wires go first, so that the global route, which routes only the nets
 # without wires, makes fresh guides for every net to be routed again. In
@@ -289,58 +268,4 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose
 check_guides [dict values $nets]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb
-if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
-  puts "eco: stopped before the detailed route, as asked"
-  exit
-}
-
-# Detailed route with the flow's settings for the top. Where a pin is left
-# without an access point, its net's wire goes too and the route runs again.
-set_propagated_clock [all_clocks]
-if {![info exists ::env(LOG_DIR)] || ![info exists ::env(RUN_LOG_NAME_STEM)]} {
-  utl::error FLW 765 "eco: no log file to read the router's messages from"
-}
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [file size $log_file]
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-                 -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
-                 -verbose 1 -drc_report_iter_step 5} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    utl::error FLW 761 "eco: detailed route stopped: $message"
-  }
-  set channel [open $log_file r]
-  seek $channel $log_start
-  set text [read $channel]
-  close $channel
-  set more {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 762 "eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: $pin has no access point; net [$net getName] is routed again"
-    lappend more $net
-  }
-  if {![llength $more]} {
-    utl::error FLW 763 "eco: DRT-1231 without a pin in the log"
-  }
-  # Untouched nets, whose guides still fit their pins
-  destroy_wires $more
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
-if {![design_is_routed]} {
-  utl::error FLW 741 "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_guided.sdc

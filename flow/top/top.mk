@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top-eco top-eco-close top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-close-route top-eco-finish top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -128,12 +128,20 @@ ECO_ARGS ?=
 top-eco:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco ECO_SOURCE=$(TOP_RESULTS)
 
-# Closing ECO on the timing ECO's routed database (flow/top/eco_close.tcl);
-# the net named is that of the one spacing marker which run R25 left. It has
-# not yet completed a detailed route (run R26), so make top stops at top-eco.
+# Closing ECO on the timing ECO's routed database: repairs and fresh guides
+# (flow/top/eco_close.tcl, database 5_4_eco_guided.odb), then the detailed
+# route (flow/top/eco_close_route.tcl), which top-eco-close-route starts
+# again on its own. The net named is that of the one spacing marker which
+# run R25 left. The stage has not yet completed a detailed route (run R26),
+# so make top stops at top-eco.
+
 top-eco-close:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
-	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_REROUTE_NETS=u_channels/u_crossbar/net26519"
+	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_REROUTE_NETS=u_channels/u_crossbar/net26519" \
+	  ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
+top-eco-close-route:
+	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
 
 top-eco-stage:
 	mkdir -p $(TOP_RESULTS)
@@ -141,6 +149,14 @@ top-eco-stage:
 	cp $(ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef $(ECO_ARGS)
+	$(MAKE) top-eco-finish
+
+# The ECO's own detailed route where it has one, then fill, parasitics,
+# the final report and the GDS
+ECO_ROUTE ?=
+
+top-eco-finish:
+	$(if $(ECO_ROUTE),$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ECO_ROUTE) RUN_LOG_NAME_STEM=5_5_eco_route)
 	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TOP_ORFS_TREE) do-6_final.sdc do-6_report do-gds
