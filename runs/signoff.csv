@@ -18,6 +18,7 @@ vlsu,exceptions,16
 vlsu,hold_slack_ns,-0.016017
 vlsu,max_delays_ns,1.111
 vlsu,period_ns,1.111
+vlsu,power_mw,184.859
 vlsu,setup_slack_ns,-0.01841
 vlsu,synth_cells,57563
 vlsu,timed_endpoints,47398

@@ -22,11 +22,14 @@ routed (run R23) and has been through the timing ECO of `make top-eco`
 parasitics, the clock tree's slew and port-register skew and the slew at
 the tiles' inputs, and routes every signal net again. R25 has a GDS merged
 with the tile's and has had the whole sign-off in both modes. Its drc,
-LVS, placement, grid, parasitics, mutants, bench and coverage checks pass,
-and so do gate-level simulation and power on the fixed bench. Its timing
+LVS, equivalence with the frozen RTL, placement, grid, parasitics, mutants,
+bench, coverage, gate-level simulation and power checks pass. Its timing
 misses by 18.4 ps setup and 16.0 ps hold, and slew, 48 late port registers, one M3
 spacing marker and the static IR drop at the tracking memories miss. The
-misses are in `signoff/pending`.
+misses are in `signoff/pending`. A closing ECO on R25 (`make
+top-eco-close`, run R26) clears the setup, hold and slew misses in the
+flow's own timing but has not yet completed its detailed route. RTL freeze
+is declared at commit `f1b06be`.
 
 ![Routed top of run R23: tiles (blue), memories (green), signal wires](doc/images/vlsu_r23_routed.png)
 
@@ -38,15 +41,17 @@ between the two rows of tiles.
 ## Targets against results
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
-changed in commit `a5bea1e`. The tile's figures come from its whole sign-off
+changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
+and `equiv` checks prove equal to R25's netlist. The tile's figures come from its whole sign-off
 run on commit `eb89183` (`runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
-recorded runs. The top's figures come from its whole sign-off run on run
-R25's final database (configuration of commit `b83962c`, excerpt in
-`runs/excerpts/vlsu_r25_signoff.txt`, record `runs/top_r25_eco.rst`)
-unless the last column names another; gate-level simulation, power and IR
-drop come from `signoff run --only bench,gatesim,power,ir` on R25 with the
-bench of commit `ed36dbe`. Paths through the SRAMs rest on
+recorded runs. The top's figures come from its whole sign-off run on run R25's final
+database at commit `b3e0dd2` (the frozen RTL and the configuration of
+commit `f1b06be`; excerpt in `runs/excerpts/vlsu_r25b_signoff.txt`,
+record `runs/top_r25_eco.rst`), unless the last column names another.
+That run's `levels` check failed only because the tile's passing sign-off
+predated the RTL change, which its bench (the top's) reads; see "What is
+closed and what is open". Paths through the SRAMs rest on
 their typical-only timing views.
 
 | target | limit | tile | top | run |
@@ -56,8 +61,9 @@ their typical-only timing views.
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup and removal pass; hold as in func | sign-off |
 | slew | 0.32 ns data, 60 ps clock | passed | 694 data pins over at SS (at the tile-input buffers' inputs); clock slew passes | sign-off |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 62.9 ps at SS, 48 of 2,639 over (late, east end); TT and FF pass | sign-off |
-| flat timing across the hierarchy | slack >= 0 | | inside the tiles -1.4 ps setup at SS, -11.6 ps hold at FF; the top's own -78.3 ps setup, -16.0 ps hold with the flow's extraction | `scripts/flat_timing.py` on R25 |
+| flat timing across the hierarchy | slack >= 0 | | inside the tiles -1.4 ps setup at SS, -11.6 ps hold at FF; the top's own -78.3 ps setup, -16.0 ps hold with the flow's extraction | `scripts/flat_timing.py` on R25 (the flat netlist counts the port budgets from a tile's register) |
 | static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the limit of 2.0%, judged over) and 1.700% VSS | sign-off on R25; `scripts/ir_map.py --stated-power` |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 184.9 mW, the tiles included | sign-off R25b (`runs/signoff.csv`) |
 | SLVT share | at most 28% of cells | 9.2% | 18.2% | `scripts/vt_share.py` |
 | utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.5% of the rows between the macros | `scripts/check_floorplan.py` |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
@@ -76,7 +82,8 @@ testbench with twelve runs that all pass, coverage over 90% of lines and
 branches, mutants (two survivors at the top, both unreachable, listed
 below), the four-state reset check, the tile from RTL to GDS with SIGNOFF
 PASS, the top from RTL to a routed GDS with its layout, LVS, gate-level and
-power checks passing, and the top's size.
+power checks passing, the top's equivalence with the frozen RTL (`equiv`
+and `rtl`), and the top's size.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -91,6 +98,15 @@ Open, each with its figure in `signoff/pending`:
   inputs (`runs/top_r25_eco.rst`). The slew at the new tile-input buffers'
   inputs (694 pins) was not seen by the ECO, whose cut nets keep the old
   net's parasitics. The router left one M3 spacing marker at a tile edge.
+  The flow read R25's setup as +5.1 ps because the SDC that it writes keeps
+  the port budgets' reference register from the tree, and the ECO's clock
+  chains had moved the mean clock arrival by 8.5 ps. The closing ECO
+  (`flow/top/eco_close.tcl`, `runs/top_r26_close.rst`) reads the SDC again
+  on the extracted parasitics (-14.9 ps at the worst endpoint, near
+  sign-off's figure), estimates only the nets it changes, and reaches +1.1
+  ps setup at SS, +5.0 ps hold at FF and no slew miss in the flow; its
+  detailed route (R26) stopped after three passes with DRT-0206 on guides
+  kept from R25, and the stage now makes fresh guides before it.
 - Top clock. The ECO splits slow clock nets and delays the early port
   registers: on R25 the clock slew passes and 48 port registers, late ones
   at the east end, stay up to 62.9 ps from the mean at SS (R23: 99.8 ps,
@@ -118,8 +134,11 @@ Open, each with its figure in `signoff/pending`:
   scalar input constraints, does not see. With the ECO's tile-input buffers
   R25 reads -1.4 ps inside the tiles at SS and -11.6 ps hold inside
   `g_tile[0]` at FF; the top's own paths read -78.3 ps setup and -16.0 ps
-  hold with the flow's extraction, against sign-off's -18.4 and -16.0 ps,
-  a difference not yet analysed.
+  hold with the flow's extraction, against sign-off's -18.4 and -16.0 ps.
+  In the flat netlist the mean clock arrival includes the tiles' registers,
+  so the port budgets count from a register inside a tile (at SS
+  `g_tile[6]` `u_commands` `cid[0]`), where sign-off at the top counts from
+  the top's own registers; the gap between the two means was not measured.
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on R23
   (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking memories,
   against 2.0%, with the memories as sign-off counts them; 1.986% and
@@ -163,8 +182,9 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `d9695c4` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 20 minutes at 8 threads).
+clean clone of commit `755a854` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 16 minutes); the commits after it change only documents, records
+and sign-off figures.
 
 Other targets:
 
@@ -175,6 +195,7 @@ Other targets:
 | `make top-place`, `make top-grt` | the top through placement and global route, with congestion per spine cut and pictures |
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
 | `make top-eco` | the timing ECO on the routed top, its final report and GDS (variant `eco`) |
+| `make top-eco-close` | the closing ECO on the timing ECO's routed top (variant `eco_close`); not yet through its detailed route, so `make top` does not call it |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
 | `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
