@@ -80,3 +80,17 @@ Other checks
 - The figures file ``runs/signoff.csv`` has no power figure from this run,
   since power failed to build in the whole run; the passing power run is
   in ``runs/excerpts/vlsu_r25_sim_signoff.txt``.
+
+Sign-off on the frozen RTL
+--------------------------
+
+The whole sign-off ran again on R25's final database at commit
+``b3e0dd2`` (``build/signoff/vlsu_r25b``, excerpt
+``runs/excerpts/vlsu_r25b_signoff.txt``), with the RTL freeze's change to
+the index buffer and the tiles' scan inputs held at 0 in the compare.
+``equiv`` and ``rtl`` now pass, and so do bench, gatesim and power (184.9
+mW in the gather workload, now in ``runs/signoff.csv``); slack, electrical,
+clocks, routing and ir read as before. ``levels`` failed because the
+tile's passing run predated the change to ``rtl/vlsu_front_index.sv``,
+which the tile's bench (the top's) reads; the tile's sign-off was run
+again for it.
