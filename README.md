@@ -43,15 +43,16 @@ between the two rows of tiles.
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
 and `equiv` checks prove equal to R25's netlist. The tile's figures come from its whole sign-off
-run on commit `eb89183` (`runs/signoff.csv`, excerpt in
+run on commit `9b07e44` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
-recorded runs. The top's figures come from its whole sign-off run on run R25's final
+recorded runs; it was run again because its bench, the top's, reads the
+top's RTL. The top's figures come from its whole sign-off run on run R25's final
 database at commit `b3e0dd2` (the frozen RTL and the configuration of
 commit `f1b06be`; excerpt in `runs/excerpts/vlsu_r25b_signoff.txt`,
 record `runs/top_r25_eco.rst`), unless the last column names another.
 That run's `levels` check failed only because the tile's passing sign-off
-predated the RTL change, which its bench (the top's) reads; see "What is
-closed and what is open". Paths through the SRAMs rest on
+predated the RTL change, which its bench (the top's) reads; after the
+tile's new run it passes (`runs/excerpts/vlsu_r25b_levels.txt`). Paths through the SRAMs rest on
 their typical-only timing views.
 
 | target | limit | tile | top | run |
