@@ -43,7 +43,7 @@ between the two rows of tiles.
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
 and `equiv` checks prove equal to R25's netlist. The tile's figures come from its whole sign-off
-run on commit `9b07e44` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
+run on commit `755a854` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs; it was run again because its bench, the top's, reads the
 top's RTL. The top's figures come from its whole sign-off run on run R25's final
