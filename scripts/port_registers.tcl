@@ -46,3 +46,27 @@ proc port_registers {} {
   }
   return $registers
 }
+
+# Late clock arrival of every register of clk (macros left out), their
+# mean, and {arrival pin} of the port registers among them; used by the
+# ECOs of flow/top
+proc clock_arrivals {registers} {
+  set all {}
+  set ports {}
+  foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend all $arrival
+    if {[dict exists $registers [$inst getName]]} {
+      lappend ports [list $arrival $pin]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [list $mean $ports]
+}

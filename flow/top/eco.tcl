@@ -144,27 +144,6 @@ proc buffer_slow_clock_sinks {} {
 # buffers in front of its clock pin, one for each 24 ps that it lies short.
 source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
 
-proc clock_arrivals {registers} {
-  set all {}
-  set ports {}
-  foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
-      continue
-    }
-    lappend all $arrival
-    if {[dict exists $registers [$inst getName]]} {
-      lappend ports [list $arrival $pin]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  return [list $mean $ports]
-}
-
 proc report_port_skew {stage registers} {
   lassign [clock_arrivals $registers] mean ports
   set arrivals [lmap entry $ports { lindex $entry 0 }]
@@ -242,24 +221,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Only new and resized cells may move in legalization.
-set changed [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+source $::env(TOP_FLOW)/eco_wires.tcl
+set changed [legalize_changed $before]
 
 # Guides of the nets on changed or moved cells are made again.
 set nets [dict create]
@@ -312,14 +275,4 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
   -verbose 1 -drc_report_iter_step 5
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
-if {![design_is_routed]} {
-  utl::error FLW 741 "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+finish_eco_route

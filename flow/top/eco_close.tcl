@@ -85,27 +85,6 @@ proc report_state {stage} {
 source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
 set ::late_limit 45.0
 
-proc clock_arrivals {registers} {
-  set all {}
-  set ports {}
-  foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
-      continue
-    }
-    lappend all $arrival
-    if {[dict exists $registers [$inst getName]]} {
-      lappend ports [list $arrival $pin]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  return [list $mean $ports]
-}
-
 proc report_port_skew {stage registers} {
   lassign [clock_arrivals $registers] mean ports
   set late 0
@@ -159,24 +138,8 @@ insert_hold_cells eco_close_hold 5.0
 report_state "after hold repair"
 report_port_skew "after" $::port_register_set
 
-# Only new and resized cells may move in legalization.
-set changed [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+source $::env(TOP_FLOW)/eco_wires.tcl
+set changed [legalize_changed $before]
 
 # Cells that are new, resized or moved, and the nets on them
 set touched {}
@@ -255,7 +218,6 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched; $own nets on them, [dict size $nets] with their neighbours'"
 
-source $::env(TOP_FLOW)/eco_wires.tcl
 
 # The wires go first, so that the global route, which routes only the nets
 # without wires, makes fresh guides for every net to be routed again. In

@@ -44,14 +44,4 @@ for {set attempt 1} {1} {incr attempt} {
   # Untouched nets, whose guides still fit their pins
   destroy_wires $more
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
-if {![design_is_routed]} {
-  utl::error FLW 741 "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+finish_eco_route

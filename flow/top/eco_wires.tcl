@@ -1,5 +1,5 @@
-# Wires and guides of the nets that an ECO routes again, shared by
-# flow/top/eco_close.tcl and flow/top/eco_close_route.tcl
+# Wires, guides and the routed database of an ECO, shared by
+# flow/top/eco.tcl, flow/top/eco_close.tcl and flow/top/eco_close_route.tcl
 
 proc destroy_wires {nets} {
   set destroyed 0
@@ -24,4 +24,42 @@ proc check_guides {nets} {
   if {$unguided > 0} {
     utl::error FLW 743 "eco: $unguided nets have no global route guide"
   }
+}
+
+# After an ECO's detailed route: antennas, a check that every net is
+# routed, fill, and the routed database
+proc finish_eco_route {} {
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+  if {![design_is_routed]} {
+    utl::error FLW 741 "eco: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+
+# Legalization in which only new and resized cells may move. before maps
+# each instance's name to {master x y} as routed; returns the names of the
+# new and resized cells as a dict.
+proc legalize_changed {before} {
+  set changed [dict create]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
 }
