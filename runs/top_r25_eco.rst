@@ -94,3 +94,9 @@ clocks, routing and ir read as before. ``levels`` failed because the
 tile's passing run predated the change to ``rtl/vlsu_front_index.sv``,
 which the tile's bench (the top's) reads; the tile's sign-off was run
 again for it.
+
+After this run, the parts of ``flow/top/eco.tcl`` that the closing ECO
+shares (the hold delay cells, the legalization of changed cells, the end
+of the route and the clock arrivals) moved to ``flow/top/hold_cells.tcl``,
+``flow/top/eco_wires.tcl`` and ``scripts/port_registers.tcl`` with their
+logic unchanged; the timing ECO has not been run again since.
