@@ -114,3 +114,11 @@ timing ECO (R25) until this stage has routed.
 The first pass took 32 minutes, as long as for a whole reroute: the router
 visits every part of the die in its passes, so removing 31,438 of about
 72,000 wires saved little against R25's whole reroute (2 h 11 min).
+
+With the shared parts moved to ``flow/top/eco_wires.tcl`` and
+``scripts/port_registers.tcl``, the first part ran again on R25 (8 minutes
+at 4 threads) with the same figures and wrote ``5_4_eco_guided.odb``. The
+route stage (``make top-eco-close-route``) read it and began its first
+pass with no guide error; it was stopped there, since its two hours did
+not fit this session.
+

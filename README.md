@@ -183,8 +183,8 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `755a854` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 16 minutes); the commits after it change only documents, records
+clean clone of commit `297872a` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 17 minutes); the commits after it change only documents, records
 and sign-off figures.
 
 Other targets:
