@@ -86,6 +86,14 @@ PASS, the top from RTL to a routed GDS with its layout, LVS, gate-level and
 power checks passing, the top's equivalence with the frozen RTL (`equiv`
 and `rtl`), and the top's size.
 
+RTL freeze is declared at commit `f1b06be` (the plan, section "RTL freeze").
+That commit's RTL change (the index buffer's stages no longer register the
+row mask's bit 0, which holds in every row) and the configuration's hold of
+the tiles' scan inputs at 0 in the compare (the RTL ties them, the layout's
+chains drive them, and the tile reads them only in shift) make sign-off's
+`equiv` and `rtl` pass on run R25's netlists; bench, coverage and mutants
+pass on the frozen RTL with the same two survivors.
+
 Open, each with its figure in `signoff/pending`:
 
 - Top timing. R23 read -19.4 ps setup and -32.8 ps hold at sign-off, on
@@ -112,7 +120,7 @@ Open, each with its figure in `signoff/pending`:
   registers: on R25 the clock slew passes and 48 port registers, late ones
   at the east end, stay up to 62.9 ps from the mean at SS (R23: 99.8 ps,
   732 registers). Those need a shorter tree to the east end.
-- Static IR drop at the tracking memories: 8.44% on VDD as sign-off counts
+- Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
   them. The locked `power.macro_mw` adds its 1 mW per tracking memory (3 mW
   per index buffer) to the kit view's clock-pin power of 4.98 mW (2.56 mW),
   whereas the requirements state 1 mW and 3 mW in all, so that limit
@@ -121,14 +129,6 @@ Open, each with its figure in `signoff/pending`:
   R25, 1.986% and 1.690% on R23 (limit 2.0% at 1.25 times). The grid
   study in `runs/top_grid_study.rst` gives a grid for the next floorplan
   run that halves the drop as sign-off counts it, which still misses.
-- RTL freeze is declared at commit `f1b06be` (doc/plan.rst, "RTL
-  freeze"). That commit's RTL change (the index buffer's stages no longer
-  register the row mask's bit 0, which holds in every row) and the
-  configuration's hold of the tiles' scan inputs at 0 in the compare (the
-  RTL ties them, the layout's chains drive them, and the tile reads them
-  only in shift) make sign-off's `equiv` and `rtl` pass on run R25's
-  netlists (`signoff run --only lock,design,equiv,bench,rtl,coverage`, all
-  pass; mutants pass with the same two survivors).
 - Flat timing across the hierarchy (`scripts/flat_timing.py`). On R23 it
   read -302.6 ps setup at SS inside `g_tile[7]`: top nets reached tile
   inputs with up to 3.4 ns of slew, which the tile's timing view, with
