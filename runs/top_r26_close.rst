@@ -118,7 +118,9 @@ visits every part of the die in its passes, so removing 31,438 of about
 With the shared parts moved to ``flow/top/eco_wires.tcl`` and
 ``scripts/port_registers.tcl``, the first part ran again on R25 (8 minutes
 at 4 threads) with the same figures and wrote ``5_4_eco_guided.odb``. The
-route stage (``make top-eco-close-route``) read it and began its first
-pass with no guide error; it was stopped there, since its two hours did
-not fit this session.
+route stage (``make top-eco-close-route``, 8 threads) read it and passed
+its first pass with no guide error: 87,415 violations after 50 minutes,
+against R26's 69,464 with R25's guides (the fresh guides were made without
+the remaining wires as obstacles). It was stopped there, since the rest of
+the route did not fit this session; whether it converges is open.
 
