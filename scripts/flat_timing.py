@@ -97,7 +97,7 @@ def session(args, mode, corner, netlists, spef, tile_spef):
 
 def read_results(path, log_path, returncode):
     """Key to fields, with 'fail' and 'part' as lists; a run whose table is cut short fails."""
-    table = {"fail": [], "part": []}
+    table = {"fail": [], "part": [], "reference": [], "ports": []}
     log = os.path.relpath(log_path, ROOT)
     if not os.path.isfile(path):
         table["fail"].append(f"sta left no results (exit {returncode}), see {log}")
@@ -112,8 +112,8 @@ def read_results(path, log_path, returncode):
         key, *fields = line.split("\t")
         if key == "fail":
             table["fail"].append(fields[0])
-        elif key == "part":
-            table["part"].append(fields)
+        elif key in ("part", "reference", "ports"):
+            table[key].append(fields)
         else:
             table[key] = fields
     for key in ("setup", "hold", "endpoints", "unconstrained", "unannotated"):
@@ -137,6 +137,22 @@ def worst_part(parts, column, design, inside):
         if chosen is None or float(fields[column]) < float(chosen[column]):
             chosen = fields
     return f"{float(chosen[column]):+.1f} ps at {chosen[0]}" if chosen else "none"
+
+
+def reference_remarks(mode, corner, table):
+    """The port budgets' reference as measured here and as sign-off at the top counts it, and the port paths moved by the gap."""
+    lines = []
+    for name, pin, count_all, mean_all, count_own, mean_own, gap in table["reference"]:
+        lines.append(f"{mode} {corner}: {name} mean arrival {mean_all} ps over all {count_all} registers, "
+                     f"{mean_own} ps over the top's own {count_own} (as sign-off at the top counts), gap {gap} ps; "
+                     f"budgets count from {pin}")
+    for side, found_in, moved_in, found_out, moved_out in table["ports"]:
+        check = "setup" if side == "max" else "hold"
+        lines.append(f"{mode} {corner}: port paths {check}: from inputs {found_in} ps here, {moved_in} moved by the gap; "
+                     f"to outputs {found_out} ps here, {moved_out} moved")
+    if not table["reference"]:
+        table["fail"].append("no reference of the port budgets measured")
+    return lines
 
 
 def main():
@@ -189,6 +205,7 @@ def main():
                            f"hold {worst_part(table['part'], 3, args.level, True)}; "
                            f"top setup {worst_part(table['part'], 2, args.level, False)}, "
                            f"hold {worst_part(table['part'], 3, args.level, False)}")
+            remarks += reference_remarks(mode, corner, table)
         failures += [f"{mode} {corner}: {message}" for message in table["fail"]]
     lines.append("(ps; unannotated: loaded nets without parasitics / driver pins)")
     lines += remarks

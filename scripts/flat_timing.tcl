@@ -324,6 +324,87 @@ foreach pin [sta::endpoints] {
 
 progress "slack of each part found"
 
+# Reference of the port budgets. The SDC counts them from the register
+# nearest the mean clock arrival of every register in the session, which
+# here holds the tiles' registers too; sign-off at the top holds the tiles
+# as blocks and counts the top's own registers only. Both means are
+# measured, and the gap (own minus all) moves every port path: an input
+# path's setup slack by minus the gap and its hold slack by plus the gap, an
+# output path's the other way round. The port paths' worst slacks are
+# given as found here and moved by the gap; a path from an input to an
+# output moves by neither and is left out of the moved figures.
+proc reference_pin {clock} {
+  # \u007b and \u007d are the braces of the written SDC
+  set pattern "^set_input_delay .*-clock \\\[get_clocks \\u007b$clock\\u007d\\\] .*-reference_pin \\\[get_pins \\u007b(\[^\\u007d\]+)\\u007d"
+  if {![regexp -line $pattern $::effective -> pin]} {
+    return none
+  }
+  return $pin
+}
+
+proc port_worst {side from to} {
+  set paths [find_timing_paths -path_delay $side {*}$from {*}$to -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+if {$design eq "vlsu"} {
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set name [get_full_name $clock]
+    set all {}
+    set own {}
+    foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      set latency [expr {($early + $late) / 2.0}]
+      lappend all $latency
+      if {[part [$pin instance]] eq $design} {
+        lappend own $latency
+      }
+    }
+    if {![llength $all] || ![llength $own]} {
+      fail "clock $name: [llength $all] registers in all, [llength $own] of $design's own; no reference measured"
+      continue
+    }
+    set mean_all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set mean_own [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set gap [expr {$mean_own - $mean_all}]
+    result reference $name [reference_pin $name] [llength $all] [format %.1f $mean_all] \
+      [llength $own] [format %.1f $mean_own] [format %.1f $gap]
+  }
+  # Port paths of clk, found and moved by its gap
+  set gap_clk 0.0
+  foreach line $results {
+    if {[lindex $line 0] eq "reference" && [lindex $line 1] eq "clk"} {
+      set gap_clk [lindex $line end]
+    }
+  }
+  set inputs [list -from [all_inputs] -to [all_registers -data_pins]]
+  set outputs [list -from [all_registers -clock_pins] -to [all_outputs]]
+  set moved {}
+  foreach {side sign} {max -1 min 1} {
+    set found_in [port_worst $side [lrange $inputs 0 1] [lrange $inputs 2 3]]
+    set found_out [port_worst $side [lrange $outputs 0 1] [lrange $outputs 2 3]]
+    set row [list $side]
+    foreach {found shift} [list $found_in [expr {$sign * $gap_clk}] $found_out [expr {-$sign * $gap_clk}]] {
+      if {$found eq "inf" || ![string is double -strict $found]} {
+        lappend row inf inf
+      } else {
+        lappend row [format %.1f $found] [format %.1f [expr {$found + $shift}]]
+      }
+    }
+    result ports {*}$row
+  }
+}
+
 # Parasitic annotation of every loaded net, counted by its driver
 proc loaded {pin} {
   set connected [$pin connected_pin_iterator]
