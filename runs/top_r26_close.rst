@@ -124,3 +124,32 @@ against R26's 69,464 with R25's guides (the fresh guides were made without
 the remaining wires as obstacles). It was stopped there, since the rest of
 the route did not fit this session; whether it converges is open.
 
+
+R26b: the route stage with the untouched nets' wires kept
+---------------------------------------------------------
+
+The route stage ran again from ``5_4_eco_guided.odb`` at 12 threads, with
+the wires of the 46,138 untouched nets in place and the 32,210 others on
+fresh guides::
+
+   pass     0       1
+   R26b     87,415  9,522 (after 42 and 46 minutes)
+
+Seven minutes into the third pass the router stopped on a pin of a net
+that had kept its wire::
+
+   [ERROR DRT-1231] Pin u_channels/u_staging/g_requester\[12\].held\[21\]$_DFF_P_/D does not have access point
+
+This is the fault that stopped the timing ECO's first route in run R23,
+whose reroute of only the touched nets had left kept nets' pins without an
+access point; the timing ECO's route with every signal wire removed (R25)
+met none. The stage's retry, which was to remove that net's wire and route
+again, did not find the instance by the unescaped name and stopped
+(``FLW-0762``), and a retry would have started the route again from its
+first pass. There is no routed database from R26b.
+
+The route stage now removes every signal wire before the detailed route,
+as the timing ECO does, and routes all nets on their guides: the fresh
+ones of the ECO's 32,210 nets and R25's for the rest (``check_guides``
+finds every net guided). The retry is gone. That run is R26c, at 14
+threads.

@@ -19,8 +19,8 @@ def in_root(path):
     return path if os.path.isabs(path) else os.path.join(ROOT, path)
 
 
-# The top's final database comes from its timing ECO, in a variant of its own.
-FINAL_VARIANT = {"vlsu": "eco", "vlsu_tile": "base"}
+# The top's final database comes from its closing ECO, in a variant of its own.
+FINAL_VARIANT = {"vlsu": "eco_close", "vlsu_tile": "base"}
 
 
 def flow_results(level):

@@ -1,6 +1,17 @@
 # Wires, guides and the routed database of an ECO, shared by
 # flow/top/eco.tcl, flow/top/eco_close.tcl and flow/top/eco_close_route.tcl
 
+# Every net that the router routes: no special, supply or ground nets
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc destroy_wires {nets} {
   set destroyed 0
   foreach net $nets {
