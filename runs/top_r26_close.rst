@@ -133,7 +133,7 @@ the wires of the 46,138 untouched nets in place and the 32,210 others on
 fresh guides::
 
    pass     0       1
-   R26b     87,415  9,522 (after 42 and 46 minutes)
+   R26b     87,415  9,522 (after 37 and 53 minutes)
 
 Seven minutes into the third pass the router stopped on a pin of a net
 that had kept its wire::

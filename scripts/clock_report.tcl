@@ -34,6 +34,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # Registers at the ports. A search by timing paths kept only 100 paths an
 # output and found 1,408 of them on run R23, where sign-off counts 2,639.
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] clock_latency.tcl]
 set port_pins [port_registers]
 set faults 0
 foreach clock [all_clocks] {
@@ -48,12 +49,10 @@ foreach clock [all_clocks] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    set latency [register_latency $pin]
+    if {$latency eq ""} {
       continue
     }
-    set latency [expr {($early + $late) / 2.0}]
     lappend all $latency
     if {[dict exists $port_pins [[sta::sta_to_db_inst [$pin instance]] getName]]} {
       lappend ports [list $latency [get_full_name $pin]]

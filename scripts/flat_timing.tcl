@@ -350,6 +350,7 @@ proc port_worst {side from to} {
   return [get_property [lindex $paths 0] slack]
 }
 
+source $root/scripts/clock_latency.tcl
 if {$design eq "vlsu"} {
   foreach clock [all_clocks] {
     if {[$clock is_virtual]} {
@@ -359,12 +360,10 @@ if {$design eq "vlsu"} {
     set all {}
     set own {}
     foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      if {$early eq "" || $late eq ""} {
+      set latency [register_latency $pin]
+      if {$latency eq ""} {
         continue
       }
-      set latency [expr {($early + $late) / 2.0}]
       lappend all $latency
       if {[part [$pin instance]] eq $design} {
         lappend own $latency
