@@ -139,7 +139,10 @@ Open, each with its figure in `signoff/pending`:
   In the flat netlist the mean clock arrival includes the tiles' registers,
   so the port budgets count from a register inside a tile (at SS
   `g_tile[6]` `u_commands` `cid[0]`), where sign-off at the top counts from
-  the top's own registers; the gap between the two means was not measured.
+  the top's own registers. The script now measures both means: on R25 at SS
+  the top's own 9,143 registers of `clk` are clocked 54.4 ps before the
+  mean of all 34,583, and the top's input paths moved by that gap read
+  -23.9 ps setup (sign-off -18.4 ps with its own extraction).
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on R23
   (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking memories,
   against 2.0%, with the memories as sign-off counts them; 1.986% and
