@@ -532,6 +532,36 @@ measure that figure.
      - 6,657 (router, pass 2)
      -
      - no routed database
+   * - top
+     - R26b
+     - R26's first part again with fresh guides; detailed route with the untouched nets' wires kept, stopped in its third pass (DRT-1231 at a kept net's pin)
+     - +1.1 (flow, after repair)
+     -
+     - +5.0 (flow, FF)
+     - 0 (32,210 nets)
+     - 9,522 (router, pass 1)
+     -
+     - no routed database
+   * - top
+     - R26c
+     - R26b's route with every signal wire removed first; final, GDS; whole sign-off, both modes
+     - -0.04 (sign-off, 1 endpoint; flow +5.2)
+     - -0.04 (sign-off)
+     - -26.6 (sign-off, SS, scan inputs)
+     - 0
+     - 0 (router, 12 passes); sign-off routing passes
+     -
+     - 16.8% of the rows; SLVT 18.0%; port registers 63.2 ps; 41 slew pins at SS
+   * - top
+     - R27
+     - second round of the closing ECO on R26c, repair stage only (not routed)
+     - +0.5 (flow, after repair; -22.1 before)
+     -
+     - +5.1 (flow, FF)
+     - 0 (32,718 nets)
+     -
+     -
+     - 231 new or resized cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -565,5 +595,5 @@ Records:
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
 - `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
-- `Closing ECO on the timing ECO's routed top (R26a, R26) <top_r26_close.rst>`_
+- `Closing ECO on the timing ECO's routed top (R26a to R26c, R27's repair stage) <top_r26_close.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

@@ -153,3 +153,82 @@ as the timing ECO does, and routes all nets on their guides: the fresh
 ones of the ECO's 32,210 nets and R25's for the rest (``check_guides``
 finds every net guided). The retry is gone. That run is R26c, at 14
 threads.
+
+R26c: the route stage with every signal wire removed
+----------------------------------------------------
+
+``make top-eco-close-route THREADS=14`` from ``5_4_eco_guided.odb``
+removed the 46,138 remaining signal wires (every signal net then had a
+guide) and routed all 78,703 nets on their guides in 1 h 39 min::
+
+   pass     0       1       2       3    4    5    6   7   8  9  10  11
+   R26c     53,929  12,852  11,341  924  303  103  44  10  2  2  2   0
+   R25      60,718  15,230  13,476  (0 after 64 passes in all)
+
+No antenna violation, every net routed, 1,656,568 um of wire (R25:
+1,639,147 um). Fill, extraction, the threshold swap ahead of the final
+report (154 cells on paths under 5 ps) and the GDS merged with the tile's
+followed, about 15 minutes. The flow's final report read setup +5.2 ps and
+TNS 0 at SS, hold -26.6 ps at SS and 41 pins over the 0.32 ns slew limit.
+
+Sign-off of R26c
+----------------
+
+Whole sign-off, both modes (``signoff run signoff/vlsu.toml -j 9 --record``,
+build/signoff/vlsu_r26); excerpt in ``runs/excerpts/vlsu_r26_signoff.txt``::
+
+                          R25 (sign-off at b3e0dd2)        R26c
+   setup at SS            -18.4 ps, 38 endpoints           -0.04 ps, 1 endpoint (ch_rsp_tag[71]
+                                                           to g_port[14] response_tag[1])
+   hold SS / TT / FF      -5.2 / -3.2 / -16.0 ps           -26.6 / -9.2 / -8.5 ps (5, 5, 16
+                                                           endpoints, all at scan inputs SI)
+   slew over 0.32 ns      694 / 527 / 470 pins             41 / 6 / 4 pins, worst 0.435 ns
+   port registers at SS   62.9 ps, 48 of 2,639             63.2 ps, 48 of 2,639
+   static IR              8.45% VDD, 7.54% VSS             8.45%, 7.54% (grid unchanged)
+
+Every hold miss at SS and TT ends at a scan input of the spine's
+``g_table[0]`` registers, whose clock comes through the clock gate
+``u_spine/g_table[0].u_gate/u_icg``. That gate (ICGx1, x 500.2 um) drives
+its subtree's root buffer 34 um away (x 534.5 um); in R25 the net ran
+straight along M4, and in R26c the router took it south on M5 to y 97 um
+and back, so the gate's output slew rose to 179 ps in the flow's final report and the table's clock
+came late: the capture clock at ``g_table[0].info[8]`` arrives at 728.8 ps
+against the launch at ``g_port[3] release_tag[2]`` at 619.8 ps. The
+closing ECO's own timing had read +10.2 ps hold at SS on estimated
+parasitics for the changed nets, and the gate's output net was not
+changed by it, only rerouted.
+
+The slew misses are at inputs of the ECO's and the earlier stages'
+repeaters (``eco_tile_189042546/A`` 0.435 ns, ``place24864/A``,
+``place25706/A``), whose nets the ECO estimated from placement and the
+router made longer.
+
+The one setup miss is 0.04 ps at a channel response input, the path that
+read -18.4 ps in R25.
+
+R27: a second round of the closing ECO on R26c, repair stage only
+-----------------------------------------------------------------
+
+``make top-eco-close2-prepare THREADS=4`` (12 minutes) ran the same stage
+(``flow/top/eco_close.tcl``) on R26c's routed database and its
+extraction, into variant ``eco_close2``::
+
+   eco: before: slow setup -22.1 ps, hold -26.6 ps
+   eco: before: fast setup 147.2 ps, hold -8.5 ps
+   eco: before: 25 cell inputs A over 320 ps, slowest 435.1 ps
+   [INFO RSZ-0038] Inserted 99 buffers in 89 nets.
+   eco: after setup repair: slow setup 5.0 ps, hold -26.6 ps
+   eco: 32 delay cells at hold endpoints
+   eco: after hold repair: slow setup 0.5 ps, hold 8.2 ps
+   eco: after hold repair: fast setup 168.4 ps, hold 5.1 ps
+   eco: after hold repair: 1 cell inputs A over 320 ps, slowest 323.2 ps
+   eco: 231 new or resized cells, 231 touched; 466 nets on them, 32718 with their neighbours'
+
+Its setup before repair (-22.1 ps) is that of the routed database ahead of
+the final report's threshold swap, which sign-off's -0.04 ps includes. The
+global route of the 32,718 nets had no overflow. Its detailed route
+(``make top-eco-close2-route``, about 1 h 40 min at 14 threads, then the
+final steps) did not run in this session, so R27 has no routed database
+and the sign-off's figures stay those of R26c. The one input still over
+320 ps in the flow (323.2 ps) and the clock gate's detour are for that
+route to settle; ``make top`` ends at the first round.

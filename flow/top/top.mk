@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top-eco top-eco-close top-eco-close-route top-eco-finish top-eco-stage top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -142,13 +142,28 @@ top-eco-close:
 top-eco-close-route:
 	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
 
-top-eco-stage:
+# A second round of the closing ECO on the first round's routed database
+# (run R27), whose repair stage can run alone (top-eco-close2-prepare)
+top-eco-close2:
+	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close2 ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close \
+	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
+top-eco-close2-prepare:
+	$(MAKE) top-eco-prepare FLOW_VARIANT=eco_close2 ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close \
+	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl
+
+top-eco-close2-route:
+	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close2 ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
+top-eco-stage: top-eco-prepare
+	$(MAKE) top-eco-finish
+
+top-eco-prepare:
 	mkdir -p $(TOP_RESULTS)
 	cp $(ECO_SOURCE)/5_route.odb $(TOP_RESULTS)/5_4_eco_in.odb
 	cp $(ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef $(ECO_ARGS)
-	$(MAKE) top-eco-finish
 
 # The ECO's own detailed route where it has one, then fill, parasitics,
 # the final report and the GDS
