@@ -206,6 +206,20 @@ router made longer.
 The one setup miss is 0.04 ps at a channel response input, the path that
 read -18.4 ps in R25.
 
+The project's own checks on R26c::
+
+   scripts/vt_share.py          SLVT 18.0% of 76,088 cells (at most 28%): pass
+   scripts/check_floorplan.py   utilization 16.8% of the rows, chains and floorplan: pass
+   scripts/clock_report.tcl     SS: port registers up to 63.2 ps from the mean (55.6): fail
+                                FF: 34.5 ps: pass
+   scripts/scan_shift.py        all eight chains pass (2,572 s, 2 runs at once)
+   scripts/flat_timing.py       inside the tiles +4.7 ps setup at SS, -12.4 ps hold at FF
+                                (g_tile[0]); the top's own -57.3 ps setup and -26.6 ps hold
+                                at SS; gap of the mean clock arrivals -53.8 ps at SS, the
+                                input paths moved by it -3.5 ps
+   scripts/ir_map.py            9.84% VDD, 8.49% VSS as sign-off counts the memories;
+                                1.993% and 1.700% at their stated power (limit 2.0%)
+
 R27: a second round of the closing ECO on R26c, repair stage only
 -----------------------------------------------------------------
 
