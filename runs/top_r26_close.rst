@@ -242,7 +242,9 @@ Its setup before repair (-22.1 ps) is that of the routed database ahead of
 the final report's threshold swap, which sign-off's -0.04 ps includes. The
 global route of the 32,718 nets had no overflow. Its detailed route
 (``make top-eco-close2-route``, about 1 h 40 min at 14 threads, then the
-final steps) did not run in this session, so R27 has no routed database
-and the sign-off's figures stay those of R26c. The one input still over
+final steps) was started at low priority, 14 threads, while R26c's
+sign-off and checks ran, and had not finished when this record was
+written, so R27 has no routed database here and the sign-off's figures
+stay those of R26c. The one input still over
 320 ps in the flow (323.2 ps) and the clock gate's detour are for that
 route to settle; ``make top`` ends at the first round.

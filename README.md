@@ -31,7 +31,7 @@ registers miss the clock limit, and the static IR drop at the tracking
 memories misses. The misses are in `signoff/pending`. A second round of
 the closing ECO on R26c (run R27) has run its repair stage, which clears
 setup, hold and all but one slew pin in the flow's own timing; its
-detailed route has not run. RTL freeze is declared at commit `f1b06be`.
+detailed route had not finished when these figures were written. RTL freeze is declared at commit `f1b06be`.
 
 ![Routed top of run R26c: tiles (blue), memories (green), signal wires](doc/images/vlsu_r26c_routed.png)
 
@@ -111,7 +111,7 @@ Open, each with its figure in `signoff/pending`:
   at FF at scan inputs, and 41 slew pins at repeater inputs whose nets the
   ECO had estimated from placement. A second round on R26c (R27, `make
   top-eco-close2`) reads +0.5 ps setup and +5.1 ps hold after its repair
-  stage, with one input at 323 ps; its route has not run.
+  stage, with one input at 323 ps; its route had not finished.
 - Top clock. The timing ECO splits slow clock nets and delays the early
   port registers: on R26c the clock slew passes and 48 port registers,
   late ones at the east end, stay up to 63.2 ps from the mean at SS (R25
