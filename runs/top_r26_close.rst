@@ -220,6 +220,12 @@ The project's own checks on R26c::
    scripts/ir_map.py            9.84% VDD, 8.49% VSS as sign-off counts the memories;
                                 1.993% and 1.700% at their stated power (limit 2.0%)
 
+The reference measurement of ``scripts/flat_timing.py`` was run once on a
+bad input, an SDC with no clock (``FLAT_SDC`` set to a file holding only
+``set_load``), on R26c's netlists at func SS: it failed with ``no reference
+of the port budgets measured`` among the other faults of such an SDC (no
+derates, no timed path, 113,233 unconstrained endpoints).
+
 R27: a second round of the closing ECO on R26c, repair stage only
 -----------------------------------------------------------------
 
