@@ -44,7 +44,7 @@ between the two rows of tiles.
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
-and `equiv` checks prove equal to R25's netlist. The tile's figures come from its whole sign-off
+and `equiv` checks prove equal to the netlists of R25 and R26c. The tile's figures come from its whole sign-off
 run on commit `755a854` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs; it was run again because its bench, the top's, reads the
@@ -62,14 +62,14 @@ Paths through the SRAMs rest on their typical-only timing views.
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 63.2 ps at SS, 48 of 2,639 over (late, east end); TT and FF pass | sign-off |
 | flat timing across the hierarchy | slack >= 0 | | inside the tiles +4.7 ps setup at SS, -12.4 ps hold at FF; the top's own -57.3 ps setup (-3.5 ps with the port budgets moved to sign-off's reference), -26.6 ps hold with the flow's extraction | `scripts/flat_timing.py` on R26c |
 | static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 1.993% VDD (51 uV inside the 2.0% limit) and 1.700% VSS | sign-off on R26c; `scripts/ir_map.py --stated-power` |
-| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 184.9 mW, the tiles included | sign-off R25b (`runs/signoff.csv`) |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R26c (`runs/signoff.csv`) |
 | SLVT share | at most 28% of cells | 9.2% | 18.0% | `scripts/vt_share.py` on R26c |
 | utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.8% of the rows between the macros | `scripts/check_floorplan.py` on R26c |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the misses above include the channel ports' hold | top R23 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the setup miss above is at a channel port | top R23 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
-| routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations, sign-off routing passes; lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
+| routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations, sign-off routing passes (once its stale pending row was removed); lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
 | scan flush through every chain | every chain | passed | all eight chains pass on R26c | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
