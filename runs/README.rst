@@ -554,7 +554,7 @@ measure that figure.
      - 16.8% of the rows; SLVT 18.0%; port registers 63.2 ps; 41 slew pins at SS
    * - top
      - R27
-     - second round of the closing ECO on R26c, repair stage only (not routed)
+     - second round of the closing ECO on R26c, repair stage; route stopped in its second pass for R28
      - +0.5 (flow, after repair; -22.1 before)
      -
      - +5.1 (flow, FF)
@@ -562,6 +562,16 @@ measure that figure.
      -
      -
      - 231 new or resized cells
+   * - top
+     - R28
+     - as R27, with g_port[3]'s request gate clocked one delay buffer earlier
+     - +0.5 (flow, after repair)
+     -
+     - +5.1 (flow, FF)
+     - 0 (34,192 nets)
+     -
+     -
+     - 284 new or resized cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -595,5 +605,5 @@ Records:
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
 - `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
-- `Closing ECO on the timing ECO's routed top (R26a to R26c, R27's repair stage) <top_r26_close.rst>`_
+- `Closing ECO on the timing ECO's routed top (R26a to R26c, R27, R28) <top_r26_close.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

@@ -253,4 +253,70 @@ sign-off and checks ran, and had not finished when this record was
 written, so R27 has no routed database here and the sign-off's figures
 stay those of R26c. The one input still over
 320 ps in the flow (323.2 ps) and the clock gate's detour are for that
-route to settle; ``make top`` ends at the first round.
+route to settle.
+
+That route ended with its session, in its second pass. Started again
+(``make top-eco-close2-route THREADS=14``), it was stopped by hand in its
+second pass (53,725 violations after the first, 32,154 at 60% of the
+second), so that the machine could route R28 instead, which carries the
+same repairs and the clock tap below. R27 has no routed database.
+
+R28: the second round with a clock tap for g_port[3]
+----------------------------------------------------
+
+Every port register more than 45 ps after the mean in R26c sits behind
+one clock gate, ``u_channels/g_port[3].u_port/u_request_gate/u_icg`` (48
+registers of ``ch_req_data``, +57.3 to +63.2 ps at sign-off). Its clock path
+from the port, as extracted (arrival at each buffer's output, late, SS)::
+
+   clkbuf_0_clk 69.5 ps -> clkbuf_1_1_0/1/2_clk -> clktap_3 255.8
+   -> clkbuf_0_clktap_3_net 285.8 -> delaybuf_74_clk 314.9
+   -> clkbuf_1_1_0_clktap_3_net 345.4 -> delaybuf_43/44/45/46/41/42/40_clk
+      374.4 / 398.5 / 422.5 / 456.7 / 498.9 / 548.0 / 600.6
+   -> u_request_gate/u_icg 662.6 -> clkbuf_0_.../request_clk 706.8
+   -> clkbuf_2_0__f_.../request_clk 739.6 -> registers
+
+The seven delay buffers are the tree builder's, put in to meet the tiles'
+insertion delay. The gate sits at the end of the chain; its neighbours
+on the same branch hang from earlier buffers of it. The stage
+``flow/top/eco_close.tcl`` now takes ``ECO_CLOCK_TAPS``, pairs of a clock
+gate and a buffer upstream of it, and moves the gate's clock input to
+that buffer's output net after repair_design, estimates both nets again
+from placement and adds them to the nets that are routed again, so that
+the setup and hold repairs that follow see the new clock. The whole gated
+group moves together, so the paths among its registers keep their skew.
+The step stops (FLW-0766) unless the buffer drives the gate's present
+clock net through buffers. Run with the gate and a buffer below it, its
+own subtree's leaf buffer ``clkbuf_2_0__f_.../request_clk``, it stopped
+there (``make top-eco-prepare FLOW_VARIANT=probe_tap_bad`` with that pair in
+``ECO_ARGS``, on R26c)::
+
+   [ERROR FLW-0766] eco: clkbuf_2_0__f_u_channels/g_port[3].u_port/request_clk does not drive
+   u_channels/g_port[3].u_port/u_request_gate/u_icg's clock through buffers
+
+Before the step, the estimate of one net in an ECO that has not yet run a
+repair stopped the tool on a segmentation fault (in the estimate's cut
+resistance), and a database edit alone left the moved pin outside its
+net's extracted parasitics (one partially annotated driver, seen on the
+tile's database); after repair_design the estimate works and the net is
+fully annotated. So the step follows repair_design.
+
+``make top-eco-close3-prepare THREADS=3`` on R26c, variant ``eco_close3``,
+with the tap ``delaybuf_42_clk`` (one buffer up)::
+
+   eco: before: 2641 port registers of clk at 631.9 to 747.6 ps, mean 680.4 ps; 48 later and 5 earlier than 45 ps from it
+   eco: clock gate u_channels/g_port[3].u_port/u_request_gate/u_icg moved from delaynet_40_clk to delaynet_42_clk: clock at 581.6 ps, was 608.5 ps at SS
+   eco: after clock taps: 2641 port registers of clk at 631.9 to 730.6 ps, mean 680.4 ps; 76 later and 5 earlier than 45 ps from it
+   eco: after setup repair: slow setup 5.0 ps, hold -26.6 ps
+   eco: after hold repair: slow setup 0.5 ps, hold 8.2 ps
+   eco: after hold repair: fast setup 168.4 ps, hold 5.1 ps
+   eco: after hold repair: 1 cell inputs A over 320 ps, slowest 323.2 ps
+   eco: 284 new or resized cells, 284 touched; 572 nets on them, 34192 with their neighbours'
+
+The gate's clock came 26.9 ps earlier, not the 52.6 ps between the two
+buffers' outputs, since the new net is 40 um longer to the gate; the
+latest port register moved from +67.2 to +50.2 ps in the flow's measure
+(late arrival against the mean, where sign-off read +63.2 ps for the
+first). The count over 45 ps rose from 48 to 76: the added wire loads
+``delaybuf_42_clk``, whose other nine sinks come a little later. The
+repairs end where R27's did.

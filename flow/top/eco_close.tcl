@@ -128,6 +128,73 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state "after repair_design"
+
+# Clock gates moved to an earlier tap of their own branch. ECO_CLOCK_TAPS
+# holds pairs of a clock gate and a buffer upstream of it on the same path
+# from clk; the gate's clock input leaves its driver's net for that buffer's
+# output net. In R26c every port register more than 45 ps from the mean
+# sat behind g_port[3]'s request gate, clocked at the end of a chain of
+# seven delay buffers that the tree builder put in to match the tiles'
+# insertion delay (each about 45 ps at SS); one buffer up moves the whole
+# gated group earlier together, so the paths between its registers keep
+# their skew. Both nets are estimated from placement and routed again, and
+# the setup and hold repairs that follow see the new clock.
+set ::clock_tap_nets {}
+if {[info exists ::env(ECO_CLOCK_TAPS)] && [llength $::env(ECO_CLOCK_TAPS)]} {
+  if {[llength $::env(ECO_CLOCK_TAPS)] % 2} {
+    utl::error FLW 764 "eco: ECO_CLOCK_TAPS holds pairs of a gate and a buffer, not $::env(ECO_CLOCK_TAPS)"
+  }
+  foreach {gate tap} $::env(ECO_CLOCK_TAPS) {
+    if {[llength [get_cells -quiet $gate]] != 1 || [llength [get_cells -quiet $tap]] != 1} {
+      utl::error FLW 765 "eco: no instance $gate or $tap for a clock tap"
+    }
+    set gate_inst [sta::sta_to_db_inst [get_cells $gate]]
+    set tap_inst [sta::sta_to_db_inst [get_cells $tap]]
+    set clock_pin [$gate_inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set new_net [[$tap_inst findITerm Y] getNet]
+    # The buffer must feed the gate's present driver through the tree, so
+    # that the gate stays on the same clock and only comes earlier.
+    set upstream 0
+    set net $old_net
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      if {[$net getName] eq [$new_net getName]} {
+        set upstream 1
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {!$upstream} {
+      utl::error FLW 766 "eco: $tap does not drive $gate's clock through buffers"
+    }
+    set before_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    # An edit in the database does not mark the nets' extracted parasitics
+    # stale: both are estimated again here. (Before any repair has run, the
+    # estimate of one net stops on a segmentation fault in the cut
+    # resistance; so this step follows repair_design.)
+    foreach net [list $old_net $new_net] {
+      set driver [[$net getFirstOutput] getInst]
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins [$driver getName]/Y]]
+      lappend ::clock_tap_nets $net
+    }
+    sta::delays_invalid
+    puts [format "eco: clock gate %s moved from %s to %s: clock at %.1f ps, was %.1f ps at SS" $gate \
+      [$old_net getName] [$new_net getName] [get_property [get_pins $gate/CLK] arrival_max_rise] $before_arrival]
+  }
+  report_state "after clock taps"
+  report_port_skew "after clock taps" $::port_register_set
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 report_state "after setup repair"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -203,6 +270,9 @@ foreach inst $touched {
 }
 foreach name [dict keys $neighbour_nets] {
   dict set nets $name [dict get $neighbour_nets $name]
+}
+foreach net $::clock_tap_nets {
+  dict set nets [$net getName] $net
 }
 if {[info exists ::env(ECO_REROUTE_NETS)]} {
   foreach name $::env(ECO_REROUTE_NETS) {
