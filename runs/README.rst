@@ -564,14 +564,24 @@ measure that figure.
      - 231 new or resized cells
    * - top
      - R28
-     - as R27, with g_port[3]'s request gate clocked one delay buffer earlier
-     - +0.5 (flow, after repair)
-     -
-     - +5.1 (flow, FF)
+     - as R27, with g_port[3]'s request gate clocked one delay buffer earlier; every signal net rerouted; final, GDS; whole sign-off, both modes
+     - +4.9 (sign-off; flow +0.5 after repair, +5.3 final)
+     - 0 (sign-off)
+     - -10.6 (sign-off, FF, scan inputs; SS +6.5)
      - 0 (34,192 nets)
+     - 0 (router, 14 passes); sign-off routing passes
+     -
+     - 16.9% of the rows; SLVT 17.9%; port registers 44.9 ps (pass); 25 slew pins at SS
+   * - top
+     - R29
+     - third round on R28, repair stage (+3.0 setup SS, -1.5 hold FF, 2 slew pins in the flow); its route runs in the background, no figures here
+     - +3.0 (flow, after repair; -45.0 before)
+     -
+     - -1.5 (flow, FF)
+     - 0 (22,769 nets)
      -
      -
-     - 284 new or resized cells
+     - 122 new or resized cells
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the

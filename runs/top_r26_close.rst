@@ -320,3 +320,101 @@ latest port register moved from +67.2 to +50.2 ps in the flow's measure
 first). The count over 45 ps rose from 48 to 76: the added wire loads
 ``delaybuf_42_clk``, whose other nine sinks come a little later. The
 repairs end where R27's did.
+
+R28's route and final steps
+---------------------------
+
+``make top-eco-close3-route THREADS=14``: every signal wire removed and
+every net routed on its guides, 54,228 / 12,255 / 10,441 / 709 / 210 /
+120 / 103 / 97 / 62 / 62 / 15 / 3 / 3 / 0 violations in 14 passes (1 h 40
+min, peak 32.4 GB), no antenna violation, 1,659,716 um of wire (R26c:
+1,656,568 um). The final report's threshold swap read -45.2 ps setup at
+SS before it and +5.3 ps after it (190 cells in three rounds), with hold
+-10.7 ps, on the flow's own extraction.
+
+Sign-off of R28
+---------------
+
+Whole sign-off, both modes (``signoff run signoff/vlsu.toml -j 9 --record``,
+build/signoff/vlsu_r28, commit 0507930); excerpt in
+``runs/excerpts/vlsu_r28_signoff.txt``::
+
+                          R26c                              R28
+   setup at SS            -0.04 ps, 1 endpoint              +4.9 ps (ch_rsp_tag[77] to
+                                                            g_port[15] response_tag[2])
+   hold SS / TT / FF      -26.6 / -9.2 / -8.5 ps            +6.5 / -0.46 / -10.6 ps (0, 1, 8
+                          (5, 5, 16 endpoints)              endpoints)
+   slew over 0.32 ns      41 / 6 / 4 pins                   25 / 5 / 2 pins, worst 0.421 ns
+   port registers of clk  63.2 ps at SS, 48 of 2,639 over   44.9 ps at SS, 33.4 TT, 27.4 FF,
+                                                            none over (limit 55.6 ps)
+   static IR              8.45% VDD, 7.54% VSS              8.45%, 7.54% (grid unchanged)
+   power (gather)         185.2 mW                          185.2 mW
+
+It passes 25 checks, among them drc, lvs, routing, equiv, rtl, gatesim,
+power, mutants, coverage and levels. The clocks check failed only on its
+pending row (nothing failed under it); with the row removed,
+``signoff run signoff/vlsu.toml --only clocks`` (build/signoff/vlsu_r28_clocks)
+passes 16 of 16 items.
+The port registers farthest from the mean are now the early ones,
+``g_port[5] ch_req_data``, at -44.9 ps.
+
+Every hold miss is on one kind of path: a scan input of a ``g_port[5]``
+response register fed straight from a ``g_port[3]`` request register,
+whose gate the tap moved earlier (``ch_req_data[4]`` QN to
+``response_tag[1]`` SI at FF: launch clock 372.6 ps through the gate at
+330.2 ps, capture 425.9 ps, 0.6 ps of wire between them). The stage's own
+timing read +5.1 ps hold at FF after its repairs, so the flow's estimate of
+this path, with the tap's two nets estimated from placement, was at least
+15.6 ps better than the extraction. The hold at SS behind
+``g_table[0]``'s clock gate, R26c's miss, passes (+6.5 ps at
+``g_table[0].info[12]`` SI).
+
+The slew misses are at inputs such as ``g_arbiter[3].u_arbiter/_0885_/A``
+(0.421 ns at SS), ``place32229/A`` and ``eco_tile_74541401/A``, on nets
+whose new wires the reroute made longer than the stage's estimate.
+
+The project's own checks on R28::
+
+   scripts/vt_share.py          SLVT 17.9% of 76,331 cells (at most 28%): pass
+   scripts/check_floorplan.py   utilization 16.9% of the rows, chains and floorplan: pass
+   scripts/clock_report.tcl     SS: port registers up to 44.9 ps from the mean (55.6): pass
+                                FF: 27.4 ps: pass
+   scripts/scan_shift.py        all eight chains pass (2,400 s, 2 runs at once)
+   scripts/flat_timing.py       inside the tiles +4.6 ps setup at SS, -0.9 ps hold at FF
+                                (g_tile[0]); the top's own -53.7 ps setup at SS and -10.6 ps
+                                hold at FF; gap of the mean clock arrivals -55.0 ps at SS,
+                                the input paths moved by it +1.3 ps
+   scripts/ir_map.py            9.84% VDD, 8.49% VSS as sign-off counts the memories;
+                                2.000% (14.000 mV, judged over) and 1.700% at their stated
+                                power (limit 2.0%; R26c 1.993%)
+
+Fixing these needs one more round of the stage with delay cells on the
+``g_port[5]`` scan inputs and the slow nets repaired on R28's extraction,
+and so a whole detailed route again (1 h 40 min); it was not run here.
+
+R29: a third round on R28, repair stage
+---------------------------------------
+
+``make top-eco-close4-prepare THREADS=5`` (variant ``eco_close4``) ran the
+stage on R28's routed database and extraction, with no clock tap (R28's
+database holds it)::
+
+   eco: before: slow setup -45.0 ps, hold 6.5 ps
+   eco: before: fast setup 160.6 ps, hold -10.6 ps
+   eco: before: 20 cell inputs A over 320 ps, slowest 420.6 ps
+   eco: before: 2641 port registers of clk at 631.7 to 708.4 ps, mean 679.4 ps; 0 later and 5 earlier than 45 ps from it
+   eco: after repair_design: 2 cell inputs A over 320 ps, slowest 352.7 ps
+   eco: after setup repair: slow setup 5.1 ps, hold -18.9 ps
+   eco: after setup repair: fast setup 169.6 ps, hold -33.5 ps
+   eco: u_channels/g_port[4].u_port/response_valid$_SDFF_PN0_/D keeps hold -1.5 ps, setup slack 16.0 ps
+   eco: after hold repair: slow setup 3.0 ps, hold 6.5 ps
+   eco: after hold repair: fast setup 169.6 ps, hold -1.5 ps
+   eco: 122 new or resized cells, 122 touched; 272 nets on them, 22769 with their neighbours'
+
+Its setup before repair (-45.0 ps) is that of the routed database ahead of
+the final report's threshold swap. Its global route of 22,769 nets had no
+overflow. The stage's own timing leaves 1.5 ps of hold at FF at one
+response register and two inputs over 320 ps (352.7 ps), so even its own
+figures do not close. Its detailed route (``make top-eco-close4-route
+THREADS=14``) was started as these records were written and has no figures
+here; ``make top`` ends at R28.

@@ -23,7 +23,7 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # tile's insertion delay.
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
 
-.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-close4 top-eco-close4-prepare top-eco-close4-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -171,6 +171,19 @@ top-eco-close3-prepare:
 
 top-eco-close3-route:
 	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close3 ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
+# A third round on R28, the hold and slew misses that its sign-off found
+# (run R29); the clock tap is already in R28's database.
+top-eco-close4:
+	$(MAKE) top-eco-close4-prepare
+	$(MAKE) top-eco-close4-route
+
+top-eco-close4-prepare:
+	$(MAKE) top-eco-prepare FLOW_VARIANT=eco_close4 ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close3 \
+	  ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl
+
+top-eco-close4-route:
+	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close4 ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
 
 top-eco-stage: top-eco-prepare
 	$(MAKE) top-eco-finish

@@ -18,24 +18,26 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
 routed (run R23), went through the timing ECO of `make top-eco` (run R25)
-and then through the closing ECO of `make top-eco-close` (run R26c), which
-reads the constraints again on the extracted parasitics, repairs slew,
-setup and hold, and routes every signal net again. R26c has a GDS merged
-with the tile's and has had the whole sign-off in both modes. Its drc,
-routing, LVS, equivalence with the frozen RTL, placement, grid,
-parasitics, mutants, bench, coverage, gate-level simulation and power
-checks pass. Its setup misses by 0.04 ps at one channel response input,
-its hold by 26.6 ps at scan inputs behind one clock gate whose output net
-the router took on a detour, 41 pins miss the slew limit, 48 late port
-registers miss the clock limit, and the static IR drop at the tracking
-memories misses. The misses are in `signoff/pending`. A second round of
-the closing ECO on R26c (run R27) has run its repair stage, which clears
-setup, hold and all but one slew pin in the flow's own timing; its
-detailed route had not finished when these figures were written. RTL freeze is declared at commit `f1b06be`.
+and then through two rounds of the closing ECO (`make top-eco-close`, run
+R26c, and `make top-eco-close3`, run R28), which read the constraints
+again on the extracted parasitics, repair slew, setup and hold, and route
+every signal net again; R28 also clocks the one gated group of late port
+registers one delay buffer earlier. R28 has a GDS merged with the tile's
+and has had the whole sign-off in both modes. Its setup at every corner,
+its hold at SS, its port-register clocks, drc, routing, LVS, equivalence
+with the frozen RTL, placement, grid, parasitics, mutants, bench,
+coverage, gate-level simulation and power checks pass. Its hold misses by
+10.6 ps at FF (0.46 ps at TT) on eight scan inputs fed from the group
+that the clock tap moved, 25 pins miss the slew limit at SS, and the
+static IR drop at the tracking memories misses. The misses are in
+`signoff/pending`. A third round on R28 (run R29, `make top-eco-close4`)
+has run its repair stage, whose own timing still leaves 1.5 ps of hold at
+FF; its detailed route runs in the background and has no figures here.
+RTL freeze is declared at commit `f1b06be`.
 
-![Routed top of run R26c: tiles (blue), memories (green), signal wires](doc/images/vlsu_r26c_routed.png)
+![Routed top of run R28: tiles (blue), memories (green), signal wires](doc/images/vlsu_r28_routed.png)
 
-The picture is run R26c's final database, drawn by `scripts/top_picture.tcl`
+The picture is run R28's final database, drawn by `scripts/top_picture.tcl`
 (supply wires hidden). The index buffers stand at the west end, the
 sixteen tracking memories at the east end, and the spine's wiring runs
 between the two rows of tiles.
@@ -44,33 +46,33 @@ between the two rows of tiles.
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
-and `equiv` checks prove equal to the netlists of R25 and R26c. The tile's figures come from its whole sign-off
+and `equiv` checks prove equal to the netlists of R25, R26c and R28. The tile's figures come from its whole sign-off
 run on commit `755a854` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs; it was run again because its bench, the top's, reads the
-top's RTL. The top's figures come from its whole sign-off run on run R26c's final
-database at commit `b15d4a2` (excerpt in `runs/excerpts/vlsu_r26_signoff.txt`,
+top's RTL. The top's figures come from its whole sign-off run on run R28's final
+database at commit `0507930` (excerpt in `runs/excerpts/vlsu_r28_signoff.txt`,
 record `runs/top_r26_close.rst`), unless the last column names another.
 Paths through the SRAMs rest on their typical-only timing views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -0.04 ps, 1 endpoint (channel response input ch_rsp_tag[71]); R25 -18.4 ps, 38 endpoints | sign-off of each level |
-| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | -26.6 ps SS, -9.2 TT, -8.5 FF (5, 5, 16 endpoints, scan inputs of the spine's tables) | sign-off |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +4.9 ps (channel response input ch_rsp_tag[77]); R26c -0.04 ps, R25 -18.4 ps | sign-off of each level |
+| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +6.5 ps SS, -0.46 ps TT, -10.6 ps FF (0, 1, 8 endpoints, scan inputs of g_port[5] fed from g_port[3]); R26c -26.6 ps SS | sign-off |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup and removal pass; hold as in func | sign-off |
-| slew | 0.32 ns data, 60 ps clock | passed | 41 data pins over at SS, 6 at TT, 4 at FF (repeater inputs, worst 0.435 ns); R25 694 at SS; clock slew passes | sign-off |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | 63.2 ps at SS, 48 of 2,639 over (late, east end); TT and FF pass | sign-off |
-| flat timing across the hierarchy | slack >= 0 | | inside the tiles +4.7 ps setup at SS, -12.4 ps hold at FF; the top's own -57.3 ps setup (-3.5 ps with the port budgets moved to sign-off's reference), -26.6 ps hold with the flow's extraction | `scripts/flat_timing.py` on R26c |
-| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 1.993% VDD (51 uV inside the 2.0% limit) and 1.700% VSS | sign-off on R26c; `scripts/ir_map.py --stated-power` |
-| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R26c (`runs/signoff.csv`) |
-| SLVT share | at most 28% of cells | 9.2% | 18.0% | `scripts/vt_share.py` on R26c |
-| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.8% of the rows between the macros | `scripts/check_floorplan.py` on R26c |
+| slew | 0.32 ns data, 60 ps clock | passed | 25 data pins over at SS, 5 at TT, 2 at FF (worst 0.421 ns); R26c 41 at SS, R25 694; clock slew passes | sign-off |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | passed: 44.9 ps at SS, 33.4 TT, 27.4 FF (R26c 63.2 ps at SS) | sign-off |
+| flat timing across the hierarchy | slack >= 0 | | inside the tiles +4.6 ps setup at SS, -0.9 ps hold at FF; the top's own -53.7 ps setup (+1.3 ps with the port budgets moved to sign-off's reference), -10.6 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R28 |
+| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the 2.0% limit, judged over; R26c 1.993%) and 1.700% VSS | sign-off on R28; `scripts/ir_map.py --stated-power` on R28 |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R28 (`runs/signoff.csv`) |
+| SLVT share | at most 28% of cells | 9.2% | 17.9% | `scripts/vt_share.py` on R28 |
+| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.9% of the rows between the macros | `scripts/check_floorplan.py` on R28 |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
 | port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the setup miss above is at a channel port | top R23 |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
 | routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations, sign-off routing passes (once its stale pending row was removed); lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
-| scan flush through every chain | every chain | passed | all eight chains pass on R26c | `scripts/scan_shift.py` |
+| scan flush through every chain | every chain | passed | all eight chains pass on R28 | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
@@ -80,9 +82,10 @@ pipeline with their document (`make model`), the RTL of both levels, the
 testbench with twelve runs that all pass, coverage over 90% of lines and
 branches, mutants (two survivors at the top, both unreachable, listed
 below), the four-state reset check, the tile from RTL to GDS with SIGNOFF
-PASS, the top from RTL to a routed GDS (run R26c) with its drc, routing,
-LVS, gate-level and power checks passing, the top's equivalence with the frozen RTL (`equiv`
-and `rtl`), and the top's size.
+PASS, the top from RTL to a routed GDS (run R28) with its setup, drc,
+routing, LVS, gate-level and power checks passing, the top's port-register
+clocks (sign-off's clocks check passes on R28), the top's equivalence with
+the frozen RTL (`equiv` and `rtl`), and the top's size.
 
 RTL freeze is declared at commit `f1b06be` (the plan, section "RTL freeze").
 That commit's RTL change (the index buffer's stages no longer register the
@@ -105,41 +108,42 @@ Open, each with its figure in `signoff/pending`:
   slew, setup and hold, and then routes every signal net again
   (`flow/top/eco_close_route.tcl`; a route that kept the untouched nets'
   wires stopped on a pin without an access point, DRT-1231). R26c, routed
-  with no violation, reads -0.04 ps setup at one channel response input,
-  -26.6 ps hold at SS at five scan inputs of the spine's `g_table[0]`,
-  whose clock gate's output net the router took on a detour, -8.5 ps hold
-  at FF at scan inputs, and 41 slew pins at repeater inputs whose nets the
-  ECO had estimated from placement. A second round on R26c (R27, `make
-  top-eco-close2`) reads +0.5 ps setup and +5.1 ps hold after its repair
-  stage, with one input at 323 ps; its route had not finished.
-- Top clock. The timing ECO splits slow clock nets and delays the early
-  port registers: on R26c the clock slew passes and 48 port registers,
-  late ones at the east end, stay up to 63.2 ps from the mean at SS (R25
-  62.9 ps, R23 99.8 ps over 732 registers). Those need a shorter tree to
-  the east end.
+  with no violation, read -0.04 ps setup at one channel response input and
+  -26.6 ps hold at SS behind one clock gate whose output net the router
+  took on a detour. Its second round, R28 (`make top-eco-close3`; R27, the
+  same round without the clock tap, was not routed), passes setup at every
+  corner (+4.9 ps at SS) and hold at SS (+6.5 ps), and misses hold by
+  10.6 ps at FF and 0.46 ps at TT at eight scan inputs of `g_port[5]`'s
+  response registers fed straight from `g_port[3]`'s request registers,
+  whose gate the clock tap moved earlier: the stage's own timing read
+  +5.1 ps there on placement estimates of the tap's two nets. 25 pins miss
+  the slew limit at SS (worst 0.421 ns), on nets that the reroute made
+  longer than the stage's estimate. One more round with delay cells on
+  those scan inputs needs a whole reroute and was not run.
 - Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
-  them (R26c, the grid of R23 and R25). The locked `power.macro_mw` adds its
+  them (R28, the grid of R23 to R26c). The locked `power.macro_mw` adds its
   1 mW per tracking memory (3 mW per index buffer) to the kit view's
   clock-pin power of 4.98 mW (2.56 mW), whereas the requirements state 1 mW
   and 3 mW in all, so that limit misstates the requirement. At the stated
-  powers `scripts/ir_map.py` reads 1.993% on VDD and 1.700% on VSS on R26c
-  (limit 2.0% at 1.25 times; 51 uV inside it, R25 2.000%), so the margin
-  is nil. The grid study in `runs/top_grid_study.rst` gives a grid for the
+  powers `scripts/ir_map.py` reads 2.000% on VDD and 1.700% on VSS on R28
+  (limit 2.0% at 1.25 times, judged over; R26c 1.993%, R25 2.000%), so the
+  grid has no margin there. The grid study in `runs/top_grid_study.rst` gives a grid for the
   next floorplan run that halves the drop as sign-off counts it, which
   still misses.
 - Flat timing across the hierarchy (`scripts/flat_timing.py`). On R23 it
   read -302.6 ps setup at SS inside `g_tile[7]`: top nets reached tile
   inputs with up to 3.4 ns of slew, which the tile's timing view, with
   scalar input constraints, does not see. With the timing ECO's tile-input
-  buffers, R26c reads +4.7 ps inside the tiles at SS and -12.4 ps hold
-  inside `g_tile[0]` at FF; the top's own paths read -57.3 ps setup and
-  -26.6 ps hold with the flow's extraction. In the flat netlist the mean
-  clock arrival includes the tiles' registers, so the port budgets count
-  from a register inside a tile, where sign-off at the top counts from the
-  top's own registers. The script measures both means: on R26c at SS the
-  top's own 9,143 registers of `clk` are clocked 53.8 ps before the mean
-  of all 34,583, and the top's input paths moved by that gap read -3.5 ps
-  setup (sign-off -0.04 ps with its own extraction).
+  buffers, R28 reads +4.6 ps inside the tiles at SS and -0.9 ps hold
+  inside `g_tile[0]` at FF (R26c -12.4 ps); the top's own paths read
+  -53.7 ps setup at SS and -10.6 ps hold at FF with the flow's extraction.
+  In the flat netlist the mean clock arrival includes the tiles'
+  registers, so the port budgets count from a register inside a tile,
+  where sign-off at the top counts from the top's own registers. The
+  script measures both means: on R28 at SS the top's own 9,143 registers
+  of `clk` are clocked 55.0 ps before the mean of all 34,583, and the
+  top's input paths moved by that gap read +1.3 ps setup (sign-off +4.9 ps
+  with its own extraction).
 - Placed timing of the top. The trial-netlist target of placed timing at
   SS within 5% of the period (-55 ps) before the clock tree is not met at
   the top: the placement that R23 and all later runs grew from (variant w1
@@ -147,10 +151,11 @@ Open, each with its figure in `signoff/pending`:
   -90.6 ps), and -0.6 ps only after the repairs of the tree and global
   route stages. The tile meets it.
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on
-  R26c (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking
-  memories, against 2.0%, with the memories as sign-off counts them; 1.993%
-  and 1.700% with the stated memory powers; every tile instance passes its
-  3.0% with its own drop (1.20 to 1.72%).
+  R28 (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking
+  memories, against 2.0%, with the memories as sign-off counts them; 2.000%
+  (judged over) and 1.700% with the stated memory powers; every tile
+  instance passes its 3.0% with its own drop (1.20 to 2.22% as sign-off
+  counts the memories, 1.19 to 1.74% at their stated power).
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
   had moved, not the pin plan (found in R16), and R1 to R17 were legalized
   with the placement regions, which moved the east end's cells into the
@@ -202,8 +207,9 @@ Other targets:
 | `make top-place`, `make top-grt` | the top through placement and global route, with congestion per spine cut and pictures |
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
 | `make top-eco` | the timing ECO on the routed top, its final report and GDS (variant `eco`) |
-| `make top-eco-close` | the closing ECO on the timing ECO's routed top, its detailed route, final report and GDS (variant `eco_close`, the top's final; `make top` ends with it) |
-| `make top-eco-close2` | a second round of the closing ECO on the first round's routed top (variant `eco_close2`); `make top-eco-close2-prepare` runs its repair stage alone |
+| `make top-eco-close` | the closing ECO on the timing ECO's routed top, its detailed route, final report and GDS (variant `eco_close`) |
+| `make top-eco-close3` | its second round on the first round's routed top, with the clock tap for `g_port[3]`'s request gate (variant `eco_close3`, the top's final; `make top` ends with it); `-prepare` and `-route` run its two stages alone |
+| `make top-eco-close2`, `make top-eco-close4` | the second round without the clock tap (variant `eco_close2`, run R27), and a third round on R28 (variant `eco_close4`, run R29) |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
 | `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
