@@ -194,8 +194,8 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `1fc4a44` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 18 minutes beside a detailed route at low priority); the commits
+clean clone of commit `c01c6d8` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 24 minutes at low priority beside a detailed route); the commits
 after it change only records and documents.
 
 Other targets:
