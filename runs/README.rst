@@ -574,12 +574,12 @@ measure that figure.
      - 16.9% of the rows; SLVT 17.9%; port registers 44.9 ps (pass); 25 slew pins at SS
    * - top
      - R29
-     - third round on R28, repair stage (+3.0 setup SS, -1.5 hold FF, 2 slew pins in the flow); its route runs in the background, no figures here
-     - +3.0 (flow, after repair; -45.0 before)
-     -
-     - -1.5 (flow, FF)
+     - third round on R28; every signal net rerouted; final, GDS; no sign-off run
+     - +5.4 (flow, final; +3.0 after repair)
+     - 0 (flow)
+     - -10.2 (flow, final, FF, u_index data_mask[14]; -1.5 after repair)
      - 0 (22,769 nets)
-     -
+     - 0 (router, 10 passes)
      -
      - 122 new or resized cells
 

@@ -415,6 +415,18 @@ Its setup before repair (-45.0 ps) is that of the routed database ahead of
 the final report's threshold swap. Its global route of 22,769 nets had no
 overflow. The stage's own timing leaves 1.5 ps of hold at FF at one
 response register and two inputs over 320 ps (352.7 ps), so even its own
-figures do not close. Its detailed route (``make top-eco-close4-route
-THREADS=14``) was started as these records were written and has no figures
-here; ``make top`` ends at R28.
+figures do not close. ``make top-eco-close4-route THREADS=14``: 52,037 / 11,734 / 9,448 / 596 /
+127 / 25 / 14 / 13 / 13 / 0 violations in 10 passes (1 h 30 min, peak
+32.8 GB), no antenna violation, 1,659,742 um of wire. The final report
+reads -17.6 ps setup at SS before the threshold swap and +5.4 ps after it,
+and -10.2 ps hold at FF at a new place: ``u_index/odd_q[177]`` to
+``u_index/data_mask[14]`` in the index buffer's controller at the west
+end, whose capture clock leaf buffer's input net (``clkbuf_leaf_23``)
+came out of the reroute with 22 ps of wire delay and 69 ps of slew. No
+sign-off was run on R29, and ``make top`` ends at R28.
+
+Each round's reroute has left about 10 ps of hold at some endpoint that
+the round's own repair had passed with its 5 ps margin (R26c -8.5 ps at
+FF, R28 -10.6 ps, R29 -10.2 ps in the flow), each time at a different
+place, on nets that the repair did not change. The next round wants a
+hold margin above that spread.

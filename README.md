@@ -31,8 +31,9 @@ coverage, gate-level simulation and power checks pass. Its hold misses by
 that the clock tap moved, 25 pins miss the slew limit at SS, and the
 static IR drop at the tracking memories misses. The misses are in
 `signoff/pending`. A third round on R28 (run R29, `make top-eco-close4`)
-has run its repair stage, whose own timing still leaves 1.5 ps of hold at
-FF; its detailed route runs in the background and has no figures here.
+is routed with no violation; its flow's final report reads +5.4 ps setup
+and -10.2 ps hold at FF at a new endpoint in the index buffer's
+controller, and it has had no sign-off.
 RTL freeze is declared at commit `f1b06be`.
 
 ![Routed top of run R28: tiles (blue), memories (green), signal wires](doc/images/vlsu_r28_routed.png)
