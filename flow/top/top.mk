@@ -132,8 +132,9 @@ top-eco:
 # (flow/top/eco_close.tcl, database 5_4_eco_guided.odb), then the detailed
 # route (flow/top/eco_close_route.tcl), which top-eco-close-route starts
 # again on its own. The net named is that of the one spacing marker which
-# run R25 left. make top runs it, and then its second round with the clock
-# tap (top-eco-close3), whose variant is the top's final.
+# run R25 left. make top runs it, then its second round with the clock tap
+# (top-eco-close3) and its third round (top-eco-close4), whose variant is the
+# top's final.
 
 top-eco-close:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
@@ -209,13 +210,14 @@ top: top-final
 	$(MAKE) top-eco
 	$(MAKE) top-eco-close
 	$(MAKE) top-eco-close3
+	$(MAKE) top-eco-close4
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close3
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close4
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
