@@ -22,11 +22,15 @@ set setup_floor 4.0
 set slew_limit 320.0
 set faster_of {R L L SL}
 set slower_of {SL L L R}
+# The final report sources this file inside a procedure: the procedures
+# below read these two from the global namespace.
+set ::vt_slew_limit $slew_limit
+set ::vt_spef $spef
 
 proc swap_sum {label} {
   puts "vt_swap: $label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
-    [llength [slew_violators]] inputs over $::slew_limit ps"
+    [llength [slew_violators]] inputs over $::vt_slew_limit ps"
 }
 
 # Pins over the slew limit at any corner, from the check's own report
@@ -95,7 +99,7 @@ proc apply_swaps {candidates} {
     lassign $entry inst db_inst old_master master_name
     $db_inst swapMaster [[ord::get_db] findMaster $master_name]
   }
-  read_spef $::spef
+  read_spef $::vt_spef
 }
 
 swap_sum "before slew and hold"
