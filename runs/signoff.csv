@@ -15,11 +15,11 @@ vlsu,core_area_um2,124640
 vlsu,die_area_um2,126476
 vlsu,excepted_endpoints,56
 vlsu,exceptions,16
-vlsu,hold_slack_ns,-0.009436
+vlsu,hold_slack_ns,0.000959
 vlsu,max_delays_ns,1.111
 vlsu,period_ns,1.111
-vlsu,power_mw,185.219
-vlsu,setup_slack_ns,0.006199
+vlsu,power_mw,185.223
+vlsu,setup_slack_ns,0.004587
 vlsu,synth_cells,57563
 vlsu,timed_endpoints,47398
 vlsu,wire_length_um,1.65974e+06

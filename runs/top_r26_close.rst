@@ -430,3 +430,72 @@ the round's own repair had passed with its 5 ps margin (R26c -8.5 ps at
 FF, R28 -10.6 ps, R29 -10.2 ps in the flow), each time at a different
 place, on nets that the repair did not change. The next round wants a
 hold margin above that spread.
+
+Sign-off of R29
+---------------
+
+With ``make top`` ending at R29 (commit 4c40a65), ``signoff run
+signoff/vlsu.toml -j 9 --record --out build/signoff/vlsu_r29`` passed 26
+checks and left three open::
+
+   SIGNOFF OPEN vlsu (not signed off): 26 passed; open: ir, slack, electrical
+   pass setup/func/SS +0.0075 ns, u_spine/command[6] QN to g_tile[4].u_tile/cmd[6]
+   fail hold/func/SS -0.009159 ns, u_index/odd_q[38] QN to u_spine/command[46] SI; 1 of 22452 endpoints miss
+   pass hold/func/TT +0.003357 ns
+   fail hold/func/FF -0.009436 ns, u_index/odd_q[177] QN to u_index/data_mask[14] SI; 6 of 22452 endpoints miss
+   fail slew/func/SS 22 pins over; worst u_channels/u_crossbar/place29051/A 0.3485 ns (at most 0.32)
+   fail slew/func/TT 1 pins over; worst wire43813/A 0.3259 ns
+   pass port_skew/func/SS/clk 0.047613 ns (at most 0.05555)
+
+The clocks, drc, lvs, routing and power (185.2 mW) checks pass, as on
+R28; the IR check reads 8.45% and 7.54% as before. Each of the seven hold
+misses is a scan input fed straight from a register through one delay
+cell, with no logic between: the misses that a fourth round would chase
+in the same way. The flow's own checks were started on this database and
+stopped once the threshold swap below was ready (flat timing had run: the
+top's own -51.4 ps setup at SS and -12.5 ps hold at FF).
+
+R29b: slew and hold by threshold swap on the routed database
+------------------------------------------------------------
+
+The final report's threshold swap (flow/common/final_vt_swap.tcl) already
+closed setup on the routed database by moving cells on slow paths to a
+faster flavour, which keeps footprint, pins and wires. The flavours
+apply as well to the other two misses, which the reroute leaves each
+round: flow/top/final_vt_hold.tcl, sourced after it by the top's final
+report, moves
+
+- the driver of each net with an input over 320 ps (the kit's
+  max_transition and sign-off's limit) to the next faster flavour, kept
+  only if hold through it stays over 2 ps;
+- every cell on a hold path under 2 ps, the launching register among
+  them, to the next slower flavour, kept only if setup through it stays
+  over 4 ps, its own inputs' hold does not get worse under 2 ps and no
+  input on its net goes over 320 ps;
+- where a path under 2 ps has no cell left to slow, the capture register's
+  leaf clock buffer to the next faster flavour, kept only if every
+  register on that leaf keeps setup over 4 ps and hold over 2 ps (or no
+  worse than before).
+
+A trial on R29's filled database, without writing it, read::
+
+   vt_swap: before slew and hold: setup 5.4 ps, hold -10.2 ps, 22 inputs over 320.0 ps
+   vt_swap: slew round 1, 7 drivers faster, 0 kept back for hold
+   vt_swap: slew round 2, 1 drivers faster, 0 kept back for hold
+   vt_swap: after slew swap: setup 5.4 ps, hold -10.2 ps, 2 inputs over 320.0 ps
+   vt_swap: hold round 1, 13 paths under 2.0 ps, 18 cells slower, 0 kept back for setup, hold or slew
+   vt_swap: hold round 2, 1 paths under 2.0 ps and no cell on them to slow
+   vt_swap: after hold swap: setup 5.4 ps, hold -1.0 ps, 2 inputs over 320.0 ps
+   vt_swap: capture clock round 1, 1 leaf buffers faster, 0 kept back
+   vt_swap: after capture clock swap: setup 5.4 ps, hold 2.0 ps, 2 inputs over 320.0 ps
+
+On ``u_index/odd_q[177]`` to ``data_mask[14]`` the launching register went
+from LVT to RVT (42.6 ps clock to QN at FF, 34.4 ps before), which left
+-1.0 ps with the delay cell already at RVT; the capture leaf buffer at SLVT
+took the rest. The two inputs left over the limit are ``wire43813/A``
+(323.8 ps) and ``u_channels/u_completion/_1326_/A`` (321.6 ps), at the far
+ends of long wires: the first is driven by ``load_slew43814``, already
+moved to SLVT (BUFx16f), the second by a completion register's QN, and
+registers keep their flavour in this direction, so that no shift path
+gets faster (that net also feeds a delay cell on a hold path).
+

@@ -10,7 +10,10 @@
 # database, without another route, and only the GDS is streamed again.
 #
 # Slew: the driver of a net with an input over the limit goes to the next
-# faster flavour (RVT to LVT, LVT to SLVT). Hold: the cells on a path short
+# faster flavour (RVT to LVT, LVT to SLVT), a register too, since hold
+# through it is checked after the swap (R29b left an input at 321.6 ps on
+# a completion register's QN net, which an SLVT register brings to 281.2 ps
+# with hold unchanged). Hold: the cells on a path short
 # of the hold target, the launching register among them, go to the next
 # slower flavour (SLVT to LVT, LVT to RVT). The clock tree keeps its
 # flavour, so the skew stays as built. A swap that takes a setup path
@@ -119,7 +122,7 @@ for {set round 1} {$round <= 2} {incr round} {
       }
       set db_inst [sta::sta_to_db_inst $inst]
       set master [[$db_inst getMaster] getName]
-      if {[regexp {^(DFF|SDF|ICG)} $master] || [on_clock_net $db_inst]} {
+      if {[regexp {^ICG} $master] || [[$db_inst getMaster] isBlock] || [on_clock_net $db_inst]} {
         continue
       }
       if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
@@ -130,17 +133,28 @@ for {set round 1} {$round <= 2} {incr round} {
   if {![dict size $candidates]} {
     break
   }
+  set before_hold [dict create]
+  set before_setup [dict create]
+  dict for {name entry} $candidates {
+    dict set before_hold $name [worst_pin_slack [lindex $entry 0] min input]
+    dict set before_setup $name [worst_pin_slack [lindex $entry 0] max input]
+  }
   apply_swaps $candidates
   set reverted 0
   dict for {name entry} $candidates {
     lassign $entry inst db_inst old_master master_name
-    if {[worst_pin_slack $inst min output] < $hold_target} {
+    # A register's own hold and setup times move with its flavour too.
+    set input_hold [worst_pin_slack $inst min input]
+    set input_setup [worst_pin_slack $inst max input]
+    if {[worst_pin_slack $inst min output] < $hold_target
+        || ($input_hold < $hold_target && $input_hold < [dict get $before_hold $name])
+        || ($input_setup < $setup_floor && $input_setup < [dict get $before_setup $name])} {
       $db_inst swapMaster $old_master
       incr reverted
     }
   }
   read_spef $spef
-  puts "vt_swap: slew round $round, [dict size $candidates] drivers faster, $reverted kept back for hold"
+  puts "vt_swap: slew round $round, [dict size $candidates] drivers faster, $reverted kept back for hold or setup"
 }
 swap_sum "after slew swap"
 
