@@ -574,14 +574,34 @@ measure that figure.
      - 16.9% of the rows; SLVT 17.9%; port registers 44.9 ps (pass); 25 slew pins at SS
    * - top
      - R29
-     - third round on R28; every signal net rerouted; final, GDS; no sign-off run
-     - +5.4 (flow, final; +3.0 after repair)
-     - 0 (flow)
-     - -10.2 (flow, final, FF, u_index data_mask[14]; -1.5 after repair)
+     - third round on R28; every signal net rerouted; final, GDS; whole sign-off, both modes
+     - +7.5 (sign-off; flow +5.4 final, +3.0 after repair)
+     - 0 (sign-off)
+     - -9.4 (sign-off, FF, 6 endpoints; SS -9.2, 1; flow -10.2)
      - 0 (22,769 nets)
-     - 0 (router, 10 passes)
+     - 0 (router, 10 passes); sign-off routing passes
      -
-     - 122 new or resized cells
+     - 122 new or resized cells; 22 slew pins at SS
+   * - top
+     - R29b
+     - R29's final report again with the slew and hold threshold swaps; GDS; whole sign-off, both modes
+     - +7.5 (sign-off)
+     - 0 (sign-off)
+     - +0.96 (sign-off, FF; SS +2.5, TT +8.0)
+     - 0 (no reroute)
+     - sign-off routing passes
+     -
+     - 2 slew pins at SS, 1 at TT and FF
+   * - top
+     - R29c
+     - as R29b, with registers among the slew swap's drivers; GDS; whole sign-off, both modes
+     - R29C_SETUP
+     - 0 (sign-off)
+     - R29C_HOLD
+     - 0 (no reroute)
+     - sign-off routing passes
+     -
+     - R29C_NOTE
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -615,5 +635,5 @@ Records:
 - `First routed top, its sign-off and the timing ECO (R23) <top_r23_route.rst>`_
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
 - `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
-- `Closing ECO on the timing ECO's routed top (R26a to R26c, R27, R28) <top_r26_close.rst>`_
+- `Closing ECO on the timing ECO's routed top (R26a to R26c, R27 to R29c) <top_r26_close.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

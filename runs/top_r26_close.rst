@@ -499,3 +499,70 @@ moved to SLVT (BUFx16f), the second by a completion register's QN, and
 registers keep their flavour in this direction, so that no shift path
 gets faster (that net also feeds a delay cell on a hold path).
 
+The final report stage ran again on R29's routed database with the swap
+in it (variant ``eco_close4``, ``do-6_final.sdc do-6_report do-gds``, 4
+threads, 20 minutes), the same figures as the trial, and a GDS streamed
+again: run R29b. ``signoff run ... --out build/signoff/vlsu_r29b`` at
+commit 3b12424 passed 26 checks; slack failed only on its stale pending
+row, and electrical and ir stayed open::
+
+   SIGNOFF FAIL vlsu (not signed off): 26 passed; failed: slack; open: ir, electrical
+   pass setup/func/SS +0.007515 ns, u_spine/command[6] QN to g_tile[4].u_tile/cmd[6]
+   pass hold/func/SS +0.002454 ns, u_dispatch/broadcast[11] QN to u_spine/command[11] D
+   pass hold/func/TT +0.008021 ns
+   pass hold/func/FF +0.000959 ns, ch_rsp_valid[4] to g_port[4] response_valid D
+   fail pending/* nothing fails under the pending row vlsu:slack: remove the row
+   fail slew/func/SS 2 pins over; worst wire43813/A 0.3238 ns, u_channels/u_completion/_1326_/A 0.3216 ns
+   fail slew/func/TT 1 pins over; worst wire43813/A 0.3219 ns
+   fail slew/func/FF 1 pins over; worst wire43813/A 0.3232 ns
+
+Every setup and hold item of both modes at all three corners passes. The
+vlsu:slack row is removed from signoff/pending.
+
+A probe on R29b's database (one swap at a time, each read on the same
+extraction) found that the completion register ``cp_tag[70]`` at SLVT
+brings ``_1326_/A`` from 321.6 to 281.2 ps with hold unchanged (+2.0 ps),
+while nothing mends ``wire43813/A``: the driver upstream of
+``load_slew43814`` at SLVT leaves it at 323.8 ps, and either of the net's
+two loads at SLVT raises it to 326.2 or 326.4 ps. The slew swap now may
+make a register faster as well, kept only if hold through it and its own
+hold and setup times keep their floors.
+
+
+R29c: the final report with registers among the slew swap's drivers
+--------------------------------------------------------------------
+
+The final report stage ran once more on R29's routed database (commit
+b710765), as R29b, with the register allowed among the slew swap's
+drivers::
+
+   vt_swap: before slew and hold: setup 5.4 ps, hold -10.2 ps, 22 inputs over 320.0 ps
+   vt_swap: slew round 1, 8 drivers faster, 0 kept back for hold or setup
+   vt_swap: slew round 2, 1 drivers faster, 0 kept back for hold or setup
+   vt_swap: after slew swap: setup 5.4 ps, hold -10.2 ps, 1 inputs over 320.0 ps
+   vt_swap: hold round 1, 13 paths under 2.0 ps, 18 cells slower, 0 kept back for setup, hold or slew
+   vt_swap: hold round 2, 1 paths under 2.0 ps and no cell on them to slow
+   vt_swap: after hold swap: setup 5.4 ps, hold -1.0 ps, 1 inputs over 320.0 ps
+   vt_swap: capture clock round 1, 1 leaf buffers faster, 0 kept back
+   vt_swap: after capture clock swap: setup 5.4 ps, hold 2.0 ps, 1 inputs over 320.0 ps
+
+R29c is the top's final (``make top`` ends with ``top-eco-close4``, whose
+final report runs these swaps). ``signoff run signoff/vlsu.toml -j 9
+--record --out build/signoff/vlsu_r29c`` at commit 4f82abc (excerpt
+``runs/excerpts/vlsu_r29c_signoff.txt``)::
+
+   SIGNOFF OPEN vlsu (not signed off): 27 passed; open: ir, electrical
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   pass setup/func/SS +0.007515 ns; TT +0.131 ns; FF +0.191 ns
+   pass hold/func/SS +0.002454 ns; TT +0.008021 ns; FF +0.000959 ns
+   pass output_setup/func/SS +0.004587 ns; output_hold/func/FF +0.021059 ns
+   fail slew/func/SS 1 pins over; worst wire43813/A 0.3238 ns (at most 0.32)
+   fail slew/func/TT 1 pins over; worst wire43813/A 0.3219 ns
+   fail slew/func/FF 1 pins over; worst wire43813/A 0.3232 ns
+   fail drop/VDD 8.4487 % (at most 1.6); drop/VSS 7.5396 %
+
+Shift mode passes as well (setup +888 ps at SS, hold as in func). drc,
+lvs, routing (0 violations, 0 of 79,036 nets open), equiv, rtl, gatesim,
+mutants, coverage, bench, power (185.2 mW) and the port-register clocks
+(47.6 ps at SS against 55.6) pass.

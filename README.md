@@ -18,27 +18,29 @@ The picture is the routed tile (109.08 x 54.54 um), drawn from its GDS by
 
 **Status: not signed off.** The tile gives SIGNOFF PASS. The top level is
 routed (run R23), went through the timing ECO of `make top-eco` (run R25)
-and then through two rounds of the closing ECO (`make top-eco-close`, run
-R26c, and `make top-eco-close3`, run R28), which read the constraints
-again on the extracted parasitics, repair slew, setup and hold, and route
-every signal net again; R28 also clocks the one gated group of late port
-registers one delay buffer earlier. R28 has a GDS merged with the tile's
-and has had the whole sign-off in both modes. Its setup at every corner,
-its hold at SS, its port-register clocks, drc, routing, LVS, equivalence
-with the frozen RTL, placement, grid, parasitics, mutants, bench,
-coverage, gate-level simulation and power checks pass. Its hold misses by
-10.6 ps at FF (0.46 ps at TT) on eight scan inputs fed from the group
-that the clock tap moved, 25 pins miss the slew limit at SS, and the
-static IR drop at the tracking memories misses. The misses are in
-`signoff/pending`. A third round on R28 (run R29, `make top-eco-close4`)
-is routed with no violation; its flow's final report reads +5.4 ps setup
-and -10.2 ps hold at FF at a new endpoint in the index buffer's
-controller, and it has had no sign-off.
+and then through three rounds of the closing ECO (`make top-eco-close`,
+`make top-eco-close3` and `make top-eco-close4`: runs R26c, R28 and R29),
+which read the constraints again on the extracted parasitics, repair slew,
+setup and hold, and route every signal net again; R28 also clocks the one
+gated group of late port registers one delay buffer earlier. The final
+report of each routed top moves cells between threshold flavours, which
+keeps footprint, pins and wires: faster on slow paths, faster at drivers
+of nets over the slew limit, and slower on short paths
+(`flow/top/final_vt_hold.tcl`). On R29's routed database that is run
+R29c, the top's final, with a GDS merged with the tile's and the whole
+sign-off in both modes: 27 checks pass, among them every setup and hold
+item at SS, TT and FF in both modes (setup +7.5 ps and hold +2.5 ps at SS,
+hold +1.0 ps at FF), the port-register clocks, drc, routing, LVS,
+equivalence with the frozen RTL, mutants, coverage, gate-level simulation
+and power. Two checks stay open: one input misses the slew limit by
+3.8 ps at SS (`wire43813/A`, at the far end of a long wire whose driver is
+already at SLVT), and the static IR drop at the tracking memories misses
+the locked limit. The misses are in `signoff/pending`.
 RTL freeze is declared at commit `f1b06be`.
 
-![Routed top of run R28: tiles (blue), memories (green), signal wires](doc/images/vlsu_r28_routed.png)
+![Routed top of run R29c: tiles (blue), memories (green), signal wires](doc/images/vlsu_r29_routed.png)
 
-The picture is run R28's final database, drawn by `scripts/top_picture.tcl`
+The picture is run R29c's final database, drawn by `scripts/top_picture.tcl`
 (supply wires hidden). The index buffers stand at the west end, the
 sixteen tracking memories at the east end, and the spine's wiring runs
 between the two rows of tiles.
@@ -47,32 +49,32 @@ between the two rows of tiles.
 
 The tile's RTL has not changed since commit `93efb3a`; the top's RTL last
 changed in commit `f1b06be`, the RTL freeze, whose change sign-off's `rtl`
-and `equiv` checks prove equal to the netlists of R25, R26c and R28. The tile's figures come from its whole sign-off
+and `equiv` checks prove equal to the netlists of R25 to R29c. The tile's figures come from its whole sign-off
 run on commit `755a854` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 `runs/excerpts/vlsu_tile_signoff.txt`), with the same timing as its earlier
 recorded runs; it was run again because its bench, the top's, reads the
-top's RTL. The top's figures come from its whole sign-off run on run R28's final
-database at commit `0507930` (excerpt in `runs/excerpts/vlsu_r28_signoff.txt`,
+top's RTL. The top's figures come from its whole sign-off run on run R29c's final
+database at commit `4f82abc` (excerpt in `runs/excerpts/vlsu_r29c_signoff.txt`,
 record `runs/top_r26_close.rst`), unless the last column names another.
 Paths through the SRAMs rest on their typical-only timing views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +4.9 ps (channel response input ch_rsp_tag[77]); R26c -0.04 ps, R25 -18.4 ps | sign-off of each level |
-| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +6.5 ps SS, -0.46 ps TT, -10.6 ps FF (0, 1, 8 endpoints, scan inputs of g_port[5] fed from g_port[3]); R26c -26.6 ps SS | sign-off |
-| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup and removal pass; hold as in func | sign-off |
-| slew | 0.32 ns data, 60 ps clock | passed | 25 data pins over at SS, 5 at TT, 2 at FF (worst 0.421 ns); R26c 41 at SS, R25 694; clock slew passes | sign-off |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | passed: 44.9 ps at SS, 33.4 TT, 27.4 FF (R26c 63.2 ps at SS) | sign-off |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +7.5 ps (u_spine command[6] to g_tile[4] cmd[6]); R28 +4.9 ps, R26c -0.04 ps, R25 -18.4 ps | sign-off of each level |
+| hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +2.5 ps SS, +8.0 ps TT, +1.0 ps FF (ch_rsp_valid[4] to g_port[4] response_valid); R29 before the final report's swaps -9.2 ps SS, -9.4 ps FF; R28 -10.6 ps FF | sign-off |
+| shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup, removal and hold pass (hold as in func) | sign-off |
+| slew | 0.32 ns data, 60 ps clock | passed | 1 data pin over at each corner (wire43813/A 0.3238 ns at SS); R29 before the swaps 22 at SS, R28 25, R26c 41, R25 694; clock slew passes | sign-off |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | passed: 47.6 ps at SS, 36.3 TT, 30.2 FF (R26c 63.2 ps at SS) | sign-off |
 | flat timing across the hierarchy | slack >= 0 | | inside the tiles +4.6 ps setup at SS, -0.9 ps hold at FF; the top's own -53.7 ps setup (+1.3 ps with the port budgets moved to sign-off's reference), -10.6 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R28 |
 | static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the 2.0% limit, judged over; R26c 1.993%) and 1.700% VSS | sign-off on R28; `scripts/ir_map.py --stated-power` on R28 |
-| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R28 (`runs/signoff.csv`) |
-| SLVT share | at most 28% of cells | 9.2% | 17.9% | `scripts/vt_share.py` on R28 |
-| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.9% of the rows between the macros | `scripts/check_floorplan.py` on R28 |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R29c (`runs/signoff.csv`) |
+| SLVT share | at most 28% of cells | 9.2% | 17.9% | `scripts/vt_share.py` on R29c |
+| utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.9% of the rows between the macros | `scripts/check_floorplan.py` on R29c |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
-| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; the setup miss above is at a channel port | top R23 |
+| port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; every port path passes setup and hold at sign-off | top R23, sign-off on R29c |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
-| routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations, sign-off routing passes (once its stale pending row was removed); lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
+| routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations (R29, 10 passes), sign-off routing passes; lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
 | scan flush through every chain | every chain | passed | all eight chains pass on R28 | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
@@ -83,9 +85,10 @@ pipeline with their document (`make model`), the RTL of both levels, the
 testbench with twelve runs that all pass, coverage over 90% of lines and
 branches, mutants (two survivors at the top, both unreachable, listed
 below), the four-state reset check, the tile from RTL to GDS with SIGNOFF
-PASS, the top from RTL to a routed GDS (run R28) with its setup, drc,
-routing, LVS, gate-level and power checks passing, the top's port-register
-clocks (sign-off's clocks check passes on R28), the top's equivalence with
+PASS, the top from RTL to a routed GDS (run R29c) with its setup and
+hold at every corner in both modes, drc, routing, LVS, gate-level and
+power checks passing, the top's port-register clocks (sign-off's clocks
+check passes on R29c), the top's equivalence with
 the frozen RTL (`equiv` and `rtl`), and the top's size.
 
 RTL freeze is declared at commit `f1b06be` (the plan, section "RTL freeze").
@@ -98,29 +101,25 @@ pass on the frozen RTL with the same two survivors.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing. R23 read -19.4 ps setup and -32.8 ps hold at sign-off, on
-  grant nets routed much longer than their global-route estimate. The
-  timing ECO (`flow/top/eco.tcl`, R25) brought it to -18.4 ps setup and
-  -16.0 ps hold with 694 slew pins (`runs/top_r25_eco.rst`). The flow had
-  read R25 as +5.1 ps because the SDC that it writes keeps the port
-  budgets' reference register from the tree. The closing ECO
+- Top slew: one input over the 0.32 ns limit at each corner on R29c,
+  `wire43813/A` (0.3238 ns at SS, 0.3219 ns at TT, 0.3232 ns at FF), at
+  the far end of a long wire whose driver is already at SLVT; no flavour
+  of its driver, of the driver upstream or of its two loads brings it
+  under the limit (`runs/top_r26_close.rst`), so it wants a buffer on that
+  net and so another route. How the top's timing came to close: R23 read
+  -19.4 ps setup and -32.8 ps hold at sign-off, on grant nets routed much
+  longer than their global-route estimate; the timing ECO
+  (`flow/top/eco.tcl`, R25) brought it to -18.4 ps setup and -16.0 ps hold
+  with 694 slew pins (`runs/top_r25_eco.rst`); the closing ECO
   (`flow/top/eco_close.tcl`, `runs/top_r26_close.rst`) reads the SDC again
-  on the extracted parasitics, estimates only the nets it changes, repairs
-  slew, setup and hold, and then routes every signal net again
-  (`flow/top/eco_close_route.tcl`; a route that kept the untouched nets'
-  wires stopped on a pin without an access point, DRT-1231). R26c, routed
-  with no violation, read -0.04 ps setup at one channel response input and
-  -26.6 ps hold at SS behind one clock gate whose output net the router
-  took on a detour. Its second round, R28 (`make top-eco-close3`; R27, the
-  same round without the clock tap, was not routed), passes setup at every
-  corner (+4.9 ps at SS) and hold at SS (+6.5 ps), and misses hold by
-  10.6 ps at FF and 0.46 ps at TT at eight scan inputs of `g_port[5]`'s
-  response registers fed straight from `g_port[3]`'s request registers,
-  whose gate the clock tap moved earlier: the stage's own timing read
-  +5.1 ps there on placement estimates of the tap's two nets. 25 pins miss
-  the slew limit at SS (worst 0.421 ns), on nets that the reroute made
-  longer than the stage's estimate. One more round with delay cells on
-  those scan inputs needs a whole reroute and was not run.
+  on the extracted parasitics, repairs slew, setup and hold, and routes
+  every signal net again (`flow/top/eco_close_route.tcl`). Each of its
+  rounds (R26c, R28, R29) left about 10 ps of hold at FF and 20 to 40 slew
+  pins at places its repair had passed, since the reroute moves every
+  net's wires; the final report's threshold swaps on the routed database
+  (`flow/top/final_vt_hold.tcl`, R29b and R29c) mend those without a
+  route: 22 slew pins to 1, and hold from -9.4 ps to +1.0 ps at FF, where
+  one path with no cell left to slow took a faster capture leaf buffer.
 - Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
   them (R28, the grid of R23 to R26c). The locked `power.macro_mw` adds its
   1 mW per tracking memory (3 mW per index buffer) to the kit view's
@@ -135,16 +134,31 @@ Open, each with its figure in `signoff/pending`:
   read -302.6 ps setup at SS inside `g_tile[7]`: top nets reached tile
   inputs with up to 3.4 ns of slew, which the tile's timing view, with
   scalar input constraints, does not see. With the timing ECO's tile-input
-  buffers, R28 reads +4.6 ps inside the tiles at SS and -0.9 ps hold
-  inside `g_tile[0]` at FF (R26c -12.4 ps); the top's own paths read
-  -53.7 ps setup at SS and -10.6 ps hold at FF with the flow's extraction.
-  In the flat netlist the mean clock arrival includes the tiles'
+  buffers, R28 read +4.6 ps inside the tiles at SS. On R29c the tiles
+  read -9.2 ps setup at SS at one endpoint, `g_tile[4]`'s
+  `command_base[17]`, on the register-to-register path from the spine's
+  `command[17]` (1,057 ps of data path through the spine's repeaters and
+  the tile's two input delay cells), which sign-off at the top, with the
+  tile as its timing view and the port budgets, passes (the flow reads
+  +46.4 ps at the tile's pin); hold inside the tiles passes (+5.5 ps at
+  FF). The cause is the tile's timing view: `write_timing_model` gives its
+  inputs scalar setup and hold values, and the view is written from an
+  SDC without `set_driving_cell`, so those values hold for an ideal input
+  transition, whereas the top drives `cmd[17]` with 166 ps of slew and the
+  tile's clock pin with 147 ps at SS, which lengthen the tile's delay
+  cells at its inputs: the view gives a setup value of 34.8 ps where the
+  flat path gives about 90 ps. A view written with the top's input
+  transitions, and the top timed again on it, is the next step. With
+  sign-off's netlist and SPEF in place of the flow's, the flat run reads
+  the same -9.2 ps. The top's own paths read -51.4 ps setup at
+  SS and -12.4 ps hold at FF with the flow's extraction (one for every
+  corner). In the flat netlist the mean clock arrival includes the tiles'
   registers, so the port budgets count from a register inside a tile,
   where sign-off at the top counts from the top's own registers. The
-  script measures both means: on R28 at SS the top's own 9,143 registers
-  of `clk` are clocked 55.0 ps before the mean of all 34,583, and the
-  top's input paths moved by that gap read +1.3 ps setup (sign-off +4.9 ps
-  with its own extraction).
+  script measures both means: on R29c at SS the top's own 9,143 registers
+  of `clk` are clocked 56.4 ps before the mean of all 34,583, and the
+  top's input paths moved by that gap read +5.0 ps setup (sign-off, with
+  its own extraction, reads no setup path under +7.5 ps at SS).
 - Placed timing of the top. The trial-netlist target of placed timing at
   SS within 5% of the period (-55 ps) before the clock tree is not met at
   the top: the placement that R23 and all later runs grew from (variant w1
