@@ -595,13 +595,13 @@ measure that figure.
    * - top
      - R29c
      - as R29b, with registers among the slew swap's drivers; GDS; whole sign-off, both modes
-     - R29C_SETUP
+     - +7.5 (sign-off)
      - 0 (sign-off)
-     - R29C_HOLD
+     - +0.96 (sign-off, FF; SS +2.5, TT +8.0)
      - 0 (no reroute)
      - sign-off routing passes
      -
-     - R29C_NOTE
+     - the top's final; 1 slew pin at each corner; SLVT 17.9%; port registers 47.6 ps
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
