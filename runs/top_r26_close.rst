@@ -566,3 +566,44 @@ Shift mode passes as well (setup +888 ps at SS, hold as in func). drc,
 lvs, routing (0 violations, 0 of 79,036 nets open), equiv, rtl, gatesim,
 mutants, coverage, bench, power (185.2 mW) and the port-register clocks
 (47.6 ps at SS against 55.6) pass.
+
+The project's own checks on R29c::
+
+   scripts/vt_share.py          SLVT 17.9% of 76,421 cells (at most 28%): pass
+   scripts/check_floorplan.py   utilization 16.9% of the rows, chains and floorplan: pass
+   scripts/clock_report.tcl     SS: port registers up to 47.6 ps from the mean (55.6): pass
+                                FF: 30.2 ps: pass
+   scripts/scan_shift.py        all eight chains pass (2 runs at once)
+   scripts/flat_timing.py       inside the tiles -9.2 ps setup at SS (one endpoint,
+                                g_tile[4] command_base[17]), +5.5 ps hold at FF; the top's
+                                own -51.4 ps setup at SS and -12.4 ps hold at FF; gap of the
+                                mean clock arrivals -56.4 ps at SS, the input paths moved
+                                by it +5.0 ps
+   scripts/ir_map.py            9.844% VDD, 8.490% VSS as sign-off counts the memories;
+                                2.000% (14.000 mV, judged over) and 1.700% at their stated
+                                power (limit 2.0%), as on R28
+
+The flat miss inside ``g_tile[4]`` is new (R28 +4.6 ps inside the tiles)
+and is a whole register-to-register path, with no port budget in it::
+
+   u_spine/command[17] CLK 652.8 ps, QN 720.5 ps
+   top repeaters and one delay cell (hold38731)          to 1430.4 ps
+   g_tile[4] hold2235 (HB4xp67, its input at the pin)     1641.2 ps
+   g_tile[4] input145, hold2236                           1778.1 ps (arrival)
+   g_tile[4] command_base[17] CLK 1810.9 ps, required     1768.9 ps: -9.2 ps
+
+The same run with sign-off's netlist and SPEF in place of the flow's
+(``--netlist``, ``--spef``; build/flat_timing/vlsu_r29c_signoff_views)
+reads the same -9.2 ps. The flow, timing the tile by its view, reads
++46.4 ps at ``g_tile[4].u_tile/cmd[17]``: the pin is reached with 166 ps
+of slew and the tile's clock pin with 147 ps at SS, and the view
+(flow/tile/abstract.tcl, ``write_timing_model`` from an SDC without
+``set_driving_cell``) gives the pin scalar constraints, setup 34.8 ps
+(fall) and hold 41.4 ps (rise), that hold for an ideal input transition.
+On the flat path the tile's delay from the pin to the register is about
+303 ps and its clock latency from its clock pin about 232 ps, which with
+the register's 19.9 ps make a setup value near 90 ps. The view's optimism
+at slow input transitions is a weakness of every tile input; a view
+written with the top's input transitions (``set_input_transition`` at
+each corner) and the top timed again on it would show and repair it. That
+needs the top's setup repair and a route, and was not run.

@@ -65,8 +65,8 @@ Paths through the SRAMs rest on their typical-only timing views.
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup, removal and hold pass (hold as in func) | sign-off |
 | slew | 0.32 ns data, 60 ps clock | passed | 1 data pin over at each corner (wire43813/A 0.3238 ns at SS); R29 before the swaps 22 at SS, R28 25, R26c 41, R25 694; clock slew passes | sign-off |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | passed: 47.6 ps at SS, 36.3 TT, 30.2 FF (R26c 63.2 ps at SS) | sign-off |
-| flat timing across the hierarchy | slack >= 0 | | inside the tiles +4.6 ps setup at SS, -0.9 ps hold at FF; the top's own -53.7 ps setup (+1.3 ps with the port budgets moved to sign-off's reference), -10.6 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R28 |
-| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the 2.0% limit, judged over; R26c 1.993%) and 1.700% VSS | sign-off on R28; `scripts/ir_map.py --stated-power` on R28 |
+| flat timing across the hierarchy | slack >= 0 | | inside the tiles -9.2 ps setup at SS (one endpoint, g_tile[4] command_base[17], see below), +5.5 ps hold at FF; the top's own -51.4 ps setup (+5.0 ps with the port budgets moved to sign-off's reference), -12.4 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R29c |
+| static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the 2.0% limit, judged over; R26c 1.993%) and 1.700% VSS | sign-off on R29c; `scripts/ir_map.py --stated-power` on R29c |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R29c (`runs/signoff.csv`) |
 | SLVT share | at most 28% of cells | 9.2% | 17.9% | `scripts/vt_share.py` on R29c |
 | utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.9% of the rows between the macros | `scripts/check_floorplan.py` on R29c |
@@ -75,7 +75,7 @@ Paths through the SRAMs rest on their typical-only timing views.
 | port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; every port path passes setup and hold at sign-off | top R23, sign-off on R29c |
 | size (planned cells x 1.5) | tile 66,000, top 54,000 | 16,207 logic cells | passed (57,563 cells at synthesis, buffers and ties included) | sign-off |
 | routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations (R29, 10 passes), sign-off routing passes; lvs passes; drc passes (268 of 1,340 windows, as the command draws them) | sign-off |
-| scan flush through every chain | every chain | passed | all eight chains pass on R28 | `scripts/scan_shift.py` |
+| scan flush through every chain | every chain | passed | all eight chains pass on R29c | `scripts/scan_shift.py` |
 
 ## What is closed and what is open
 
@@ -121,12 +121,12 @@ Open, each with its figure in `signoff/pending`:
   route: 22 slew pins to 1, and hold from -9.4 ps to +1.0 ps at FF, where
   one path with no cell left to slow took a faster capture leaf buffer.
 - Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
-  them (R28, the grid of R23 to R26c). The locked `power.macro_mw` adds its
+  them (R29c, the grid of R23 to R28). The locked `power.macro_mw` adds its
   1 mW per tracking memory (3 mW per index buffer) to the kit view's
   clock-pin power of 4.98 mW (2.56 mW), whereas the requirements state 1 mW
   and 3 mW in all, so that limit misstates the requirement. At the stated
-  powers `scripts/ir_map.py` reads 2.000% on VDD and 1.700% on VSS on R28
-  (limit 2.0% at 1.25 times, judged over; R26c 1.993%, R25 2.000%), so the
+  powers `scripts/ir_map.py` reads 2.000% on VDD and 1.700% on VSS on R29c
+  (limit 2.0% at 1.25 times, judged over; R28 the same, R26c 1.993%), so the
   grid has no margin there. The grid study in `runs/top_grid_study.rst` gives a grid for the
   next floorplan run that halves the drop as sign-off counts it, which
   still misses.
@@ -166,11 +166,11 @@ Open, each with its figure in `signoff/pending`:
   -90.6 ps), and -0.6 ps only after the repairs of the tree and global
   route stages. The tile meets it.
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on
-  R28 (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking
+  R29c (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking
   memories, against 2.0%, with the memories as sign-off counts them; 2.000%
   (judged over) and 1.700% with the stated memory powers; every tile
   instance passes its 3.0% with its own drop (1.20 to 2.22% as sign-off
-  counts the memories, 1.19 to 1.74% at their stated power).
+  counts the memories, 1.19 to 1.74% at their stated power; R28 the same).
 - The top's runs R1 to R15 were placed with pins that the flow's pin placer
   had moved, not the pin plan (found in R16), and R1 to R17 were legalized
   with the placement regions, which moved the east end's cells into the
@@ -223,8 +223,9 @@ Other targets:
 | `make top-cts`, `make top` | the top through its clock tree, and on to GDS |
 | `make top-eco` | the timing ECO on the routed top, its final report and GDS (variant `eco`) |
 | `make top-eco-close` | the closing ECO on the timing ECO's routed top, its detailed route, final report and GDS (variant `eco_close`) |
-| `make top-eco-close3` | its second round on the first round's routed top, with the clock tap for `g_port[3]`'s request gate (variant `eco_close3`, the top's final; `make top` ends with it); `-prepare` and `-route` run its two stages alone |
-| `make top-eco-close2`, `make top-eco-close4` | the second round without the clock tap (variant `eco_close2`, run R27), and a third round on R28 (variant `eco_close4`, run R29) |
+| `make top-eco-close3` | its second round on the first round's routed top, with the clock tap for `g_port[3]`'s request gate (variant `eco_close3`, run R28); `-prepare` and `-route` run its two stages alone |
+| `make top-eco-close4` | its third round on R28 (variant `eco_close4`), whose final report's threshold swaps make run R29c, the top's final; `make top` ends with it |
+| `make top-eco-close2` | the second round without the clock tap (variant `eco_close2`, run R27) |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
 | `make flat-timing`, `make flat-timing-tile` | flat timing across the hierarchy at SS and FF in both modes |
