@@ -607,3 +607,20 @@ at slow input transitions is a weakness of every tile input; a view
 written with the top's input transitions (``set_input_transition`` at
 each corner) and the top timed again on it would show and repair it. That
 needs the top's setup repair and a route, and was not run.
+
+A probe view of the tile (slow corner only, written by flow/tile/abstract.tcl
+into a build folder of its own from the functional SDC with
+``set_input_transition 170`` on every input and 150 on ``clk``, the
+slews that the top delivers at SS, in place of an ideal transition) gives
+``cmd[17]`` setup values of 22.6 ps (rise) and 62.4 ps (fall) against the
+hand-off view's -9.2 and 34.8 ps, and hold values of 9.4 and -25.5 ps
+against 41.4 and 2.2 ps. R29c timed in the flow with that view (its own
+extraction, no change to the database) reads -24.3 ps setup at SS and
+-42.3 ps TNS over three endpoints, all inputs of ``g_tile[4]`` from the
+spine (``cmd[6]`` -24.3 ps, ``cmd[24]`` -9.2 ps, ``cmd[83]`` -8.8 ps),
+and +18.9 ps at ``cmd[17]`` (+46.4 ps with the hand-off view), where the
+flat run reads -9.2 ps. One transition for every pin is too harsh for
+some pins and too mild for others, so neither view matches the flat
+paths pin by pin; both show that the tile's inputs from the spine at
+``g_tile[4]`` are where the hand-off view is optimistic. The probe view
+was not used by the flow or by sign-off.

@@ -147,8 +147,12 @@ Open, each with its figure in `signoff/pending`:
   transition, whereas the top drives `cmd[17]` with 166 ps of slew and the
   tile's clock pin with 147 ps at SS, which lengthen the tile's delay
   cells at its inputs: the view gives a setup value of 34.8 ps where the
-  flat path gives about 90 ps. A view written with the top's input
-  transitions, and the top timed again on it, is the next step. With
+  flat path gives about 90 ps. A probe view written with the top's
+  slews at SS on every input reads R29c at -24.3 ps setup over three
+  other inputs of `g_tile[4]` (`runs/top_r26_close.rst`). A view whose
+  input constraints follow the input transition, or flat timing of the
+  interface paths, with the top timed and repaired again on it, is the
+  next step. With
   sign-off's netlist and SPEF in place of the flow's, the flat run reads
   the same -9.2 ps. The top's own paths read -51.4 ps setup at
   SS and -12.4 ps hold at FF with the flow's extraction (one for every
@@ -209,9 +213,9 @@ and mutants at the top, the tile through global and detailed placement with its 
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `c01c6d8` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 24 minutes at low priority beside a detailed route); the commits
-after it change only records and documents.
+clean clone of commit `0491cfd` with an empty HOME (`.ci/run`: 4 passed,
+0 failed, 22 minutes at low priority beside the top's IR maps); the
+commits after it change only records and documents.
 
 Other targets:
 
