@@ -214,7 +214,7 @@ supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
 (`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
 clean clone of commit `0491cfd` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 22 minutes at low priority beside the top's IR maps); the
+0 failed, 16 minutes at low priority beside the top's IR maps); the
 commits after it change only records and documents.
 
 Other targets:
