@@ -503,7 +503,7 @@ The final report stage ran again on R29's routed database with the swap
 in it (variant ``eco_close4``, ``do-6_final.sdc do-6_report do-gds``, 4
 threads, 20 minutes), the same figures as the trial, and a GDS streamed
 again: run R29b. ``signoff run ... --out build/signoff/vlsu_r29b`` at
-commit 3b12424 passed 26 checks; slack failed only on its stale pending
+commit 56381d4 passed 26 checks; slack failed only on its stale pending
 row, and electrical and ir stayed open::
 
    SIGNOFF FAIL vlsu (not signed off): 26 passed; failed: slack; open: ir, electrical
