@@ -35,7 +35,10 @@ equivalence with the frozen RTL, mutants, coverage, gate-level simulation
 and power. Two checks stay open: one input misses the slew limit by
 3.8 ps at SS (`wire43813/A`, at the far end of a long wire whose driver is
 already at SLVT), and the static IR drop at the tracking memories misses
-the locked limit. The misses are in `signoff/pending`.
+the locked limit. The misses are in `signoff/pending`. The project's flat
+timing across the hierarchy finds one register path from the spine into
+`g_tile[4]` 9.2 ps short at SS, which sign-off passes because the tile's
+timing view holds for ideal input transitions (see the open items).
 RTL freeze is declared at commit `f1b06be`.
 
 ![Routed top of run R29c: tiles (blue), memories (green), signal wires](doc/images/vlsu_r29_routed.png)
