@@ -240,7 +240,13 @@ Other targets:
 | `make model` | the Murphi models |
 | `signoff run signoff/vlsu_tile.toml` | the tile's whole sign-off |
 
-Build outputs go to `build/`, which is not committed.
+Build outputs go to `build/`, which is not committed. `THREADS` (default
+4) sets the threads of every flow step, and a detailed route repeats
+exactly only at the same count: the recorded top runs routed at 14
+(`make top-eco-close4-route THREADS=14`, after `-prepare` at 5), so a
+rebuild at another count routes differently. `make signoff` has not been
+run whole from a clean checkout; its stages were run one at a time, as
+the records in `runs/` say.
 
 ## Layout of the repository
 
