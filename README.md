@@ -106,8 +106,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Top slew: one input over the 0.32 ns limit at each corner on R29c,
   `wire43813/A` (0.3238 ns at SS, 0.3219 ns at TT, 0.3232 ns at FF), at
-  the far end of a long wire whose driver is already at SLVT; no flavour
-  of its driver, of the driver upstream or of its two loads brings it
+  the far end of a long wire whose driver is already at SLVT; neither the
+  driver upstream at SLVT nor either of its two loads at SLVT brings it
   under the limit (`runs/top_r26_close.rst`), so it wants a buffer on that
   net and so another route. How the top's timing came to close: R23 read
   -19.4 ps setup and -32.8 ps hold at sign-off, on grant nets routed much
@@ -117,7 +117,7 @@ Open, each with its figure in `signoff/pending`:
   (`flow/top/eco_close.tcl`, `runs/top_r26_close.rst`) reads the SDC again
   on the extracted parasitics, repairs slew, setup and hold, and routes
   every signal net again (`flow/top/eco_close_route.tcl`). Each of its
-  rounds (R26c, R28, R29) left about 10 ps of hold at FF and 20 to 40 slew
+  rounds (R26c, R28, R29) left about 10 ps of hold at FF and 22 to 41 slew
   pins at places its repair had passed, since the reroute moves every
   net's wires; the final report's threshold swaps on the routed database
   (`flow/top/final_vt_hold.tcl`, R29b and R29c) mend those without a
