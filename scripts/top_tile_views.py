@@ -6,8 +6,9 @@ OpenSTA takes it off every tile arc, so the tile's request outputs arrive 630 ps
 before the clock edge and the paths through the arbiters look met. The copy keeps
 every other arc.
 """
-import re
 import sys
+
+from liberty_groups import group_spans
 
 source_dir, target_dir = sys.argv[1], sys.argv[2]
 
@@ -17,22 +18,10 @@ def without_tree_arcs(text):
     pieces = []
     position = 0
     removed = 0
-    for match in re.finditer(r"\n[ \t]*timing\(\)\s*\{", text):
-        if match.start() < position:
-            continue
-        depth = 0
-        end = match.end() - 1
-        while True:
-            if text[end] == "{":
-                depth += 1
-            elif text[end] == "}":
-                depth -= 1
-                if depth == 0:
-                    break
-            end += 1
-        if "_clock_tree_path" in text[match.start():end]:
-            pieces.append(text[position:match.start()])
-            position = end + 1
+    for start, end in group_spans(text, r"\n[ \t]*timing\(\)\s*\{"):
+        if "_clock_tree_path" in text[start:end]:
+            pieces.append(text[position:start])
+            position = end
             removed += 1
     pieces.append(text[position:])
     return "".join(pieces), removed

@@ -89,6 +89,15 @@ tile-final: tile-route
 # from an SDC without the driving cell, which would otherwise be counted into
 # every arc of the view. The routed database with its extracted parasitics
 # is used once it exists, else the placed one, so the top can start early.
+# abstract/ holds write_timing_model's views, valid for ideal transitions
+# and without the derates, on which the top was placed, routed and repaired
+# up to its fourth closing round; abstract/tables/ holds the hand-off views
+# of scripts/tile_view_tables.py, whose setup, hold and clock-to-output
+# values follow the transitions at the tile's pins over the grid below (ps;
+# the top drives up to about 170 ps into a tile input and 150 ps into its
+# clock pin at SS) and whose checks carry the mode's derates.
+TILE_VIEW_CLOCK_SLEWS = 0 40 80 120 160 200 260
+TILE_VIEW_DATA_SLEWS = 0 40 80 120 160 200 260 330
 tile-abstract:
 	$(TILE_ORFS) place
 	mkdir -p $(TILE_WORK)/abstract
@@ -100,7 +109,12 @@ tile-abstract:
 	fi; \
 	for corner in slow fast typical; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
-	    ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract || exit 1; \
+	    ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract \
+	    ABSTRACT_GRID_DIR=$(TILE_WORK)/abstract/grid ABSTRACT_CLOCK_SLEWS="$(TILE_VIEW_CLOCK_SLEWS)" \
+	    ABSTRACT_DATA_SLEWS="$(TILE_VIEW_DATA_SLEWS)" || exit 1; \
+	  mkdir -p $(TILE_WORK)/abstract/tables; \
+	  python3 $(ROOT)/scripts/tile_view_tables.py $(TILE_WORK)/abstract/grid $$corner \
+	    $(TILE_WORK)/abstract/tables/vlsu_tile_$$corner.lib || exit 1; \
 	done
 
 # The project's own checks of the routed tile: SLVT share, utilization,

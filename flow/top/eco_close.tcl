@@ -129,6 +129,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state "after repair_design"
 
+# Slew buffers. repair_design judges a net that it has not changed on the
+# extracted parasitics as read, and in run R30's first try it left
+# wire43813/A at 323.8 ps at SS (limit 320 ps; run R29c's one electrical
+# miss), at the far end of a long net whose driver is already at SLVT. With
+# ECO_SLEW_BUFFERS set to a slew in ps, each cell input over it at any
+# corner gets a buffer of its own placed at its cell, so that the long wire
+# ends on the buffer's smaller input; the earlier rounds ran without it.
+if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
+  set slew_count 0
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(ECO_SLEW_BUFFERS)} {
+      lappend slow_pins $pin
+    }
+  }
+  foreach pin $slow_pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set before_slew [get_property $pin slew_max]
+    incr slew_count
+    if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_R \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                  -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count} message]} {
+      utl::error FLW 767 "eco: no slew buffer at [get_full_name $pin]: $message"
+    }
+    puts [format "eco: slew buffer eco_slew_%d at %s, slew was %.1f ps" $slew_count [get_full_name $pin] $before_slew]
+  }
+  puts "eco: $slew_count cell inputs over $::env(ECO_SLEW_BUFFERS) ps got a buffer"
+  report_state "after slew buffers"
+}
+
 # Clock gates moved to an earlier tap of their own branch. ECO_CLOCK_TAPS
 # holds pairs of a clock gate and a buffer upstream of it on the same path
 # from clk; the gate's clock input leaves its driver's net for that buffer's

@@ -21,9 +21,12 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # With the tree built, clocks are propagated and the tile is timed by its
 # abstract as written, whose clock tree arcs also give the tree builder the
 # tile's insertion delay.
-TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)
+# The fifth closing round and what follows it read the hand-off views of
+# abstract/tables/ instead (flow/tile/tile.mk).
+TOP_TREE_VIEWS ?= $(TILE_ABSTRACT)
+TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TOP_TREE_VIEWS)
 
-.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-close4 top-eco-close4-prepare top-eco-close4-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-close4 top-eco-close4-prepare top-eco-close4-route top-eco-close5 top-eco-close5-prepare top-eco-close5-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -186,13 +189,33 @@ top-eco-close4-prepare:
 top-eco-close4-route:
 	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close4 ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
 
+# A fifth round on R29c (run R30), with the tile's hand-off views whose
+# setup and hold follow the transitions at its pins and carry the derates.
+# It starts from R29c's final database, which holds the threshold swaps of
+# its final report, with the parasitics extracted before them (the swaps
+# keep every footprint and wire).
+TOP_CLOSE5 = TOP_TREE_VIEWS=$(TILE_ABSTRACT)/tables FLOW_VARIANT=eco_close5
+
+top-eco-close5:
+	$(MAKE) top-eco-close5-prepare
+	$(MAKE) top-eco-close5-route
+
+top-eco-close5-prepare:
+	$(MAKE) top-eco-prepare $(TOP_CLOSE5) ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close4 \
+	  ECO_SOURCE_DB=6_final ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS=ECO_SLEW_BUFFERS=300
+
+top-eco-close5-route:
+	$(MAKE) top-eco-finish $(TOP_CLOSE5) ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
 top-eco-stage: top-eco-prepare
 	$(MAKE) top-eco-finish
 
+ECO_SOURCE_DB ?= 5_route
+
 top-eco-prepare:
 	mkdir -p $(TOP_RESULTS)
-	cp $(ECO_SOURCE)/5_route.odb $(TOP_RESULTS)/5_4_eco_in.odb
-	cp $(ECO_SOURCE)/5_route.sdc $(TOP_RESULTS)/5_4_eco_in.sdc
+	cp $(ECO_SOURCE)/$(ECO_SOURCE_DB).odb $(TOP_RESULTS)/5_4_eco_in.odb
+	cp $(ECO_SOURCE)/$(ECO_SOURCE_DB).sdc $(TOP_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(ECO_SOURCE)/6_1_fill.spef $(ECO_ARGS)
 
