@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vlsu/results/asap7/vlsu/base/1_2_yosys.v"
-odb = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.odb"
-gds = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.gds"
+odb = "build/vlsu/results/asap7/vlsu/eco_patch/6_final.odb"
+gds = "build/vlsu/results/asap7/vlsu/eco_patch/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -86,7 +86,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "vlsu_tile"
 lef = "build/vlsu_tile/abstract/vlsu_tile.lef"
 gds = "build/vlsu_tile/results/asap7/vlsu_tile/base/6_final.gds"
-lib = { slow = "build/vlsu_tile/abstract/vlsu_tile_slow.lib", typical = "build/vlsu_tile/abstract/vlsu_tile_typical.lib", fast = "build/vlsu_tile/abstract/vlsu_tile_fast.lib" }
+lib = { slow = "build/vlsu_tile/abstract/tables/vlsu_tile_slow.lib", typical = "build/vlsu_tile/abstract/tables/vlsu_tile_typical.lib", fast = "build/vlsu_tile/abstract/tables/vlsu_tile_fast.lib" }
 
 [power]
 workload = "test=gather"

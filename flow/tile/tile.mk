@@ -91,11 +91,11 @@ tile-final: tile-route
 # is used once it exists, else the placed one, so the top can start early.
 # abstract/ holds write_timing_model's views, valid for ideal transitions
 # and without the derates, on which the top was placed, routed and repaired
-# up to its fourth closing round; abstract/tables/ holds the hand-off views
-# of scripts/tile_view_tables.py, whose setup, hold and clock-to-output
-# values follow the transitions at the tile's pins over the grid below (ps;
-# the top drives up to about 170 ps into a tile input and 150 ps into its
-# clock pin at SS) and whose checks carry the mode's derates.
+# up to the third round of its closing ECO (R29c); abstract/tables/ holds
+# the hand-off views of scripts/tile_view_tables.py, whose setup, hold and
+# clock-to-output values follow the transitions at the tile's pins over the
+# grid below (ps; the top drives up to about 170 ps into a tile input and
+# 150 ps into its clock pin at SS) and whose checks carry the mode's derates.
 TILE_VIEW_CLOCK_SLEWS = 0 40 80 120 160 200 260
 TILE_VIEW_DATA_SLEWS = 0 40 80 120 160 200 260 330
 tile-abstract:

@@ -302,8 +302,13 @@ foreach inst $touched {
     }
   }
 }
-foreach name [dict keys $neighbour_nets] {
-  dict set nets $name [dict get $neighbour_nets $name]
+# With ECO_PATCH set, every other net keeps its wires and only the nets on
+# new, resized or moved cells are routed again, by the detailed router's
+# own repair around them (flow/top/eco_patch_route.tcl).
+if {![info exists ::env(ECO_PATCH)]} {
+  foreach name [dict keys $neighbour_nets] {
+    dict set nets $name [dict get $neighbour_nets $name]
+  }
 }
 foreach net $::clock_tap_nets {
   dict set nets [$net getName] $net

@@ -21,12 +21,12 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # With the tree built, clocks are propagated and the tile is timed by its
 # abstract as written, whose clock tree arcs also give the tree builder the
 # tile's insertion delay.
-# The fifth closing round and what follows it read the hand-off views of
-# abstract/tables/ instead (flow/tile/tile.mk).
+# The closing ECO's fourth round (top-eco-close5) and the checks of the
+# final read the hand-off views of abstract/tables/ instead (flow/tile/tile.mk).
 TOP_TREE_VIEWS ?= $(TILE_ABSTRACT)
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TOP_TREE_VIEWS)
 
-.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-close4 top-eco-close4-prepare top-eco-close4-route top-eco-close5 top-eco-close5-prepare top-eco-close5-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
+.PHONY: top-eco top-eco-close top-eco-close-route top-eco-close2 top-eco-close2-prepare top-eco-close2-route top-eco-close3 top-eco-close3-prepare top-eco-close3-route top-eco-close4 top-eco-close4-prepare top-eco-close4-route top-eco-close5 top-eco-close5-prepare top-eco-close5-route top-eco-patch top-eco-patch-prepare top-eco-patch-route top-eco-finish top-eco-stage top-eco-prepare top top-synth top-floorplan top-gpl top-place top-grt top-congestion top-bumps top-pictures top-timing top-tile-views top-place-repair top-cts top-route top-droute top-final top-dfinal
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(ROOT)/$(BUILD)/vlsu_tile/abstract/vlsu_tile.lef)) $(ROOT)/$(BUILD)/flow_scratch_top)
@@ -136,8 +136,9 @@ top-eco:
 # route (flow/top/eco_close_route.tcl), which top-eco-close-route starts
 # again on its own. The net named is that of the one spacing marker which
 # run R25 left. make top runs it, then its second round with the clock tap
-# (top-eco-close3) and its third round (top-eco-close4), whose variant is the
-# top's final.
+# (top-eco-close3), its third round (top-eco-close4), its fourth
+# (top-eco-close5) and a patch on the fourth (top-eco-patch), whose variant
+# is the top's final.
 
 top-eco-close:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
@@ -189,7 +190,7 @@ top-eco-close4-prepare:
 top-eco-close4-route:
 	$(MAKE) top-eco-finish FLOW_VARIANT=eco_close4 ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
 
-# A fifth round on R29c (run R30), with the tile's hand-off views whose
+# A fourth round on R29c (run R30), with the tile's hand-off views whose
 # setup and hold follow the transitions at its pins and carry the derates.
 # It starts from R29c's final database, which holds the threshold swaps of
 # its final report, with the parasitics extracted before them (the swaps
@@ -206,6 +207,28 @@ top-eco-close5-prepare:
 
 top-eco-close5-route:
 	$(MAKE) top-eco-finish $(TOP_CLOSE5) ECO_ROUTE=$(ROOT)/flow/top/eco_close_route.tcl
+
+# A patch on R30 (run R30b): its full reroute left about a hundred nets
+# 50 to 130 um longer than R29's, and setup at -56 ps after the final
+# report's swaps. The same repairs against the same views, with only the
+# nets on changed cells routed again and every other wire kept.
+TOP_PATCH = TOP_TREE_VIEWS=$(TILE_ABSTRACT)/tables FLOW_VARIANT=eco_patch
+
+top-eco-patch:
+	$(MAKE) top-eco-patch-prepare
+	$(MAKE) top-eco-patch-route
+
+top-eco-patch-prepare:
+	$(MAKE) top-eco-prepare $(TOP_PATCH) ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close5 \
+	  ECO_SOURCE_DB=6_final ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_SLEW_BUFFERS=300 ECO_PATCH=1"
+
+# The first try of its route stopped on a scan-enable pin that the router
+# could not reach (DRT-1231, u_command_queue/g_entry[2].stored[83] SE),
+# whose net is routed again with the patch.
+ECO_PATCH_NETS = net43336
+
+top-eco-patch-route:
+	$(MAKE) top-eco-finish $(TOP_PATCH) ECO_ROUTE=$(ROOT)/flow/top/eco_patch_route.tcl ECO_PATCH_NETS="$(ECO_PATCH_NETS)"
 
 top-eco-stage: top-eco-prepare
 	$(MAKE) top-eco-finish
@@ -234,19 +257,21 @@ top: top-final
 	$(MAKE) top-eco-close
 	$(MAKE) top-eco-close3
 	$(MAKE) top-eco-close4
+	$(MAKE) top-eco-close5
+	$(MAKE) top-eco-patch
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close4
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_patch
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
 	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed
 	for corner in slow fast; do \
-	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
+	  $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_ABSTRACT)/tables run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
 	    CLOCK_ODB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
 	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || exit 1; \
 	done

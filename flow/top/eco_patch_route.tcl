@@ -1,0 +1,39 @@
+# Detailed route of a patch ECO (flow/top/eco_close.tcl with ECO_PATCH set):
+# only the nets on new, resized or moved cells lost their wires and got
+# fresh guides; every other net keeps its wires. ECO_PATCH_NETS may name
+# more nets whose wires go as well, such as those of a pin that the router
+# could not reach (DRT-1231) in an earlier try.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_guided.odb 5_4_eco_guided.sdc
+set block [ord::get_db_block]
+source $::env(TOP_FLOW)/eco_wires.tcl
+
+set unrouted {}
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL" && [$net getBTermCount] + [$net getITermCount] > 1} {
+    lappend unrouted $net
+  }
+}
+if {[info exists ::env(ECO_PATCH_NETS)]} {
+  set extra {}
+  foreach name $::env(ECO_PATCH_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 768 "eco: no net $name to route again"
+    }
+    lappend extra $net
+  }
+  destroy_wires $extra
+  # Fresh guides for them, from a global route of the nets without wires
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose
+  lappend unrouted {*}$extra
+}
+puts "eco: [llength $unrouted] nets to route, every other net keeps its wires"
+check_guides $unrouted
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+  -verbose 1 -drc_report_iter_step 5
+finish_eco_route
