@@ -602,6 +602,36 @@ measure that figure.
      - sign-off routing passes
      -
      - the top's final; 1 slew pin at each corner; SLVT 17.9%; port registers 47.6 ps
+   * - top
+     - R29c on the tables
+     - R29c's sign-off timing group again, with the tile's table views (setup and hold over transitions, with the derates); no change to the database
+     - -7.2 (sign-off, g_tile[4] cmd[17], 1 endpoint)
+     - -7.2 (sign-off)
+     - +0.96 (sign-off, FF)
+     -
+     -
+     -
+     - flat timing on R29c -9.2 ps at the same path; the hand-off view had read +46.4 ps in the flow
+   * - top
+     - R30
+     - the closing ECO's fourth round on R29c against the tables, with slew buffers; every signal net rerouted; final report
+     - -56.2 (flow final, after its swaps; -102.6 before; +6.7 after repair)
+     - -490.9 (flow)
+     - +2.5 (flow, after the swaps)
+     - 0 (10,875 nets)
+     - 0 (router, 9 passes)
+     -
+     - 59 new or resized cells; about a hundred nets rerouted 30 to 127 um longer than in R29; 34 slew pins (flow); not signed off
+   * - top
+     - R31
+     - the flow's placement-stage repair (3_6_place_repair_timing) on the base placement that R23 to R30 grew from
+     - -1.9 (flow, placed; -113.6 before repair)
+     - -6.5 (flow)
+     - -0.05 (flow, 646 hold buffers)
+     -
+     -
+     - 64,502.5 (macros included)
+     - 22 buffers, 355 resized; the routed runs did not use this database
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -636,4 +666,5 @@ Records:
 - `Timing ECO with clock and tile-input repairs (R24) <top_r24_eco.rst>`_
 - `Timing ECO with the delay cells kept for hold (R25) <top_r25_eco.rst>`_
 - `Closing ECO on the timing ECO's routed top (R26a to R26c, R27 to R29c) <top_r26_close.rst>`_
+- `Tile hand-off views with tables, the closing ECO's fourth round and its patch, placement repair (R30, R30b, R31) <top_r30_views.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_

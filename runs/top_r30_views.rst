@@ -110,6 +110,22 @@ where the hand-off view of R29c read +46.4 ps at this pin and flat timing
 -9.2 ps: the view and the flat path now agree within 2 ps. Hold at the
 tiles' inputs did not bind (+2.5 ps at SS and +1.9 ps at FF, elsewhere).
 
+Sign-off agrees. Its timing group on R29c's final database with the
+tables (a scratch configuration, ``signoff/vlsu.toml`` with the database
+and GDS of ``eco_close4``; ``--only timing -j 4``, commit f50247f; excerpt
+``runs/excerpts/vlsu_r29c_tables_probe.txt``)::
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/SS: -0.007198 ns (at least 0), u_spine/command[17]$_DFF_P_/QN to
+         g_tile[4].u_tile/cmd[17]; 1 of 22455 endpoints miss, by 0.007198 ns in all
+   FAIL  electrical   7 of 13 items passed (wire43813/A, as in R29c's whole sign-off)
+   PASS  corners, clocks, constrained, exceptions, sdc, parasitics
+   figures: setup_slack_ns=-0.007198 hold_slack_ns=0.000959
+
+So R29c, signed off at +7.5 ps with the hand-off view, misses by 7.2 ps
+at one endpoint with the view that follows the transitions and carries
+the derates; every hold item still passes (+0.96 ps at FF).
+
 R30: the closing ECO's fourth round
 -----------------------------------
 
@@ -177,3 +193,34 @@ The first try of the route stopped after pin access on a scan-enable pin
 of a kept net (``DRT-1231``, ``u_command_queue/g_entry[2].stored[83]``
 SE, net ``net43336``), as R23 and R26b had; that net loses its wires as
 well (``ECO_PATCH_NETS``), and the second try went on.
+
+The third try routes every scan-enable net again with the patch as well
+(``ECO_PATCH_SCAN_ENABLE=1``: 255 nets that reach an SE pin, 419 nets in
+all), at 10 threads.
+
+R31: placement-stage repair of the base placement
+-------------------------------------------------
+
+The trial-netlist target asks for placed timing at SS within 5% of the
+period (-55 ps). The placement that R23 to R30 grew from (variant w1 of
+R22, results ``base``) read -113.6 ps before any repair, and the routed
+chain repairs only from the clock tree on (``make top-cts`` starts from
+``3_place.odb``). The flow's own placement-stage repair
+(``make top-place-repair``, ORFS step ``3_6_place_repair_timing``:
+``repair_timing`` on placement parasitics, then legalization) was run on
+that placement at 4 threads with the views the placement used (the tile's
+scalar views without their clock tree arcs, ideal clocks; excerpt
+``runs/excerpts/vlsu_r31_place_repair.txt``)::
+
+   repair_timing -repair_tns 5: 298 endpoints with setup violations
+        0* | ... | -113.551 | ... | 298 | u_channels/grant[7]$_DFF_P_/D
+     final | 13 removed, 355 resized (270 threshold swaps), 22 inserted | +0.117 | ... | 0
+   hold: 486 endpoints, -58.746 ps at g_tile[2].u_tile/idx_data[33]; 646 hold buffers; +0.002
+   after legalization: setup worst slack -1.93 ps, TNS -6.5 ps; hold -0.05 ps
+
+The placed top is therefore within the target once the flow's placement
+stage has repaired it: -1.9 ps at SS, with 22 buffers, 355 resized cells
+and 646 hold buffers, 0.1% of the area. The routed runs did not grow from
+this database (the clock tree stage starts from the placement before it
+and makes its own repair), so it measures the placement and the RTL's
+paths, not the routed top.

@@ -20,7 +20,7 @@ def in_root(path):
 
 
 # The top's final database comes from its closing ECO, in a variant of its own.
-FINAL_VARIANT = {"vlsu": "eco_patch", "vlsu_tile": "base"}
+FINAL_VARIANT = {"vlsu": "eco_close4", "vlsu_tile": "base"}
 
 
 def flow_results(level):

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vlsu/results/asap7/vlsu/base/1_2_yosys.v"
-odb = "build/vlsu/results/asap7/vlsu/eco_patch/6_final.odb"
-gds = "build/vlsu/results/asap7/vlsu/eco_patch/6_final.gds"
+odb = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.odb"
+gds = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.gds"
 
 [[mode]]
 name = "func"

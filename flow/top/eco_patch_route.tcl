@@ -14,8 +14,23 @@ foreach net [signal_nets] {
     lappend unrouted $net
   }
 }
+# With ECO_PATCH_SCAN_ENABLE set, every net that reaches a scan flop's SE
+# pin loses its wires too: in R30b's first two tries the router stopped on
+# such a pin of a kept net, once after pin access and once in its second
+# optimization pass, when it had ripped the net up beside a change.
+set extra {}
+if {[info exists ::env(ECO_PATCH_SCAN_ENABLE)]} {
+  set scan_enable [dict create]
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set scan_enable [[$pin getNet] getName] [$pin getNet]
+    }
+  }
+  puts "eco: [dict size $scan_enable] scan-enable nets routed again"
+  lappend extra {*}[dict values $scan_enable]
+}
 if {[info exists ::env(ECO_PATCH_NETS)]} {
-  set extra {}
   foreach name $::env(ECO_PATCH_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -23,6 +38,8 @@ if {[info exists ::env(ECO_PATCH_NETS)]} {
     }
     lappend extra $net
   }
+}
+if {[llength $extra]} {
   destroy_wires $extra
   # Fresh guides for them, from a global route of the nets without wires
   source $::env(FASTROUTE_TCL)

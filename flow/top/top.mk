@@ -21,8 +21,9 @@ TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 # With the tree built, clocks are propagated and the tile is timed by its
 # abstract as written, whose clock tree arcs also give the tree builder the
 # tile's insertion delay.
-# The closing ECO's fourth round (top-eco-close5) and the checks of the
-# final read the hand-off views of abstract/tables/ instead (flow/tile/tile.mk).
+# The closing ECO's fourth round (top-eco-close5), its patch and the checks
+# of the final read the hand-off views of abstract/tables/ instead
+# (flow/tile/tile.mk).
 TOP_TREE_VIEWS ?= $(TILE_ABSTRACT)
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TOP_TREE_VIEWS)
 
@@ -136,9 +137,9 @@ top-eco:
 # route (flow/top/eco_close_route.tcl), which top-eco-close-route starts
 # again on its own. The net named is that of the one spacing marker which
 # run R25 left. make top runs it, then its second round with the clock tap
-# (top-eco-close3), its third round (top-eco-close4), its fourth
-# (top-eco-close5) and a patch on the fourth (top-eco-patch), whose variant
-# is the top's final.
+# (top-eco-close3) and its third round (top-eco-close4), whose variant is
+# the top's final. Its fourth round (top-eco-close5, run R30) and the patch
+# on it (top-eco-patch, run R30b) stand apart: neither has landed.
 
 top-eco-close:
 	$(MAKE) top-eco-stage FLOW_VARIANT=eco_close ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco \
@@ -222,13 +223,11 @@ top-eco-patch-prepare:
 	$(MAKE) top-eco-prepare $(TOP_PATCH) ECO_SOURCE=$(TOP_WORK)/results/asap7/vlsu/eco_close5 \
 	  ECO_SOURCE_DB=6_final ECO_SCRIPT=$(ROOT)/flow/top/eco_close.tcl ECO_ARGS="ECO_SLEW_BUFFERS=300 ECO_PATCH=1"
 
-# The first try of its route stopped on a scan-enable pin that the router
-# could not reach (DRT-1231, u_command_queue/g_entry[2].stored[83] SE),
-# whose net is routed again with the patch.
-ECO_PATCH_NETS = net43336
-
+# The first two tries of its route stopped on scan-enable pins of kept nets
+# that the router could not reach (DRT-1231), so every scan-enable net is
+# routed again with the patch. Its route ran at 10 threads.
 top-eco-patch-route:
-	$(MAKE) top-eco-finish $(TOP_PATCH) ECO_ROUTE=$(ROOT)/flow/top/eco_patch_route.tcl ECO_PATCH_NETS="$(ECO_PATCH_NETS)"
+	$(MAKE) top-eco-finish $(TOP_PATCH) ECO_ROUTE=$(ROOT)/flow/top/eco_patch_route.tcl ECO_PATCH_SCAN_ENABLE=1
 
 top-eco-stage: top-eco-prepare
 	$(MAKE) top-eco-finish
@@ -257,15 +256,13 @@ top: top-final
 	$(MAKE) top-eco-close
 	$(MAKE) top-eco-close3
 	$(MAKE) top-eco-close4
-	$(MAKE) top-eco-close5
-	$(MAKE) top-eco-patch
 
 # The project's own checks of the routed top: SLVT share, utilization and
 # floorplan, port-register clocks at each corner and a shift through every chain
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_patch
+TOP_FINAL = $(TOP_WORK)/results/asap7/vlsu/eco_close4
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28

@@ -28,18 +28,29 @@ keeps footprint, pins and wires: faster on slow paths, faster at drivers
 of nets over the slew limit, and slower on short paths
 (`flow/top/final_vt_hold.tcl`). On R29's routed database that is run
 R29c, the top's final, with a GDS merged with the tile's and the whole
-sign-off in both modes: 27 checks pass, among them every setup and hold
-item at SS, TT and FF in both modes (setup +7.5 ps and hold +2.5 ps at SS,
-hold +1.0 ps at FF), the port-register clocks, drc, routing, LVS,
-equivalence with the frozen RTL, mutants, coverage, gate-level simulation
-and power. Two checks stay open: one input misses the slew limit by
-3.8 ps at SS (`wire43813/A`, at the far end of a long wire whose driver is
-already at SLVT), and the static IR drop at the tracking memories misses
-the locked limit. The misses are in `signoff/pending`. The project's flat
-timing across the hierarchy finds one register path from the spine into
-`g_tile[4]` 9.2 ps short at SS, which sign-off passes because the tile's
-timing view holds for ideal input transitions (see the open items).
-RTL freeze is declared at commit `f1b06be`.
+sign-off in both modes at commit `4f82abc`: 27 checks passed, among them
+every setup and hold item at SS, TT and FF in both modes (setup +7.5 ps
+and hold +2.5 ps at SS, hold +1.0 ps at FF), the port-register clocks,
+drc, routing, LVS, equivalence with the frozen RTL, mutants, coverage,
+gate-level simulation and power; slew (one input 3.8 ps over) and IR drop
+stayed open.
+
+That sign-off timed each tile by `write_timing_model`'s view, which holds
+for ideal transitions at the tile's pins and leaves out the mode's 5%
+derates inside the tile. The tile's hand-off view is now a table view
+(`scripts/tile_view_tables.py`, `runs/top_r30_views.rst`) whose setup,
+hold and clock-to-output values follow the clock pin's and the input's
+transition and whose checks carry the derates; with it, sign-off's timing
+group reads R29c at -7.2 ps setup at SS on one path from the spine into
+`g_tile[4]` (flat timing across the hierarchy reads -9.2 ps on the same
+path), with every hold item passing. A fourth round of the closing ECO
+against the new views (run R30) repaired it in the flow (+6.7 ps) and
+buffered the slew miss, but its reroute of every signal net left about a
+hundred nets much longer than R29's and setup at -56.2 ps; a patch on it
+that reroutes only the changed nets (run R30b) had not finished routing
+when this was written. So the top's open checks are slack (7.2 ps),
+electrical (one input 3.8 ps over the slew limit) and ir, each in
+`signoff/pending`. RTL freeze is declared at commit `f1b06be`.
 
 ![Routed top of run R29c: tiles (blue), memories (green), signal wires](doc/images/vlsu_r29_routed.png)
 
@@ -63,16 +74,17 @@ Paths through the SRAMs rest on their typical-only timing views.
 
 | target | limit | tile | top | run |
 | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | +7.5 ps (u_spine command[6] to g_tile[4] cmd[6]); R28 +4.9 ps, R26c -0.04 ps, R25 -18.4 ps | sign-off of each level |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +10.6 ps (routed, extracted) | -7.2 ps with the tile's table views (u_spine command[17] to g_tile[4] cmd[17], 1 endpoint); +7.5 ps with `write_timing_model`'s view (R29c's whole sign-off); R28 +4.9 ps, R26c -0.04 ps, R25 -18.4 ps | sign-off of each level; the top's timing group on R29c with the table views (`runs/excerpts/vlsu_r29c_tables_probe.txt`) |
 | hold at SS, TT and FF | slack >= 0 | +25.1 ps SS, +8.0 ps FF | +2.5 ps SS, +8.0 ps TT, +1.0 ps FF (ch_rsp_valid[4] to g_port[4] response_valid); R29 before the final report's swaps -9.2 ps SS, -9.4 ps FF; R28 -10.6 ps FF | sign-off |
 | shift mode at 10 ns | slack >= 0 | +930 ps setup, +8.0 ps hold | setup, removal and hold pass (hold as in func) | sign-off |
 | slew | 0.32 ns data, 60 ps clock | passed | 1 data pin over at each corner (wire43813/A 0.3238 ns at SS); R29 before the swaps 22 at SS, R28 25, R26c 41, R25 694; clock slew passes | sign-off |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | passed | passed: 47.6 ps at SS, 36.3 TT, 30.2 FF (R26c 63.2 ps at SS) | sign-off |
-| flat timing across the hierarchy | slack >= 0 | | inside the tiles -9.2 ps setup at SS (one endpoint, g_tile[4] command_base[17], see below), +5.5 ps hold at FF; the top's own -51.4 ps setup (+5.0 ps with the port budgets moved to sign-off's reference), -12.4 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R29c |
+| flat timing across the hierarchy | slack >= 0 | | inside the tiles -9.2 ps setup at SS (one endpoint, g_tile[4] command_base[17], the path that sign-off with the table views reads at -7.2 ps), +5.5 ps hold at FF; the top's own -51.4 ps setup (+5.0 ps with the port budgets moved to sign-off's reference), -12.4 ps hold at FF with the flow's extraction | `scripts/flat_timing.py` on R29c |
 | static IR drop | 1.6% per rail at the top (sign-off) | passed (0.169% VDD, 0.183% VSS at 1.25 x, `scripts/ir_map.py`) | 8.45% VDD, 7.54% VSS at the tracking memories as sign-off counts them; at 1.25 x with the memories at the power the requirements state 2.000% VDD (at the 2.0% limit, judged over; R26c 1.993%) and 1.700% VSS | sign-off on R29c; `scripts/ir_map.py --stated-power` on R29c |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.642 mW a tile (its own run) | 185.2 mW, the tiles included | sign-off on R29c (`runs/signoff.csv`) |
 | SLVT share | at most 28% of cells | 9.2% | 17.9% | `scripts/vt_share.py` on R29c |
 | utilization | tile 58% at 2:1 | 2:1, 55.4% routed | 16.9% of the rows between the macros | `scripts/check_floorplan.py` on R29c |
+| placed timing at SS before the clock tree (trial netlist) | -55 ps (5% of the period) | +65.4 ps (R10) | -1.9 ps after the flow's placement-stage repair (-113.6 ps before it) | top R31 (`runs/excerpts/vlsu_r31_place_repair.txt`) |
 | channels between tiles | at most 10 um | | 9.96 um (tiles on the track grid) | top R19 to R23 |
 | conflict-free 256-element unit-stride load | 16 cycles | | 16 cycles | bench `unit_stride` |
 | port budgets (command and index in 500 ps, completion 555 ps, channel 720 ps) | as stated | tile budgets derived in its SDC | in the top SDC; every port path passes setup and hold at sign-off | top R23, sign-off on R29c |
@@ -104,14 +116,26 @@ pass on the frozen RTL with the same two survivors.
 
 Open, each with its figure in `signoff/pending`:
 
+- Top setup with the tile's table views: -7.2 ps at SS at `g_tile[4]`'s
+  `cmd[17]` on R29c (one endpoint). The view that R23 to R29c were
+  repaired and signed off against, written by `write_timing_model`, gives
+  each tile input one setup and one hold value for an ideal transition and
+  leaves out the derates; the top drives that pin with 166 ps and the
+  tile's clock pin with 147 ps at SS, and the tile's input path and clock
+  latency carry 5% each, which together move the pin's setup value from
+  34.8 ps to 89.2 ps. The table view (`flow/tile/abstract.tcl` writes the
+  tile at 56 pairs of clock-pin and input transitions a corner and measures
+  each input's setup and hold with and without the derates;
+  `scripts/tile_view_tables.py` checks the underated values against
+  `write_timing_model`'s, within 0.0024 ps on the routed tile, and merges
+  them) now stands in `signoff/vlsu.toml` and in the fourth round.
 - Top slew: one input over the 0.32 ns limit at each corner on R29c,
   `wire43813/A` (0.3238 ns at SS, 0.3219 ns at TT, 0.3232 ns at FF), at
-  the far end of a long wire whose driver is already at SLVT; neither the
-  driver upstream at SLVT nor either of its two loads at SLVT brings it
-  under the limit (`runs/top_r26_close.rst`), so it wants a buffer on that
-  net and so another route. How the top's timing came to close: R23 read
-  -19.4 ps setup and -32.8 ps hold at sign-off, on grant nets routed much
-  longer than their global-route estimate; the timing ECO
+  the far end of a long wire whose driver is already at SLVT. The closing
+  ECO now puts a buffer in front of every input over 300 ps
+  (`ECO_SLEW_BUFFERS`); run R30 did so there. How the top's timing came to
+  close: R23 read -19.4 ps setup and -32.8 ps hold at sign-off, on grant
+  nets routed much longer than their global-route estimate; the timing ECO
   (`flow/top/eco.tcl`, R25) brought it to -18.4 ps setup and -16.0 ps hold
   with 694 slew pins (`runs/top_r25_eco.rst`); the closing ECO
   (`flow/top/eco_close.tcl`, `runs/top_r26_close.rst`) reads the SDC again
@@ -123,6 +147,18 @@ Open, each with its figure in `signoff/pending`:
   (`flow/top/final_vt_hold.tcl`, R29b and R29c) mend those without a
   route: 22 slew pins to 1, and hold from -9.4 ps to +1.0 ps at FF, where
   one path with no cell left to slow took a faster capture leaf buffer.
+- The fourth round of the closing ECO (run R30, `make top-eco-close5`)
+  repaired R29c against the table views (+6.7 ps at SS, hold +5.0 ps at
+  FF, five slew buffers) and routed with 0 violations, but rerouting every
+  signal net drew about a hundred nets 30 to 127 um longer than in R29
+  between the same cells (one arbiter net 186.5 um against 81.1 um), and
+  its final report read -56.2 ps setup after its swaps, with 34 slew pins;
+  it was not signed off. The patch on it (run R30b, `make top-eco-patch`)
+  repairs R30 in the flow to +5.5 ps with 87 changed cells and 32 slew
+  buffers and routes only their 164 nets with every other wire kept
+  (`flow/top/eco_patch_route.tcl`); its first two routes stopped on
+  scan-enable pins of kept nets (DRT-1231), and the third, with every
+  scan-enable net routed again, was still running when this was written.
 - Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
   them (R29c, the grid of R23 to R28). The locked `power.macro_mw` adds its
   1 mW per tracking memory (3 mW per index buffer) to the kit view's
@@ -144,18 +180,9 @@ Open, each with its figure in `signoff/pending`:
   the tile's two input delay cells), which sign-off at the top, with the
   tile as its timing view and the port budgets, passes (the flow reads
   +46.4 ps at the tile's pin); hold inside the tiles passes (+5.5 ps at
-  FF). The cause is the tile's timing view: `write_timing_model` gives its
-  inputs scalar setup and hold values, and the view is written from an
-  SDC without `set_driving_cell`, so those values hold for an ideal input
-  transition, whereas the top drives `cmd[17]` with 166 ps of slew and the
-  tile's clock pin with 147 ps at SS, which lengthen the tile's delay
-  cells at its inputs: the view gives a setup value of 34.8 ps where the
-  flat path gives about 90 ps. A probe view written with the top's
-  slews at SS on every input reads R29c at -24.3 ps setup over three
-  other inputs of `g_tile[4]` (`runs/top_r26_close.rst`). A view whose
-  input constraints follow the input transition, or flat timing of the
-  interface paths, with the top timed and repaired again on it, is the
-  next step. With
+  FF). The cause was the tile's timing view (see the first open item): the
+  table view gives that path -7.2 ps at sign-off, within 2 ps of the flat
+  figure. With
   sign-off's netlist and SPEF in place of the flow's, the flat run reads
   the same -9.2 ps. The top's own paths read -51.4 ps setup at
   SS and -12.4 ps hold at FF with the flow's extraction (one for every
@@ -166,12 +193,13 @@ Open, each with its figure in `signoff/pending`:
   of `clk` are clocked 56.4 ps before the mean of all 34,583, and the
   top's input paths moved by that gap read +5.0 ps setup (sign-off, with
   its own extraction, reads no setup path under +7.5 ps at SS).
-- Placed timing of the top. The trial-netlist target of placed timing at
-  SS within 5% of the period (-55 ps) before the clock tree is not met at
-  the top: the placement that R23 and all later runs grew from (variant w1
-  of `runs/top_r22_clock_taps.rst`) read -113.6 ps before repair (R22:
-  -90.6 ps), and -0.6 ps only after the repairs of the tree and global
-  route stages. The tile meets it.
+- Placed timing of the top. The placement that R23 and all later runs
+  grew from (variant w1 of `runs/top_r22_clock_taps.rst`) read -113.6 ps
+  at SS before any repair, outside the trial netlist's -55 ps; the flow's
+  placement-stage repair (`make top-place-repair`, run R31) takes it to
+  -1.9 ps with 22 buffers and 355 resized cells. The routed chain does not
+  use that database: its clock tree stage starts from the placement before
+  it and repairs there instead (-0.6 ps after the global-route repair).
 - The IR maps of `scripts/ir_map.py` at 1.25 times the gather power on
   R29c (`runs/ir/`): 9.84% on VDD and 8.49% on VSS at the tracking
   memories, against 2.0%, with the memories as sign-off counts them; 2.000%
@@ -232,6 +260,9 @@ Other targets:
 | `make top-eco-close` | the closing ECO on the timing ECO's routed top, its detailed route, final report and GDS (variant `eco_close`) |
 | `make top-eco-close3` | its second round on the first round's routed top, with the clock tap for `g_port[3]`'s request gate (variant `eco_close3`, run R28); `-prepare` and `-route` run its two stages alone |
 | `make top-eco-close4` | its third round on R28 (variant `eco_close4`), whose final report's threshold swaps make run R29c, the top's final; `make top` ends with it |
+| `make top-eco-close5` | its fourth round on R29c against the tile's table views, with slew buffers (variant `eco_close5`, run R30; not landed) |
+| `make top-eco-patch` | the same repairs on R30 with only the changed nets and the scan-enable nets routed again (variant `eco_patch`, run R30b; not landed) |
+| `make top-place-repair` | the flow's placement-stage repair on the top's placement, for judging placed timing (run R31) |
 | `make top-eco-close2` | the second round without the clock tap (variant `eco_close2`, run R27) |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
@@ -243,8 +274,9 @@ Other targets:
 Build outputs go to `build/`, which is not committed. `THREADS` (default
 4) sets the threads of every flow step, and a detailed route repeats
 exactly only at the same count: the recorded top runs routed at 14
-(`make top-eco-close4-route THREADS=14`, after `-prepare` at 5), so a
-rebuild at another count routes differently. `make signoff` has not been
+(`make top-eco-close4-route THREADS=14`, after `-prepare` at 5; R30 the
+same), and the patch R30b at 10 (after `-prepare` at 8), so a rebuild at
+another count routes differently. `make signoff` has not been
 run whole from a clean checkout; its stages were run one at a time, as
 the records in `runs/` say.
 
