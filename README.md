@@ -243,10 +243,12 @@ It runs `signoff run --only lock,design,bench` on both levels with coverage
 and mutants at the top, the tile through global and detailed placement with its constraint,
 supply and floorplan checks, the tile's abstract and the top's synthesis,
 `signoff run --early` on both levels, and the four-state reset check
-(`tests/reset_x_check.sh`). It takes about 25 minutes. It last passed on a
-clean clone of commit `0491cfd` with an empty HOME (`.ci/run`: 4 passed,
-0 failed, 16 minutes at low priority beside the top's IR maps); the
-commits after it change only records and documents.
+(`tests/reset_x_check.sh`). It takes about 25 minutes; the tile's
+abstract now includes the table views (about two minutes a corner on the
+placed tile). It last passed on a clean clone of commit `ff14438` with an
+empty HOME (`.ci/run`: 4 passed, 0 failed, 24 minutes at low priority
+beside a detailed route); the commits after it change only records and
+documents.
 
 Other targets:
 
