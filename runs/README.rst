@@ -604,14 +604,14 @@ measure that figure.
      - the top's final; 1 slew pin at each corner; SLVT 17.9%; port registers 47.6 ps
    * - top
      - R29c on the tables
-     - R29c's sign-off timing group again, with the tile's table views (setup and hold over transitions, with the derates); no change to the database
+     - R29c's whole sign-off again, both modes, with the tile's table views (setup and hold over transitions, with the derates); no change to the database
      - -7.2 (sign-off, g_tile[4] cmd[17], 1 endpoint)
      - -7.2 (sign-off)
      - +0.96 (sign-off, FF)
      -
      -
      -
-     - flat timing on R29c -9.2 ps at the same path; the hand-off view had read +46.4 ps in the flow
+     - SIGNOFF OPEN, 26 passed (commit f838954); flat timing on R29c -9.2 ps at the same path; the hand-off view had read +46.4 ps in the flow
    * - top
      - R30
      - the closing ECO's fourth round on R29c against the tables, with slew buffers; every signal net rerouted; final report
@@ -622,6 +622,16 @@ measure that figure.
      - 0 (router, 9 passes)
      -
      - 59 new or resized cells; about a hundred nets rerouted 30 to 127 um longer than in R29; 34 slew pins (flow); not signed off
+   * - top
+     - R30b
+     - patch on R30: the same repairs, only the changed nets (and in the third try every scan-enable net) routed again, every other wire kept
+     - +5.5 (flow, after repair)
+     -
+     - +5.1 (flow, FF, after repair)
+     - 0 (164 nets)
+     - stopped: DRT-1231 twice on scan-enable pins of kept nets, then killed for memory in the third try's second pass
+     -
+     - 87 new or resized cells, 32 slew buffers; no routed database
    * - top
      - R31
      - the flow's placement-stage repair (3_6_place_repair_timing) on the base placement that R23 to R30 grew from

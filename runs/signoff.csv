@@ -19,7 +19,7 @@ vlsu,hold_slack_ns,0.000959
 vlsu,max_delays_ns,1.111
 vlsu,period_ns,1.111
 vlsu,power_mw,185.223
-vlsu,setup_slack_ns,0.004587
+vlsu,setup_slack_ns,-0.007198
 vlsu,synth_cells,57563
 vlsu,timed_endpoints,47398
 vlsu,wire_length_um,1.65974e+06

@@ -126,6 +126,17 @@ So R29c, signed off at +7.5 ps with the hand-off view, misses by 7.2 ps
 at one endpoint with the view that follows the transitions and carries
 the derates; every hold item still passes (+0.96 ps at FF).
 
+The whole sign-off with the committed configuration (the tables in
+``[[macro]] vlsu_tile``, R29c's database; ``signoff run signoff/vlsu.toml
+-j 4 --record --out build/signoff/vlsu_r29c_tables`` at commit f838954,
+72 minutes; excerpt ``runs/excerpts/vlsu_r29c_tables_signoff.txt``)::
+
+   SIGNOFF OPEN vlsu (not signed off): 26 passed; open: ir, slack, electrical
+   open setup/func/SS -0.007198 ns, u_spine/command[17] QN to g_tile[4].u_tile/cmd[17] (row vlsu:slack)
+   open slew wire43813/A 0.3238 ns at SS (row vlsu:electrical); drop/VDD 8.4487 %, drop/VSS 7.5396 % (row vlsu:ir)
+   PASS drc, lvs, routing, equiv, rtl, gatesim, mutants, coverage, bench, clocks, power (185.22 mW), ...
+   figures: setup_slack_ns=-0.007198 hold_slack_ns=0.000959
+
 R30: the closing ECO's fourth round
 -----------------------------------
 
@@ -194,9 +205,17 @@ of a kept net (``DRT-1231``, ``u_command_queue/g_entry[2].stored[83]``
 SE, net ``net43336``), as R23 and R26b had; that net loses its wires as
 well (``ECO_PATCH_NETS``), and the second try went on.
 
-The third try routes every scan-enable net again with the patch as well
+The second try stopped in the router's second optimization pass on
+another scan-enable pin of a kept net (``DRT-1231``,
+``u_channels/u_staging/g_requester[5].held[6]`` SE), after its first pass
+had left 3,869 violations and its second 1,391. The third try routes every
+scan-enable net again with the patch as well
 (``ECO_PATCH_SCAN_ENABLE=1``: 255 nets that reach an SE pin, 419 nets in
-all), at 10 threads.
+all), at 10 threads. Its pin access passed; its first pass left 9,046
+violations, and 21 minutes into its second pass (4,311 violations at 70%,
+31 GB) the kernel killed it for memory, when a whole sign-off run had been
+started beside it. R30b was not run again in this stop, so it has no
+routed database.
 
 R31: placement-stage repair of the base placement
 -------------------------------------------------

@@ -40,15 +40,18 @@ for ideal transitions at the tile's pins and leaves out the mode's 5%
 derates inside the tile. The tile's hand-off view is now a table view
 (`scripts/tile_view_tables.py`, `runs/top_r30_views.rst`) whose setup,
 hold and clock-to-output values follow the clock pin's and the input's
-transition and whose checks carry the derates; with it, sign-off's timing
-group reads R29c at -7.2 ps setup at SS on one path from the spine into
-`g_tile[4]` (flat timing across the hierarchy reads -9.2 ps on the same
-path), with every hold item passing. A fourth round of the closing ECO
+transition and whose checks carry the derates; with it, sign-off of R29c
+at commit `f838954` reads -7.2 ps setup at SS on one path from the spine
+into `g_tile[4]` (flat timing across the hierarchy reads -9.2 ps on the
+same path), with every hold item passing (SIGNOFF OPEN: 26 passed; open: slack, electrical, ir; excerpt
+`runs/excerpts/vlsu_r29c_tables_signoff.txt`). A fourth round of the closing ECO
 against the new views (run R30) repaired it in the flow (+6.7 ps) and
 buffered the slew miss, but its reroute of every signal net left about a
 hundred nets much longer than R29's and setup at -56.2 ps; a patch on it
-that reroutes only the changed nets (run R30b) had not finished routing
-when this was written. So the top's open checks are slack (7.2 ps),
+that reroutes only the changed nets (run R30b) did not reach a routed
+database (its router stopped twice on scan-enable pins of kept nets, and
+its third try was killed for memory when a sign-off run was started
+beside it). So the top's open checks are slack (7.2 ps),
 electrical (one input 3.8 ps over the slew limit) and ir, each in
 `signoff/pending`. RTL freeze is declared at commit `f1b06be`.
 
@@ -69,7 +72,11 @@ run on commit `755a854` (SIGNOFF PASS, `runs/signoff.csv`, excerpt in
 recorded runs; it was run again because its bench, the top's, reads the
 top's RTL. The top's figures come from its whole sign-off run on run R29c's final
 database at commit `4f82abc` (excerpt in `runs/excerpts/vlsu_r29c_signoff.txt`,
-record `runs/top_r26_close.rst`), unless the last column names another.
+record `runs/top_r26_close.rst`), unless the last column names another;
+the setup row also gives the whole sign-off of the same database at
+commit `f838954` with the tile's table views (`runs/top_r30_views.rst`,
+excerpt `runs/excerpts/vlsu_r29c_tables_signoff.txt`), whose other checks
+read as at `4f82abc` (hold, slew, IR, power 185.2 mW, drc, routing, LVS).
 Paths through the SRAMs rest on their typical-only timing views.
 
 | target | limit | tile | top | run |
@@ -158,7 +165,10 @@ Open, each with its figure in `signoff/pending`:
   buffers and routes only their 164 nets with every other wire kept
   (`flow/top/eco_patch_route.tcl`); its first two routes stopped on
   scan-enable pins of kept nets (DRT-1231), and the third, with every
-  scan-enable net routed again, was still running when this was written.
+  scan-enable net routed again, passed pin access and its first pass
+  (9,046 violations) and was killed for memory 21 minutes into its second
+  pass (31 GB), when a whole sign-off run had been started beside it. It
+  was not run again, so neither R30 nor R30b has landed.
 - Static IR drop at the tracking memories: 8.45% on VDD as sign-off counts
   them (R29c, the grid of R23 to R28). The locked `power.macro_mw` adds its
   1 mW per tracking memory (3 mW per index buffer) to the kit view's
