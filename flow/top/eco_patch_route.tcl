@@ -49,8 +49,4 @@ if {[llength $extra]} {
 puts "eco: [llength $unrouted] nets to route, every other net keeps its wires"
 check_guides $unrouted
 
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
-  -verbose 1 -drc_report_iter_step 5
-finish_eco_route
+eco_detailed_route

@@ -37,6 +37,15 @@ proc check_guides {nets} {
   }
 }
 
+# Detailed route with the flow's settings for the top, then finish_eco_route
+proc eco_detailed_route {} {
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
+    -verbose 1 -drc_report_iter_step 5
+  finish_eco_route
+}
+
 # After an ECO's detailed route: antennas, a check that every net is
 # routed, fill, and the routed database
 proc finish_eco_route {} {
