@@ -257,8 +257,8 @@ supply and floorplan checks, the tile's abstract and the top's synthesis,
 abstract now includes the table views (about two minutes a corner on the
 placed tile). It last passed on a clean clone of commit `ff14438` with an
 empty HOME (`.ci/run`: 4 passed, 0 failed, 24 minutes at low priority
-beside a detailed route); the commits after it change only records and
-documents.
+beside a detailed route); the commits after it change records,
+documents and the ECO's route scripts, which CI does not run.
 
 Other targets:
 
