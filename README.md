@@ -107,9 +107,11 @@ pipeline with their document (`make model`), the RTL of both levels, the
 testbench with twelve runs that all pass, coverage over 90% of lines and
 branches, mutants (two survivors at the top, both unreachable, listed
 below), the four-state reset check, the tile from RTL to GDS with SIGNOFF
-PASS, the top from RTL to a routed GDS (run R29c) with its setup and
-hold at every corner in both modes, drc, routing, LVS, gate-level and
-power checks passing, the top's port-register clocks (sign-off's clocks
+PASS, the top from RTL to a routed GDS (run R29c) with its hold at
+every corner in both modes, its setup at TT and FF and in shift mode,
+drc, routing, LVS, gate-level and power checks passing (setup at SS in
+functional mode misses by 7.2 ps with the tile's table views, an open
+item), the top's port-register clocks (sign-off's clocks
 check passes on R29c), the top's equivalence with
 the frozen RTL (`equiv` and `rtl`), and the top's size.
 
