@@ -23,7 +23,16 @@ clean:
 # checks, the early constraint runs and the floorplan and four-state checks.
 SIGNOFF_OUT = $(BUILD)/signoff
 
-ci: ci-function ci-flow ci-early xcheck
+CI_STEPS = ci-function ci-flow ci-early xcheck
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
 	signoff run signoff/vlsu_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_function
@@ -73,9 +82,13 @@ flat-timing-tile:
 	python3 scripts/flat_timing.py --level vlsu_tile --threads $(THREADS) --out $(BUILD)/flat_timing/vlsu_tile
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
-# the project's own checks. It takes hours and runs outside CI.
-signoff: tile-checks top-checks
-	signoff run signoff/vlsu_tile.toml -j $(THREADS)
-	signoff run signoff/vlsu.toml -j $(THREADS)
+# the project's own checks. It takes hours and runs outside CI. After a
+# change that moves the main figures, SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
+signoff: tile-checks top-checks xcheck
+	signoff run signoff/vlsu_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/vlsu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) flat-timing
 	$(MAKE) ir-maps

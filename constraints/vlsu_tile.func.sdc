@@ -40,26 +40,34 @@ set ring [at_mean_arrival ring_clk]
 # come from registers at most 250 um away and are registered at the tile
 # input, as cmd_done and idx_credit leave from registers, so the outside
 # gets 700 ps of each of those cycles.
+#
+# Every one of those inputs leaves a top register, whose fastest
+# clock-to-output at FF (SLVT, least load, early derate) is 23.5 ps, so the
+# tile assumes 25 ps of minimum delay outside. With 0 ps the tile's own hold
+# repair put delay cells behind the command pins of every tile, and the far
+# tiles' setup paths, whose spine wire already covers the hold, paid for
+# them. The top's hold check reads the tile's view and repairs any input
+# whose wire falls short.
 
 # Requests and grants
 set_output_delay {*}$core -max 800 [get_ports {req_valid[*] req[*]}]
 set_output_delay {*}$core -min 0 [get_ports {req_valid[*] req[*]}]
 set_input_delay {*}$core -max 350 [get_ports {grant[*]}]
-set_input_delay {*}$core -min 0 [get_ports {grant[*]}]
+set_input_delay {*}$core -min 25 [get_ports {grant[*]}]
 
 # Bank busy
 set_input_delay {*}$core -max 700 [get_ports {bank_busy[*]}]
-set_input_delay {*}$core -min 0 [get_ports {bank_busy[*]}]
+set_input_delay {*}$core -min 25 [get_ports {bank_busy[*]}]
 
 # Command and index broadcast
 set_input_delay {*}$core -max 700 [get_ports {cmd_valid cmd[*] idx_valid[*] idx_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd[*] idx_valid[*] idx_data[*]}]
+set_input_delay {*}$core -min 25 [get_ports {cmd_valid cmd[*] idx_valid[*] idx_data[*]}]
 set_output_delay {*}$core -max 700 [get_ports {cmd_done idx_credit}]
 set_output_delay {*}$core -min 0 [get_ports {cmd_done idx_credit}]
 
 # Settings
 set_input_delay {*}$core -max 700 [get_ports cfg_apply]
-set_input_delay {*}$core -min 0 [get_ports cfg_apply]
+set_input_delay {*}$core -min 25 [get_ports cfg_apply]
 
 # Reset, tile number and core scan
 set_input_delay {*}$core -max 556 [get_ports {rst_n tile_id[*] scan_en scan_in[0] scan_in[1]}]

@@ -54,7 +54,6 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] free;
   logic [LANES-1:0] lane_room;
   logic [ENTRIES-1:0] write;
-  logic [LANES-1:0][4:0] lane_number;
   logic [LANES-1:0][CHANNELS-1:0] lane_channel_select;
   logic [LANES-1:0][BANKS-1:0] lane_bank_select;
   logic [ENTRIES-1:0] granted;
@@ -87,7 +86,6 @@ module vlsu_tile_window
     end
 
     assign lane_room[l] = !lane_valid[l] || (|lane_free);
-    assign lane_number[l] = group_number + 5'(l);
     assign lane_channel_select[l] = CHANNELS'(1) << lane_channel[l];
     assign lane_bank_select[l] = BANKS'(1) << lane_bank[l];
   end
@@ -113,7 +111,7 @@ module vlsu_tile_window
     logic [ADDR_W-1:0] addr;
     logic [CHANNELS-1:0] channel_select;
     logic [BANKS-1:0] bank_select;
-    logic [4:0] number;
+    logic [4:0] group;
     logic slot;
 
     vlsu_clock_gate u_gate (
@@ -127,7 +125,7 @@ module vlsu_tile_window
       addr <= lane_addr[LANE];
       channel_select <= lane_channel_select[LANE];
       bank_select <= lane_bank_select[LANE];
-      number <= lane_number[LANE];
+      group <= group_number;
       slot <= group_slot;
     end
 
@@ -156,7 +154,9 @@ module vlsu_tile_window
       assign entry_bank[i][k] = |bit_set;
     end
 
-    assign entry_number[i] = number;
+    // The lane offset is added after the register, so that at LANES = 4 the
+    // low bits fold into constants instead of registers that hold them.
+    assign entry_number[i] = group + 5'(LANE);
     assign entry_slot[i] = slot;
   end
 

@@ -2,21 +2,20 @@
 kind = "block"
 kit = "asap7"
 
-# planned 18,000 own instances; synthesis settings alone move the count by half
-cells = 36000
+# planned 18,000 own instances, corrected to 57,600 by the synthesis of the
+# frozen RTL; the eight tiles came to 17,400 each against 22,000, so the
+# whole unit stays near 194,000
+cells = 57600
 
 [limits]
-# 3% per rail at 1.25 times the gather power, shared 1.0% tile and 2.0% top;
-# signoff measures at the workload's own power, so 2.0% / 1.25
-ir_drop_pct = 1.6
+# 3% per rail at 1.25 times the gather power, shared 0.5% tile and 2.5% top,
+# since the drops of the two levels add; measured at the workload's own
+# power, so 2.5% / 1.25
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power.macro_mw]
-fakeram7_64x256 = 3.0
-fakeregfile_32x46 = 1.0
 
 [timing]
 # a crossing or asynchronous input settles within one core period
@@ -88,3 +87,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_unit_stride_cycles"
 max = 16
+
+# the outline at RTL freeze, 660.69 x 191.43 um; tiles at 58% only shrink it
+[[goal]]
+figure = "die_area_um2"
+max = 126500

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vlsu/results/asap7/vlsu/base/1_2_yosys.v"
-odb = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.odb"
-gds = "build/vlsu/results/asap7/vlsu/eco_close4/6_final.gds"
+odb = "build/vlsu/results/asap7/vlsu/eco/6_final.odb"
+gds = "build/vlsu/results/asap7/vlsu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -90,6 +90,14 @@ lib = { slow = "build/vlsu_tile/abstract/tables/vlsu_tile_slow.lib", typical = "
 
 [power]
 workload = "test=gather"
+# Each memory's power as the specification states it: 3 mW for an index
+# buffer and 1 mW for a tracking memory. signoff adds this figure to the
+# power of the kit's view under the workload, which in the gather run of
+# R29c came to 2.596 mW for each index buffer (2.592 to 2.602) and 4.990 mW
+# for each tracking memory (4.985 to 4.999), nearly all of it clock-pin
+# power, so the figures below are the differences.
+macro_mw.fakeram7_64x256 = 0.40
+macro_mw.fakeregfile_32x46 = -3.99
 # feed points on the M9 straps under each bump (scripts/top_bumps.tcl)
 sources.VDD = [
   ["M9", 25.545, 14.715],

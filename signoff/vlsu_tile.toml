@@ -17,7 +17,9 @@ sdc = ["constraints/vlsu_tile.shift.sdc"]
 # Port budgets from the floorplan. The request registers drive arbiters up
 # to about 210 um away, which decide and register a grant in the same cycle;
 # grants come back from registers over the same distance; every other port
-# is registered at the tile edge on both sides.
+# is registered at the tile edge on both sides. Grants, busy bits, command,
+# index and cfg_apply leave top registers, whose clock-to-output gives them
+# at least 25 ps outside (2.25% of clk, 0.25% of the shift clock).
 [[timing.port]]
 name = "req*"
 modes = ["func"]
@@ -26,29 +28,29 @@ output_ns = [0.0, 0.8]
 [[timing.port]]
 name = "grant*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.025, 0.35]
 
 [[timing.port]]
 name = "bank_busy*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 
 [[timing.port]]
 name = "cmd*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "idx*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "cfg_apply"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.025, 0.7]
 
 [[timing.port]]
 name = "ring_*"
@@ -59,7 +61,7 @@ output_pct = [0, 50]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [2.25, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -67,7 +69,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 40]
+input_pct = [0.25, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

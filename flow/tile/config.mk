@@ -42,11 +42,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# Outline 109.08 x 54.54 um (2:1), core inset 1.08 um on every side. The
-# largest synthesis at LANES = 4 (2,592 um2) grows by about 25% with scan,
-# repair and the clock tree to 3,240 um2, which is 57.9% of the 5,600 um2 core.
-export DIE_AREA = 0 0 109.08 54.54
-export CORE_AREA = 1.08 1.08 108.00 53.46
+# Outline 106.38 x 53.19 um (2:1, 1,970 sites by 197 rows), core inset
+# 1.08 um on every side. The routed tile of the first outline held 3,103 um2
+# of cells and taps, which is 58.3% of this 5,318 um2 core.
+export DIE_AREA = 0 0 106.38 53.19
+export CORE_AREA = 1.08 1.08 105.30 52.11
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl

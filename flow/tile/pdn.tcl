@@ -18,8 +18,8 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps
 # Most of the drop is in the rails and their via stacks up to M5, so the M5
 # pitch sets it. A VDD and VSS pair every 2.7 um on M5 and every 10.8 um on
-# M6 holds the tile near 0.55% at 1.25 times the gather power, against its
-# 1.0% share (5.4 um on M5 gave about 1.0%).
+# M6 held the routed tile to 0.18% at 1.25 times the gather power, against
+# its 0.5% share (5.4 um on M5 gave about 1.0% in the first estimate).
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.35
 

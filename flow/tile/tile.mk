@@ -26,6 +26,11 @@ TILE_ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TILE_ORFS = $(TILE_ORFS_WITH)'$(TILE_DONT_USE)'
 TILE_ORFS_LATE = $(TILE_ORFS_WITH)'$(TILE_DONT_USE_LATE)'
 
+# The detailed route runs at a fixed thread count, since the router's
+# result depends on it.
+TILE_ROUTE_THREADS := 8
+TILE_ORFS_ROUTE = $(TILE_ORFS_LATE) NUM_CORES=$(TILE_ROUTE_THREADS)
+
 # Constraint warnings that mean an SDC name matched nothing
 TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\] ((port|pin|clock|net|instance|cell) .* not found\.$$|no valid objects)
 
@@ -76,7 +81,7 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_ORFS_LATE) grt
 	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TILE_LOGS)/5_1_grt.log
-	$(TILE_ORFS_LATE) route
+	$(TILE_ORFS_ROUTE) route
 
 # Final database, parasitics, GDS. The threshold swap ahead of the final
 # report reads parasitics extracted in a session of their own.
@@ -85,14 +90,15 @@ tile-final: tile-route
 	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TILE_ORFS_LATE) finish
 
-# Timing views and LEF of the tile, each corner in a session of its own and
+# Timing views and LEF of the tile, each corner in a session of its own (the
+# three side by side, one thread each) and
 # from an SDC without the driving cell, which would otherwise be counted into
 # every arc of the view. The routed database with its extracted parasitics
 # is used once it exists, else the placed one, so the top can start early.
 # abstract/ holds write_timing_model's views, valid for ideal transitions
-# and without the derates, on which the top was placed, routed and repaired
-# up to the third round of its closing ECO (R29c); abstract/tables/ holds
-# the hand-off views of scripts/tile_view_tables.py, whose setup, hold and
+# and without the derates, which the tables are checked against;
+# abstract/tables/ holds the hand-off views of scripts/tile_view_tables.py,
+# which the top reads from synthesis on, and whose setup, hold and
 # clock-to-output values follow the transitions at the tile's pins over the
 # grid below (ps; the top drives up to about 170 ps into a tile input and
 # 150 ps into its clock pin at SS) and whose checks carry the mode's derates.
@@ -100,7 +106,7 @@ TILE_VIEW_CLOCK_SLEWS = 0 40 80 120 160 200 260
 TILE_VIEW_DATA_SLEWS = 0 40 80 120 160 200 260 330
 tile-abstract:
 	$(TILE_ORFS) place
-	mkdir -p $(TILE_WORK)/abstract
+	mkdir -p $(TILE_WORK)/abstract/tables
 	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/abstract/vlsu_tile.abstract.sdc
 	if [ -f $(TILE_RESULTS)/6_final.odb ]; then \
 	  source="ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef"; \
@@ -108,14 +114,16 @@ tile-abstract:
 	  source="ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb"; \
 	fi; \
 	for corner in slow fast typical; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
-	    ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract \
-	    ABSTRACT_GRID_DIR=$(TILE_WORK)/abstract/grid ABSTRACT_CLOCK_SLEWS="$(TILE_VIEW_CLOCK_SLEWS)" \
-	    ABSTRACT_DATA_SLEWS="$(TILE_VIEW_DATA_SLEWS)" || exit 1; \
-	  mkdir -p $(TILE_WORK)/abstract/tables; \
-	  python3 $(ROOT)/scripts/tile_view_tables.py $(TILE_WORK)/abstract/grid $$corner \
-	    $(TILE_WORK)/abstract/tables/vlsu_tile_$$corner.lib || exit 1; \
-	done
+	  ( $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
+	      ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract \
+	      ABSTRACT_GRID_DIR=$(TILE_WORK)/abstract/grid ABSTRACT_CLOCK_SLEWS="$(TILE_VIEW_CLOCK_SLEWS)" \
+	      ABSTRACT_DATA_SLEWS="$(TILE_VIEW_DATA_SLEWS)" NUM_CORES=1 && \
+	    python3 $(ROOT)/scripts/tile_view_tables.py $(TILE_WORK)/abstract/grid $$corner \
+	      $(TILE_WORK)/abstract/tables/vlsu_tile_$$corner.lib ) > $(TILE_WORK)/abstract/views_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in 1 2 3; do wait -n || failed=1; done; \
+	tail -n 3 $(TILE_WORK)/abstract/views_*.log; \
+	test $$failed -eq 0
 
 # The project's own checks of the routed tile: SLVT share, utilization,
 # port-register clocks at each corner and a shift through every chain

@@ -21,9 +21,8 @@ export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/vlsu.shift.sdc
 # scan_en stays free in the flow's timing (see the functional SDC)
 export FLOW_SCAN_EN_FREE = 1
 
-# Hardened tile: its own abstract once the tile flow has written one, else the
-# scratch abstract made from the tile's planned outline.
-TILE_ABSTRACT ?= $(firstword $(patsubst %/vlsu_tile.lef,%,$(wildcard $(PROJECT_ROOT)/build/vlsu_tile/abstract/vlsu_tile.lef)) $(PROJECT_ROOT)/build/flow_scratch_top)
+# Hardened tile: its LEF abstract and hand-off views (flow/tile/tile.mk)
+TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/vlsu_tile/abstract
 export TILE_ABSTRACT
 export SYNTH_BLACKBOXES = vlsu_tile
 
@@ -106,6 +105,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # global route
+# The repair on global-route parasitics, like the one after the tree, aims
+# 20% inside every slew limit.
+export SLEW_MARGIN = 20
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_merge.tcl
 

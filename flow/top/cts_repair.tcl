@@ -9,6 +9,13 @@ read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/memory_clock_skew.tcl
 
+# Slow clock sinks and early port registers, before the data paths are
+# repaired against the clock arrivals
+source $::env(TOP_FLOW)/clock_fixes.tcl
+buffer_slow_clock_sinks
+delay_early_port_registers [port_registers]
+estimate_parasitics -placement
+
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -16,6 +23,13 @@ report_worst_slack -min -digits 1
 
 # The platform bars the HB delay cells with the other *xp* cells. Hold repair
 # on the shift paths and the memory inputs needs them.
+# Long nets are buffered before the route, 20% inside the 320 ps slew
+# limit and at most 250 um a wire (the longest planned leg of the spine),
+# so that detours of the detailed route stay under the limit. R30's route
+# left 34 inputs over it for per-pin buffers in the ECO.
+repair_design -max_wire_length 250 -slew_margin 20 -cap_margin 10 -verbose
+estimate_parasitics -placement
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement

@@ -1,16 +1,13 @@
-# Closing ECO on the routed top, after the timing ECO of flow/top/eco.tcl
-#
-# Sign-off of run R25 read setup -18.4 ps at SS where the flow read +5.1 ps:
-# the flow's written SDC keeps the port budgets' reference register that was
-# nearest the mean clock arrival when the tree was built, and the first ECO's
-# clock-buffer chains moved the mean. This stage reads the functional SDC
-# again on the extracted parasitics, so that the budgets count from the
-# register that sign-off picks. It then mends slew (the tile-input buffers'
-# long input nets, now extracted), setup at the channel response inputs,
-# hold at FF, and the one spacing marker that R25's detailed route left.
-# The nets on new, resized or moved cells and their neighbours lose their
-# wires and get fresh guides here (5_4_eco_guided.odb), and
-# flow/top/eco_close_route.tcl routes them again.
+# Post-route ECO of the top, on the routed database and its extracted
+# parasitics. The functional SDC is read again on those parasitics, so that
+# the port budgets count from the register that sign-off picks. The stage
+# then mends slew, setup and hold, and with ECO_CLOCK_FIXES set it first
+# repeats the clock fixes of the tree stage (flow/top/clock_fixes.tcl) on
+# the extracted clock nets. The nets on new, resized or moved cells lose
+# their wires and get fresh guides here (5_4_eco_guided.odb); with
+# ECO_PATCH set every other net keeps its wires, and
+# flow/top/eco_patch_route.tcl routes the rest. Without it the neighbours'
+# nets within 4 um are routed again too, as the earlier rounds did.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -229,13 +226,25 @@ if {[info exists ::env(ECO_CLOCK_TAPS)] && [llength $::env(ECO_CLOCK_TAPS)]} {
   report_port_skew "after clock taps" $::port_register_set
 }
 
+if {[info exists ::env(ECO_CLOCK_FIXES)] && $::env(ECO_CLOCK_FIXES)} {
+  set ::clock_fix_stem eco
+  source $::env(TOP_FLOW)/clock_fixes.tcl
+  buffer_slow_clock_sinks
+  delay_early_port_registers $::port_register_set
+  report_state "after clock fixes"
+  report_port_skew "after clock fixes" $::port_register_set
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 report_state "after setup repair"
+# Hold to 10 ps beyond the uncertainty, as the flow's own repairs: flat
+# timing of R29c read hold at the tile inputs 4 to 6 ps worse than the
+# top's sign-off with the tiles as views.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 # R26a: the hold repair left -5.1 ps at FF (RSZ-0064).
 source $::env(TOP_FLOW)/hold_cells.tcl
-insert_hold_cells eco_close_hold 5.0
+insert_hold_cells eco_close_hold 10.0
 report_state "after hold repair"
 report_port_skew "after" $::port_register_set
 

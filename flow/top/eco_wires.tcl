@@ -1,5 +1,5 @@
 # Wires, guides and the routed database of an ECO, shared by
-# flow/top/eco.tcl, flow/top/eco_close.tcl and flow/top/eco_close_route.tcl
+# flow/top/eco_close.tcl and flow/top/eco_patch_route.tcl
 
 # Every net that the router routes: no special, supply or ground nets
 proc signal_nets {} {

@@ -86,13 +86,22 @@ set ::plan(spine_top) [expr {$::plan(die_height) - $::plan(core_inset) - $::plan
 # router's pin access found no access point for one pin of each tile
 # (DRT-0073). Columns step by the largest track multiple that keeps the
 # channels within 10 um, from the head edge rounded up onto the grid. The
-# north row (R0) needs its origin on the grid, the south row (R180), whose
-# pins are mirrored about a height of 54.54 um, an origin 0.012 past it.
+# north row (R0) needs its origin on the grid. The south row (R180) mirrors
+# each pin about the tile's width and height, so its origin sits past the
+# grid by what the tile's size leaves over (0.012 um in y for the first
+# tile, 54.54 um tall; 0.012 um in x and 0.018 um in y for 106.38 x 53.19 um).
 proc snap_up {value grid offset} {
   return [expr {$offset + ceil(($value - $offset) / $grid - 1e-6) * $grid}]
 }
 proc snap_down {value grid offset} {
   return [expr {$offset + floor(($value - $offset) / $grid + 1e-6) * $grid}]
+}
+proc mirrored_offset {size} {
+  set residual [expr {fmod(0.024 - $size, 0.048)}]
+  if {$residual < -1e-9} {
+    set residual [expr {$residual + 0.048}]
+  }
+  return [expr {round($residual * 1000) / 1000.0}]
 }
 set ::plan(track) 0.048
 set ::plan(tile_pitch) [snap_down [expr {$::plan(tile_width) + 10.0}] $::plan(track) 0.0]
@@ -104,7 +113,8 @@ for {set column 0} {$column < 4} {incr column} {
 set ::plan(tile_gap) [expr {$::plan(tile_pitch) - $::plan(tile_width)}]
 set ::plan(row_east) [expr {[lindex $::plan(tile_x) 3] + $::plan(tile_width)}]
 set ::plan(north_tile_y) [snap_down $::plan(spine_top) $::plan(track) 0.0]
-set ::plan(south_tile_y) [snap_up $::plan(core_inset) $::plan(track) 0.012]
+set ::plan(south_tile_dx) [mirrored_offset $::plan(tile_width)]
+set ::plan(south_tile_y) [snap_up $::plan(core_inset) $::plan(track) [mirrored_offset $::plan(tile_height)]]
 
 # Bumps: a 50 um array centred on the die, VDD where column plus row is even
 set ::plan(bump_pitch) 50.0

@@ -1,6 +1,5 @@
 # Delay cells at the hold endpoints that repair_timing -hold leaves short,
-# shared by the timing ECO (flow/top/eco.tcl) and the closing ECO
-# (flow/top/eco_close.tcl).
+# used by the post-route ECO (flow/top/eco_close.tcl)
 #
 # With the extracted parasitics the hold repair stops on endpoints it could
 # mend (RSZ-0064), so a delay cell goes in front of each endpoint that is
@@ -16,8 +15,8 @@ proc insert_hold_cells {prefix hold_margin} {
     # Paths do not survive an edit of the netlist, so only the pins are kept.
     set pins [lmap path_end $ends { $path_end pin }]
     foreach pin $pins {
-      # A delay cell's slow edge must not reach a tile input, whose timing
-      # view has scalar input constraints (flow/top/eco.tcl).
+      # A delay cell's slow edge must not reach a tile input, whose setup
+      # and hold follow the transition there.
       if {[get_property [get_cells -of_objects $pin] ref_name] eq "vlsu_tile"} {
         puts "eco: [get_full_name $pin] is a tile input, left to the hold repair's buffers"
         continue

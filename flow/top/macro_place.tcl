@@ -79,7 +79,7 @@ foreach name [instances_of vlsu_tile 8] {
   if {$index < 4} {
     put_macro $name [lindex $::plan(tile_x) $index] $north_y R0
   } else {
-    put_macro $name [lindex $::plan(tile_x) [expr {7 - $index}]] $south_y R180
+    put_macro $name [expr {[lindex $::plan(tile_x) [expr {7 - $index}]] + $::plan(south_tile_dx)}] $south_y R180
   }
   utl::info FLW 824 "floorplan: tile $index is $name"
 }
