@@ -357,7 +357,8 @@ gives what each group does and when.
      - one pulse per command, in dispatch order, once all its elements in this tile are granted
    * - ``idx_valid``, ``idx_data``
      - in
-     - the tile's two indices of one word pair, in element order
+     - the tile's two indices of one word pair, in element order; the second
+       is valid only together with the first
    * - ``idx_credit``
      - out
      - one pulse per freed index-queue entry, at most one per cycle

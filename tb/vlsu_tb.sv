@@ -1561,17 +1561,19 @@ module vlsu_tb;
   endtask
 
   // Tile X offers an element for bank b of channel c as the only requester
-  // of that bank, behind lead elements of its own on other banks of c. Tile
-  // Y reaches an element for the same bank a few cycles later, behind delay
-  // elements of its own on two other channels, so that it picks just after
-  // X's arbitration. The busy report must count X's claim, and the bank is
-  // taken again exactly busy + 1 cycles after X's request. Four tile pairs
-  // run at once, each on its own four channels, and turn rotates the
-  // channels and the roles of the tiles. With second set, X's lead elements
-  // go to a fourth channel, so X offers its element from its second request
-  // register beside its first lead element. The index vector is then taken
-  // in whole before the command, which puts Y's pick in the cycle after X's
-  // arbitration every time.
+  // of that bank, after any lead elements of its own on other banks of c.
+  // Tile Y reaches an element for the same bank behind delay elements of
+  // its own on two other channels. The busy report must count X's claim,
+  // and the bank is taken again exactly busy + 1 cycles after X's request.
+  // Four tile pairs run at once, each on its own four channels, and turn
+  // rotates the channels and the roles of the tiles. With second set, X's
+  // lead elements go to a fourth channel, so X offers its element from its
+  // second request register beside its first lead element. The index vector
+  // is taken in whole before the command, so that the tiles form their
+  // groups at the reader's rate. With no lead elements for the first
+  // register, or two for the second, Y then picks two cycles after X's
+  // arbitration, the first pick whose busy view holds it, and a missing
+  // claim shows as a refusal that costs Y the free cycle.
   task automatic bank_claims(int busy, int bank, int turn, int lead, int delay, bit second);
     int id;
     int elements;
@@ -1631,9 +1633,7 @@ module vlsu_tb;
       listed_indices.push_back(IDX_W'({3'(b), 4'(d)} ^ base_hash) + IDX_W'(copy * 16512));
     end
     void'(push_vector(elements / 8, 1'b1, 4, 0));
-    if (second) begin
-      wait_vectors_taken();
-    end
+    wait_vectors_taken();
     id = push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, elements);
     watch_command = id;
     watch_cycles.delete();
@@ -1752,11 +1752,11 @@ module vlsu_tb;
       end
       bank_pairs(1'b1, 6, b, 0);
     end
+
+    // claims of every tile, request register, channel and bank
     for (int b = 0; b < BANKS; b++) begin
       for (int turn = 0; turn < 32; turn++) begin
-        bank_claims(4, b, turn, 2, 6, 1'b0);
-      end
-      for (int turn = b % 2; turn < 32; turn += 8) begin
+        bank_claims(4, b, turn, 0, 6, 1'b0);
         bank_claims(4, b, turn, 2, 6, 1'b1);
       end
     end
@@ -2398,18 +2398,42 @@ module vlsu_tb;
     join
   endtask
 
+  // A ring reset alone at its minimum length. The ring_clk edges from the
+  // release to the first one after which ring_busy is low are counted.
+  task automatic ring_reset_alone(output int busy_edges);
+    ring_reset_assert();
+    ring_plans.delete();
+    ring_bits.delete();
+    update_wanted = 1'b0;
+    ring_reset_release();
+    busy_edges = 0;
+    while (busy_edges < 20) begin
+      @(posedge ring_clk);
+      busy_edges++;
+      @(negedge ring_clk);
+      if (!ring_busy) begin
+        break;
+      end
+    end
+  endtask
+
   // With scan_mode high both reset synchronizers pass their pins through.
   // The ports stay closed while the pins are low (the reset checks above
   // apply unchanged), the unit works once they rise, and the command port
-  // opens sooner after the release than in functional mode, because the
-  // synchronizer stages are skipped. A reset in functional mode follows.
+  // opens and ring_busy falls sooner after the release than in functional
+  // mode, because the synchronizer stages are skipped. A reset in
+  // functional mode follows.
   task automatic scan_mode_resets();
     int id;
     int functional_edges;
     int scan_edges;
+    int ring_functional_edges;
+    int ring_scan_edges;
     stop_traffic_and_drain(20000);
     set_channels(0, 1, 1, 6);
     both_resets(functional_edges);
+    wait_cycles(20);
+    ring_reset_alone(ring_functional_edges);
     wait_cycles(20);
 
     @(posedge clk);
@@ -2433,6 +2457,18 @@ module vlsu_tb;
     id = push_command(MODE_UNIT, 1'b1, 2'd3, random_address(128), '0, 32);
     wait_idle(4000);
     expect_settings(id, update_version, "after an update with scan_mode high");
+
+    // ring reset alone, which keeps the active settings
+    ring_reset_alone(ring_scan_edges);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    wait_idle(4000);
+    expect_settings(id, update_version, "after a ring reset alone with scan_mode high");
+    $display("ring_busy low %0d ring edges after the ring reset ends with scan_mode high, %0d without",
+             ring_scan_edges, ring_functional_edges);
+    if (ring_scan_edges >= ring_functional_edges) begin
+      fail($sformatf("ring_busy fell %0d ring edges after a ring reset with scan_mode high, %0d without: the synchronizer is not bypassed",
+                     ring_scan_edges, ring_functional_edges));
+    end
 
     @(posedge clk);
     #(period_ns * 0.3 * 1ns);
