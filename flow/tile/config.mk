@@ -71,6 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 
 # Final report
-# Paths that detailed routing left short of setup get faster flavours on
-# the routed database before the final views are written.
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_vt_swap.tcl
+# Paths that detailed routing left short of setup, and drivers of inputs
+# over the slew limit, get faster flavours on the routed database before
+# the final views are written; short paths get slower ones.
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_report_setup.tcl

@@ -1,4 +1,4 @@
-# Slew and hold by threshold swap on the routed top, after the setup swap
+# Slew and hold by threshold swap on a routed level, after the setup swap
 # of flow/common/final_vt_swap.tcl and on the same parasitics ($spef)
 #
 # Each round of the closing ECO re-routes every signal net, and each left
