@@ -102,7 +102,7 @@ proc apply_swaps {candidates} {
     lassign $entry inst db_inst old_master master_name
     $db_inst swapMaster [[ord::get_db] findMaster $master_name]
   }
-  read_spef $::vt_spef
+  read_level_spef $::vt_spef
 }
 
 swap_sum "before slew and hold"
@@ -153,7 +153,7 @@ for {set round 1} {$round <= 2} {incr round} {
       incr reverted
     }
   }
-  read_spef $spef
+  read_level_spef $spef
   puts "vt_swap: slew round $round, [dict size $candidates] drivers faster, $reverted kept back for hold or setup"
 }
 swap_sum "after slew swap"
@@ -204,7 +204,7 @@ for {set round 1} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd min]] 
       incr reverted
     }
   }
-  read_spef $spef
+  read_level_spef $spef
   puts "vt_swap: hold round $round, $paths paths under $hold_target ps, [dict size $candidates] cells slower, $reverted kept back for setup, hold or slew"
 }
 swap_sum "after hold swap"
@@ -274,7 +274,7 @@ for {set round 1} {$round <= 2 && [sta::time_sta_ui [sta::worst_slack_cmd min]] 
       incr reverted
     }
   }
-  read_spef $spef
+  read_level_spef $spef
   puts "vt_swap: capture clock round $round, [dict size $candidates] leaf buffers faster, $reverted kept back"
 }
 swap_sum "after capture clock swap"

@@ -10,7 +10,16 @@ set spef $::env(RESULTS_DIR)/6_1_fill.spef
 if {![file exists $spef]} {
   utl::error FLW 731 "vt_swap: no parasitics in $spef"
 }
-read_spef $spef
+# The parasitics go to every corner of the session. Read once without
+# -corner, they reached the slow corner alone, and the swaps judged slew and
+# hold at FF without wires (one tile input at 334.9 ps at FF in sign-off,
+# none over 320 ps in the flow).
+proc read_level_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_level_spef $spef
 
 puts "vt_swap: before"
 report_worst_slack -max -digits 1
@@ -51,7 +60,7 @@ for {set round 1} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] 
 
   # The swap drops the annotation of the nets it touches, and the wires are
   # unchanged, so the same parasitics are read again.
-  read_spef $spef
+  read_level_spef $spef
 
   # A cell that also drives a short path goes back to its flavour, so that
   # hold keeps the margin it had.
@@ -67,7 +76,7 @@ for {set round 1} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] 
       }
     }
   }
-  read_spef $spef
+  read_level_spef $spef
   puts "vt_swap: round $round, [dict size $candidates] cells on paths under $target ps, $reverted kept back for hold"
 }
 

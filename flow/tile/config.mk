@@ -70,6 +70,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/grt_repair.tcl
+
 # Final report
 # Paths that detailed routing left short of setup, and drivers of inputs
 # over the slew limit, get faster flavours on the routed database before
