@@ -19,8 +19,8 @@ def in_root(path):
     return path if os.path.isabs(path) else os.path.join(ROOT, path)
 
 
-# The top's final database comes from its closing ECO, in a variant of its own.
-FINAL_VARIANT = {"vlsu": "eco_close4", "vlsu_tile": "base"}
+# The top's flow ends in its ECO variant.
+FINAL_VARIANT = {"vlsu": "eco", "vlsu_tile": "base"}
 
 
 def flow_results(level):
@@ -78,6 +78,7 @@ def session(args, mode, corner, netlists, spef, tile_spef):
                FLAT_SPEF=spef.format(corner=corner),
                FLAT_TILE_SPEF=tile_spef.format(corner=corner) if tile_spef else "",
                FLAT_TILE_INSTANCES=" ".join(args.tile_instances or []),
+               FLAT_REFERENCE=" ".join(args.reference or []),
                FLAT_OUT=out,
                FLAT_THREADS=str(max(1, args.threads // args.jobs)),
                FLAT_MAX_UNANNOTATED_PCT=str(args.max_unannotated_pct))
@@ -97,7 +98,7 @@ def session(args, mode, corner, netlists, spef, tile_spef):
 
 def read_results(path, log_path, returncode):
     """Key to fields, with 'fail' and 'part' as lists; a run whose table is cut short fails."""
-    table = {"fail": [], "part": [], "reference": [], "ports": []}
+    table = {"fail": [], "part": [], "reference": [], "ports": [], "scope": [], "tile_endpoints": [], "shadowed": []}
     log = os.path.relpath(log_path, ROOT)
     if not os.path.isfile(path):
         table["fail"].append(f"sta left no results (exit {returncode}), see {log}")
@@ -112,7 +113,7 @@ def read_results(path, log_path, returncode):
         key, *fields = line.split("\t")
         if key == "fail":
             table["fail"].append(fields[0])
-        elif key in ("part", "reference", "ports"):
+        elif key in ("part", "reference", "ports", "scope", "tile_endpoints", "shadowed"):
             table[key].append(fields)
         else:
             table[key] = fields
@@ -140,18 +141,49 @@ def worst_part(parts, column, design, inside):
 
 
 def reference_remarks(mode, corner, table):
-    """The port budgets' reference as measured here and as sign-off at the top counts it, and the port paths moved by the gap."""
+    """The port budgets' reference as the SDC took it here and as sign-off at the top takes it, and the port paths against each."""
     lines = []
-    for name, pin, count_all, mean_all, count_own, mean_own, gap in table["reference"]:
+    for name, pin, count_all, mean_all, count_own, mean_own, gap, own_pin, arrival, how in table["reference"]:
         lines.append(f"{mode} {corner}: {name} mean arrival {mean_all} ps over all {count_all} registers, "
                      f"{mean_own} ps over the top's own {count_own} (as sign-off at the top counts), gap {gap} ps; "
-                     f"budgets count from {pin}")
-    for side, found_in, moved_in, found_out, moved_out in table["ports"]:
+                     f"the SDC's budgets count from {pin}")
+        if own_pin == "none":
+            lines.append(f"{mode} {corner}: {name} has no reference of the top's own, so no port was timed against it")
+            continue
+        chosen = "nearest the top's own mean" if how == "nearest" else "as given"
+        lines.append(f"{mode} {corner}: {name} budgets timed here from {own_pin} at {arrival} ps ({chosen})")
+    for side, found_in, moved_in, found_out, moved_out, timed_in, timed_out in table["ports"]:
         check = "setup" if side == "max" else "hold"
-        lines.append(f"{mode} {corner}: port paths {check}: from inputs {found_in} ps here, {moved_in} moved by the gap; "
-                     f"to outputs {found_out} ps here, {moved_out} moved")
+        lines.append(f"{mode} {corner}: port paths {check}: from inputs {found_in} ps as read, {moved_in} moved by the gap, "
+                     f"{timed_in} timed from the top's reference; to outputs {found_out} ps as read, {moved_out} moved, "
+                     f"{timed_out} timed")
     if not table["reference"]:
         table["fail"].append("no reference of the port budgets measured")
+    return lines
+
+
+SCOPES = (("tiles", "inside tiles"), ("top", "top level"), ("ports", "ports"))
+STAGES = (("sdc", "as read"), ("own", "top's own"))
+
+
+def scope_lines(finished):
+    """Setup and hold by scope, with the port budgets as the SDC set them and against the top's own reference."""
+    heading = ("mode", "corner", "reference", "scope", "setup WNS", "setup TNS", "setup ends",
+               "hold WNS", "hold TNS", "hold ends")
+    lines = ["  ".join(f"{word:>15}" for word in heading)]
+    for mode, corner, _, table in finished:
+        found = {(stage, scope, check): rest for stage, scope, check, *rest in table["scope"]}
+        for stage, stage_label in STAGES:
+            for scope, scope_label in SCOPES:
+                setup = found.get((stage, scope, "setup"))
+                hold = found.get((stage, scope, "hold"))
+                if not setup and not hold:
+                    continue
+                row = (mode, corner, stage_label, scope_label, *(setup or ("-",) * 3), *(hold or ("-",) * 3))
+                lines.append("  ".join(f"{word:>15}" for word in row))
+    lines.append("(ps; reference of the port budgets: as the SDC read it here, or the top's own register; ends: endpoints "
+                 "with negative slack; inside tiles and top level: paths between registers by the endpoint's part, which the reference "
+                 "does not move; ports: paths from an input or to an output)")
     return lines
 
 
@@ -166,6 +198,9 @@ def main():
     parser.add_argument("--tile-netlist")
     parser.add_argument("--tile-spef", help="the tile's SPEF, {corner} for the corner")
     parser.add_argument("--tile-instances", nargs="+", help="instances that take the tile's SPEF; default every vlsu_tile")
+    parser.add_argument("--reference", nargs="+", metavar="CLOCK=PIN",
+                        help="clock pin of a top register to time the port budgets of CLOCK from; "
+                             "default the one nearest the mean arrival of the top's own registers")
     parser.add_argument("--max-unannotated-pct", type=float, default=0.1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
@@ -205,9 +240,22 @@ def main():
                            f"hold {worst_part(table['part'], 3, args.level, True)}; "
                            f"top setup {worst_part(table['part'], 2, args.level, False)}, "
                            f"hold {worst_part(table['part'], 3, args.level, False)}")
+        if args.level == "vlsu":
             remarks += reference_remarks(mode, corner, table)
+            if "reissued" in table:
+                reissued, kept, total = table["reissued"][:3]
+                remarks.append(f"{mode} {corner}: {reissued} of {total} port delays issued again from the top's own "
+                               f"reference, {kept} without a reference pin kept")
+            for _, check, count in table["shadowed"]:
+                remarks.append(f"{mode} {corner}: {count} endpoints whose worst {check} path starts or ends at a port "
+                               f"had their worst path from a register looked up")
+            for stage, check, worst, total, count in table["tile_endpoints"]:
+                remarks.append(f"{mode} {corner}: tile endpoints {check} {worst} ps, TNS {total} ps over {count}, "
+                               f"reference {dict(STAGES)[stage]}")
         failures += [f"{mode} {corner}: {message}" for message in table["fail"]]
     lines.append("(ps; unannotated: loaded nets without parasitics / driver pins)")
+    if args.level == "vlsu":
+        lines += scope_lines(finished)
     lines += remarks
     lines += [f"note: {note}" for note in notes]
     lines += [f"FAIL {message}" for message in failures]

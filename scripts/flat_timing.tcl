@@ -125,6 +125,23 @@ if {$design eq "vlsu"} {
 }
 result tiles {*}$tiles
 
+# Parts of the design: the top's own cells, and each tile instance
+set part_of_parent [dict create $top_instance $design]
+proc part {instance} {
+  set parent [$instance parent]
+  if {[dict exists $::part_of_parent $parent]} {
+    return [dict get $::part_of_parent $parent]
+  }
+  set name $::design
+  for {set level $parent} {$level ne "NULL" && $level ne $::top_instance} {set level [$level parent]} {
+    if {[get_full_name $level] in $::tiles} {
+      set name [get_full_name $level]
+    }
+  }
+  dict set ::part_of_parent $parent $name
+  return $name
+}
+
 # Parasitics
 proc spef_design {path} {
   set handle [open $path]
@@ -225,6 +242,378 @@ foreach memory {fakeram7_64x256 fakeregfile_32x46} {
   }
 }
 
+# Reference of the port budgets
+#
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival of the registers that at_mean_arrival finds in the session. Here
+# these include the tiles' registers, while sign-off at the top holds the
+# tiles and the memories as macros and counts the top's own registers only.
+# The register that sign-off would take is found here by the same rule, and
+# every port delay is then issued again against it with its value unchanged,
+# so only the paths from and to ports move.
+source $root/scripts/clock_latency.tcl
+
+proc timed {slack} {
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e9}]
+}
+
+# Dividers drive a clock from a register, so they are no sinks of the tree.
+proc drives_clock {instance} {
+  set pins [$instance pin_iterator]
+  set found 0
+  while {!$found && [$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver] && [sta::is_clock $pin]} {
+      set found 1
+    }
+  }
+  $pins finish
+  return $found
+}
+
+set memory_of_cell [dict create]
+proc is_memory {instance} {
+  set name [[$instance cell] name]
+  if {![dict exists $::memory_of_cell $name]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    dict set ::memory_of_cell $name [expr {$cell ne "" && [get_property $cell is_memory]}]
+  }
+  return [dict get $::memory_of_cell $name]
+}
+
+# Each sink: name, pin, latency, rising, part, memory
+proc clock_sinks {clock} {
+  set rising [dict create]
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    dict set rising [get_full_name $pin] 1
+  }
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set instance [$pin instance]
+    set latency [register_latency $pin]
+    if {$latency eq "" || [drives_clock $instance]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    lappend sinks [list $name $pin $latency [dict exists $rising $name] [part $instance] [is_memory $instance]]
+  }
+  return $sinks
+}
+
+# Mean over every sink; the nearest is taken among the rising ones, by name
+# on a tie.
+proc nearest {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 2]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  set ranked {}
+  foreach sink $sinks {
+    if {[lindex $sink 3]} {
+      lappend ranked [list [expr {abs([lindex $sink 2] - $mean)}] {*}$sink]
+    }
+  }
+  return [list $mean [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 end]]
+}
+
+proc reference_pin {clock} {
+  # \u007b and \u007d are the braces of the written SDC
+  set pattern "^set_input_delay .*-clock \\\[get_clocks \\u007b$clock\\u007d\\\] .*-reference_pin \\\[get_pins \\u007b(\[^\\u007d\]+)\\u007d"
+  if {![regexp -line $pattern $::effective -> pin]} {
+    return none
+  }
+  return $pin
+}
+
+proc port_worst {side from to} {
+  set paths [find_timing_paths -path_delay $side {*}$from {*}$to -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Port delays as the session holds them: command, port, clock, flags, value, reference
+proc port_delays {text} {
+  set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^{}]+)\}\]((?: -(?:clock_fall|rise|fall|min|max))*)(?: -add_delay)?(?: -reference_pin \[get_pins \{([^{}]+)\}\])? \[get_ports \{([^{}]+)\}\]$}
+  set delays {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp $pattern $line -> command value clock flags reference port]} {
+      fail "port delay not understood: $line"
+      continue
+    }
+    lappend delays [list $command $port $clock [string trim $flags] $value $reference]
+  }
+  return $delays
+}
+
+proc worst_and_total {slacks} {
+  set worst inf
+  set total 0.0
+  set count 0
+  foreach slack $slacks {
+    if {$worst eq "inf" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  if {$worst ne "inf"} {
+    set worst [format %.1f $worst]
+  }
+  return [list $worst [format %.1f $total] $count]
+}
+
+# Port paths start at an input or end at an output; their slack is the worst
+# such path at each endpoint. Each search frees the paths of the one before,
+# so they are read before the next.
+proc port_slacks {side} {
+  set slacks [dict create]
+  foreach ends [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -path_delay $side {*}$ends -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {![timed $slack]} {
+        continue
+      }
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+proc report_ports {stage} {
+  set found [dict create]
+  foreach {side check} {max setup min hold} {
+    dict set found $side [port_slacks $side]
+    result scope $stage ports $check {*}[worst_and_total [dict values [dict get $found $side]]]
+  }
+  return $found
+}
+
+# Paths between registers, by the part that holds the endpoint. Where a port
+# path is the worst at an endpoint, its worst path from a register is looked
+# up on its own.
+proc report_inner {stage port_paths} {
+  foreach {side check} {max setup min hold} {
+    set ports [dict get $port_paths $side]
+    set shadowed {}
+    set by_part [dict create tiles {} $::design {}]
+    foreach pin [sta::endpoints] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set slack [get_property $pin slack_$side]
+      if {![timed $slack]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $ports $name] && [dict get $ports $name] <= $slack + 1e-3} {
+        lappend shadowed $pin
+        continue
+      }
+      dict lappend by_part [expr {[part [$pin instance]] eq $::design ? $::design : "tiles"}] $slack
+    }
+    if {[llength $shadowed]} {
+      foreach path [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -to $shadowed \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {[timed $slack]} {
+          set pin [get_property $path endpoint]
+          dict lappend by_part [expr {[part [$pin instance]] eq $::design ? $::design : "tiles"}] $slack
+        }
+      }
+    }
+    result shadowed $stage $check [llength $shadowed]
+    result scope $stage tiles $check {*}[worst_and_total [dict get $by_part tiles]]
+    result scope $stage top $check {*}[worst_and_total [dict get $by_part $::design]]
+  }
+}
+
+# Worst endpoint slack over the tiles, counted as in the table of parts
+proc report_tile_parts {stage} {
+  foreach {side check} {max setup min hold} {
+    set slacks {}
+    foreach pin [sta::endpoints] {
+      if {![$pin is_top_level_port] && [part [$pin instance]] ne $::design} {
+        set slack [get_property $pin slack_$side]
+        if {[timed $slack]} {
+          lappend slacks $slack
+        }
+      }
+    }
+    result tile_endpoints $stage $check {*}[worst_and_total $slacks]
+  }
+}
+
+if {$design eq "vlsu"} {
+  set own_reference [dict create]
+  set given [dict create]
+  foreach pair [setting FLAT_REFERENCE] {
+    if {![regexp {^([^=]+)=(.+)$} $pair -> clock pin]} {
+      stop "reference not understood: '$pair', give CLOCK=PIN"
+    }
+    dict set given $clock $pin
+  }
+  set own_sinks_seen [dict create]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
+    set name [get_full_name $clock]
+    set all [clock_sinks $name]
+    set own {}
+    set falling 0
+    foreach sink $all {
+      if {[lindex $sink 4] eq $design && ![lindex $sink 5]} {
+        lappend own $sink
+        incr falling [expr {![lindex $sink 3]}]
+        if {[dict exists $own_sinks_seen [lindex $sink 0]]} {
+          fail "[lindex $sink 0] is reached by both $name and [dict get $own_sinks_seen [lindex $sink 0]], so its latency is not one clock's"
+        }
+        dict set own_sinks_seen [lindex $sink 0] $name
+      }
+    }
+    if {![llength $all] || ![llength $own]} {
+      fail "clock $name: [llength $all] registers in all, [llength $own] of $design's own; no reference measured"
+      continue
+    }
+    if {$falling} {
+      fail "clock $name: $falling of $design's own registers take its falling edge, which this reference does not measure"
+    }
+    lassign [nearest $all] mean_all nearest_all
+    lassign [nearest $own] mean_own chosen
+    set sdc_pin [reference_pin $name]
+
+    # The same rule over every register must find the SDC's own reference.
+    if {$sdc_pin ne [lindex $nearest_all 0]} {
+      fail "clock $name: the SDC counts from $sdc_pin, but the register nearest the mean of all here is [lindex $nearest_all 0], so the rule is not that of at_mean_arrival"
+    }
+    set how nearest
+    if {[dict exists $given $name]} {
+      set how given
+      set chosen [lsearch -inline -index 0 -exact $own [dict get $given $name]]
+      if {![llength $chosen]} {
+        result reference $name $sdc_pin [llength $all] [format %.1f $mean_all] [llength $own] [format %.1f $mean_own] \
+          [format %.1f [expr {$mean_own - $mean_all}]] none inf given
+        stop "reference [dict get $given $name] given for $name is not the clock pin of one of $design's own registers of $name"
+      }
+      dict unset given $name
+    }
+    lassign $chosen chosen_name chosen_pin chosen_latency
+    dict set own_reference $name $chosen_pin
+    result reference $name $sdc_pin [llength $all] [format %.1f $mean_all] [llength $own] [format %.1f $mean_own] \
+      [format %.1f [expr {$mean_own - $mean_all}]] $chosen_name [format %.1f $chosen_latency] $how
+  }
+  if {[dict size $given]} {
+    stop "reference given for [join [dict keys $given] {, }], which is no clock of $design"
+  }
+  progress "reference of the port budgets measured"
+
+  # Port paths as read, and moved by the gap of clk as an estimate
+  set gap_clk 0.0
+  foreach line $results {
+    if {[lindex $line 0] eq "reference" && [lindex $line 1] eq "clk"} {
+      set gap_clk [lindex $line 7]
+    }
+  }
+  set inputs [list -from [all_inputs] -to [all_registers -data_pins]]
+  set outputs [list -from [all_registers -clock_pins] -to [all_outputs]]
+  set port_rows {}
+  foreach {side sign} {max -1 min 1} {
+    set found_in [port_worst $side [lrange $inputs 0 1] [lrange $inputs 2 3]]
+    set found_out [port_worst $side [lrange $outputs 0 1] [lrange $outputs 2 3]]
+    set row [list $side]
+    foreach {found shift} [list $found_in [expr {$sign * $gap_clk}] $found_out [expr {-$sign * $gap_clk}]] {
+      if {![timed $found]} {
+        lappend row inf inf
+      } else {
+        lappend row [format %.1f $found] [format %.1f [expr {$found + $shift}]]
+      }
+    }
+    lappend port_rows $row
+  }
+  report_ports sdc
+  report_tile_parts sdc
+  progress "port paths as read"
+
+  # Port delays again, against the top's own reference
+  set as_read [port_delays $effective]
+  set expected {}
+  set reissued 0
+  set kept 0
+  foreach delay $as_read {
+    lassign $delay command port clock flags value reference
+    if {$reference eq ""} {
+      incr kept
+      lappend expected $delay
+      continue
+    }
+    if {![dict exists $own_reference $clock]} {
+      fail "$command on $port counts from $reference, and $clock has no reference among $design's own registers"
+      continue
+    }
+    set target [dict get $own_reference $clock]
+    set objects [get_ports -quiet $port]
+    if {[llength $objects] != 1} {
+      fail "$command: [llength $objects] ports match $port"
+      continue
+    }
+    if {[catch {$command -clock [get_clocks $clock] {*}$flags -reference_pin $target $value $objects} message]} {
+      fail "$command $value on $port against [get_full_name $target] was refused: $message"
+      continue
+    }
+    lappend expected [lreplace $delay 5 5 [get_full_name $target]]
+    incr reissued
+  }
+  file rename -force $out/effective.sdc $out/as_read.sdc
+  write_sdc -no_timestamp -digits 4 $out/effective.sdc
+  set handle [open $out/effective.sdc]
+  set effective [read $handle]
+  close $handle
+  set read_back [port_delays $effective]
+  set differ 0
+  set example ""
+  foreach want [lsort $expected] have [lsort $read_back] {
+    if {$want ne $have} {
+      incr differ
+      if {$example eq ""} {
+        set example "issued '$want', read back '$have'"
+      }
+    }
+  }
+  if {$differ} {
+    fail "$differ port delays read back unlike those issued, such as $example"
+  }
+  if {!$reissued} {
+    fail "no port delay with a reference pin was issued again"
+  }
+  result reissued $reissued $kept [llength $as_read]
+  progress "$reissued port delays issued again against the top's own reference"
+
+  foreach row $port_rows side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set measured_in [port_worst $side [lrange $inputs 0 1] [lrange $inputs 2 3]]
+    set measured_out [port_worst $side [lrange $outputs 0 1] [lrange $outputs 2 3]]
+    foreach found [list $measured_in $measured_out] {
+      lappend row [expr {[timed $found] ? [format %.1f $found] : "inf"}]
+    }
+    result ports {*}$row
+  }
+  set port_paths [report_ports own]
+  report_tile_parts own
+  report_inner own $port_paths
+  progress "port and register paths against the top's own reference"
+}
+
 # Slack and endpoints
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
@@ -280,23 +669,7 @@ if {$unconstrained} {
   fail "$unconstrained unconstrained endpoints (check_setup.rpt)"
 }
 
-# Parts of the design: the top's own cells, and each tile instance
-set part_of_parent [dict create $top_instance $design]
-proc part {instance} {
-  set parent [$instance parent]
-  if {[dict exists $::part_of_parent $parent]} {
-    return [dict get $::part_of_parent $parent]
-  }
-  set name $::design
-  for {set level $parent} {$level ne "NULL" && $level ne $::top_instance} {set level [$level parent]} {
-    if {[get_full_name $level] in $::tiles} {
-      set name [get_full_name $level]
-    }
-  }
-  dict set ::part_of_parent $parent $name
-  return $name
-}
-
+# Counts of each part
 set parts [list $design {*}$tiles]
 foreach name $parts {
   dict set endpoints $name 0
@@ -323,86 +696,6 @@ foreach pin [sta::endpoints] {
 }
 
 progress "slack of each part found"
-
-# Reference of the port budgets. The SDC counts them from the register
-# nearest the mean clock arrival of every register in the session, which
-# here holds the tiles' registers too; sign-off at the top holds the tiles
-# as blocks and counts the top's own registers only. Both means are
-# measured, and the gap (own minus all) moves every port path: an input
-# path's setup slack by minus the gap and its hold slack by plus the gap, an
-# output path's the other way round. The port paths' worst slacks are
-# given as found here and moved by the gap; a path from an input to an
-# output moves by neither and is left out of the moved figures.
-proc reference_pin {clock} {
-  # \u007b and \u007d are the braces of the written SDC
-  set pattern "^set_input_delay .*-clock \\\[get_clocks \\u007b$clock\\u007d\\\] .*-reference_pin \\\[get_pins \\u007b(\[^\\u007d\]+)\\u007d"
-  if {![regexp -line $pattern $::effective -> pin]} {
-    return none
-  }
-  return $pin
-}
-
-proc port_worst {side from to} {
-  set paths [find_timing_paths -path_delay $side {*}$from {*}$to -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return inf
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-source $root/scripts/clock_latency.tcl
-if {$design eq "vlsu"} {
-  foreach clock [all_clocks] {
-    if {[$clock is_virtual]} {
-      continue
-    }
-    set name [get_full_name $clock]
-    set all {}
-    set own {}
-    foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
-      set latency [register_latency $pin]
-      if {$latency eq ""} {
-        continue
-      }
-      lappend all $latency
-      if {[part [$pin instance]] eq $design} {
-        lappend own $latency
-      }
-    }
-    if {![llength $all] || ![llength $own]} {
-      fail "clock $name: [llength $all] registers in all, [llength $own] of $design's own; no reference measured"
-      continue
-    }
-    set mean_all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set mean_own [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-    set gap [expr {$mean_own - $mean_all}]
-    result reference $name [reference_pin $name] [llength $all] [format %.1f $mean_all] \
-      [llength $own] [format %.1f $mean_own] [format %.1f $gap]
-  }
-  # Port paths of clk, found and moved by its gap
-  set gap_clk 0.0
-  foreach line $results {
-    if {[lindex $line 0] eq "reference" && [lindex $line 1] eq "clk"} {
-      set gap_clk [lindex $line end]
-    }
-  }
-  set inputs [list -from [all_inputs] -to [all_registers -data_pins]]
-  set outputs [list -from [all_registers -clock_pins] -to [all_outputs]]
-  set moved {}
-  foreach {side sign} {max -1 min 1} {
-    set found_in [port_worst $side [lrange $inputs 0 1] [lrange $inputs 2 3]]
-    set found_out [port_worst $side [lrange $outputs 0 1] [lrange $outputs 2 3]]
-    set row [list $side]
-    foreach {found shift} [list $found_in [expr {$sign * $gap_clk}] $found_out [expr {-$sign * $gap_clk}]] {
-      if {$found eq "inf" || ![string is double -strict $found]} {
-        lappend row inf inf
-      } else {
-        lappend row [format %.1f $found] [format %.1f [expr {$found + $shift}]]
-      }
-    }
-    result ports {*}$row
-  }
-}
 
 # Parasitic annotation of every loaded net, counted by its driver
 proc loaded {pin} {
