@@ -345,6 +345,13 @@ puts "eco: [dict size $changed] new or resized cells, [llength $touched] touched
 # ch_req_valid[14] that none of its 33 guides visits).
 destroy_wires [dict values $nets]
 source $::env(FASTROUTE_TCL)
+# Around the kept wires the global router counts their real track use, so
+# the whole route's 0.15 adjustment would take the spine's headroom twice.
+# In R30 the 198 nets that came out 20 um or more longer than in R29 had
+# their detours in these guides already (M6 lost to M2, M3 and M5, and 13
+# nets out along a tile's far edge); a global route of the same nets at 0
+# gave guides within 0.3% of R29's.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -allow_congestion -verbose
 check_guides [dict values $nets]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_guided.odb

@@ -43,6 +43,8 @@ if {[llength $extra]} {
   destroy_wires $extra
   # Fresh guides for them, from a global route of the nets without wires
   source $::env(FASTROUTE_TCL)
+  # no derate around the kept wires, as in flow/top/eco_close.tcl
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
   global_route -allow_congestion -verbose
   lappend unrouted {*}$extra
 }
