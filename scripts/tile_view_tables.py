@@ -22,8 +22,12 @@ It fails unless the views of the grid share every pin and arc, every output
 arc is the same whatever the data inputs' transition, every input with an
 arc has measured values and none without, and the values measured without
 the derates equal write_timing_model's to within 0.5 ps at every pair.
+Inputs marked kept in the measurements keep write_timing_model's arcs of
+the first view, at ideal transitions.
 
-usage: tile_view_tables.py GRID_DIR CORNER OUT.lib
+The hand-off writes the top's view the same way, with DESIGN vlsu.
+
+usage: tile_view_tables.py GRID_DIR CORNER OUT.lib [DESIGN]
 """
 import csv
 import re
@@ -73,8 +77,8 @@ def read_checks(path):
     with open(path) as source:
         for row in csv.DictReader(source):
             key = (float(row["clock_slew"]), float(row["data_slew"]), row["port"])
-            if row["setup_rise"] == "none":
-                checks[key] = (row["clock"], None)
+            if row["setup_rise"] in ("none", "kept"):
+                checks[key] = (row["clock"], None if row["setup_rise"] == "none" else "kept")
                 continue
             values = {name: float(row[name]) for name in ("setup_rise", "setup_fall", "hold_rise", "hold_fall")}
             checks[key] = (row["clock"], values)
@@ -102,11 +106,12 @@ def table_text(name, template, indent, axes, rows):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: tile_view_tables.py GRID_DIR CORNER OUT.lib")
-    grid_dir, corner, out_path = sys.argv[1:]
-    checks = read_checks(f"{grid_dir}/vlsu_tile_{corner}_checks.csv")
-    underated = read_checks(f"{grid_dir}/vlsu_tile_{corner}_checks_underated.csv")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: tile_view_tables.py GRID_DIR CORNER OUT.lib [DESIGN]")
+    grid_dir, corner, out_path = sys.argv[1:4]
+    design = sys.argv[4] if len(sys.argv) == 5 else "vlsu_tile"
+    checks = read_checks(f"{grid_dir}/{design}_{corner}_checks.csv")
+    underated = read_checks(f"{grid_dir}/{design}_{corner}_checks_underated.csv")
     clock_slews = sorted({key[0] for key in checks})
     data_slews = sorted({key[1] for key in checks})
     ports = sorted({key[2] for key in checks})
@@ -118,7 +123,7 @@ def main():
     views = {}
     for clock_slew in clock_slews:
         for data_slew in data_slews:
-            name = f"{grid_dir}/vlsu_tile_{corner}_c{clock_slew:g}_d{data_slew:g}.lib"
+            name = f"{grid_dir}/{design}_{corner}_c{clock_slew:g}_d{data_slew:g}.lib"
             try:
                 with open(name) as source:
                     views[clock_slew, data_slew] = source.read()
@@ -133,7 +138,10 @@ def main():
 
     # Inputs with checks in the views against inputs with measured values
     constrained = {pin for (pin, kind, _) in base if kind in ("setup_rising", "hold_rising")}
+    kept = {port for port in ports if checks[clock_slews[0], data_slews[0], port][1] == "kept"}
     for port in ports:
+        if port in kept:
+            continue
         measured = checks[clock_slews[0], data_slews[0], port][1] is not None
         if measured != (port in constrained):
             fail(f"{port}: {'measured values but no check in the view' if measured else 'a check in the view but no measured value'}")
@@ -144,7 +152,7 @@ def main():
     # Measured without derates against write_timing_model, at every pair
     worst = 0.0
     for (pin, kind, related), _ in base.items():
-        if kind not in ("setup_rising", "hold_rising"):
+        if kind not in ("setup_rising", "hold_rising") or pin in kept:
             continue
         check = kind.split("_")[0]
         for (clock_slew, data_slew), groups in grid.items():
@@ -168,11 +176,14 @@ def main():
     # The new timing groups, written over the first view's text
     pieces = []
     position = 0
-    changed = {"check": 0, "output": 0, "clock": 0}
+    changed = {"check": 0, "output": 0, "clock": 0, "kept": 0}
     derate_gain = {"setup": 0.0, "hold": 0.0}
     for key in sorted(base, key=lambda key: base[key][0]):
         pin, kind, related = key
         start, end, tables = base[key]
+        if pin in kept:
+            changed["kept"] += 1
+            continue
         indent = re.match(r"\n([ \t]*)", base_text[start:end]).group(1)
         inner = indent + "  "
         lines = [f"\n{indent}timing() {{"]
@@ -248,15 +259,30 @@ def main():
     if anchor < 0:
         fail("no load template in the view")
     text = text[:anchor] + templates + text[anchor:]
+
+    # Each input is held to the grid's range, so that a repair buffers any
+    # net that would reach it more slowly than the view was measured for.
+    # The supply pins of the abstract are left as they are.
+    input_pin = r'(pin\("(?!VDD"|VSS")[^"]+"\)\s*\{\n)([ \t]*)(direction : input;\n(?:[ \t]*clock : true;\n)?)'
+    inputs = len(re.findall(r'pin\("(?!VDD"|VSS")[^"]+"\)\s*\{[^{}]*direction : input;', text))
+    limited = 0
+    def limit_pin(match):
+        nonlocal limited
+        limited += 1
+        slew = clock_slews[-1] if "clock : true;" in match.group(0) else data_slews[-1]
+        return f"{match.group(1)}{match.group(2)}max_transition : {slew:g};\n{match.group(2)}{match.group(3)}"
+    text = re.sub(input_pin, limit_pin, text)
+    if limited == 0 or limited != inputs or len(re.findall(r"max_transition : ", text)) != inputs:
+        fail(f"{limited} of {inputs} input pins got a max_transition")
     text = text.replace('comment                        : "";',
                         'comment                        : "generated by scripts/tile_view_tables.py: checks with '
                         'the mode\'s derates, over clock and input transitions";', 1)
     with open(out_path, "w") as out:
         out.write(text)
     print(f"tile_view_tables: {corner}: {changed['check']} check arcs, {changed['output']} output arcs and "
-          f"{changed['clock']} clock tree arcs over clock transitions {row_text(clock_slews)} ps and data "
+          f"{changed['clock']} clock tree arcs ({changed['kept']} arcs kept as written) over clock transitions {row_text(clock_slews)} ps and data "
           f"transitions {row_text(data_slews)} ps; the derates add up to {derate_gain['setup']:.1f} ps of setup "
-          f"and {derate_gain['hold']:.1f} ps of hold")
+          f"and {derate_gain['hold']:.1f} ps of hold; {limited} inputs held to the grid's largest transition")
 
 
 main()

@@ -16,6 +16,13 @@ buffer_slow_clock_sinks
 delay_early_port_registers [port_registers]
 estimate_parasitics -placement
 
+# Tile inputs over 250 ps, three quarters of the range that the tile's view
+# is measured over, get a buffer at the pin. The view's max_transition
+# (330 ps) then holds every later repair to that range.
+source $::env(TOP_FLOW)/tile_inputs.tcl
+buffer_slow_tile_inputs 250.0 cts
+estimate_parasitics -placement
+
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1

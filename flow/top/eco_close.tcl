@@ -123,6 +123,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Tile inputs slower than ECO_TILE_SLEW (ps) first, each with a buffer at
+# its pin (flow/top/tile_inputs.tcl)
+if {[info exists ::env(ECO_TILE_SLEW)]} {
+  source $::env(TOP_FLOW)/tile_inputs.tcl
+  buffer_slow_tile_inputs $::env(ECO_TILE_SLEW) eco
+  report_state "after tile input buffers"
+}
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state "after repair_design"
 
@@ -138,6 +146,10 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
   set slow_pins {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    # tile inputs have the step above, which puts the buffer at the pin
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
       continue
     }
     if {[get_property $pin slew_max] > $::env(ECO_SLEW_BUFFERS)} {

@@ -97,9 +97,9 @@ $(TOP_RESULTS)/6_1_fill.spef: $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 
 # Post-route ECO in the variant eco, on the routed database and its
-# extracted parasitics (flow/top/eco_close.tcl): the clock fixes again,
-# repair of slew, setup and hold, and a buffer at every input still over
-# 300 ps. Only the nets on new, resized or moved cells lose their wires and
+# extracted parasitics (flow/top/eco_close.tcl): a buffer at every tile
+# input over 250 ps, the clock fixes again, repair of slew, setup and hold,
+# and a buffer at every cell input still over 300 ps. Only the nets on new, resized or moved cells lose their wires and
 # are routed again (flow/top/eco_patch_route.tcl), with every scan-enable
 # net, whose pins beside a change the router could not reach otherwise
 # (DRT-1231 in run R30b).
@@ -115,7 +115,7 @@ $(TOP_ECO_RESULTS)/5_4_eco_guided.odb: $(TOP_BASE_RESULTS)/6_1_fill.spef $(ROOT)
 	cp $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/5_4_eco_in.odb
 	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(TOP_BASE_RESULTS)/6_1_fill.spef ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_CLOCK_FIXES=1
+	  ECO_SPEF=$(TOP_BASE_RESULTS)/6_1_fill.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_CLOCK_FIXES=1
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
