@@ -5,12 +5,13 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top ir-map-top-stated flat-timing flat-timing-tile
+.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
 
 all: tile top
 
 include flow/tile/tile.mk
 include flow/top/top.mk
+include flow/handoff.mk
 
 model:
 	bash model/run.sh

@@ -1,4 +1,5 @@
-# Timing view of vlsu_tile at one corner, and its LEF
+# Timing view of a hardened level at one corner, and its LEF (vlsu_tile, and
+# vlsu for the hand-off)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
@@ -23,7 +24,8 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -library_name vlsu_tile_$corner $::env(ABSTRACT_DIR)/vlsu_tile_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
 
 # The view above holds for an ideal transition at every input. With a grid
 # of input transitions (ps) given, the view is written once more for each
@@ -31,21 +33,37 @@ write_timing_model -library_name vlsu_tile_$corner $::env(ABSTRACT_DIR)/vlsu_til
 # at this corner alone; scripts/tile_view_tables.py merges them into one
 # view whose setup, hold and clock-to-output values are tables over the two.
 if {[info exists ::env(ABSTRACT_GRID_DIR)]} {
+  # Inputs kept at an ideal transition, whose arcs stay as
+  # write_timing_model writes them, with no values measured. At the top
+  # these are the resets, which are bounded by a maximum delay that ignores
+  # clock latency and have no hold check, and scan_en and scan_mode, which
+  # the mode holds constant. OpenSTA still carries the transition of a
+  # constant input through the reset synchronizers' bypass gates, which
+  # moved the clock arcs of vi_cmd_ready and ring_busy by up to 14 ps.
+  set ::abstract_kept {}
+  if {[info exists ::env(ABSTRACT_KEPT_PORTS)]} {
+    set ::abstract_kept $::env(ABSTRACT_KEPT_PORTS)
+  }
   set clock_ports [get_ports {clk ring_clk}]
   set data_ports {}
+  set ::abstract_grid_ports {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk ring_clk}} {
+    set name [get_full_name $port]
+    if {$name ni {clk ring_clk}} {
       lappend data_ports $port
+      if {$name ni $::abstract_kept} {
+        lappend ::abstract_grid_ports $port
+      }
     }
   }
   file mkdir $::env(ABSTRACT_GRID_DIR)
   foreach clock_slew $::env(ABSTRACT_CLOCK_SLEWS) {
     foreach data_slew $::env(ABSTRACT_DATA_SLEWS) {
-      set_input_transition $data_slew $data_ports
+      set_input_transition $data_slew $::abstract_grid_ports
       set_input_transition $clock_slew $clock_ports
       set start [clock milliseconds]
-      write_timing_model -library_name vlsu_tile_$corner \
-        $::env(ABSTRACT_GRID_DIR)/vlsu_tile_${corner}_c${clock_slew}_d${data_slew}.lib
+      write_timing_model -library_name ${design}_$corner \
+        $::env(ABSTRACT_GRID_DIR)/${design}_${corner}_c${clock_slew}_d${data_slew}.lib
       puts "abstract: $corner clock ${clock_slew} ps, data ${data_slew} ps written in [expr {([clock milliseconds] - $start) / 1000.0}] s"
     }
   }
@@ -60,7 +78,11 @@ if {[info exists ::env(ABSTRACT_GRID_DIR)]} {
   # and the worst hold slack is the hold value negated. The same is
   # measured once more without the derates, which must give the values of
   # write_timing_model (scripts/tile_view_tables.py compares them).
+  # inputs timed against ring_clk, the tile's unless others are given
   set ring_ports {ring_si ring_shift_en ring_rst_n scan_in[2]}
+  if {[info exists ::env(ABSTRACT_RING_PORTS)]} {
+    set ring_ports $::env(ABSTRACT_RING_PORTS)
+  }
   unset_input_delay [all_inputs]
   foreach port $data_ports {
     set clock [expr {[get_full_name $port] in $ring_ports ? "ring_clk" : "clk"}]
@@ -84,13 +106,17 @@ if {[info exists ::env(ABSTRACT_GRID_DIR)]} {
     puts $out "clock_slew,data_slew,port,clock,setup_rise,setup_fall,hold_rise,hold_fall"
     foreach clock_slew $clock_slews {
       foreach data_slew $data_slews {
-        set_input_transition $data_slew $data_ports
+        set_input_transition $data_slew $::abstract_grid_ports
         set_input_transition $clock_slew $clock_ports
         foreach port $data_ports {
           set name [get_full_name $port]
           set row [list $clock_slew $data_slew $name $related($name)]
           if {$name in $::abstract_unconstrained} {
             puts $out [join [concat $row {none none none none}] ,]
+            continue
+          }
+          if {$name in $::abstract_kept} {
+            puts $out [join [concat $row {kept kept kept kept}] ,]
             continue
           }
           foreach property {slack_max_rise slack_max_fall} {
@@ -114,13 +140,13 @@ if {[info exists ::env(ABSTRACT_GRID_DIR)]} {
     close $out
   }
   set start [clock milliseconds]
-  write_checks $::env(ABSTRACT_GRID_DIR)/vlsu_tile_${corner}_checks.csv $::env(ABSTRACT_CLOCK_SLEWS) \
+  write_checks $::env(ABSTRACT_GRID_DIR)/${design}_${corner}_checks.csv $::env(ABSTRACT_CLOCK_SLEWS) \
     $::env(ABSTRACT_DATA_SLEWS) $data_ports $clock_ports period related
   unset_timing_derate
-  write_checks $::env(ABSTRACT_GRID_DIR)/vlsu_tile_${corner}_checks_underated.csv $::env(ABSTRACT_CLOCK_SLEWS) \
+  write_checks $::env(ABSTRACT_GRID_DIR)/${design}_${corner}_checks_underated.csv $::env(ABSTRACT_CLOCK_SLEWS) \
     $::env(ABSTRACT_DATA_SLEWS) $data_ports $clock_ports period related
   puts "abstract: $corner setup and hold measured in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/vlsu_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/${design}.lef
 }
