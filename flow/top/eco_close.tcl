@@ -260,7 +260,7 @@ insert_hold_cells eco_close_hold 10.0
 report_state "after hold repair"
 report_port_skew "after" $::port_register_set
 
-source $::env(TOP_FLOW)/eco_wires.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_wires.tcl
 set changed [legalize_changed $before]
 
 # Cells that are new, resized or moved, and the nets on them

@@ -6,7 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_guided.odb 5_4_eco_guided.sdc
 set block [ord::get_db_block]
-source $::env(TOP_FLOW)/eco_wires.tcl
+source $::env(PROJECT_ROOT)/flow/common/eco_wires.tcl
 
 set unrouted {}
 foreach net [signal_nets] {

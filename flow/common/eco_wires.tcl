@@ -1,5 +1,6 @@
-# Wires, guides and the routed database of an ECO, shared by
-# flow/top/eco_close.tcl and flow/top/eco_patch_route.tcl
+# Wires, guides and the routed database of an ECO, shared by the top's
+# (flow/top/eco_close.tcl, flow/top/eco_patch_route.tcl) and the tile's
+# (flow/tile/eco_slew.tcl)
 
 # Every net that the router routes: no special, supply or ground nets
 proc signal_nets {} {
