@@ -34,16 +34,16 @@ vlsu_tile,bench_offset64_cycles,16
 vlsu_tile,bench_unaligned4_cycles,29
 vlsu_tile,bench_unaligned_cycles,16
 vlsu_tile,bench_unit_stride_cycles,16
-vlsu_tile,cell_area_um2,3078.1
-vlsu_tile,core_area_um2,5600.47
-vlsu_tile,die_area_um2,5949.22
+vlsu_tile,cell_area_um2,3071.79
+vlsu_tile,core_area_um2,5318.35
+vlsu_tile,die_area_um2,5658.35
 vlsu_tile,excepted_endpoints,1036
 vlsu_tile,exceptions,6
-vlsu_tile,hold_slack_ns,0.008012
+vlsu_tile,hold_slack_ns,0.005346
 vlsu_tile,max_delays_ns,1.111
 vlsu_tile,period_ns,1.111
-vlsu_tile,power_mw,3.64221
-vlsu_tile,setup_slack_ns,0.010567
-vlsu_tile,synth_cells,17433
-vlsu_tile,timed_endpoints,14070
-vlsu_tile,wire_length_um,111603
+vlsu_tile,power_mw,3.69466
+vlsu_tile,setup_slack_ns,0.006719
+vlsu_tile,synth_cells,17373
+vlsu_tile,timed_endpoints,14046
+vlsu_tile,wire_length_um,113795
