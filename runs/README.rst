@@ -642,6 +642,66 @@ measure that figure.
      -
      - 64,502.5 (macros included)
      - 22 buffers, 355 resized; the routed runs did not use this database
+   * - tile
+     - R19
+     - second outline 106.38 x 53.19 um, synthesis to GDS (make tile)
+     - +5.7 (flow, after the final report's swaps)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - 0
+     - 3,069.1 (sign-off R19b)
+     - 58.2% routed, 19,817 cells
+   * - tile
+     - R19b
+     - R19 with the slew swap in its final report; whole sign-off FAIL on electrical only
+     - +5.7
+     - 0
+     - +7.7 (sign-off FF)
+     - 0
+     - 0
+     - 3,069.1
+     - 17 inputs over 320 ps at FF (334.9 ps)
+   * - tile
+     - R19c
+     - final report's swaps with parasitics at every corner
+     - +5.7 (flow)
+     - 0
+     - +7.7 (flow)
+     - 
+     - 
+     - 
+     - 16 inputs still over at FF after a faster driver
+   * - tile
+     - R19d
+     - route again, repair on global-route parasitics 20% inside the slew limits
+     - +6.6 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - 0
+     - 
+     - one input at 320.08 ps at FF in sign-off
+   * - tile
+     - R19e
+     - post-route slew ECO (19 buffers, 20 nets rerouted), final, whole sign-off PASS
+     - +6.7 (sign-off SS)
+     - 0
+     - +5.3 (sign-off FF)
+     - 0
+     - 0
+     - 3,071.8
+     - 58.2% routed, 19,840 cells
+   * - top
+     - R32
+     - production sequence on the second outline: placement repair, tree, global route, one detailed route (in progress)
+     - -165.8 (global route; placed -0.8 after repair)
+     - -303.9 (global route)
+     - -28.4 (global route)
+     - 0
+     - 
+     - 122,654 die
+     - 80,162 instances at global route
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -678,3 +738,6 @@ Records:
 - `Closing ECO on the timing ECO's routed top (R26a to R26c, R27 to R29c) <top_r26_close.rst>`_
 - `Tile hand-off views with tables, the closing ECO's fourth round and its patch, placement repair (R30, R30b, R31) <top_r30_views.rst>`_
 - `Supply grid study at the tracking memories (on R23) <top_grid_study.rst>`_
+- `Tile second outline (R19 to R19e) <tile_r19_outline.rst>`_
+- `Route stability, R29 against R30 <top_r30_stability.rst>`_
+- `Top production flow on the second tile outline (R32) <top_r32_production.rst>`_

@@ -1,0 +1,68 @@
+Top production flow on the second tile outline (R32)
+====================================================
+
+R32 is the first run of ``make top`` as one sequence: synthesis, the
+floorplan scripts on the tile of the second outline, placement with setup
+repair feeding the tree (``flow/top/place_repair.tcl``), the clock tree with
+its fixes and repair (``flow/top/cts_repair.tcl``), global route with repair
+on its parasitics, one detailed route at 12 threads, one post-route ECO in
+the variant ``eco`` (``flow/top/eco_close.tcl`` with ``ECO_PATCH``, then
+``flow/top/eco_patch_route.tcl``), and the final report. It ran at 8
+threads outside the routes, on the tile's views of R19 up to the route and
+on those of R19e from the ECO on (``runs/tile_r19_outline.rst``).
+
+A first start at 08:05 was stopped at placement: the tile's views were
+written again while the top ran, and the flow's make, which compares
+dates, started the top over from synthesis. The second start (08:45) is
+the run recorded here.
+
+Floorplan and placement
+-----------------------
+
+The floorplan scripts built a die of 649.89 x 188.73 um (122,654 um2,
+against the goal of at most 126,500 um2) with 13 x 4 bumps. Every one of
+the 3,408 tile pins stands on a top track, the south row's origin now
+0.012 um past the grid in x and 0.018 um in y (``mirrored_offset`` in
+``flow/top/floorplan_plan.tcl``).
+
+======================================  ===========  ===========
+placed top, SS, ideal clocks            WNS          TNS
+======================================  ===========  ===========
+detailed placement                      -110.3 ps    -2,117.8 ps
+after the setup repair (own script)     -0.8 ps      -0.8 ps
+======================================  ===========  ===========
+
+The repair took 3 min 36 s with 11 buffers, 4 removed, 194 cells resized
+and 14 pin swaps, and no hold buffers (run R31's stock step put in 646
+with ideal clocks).
+
+Clock tree and global route
+---------------------------
+
+After the tree the fixes of ``flow/top/clock_fixes.tcl`` put 39 clock
+buffers on 18 nets with sinks over 55 ps and 122 delay buffers in front of
+1,016 port registers more than 30 ps early. The repair then read +0.5 ps
+setup and -18.0 ps hold at its own estimate; its hold repair stopped on
+RSZ-0064 after 215 buffers.
+
+Global route ended with no overflow. Its repair found 622 setup and 619
+hold endpoints on the global-route parasitics and left -165.8 ps setup
+(TNS -303.9 ps) and -28.4 ps hold::
+
+   g_tile[4].u_tile/cmd[60] (vlsu_tile) 1473.1 1638.9 -165.8 (VIOLATED)
+   g_tile[0].u_tile/cmd[42] (vlsu_tile)  498.2  470.6  -27.6 (VIOLATED)
+
+Two causes show in the paths. First, the last leg of the command net into
+``g_tile[4]`` arrives with 838 ps of transition (the tile's view is
+measured up to 330 ps), because the tile's Liberty views had no
+``max_transition``, so no repair saw a slow tile input; a probe on this
+database counted 882 tile inputs over 250 ps on the placement estimate.
+The views now carry the grid's largest transition on every input, and slow
+tile inputs get a buffer at the pin after the tree and in the ECO
+(``flow/top/tile_inputs.tcl``). Second, the tiles' registers are clocked
+late against the top's: the tile clock pins arrive at about 620 ps at SS
+against a mean of about 760 ps at the top's registers, and the tile adds
+about 245 ps inside, so the tiles' registers sit about 105 ps after the
+top's (R29c: 65 ps). That costs hold at the near tiles' inputs (116.6 ps
+of hold requirement at ``g_tile[0]`` ``cmd[42]`` at FF) and setup on the
+paths out of the tiles.
