@@ -149,7 +149,7 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
       continue
     }
     # tile inputs have the step above, which puts the buffer at the pin
-    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
     if {[get_property $pin slew_max] > $::env(ECO_SLEW_BUFFERS)} {

@@ -113,7 +113,7 @@ top-eco: top-route
 $(TOP_ECO_RESULTS)/5_4_eco_guided.odb: $(TOP_BASE_RESULTS)/6_1_fill.spef $(ROOT)/flow/top/eco_close.tcl $(ROOT)/flow/top/clock_fixes.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/5_4_eco_in.odb
-	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_4_eco_in.sdc
+	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP_BASE_RESULTS)/6_1_fill.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_CLOCK_FIXES=1
 
