@@ -66,3 +66,35 @@ about 245 ps inside, so the tiles' registers sit about 105 ps after the
 top's (R29c: 65 ps). That costs hold at the near tiles' inputs (116.6 ps
 of hold requirement at ``g_tile[0]`` ``cmd[42]`` at FF) and setup on the
 paths out of the tiles.
+
+Detailed route and post-route ECO
+---------------------------------
+
+The detailed route ended with no violation in 27 passes (2 h 13 min at 12
+threads, 31.8 GB at its peak). Its parasitics (the route's own extraction)
+gave the ECO its starting point::
+
+   eco: before: slow setup -57.9 ps, hold -29.5 ps
+   eco: before: fast setup 171.6 ps, hold -31.7 ps
+   eco: before: 12 cell inputs A over 320 ps, slowest 362.9 ps
+   eco: before: 2641 port registers of clk at 629.7 to 734.9 ps, mean 699.0 ps; 0 later and 946 earlier than 45 ps from it
+
+The ECO read the tile's views of R19e, with ``max_transition`` on every
+input, and ran at 8 threads. Its first try stopped on a syntax fault of the
+new tile-pin test in its slew-buffer step, after its first repairs; the
+second ran through.
+
+==========================================  ==========  ==========  ==========
+ECO step                                    setup SS    hold SS     hold FF
+==========================================  ==========  ==========  ==========
+as routed                                   -57.9 ps    -29.5 ps    -31.7 ps
+962 tile-input buffers, repair_design       -57.9 ps    -29.5 ps    -31.7 ps
+clock fixes                                 -57.9 ps    -10.5 ps    -31.7 ps
+setup repair                                +6.3 ps     -10.5 ps    -31.7 ps
+hold repair, 242 buffers, 99 delay cells    -1.8 ps     +13.7 ps    +10.0 ps
+==========================================  ==========  ==========  ==========
+
+Every port register then sat within 45 ps of the mean clock arrival. The
+ECO changed or added 2,712 cells, and their 4,163 nets (1,480 of them with
+wires) were routed again with every scan-enable net; every other wire was
+kept.
