@@ -694,12 +694,12 @@ measure that figure.
      - 58.2% routed, 19,840 cells
    * - top
      - R32
-     - production sequence on the second outline: placement repair, tree, global route, one detailed route (in progress)
-     - -165.8 (global route; placed -0.8 after repair)
+     - production sequence on the second outline: placement repair, tree, global route, one detailed route, post-route ECO repairs (its patch route in progress)
+     - -57.9 routed and extracted; -1.8 after the ECO's repairs (flow; -165.8 at global route, placed -0.8 after repair)
      - -303.9 (global route)
-     - -28.4 (global route)
+     - -29.5 SS, -31.7 FF routed; +13.7 SS, +10.0 FF after the ECO's repairs (flow)
      - 0
-     - 
+     - 0 (detailed route, 27 passes)
      - 122,654 die
      - 80,162 instances at global route
 
