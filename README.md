@@ -23,8 +23,11 @@ at commit `953f3af`). The top level is being rebuilt on that tile by
 the clock tree with its fixes and repair, global route with repair on its
 parasitics, one detailed route, one post-route ECO that routes only the
 nets on changed cells, the final report). Run R32 has routed with no
-violation; its ECO, final report and sign-off are the next steps, so
-none of the top's sign-off checks has been run on the new outline yet. The
+violation, and its post-route ECO has repaired it in the flow (setup
+-1.8 ps at SS, hold +10.0 ps at FF, before the route of its 4,577 changed
+nets); that patch route, the final report and the sign-off are the next
+steps, so none of the top's sign-off checks has been run on the new
+outline yet. The
 top's last whole sign-off (run R29c, on the first tile outline, at commit
 `f838954`) read SIGNOFF OPEN with slack (-7.2 ps), electrical (one pin
 3.8 ps over) and ir open; that database is superseded, and its figures
@@ -44,11 +47,11 @@ through the SRAMs rest on their typical-only timing views.
 
 | target | limit | tile (R19e, sign-off) | top (R32) |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | -57.9 ps after the route, extracted, before the post-route ECO |
-| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | -29.5 ps SS, -31.7 ps FF before the post-route ECO |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | -57.9 ps after the route (extracted); -1.8 ps after the post-route ECO's repairs, before its patch route |
+| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | -29.5 ps SS, -31.7 ps FF after the route; +13.7 ps SS, +10.0 ps FF after the ECO's repairs |
 | shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | not measured |
-| slew | 0.32 ns data, 60 ps clock | passed | 12 inputs over 320 ps and 962 tile inputs over 250 ps after the route, before the ECO |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | not measured |
+| slew | 0.32 ns data, 60 ps clock | passed | 12 inputs over 320 ps and 962 tile inputs over 250 ps after the route; none over 320 ps after the ECO's buffers and repair (slowest 287.4 ps) |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | all 2,641 within 45 ps of the mean at SS after the ECO's clock fixes (flow) |
 | flat timing across the hierarchy | slack >= 0 | | not measured on the new outline |
 | static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) | not measured on the new outline |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | not measured |
