@@ -694,7 +694,7 @@ measure that figure.
      - 58.2% routed, 19,840 cells
    * - top
      - R32
-     - production sequence on the second outline: placement repair, tree, global route, one detailed route, post-route ECO repairs (its patch route in progress)
+     - production sequence on the second outline: placement repair, tree, global route, one detailed route, post-route ECO repairs; its patch route stopped in the third pass on DRT-1231 (an SI pin of a kept net)
      - -57.9 routed and extracted; -1.8 after the ECO's repairs (flow; -165.8 at global route, placed -0.8 after repair)
      - -303.9 (global route)
      - -29.5 SS, -31.7 FF routed; +13.7 SS, +10.0 FF after the ECO's repairs (flow)

@@ -98,3 +98,28 @@ Every port register then sat within 45 ps of the mean clock arrival. The
 ECO changed or added 2,712 cells, and their 4,163 nets (1,480 of them with
 wires) were routed again with every scan-enable net; every other wire was
 kept.
+
+The patch route passed pin access and its first two passes (39,582 and
+4,532 violations, 34 and 24 minutes at 12 threads), then stopped in its
+third pass on a pin of a kept net::
+
+   [ERROR DRT-1231] Pin u_channels/g_arbiter\[11\].u_arbiter/timer_zero\[7\]$_SDFF_PN1_/SI does not have access point
+   Error: eco_patch_route.tcl, 54 DRT-1231
+
+This is the third time that the router, ripping up wires beside a change,
+has left a kept net's scan pin without an access point (R30b twice on SE
+pins, now an SI pin, net ``u_channels/g_arbiter\[11\].u_arbiter/_0011_``).
+Every scan-enable net was already routed again with the patch, so the
+fault has moved to the scan inputs. No routed database came out, so R32 has
+no final report, GDS or sign-off. The prepared database
+(``5_4_eco_guided.odb`` of the variant ``eco``) is kept in the build folder.
+
+Three ways on, none run yet: the same patch with that net added
+(``ECO_PATCH_NETS``), at the risk of another pin in a later pass; the
+patch with the nets of every scan pin within a few microns of a changed
+cell routed again too; or every signal wire removed and every net routed
+again on guides, the base route's for the unchanged nets and fresh ones at
+no layer adjustment for the changed (the stability analysis found a
+whole-design reroute reproduced R29's guide lengths). With 2,712 changed
+cells, the neighbour rule of the earlier rounds would reroute most of the
+spine.
