@@ -24,10 +24,12 @@ the clock tree with its fixes and repair, global route with repair on its
 parasitics, one detailed route, one post-route ECO that routes only the
 nets on changed cells, the final report). Run R32 has routed with no
 violation, and its post-route ECO has repaired it in the flow (setup
--1.8 ps at SS, hold +10.0 ps at FF, before the route of its 4,577 changed
-nets); that patch route, the final report and the sign-off are the next
-steps, so none of the top's sign-off checks has been run on the new
-outline yet. The
+-1.8 ps at SS, hold +10.0 ps at FF). The route of its 4,577 changed nets
+stopped in its third pass on a scan input of a kept net that the router
+could not reach (DRT-1231), the third such stop on a scan pin; a try with
+that net routed again too was started at the end of this session and had
+not finished. So R32 has no final database, and none of the top's
+sign-off checks has been run on the new outline. The
 top's last whole sign-off (run R29c, on the first tile outline, at commit
 `f838954`) read SIGNOFF OPEN with slack (-7.2 ps), electrical (one pin
 3.8 ps over) and ir open; that database is superseded, and its figures
@@ -79,8 +81,10 @@ minutes at low priority beside a detailed route).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the second tile outline (run R32): post-route ECO, final
-  report, GDS, whole sign-off in both modes, and the project's own checks
+- The top on the second tile outline (run R32): the route of the
+  post-route ECO (stopped on DRT-1231 at a kept net's scan input; the
+  options are in `runs/top_r32_production.rst`), final report, GDS, whole
+  sign-off in both modes, and the project's own checks
   (flat timing, scan flush, SLVT share, utilization, port-register clocks,
   IR maps at 1.25 times per instance). After the route it read -57.9 ps
   setup and -29.5 ps hold at SS on the extracted parasitics, with 962 tile
