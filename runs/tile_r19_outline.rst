@@ -90,3 +90,12 @@ R19e's before its post-route ECO (the tile's port timing moved by at most
 flow's make would otherwise have restarted the top from synthesis on a
 view whose outline and pins are unchanged; ``make tile-abstract`` writes
 them again from the final tile.
+
+``make flat-timing-tile`` on R19e's sign-off netlist and parasitics::
+
+       design   mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  endpoints
+    vlsu_tile   func      SS        6.7        0.0      23.0       0.0       7329
+    vlsu_tile   func      FF      185.0        0.0       5.3       0.0       7329
+    vlsu_tile  shift      SS      902.3        0.0      23.0       0.0       7329
+    vlsu_tile  shift      FF     1013.8        0.0       5.3       0.0       7329
+    FLAT TIMING PASS vlsu_tile
