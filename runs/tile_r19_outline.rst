@@ -99,3 +99,7 @@ them again from the final tile.
     vlsu_tile  shift      SS      902.3        0.0      23.0       0.0       7329
     vlsu_tile  shift      FF     1013.8        0.0       5.3       0.0       7329
     FLAT TIMING PASS vlsu_tile
+
+``make ir-map-tile`` on R19e at 1.25 times the gather power (4.620 mW):
+1.293 mV (0.185%) on VDD and 1.700 mV (0.243%) on VSS at worst, against
+the tile's 0.5% share (``runs/ir/vlsu_tile.ir.rst`` and its pictures).

@@ -55,7 +55,7 @@ through the SRAMs rest on their typical-only timing views.
 | slew | 0.32 ns data, 60 ps clock | passed | 12 inputs over 320 ps and 962 tile inputs over 250 ps after the route; none over 320 ps after the ECO's buffers and repair (slowest 287.4 ps) |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | all 2,641 within 45 ps of the mean at SS after the ECO's clock fixes (flow) |
 | flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | not measured on the new outline |
-| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) | not measured on the new outline |
+| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | not measured on the new outline |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | not measured |
 | SLVT share | at most 28% of cells | 10.1% | not measured |
 | utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 15.0% of the rows between the macros at global route |
