@@ -1,8 +1,9 @@
 # Detailed route of a patch ECO (flow/top/eco_close.tcl with ECO_PATCH set):
 # only the nets on new, resized or moved cells lost their wires and got
 # fresh guides; every other net keeps its wires. ECO_PATCH_NETS may name
-# more nets whose wires go as well, such as those of a pin that the router
-# could not reach (DRT-1231) in an earlier try.
+# more nets whose wires go as well, and ECO_PATCH_PIN_FILE a file of pins
+# (instance/pin, one a line) whose nets go: the pins that the router could
+# not reach (DRT-1231) in an earlier try (flow/top/eco_patch_retry.sh).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_guided.odb 5_4_eco_guided.sdc
 set block [ord::get_db_block]
@@ -37,6 +38,31 @@ if {[info exists ::env(ECO_PATCH_NETS)]} {
       utl::error FLW 768 "eco: no net $name to route again"
     }
     lappend extra $net
+  }
+}
+if {[info exists ::env(ECO_PATCH_PIN_FILE)]} {
+  set f [open $::env(ECO_PATCH_PIN_FILE)]
+  set lines [split [read $f] "\n"]
+  close $f
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set cut [string last "/" $line]
+    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+    set pin NULL
+    if {$cut > 0 && $inst ne "NULL"} {
+      set pin [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+    }
+    if {$pin eq "NULL"} {
+      set pin [$block findBTerm $line]
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 769 "eco: no pin $line on a net to route again"
+    }
+    puts "eco: pin $line, net [[$pin getNet] getName] routed again"
+    lappend extra [$pin getNet]
   }
 }
 if {[llength $extra]} {

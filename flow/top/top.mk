@@ -117,9 +117,18 @@ $(TOP_ECO_RESULTS)/5_4_eco_guided.odb: $(TOP_BASE_RESULTS)/6_1_fill.spef $(ROOT)
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP_BASE_RESULTS)/6_1_fill.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_CLOCK_FIXES=1
 
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
-	  ECO_PATCH_SCAN_ENABLE=1
+# A try that stops on DRT-1231 is run again with that pin's net routed too
+# (flow/top/eco_patch_retry.sh), from the pins already met
+# (flow/top/eco_patch_pins.txt); three tries at most.
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/vlsu/eco
+TOP_ECO_PINS = $(TOP_ECO_RESULTS)/5_5_eco_pins.txt
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl \
+  $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/eco_patch_pins.txt
+	$(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/eco_patch_pins.txt $(TOP_ECO_PINS) \
+	  $(TOP_ECO_LOGS)/5_5_eco_route.log 3 -- \
+	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	  ECO_PATCH_SCAN_ENABLE=1 ECO_PATCH_PIN_FILE=$(TOP_ECO_PINS)
 
 # Final database, parasitics, the final report and the GDS merged with the
 # tile's. The threshold swap ahead of the final report reads parasitics
