@@ -247,7 +247,12 @@ if {[info exists ::env(ECO_CLOCK_FIXES)] && $::env(ECO_CLOCK_FIXES)} {
   report_port_skew "after clock fixes" $::port_register_set
 }
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# ECO_SETUP_MARGIN (ps, default 5) is the setup target. The changed nets are
+# timed on their placement estimate, which the patch route of R32's first
+# ECO beat by up to 80 ps on the grant paths (-1.8 ps estimated, -81.0 ps
+# extracted), so the closing round asks for more.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 report_state "after setup repair"
 # Hold to 10 ps beyond the uncertainty, as the flow's own repairs: flat
 # timing of R29c read hold at the tile inputs 4 to 6 ps worse than the

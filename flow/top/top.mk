@@ -38,7 +38,7 @@ TILE_TABLES = $(TILE_ABSTRACT)/tables
 TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
 TOP_ORFS_ROUTE = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
 
-.PHONY: top top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-final \
+.PHONY: top top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-eco-final top-close top-final \
   top-congestion top-bumps top-pictures top-timing top-tile-views top-checks
 
 # The tile's views without their clock tree arcs, for timing with ideal clocks
@@ -131,15 +131,48 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_guided.odb $(ROOT)/fl
 	  ECO_PATCH_SCAN_ENABLE=1 ECO_PATCH_PIN_FILE=$(TOP_ECO_PINS)
 
 # Final database, parasitics, the final report and the GDS merged with the
-# tile's. The threshold swap ahead of the final report reads parasitics
-# extracted in a session of their own.
-top-final: top-eco
+# tile's, for the variant that make is called with (eco, then close). The
+# threshold swap ahead of the final report reads parasitics extracted in a
+# session of their own.
+top-eco-final: top-eco
 	$(MAKE) $(TOP_ECO) $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
 	$(TOP_ORFS_TREE) do-6_final.sdc do-6_report do-gds
+
+# Closing ECO in the variant close, on the ECO's final database and its
+# final parasitics, all nets extracted as routed: the same script with
+# slew buffers, tile-input buffers, setup repair to ECO_SETUP_MARGIN and
+# hold repair, no clock fixes; then the patch route of the changed nets
+# alone (no scan-enable nets) with the same retry, and the final report.
+# In R32 the ECO's patch route left -81.0 ps setup (-16.0 ps after the
+# final threshold swap) and 19 inputs over 320 ps.
+TOP_CLOSE_RESULTS = $(TOP_WORK)/results/asap7/vlsu/close
+TOP_CLOSE_LOGS = $(TOP_WORK)/logs/asap7/vlsu/close
+TOP_CLOSE = FLOW_VARIANT=close
+TOP_CLOSE_PINS = $(TOP_CLOSE_RESULTS)/5_5_eco_pins.txt
+
+top-close: top-eco-final
+	$(MAKE) $(TOP_CLOSE) $(TOP_CLOSE_RESULTS)/5_route.odb
+
+$(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/top/eco_close.tcl
+	mkdir -p $(TOP_CLOSE_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/5_4_eco_in.odb
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/5_4_eco_in.sdc
+	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_SETUP_MARGIN=20
+
+$(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl \
+  $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt
+	$(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt $(TOP_CLOSE_PINS) \
+	  $(TOP_CLOSE_LOGS)/5_5_eco_route.log 3 -- \
+	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	  ECO_PATCH_PIN_FILE=$(TOP_CLOSE_PINS)
+
+top-final: top-close
+	$(MAKE) $(TOP_CLOSE) $(TOP_CLOSE_RESULTS)/6_final.gds
 
 top: top-final
 
@@ -172,7 +205,7 @@ top-timing:
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
-TOP_FINAL = $(TOP_ECO_RESULTS)
+TOP_FINAL = $(TOP_CLOSE_RESULTS)
 
 top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
