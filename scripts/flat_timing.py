@@ -20,7 +20,7 @@ def in_root(path):
 
 
 # The top's flow ends in its ECO variant.
-FINAL_VARIANT = {"vlsu": "eco", "vlsu_tile": "base"}
+FINAL_VARIANT = {"vlsu": "close", "vlsu_tile": "base"}
 
 
 def flow_results(level):

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vlsu/results/asap7/vlsu/base/1_2_yosys.v"
-odb = "build/vlsu/results/asap7/vlsu/eco/6_final.odb"
-gds = "build/vlsu/results/asap7/vlsu/eco/6_final.gds"
+odb = "build/vlsu/results/asap7/vlsu/close/6_final.odb"
+gds = "build/vlsu/results/asap7/vlsu/close/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -95,9 +95,15 @@ workload = "test=gather"
 # power of the kit's view under the workload, which in the gather run of
 # R29c came to 2.596 mW for each index buffer (2.592 to 2.602) and 4.990 mW
 # for each tracking memory (4.985 to 4.999), nearly all of it clock-pin
-# power, so the figures below are the differences.
+# power, so the figure below is the difference for an index buffer. The
+# difference for a tracking memory, -3.99 mW, is refused when the power
+# check runs ("must be a macro of the layout, with a power above zero";
+# signoff 1.6d, accepted by 'signoff validate'), so a tracking memory counts
+# at its kit view's power, 3.99 mW above the stated 1 mW: the command's
+# power and drop are that much pessimistic. scripts/ir_map.py
+# --stated-power (make ir-map-top-stated) maps the drop at the stated
+# powers, and signoff/pending keeps the row.
 macro_mw.fakeram7_64x256 = 0.40
-macro_mw.fakeregfile_32x46 = -3.99
 # feed points on the M9 straps under each bump (scripts/top_bumps.tcl)
 sources.VDD = [
   ["M9", 25.545, 14.715],

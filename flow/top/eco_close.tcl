@@ -156,9 +156,41 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
       lappend slow_pins $pin
     }
   }
+  # ECO_SLEW_MIDPOINT set puts the buffer halfway between the net's driver
+  # and the slow pin, so that each half of the wire has a quarter of the
+  # wire's RC: in R32's closing round the slow inputs were those of the
+  # first ECO's tile-input buffers at the far end of long nets, which a
+  # buffer at the pin would leave as slow once routed.
+  set midpoint [expr {[info exists ::env(ECO_SLEW_MIDPOINT)] && $::env(ECO_SLEW_MIDPOINT)}]
   foreach pin $slow_pins {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
+    if {$midpoint} {
+      set load_iterm [sta::sta_to_db_pin $pin]
+      set driver ""
+      foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        foreach bterm [[$load_iterm getNet] getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set driver $bterm
+          }
+        }
+      }
+      if {$driver ne ""} {
+        if {[string match "*dbBTerm*" $driver]} {
+          lassign [$driver getFirstPinLocation] ok dx dy
+        } else {
+          lassign [$driver getAvgXY] ok dx dy
+        }
+        lassign [$load_iterm getAvgXY] ok lx ly
+        set x [expr {($dx + $lx) / 2}]
+        set y [expr {($dy + $ly) / 2}]
+      }
+    }
     set before_slew [get_property $pin slew_max]
     incr slew_count
     if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_R \

@@ -144,7 +144,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 
 # Closing ECO in the variant close, on the ECO's final database and its
 # final parasitics, all nets extracted as routed: the same script with
-# slew buffers, tile-input buffers, setup repair to ECO_SETUP_MARGIN and
+# slew buffers halfway along their nets, tile-input buffers, setup repair to ECO_SETUP_MARGIN and
 # hold repair, no clock fixes; then the patch route of the changed nets
 # alone (no scan-enable nets) with the same retry, and the final report.
 # In R32 the ECO's patch route left -81.0 ps setup (-16.0 ps after the
@@ -162,7 +162,7 @@ $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/5_4_eco_in.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_SETUP_MARGIN=20
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_SLEW_MIDPOINT=1 ECO_PATCH=1 ECO_SETUP_MARGIN=20
 
 $(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl \
   $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt
