@@ -123,3 +123,34 @@ no layer adjustment for the changed (the stability analysis found a
 whole-design reroute reproduced R29's guide lengths). With 2,712 changed
 cells, the neighbour rule of the earlier rounds would reroute most of the
 spine.
+
+The patch route again (make top, 15:03)
+---------------------------------------
+
+The stop made the route a scripted retry: ``flow/top/eco_patch_retry.sh``
+runs the patch route and, when it stops on DRT-1231, adds that pin to a
+list whose nets lose their wires too and routes again (three tries at
+most), as the router's own advice for that error goes. The list starts
+from the pins already met (``flow/top/eco_patch_pins.txt``, the SI pin
+above), so that ``make top`` takes the route that passed. Its first try
+routed the same 4,578 nets as the hand-started try before it (the same
+log up to the pin's net), passed its third pass where the first try had
+stopped, and ended with no violation after 8 passes (39,270, 4,580, 3,363,
+91, 20, 19, 19 and 0 violations; 1 h 52 min at 12 threads, 35.1 GB at its
+peak). The final report (28 min, 19.2 GB) then read the routed ECO::
+
+   vt_swap: before                      setup -81.0 ps (TNS -1,192.7 ps), hold -2.6 ps
+   vt_swap: after                       setup -16.0 ps (TNS -47.8 ps)
+   vt_swap: before slew and hold: setup -16.0 ps, hold -2.6 ps, 31 inputs over 320.0 ps
+   vt_swap: after hold swap: setup -16.0 ps, hold 6.4 ps, 19 inputs over 320.0 ps
+
+The ECO had estimated -1.8 ps. The worst paths end at the sixteen
+``u_channels/grant[*]`` registers (-81.0 to -47.4 ps) and at
+``g_arbiter[8]`` bank timers, launched from the staging registers behind
+the requester's clock gate (launch clock 768.9 ps, capture 678.0 ps), and
+pass a NOR3x1 driving 25.7 fF (270.5 ps out) and an AO21x1 driving eleven
+loads: nets that the ECO had timed on their placement estimate and the
+router made longer. The slow inputs (365 to 372 ps) were those of the
+ECO's own tile-input buffers, at the far end of long nets from the spine.
+This database was not signed off; a closing ECO follows.
+

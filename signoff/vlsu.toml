@@ -104,216 +104,217 @@ workload = "test=gather"
 # --stated-power (make ir-map-top-stated) maps the drop at the stated
 # powers, and signoff/pending keeps the row.
 macro_mw.fakeram7_64x256 = 0.40
-# feed points on the M9 straps under each bump (scripts/top_bumps.tcl)
+# feed points on the M9 straps under each bump, as scripts/top_bumps.tcl
+# writes them for the die of the floorplan (make top-bumps compares)
 sources.VDD = [
-  ["M9", 25.545, 14.715],
-  ["M9", 25.545, 18.715],
-  ["M9", 25.545, 22.715],
-  ["M9", 25.545, 26.715],
-  ["M9", 25.545, 114.715],
-  ["M9", 25.545, 118.715],
-  ["M9", 25.545, 122.715],
-  ["M9", 25.545, 126.715],
-  ["M9", 75.545, 64.715],
-  ["M9", 75.545, 68.715],
-  ["M9", 75.545, 72.715],
-  ["M9", 75.545, 76.715],
-  ["M9", 75.545, 164.715],
-  ["M9", 75.545, 168.715],
-  ["M9", 75.545, 172.715],
-  ["M9", 75.545, 176.715],
-  ["M9", 125.545, 14.715],
-  ["M9", 125.545, 18.715],
-  ["M9", 125.545, 22.715],
-  ["M9", 125.545, 26.715],
-  ["M9", 125.545, 114.715],
-  ["M9", 125.545, 118.715],
-  ["M9", 125.545, 122.715],
-  ["M9", 125.545, 126.715],
-  ["M9", 175.545, 64.715],
-  ["M9", 175.545, 68.715],
-  ["M9", 175.545, 72.715],
-  ["M9", 175.545, 76.715],
-  ["M9", 175.545, 164.715],
-  ["M9", 175.545, 168.715],
-  ["M9", 175.545, 172.715],
-  ["M9", 175.545, 176.715],
-  ["M9", 225.545, 14.715],
-  ["M9", 225.545, 18.715],
-  ["M9", 225.545, 22.715],
-  ["M9", 225.545, 26.715],
-  ["M9", 225.545, 114.715],
-  ["M9", 225.545, 118.715],
-  ["M9", 225.545, 122.715],
-  ["M9", 225.545, 126.715],
-  ["M9", 275.545, 64.715],
-  ["M9", 275.545, 68.715],
-  ["M9", 275.545, 72.715],
-  ["M9", 275.545, 76.715],
-  ["M9", 275.545, 164.715],
-  ["M9", 275.545, 168.715],
-  ["M9", 275.545, 172.715],
-  ["M9", 275.545, 176.715],
-  ["M9", 325.545, 14.715],
-  ["M9", 325.545, 18.715],
-  ["M9", 325.545, 22.715],
-  ["M9", 325.545, 26.715],
-  ["M9", 325.545, 114.715],
-  ["M9", 325.545, 118.715],
-  ["M9", 325.545, 122.715],
-  ["M9", 325.545, 126.715],
-  ["M9", 375.545, 64.715],
-  ["M9", 375.545, 68.715],
-  ["M9", 375.545, 72.715],
-  ["M9", 375.545, 76.715],
-  ["M9", 375.545, 164.715],
-  ["M9", 375.545, 168.715],
-  ["M9", 375.545, 172.715],
-  ["M9", 375.545, 176.715],
-  ["M9", 425.545, 14.715],
-  ["M9", 425.545, 18.715],
-  ["M9", 425.545, 22.715],
-  ["M9", 425.545, 26.715],
-  ["M9", 425.545, 114.715],
-  ["M9", 425.545, 118.715],
-  ["M9", 425.545, 122.715],
-  ["M9", 425.545, 126.715],
-  ["M9", 475.545, 64.715],
-  ["M9", 475.545, 68.715],
-  ["M9", 475.545, 72.715],
-  ["M9", 475.545, 76.715],
-  ["M9", 475.545, 164.715],
-  ["M9", 475.545, 168.715],
-  ["M9", 475.545, 172.715],
-  ["M9", 475.545, 176.715],
-  ["M9", 525.545, 14.715],
-  ["M9", 525.545, 18.715],
-  ["M9", 525.545, 22.715],
-  ["M9", 525.545, 26.715],
-  ["M9", 525.545, 114.715],
-  ["M9", 525.545, 118.715],
-  ["M9", 525.545, 122.715],
-  ["M9", 525.545, 126.715],
-  ["M9", 575.545, 64.715],
-  ["M9", 575.545, 68.715],
-  ["M9", 575.545, 72.715],
-  ["M9", 575.545, 76.715],
-  ["M9", 575.545, 164.715],
-  ["M9", 575.545, 168.715],
-  ["M9", 575.545, 172.715],
-  ["M9", 575.545, 176.715],
-  ["M9", 625.545, 14.715],
-  ["M9", 625.545, 18.715],
-  ["M9", 625.545, 22.715],
-  ["M9", 625.545, 26.715],
-  ["M9", 625.545, 114.715],
-  ["M9", 625.545, 118.715],
-  ["M9", 625.545, 122.715],
-  ["M9", 625.545, 126.715],
+  ["M9", 20.145, 13.365],
+  ["M9", 20.145, 17.365],
+  ["M9", 20.145, 21.365],
+  ["M9", 20.145, 25.365],
+  ["M9", 20.145, 113.365],
+  ["M9", 20.145, 117.365],
+  ["M9", 20.145, 121.365],
+  ["M9", 20.145, 125.365],
+  ["M9", 70.145, 63.365],
+  ["M9", 70.145, 67.365],
+  ["M9", 70.145, 71.365],
+  ["M9", 70.145, 75.365],
+  ["M9", 70.145, 163.365],
+  ["M9", 70.145, 167.365],
+  ["M9", 70.145, 171.365],
+  ["M9", 70.145, 175.365],
+  ["M9", 120.145, 13.365],
+  ["M9", 120.145, 17.365],
+  ["M9", 120.145, 21.365],
+  ["M9", 120.145, 25.365],
+  ["M9", 120.145, 113.365],
+  ["M9", 120.145, 117.365],
+  ["M9", 120.145, 121.365],
+  ["M9", 120.145, 125.365],
+  ["M9", 170.145, 63.365],
+  ["M9", 170.145, 67.365],
+  ["M9", 170.145, 71.365],
+  ["M9", 170.145, 75.365],
+  ["M9", 170.145, 163.365],
+  ["M9", 170.145, 167.365],
+  ["M9", 170.145, 171.365],
+  ["M9", 170.145, 175.365],
+  ["M9", 220.145, 13.365],
+  ["M9", 220.145, 17.365],
+  ["M9", 220.145, 21.365],
+  ["M9", 220.145, 25.365],
+  ["M9", 220.145, 113.365],
+  ["M9", 220.145, 117.365],
+  ["M9", 220.145, 121.365],
+  ["M9", 220.145, 125.365],
+  ["M9", 270.145, 63.365],
+  ["M9", 270.145, 67.365],
+  ["M9", 270.145, 71.365],
+  ["M9", 270.145, 75.365],
+  ["M9", 270.145, 163.365],
+  ["M9", 270.145, 167.365],
+  ["M9", 270.145, 171.365],
+  ["M9", 270.145, 175.365],
+  ["M9", 320.145, 13.365],
+  ["M9", 320.145, 17.365],
+  ["M9", 320.145, 21.365],
+  ["M9", 320.145, 25.365],
+  ["M9", 320.145, 113.365],
+  ["M9", 320.145, 117.365],
+  ["M9", 320.145, 121.365],
+  ["M9", 320.145, 125.365],
+  ["M9", 370.145, 63.365],
+  ["M9", 370.145, 67.365],
+  ["M9", 370.145, 71.365],
+  ["M9", 370.145, 75.365],
+  ["M9", 370.145, 163.365],
+  ["M9", 370.145, 167.365],
+  ["M9", 370.145, 171.365],
+  ["M9", 370.145, 175.365],
+  ["M9", 420.145, 13.365],
+  ["M9", 420.145, 17.365],
+  ["M9", 420.145, 21.365],
+  ["M9", 420.145, 25.365],
+  ["M9", 420.145, 113.365],
+  ["M9", 420.145, 117.365],
+  ["M9", 420.145, 121.365],
+  ["M9", 420.145, 125.365],
+  ["M9", 470.145, 63.365],
+  ["M9", 470.145, 67.365],
+  ["M9", 470.145, 71.365],
+  ["M9", 470.145, 75.365],
+  ["M9", 470.145, 163.365],
+  ["M9", 470.145, 167.365],
+  ["M9", 470.145, 171.365],
+  ["M9", 470.145, 175.365],
+  ["M9", 520.145, 13.365],
+  ["M9", 520.145, 17.365],
+  ["M9", 520.145, 21.365],
+  ["M9", 520.145, 25.365],
+  ["M9", 520.145, 113.365],
+  ["M9", 520.145, 117.365],
+  ["M9", 520.145, 121.365],
+  ["M9", 520.145, 125.365],
+  ["M9", 570.145, 63.365],
+  ["M9", 570.145, 67.365],
+  ["M9", 570.145, 71.365],
+  ["M9", 570.145, 75.365],
+  ["M9", 570.145, 163.365],
+  ["M9", 570.145, 167.365],
+  ["M9", 570.145, 171.365],
+  ["M9", 570.145, 175.365],
+  ["M9", 620.145, 13.365],
+  ["M9", 620.145, 17.365],
+  ["M9", 620.145, 21.365],
+  ["M9", 620.145, 25.365],
+  ["M9", 620.145, 113.365],
+  ["M9", 620.145, 117.365],
+  ["M9", 620.145, 121.365],
+  ["M9", 620.145, 125.365],
 ]
 sources.VSS = [
-  ["M9", 33.545, 64.715],
-  ["M9", 33.545, 68.715],
-  ["M9", 33.545, 72.715],
-  ["M9", 33.545, 76.715],
-  ["M9", 33.545, 164.715],
-  ["M9", 33.545, 168.715],
-  ["M9", 33.545, 172.715],
-  ["M9", 33.545, 176.715],
-  ["M9", 83.545, 14.715],
-  ["M9", 83.545, 18.715],
-  ["M9", 83.545, 22.715],
-  ["M9", 83.545, 26.715],
-  ["M9", 83.545, 114.715],
-  ["M9", 83.545, 118.715],
-  ["M9", 83.545, 122.715],
-  ["M9", 83.545, 126.715],
-  ["M9", 133.545, 64.715],
-  ["M9", 133.545, 68.715],
-  ["M9", 133.545, 72.715],
-  ["M9", 133.545, 76.715],
-  ["M9", 133.545, 164.715],
-  ["M9", 133.545, 168.715],
-  ["M9", 133.545, 172.715],
-  ["M9", 133.545, 176.715],
-  ["M9", 183.545, 14.715],
-  ["M9", 183.545, 18.715],
-  ["M9", 183.545, 22.715],
-  ["M9", 183.545, 26.715],
-  ["M9", 183.545, 114.715],
-  ["M9", 183.545, 118.715],
-  ["M9", 183.545, 122.715],
-  ["M9", 183.545, 126.715],
-  ["M9", 233.545, 64.715],
-  ["M9", 233.545, 68.715],
-  ["M9", 233.545, 72.715],
-  ["M9", 233.545, 76.715],
-  ["M9", 233.545, 164.715],
-  ["M9", 233.545, 168.715],
-  ["M9", 233.545, 172.715],
-  ["M9", 233.545, 176.715],
-  ["M9", 283.545, 14.715],
-  ["M9", 283.545, 18.715],
-  ["M9", 283.545, 22.715],
-  ["M9", 283.545, 26.715],
-  ["M9", 283.545, 114.715],
-  ["M9", 283.545, 118.715],
-  ["M9", 283.545, 122.715],
-  ["M9", 283.545, 126.715],
-  ["M9", 333.545, 64.715],
-  ["M9", 333.545, 68.715],
-  ["M9", 333.545, 72.715],
-  ["M9", 333.545, 76.715],
-  ["M9", 333.545, 164.715],
-  ["M9", 333.545, 168.715],
-  ["M9", 333.545, 172.715],
-  ["M9", 333.545, 176.715],
-  ["M9", 383.545, 14.715],
-  ["M9", 383.545, 18.715],
-  ["M9", 383.545, 22.715],
-  ["M9", 383.545, 26.715],
-  ["M9", 383.545, 114.715],
-  ["M9", 383.545, 118.715],
-  ["M9", 383.545, 122.715],
-  ["M9", 383.545, 126.715],
-  ["M9", 433.545, 64.715],
-  ["M9", 433.545, 68.715],
-  ["M9", 433.545, 72.715],
-  ["M9", 433.545, 76.715],
-  ["M9", 433.545, 164.715],
-  ["M9", 433.545, 168.715],
-  ["M9", 433.545, 172.715],
-  ["M9", 433.545, 176.715],
-  ["M9", 483.545, 14.715],
-  ["M9", 483.545, 18.715],
-  ["M9", 483.545, 22.715],
-  ["M9", 483.545, 26.715],
-  ["M9", 483.545, 114.715],
-  ["M9", 483.545, 118.715],
-  ["M9", 483.545, 122.715],
-  ["M9", 483.545, 126.715],
-  ["M9", 533.545, 64.715],
-  ["M9", 533.545, 68.715],
-  ["M9", 533.545, 72.715],
-  ["M9", 533.545, 76.715],
-  ["M9", 533.545, 164.715],
-  ["M9", 533.545, 168.715],
-  ["M9", 533.545, 172.715],
-  ["M9", 533.545, 176.715],
-  ["M9", 583.545, 14.715],
-  ["M9", 583.545, 18.715],
-  ["M9", 583.545, 22.715],
-  ["M9", 583.545, 26.715],
-  ["M9", 583.545, 114.715],
-  ["M9", 583.545, 118.715],
-  ["M9", 583.545, 122.715],
-  ["M9", 583.545, 126.715],
-  ["M9", 633.545, 64.715],
-  ["M9", 633.545, 68.715],
-  ["M9", 633.545, 72.715],
-  ["M9", 633.545, 76.715],
-  ["M9", 633.545, 164.715],
-  ["M9", 633.545, 168.715],
-  ["M9", 633.545, 172.715],
-  ["M9", 633.545, 176.715],
+  ["M9", 28.145, 63.365],
+  ["M9", 28.145, 67.365],
+  ["M9", 28.145, 71.365],
+  ["M9", 28.145, 75.365],
+  ["M9", 28.145, 163.365],
+  ["M9", 28.145, 167.365],
+  ["M9", 28.145, 171.365],
+  ["M9", 28.145, 175.365],
+  ["M9", 78.145, 13.365],
+  ["M9", 78.145, 17.365],
+  ["M9", 78.145, 21.365],
+  ["M9", 78.145, 25.365],
+  ["M9", 78.145, 113.365],
+  ["M9", 78.145, 117.365],
+  ["M9", 78.145, 121.365],
+  ["M9", 78.145, 125.365],
+  ["M9", 128.145, 63.365],
+  ["M9", 128.145, 67.365],
+  ["M9", 128.145, 71.365],
+  ["M9", 128.145, 75.365],
+  ["M9", 128.145, 163.365],
+  ["M9", 128.145, 167.365],
+  ["M9", 128.145, 171.365],
+  ["M9", 128.145, 175.365],
+  ["M9", 178.145, 13.365],
+  ["M9", 178.145, 17.365],
+  ["M9", 178.145, 21.365],
+  ["M9", 178.145, 25.365],
+  ["M9", 178.145, 113.365],
+  ["M9", 178.145, 117.365],
+  ["M9", 178.145, 121.365],
+  ["M9", 178.145, 125.365],
+  ["M9", 228.145, 63.365],
+  ["M9", 228.145, 67.365],
+  ["M9", 228.145, 71.365],
+  ["M9", 228.145, 75.365],
+  ["M9", 228.145, 163.365],
+  ["M9", 228.145, 167.365],
+  ["M9", 228.145, 171.365],
+  ["M9", 228.145, 175.365],
+  ["M9", 278.145, 13.365],
+  ["M9", 278.145, 17.365],
+  ["M9", 278.145, 21.365],
+  ["M9", 278.145, 25.365],
+  ["M9", 278.145, 113.365],
+  ["M9", 278.145, 117.365],
+  ["M9", 278.145, 121.365],
+  ["M9", 278.145, 125.365],
+  ["M9", 328.145, 63.365],
+  ["M9", 328.145, 67.365],
+  ["M9", 328.145, 71.365],
+  ["M9", 328.145, 75.365],
+  ["M9", 328.145, 163.365],
+  ["M9", 328.145, 167.365],
+  ["M9", 328.145, 171.365],
+  ["M9", 328.145, 175.365],
+  ["M9", 378.145, 13.365],
+  ["M9", 378.145, 17.365],
+  ["M9", 378.145, 21.365],
+  ["M9", 378.145, 25.365],
+  ["M9", 378.145, 113.365],
+  ["M9", 378.145, 117.365],
+  ["M9", 378.145, 121.365],
+  ["M9", 378.145, 125.365],
+  ["M9", 428.145, 63.365],
+  ["M9", 428.145, 67.365],
+  ["M9", 428.145, 71.365],
+  ["M9", 428.145, 75.365],
+  ["M9", 428.145, 163.365],
+  ["M9", 428.145, 167.365],
+  ["M9", 428.145, 171.365],
+  ["M9", 428.145, 175.365],
+  ["M9", 478.145, 13.365],
+  ["M9", 478.145, 17.365],
+  ["M9", 478.145, 21.365],
+  ["M9", 478.145, 25.365],
+  ["M9", 478.145, 113.365],
+  ["M9", 478.145, 117.365],
+  ["M9", 478.145, 121.365],
+  ["M9", 478.145, 125.365],
+  ["M9", 528.145, 63.365],
+  ["M9", 528.145, 67.365],
+  ["M9", 528.145, 71.365],
+  ["M9", 528.145, 75.365],
+  ["M9", 528.145, 163.365],
+  ["M9", 528.145, 167.365],
+  ["M9", 528.145, 171.365],
+  ["M9", 528.145, 175.365],
+  ["M9", 578.145, 13.365],
+  ["M9", 578.145, 17.365],
+  ["M9", 578.145, 21.365],
+  ["M9", 578.145, 25.365],
+  ["M9", 578.145, 113.365],
+  ["M9", 578.145, 117.365],
+  ["M9", 578.145, 121.365],
+  ["M9", 578.145, 125.365],
+  ["M9", 628.145, 63.365],
+  ["M9", 628.145, 67.365],
+  ["M9", 628.145, 71.365],
+  ["M9", 628.145, 75.365],
+  ["M9", 628.145, 163.365],
+  ["M9", 628.145, 167.365],
+  ["M9", 628.145, 171.365],
+  ["M9", 628.145, 175.365],
 ]

@@ -208,6 +208,7 @@ TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk')
 TOP_FINAL = $(TOP_CLOSE_RESULTS)
 
 top-checks: top
+	python3 $(ROOT)/scripts/check_bump_sources.py $(TOP_WORK)/bump_sources.toml $(ROOT)/signoff/vlsu.toml
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
 	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed
 	for corner in slow fast; do \
