@@ -287,8 +287,9 @@ def main():
     try:
         figures = run(args)
     except Failure as failure:
+        # exit 2: the map could not be made; exit 1: made, over its limit
         print(f"ir_map: FAIL {failure}")
-        return 1
+        return 2
     for line in figures:
         print(f"ir_map: {line}")
     verdicts = [line for line in figures if line.startswith("FAIL")]
