@@ -38,6 +38,42 @@ proc check_guides {nets} {
   }
 }
 
+# Routed nets whose stored guides miss one of their pins. The detailed
+# router rips up kept nets beside a change and routes them again inside
+# their guides; in R32's closing ECO eight such nets (first-ECO hold buffers
+# near the east edge, guides ending short of a pin) stopped the patch route
+# after its fourth pass with DRT-0206 (a pin not visited). Returns them.
+proc nets_with_pins_off_guides {nets} {
+  set stale {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    if {[llength $boxes] == 0} {
+      lappend stale $net
+      continue
+    }
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    foreach pin $pins {
+      set box [$pin getBBox]
+      set covered 0
+      foreach guide $boxes {
+        if {[$guide xMin] <= [$box xMax] && [$box xMin] <= [$guide xMax]
+            && [$guide yMin] <= [$box yMax] && [$box yMin] <= [$guide yMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend stale $net
+        break
+      }
+    }
+  }
+  return $stale
+}
+
 # Detailed route with the flow's settings for the top, then finish_eco_route
 proc eco_detailed_route {} {
   set_propagated_clock [all_clocks]

@@ -65,6 +65,12 @@ if {[info exists ::env(ECO_PATCH_PIN_FILE)]} {
     lappend extra [$pin getNet]
   }
 }
+# Kept nets whose stored guides miss a pin lose their wires too
+# (nets_with_pins_off_guides in flow/common/eco_wires.tcl): R32's closing
+# ECO had 14 (its first ECO none), and its patch route stopped on them.
+set stale [nets_with_pins_off_guides [signal_nets]]
+puts "eco: [llength $stale] routed nets with a pin off their guides routed again"
+lappend extra {*}$stale
 if {[llength $extra]} {
   destroy_wires $extra
   # Fresh guides for them, from a global route of the nets without wires
