@@ -702,6 +702,26 @@ measure that figure.
      - 0 (detailed route, 27 passes)
      - 122,654 die
      - 80,162 instances at global route
+   * - top
+     - R32 (eco)
+     - the first ECO's patch route again by make top with the DRT-1231 retry and its seed pin: 0 violations in 8 passes (1 h 52 min at 12 threads, 35.1 GB); final report with threshold swap; whole sign-off of this database with the committed configuration pointed at it
+     - -16.0 (sign-off SS, 7 endpoints; -81.0 before the final swap)
+     - -47.9 (sign-off)
+     - +7.4 SS, +12.5 TT, +6.4 FF (sign-off)
+     - 0
+     - 0; drc, LVS and routing pass
+     - 122,654 die
+     - 19 inputs over 0.32 ns; SLVT 18.4%; drop at the stated memory power 1.932% at 1.25 times
+   * - top
+     - R32 (close)
+     - closing ECO on the first ECO's final parasitics: 16 slew buffers halfway along slow nets, setup repair to 20 ps, hold repair; 221 changed cells, 456 nets; patch route stopped on DRT-1231 (retried with the pin's net), then after its fourth pass on DRT-0206 (8 kept nets with stale guides)
+     - +0.6 (flow estimate after repair)
+     - 
+     - +12.2 SS, +10.0 FF (flow estimate)
+     - 0
+     - 17 violations in the fourth pass when it stopped
+     - 122,654 die
+     - no routed database
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the

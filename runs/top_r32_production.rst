@@ -154,3 +154,107 @@ router made longer. The slow inputs (365 to 372 ps) were those of the
 ECO's own tile-input buffers, at the far end of long nets from the spine.
 This database was not signed off; a closing ECO follows.
 
+Probes of the ECO's database
+----------------------------
+
+Before the closing ECO the sign-off command ran some layout checks on the
+ECO's final database (``runs/excerpts/vlsu_r32_eco_probe.txt``; not a
+sign-off run): placement, grid, LVS, routing and drc passed (drc 4,659 s).
+Its power and drop checks stopped at once: the command refuses the
+tracking memory's negative figure when it runs (``power.macro_mw:
+fakeregfile_32x46 must be a macro of the layout, with a power above
+zero``), though ``signoff validate`` accepts it. With that figure left out
+(each tracking memory at its kit view's 4.99 mW, 3.99 mW above the
+stated power) the power check passed at 159.77 mW and the drop read 7.06%
+on VDD and 6.74% on VSS at the workload, at the tracking memories; the
+first try had also found the configuration's bump points still those of
+the first outline (``scripts/check_bump_sources.py`` now compares them in
+``make top-checks``). ``scripts/ir_map.py --stated-power`` on the same
+database at 1.25 times the gather power, each memory at its stated
+power, read 1.871% on VDD and 1.932% on VSS (share 2.5%) and 1.05 to
+1.76% for the tile instances with their own drop (limit 3.0%).
+
+Closing ECO (variant close)
+---------------------------
+
+``make top`` now ends in a second, closing ECO on the first ECO's final
+database and its final parasitics, in which every net is extracted as
+routed: ``flow/top/eco_close.tcl`` with tile-input buffers over 250 ps,
+slew buffers halfway between the driver and each input over 300 ps
+(``ECO_SLEW_MIDPOINT``; a buffer at the pin, as the first try of this
+stage put it, leaves a long wire as slow), setup repair to a 20 ps margin
+(``ECO_SETUP_MARGIN``) and hold repair to 10 ps, then the patch route of the
+changed nets alone with the same retry, and the final report::
+
+   eco: before: slow setup -16.0 ps, hold 7.4 ps
+   eco: before: fast setup 159.7 ps, hold 6.4 ps
+   eco: before: 18 cell inputs A over 320 ps, slowest 401.3 ps
+   eco: after slew buffers: 0 cell inputs A over 320 ps, slowest 299.7 ps
+   eco: after setup repair: slow setup 20.1 ps, hold 6.3 ps
+   eco: after setup repair: fast setup 167.5 ps, hold -24.8 ps
+   eco: after hold repair: slow setup 0.6 ps, hold 12.2 ps
+   eco: after hold repair: fast setup 167.5 ps, hold 10.0 ps
+   eco: 221 new or resized cells, 221 touched; 456 nets on them
+
+The hold repair took back most of the setup margin (20.1 to 0.6 ps at SS),
+so the final report's threshold swap has to make up what the route loses.
+The first try of the patch route (456 nets) stopped after 53 minutes in its
+second pass on a scan-enable pin of a kept net (DRT-1231 at
+``u_channels/g_port\[13\].u_port/response_tag\[2\]$_DFF_P_/SE``); the
+retry added that pin's net and routed again, and the pin is now in the
+stage's committed seed (``flow/top/close_patch_pins.txt``).
+
+The closing ECO's patch route, second try
+-----------------------------------------
+
+The second try (the scan-enable pin's net added, 18:34) passed the first
+try's stop and ended its fourth pass with 17 violations (5,678, 1,103,
+998 before), then stopped::
+
+   Error: net39922 1 pin not visited #guides = 5
+   ... (8 nets)
+   [ERROR DRT-0206] checkConnectivity error.
+
+The eight nets are kept nets (they kept their wires) of the first ECO's
+hold buffers near the east edge, whose stored guides end short of a pin
+(``net39922``: its guides span x = 644.7 to 647.5 um, its load
+``input1116/A`` stands at 639.6 um). When the router ripped them up beside
+a change it could route them again only inside those guides. A scan of
+the closing ECO's guided database found 14 routed nets with a pin off
+their guides, the eight among them; the first ECO's guided database had
+none. ``flow/top/eco_patch_route.tcl`` now takes every such net's wires
+off and gives it fresh guides with the changed nets
+(``nets_with_pins_off_guides`` in ``flow/common/eco_wires.tcl``). The retry
+script gives up on any error other than DRT-1231, as it did here. The
+route has not been run again.
+
+Whole sign-off of the first ECO's database
+------------------------------------------
+
+With the closing ECO unrouted, the sign-off command ran whole on the first
+ECO's final database, with the committed configuration's ``[files]``
+pointed at the variant ``eco`` (``signoff run ... -j 8 --out
+build/signoff/vlsu_r32_eco``, started 19:50; excerpt
+``runs/excerpts/vlsu_r32_eco_signoff.txt``). By 20:05 it had failed two
+timing items and passed every other item that had finished::
+
+   FAIL  electrical   7 of 13 items passed, 428 s
+           fail slew/func/SS: 19 pins over; worst eco_tile_slew_340225/A 0.4013 ns (at most 0.32)
+   FAIL  slack        38 of 39 items passed, 432 s
+           fail setup/func/SS: -0.015992 ns (at least 0), u_channels/u_staging/g_requester[15].held[52]$_DFF_P_/QN
+           to u_channels/grant[15]$_DFF_P_/D; 7 of 22455 endpoints miss, by 0.04785 ns in all
+
+=====  ==============  ==============  ==============
+mode   SS setup/hold   TT setup/hold   FF setup/hold
+=====  ==============  ==============  ==============
+func   -16.0 / +7.4    +101.3 / +12.5  +159.4 / +6.4
+shift  +862.7 / +7.4   +936.7 / +12.5  +974.1 / +6.4
+=====  ==============  ==============  ==============
+
+(ps, from the command's timing reports of that run.) The figures equal the
+final report's, so the flow's final timing stands for sign-off's on this
+database. The project's scripts on the same database: SLVT 18.4% of 75,376
+cells (at most 28%), utilization 17.4% of the rows between the macros
+(10 to 35%), floorplan check passes; the drop at the stated memory power
+above.
+

@@ -11,61 +11,66 @@ command and index front end with four index buffers, sixteen channel
 arbiters with bank timers, the crossbar, sixteen tracking memories and the
 completion pipeline), with a configuration ring on its own clock.
 
-![Routed vlsu_tile, metal layers M2 to M7](doc/images/vlsu_tile_layout.png)
+![Routed vlsu top of run R32 (first post-route ECO): memories at the west and east ends, eight tiles, the spine between them](doc/images/vlsu_r32_routed.png)
 
-The picture is the routed tile of run R19e (106.38 x 53.19 um), drawn from
-its GDS by `scripts/layout_picture.py`.
+The picture is the routed top of run R32 after its first post-route ECO
+(649.89 x 188.73 um; variant `eco`), drawn by `scripts/top_picture.tcl`
+from its final database. The tile of run R19e (106.38 x 53.19 um) is in
+`doc/images/vlsu_tile_layout.png`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS on its second
 outline (run R19e, 5,658 um2 at 58.2% routed utilization, whole sign-off
-at commit `953f3af`). The top level is being rebuilt on that tile by
-`make top`, which is now one sequence (placement with its setup repair,
-the clock tree with its fixes and repair, global route with repair on its
-parasitics, one detailed route, one post-route ECO that routes only the
-nets on changed cells, the final report). Run R32 has routed with no
-violation, and its post-route ECO has repaired it in the flow (setup
--1.8 ps at SS, hold +10.0 ps at FF). The route of its 4,577 changed nets
-stopped in its third pass on a scan input of a kept net that the router
-could not reach (DRT-1231), the third such stop on a scan pin; a try with
-that net routed again too was started at the end of this session and had
-not finished. So R32 has no final database, and none of the top's
-sign-off checks has been run on the new outline. The
-top's last whole sign-off (run R29c, on the first tile outline, at commit
-`f838954`) read SIGNOFF OPEN with slack (-7.2 ps), electrical (one pin
-3.8 ps over) and ir open; that database is superseded, and its figures
-stay in `runs/` for reference. `make signoff` has not yet been run whole
-from a clean checkout. RTL freeze is declared at commit `f1b06be`; one
-tile change followed (the plan, section "RTL freeze").
+at commit `953f3af`). The top on that tile (run R32) is built by `make
+top` as one sequence: placement with its setup repair, the clock tree with
+its fixes and repair, global route with repair on its parasitics, one
+detailed route, a post-route ECO that routes only the nets on changed
+cells, a closing ECO of the same kind on the first one's final parasitics,
+and the final report. R32 has come through its detailed route (0
+violations), its first ECO (patch route 0 violations) and that ECO's final
+report and GDS. A whole run of the sign-off command on that database (the
+configuration as committed, its `[files]` pointed at the variant `eco`)
+failed on two timing items only by the time of this commit: setup -16.0 ps
+at SS on seven endpoints behind a clock gate, and 19 inputs over the
+0.32 ns slew limit; hold passed at every corner in both modes (+6.4 ps at
+FF). The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
+its estimate, the slow nets split halfway) stopped in its patch route with
+DRT-0206 on eight kept nets whose stored guides missed a pin; the patch
+route now gives such nets fresh guides, and has not been run again. The
+drop at the stated memory power passes on that database by the project's
+own map; the sign-off command's drop check cannot take the tracking
+memory's stated power (a `tool:` row in `signoff/pending`). `make signoff`
+has not been run whole from a clean checkout. RTL freeze is declared at
+commit `f1b06be`; one tile change followed (the plan, section "RTL
+freeze").
 
 ## Targets against results
 
 The tile's figures come from its whole sign-off of run R19e at commit
 `953f3af` (excerpt `runs/excerpts/vlsu_tile_r19e_signoff.txt`, record
 `runs/tile_r19_outline.rst`) and `make tile-checks` on the same database.
-The top's figures are those of run R32 as far as it has gone (record
-`runs/top_r32_production.rst`), flow estimates unless a column says
-otherwise; the top has not been signed off on the new outline. Paths
-through the SRAMs rest on their typical-only timing views.
+The top's figures are those of run R32's first ECO (variant `eco`): the
+sign-off command's whole run on it with the committed configuration
+pointed there (excerpt `runs/excerpts/vlsu_r32_eco_signoff.txt`) and the
+project's scripts run on it by hand (record `runs/top_r32_production.rst`).
+It is not the final database of `make top`, which is that of the closing
+ECO, not yet routed. Paths through the SRAMs rest on their typical-only
+timing views.
 
-| target | limit | tile (R19e, sign-off) | top (R32) |
+| target | limit | tile (R19e, sign-off) | top (R32 first ECO, sign-off command) |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | -57.9 ps after the route (extracted); -1.8 ps after the post-route ECO's repairs, before its patch route |
-| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | -29.5 ps SS, -31.7 ps FF after the route; +13.7 ps SS, +10.0 ps FF after the ECO's repairs |
-| shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | not measured |
-| slew | 0.32 ns data, 60 ps clock | passed | 12 inputs over 320 ps and 962 tile inputs over 250 ps after the route; none over 320 ps after the ECO's buffers and repair (slowest 287.4 ps) |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | all 2,641 within 45 ps of the mean at SS after the ECO's clock fixes (flow) |
-| flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | not measured on the new outline |
-| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | not measured on the new outline |
-| power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | not measured |
-| SLVT share | at most 28% of cells | 10.1% | not measured |
-| utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 15.0% of the rows between the macros at global route |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | -16.0 ps (7 of 22,455 endpoints, TNS -47.9 ps), `g_requester[15]` staging register to `u_channels/grant[15]`; TT +101.3 ps, FF +159.4 ps |
+| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +7.4 / +12.5 / +6.4 ps (func and shift alike) |
+| shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | +862.7 ps setup at SS, hold as above |
+| slew | 0.32 ns data, 60 ps clock | passed | 19 inputs over 0.32 ns at SS (worst 0.401 ns), all at the first ECO's tile-input buffers |
+| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.76% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.77 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
+| SLVT share | at most 28% of cells | 10.1% | 18.4% (`scripts/vt_share.py`) |
+| utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 17.4% of the rows between the macros (`scripts/check_floorplan.py`, 10 to 35%) |
 | die area | tile at most 5,700 um2, top at most 126,500 um2 | 5,658 um2 | 122,654 um2 (649.89 x 188.73 um) |
-| placed timing at SS before the clock tree | -55 ps (5% of the period) | +18.3 ps | -0.8 ps after the placement's setup repair (-110.3 ps before) |
 | channels between tiles | at most 10 um | | 9.97 um |
 | conflict-free 256-element unit-stride load | 16 cycles | 16 cycles (bench through the top) | 16 cycles |
-| routed with no DRC beyond a stock block, LVS clean | | passed | router 0 violations (R32, 2 h 13 min at 12 threads); drc and LVS not run |
-| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | not run |
-| size | the lock's planned cells: tile 44,000, top 57,600 | passed (17,373 cells at synthesis) | not run on R32 |
+| routed with no DRC beyond a stock block, LVS clean | | passed | routing, drc and LVS passed (probe of the same database, `runs/excerpts/vlsu_r32_eco_probe.txt`) |
+| size | the lock's planned cells: tile 44,000, top 57,600 | passed (17,373 cells at synthesis) | passed |
 
 ## What is closed and what is open
 
@@ -75,55 +80,52 @@ pipeline (`make model`), the RTL of both levels, the testbench with twelve
 runs that all pass, coverage over 90% of lines and branches, mutants (two
 survivors at the top, both unreachable, below), the four-state reset check,
 and the tile on its second outline from RTL to GDS with SIGNOFF PASS and
-its own checks passing. CI passed on a clean clone of commit `953f3af`
-with an empty HOME (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed", 32
-minutes at low priority beside a detailed route).
+its own checks passing. At the top, on R32's first ECO: design, bench,
+coverage, equivalence, RTL match, structure, crossings, placement, grid,
+size, parasitics, corners and LVS passed in the sign-off command's whole
+run; routing and drc passed in a probe of the same database. CI passed on
+a clean clone of commit `e551c5d` with an empty HOME (`.ci/run`: "ci: 4 of
+4 steps passed, 0 failed").
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the second tile outline (run R32): the route of the
-  post-route ECO (stopped on DRT-1231 at a kept net's scan input; the
-  options are in `runs/top_r32_production.rst`), final report, GDS, whole
-  sign-off in both modes, and the project's own checks
-  (flat timing, scan flush, SLVT share, utilization, port-register clocks,
-  IR maps at 1.25 times per instance). After the route it read -57.9 ps
-  setup and -29.5 ps hold at SS on the extracted parasitics, with 962 tile
-  inputs over 250 ps: the tile's views carried no `max_transition`, so no
-  repair saw a slow tile input. The views now hold every input to the range
-  they are measured over (330 ps), and slow tile inputs get a buffer at the
-  pin after the tree and in the ECO. The tiles' registers are clocked about
-  105 ps after the top's (R29c: 65 ps); the tree builder does not add the
-  whole of the tile's insertion delay.
-- Top IR drop: the lock now leaves each memory's power to the top's
-  configuration, which states it as the difference between the
-  specification's figure and the kit view's power in the gather run (+0.40
-  mW an index buffer, -3.99 mW a tracking memory, `signoff/vlsu.toml`).
-  The command accepts the negative figure at validation; whether each
-  memory then comes to its stated power is read from the power report of
-  the next sign-off run. R29c read 2.000% at 1.25 times at the stated
-  powers (1.6% at the workload), inside the new 2.0% limit. The grid was not
-  checked at placement on the new die.
-- Flat timing (`scripts/flat_timing.py`) now times the top's ports from the
-  same reference register as the top's sign-off. On R29c it read the ports
-  at +4.6 ps setup (SS) and +1.0 ps hold (FF), where it had read -51.4 ps
-  and -12.4 ps, and the tiles at -9.2 ps setup on the command path into
-  `g_tile[4]` (the path that the tile's new input hold budget is meant to
-  relieve) and +5.5 ps hold. Not run on R32.
+- The top's final database: the closing ECO's patch route (stopped on
+  DRT-0206 after its fourth pass, on 8 of 14 kept nets whose stored guides
+  missed a pin; the route now gives such nets fresh guides), its final
+  report, GDS and sign-off. Its estimate after repair was +0.6 ps setup at
+  SS and +10.0 ps hold at FF; the first ECO lost up to 80 ps between its
+  estimate and the route on nets that it had timed on their placement, so
+  the closing round asks for 20 ps and the final threshold swap makes up
+  the rest, which the route has yet to show.
+- Setup on R32's first ECO: -16.0 ps at SS into `u_channels/grant[*]`,
+  launched behind the staging requester's clock gate about 90 ps after
+  the capture clock.
+- Slew on R32's first ECO: 19 inputs over 0.32 ns, at the far end of long
+  spine nets into that ECO's tile-input buffers.
+- Top IR drop in the sign-off command (`tool:`): the command refuses the
+  tracking memory's power stated as a negative difference to its kit view,
+  so its drop check reads the tracking memories at 4.99 mW in place of the
+  specification's 1 mW (7.06% on VDD at the workload). The project's map
+  at the stated power stands in and passes (1.932% worst rail at 1.25
+  times, share 2.5%).
+- Flat timing, port-register clocks and the IR maps of `make ir-maps` on
+  the final database; scan shift through every chain and flat timing on
+  R32's first ECO, see `signoff/pending`.
 - Hold margin inside the tile: +5.3 ps at FF on R19e, against flat timing's
   4 to 6 ps loss at the tile's inputs seen on R23 to R29c.
+- The tiles' registers are clocked about 105 ps after the top's (the tree
+  builder does not add the whole of the tile's insertion delay).
 - Two of the 30 mutants that the sign-off draws at the top survive, and
   neither can be reached by a legal input: the tile's `idx_valid[1]` term
   of `index_push` (the second index of a pair is valid only with the
   first), and one input bit of the window's busy row where the channel and
-  bank selects are one-hot. The bench now checks bank claims of every tile,
+  bank selects are one-hot. The bench checks bank claims of every tile,
   request register, channel and bank, and times a ring reset alone with and
   without `scan_mode`.
-- The top's runs up to R31 were made on the first tile outline with the
-  ECO rounds of the old `make top` (records in `runs/`); R30b's patch route
-  never reached a routed database.
+- `make signoff` whole from an empty build folder (more than one session).
 - Release 1.0 is not made: with items open, `signoff run --release` cannot
-  pass, and `make handoff` has been tried only on R29c's databases (56
-  minutes at two threads, its timing equal to that run's sign-off).
+  pass; `make handoff` has built the tile's views of R19e and been tried
+  whole only on R29c's databases.
 
 ## Building and testing
 
@@ -149,8 +151,8 @@ steps passed. It takes about 25 minutes.
 | `make tile` | the tile from RTL to GDS (with its post-route slew ECO) and its views |
 | `make tile-checks` | SLVT share, routed utilization, port-register skew, scan shift through every chain |
 | `make tile-abstract` | the tile's LEF and timing views, the three corners side by side |
-| `make top` | the top from RTL to GDS in one sequence, ending in the variant `eco` |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the same sequence up to one stage |
+| `make top` | the top from RTL to GDS in one sequence, ending in the closing ECO's variant `close` |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-close`, `top-final` | the same sequence up to one stage |
 | `make top-congestion`, `make top-pictures` | global-route congestion per spine cut and its pictures, for a placed or routed variant |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
