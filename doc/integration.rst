@@ -94,12 +94,17 @@ workload, shared as 0.5% in the tile and 2.5% in the top, since the drops of
 the two levels add.
 
 ==========================================  ===============================  ==================================
-figure at 1.25 times the gather power       run R29c, 660.69 x 191.43 um     649.89 x 188.73 um
+figure at 1.25 times the gather power       run R29c, 660.69 x 191.43 um     run R32 (first ECO), 649.89 x 188.73 um
 ==========================================  ===============================  ==================================
-power, each memory at its stated power      115.4 mW                         not yet measured for this outline
-current per rail at 0.7 V                   165 mA                           not yet measured for this outline
-current per bump (26 per rail)              6.3 mA                           not yet measured for this outline
+power, each memory at its stated power      115.4 mW                         116.6 mW
+current per rail at 0.7 V                   165 mA                           167 mA
+current per bump (26 per rail)              6.3 mA                           6.4 mA
+worst drop, VDD / VSS                       2.000% / 1.700%                  1.871% / 1.932%
 ==========================================  ===============================  ==================================
+
+R32's figures are those of ``scripts/ir_map.py --stated-power`` on the first
+post-route ECO's final database (``runs/ir/vlsu_r32_eco_stated.ir.rst``);
+the final database of ``make top`` (its closing ECO) is not yet routed.
 
 The requirements state 3 mW for each index buffer and 1 mW for each tracking
 memory, and the figures above count them so. R29c's sign-off counted each
