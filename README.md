@@ -62,7 +62,7 @@ timing views.
 | hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +7.4 / +12.5 / +6.4 ps (func and shift alike) |
 | shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | +862.7 ps setup at SS, hold as above |
 | slew | 0.32 ns data, 60 ps clock | passed | 19 inputs over 0.32 ns at SS (worst 0.401 ns), all at the first ECO's tile-input buffers |
-| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.76% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
+| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.77 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
 | SLVT share | at most 28% of cells | 10.1% | 18.4% (`scripts/vt_share.py`) |
 | utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 17.4% of the rows between the macros (`scripts/check_floorplan.py`, 10 to 35%) |
