@@ -172,7 +172,7 @@ the first outline (``scripts/check_bump_sources.py`` now compares them in
 ``make top-checks``). ``scripts/ir_map.py --stated-power`` on the same
 database at 1.25 times the gather power, each memory at its stated
 power, read 1.871% on VDD and 1.932% on VSS (share 2.5%) and 1.05 to
-1.76% for the tile instances with their own drop (limit 3.0%).
+1.86% for the tile instances with their own drop (limit 3.0%).
 
 Closing ECO (variant close)
 ---------------------------
