@@ -138,16 +138,18 @@ delay, rather than through an ideal clock.
 ===================  ========================================  ========================================
 insertion delay      SS                                        FF
 ===================  ========================================  ========================================
-``clk``, top         544.3 to 764.2 ps, mean 638.2 ps          325.0 to 480.9 ps, mean 382.6 ps
-                     (port registers 590.6 to 662.1 ps)        (port registers 352.4 to 402.0 ps)
-``ring_clk``, top    451.5 to 593.8 ps, mean 523.0 ps          305.9 to 359.1 ps, mean 331.2 ps
+``clk``, top         558.2 to 766.3 ps, mean 663.9 ps          325.7 to 471.5 ps, mean 396.6 ps
+                     (port registers 624.1 to 688.2 ps)        (port registers 368.9 to 414.0 ps)
+``ring_clk``, top    456.8 to 589.4 ps, mean 523.7 ps          310.9 to 356.0 ps, mean 332.3 ps
 ``clk``, tile        206.7 to 245.6 ps, mean 228.7 ps          117.2 to 148.2 ps, mean 132.4 ps
 ``ring_clk``, tile   153.7 to 158.1 ps                         85.1 to 89.3 ps
 ===================  ========================================  ========================================
 
-The top's figures are those of run R29c and the tile's those of its run R16,
-both on the first outline, from ``scripts/clock_report.tcl`` on the final
-databases. For the second outline they are not yet measured. The top's
+The top's figures are those of run R32's first post-route ECO (second
+outline; ``scripts/clock_report.tcl`` on that ECO's final database, 9,123
+registers of ``clk``, the 2,641 port registers within 39.8 ps of their
+mean at SS against the 55.6 ps limit), and the tile's those of its run R16
+on the first outline, not yet measured on the second. The top's
 registers in the table are its own, and a tile's registers see the top's
 tree up to the tile pin plus the tile's own tree.
 
