@@ -62,6 +62,9 @@ timing views.
 | hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +7.4 / +12.5 / +6.4 ps (func and shift alike) |
 | shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | +862.7 ps setup at SS, hold as above |
 | slew | 0.32 ns data, 60 ps clock | passed | 19 inputs over 0.32 ns at SS (worst 0.401 ns), all at the first ECO's tile-input buffers |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`; the command's clocks check passed) |
+| flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | fails only at the top's -16.0 ps setup (SS func); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`) |
+| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | chains 0 to 3 passed, 4 to 7 were running at this commit (`scripts/scan_shift.py` on the first ECO's netlist) |
 | static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.77 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
 | SLVT share | at most 28% of cells | 10.1% | 18.4% (`scripts/vt_share.py`) |
@@ -108,9 +111,9 @@ Open, each with its figure in `signoff/pending`:
   specification's 1 mW (7.06% on VDD at the workload). The project's map
   at the stated power stands in and passes (1.932% worst rail at 1.25
   times, share 2.5%).
-- Flat timing, port-register clocks and the IR maps of `make ir-maps` on
-  the final database; scan shift through every chain and flat timing on
-  R32's first ECO, see `signoff/pending`.
+- Flat timing, port-register clocks, scan shift and the IR maps of `make
+  ir-maps` on the final database (they ran on R32's first ECO by hand; see
+  the table and `signoff/pending`).
 - Hold margin inside the tile: +5.3 ps at FF on R19e, against flat timing's
   4 to 6 ps loss at the tile's inputs seen on R23 to R29c.
 - The tiles' registers are clocked about 105 ps after the top's (the tree
