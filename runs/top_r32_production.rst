@@ -234,9 +234,12 @@ Whole sign-off of the first ECO's database
 With the closing ECO unrouted, the sign-off command ran whole on the first
 ECO's final database, with the committed configuration's ``[files]``
 pointed at the variant ``eco`` (``signoff run ... -j 8 --out
-build/signoff/vlsu_r32_eco``, started 19:50; excerpt
-``runs/excerpts/vlsu_r32_eco_signoff.txt``). By 20:05 it had failed two
-timing items and passed every other item that had finished::
+build/signoff/vlsu_r32_eco``, 19:50 to 20:37; excerpt
+``runs/excerpts/vlsu_r32_eco_signoff.txt``). It passed 26 checks (drc in
+2,260 s, mutants, gatesim, LVS, clocks among them) and failed slack,
+electrical, ir (above: the tracking memories at their kit view's power)
+and record (the copied configuration's name has no row in
+``runs/signoff.csv``)::
 
    FAIL  electrical   7 of 13 items passed, 428 s
            fail slew/func/SS: 19 pins over; worst eco_tile_slew_340225/A 0.4013 ns (at most 0.32)
@@ -255,6 +258,14 @@ shift  +862.7 / +7.4   +936.7 / +12.5  +974.1 / +6.4
 final report's, so the flow's final timing stands for sign-off's on this
 database. The project's scripts on the same database: SLVT 18.4% of 75,376
 cells (at most 28%), utilization 17.4% of the rows between the macros
-(10 to 35%), floorplan check passes; the drop at the stated memory power
-above.
+(10 to 35%), floorplan check passes, port-register clocks within 39.8 ps
+of their mean at SS and 27.6 ps at FF (limit 55.6 ps), scan shift through
+all eight chains passes (40 min); flat timing
+(``runs/excerpts/vlsu_r32_eco_flat_timing.txt``) fails only at the top's
+-16.0 ps, with the tiles at +1.8 ps setup (SS) and +5.3 ps hold (FF) and
+the ports at +1.2 and +12.8 ps; the drop at the stated memory power above.
+
+The closing ECO's patch route was started again at 20:37 with the stale-
+guide nets (471 nets: 14 with a pin off their guides, the seed pin's net)
+and was running at the end of this record.
 

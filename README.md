@@ -28,11 +28,13 @@ cells, a closing ECO of the same kind on the first one's final parasitics,
 and the final report. R32 has come through its detailed route (0
 violations), its first ECO (patch route 0 violations) and that ECO's final
 report and GDS. A whole run of the sign-off command on that database (the
-configuration as committed, its `[files]` pointed at the variant `eco`)
-failed on two timing items only by the time of this commit: setup -16.0 ps
-at SS on seven endpoints behind a clock gate, and 19 inputs over the
-0.32 ns slew limit; hold passed at every corner in both modes (+6.4 ps at
-FF). The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
+configuration as committed, its `[files]` pointed at the variant `eco`;
+47 minutes at `-j 8`) passed 26 checks and failed slack (setup -16.0 ps
+at SS on seven endpoints behind a clock gate), electrical (19 inputs over
+the 0.32 ns slew limit) and ir (the tracking memories counted at their
+kit view's power, below); hold passed at every corner in both modes
+(+6.4 ps at FF), and drc, LVS, mutants and gate-level simulation passed.
+The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
 its estimate, the slow nets split halfway) stopped in its patch route with
 DRT-0206 on eight kept nets whose stored guides missed a pin; the patch
 route now gives such nets fresh guides, and has not been run again. The
@@ -50,7 +52,9 @@ The tile's figures come from its whole sign-off of run R19e at commit
 `runs/tile_r19_outline.rst`) and `make tile-checks` on the same database.
 The top's figures are those of run R32's first ECO (variant `eco`): the
 sign-off command's whole run on it with the committed configuration
-pointed there (excerpt `runs/excerpts/vlsu_r32_eco_signoff.txt`) and the
+pointed there (excerpt `runs/excerpts/vlsu_r32_eco_signoff.txt`; the
+database built by `make top` at commit `e551c5d`, the configuration that
+of commit `490f979`) and the
 project's scripts run on it by hand (record `runs/top_r32_production.rst`).
 It is not the final database of `make top`, which is that of the closing
 ECO, not yet routed. Paths through the SRAMs rest on their typical-only
@@ -64,7 +68,7 @@ timing views.
 | slew | 0.32 ns data, 60 ps clock | passed | 19 inputs over 0.32 ns at SS (worst 0.401 ns), all at the first ECO's tile-input buffers |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`; the command's clocks check passed) |
 | flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | fails only at the top's -16.0 ps setup (SS func); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`) |
-| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | chains 0 to 3 passed, 4 to 7 were running at this commit (`scripts/scan_shift.py` on the first ECO's netlist) |
+| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | passed, all eight chains (6,278 flops in the longest; `scripts/scan_shift.py` on the first ECO's netlist, 40 min at two runs at once) |
 | static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.77 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
 | SLVT share | at most 28% of cells | 10.1% | 18.4% (`scripts/vt_share.py`) |
@@ -72,7 +76,7 @@ timing views.
 | die area | tile at most 5,700 um2, top at most 126,500 um2 | 5,658 um2 | 122,654 um2 (649.89 x 188.73 um) |
 | channels between tiles | at most 10 um | | 9.97 um |
 | conflict-free 256-element unit-stride load | 16 cycles | 16 cycles (bench through the top) | 16 cycles |
-| routed with no DRC beyond a stock block, LVS clean | | passed | routing, drc and LVS passed (probe of the same database, `runs/excerpts/vlsu_r32_eco_probe.txt`) |
+| routed with no DRC beyond a stock block, LVS clean | | passed | routing, drc and LVS passed |
 | size | the lock's planned cells: tile 44,000, top 57,600 | passed (17,373 cells at synthesis) | passed |
 
 ## What is closed and what is open
@@ -83,10 +87,11 @@ pipeline (`make model`), the RTL of both levels, the testbench with twelve
 runs that all pass, coverage over 90% of lines and branches, mutants (two
 survivors at the top, both unreachable, below), the four-state reset check,
 and the tile on its second outline from RTL to GDS with SIGNOFF PASS and
-its own checks passing. At the top, on R32's first ECO: design, bench,
-coverage, equivalence, RTL match, structure, crossings, placement, grid,
-size, parasitics, corners and LVS passed in the sign-off command's whole
-run; routing and drc passed in a probe of the same database. CI passed on
+its own checks passing. At the top, on R32's first ECO, 26 checks of the
+sign-off command's whole run passed (among them bench, coverage, mutants,
+gatesim, equiv, rtl, crossings, clocks, sdc, constrained, routing, drc,
+LVS, levels and goals), and so did the project's SLVT, floorplan,
+port-register and scan-shift checks. CI passed on
 a clean clone of commit `e551c5d` with an empty HOME (`.ci/run`: "ci: 4 of
 4 steps passed, 0 failed").
 
