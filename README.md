@@ -37,7 +37,8 @@ kit view's power, below); hold passed at every corner in both modes
 The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
 its estimate, the slow nets split halfway) stopped in its patch route with
 DRT-0206 on eight kept nets whose stored guides missed a pin; the patch
-route now gives such nets fresh guides, and has not been run again. The
+route now gives such nets fresh guides; its next try was running when this
+commit was made. The
 drop at the stated memory power passes on that database by the project's
 own map; the sign-off command's drop check cannot take the tracking
 memory's stated power (a `tool:` row in `signoff/pending`). `make signoff`
