@@ -92,9 +92,7 @@ its own checks passing. At the top, on R32's first ECO, 26 checks of the
 sign-off command's whole run passed (among them bench, coverage, mutants,
 gatesim, equiv, rtl, crossings, clocks, sdc, constrained, routing, drc,
 LVS, levels and goals), and so did the project's SLVT, floorplan,
-port-register and scan-shift checks. CI passed on
-a clean clone of commit `e551c5d` with an empty HOME (`.ci/run`: "ci: 4 of
-4 steps passed, 0 failed").
+port-register and scan-shift checks. CI passed on a clean clone of commit `e259e73` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed").
 
 Open, each with its figure in `signoff/pending`:
 
