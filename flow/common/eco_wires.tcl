@@ -88,7 +88,11 @@ proc eco_detailed_route {} {
 proc finish_eco_route {} {
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
   if {![design_is_routed]} {
-    utl::error FLW 741 "eco: the design has unrouted nets"
+    # R32's closing ECO routed to 0 violations and stopped here with nothing
+    # written: keep the database and name the nets for the next try
+    design_is_routed -verbose
+    orfs_write_db $::env(RESULTS_DIR)/5_route_unrouted.odb
+    utl::error FLW 741 "eco: the design has unrouted nets (database kept as 5_route_unrouted.odb)"
   }
   filler_placement $::env(FILL_CELLS)
   check_placement
