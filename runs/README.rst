@@ -714,12 +714,12 @@ measure that figure.
      - 19 inputs over 0.32 ns; SLVT 18.4%; drop at the stated memory power 1.932% at 1.25 times
    * - top
      - R32 (close)
-     - closing ECO on the first ECO's final parasitics: 16 slew buffers halfway along slow nets, setup repair to 20 ps, hold repair; 221 changed cells, 456 nets; patch route stopped on DRT-1231 (retried with the pin's net), then after its fourth pass on DRT-0206 (8 kept nets with stale guides)
+     - closing ECO on the first ECO's final parasitics: 16 slew buffers halfway along slow nets, setup repair to 20 ps, hold repair; 221 changed cells, 456 nets; patch route stopped on DRT-1231 (retried with the pin's net), then after its fourth pass on DRT-0206 (8 kept nets with stale guides); a third try with those nets given fresh guides routed to 0 violations (7 passes, 1 h 10 min) and stopped on FLW-0741 (unrouted nets, not named) with no database written
      - +0.6 (flow estimate after repair)
      - 
      - +12.2 SS, +10.0 FF (flow estimate)
      - 0
-     - 17 violations in the fourth pass when it stopped
+     - 0 in the third try, then unrouted nets found
      - 122,654 die
      - no routed database
 

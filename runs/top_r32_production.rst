@@ -266,6 +266,18 @@ all eight chains passes (40 min); flat timing
 the ports at +1.2 and +12.8 ps; the drop at the stated memory power above.
 
 The closing ECO's patch route was started again at 20:37 with the stale-
-guide nets (471 nets: 14 with a pin off their guides, the seed pin's net)
-and was running at the end of this record.
+guide nets (471 nets: 14 with a pin off their guides, the seed pin's net).
+It passed the second try's stop and ended with no violation after 7
+passes (5,666, 1,082, 974, 49, 5, 5, 0; 1 h 10 min at 12 threads, 33.7 GB
+at its peak), but the check after it found nets without wires and stopped
+with nothing written::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR FLW-0741] eco: the design has unrouted nets
+
+The check did not name them, so the cause is not known; a likely one is a
+net among the fourteen whose wires went and that the global route left
+without guides, which the detailed router then skips. The stage now
+prints the unrouted nets (``design_is_routed -verbose``) and keeps the
+database as ``5_route_unrouted.odb`` before it stops. Not run again.
 

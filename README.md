@@ -37,8 +37,9 @@ kit view's power, below); hold passed at every corner in both modes
 The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
 its estimate, the slow nets split halfway) stopped in its patch route with
 DRT-0206 on eight kept nets whose stored guides missed a pin; the patch
-route now gives such nets fresh guides; its next try was running when this
-commit was made. The
+route now gives such nets fresh guides. The next try routed to no
+violation but stopped on nets left without wires (not named by the check,
+which now names them and keeps the database). The
 drop at the stated memory power passes on that database by the project's
 own map; the sign-off command's drop check cannot take the tracking
 memory's stated power (a `tool:` row in `signoff/pending`). `make signoff`
@@ -98,8 +99,9 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's final database: the closing ECO's patch route (stopped on
   DRT-0206 after its fourth pass, on 8 of 14 kept nets whose stored guides
-  missed a pin; the route now gives such nets fresh guides), its final
-  report, GDS and sign-off. Its estimate after repair was +0.6 ps setup at
+  missed a pin; with those given fresh guides it routed to 0 violations and
+  stopped on nets left without wires, FLW-0741), its final report, GDS and
+  sign-off. Its estimate after repair was +0.6 ps setup at
   SS and +10.0 ps hold at FF; the first ECO lost up to 80 ps between its
   estimate and the route on nets that it had timed on their placement, so
   the closing round asks for 20 ps and the final threshold swap makes up
