@@ -275,7 +275,13 @@ with nothing written::
    [INFO ANT-0002] Found 0 net violations.
    [ERROR FLW-0741] eco: the design has unrouted nets
 
-The check did not name them, so the cause is not known; a likely one is a
+The fourteen nets with a pin off their guides are all two-pin nets of
+hold-buffer chains at input-port buffers near the east edge (``input1116/A``
+from ``hold39923/Y``, ``hold39671/A`` from ``hold39670/Y``, x = 637 to
+649 um), nets that kept a wire while their pins changed, which points at
+the closing ECO's hold repair splitting a routed net whose wire then stayed
+on the old part. The check did not name the unrouted nets, so their cause
+is not known; a likely one is a
 net among the fourteen whose wires went and that the global route left
 without guides, which the detailed router then skips. The stage now
 prints the unrouted nets (``design_is_routed -verbose``) and keeps the
