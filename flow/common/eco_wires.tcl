@@ -77,10 +77,30 @@ proc nets_with_pins_off_guides {nets} {
 # Detailed route with the flow's settings for the top, then finish_eco_route
 proc eco_detailed_route {} {
   set_propagated_clock [all_clocks]
+  eco_detailed_route_once
+  finish_eco_route
+}
+
+proc eco_detailed_route_once {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 \
     -verbose 1 -drc_report_iter_step 5
-  finish_eco_route
+}
+
+# Signal nets of more than one pin without a wire, each printed with its
+# pins and guide count
+proc report_unrouted {} {
+  set unrouted {}
+  foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL" && [$net getBTermCount] + [$net getITermCount] > 1} {
+      set pins [lmap it [$net getITerms] {
+        format "%s/%s" [[$it getInst] getName] [[$it getMTerm] getName] }]
+      lappend pins {*}[lmap bt [$net getBTerms] { format "port %s" [$bt getName] }]
+      puts "eco: unrouted [$net getName], [llength [$net getGuides]] guides: [join $pins {, }]"
+      lappend unrouted $net
+    }
+  }
+  return $unrouted
 }
 
 # After an ECO's detailed route: antennas, a check that every net is
@@ -89,10 +109,23 @@ proc finish_eco_route {} {
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
   if {![design_is_routed]} {
     # R32's closing ECO routed to 0 violations and stopped here with nothing
-    # written: keep the database and name the nets for the next try
-    design_is_routed -verbose
+    # written: keep the database and name the nets. With
+    # ECO_UNROUTED_RETRY set, the router runs once more for them (every
+    # other net keeps its wires) when they all have guides.
     orfs_write_db $::env(RESULTS_DIR)/5_route_unrouted.odb
-    utl::error FLW 741 "eco: the design has unrouted nets (database kept as 5_route_unrouted.odb)"
+    set unrouted [report_unrouted]
+    puts "eco: [llength $unrouted] nets without wires after the detailed route"
+    if {![info exists ::env(ECO_UNROUTED_RETRY)] || [llength $unrouted] == 0} {
+      utl::error FLW 741 "eco: the design has unrouted nets (database kept as 5_route_unrouted.odb)"
+    }
+    check_guides $unrouted
+    eco_detailed_route_once
+    check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+    if {![design_is_routed]} {
+      report_unrouted
+      utl::error FLW 744 "eco: nets still unrouted after a second detailed route"
+    }
+    puts "eco: the second detailed route left every net routed"
   }
   filler_placement $::env(FILL_CELLS)
   check_placement

@@ -164,12 +164,15 @@ $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_SLEW_MIDPOINT=1 ECO_PATCH=1 ECO_SETUP_MARGIN=20
 
+# ECO_UNROUTED_RETRY: R32's closing ECO routed to 0 violations and left
+# nets without wires (FLW-0741); the router then runs once more for those
+# (flow/common/eco_wires.tcl, finish_eco_route)
 $(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb $(ROOT)/flow/top/eco_patch_route.tcl \
-  $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt
+  $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt $(ROOT)/flow/common/eco_wires.tcl
 	$(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt $(TOP_CLOSE_PINS) \
 	  $(TOP_CLOSE_LOGS)/5_5_eco_route.log 3 -- \
 	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
-	  ECO_PATCH_PIN_FILE=$(TOP_CLOSE_PINS)
+	  ECO_PATCH_PIN_FILE=$(TOP_CLOSE_PINS) ECO_UNROUTED_RETRY=1
 
 top-final: top-close
 	$(MAKE) $(TOP_CLOSE) $(TOP_CLOSE_RESULTS)/6_final.gds
