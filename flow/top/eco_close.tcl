@@ -141,9 +141,30 @@ report_state "after repair_design"
 # ECO_SLEW_BUFFERS set to a slew in ps, each cell input over it at any
 # corner gets a buffer of its own placed at its cell, so that the long wire
 # ends on the buffer's smaller input; the earlier rounds ran without it.
+#
+# ECO_SLEW_BUFFERS_ESTIMATED (ps) is the bound for an input on a net that
+# holds a new or resized cell, whose parasitics are estimated from
+# placement: in R32's closing round such nets were estimated at up to
+# 299.7 ps and routed at up to 400.8 ps at SS (eco_tile_slew_9040312/A, a
+# 184 um net from a repair_design buffer), a third more.
+proc net_is_estimated {iterm before} {
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
   set slew_count 0
   set slow_pins {}
+  set estimated_limit ""
+  if {[info exists ::env(ECO_SLEW_BUFFERS_ESTIMATED)]} {
+    set estimated_limit $::env(ECO_SLEW_BUFFERS_ESTIMATED)
+  }
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} {
       continue
@@ -152,7 +173,10 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
-    if {[get_property $pin slew_max] > $::env(ECO_SLEW_BUFFERS)} {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_SLEW_BUFFERS)
+        || ($estimated_limit ne "" && $slew > $estimated_limit
+            && [net_is_estimated [sta::sta_to_db_pin $pin] $before])} {
       lappend slow_pins $pin
     }
   }
@@ -200,8 +224,51 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
     }
     puts [format "eco: slew buffer eco_slew_%d at %s, slew was %.1f ps" $slew_count [get_full_name $pin] $before_slew]
   }
-  puts "eco: $slew_count cell inputs over $::env(ECO_SLEW_BUFFERS) ps got a buffer"
+  puts "eco: $slew_count cell inputs over $::env(ECO_SLEW_BUFFERS) ps (on estimated nets $estimated_limit ps) got a buffer"
   report_state "after slew buffers"
+}
+
+# Tile clock inputs. ECO_TILE_CLOCK_SLEW (ps) bounds the slew at a tile's
+# clock pins (ECO_TILE_CLOCK_PINS, default clk and ring_clk), whose limit
+# in the tile's views is 260 ps: in R32's closing round g_tile[6]'s
+# ring_clk read 267.5 ps at FF, at the end of a 250 um leaf of the ring
+# tree (a BUFx12 at x = 406 um for a pin at x = 212 um). Each such pin gets
+# a clock buffer halfway between its driver and the pin; the setup and hold
+# repairs that follow see the new clock.
+if {[info exists ::env(ECO_TILE_CLOCK_SLEW)]} {
+  set clock_pin_names [expr {[info exists ::env(ECO_TILE_CLOCK_PINS)] ? $::env(ECO_TILE_CLOCK_PINS) : {clk ring_clk}}]
+  set tile_clock_count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $clock_pin_names {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::env(ECO_TILE_CLOCK_SLEW)} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        utl::error FLW 770 "eco: no driver on the clock net of [get_full_name $pin]"
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      lassign [$iterm getAvgXY] ok lx ly
+      incr tile_clock_count
+      if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_L \
+                    -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+                    -buffer_name eco_tile_clock_$tile_clock_count -net_name eco_tile_clock_net_$tile_clock_count} message]} {
+        utl::error FLW 771 "eco: no clock buffer at [get_full_name $pin]: $message"
+      }
+      puts [format "eco: clock buffer eco_tile_clock_%d at %s, slew was %.1f ps" $tile_clock_count [get_full_name $pin] $slew]
+    }
+  }
+  puts "eco: $tile_clock_count tile clock inputs over $::env(ECO_TILE_CLOCK_SLEW) ps got a buffer"
+  report_state "after tile clock buffers"
 }
 
 # Clock gates moved to an earlier tap of their own branch. ECO_CLOCK_TAPS

@@ -162,7 +162,8 @@ $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/5_4_eco_in.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/5_4_eco_in.sdc
 	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_SLEW_MIDPOINT=1 ECO_PATCH=1 ECO_SETUP_MARGIN=20
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_SLEW_BUFFERS_ESTIMATED=220 ECO_SLEW_MIDPOINT=1 \
+	  ECO_TILE_CLOCK_SLEW=230 ECO_PATCH=1 ECO_SETUP_MARGIN=20
 
 # ECO_UNROUTED_RETRY: R32's closing ECO routed to 0 violations and left
 # nets without wires (FLW-0741); the router then runs once more for those
