@@ -722,6 +722,26 @@ measure that figure.
      - 0 in the third try, then unrouted nets found
      - 122,654 die
      - no routed database
+   * - top
+     - R32f
+     - the closing ECO of R32 (close) routed again from its kept database by make top-final: one net (the port net ch_rsp_tag[31], two pins 1.8 um apart, guides covering both) left without wires after 7 passes, so the stage ran the router once more (0 violations, 57 min); final report with threshold swap; whole sign-off with the committed configuration
+     - +10.6 (sign-off SS; -6.6 before the final swap)
+     - 0 (sign-off)
+     - +12.5 SS, +11.9 TT, +7.1 FF (sign-off)
+     - 0
+     - 0; drc, LVS and routing pass
+     - 122,654 die
+     - 4 inputs over their slew limit (worst 0.401 ns at eco_tile_slew_9040312/A; g_tile[6] ring_clk 0.2675 ns against 0.26 at FF)
+   * - top
+     - R32g
+     - closing ECO again with two more steps: inputs on nets with a new or resized cell buffered from 220 ps (27 slew buffers), and a clock buffer halfway along g_tile[6]'s ring_clk leaf; 233 changed cells, 469 nets; patch route started 02:29 (this record's commit has no result)
+     - +0.6 (flow estimate after repair)
+     -
+     - +12.2 SS, +10.0 FF (flow estimate)
+     -
+     -
+     - 122,654 die
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the

@@ -10,19 +10,19 @@ vlsu,bench_offset64_cycles,16
 vlsu,bench_unaligned4_cycles,29
 vlsu,bench_unaligned_cycles,16
 vlsu,bench_unit_stride_cycles,16
-vlsu,cell_area_um2,10319.1
-vlsu,core_area_um2,124640
-vlsu,die_area_um2,126476
+vlsu,cell_area_um2,10440.8
+vlsu,core_area_um2,120847
+vlsu,die_area_um2,122654
 vlsu,excepted_endpoints,56
 vlsu,exceptions,16
-vlsu,hold_slack_ns,0.000959
+vlsu,hold_slack_ns,0.007137
 vlsu,max_delays_ns,1.111
 vlsu,period_ns,1.111
-vlsu,power_mw,185.223
-vlsu,setup_slack_ns,-0.007198
-vlsu,synth_cells,57563
+vlsu,power_mw,159.805
+vlsu,setup_slack_ns,0.010635
+vlsu,synth_cells,57565
 vlsu,timed_endpoints,47398
-vlsu,wire_length_um,1.65974e+06
+vlsu,wire_length_um,1.65724e+06
 vlsu_tile,bench_gather_cycles,2106
 vlsu_tile,bench_gather_elements,16384
 vlsu_tile,bench_index_buffered_cycles,17

@@ -287,3 +287,81 @@ without guides, which the detailed router then skips. The stage now
 prints the unrouted nets (``design_is_routed -verbose``) and keeps the
 database as ``5_route_unrouted.odb`` before it stops. Not run again.
 
+
+R32f: the closing ECO routed, and its sign-off
+----------------------------------------------
+
+``make top-final`` (commit ``fcff99d``) resumed at the closing ECO's patch
+route on the kept ``5_4_eco_guided.odb``. The first detailed route gave the
+same 471 nets and ended with no violation; the check after it now names the
+nets left without wires, and there was one::
+
+   eco: unrouted ch_rsp_tag[31], 6 guides: hold39619/A, port ch_rsp_tag[31]
+   eco: 1 nets without wires after the detailed route
+
+It is one of the fourteen nets with a pin off its guides (the port on M4
+at the east edge, x = 649.70 um, and the first ECO's hold buffer 1.8 um
+inside it), whose wire the patch route removed. Read from the kept
+database, its six new guides cover both pins (M1 to M4 boxes from the
+buffer to the port), so the router skipped a guided two-pin net without a
+message; the cause inside the router is not known. With
+``ECO_UNROUTED_RETRY`` (now set for the closing ECO) the stage ran the
+router once more with every other net kept; that route took 57 minutes
+(its first pass sweeps the whole die: 4 violations, then 0 after the
+second pass) and left every net routed. The final report's threshold swap
+took setup from -6.6 to +8.2 ps; 4 inputs stayed over 320 ps.
+
+Whole sign-off (``signoff run signoff/vlsu.toml -j 6 --record``, 48 min,
+excerpt ``runs/excerpts/vlsu_r32f_close_signoff.txt``): 26 passed; slack
+passed in every item and failed only on its pending row (nothing fails under
+it any more); electrical and ir open.
+
+=====  ==============  ==============  ==============
+mode   SS setup/hold   TT setup/hold   FF setup/hold
+=====  ==============  ==============  ==============
+func   +10.6 / +12.5   +110.4 / +11.9  +164.6 / +7.1
+shift  +862.7 / +12.5  +936.7 / +11.9  +974.1 / +7.1
+=====  ==============  ==============  ==============
+
+(ps; TNS 0 in every item; the func TT and FF setup figures are the
+output-setup items, the worst of each corner.) The worst setup path is
+``g_arbiter[13]`` ``winner_valid`` to ``u_channels/grant[4]`` (+10.6 ps at
+SS); the grant paths of R32 (eco) now pass. Electrical: at SS four inputs
+over the limit, worst ``eco_tile_slew_9040312/A`` 0.401 ns and
+``eco_tile_slew_33140553/A`` 0.355 ns; at FF ``g_tile[6].u_tile/ring_clk``
+0.2675 ns against the tile view's 0.26 ns. IR at the kit views' memory
+power 7.06% VDD, 6.74% VSS (the ``tool:`` row). Power 159.8 mW; drc 0
+violations; die 122,654 um2.
+
+The slow inputs are at the far ends of nets that the closing ECO made and
+timed on their placement estimate: ``net42924`` from a new repair_design
+buffer (``wire42925``, BUFx16f at x = 356 um) to two tile-input buffers at
+x = 289 and 173 um; ``net25748`` from ``place25749`` (BUFx3 at x = 289 um)
+to three tile-input buffers from x = 223 to 456 um; ``net42926`` from
+``wire42927`` at x = 329 um to x = 276 and 160 um. The ECO estimated these
+at up to 299.7 ps, and they routed at up to 400.8 ps, a third more. The
+ring_clk input is the end of a 250 um leaf of the ring tree (a BUFx12 at
+x = 406 um, the tile pin at x = 212 um on the die's south edge), 270 ps by
+the flow's reading, under the limit in R32 (eco) and over it once the
+patch route had rerouted around it.
+
+The memory's stated power was tried again on the command (signoff 1.6d),
+with ``macro_mw.fakeregfile_32x46 = -3.99`` in a copy of the configuration
+and ``--only power``; it stopped as before::
+
+   ERROR power        0 of 1 items passed, 342 s
+           error run: power.macro_mw: fakeregfile_32x46 must be a macro of the layout, with a power above zero
+
+R32g: the closing ECO with estimated nets and the ring clock leaf
+-----------------------------------------------------------------
+
+The closing ECO gets two steps (commit ``c018506`` and the next):
+inputs on a net that holds a new or resized cell (its parasitics estimated)
+get a slew buffer halfway to their driver from 220 ps
+(``ECO_SLEW_BUFFERS_ESTIMATED``; 300 ps stays the bound on extracted nets),
+and a block's clock input over 230 ps (``ECO_TILE_CLOCK_SLEW``; the 16 tile
+clock pins and the 4 index buffers' ``clk``) gets a BUFx12 halfway between
+its driver and the pin. The ECO put 27 slew buffers in (16 before) and one
+clock buffer, at ``g_tile[6].u_tile/ring_clk`` (270.2 ps); its estimate
+after the repairs equals R32f's (+0.6 ps setup at SS, +10.0 ps hold at
+FF); 233 changed cells and 469 nets. Its patch route started at 02:29.

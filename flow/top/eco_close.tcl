@@ -238,34 +238,40 @@ if {[info exists ::env(ECO_SLEW_BUFFERS)]} {
 if {[info exists ::env(ECO_TILE_CLOCK_SLEW)]} {
   set clock_pin_names [expr {[info exists ::env(ECO_TILE_CLOCK_PINS)] ? $::env(ECO_TILE_CLOCK_PINS) : {clk ring_clk}}]
   set tile_clock_count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  set tile_clock_pins {}
+  foreach name $clock_pin_names {
+    foreach pin [get_pins -quiet -hierarchical */$name] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        lappend tile_clock_pins $pin
+      }
+    }
+  }
+  puts "eco: [llength $tile_clock_pins] tile clock inputs"
+  if {[llength $tile_clock_pins] == 0} {
+    utl::error FLW 772 "eco: no tile clock input named $clock_pin_names"
+  }
+  foreach pin $tile_clock_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach name $clock_pin_names {
-      set iterm [$inst findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [sta::db_to_sta_pin $iterm]
-      set slew [get_property $pin slew_max]
-      if {$slew <= $::env(ECO_TILE_CLOCK_SLEW)} {
-        continue
-      }
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        utl::error FLW 770 "eco: no driver on the clock net of [get_full_name $pin]"
-      }
-      lassign [$driver getAvgXY] ok dx dy
-      lassign [$iterm getAvgXY] ok lx ly
-      incr tile_clock_count
-      if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_L \
-                    -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
-                    -buffer_name eco_tile_clock_$tile_clock_count -net_name eco_tile_clock_net_$tile_clock_count} message]} {
-        utl::error FLW 771 "eco: no clock buffer at [get_full_name $pin]: $message"
-      }
-      puts [format "eco: clock buffer eco_tile_clock_%d at %s, slew was %.1f ps" $tile_clock_count [get_full_name $pin] $slew]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO_TILE_CLOCK_SLEW)} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 770 "eco: no driver on the clock net of [get_full_name $pin]"
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [$iterm getAvgXY] ok lx ly
+    incr tile_clock_count
+    if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_L \
+                  -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+                  -buffer_name eco_tile_clock_$tile_clock_count -net_name eco_tile_clock_net_$tile_clock_count} message]} {
+      utl::error FLW 771 "eco: no clock buffer at [get_full_name $pin]: $message"
+    }
+    puts [format "eco: clock buffer eco_tile_clock_%d at %s, slew was %.1f ps" $tile_clock_count [get_full_name $pin] $slew]
   }
   puts "eco: $tile_clock_count tile clock inputs over $::env(ECO_TILE_CLOCK_SLEW) ps got a buffer"
   report_state "after tile clock buffers"
