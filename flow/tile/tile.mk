@@ -16,11 +16,14 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # From the clock tree on, the swapped scan flops may be resized like any other.
 TILE_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
+# Every stage runs at a fixed thread count, as R19e did (the top's global
+# placement came out different at another count, flow/top/top.mk)
+TILE_FLOW_THREADS := 4
 TILE_ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   FLOW_VARIANT=$(TILE_VARIANT) \
-  NUM_CORES=$(THREADS) \
+  NUM_CORES=$(TILE_FLOW_THREADS) \
   $(if $(TILE_LANES),TILE_LANES=$(TILE_LANES)) \
   DONT_USE_CELLS=
 TILE_ORFS = $(TILE_ORFS_WITH)'$(TILE_DONT_USE)'

@@ -17,8 +17,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_DONT_USE_LATE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # Detailed routes run at a fixed thread count, since the router's result
-# depends on it. At 12 threads a route of the top peaks at about 32 GB.
+# depends on it. At 12 threads a route of the top peaks at about 35 GB.
 TOP_ROUTE_THREADS := 12
+# Every other stage of the top runs at a fixed count too: global placement
+# came out different at 4 threads from R32's 8 (HPWL 1.3499e6 against
+# 1.3555e6 um on the same netlist), and so did everything after it.
+TOP_FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
 TOP_ORFS_BASE = $(MAKE) -C $(FLOW_HOME) \
@@ -26,7 +30,7 @@ TOP_ORFS_BASE = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
-TOP_ORFS_WITH = $(TOP_ORFS_BASE) NUM_CORES=$(THREADS)
+TOP_ORFS_WITH = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_FLOW_THREADS)
 TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # With the tree built, clocks are propagated and the tile is timed by its

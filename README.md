@@ -171,10 +171,13 @@ steps passed. It takes about 25 minutes.
 | `make model` | the Murphi models |
 
 Build outputs go to `build/`, which is not committed. `THREADS` (default
-4) sets the threads of the flow steps. The detailed routes run at a thread
-count fixed in the Makefiles (12 for the top, 8 for the tile), since the
-router's result depends on it. A top route at 12 threads peaks at about
-32 GB of the build machine's 47, so nothing large runs beside it.
+4) sets the threads of the sign-off runs, the project's checks and the
+hand-off. Every flow stage runs at a thread count fixed in the Makefiles,
+since the results depend on it: the top's stages at 8 and its detailed
+routes at 12, the tile's stages at 4 and its detailed route at 8 (the
+top's global placement came out different at 4 threads than at 8). A top
+route at 12 threads peaks at about 35 GB of the build machine's 47, and the
+tile's at about 15 GB, so nothing large runs beside a top route.
 
 ## Layout of the repository
 
