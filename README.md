@@ -11,12 +11,12 @@ command and index front end with four index buffers, sixteen channel
 arbiters with bank timers, the crossbar, sixteen tracking memories and the
 completion pipeline), with a configuration ring on its own clock.
 
-![Routed vlsu top of run R32 (first post-route ECO): memories at the west and east ends, eight tiles, the spine between them](doc/images/vlsu_r32_routed.png)
+![Routed vlsu top of run R32f (closing ECO): memories at the west and east ends, eight tiles, the spine between them](doc/images/vlsu_r32f_routed.png)
 
-The picture is the routed top of run R32 after its first post-route ECO
-(649.89 x 188.73 um; variant `eco`), drawn by `scripts/top_picture.tcl`
-from its final database. The tile of run R19e (106.38 x 53.19 um) is in
-`doc/images/vlsu_tile_layout.png`.
+The picture is the routed top of run R32f, the final database of `make
+top` after its closing ECO (649.89 x 188.73 um; variant `close`), drawn by
+`scripts/top_picture.tcl` from that database. The tile of run R19e
+(106.38 x 53.19 um) is in `doc/images/vlsu_tile_layout.png`.
 
 **Status: not signed off.** The tile gives SIGNOFF PASS on its second
 outline (run R19e, 5,658 um2 at 58.2% routed utilization, whole sign-off
@@ -25,25 +25,21 @@ top` as one sequence: placement with its setup repair, the clock tree with
 its fixes and repair, global route with repair on its parasitics, one
 detailed route, a post-route ECO that routes only the nets on changed
 cells, a closing ECO of the same kind on the first one's final parasitics,
-and the final report. R32 has come through its detailed route (0
-violations), its first ECO (patch route 0 violations) and that ECO's final
-report and GDS. A whole run of the sign-off command on that database (the
-configuration as committed, its `[files]` pointed at the variant `eco`;
-47 minutes at `-j 8`) passed 26 checks and failed slack (setup -16.0 ps
-at SS on seven endpoints behind a clock gate), electrical (19 inputs over
-the 0.32 ns slew limit) and ir (the tracking memories counted at their
-kit view's power, below); hold passed at every corner in both modes
-(+6.4 ps at FF), and drc, LVS, mutants and gate-level simulation passed.
-The closing ECO that mends both (+0.6 ps setup and +10.0 ps hold at
-its estimate, the slow nets split halfway) stopped in its patch route with
-DRT-0206 on eight kept nets whose stored guides missed a pin; the patch
-route now gives such nets fresh guides. The next try routed to no
-violation but stopped on nets left without wires (not named by the check,
-which now names them and keeps the database). The
-drop at the stated memory power passes on that database by the project's
-own map; the sign-off command's drop check cannot take the tracking
-memory's stated power (a `tool:` row in `signoff/pending`). `make signoff`
-has not been run whole from a clean checkout. RTL freeze is declared at
+and the final report. Its final database (R32f, variant `close`) is routed
+with no violation, and the sign-off command's whole run on it (48 minutes
+at `-j 6`, configuration as committed) passed 26 checks: slack in every
+item (setup +10.6 ps at SS, hold +7.1 ps at FF, TNS 0, both modes), and
+bench, coverage, mutants, gatesim, equiv, rtl, crossings, clocks, sdc,
+constrained, routing, drc, LVS, power, levels and goals. Two checks stay
+open: electrical (four inputs over their slew limit, worst 0.401 ns
+against 0.32 ns, on nets that the closing ECO timed on their placement
+estimate, and one tile clock pin at 0.2675 ns against 0.26 ns at FF) and
+ir (a `tool:` row: the command refuses the tracking memory's stated power,
+so its drop check counts them at their kit view's power; the project's own
+map at the stated power passed on the first ECO's database). The closing
+ECO now buffers both kinds (run R32g, routing when this was written).
+`make signoff` has not been run whole from a clean checkout; one was
+started and is at the top's first stages. RTL freeze is declared at
 commit `f1b06be`; one tile change followed (the plan, section "RTL
 freeze").
 
@@ -52,29 +48,30 @@ freeze").
 The tile's figures come from its whole sign-off of run R19e at commit
 `953f3af` (excerpt `runs/excerpts/vlsu_tile_r19e_signoff.txt`, record
 `runs/tile_r19_outline.rst`) and `make tile-checks` on the same database.
-The top's figures are those of run R32's first ECO (variant `eco`): the
-sign-off command's whole run on it with the committed configuration
-pointed there (excerpt `runs/excerpts/vlsu_r32_eco_signoff.txt`; the
-database built by `make top` at commit `e551c5d`, the configuration that
-of commit `490f979`) and the
-project's scripts run on it by hand (record `runs/top_r32_production.rst`).
-It is not the final database of `make top`, which is that of the closing
-ECO, not yet routed. Paths through the SRAMs rest on their typical-only
-timing views.
+The top's figures are those of run R32f, the final database of `make top`
+(variant `close`, built at commit `fcff99d`): the sign-off command's whole
+run on it with the configuration as committed (excerpt
+`runs/excerpts/vlsu_r32f_close_signoff.txt`, record
+`runs/top_r32_production.rst`), and the project's SLVT and floorplan
+scripts run on it by hand. Where a row says "first ECO", the figure is
+that of the database before the closing ECO (variant `eco`, excerpts
+`runs/excerpts/vlsu_r32_eco_*.txt`), on which those scripts have not yet
+been run again. Paths through the SRAMs rest on their typical-only timing
+views.
 
-| target | limit | tile (R19e, sign-off) | top (R32 first ECO, sign-off command) |
+| target | limit | tile (R19e, sign-off) | top (R32f, sign-off command) |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | -16.0 ps (7 of 22,455 endpoints, TNS -47.9 ps), `g_requester[15]` staging register to `u_channels/grant[15]`; TT +101.3 ps, FF +159.4 ps |
-| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +7.4 / +12.5 / +6.4 ps (func and shift alike) |
+| setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | +10.6 ps (`g_arbiter[13]` `winner_valid` to `u_channels/grant[4]`), TNS 0; TT +110.4 ps, FF +164.6 ps |
+| hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +12.5 / +11.9 / +7.1 ps (func and shift alike) |
 | shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | +862.7 ps setup at SS, hold as above |
-| slew | 0.32 ns data, 60 ps clock | passed | 19 inputs over 0.32 ns at SS (worst 0.401 ns), all at the first ECO's tile-input buffers |
-| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`; the command's clocks check passed) |
-| flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | fails only at the top's -16.0 ps setup (SS func); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`) |
-| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | passed, all eight chains (6,278 flops in the longest; `scripts/scan_shift.py` on the first ECO's netlist, 40 min at two runs at once) |
-| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD at the workload (`tool:` row) |
-| power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.77 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
-| SLVT share | at most 28% of cells | 10.1% | 18.4% (`scripts/vt_share.py`) |
-| utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 17.4% of the rows between the macros (`scripts/check_floorplan.py`, 10 to 35%) |
+| slew | 0.32 ns data, 60 ps clock, 0.26 ns at the tile's clock pins | passed | 4 pins over at SS (worst `eco_tile_slew_9040312/A` 0.401 ns; 3 at TT and FF, among them `g_tile[6].u_tile/ring_clk` 0.2675 ns at FF) |
+| port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | first ECO: 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`); the command's clocks check passed on R32f |
+| flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | first ECO: fails only at that database's -16.0 ps setup (SS func, the path that R32f's closing ECO mended); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`); not run on R32f |
+| scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | first ECO: passed, all eight chains (6,278 flops in the longest; `scripts/scan_shift.py`, 40 min at two runs at once); not run on R32f |
+| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.194% (1.36 mV) at the workload; 0.185% VDD, 0.243% VSS at 1.25 times (`scripts/ir_map.py`, `runs/ir/vlsu_tile.ir.rst`) | first ECO, at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command on R32f, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD, 6.74% VSS at the workload (`tool:` row) |
+| power in the gather workload | no limit; the plan estimated about 100 mW | 3.69 mW a tile | 159.8 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
+| SLVT share | at most 28% of cells | 10.1% | 18.5% of 75,522 cells (`scripts/vt_share.py`) |
+| utilization | tile 58% at 2:1 (held to 57 to 59%) | 58.2% routed, 2:1 | 17.5% of the rows between the macros (`scripts/check_floorplan.py`, 10 to 35%; floorplan check passes) |
 | die area | tile at most 5,700 um2, top at most 126,500 um2 | 5,658 um2 | 122,654 um2 (649.89 x 188.73 um) |
 | channels between tiles | at most 10 um | | 9.97 um |
 | conflict-free 256-element unit-stride load | 16 cycles | 16 cycles (bench through the top) | 16 cycles |
@@ -89,28 +86,22 @@ pipeline (`make model`), the RTL of both levels, the testbench with twelve
 runs that all pass, coverage over 90% of lines and branches, mutants (two
 survivors at the top, both unreachable, below), the four-state reset check,
 and the tile on its second outline from RTL to GDS with SIGNOFF PASS and
-its own checks passing. At the top, on R32's first ECO, 26 checks of the
-sign-off command's whole run passed (among them bench, coverage, mutants,
-gatesim, equiv, rtl, crossings, clocks, sdc, constrained, routing, drc,
-LVS, levels and goals), and so did the project's SLVT, floorplan,
-port-register and scan-shift checks. CI passed on a clean clone of commit `e259e73` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed").
+its own checks passing. At the top, on the final database R32f, 26 checks
+of the sign-off command's whole run passed (among them slack in both modes
+at every corner, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
+clocks, sdc, constrained, routing, drc, LVS, levels and goals), and so did
+the project's SLVT and floorplan checks; the port-register, scan-shift and
+stated-power IR checks passed on the first ECO's database. CI passed on a clean clone of commit `e259e73` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed").
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's final database: the closing ECO's patch route (stopped on
-  DRT-0206 after its fourth pass, on 8 of 14 kept nets whose stored guides
-  missed a pin; with those given fresh guides it routed to 0 violations and
-  stopped on nets left without wires, FLW-0741), its final report, GDS and
-  sign-off. Its estimate after repair was +0.6 ps setup at
-  SS and +10.0 ps hold at FF; the first ECO lost up to 80 ps between its
-  estimate and the route on nets that it had timed on their placement, so
-  the closing round asks for 20 ps and the final threshold swap makes up
-  the rest, which the route has yet to show.
-- Setup on R32's first ECO: -16.0 ps at SS into `u_channels/grant[*]`,
-  launched behind the staging requester's clock gate about 90 ps after
-  the capture clock.
-- Slew on R32's first ECO: 19 inputs over 0.32 ns, at the far end of long
-  spine nets into that ECO's tile-input buffers.
+- Slew on R32f: four inputs over 0.32 ns at SS, at the far ends of nets
+  that the closing ECO made and timed on their placement estimate (up to
+  299.7 ps estimated, 400.8 ps routed), and `g_tile[6].u_tile/ring_clk`
+  at 0.2675 ns against the tile view's 0.26 ns at FF, the end of a 250 um
+  leaf of the ring tree. The closing ECO now buffers inputs on estimated
+  nets from 220 ps and puts a clock buffer halfway along such a leaf (run
+  R32g); its route and sign-off are to come.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view,
   so its drop check reads the tracking memories at 4.99 mW in place of the
@@ -131,7 +122,12 @@ Open, each with its figure in `signoff/pending`:
   bank selects are one-hot. The bench checks bank claims of every tile,
   request register, channel and bank, and times a ring reset alone with and
   without `scan_mode`.
-- `make signoff` whole from an empty build folder (more than one session).
+- `make signoff` whole from an empty build folder (more than one
+  session). One was started in a fresh clone with an empty build folder:
+  its tile came out the same as R19e (the same final netlist), and its top
+  differed from global placement on, having run at 4 threads where R32 ran
+  at 8, so every flow stage now runs at a fixed thread count and the top
+  was started again.
 - Release 1.0 is not made: with items open, `signoff run --release` cannot
   pass; `make handoff` has built the tile's views of R19e and been tried
   whole only on R29c's databases.
