@@ -734,7 +734,7 @@ measure that figure.
      - 4 inputs over their slew limit (worst 0.401 ns at eco_tile_slew_9040312/A; g_tile[6] ring_clk 0.2675 ns against 0.26 at FF)
    * - top
      - R32g
-     - closing ECO again with two more steps: inputs on nets with a new or resized cell buffered from 220 ps (27 slew buffers), and a clock buffer halfway along g_tile[6]'s ring_clk leaf; 233 changed cells, 469 nets; patch route started 02:29 (this record's commit has no result)
+     - closing ECO again with two more steps: inputs on nets with a new or resized cell buffered from 220 ps (27 slew buffers), and a clock buffer halfway along g_tile[6]'s ring_clk leaf; 233 changed cells, 469 nets; patch route (484 nets) to 0 violations in 7 passes (1 h 27 min), the same net ch_rsp_tag[31] left without wires, the second route running at this record's commit
      - +0.6 (flow estimate after repair)
      -
      - +12.2 SS, +10.0 FF (flow estimate)

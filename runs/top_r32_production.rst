@@ -365,3 +365,16 @@ its driver and the pin. The ECO put 27 slew buffers in (16 before) and one
 clock buffer, at ``g_tile[6].u_tile/ring_clk`` (270.2 ps); its estimate
 after the repairs equals R32f's (+0.6 ps setup at SS, +10.0 ps hold at
 FF); 233 changed cells and 469 nets. Its patch route started at 02:29.
+Its patch route (484 nets: the 469, the 14 with a pin off their guides and
+the seed pin's net) ended with no violation after 7 passes (5,660, then
+974 after the second, 9, 3, 3, 0; 1 h 27 min at 12 threads, 32.5 GB) and
+left the same net as R32f without wires::
+
+   eco: unrouted ch_rsp_tag[31], 6 guides: hold39619/A, port ch_rsp_tag[31]
+
+So the skip is systematic for this net, not the draw of one route: the
+hold buffer's A pin (x = 648.072 to 648.127 um) straddles the edge of the
+gcell that holds its only M1 guide (to x = 648.090 um), the rest of its
+guide on M2 to M4 up to the port. The stage's second route was running at
+this record's commit; finding the router's reason for this net (and so
+saving the second route's 57 minutes) is left for the next round.
