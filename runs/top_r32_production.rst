@@ -367,7 +367,7 @@ after the repairs equals R32f's (+0.6 ps setup at SS, +10.0 ps hold at
 FF); 233 changed cells and 469 nets. Its patch route started at 02:29.
 Its patch route (484 nets: the 469, the 14 with a pin off their guides and
 the seed pin's net) ended with no violation after 7 passes (5,660, then
-974 after the second, 9, 3, 3, 0; 1 h 27 min at 12 threads, 32.5 GB) and
+974 after the second, 9, 3, 3, 0; 1 h 27 min at 12 threads, 33.5 GB at its peak) and
 left the same net as R32f without wires::
 
    eco: unrouted ch_rsp_tag[31], 6 guides: hold39619/A, port ch_rsp_tag[31]
