@@ -378,3 +378,22 @@ gcell that holds its only M1 guide (to x = 648.090 um), the rest of its
 guide on M2 to M4 up to the port. The stage's second route was running at
 this record's commit; finding the router's reason for this net (and so
 saving the second route's 57 minutes) is left for the next round.
+
+R32's pre-route stages read the earlier tile's views
+----------------------------------------------------
+
+A clean build (a fresh clone, empty build folder, commit ``1a0cb8f``)
+rebuilt the tile exactly (the same final netlist as R19e) and the top's
+netlist exactly (but for its source-path attributes). Its global placement
+follows R32's to the timing-driven step and then differs (repair_design
+inserted 8,112 buffers against R32's 8,025; final HPWL 1.3499e6 against
+1.3555e6 um), alike at 4 and at 8 threads. The cause is the tile's timing
+views in R32's build folder: the top's own copy of them
+(``build/vlsu/tile_views``, made by ``scripts/top_tile_views.py`` at 08:39)
+is of the tile before R19e (area 3,069.3 um2, no 330 ps input limit),
+since the tile's views were made again for R19e with their dates set back
+so that the top would not start again, and that copy was never renewed.
+R32's placement, clock tree, global and detailed route read those views;
+its ECOs, final reports and sign-off read R19e's. R32 (eco, close, f and g)
+therefore cannot be rebuilt from the committed files. The clean build reads
+R19e's views throughout; its figures will replace R32's.

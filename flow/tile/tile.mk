@@ -16,8 +16,8 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # From the clock tree on, the swapped scan flops may be resized like any other.
 TILE_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-# Every stage runs at a fixed thread count, as R19e did (the top's global
-# placement came out different at another count, flow/top/top.mk)
+# Every stage runs at a fixed thread count, as R19e did (a clean build at 3
+# threads gave R19e's final netlist too)
 TILE_FLOW_THREADS := 4
 TILE_ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk \

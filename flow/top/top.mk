@@ -19,9 +19,8 @@ TOP_DONT_USE_LATE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 # Detailed routes run at a fixed thread count, since the router's result
 # depends on it. At 12 threads a route of the top peaks at about 35 GB.
 TOP_ROUTE_THREADS := 12
-# Every other stage of the top runs at a fixed count too: global placement
-# came out different at 4 threads from R32's 8 (HPWL 1.3499e6 against
-# 1.3555e6 um on the same netlist), and so did everything after it.
+# Every other stage of the top runs at a fixed count too, so that a rebuild
+# takes the same steps (a clean build placed the top alike at 4 and at 8).
 TOP_FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.

@@ -124,10 +124,15 @@ Open, each with its figure in `signoff/pending`:
   without `scan_mode`.
 - `make signoff` whole from an empty build folder (more than one
   session). One was started in a fresh clone with an empty build folder:
-  its tile came out the same as R19e (the same final netlist), and its top
-  differed from global placement on, having run at 4 threads where R32 ran
-  at 8, so every flow stage now runs at a fixed thread count and the top
-  was started again.
+  its tile came out the same as R19e (the same final netlist). Its top
+  differs from R32 from the timing-driven step of global placement on
+  (8,112 buffers against 8,025; the same at 4 and at 8 threads), because
+  R32's stages up to the detailed route read the tile views of the tile
+  before R19e: in R32's build folder the tile's views were made again for
+  R19e with their dates set back, and the top's copy of them was not
+  renewed. The first and closing ECOs and the sign-off of R32 read R19e's
+  views. So R32 cannot be rebuilt from the committed files, and the clean
+  build's top, on R19e's views throughout, is the one that counts.
 - Release 1.0 is not made: with items open, `signoff run --release` cannot
   pass; `make handoff` has built the tile's views of R19e and been tried
   whole only on R29c's databases.
@@ -170,8 +175,7 @@ Build outputs go to `build/`, which is not committed. `THREADS` (default
 4) sets the threads of the sign-off runs, the project's checks and the
 hand-off. Every flow stage runs at a thread count fixed in the Makefiles,
 since the results depend on it: the top's stages at 8 and its detailed
-routes at 12, the tile's stages at 4 and its detailed route at 8 (the
-top's global placement came out different at 4 threads than at 8). A top
+routes at 12, the tile's stages at 4 and its detailed route at 8. A top
 route at 12 threads peaks at about 35 GB of the build machine's 47, and the
 tile's at about 15 GB, so nothing large runs beside a top route.
 
