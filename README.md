@@ -38,8 +38,12 @@ ir (a `tool:` row: the command refuses the tracking memory's stated power,
 so its drop check counts them at their kit view's power; the project's own
 map at the stated power passed on the first ECO's database). The closing
 ECO now buffers both kinds (run R32g, routing when this was written).
-`make signoff` has not been run whole from a clean checkout; one was
-started and is at the top's first stages. RTL freeze is declared at
+R32 cannot be rebuilt from the committed files: its stages up to the
+detailed route read the tile views of the tile before R19e (in its build
+folder the top's copy of the views was not renewed when the tile's were
+remade), while its ECOs and sign-off read R19e's. `make signoff` has not
+been run whole from a clean checkout; one was started, its tile equals
+R19e, and its top (on R19e's views throughout) is at global route. RTL freeze is declared at
 commit `f1b06be`; one tile change followed (the plan, section "RTL
 freeze").
 
