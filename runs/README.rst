@@ -734,14 +734,14 @@ measure that figure.
      - 4 inputs over their slew limit (worst 0.401 ns at eco_tile_slew_9040312/A; g_tile[6] ring_clk 0.2675 ns against 0.26 at FF)
    * - top
      - R32g
-     - closing ECO again with two more steps: inputs on nets with a new or resized cell buffered from 220 ps (27 slew buffers), and a clock buffer halfway along g_tile[6]'s ring_clk leaf; 233 changed cells, 469 nets; patch route (484 nets) to 0 violations in 7 passes (1 h 27 min), the same net ch_rsp_tag[31] left without wires, the second route running at this record's commit
-     - +0.6 (flow estimate after repair)
-     -
-     - +12.2 SS, +10.0 FF (flow estimate)
-     -
-     -
+     - closing ECO again with two more steps: inputs on nets with a new or resized cell buffered from 220 ps (27 slew buffers), and a clock buffer halfway along g_tile[6]'s ring_clk leaf; 233 changed cells, 469 nets; patch route (484 nets) to 0 violations in 7 passes (1 h 27 min), the same net ch_rsp_tag[31] left without wires and routed by the second route (57 min); final report with threshold swap; sign-off command on slack and electrical only
+     - +8.7 (sign-off SS; -3.6 before the final swap)
+     - 0 (sign-off)
+     - +12.5 SS, +11.7 TT, +7.1 FF (sign-off)
+     - 0
+     - 0 (detailed route); drc and LVS not run on it
      - 122,654 die
-     -
+     - 1 input over 0.32 ns (eco_tile_slew_2440246/A 0.329 ns at SS); the ring_clk pin passes
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the

@@ -397,3 +397,23 @@ R32's placement, clock tree, global and detailed route read those views;
 its ECOs, final reports and sign-off read R19e's. R32 (eco, close, f and g)
 therefore cannot be rebuilt from the committed files. The clean build reads
 R19e's views throughout; its figures will replace R32's.
+
+The second route routed it and left every net routed. The final report's
+threshold swap took setup from -3.6 to +8.2 ps; one input stayed over
+320 ps. The sign-off command on slack and electrical only (6.5 min;
+excerpt ``runs/excerpts/vlsu_r32g_close_quick.txt``):
+
+=====  ==============  ==============  ==============
+mode   SS setup/hold   TT setup/hold   FF setup/hold
+=====  ==============  ==============  ==============
+func   +8.7 / +12.5    +110.0 / +11.7  +164.7 / +7.1
+shift  +862.7 / +12.5  +936.7 / +11.7  +974.1 / +7.1
+=====  ==============  ==============  ==============
+
+(ps; TT and FF func setup are the output-setup items, the worst of those
+corners.) Worst setup ``ch_rsp_valid[12]`` to ``g_port[12]``
+``response_valid`` at SS. Electrical: one pin over, ``eco_tile_slew_2440246/A``
+at 0.3289 ns at SS (0.3233 TT, 0.3206 FF; limit 0.32 ns), a first-ECO
+tile-input buffer not among R32f's misses; the three slow inputs of R32f
+and the ring_clk pin pass. The other checks of the whole run (drc, LVS,
+ir, mutants and the rest) were not run on R32g.

@@ -37,7 +37,11 @@ estimate, and one tile clock pin at 0.2675 ns against 0.26 ns at FF) and
 ir (a `tool:` row: the command refuses the tracking memory's stated power,
 so its drop check counts them at their kit view's power; the project's own
 map at the stated power passed on the first ECO's database). The closing
-ECO now buffers both kinds (run R32g, routing when this was written).
+ECO now buffers both kinds: run R32g, the final database as this build
+folder now holds it, routed with no violation, and the command on slack
+and electrical alone read setup +8.7 ps at SS and hold +7.1 ps at FF
+(every item passes) and one input over the slew limit (0.329 ns against
+0.32 ns); its whole run is still to come.
 R32 cannot be rebuilt from the committed files: its stages up to the
 detailed route read the tile views of the tile before R19e (in its build
 folder the top's copy of the views was not renewed when the tile's were
@@ -68,7 +72,7 @@ views.
 | setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.7 ps | +10.6 ps (`g_arbiter[13]` `winner_valid` to `u_channels/grant[4]`), TNS 0; TT +110.4 ps, FF +164.6 ps |
 | hold at SS, TT and FF | slack >= 0 | +23.0 / +12.7 / +5.3 ps | +12.5 / +11.9 / +7.1 ps (func and shift alike) |
 | shift mode at 10 ns | slack >= 0 | +902.3 ps setup, +5.3 ps hold | +862.7 ps setup at SS, hold as above |
-| slew | 0.32 ns data, 60 ps clock, 0.26 ns at the tile's clock pins | passed | 4 pins over at SS (worst `eco_tile_slew_9040312/A` 0.401 ns; 3 at TT and FF, among them `g_tile[6].u_tile/ring_clk` 0.2675 ns at FF) |
+| slew | 0.32 ns data, 60 ps clock, 0.26 ns at the tile's clock pins | passed | 4 pins over at SS (worst `eco_tile_slew_9040312/A` 0.401 ns; 3 at TT and FF, among them `g_tile[6].u_tile/ring_clk` 0.2675 ns at FF); R32g: 1 pin over, `eco_tile_slew_2440246/A` 0.329 ns at SS (`runs/excerpts/vlsu_r32g_close_quick.txt`) |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 21.3 ps | first ECO: 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`); the command's clocks check passed on R32f |
 | flat timing across the hierarchy | slack >= 0 | the tile alone passes (+6.7 ps setup SS, +5.3 ps hold FF, both modes; `make flat-timing-tile` on R19e) | first ECO: fails only at that database's -16.0 ps setup (SS func, the path that R32f's closing ECO mended); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`); not run on R32f |
 | scan flush through every chain | every chain | passed (1,586, 1,586 and 259 flops) | first ECO: passed, all eight chains (6,278 flops in the longest; `scripts/scan_shift.py`, 40 min at two runs at once); not run on R32f |
@@ -99,13 +103,16 @@ stated-power IR checks passed on the first ECO's database. CI passed on a clean 
 
 Open, each with its figure in `signoff/pending`:
 
-- Slew on R32f: four inputs over 0.32 ns at SS, at the far ends of nets
+- Slew: on R32f four inputs over 0.32 ns at SS, at the far ends of nets
   that the closing ECO made and timed on their placement estimate (up to
   299.7 ps estimated, 400.8 ps routed), and `g_tile[6].u_tile/ring_clk`
   at 0.2675 ns against the tile view's 0.26 ns at FF, the end of a 250 um
   leaf of the ring tree. The closing ECO now buffers inputs on estimated
-  nets from 220 ps and puts a clock buffer halfway along such a leaf (run
-  R32g); its route and sign-off are to come.
+  nets from 220 ps and puts a clock buffer halfway along such a leaf; on
+  R32g one input stays over, `eco_tile_slew_2440246/A` at 0.329 ns.
+- R32 cannot be rebuilt from the committed files (above); the clean
+  build's top, with R19e's views throughout, will give the figures that
+  count and may need its own closing round.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view,
   so its drop check reads the tracking memories at 4.99 mW in place of the
