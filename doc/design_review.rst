@@ -130,10 +130,12 @@ what has been run.
      - With 4-byte elements a tile's two picks share one 8-byte word and its
        bank, so a 256-element load takes about 32 cycles. A base not aligned
        to 128 bytes puts two words of a block on one channel under the XOR
-       fold.
+       fold, and a 128-byte aligned base whose blocks carry into the address
+       bits that the bank bits fold (about 3% of them) meets one bank twice
+       within five cycles.
      - medium
      - The conflict-free case is defined as 8-byte elements from a base
-       aligned to 128 bytes under the reset masks. Narrower and unaligned
+       aligned to 2 KB under the reset masks. Narrower and unaligned
        loads are not conflict-free by that definition, and their issue times
        are recorded.
      - bench runs ``unit_stride`` (its ``unit_stride_cycles`` figure against

@@ -158,10 +158,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a reset synchronizer of their own domain. The two need no
-order between them: either can be asserted alone, or both together. The
-core reset clears the core side and cancels an update in progress, and the
-ring reset clears the ring and its handshake while core traffic goes on
-(interface specification, section Resets).
+order between them: either can be asserted alone, or both together. At
+power-up ``rst_n`` alone is enough. The ring then holds unknown bits until
+it is loaded or ``ring_rst_n`` clears it. The core reset clears the core
+side and cancels an update in progress, and the ring reset clears the ring
+and its handshake while core traffic goes on (interface specification,
+section Resets).
 
 ==============  ===========================================  ========================================================
 reset           minimum length                               after release
@@ -265,18 +267,19 @@ The ring controller shifts 2,080 bits into the ring with ``ring_shift``,
 most significant bit first, and then raises ``ring_update`` for one
 ``ring_clk`` cycle. ``ring_busy`` rises at the next edge. The core side then
 holds dispatch, waits until the unit is idle, copies the ring into the
-settings of the top and all eight tiles in one ``clk`` cycle, and
-acknowledges, and ``ring_busy`` falls once the acknowledge has been seen low
-on the ring side. An idle unit finishes in about six ``ring_clk`` edges
-(plan, section Configuration ring). The controller must not shift or update
-while ``ring_busy`` is high, and ``ring_busy`` is also high while either
-domain is in reset.
+settings of the top in one ``clk`` cycle and of all eight tiles in the next,
+and acknowledges, and ``ring_busy`` falls once the acknowledge has been seen low
+on the ring side. In an idle unit ``ring_busy`` is low again at the sixth
+``ring_clk`` edge after the one that takes the update, and by the seventh at
+any allowed clock ratio (plan, section Configuration ring). The controller
+must not shift or update while ``ring_busy`` is high, and ``ring_busy`` is
+also high while either domain is in reset.
 
-A ``ring_clk`` period must span at least two ``clk`` periods. The ring reset
-clears the ring data two ``ring_clk`` edges after the handshake, and that
-margin covers the copy only at this ratio. In ``func`` the ratio is 7.2.
-In ``shift`` both clocks run at 10 ns and the ratio does not hold, so an
-update belongs to functional mode only.
+A ``ring_clk`` period must span at least six ``clk`` periods, so that a copy
+that the core side has begun ends before a ring reset clears the ring data,
+two ``ring_clk`` edges after the handshake. In ``func`` the ratio is 7.2. In
+``shift`` both clocks run at 10 ns and the ratio does not hold, so an update
+belongs to functional mode only.
 
 Channel controllers and store data
 ----------------------------------
@@ -299,11 +302,12 @@ specification, sections Channel requests, Completions and Resets).
   byte offset ``cp_offset`` of the 8-byte word.
 - For a store the returned tag asks for the data. The completion with
   ``cp_store`` set is a read of element ``cp_elem`` of register ``cp_vreg``,
-  which the register file sends to channel ``c`` with the tracking tag. The
-  tag is free for a new request once its completion leaves, so the
-  controller matches store data to its stores in the order in which it
-  returned their tags. Vector issue must not let a later instruction write a
-  store's source register until every completion of that store has been
+  which the register file sends to channel ``c``. The tag is free for a new
+  request once its completion leaves, so the controller matches store data
+  to its stores in the order in which it returned their tags. A controller
+  must not serve a later request to a store's address until that store's
+  data has been written. Vector issue must not let a later instruction write
+  a store's source register until every completion of that store has been
   seen.
 - The controllers are in the core reset domain. A core reset empties their
   queues and drops their pending responses, and a response to a request made

@@ -47,7 +47,8 @@ port                   dir    width      meaning
 ``scan_out``           out    8          scan chain outputs
 =====================  =====  =========  ===============================================
 
-Lane ``c`` of a per-channel bus occupies bits ``[W*c +: W]``.
+Lane ``c`` of a per-channel bus occupies bits ``[W*c +: W]``. An offer on
+``vi_cmd_*`` or ``vi_idx_*`` may be withdrawn before it is taken.
 
 Command word
 ------------
@@ -109,8 +110,8 @@ masks are settings (see the configuration ring). After a core reset, mask
 ``h`` has bit ``k`` set where ``k`` = ``h`` + 7m, so channel bit ``i`` folds
 address bits 3+i, 10+i, 17+i and so on, and bank bit ``j`` folds 7+j, 14+j
 and so on. Under the reset masks the sixteen 8-byte words of any 128-byte
-aligned block go to sixteen different channels, and successive blocks
-rotate through the eight banks of each channel.
+aligned block go to sixteen different channels, and successive blocks from
+a base aligned to 2 KB rotate through the eight banks of each channel.
 
 Channel requests
 ----------------
@@ -133,7 +134,9 @@ Each channel has 32 tracking tags. A tag is outstanding from its request
 until its response has been read, and a request never carries an
 outstanding tag. A response (``ch_rsp_valid[c]`` with ``ch_rsp_tag``) to a
 tag that is not outstanding on that channel is dropped: it makes no
-completion and frees nothing.
+completion and frees nothing. Credits and responses are independent: a
+response may come before or after its request's credit. Tags may return in
+any order.
 
 A bank stays busy for ``load_busy`` cycles after the cycle in which a load
 to it is granted, and for ``store_busy`` cycles after a store (the
@@ -150,9 +153,10 @@ excepted, because a tile makes at most two requests a cycle and a channel
 grants one: more than two of one tile's waiting banks becoming free in the
 same cycle, and another tile winning the channel in that cycle.
 
-Each channel grants its requesters round-robin: while a tile has elements
-waiting for a channel, at most 15 requests of other tiles are placed on
-that channel between two of its requests.
+Each channel grants its requesters round-robin: while a tile holds an
+element for that channel in its window whose bank is free, at most 15
+requests of other tiles are placed on the channel between two of its
+requests.
 
 Completions
 -----------
@@ -166,10 +170,10 @@ For a load the completion tells the register file that the channel
 controller writes element ``cp_elem`` of register ``cp_vreg``, already
 aligned to the element's low bits. For a store the returned tag asks for the
 data: the completion with ``cp_store`` set is a read of element ``cp_elem``
-of register ``cp_vreg``, which the register file sends to channel ``c`` with
-the tracking tag. The tag is free for a new request once its completion
-leaves, so the channel controller matches store data to its stores in the
-order in which it returned their tags. Vector issue must not let a later instruction write a
+of register ``cp_vreg``, which the register file sends to channel ``c``. The
+tag is free for a new request once its completion leaves, so the channel
+controller matches store data to its stores in the order in which it
+returned their tags. Vector issue must not let a later instruction write a
 store's source register until every completion of that store has been seen.
 
 Order
@@ -196,7 +200,7 @@ Throughput
 
 Element ``e`` belongs to tile ``(e >> 1) & 7``. The unit places up to
 sixteen requests per cycle. A conflict-free load, of 256 8-byte elements in
-unit-stride mode from a base aligned to 128 bytes under the reset masks,
+unit-stride mode from a base aligned to 2 KB under the reset masks,
 issues in 16 cycles from its first request to its last. Narrower elements
 share an 8-byte word and its bank with a neighbour, so such loads are not
 conflict-free.
@@ -224,13 +228,17 @@ A ``ring_clk`` edge with ``ring_update`` high and ``ring_busy`` low starts
 an update, and ``ring_busy`` is high from the next edge until the update
 is done. The core side holds dispatch, waits until the unit is idle (no
 command in the tiles and every tag returned), and copies the ring into the
-active settings of the top and all eight tiles in the same ``clk`` cycle.
-Commands dispatched after that cycle use the new settings, and no request
+active settings of the top in one ``clk`` cycle and of all eight tiles in
+the next. Commands dispatched after that use the new settings, and no request
 ever uses a mix of old and new settings. The ring keeps its contents, so
-the same settings can be applied again with ``ring_update`` alone.
+the same settings can be applied again with ``ring_update`` alone. An edge
+with both ``ring_shift`` and ``ring_update`` high shifts the ring and starts
+an update of the shifted contents.
 
-``ring_busy`` is also high while either domain is in reset and for a few
-cycles after, so the controller must watch it before each shift or update.
+``ring_busy`` is also high while either domain is in reset, so the
+controller must watch it before each shift or update. It is low again
+from the fifth ``ring_clk`` edge after ``ring_rst_n`` rises and by the
+fourth after ``rst_n`` rises, unless an update is pending.
 
 Resets
 ------
@@ -251,24 +259,24 @@ reset           effect
 both            Both of the above.
 ==============  ===============================================================
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles and for at least
-four rising edges of ``ring_clk``, so that the ring side sees it and has
-cancelled any update before the core side leaves reset. The ring data is
-cleared two ``ring_clk`` edges after the ring's handshake, which is safe
-because a ``ring_clk`` period spans at least two ``clk`` periods; the two
-clocks must keep that ratio. ``ring_rst_n``
-must stay low for at least four ``ring_clk`` cycles. While a domain is in
-reset, none of its ports accepts a transfer: ``vi_cmd_ready`` and
-``vi_idx_ready`` are low, ``ch_rsp_valid`` and ``ch_credit`` are ignored,
-and ``ring_busy`` is high. The readies fall as ``rst_n`` falls, and
+``rst_n`` must stay low for at least 32 ``clk`` cycles and for at least four
+rising edges of ``ring_clk``, so that the ring side sees it and has
+cancelled any update before the core side leaves reset. ``ring_rst_n`` must
+stay low for at least four ``ring_clk`` cycles. A ``ring_clk`` period must
+span at least six ``clk`` periods, so that a copy that the core side starts
+before it sees a ring reset ends before the ring data is cleared. While a
+domain is in reset, none of its ports accepts a transfer: ``vi_cmd_ready``
+and ``vi_idx_ready`` are low, ``ch_rsp_valid`` and ``ch_credit`` are
+ignored, and ``ring_busy`` is high. The readies fall as ``rst_n`` falls, and
 ``cp_valid`` and ``ch_req_valid`` are low from the fourth rising edge of
-``clk`` after it falls until the reset ends. ``ring_busy`` rises as
-``ring_rst_n`` falls, and from the fourth rising edge of ``ring_clk`` after
-``rst_n`` falls. After ``rst_n`` rises, ``ch_rsp_valid`` and
-``ch_credit`` are honoured from the fourth rising edge of ``clk`` on. After
-``ring_rst_n`` rises, ``ring_shift`` and ``ring_update`` are honoured from
-the fifth rising edge of ``ring_clk`` on, and only while ``ring_busy`` is
-low.
+``clk`` after it falls until the reset ends. Before the fourth edge they may
+still carry transfers that were under way, which their receivers may take or
+ignore. ``ring_busy`` rises as ``ring_rst_n`` falls, and from the fourth
+rising edge of ``ring_clk`` after ``rst_n`` falls. After ``rst_n`` rises,
+``ch_rsp_valid`` and ``ch_credit`` are honoured from the fourth rising edge
+of ``clk`` on. After ``ring_rst_n`` rises, ``ring_shift`` and
+``ring_update`` are honoured from the fifth rising edge of ``ring_clk`` on,
+and only while ``ring_busy`` is low.
 
 The channel controllers share the core reset, so a core reset also empties
 their queues and drops their pending responses. A response to a request

@@ -47,8 +47,10 @@ are read out two per tile per cycle. Stores take the same path under the
 ordering rule of section Order, and the completion of a store asks the
 register file for the element's data.
 
-In an idle unit a command taken at the pins in cycle 0 places its first
-request on ``ch_req_*`` in cycle 12.
+In an idle unit a unit-stride or strided command taken at the pins in cycle 0
+places its first request on ``ch_req_*`` in cycle 12, as the table shows. An
+indexed command whose index vector is already held places it in cycle 15 or
+16, because its indices come through the index reader.
 
 ======  ==========================================================
 cycle   register at the end of the cycle
@@ -351,26 +353,32 @@ gives what each group does and when.
      - tile number, tied at the top
    * - ``cmd_valid``, ``cmd``
      - in
-     - command broadcast for one cycle, sent only while the tile has a free slot
+     - command broadcast (``tile_command_t``) for one cycle, sent only while
+       the tile has a free slot, with base 39:0, stride 79:40 (used only in
+       strided mode), last 87:80, size 89:88, mode 91:90, store 92 and
+       cid 94:93
    * - ``cmd_done``
      - out
      - one pulse per command, in dispatch order, once all its elements in this tile are granted
    * - ``idx_valid``, ``idx_data``
      - in
-     - the tile's two indices of one word pair, in element order; the second
-       is valid only together with the first
+     - the tile's two indices of one word pair, in element order. The second
+       is valid only together with the first. A pair may arrive before or
+       after the broadcast of its command.
    * - ``idx_credit``
      - out
      - one pulse per freed index-queue entry, at most one per cycle
    * - ``req_valid``, ``req``
      - out
-     - the two request registers (``tile_request_t``), driven in cycle A
+     - the two request registers (``tile_request_t``), driven in cycle A, each
+       with addr 39:0, elem 47:40, cid 49:48, bank 52:50 and channel 56:53
    * - ``grant``
      - in
      - one bit per request register, in cycle G
    * - ``bank_busy``
      - in
-     - the busy broadcast, registered at the pin
+     - the busy broadcast, registered at the pin, in which bit 8c + b is bank b
+       of channel c
    * - ``cfg_apply``
      - in
      - one-cycle pulse on ``clk``, registered at the pin, after which the masks copy the ring segment
@@ -379,7 +387,10 @@ gives what each group does and when.
      - the ring segment, on ``ring_clk``
    * - ``rst_n``, ``ring_rst_n``
      - in
-     - the distributed core reset and the delayed ring reset (section Resets), used as synchronous resets
+     - the distributed core reset and the delayed ring reset (section Resets),
+       used as synchronous resets. ``rst_n`` is held low for at least 32
+       ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk``
+       cycles.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - two core chains and one ring chain
@@ -427,8 +438,9 @@ bank 2      9, 16, 23, 30, 37         0, 0, 0, 0, 0      0
 The address goes to channel 5, bank 3. A unit-stride load of 8-byte elements
 from this base puts elements 0 to 15 on channels 5, 4, 7, 6, 1, 0, 3, 2, 13,
 12, 15, 14, 9, 8, 11 and 10, all in bank 3. Its next seven blocks use banks 0,
-1, 6, 7, 4, 5 and 2. In this load a channel comes back to a bank only after
-eight cycles.
+1, 6, 7, 4, 5 and 2. Blocks 10 and 15 both use bank 1, so in this load a
+channel comes back to a bank after five cycles at the least, which the reset
+``load_busy`` of 4 still allows.
 
 Index buffers
 -------------
@@ -551,13 +563,20 @@ why the length must cover four ``ring_clk`` edges and not three.
 
 A ring reset clears the handshake flags at its first ``ring_clk`` edge and
 raises ``ring_busy`` at once. The ring data is cleared two ``ring_clk`` edges
-after the flags. The core side sees the request fall through its
-synchronizer. If ``cfg_apply`` has not fired by then it does not fire, and if
-it has, the top and the tiles finish their copies on the old ring data
-before it is cleared. That margin rests on the clock ratio that the interface
-specification requires. The active settings keep their values either way and
-core traffic goes on. Both resets together do both of the above, and the
-settings come back at their reset values.
+after the flags. The core side sees the request fall through its synchronizer.
+If ``cfg_apply`` has not fired by then it does not fire, and if it has, the
+top and the tiles finish their copies on the old ring data before it is
+cleared. After the request falls the core can still see it for up to two
+``clk`` periods and raise ``cfg_apply``, the top copies one cycle later and
+the tiles one more, about five ``clk`` periods in all plus the later arrival
+of ``clk`` at the tiles. The ring reset synchronizer's output falls
+asynchronously, so the request flop and the first flop of the data delay can
+take it on different ``ring_clk`` edges, and the data can clear one
+``ring_clk`` period after the request falls. A ``ring_clk`` period must
+therefore span at least six ``clk`` periods, and the rated clocks give 7.2.
+The active settings keep their values either way and core traffic goes on.
+Both resets together do both of the above, and the settings come back at their
+reset values.
 
 After release, the core reset synchronizer lets go at the second ``clk``
 edge and the distributed reset at the third, so the return registers first

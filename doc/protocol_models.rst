@@ -176,8 +176,13 @@ specification should state them.
   fourth edge. A reset released after three edges lets the core copy the
   cancelled update. The specification's 32 cycles (35.6 ns) always hold
   four ring edges, so only the wording is affected.
-* The ring data clears two ring edges after the handshake flags. That is
-  safe only while a ring cycle spans at least two core cycles.
+* The ring data clears two ring edges after the handshake flags, so a
+  ``ring_clk`` period must span at least six ``clk`` periods. In the model
+  the tiles copy together with the top, no synchronizer goes metastable and
+  the ring reset reaches the request flag and the data delay on the same
+  edge, so two core edges per ring edge pass there. In the RTL the core can
+  still apply up to two cycles after the request falls, the tiles copy two
+  cycles after that, and the data can clear one ring edge after the request.
 
 Counterexamples and bench tests
 -------------------------------

@@ -72,7 +72,7 @@ reason = "the synchronized core reset reaches the ring side only through the rin
 scheme = "qualified"
 from = ["u_ring.segment"]
 to = ["u_ring.load_busy", "u_ring.store_busy"]
-reason = "the ring segment is held by ring_busy and copied into the bank timings under the synchronized update request"
+reason = "the ring segment is held by ring_busy and copied into the bank timings under the synchronized update request, and a ring reset clears it only after that copy because a ring_clk period spans at least six clk periods"
 
 [[macro]]
 name = "fakeram7_64x256"
