@@ -36,9 +36,9 @@ set ring [at_mean_arrival ring_clk]
 # which arbitrate and register a grant in the same cycle, so the outside gets
 # 800 ps and the tile keeps clock-to-output and its pin wire. Grants return
 # from registers across the same 210 um (about 250 ps), and the tile keeps
-# 760 ps to retire or return its entries. Busy, command, index and cfg_apply
-# come from registers at most 250 um away and are registered at the tile
-# input, as cmd_done and idx_credit leave from registers, so the outside
+# 760 ps to retire or return its entries. Busy, command, index, cfg_apply
+# and the bank timings come from registers at most 250 um away and are
+# registered at the tile input, as cmd_done and idx_credit leave from registers, so the outside
 # gets 700 ps of each of those cycles.
 #
 # Every one of those inputs leaves a top register, whose fastest
@@ -66,8 +66,8 @@ set_output_delay {*}$core -max 700 [get_ports {cmd_done idx_credit}]
 set_output_delay {*}$core -min 0 [get_ports {cmd_done idx_credit}]
 
 # Settings
-set_input_delay {*}$core -max 700 [get_ports cfg_apply]
-set_input_delay {*}$core -min 25 [get_ports cfg_apply]
+set_input_delay {*}$core -max 700 [get_ports {cfg_apply load_busy[*] store_busy[*]}]
+set_input_delay {*}$core -min 25 [get_ports {cfg_apply load_busy[*] store_busy[*]}]
 
 # Reset, tile number and core scan
 set_input_delay {*}$core -max 556 [get_ports {rst_n tile_id[*] scan_en scan_in[0] scan_in[1]}]

@@ -25,14 +25,14 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Tester inputs and outputs at 40% of the shift period
-set core_inputs [get_ports {rst_n tile_id[*] cmd_valid cmd[*] idx_valid[*] idx_data[*] grant[*] bank_busy[*] cfg_apply scan_in[0] scan_in[1]}]
+set core_inputs [get_ports {rst_n tile_id[*] cmd_valid cmd[*] idx_valid[*] idx_data[*] grant[*] bank_busy[*] cfg_apply load_busy[*] store_busy[*] scan_in[0] scan_in[1]}]
 set core_outputs [get_ports {req_valid[*] req[*] cmd_done idx_credit scan_out[0] scan_out[1]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
 # The broadcast inputs leave top registers in this mode too, with the same
 # 25 ps of minimum delay as in functional mode.
-set_input_delay {*}$core -min 25 [get_ports {cmd_valid cmd[*] idx_valid[*] idx_data[*] grant[*] bank_busy[*] cfg_apply}]
+set_input_delay {*}$core -min 25 [get_ports {cmd_valid cmd[*] idx_valid[*] idx_data[*] grant[*] bank_busy[*] cfg_apply load_busy[*] store_busy[*]}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

@@ -151,12 +151,16 @@ that bank in between, its request therefore follows the first exactly
 ``load_busy + 1`` or ``store_busy + 1`` cycles later. Two cases are
 excepted, because a tile makes at most two requests a cycle and a channel
 grants one: more than two of one tile's waiting banks becoming free in the
-same cycle, and another tile winning the channel in that cycle.
+same cycle, and another tile winning the channel in that cycle or the
+channel waiting for another tile's refused request, which the round robin
+below allows for up to two cycles.
 
 Each channel grants its requesters round-robin: while a tile holds an
 element for that channel in its window whose bank is free, at most 15
 requests of other tiles are placed on the channel between two of its
-requests.
+requests. To keep that bound, a channel may leave a cycle without a request
+while the next tile in round-robin order has its refused request on the way
+back to its window, for two cycles at most.
 
 Completions
 -----------

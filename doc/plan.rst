@@ -218,9 +218,24 @@ select, so every arbiter gets only its own bit of every request, together with
 the request's bank (one-hot) and its store flag from the command table. A
 requester is eligible when it names the channel and its bank is free, and the
 channel holds a credit and a free tracking tag. One eligible requester wins,
-round-robin over the eligible ones, so a busy bank never blocks the channel.
+round-robin over the tiles that have an eligible request, so a busy bank never
+blocks the channel. The round robin is over tiles rather than requesters
+because a tile may offer an element on either of its two request registers.
 The winner is registered at the end of cycle A, and so is the grant to its
 tile.
+
+A request that found its bank free and was refused is away from the
+arbiter for two cycles, on its way back to its window (section Issue
+pipeline). A tile with only one or two elements for the channel is
+therefore absent in one cycle of three, and a plain round robin can pass it
+again and again. The arbiter notes a tile that its pointer passes while the
+tile is away. The next time the turn comes to that tile while it is away,
+the requests after it in round-robin order wait for it, for two cycles at
+most, and those before it go on. Between two grants to a waiting tile the
+others then have at most two rounds, fourteen requests, and one more where
+only one other tile requests, since the pass is noted from the registered
+winner. A tile with more elements for the channel offers another one in the
+meantime and is never waited for.
 
 Nothing else is updated in cycle A. The eight bank timers, the credit count,
 the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow
@@ -335,6 +350,16 @@ G+1     A lane can write a freed entry and the window can pick   The request is 
 A tile can therefore offer an entry again one cycle after its refusal. With
 two picks per cycle and two cycles in flight, at most four entries are in
 flight at a time, and the other twelve let the window look past busy banks.
+
+The busy report shows a grant only to picks from the third cycle after it
+(section Busy report), so the window covers the first two itself. While an
+entry is in flight, the other entries of its channel and bank are held back
+in the cycle in which it stands in its request register when the bank timing
+is 1 or more, and in its grant cycle too when the timing is 2 or more,
+because the arbiter would refuse them. The pick then goes to an entry that
+can be granted, and no refused entry comes back ahead of one that could have
+gone. The timing that applies is that of the last command the tile took,
+since a store enters only an empty tile.
 Tile and top interface
 ----------------------
 
@@ -379,6 +404,10 @@ gives what each group does and when.
      - in
      - the busy broadcast, registered at the pin, in which bit 8c + b is bank b
        of channel c
+   * - ``load_busy``, ``store_busy``
+     - in
+     - the top's active bank timings, which the window uses to hold back an
+       entry whose bank an entry in flight may take (section Issue pipeline)
    * - ``cfg_apply``
      - in
      - one-cycle pulse on ``clk``, registered at the pin, after which the masks copy the ring segment

@@ -220,6 +220,8 @@ module vlsu
       .req          (req[2*TILE_REQ_W*t +: 2*TILE_REQ_W]),
       .grant        (grant[2*t +: 2]),
       .bank_busy    (bank_busy),
+      .load_busy    (load_busy),
+      .store_busy   (store_busy),
       .cfg_apply    (cfg_apply),
       .ring_shift_en(ring_shift_en),
       .ring_si      (ring_chain[t]),

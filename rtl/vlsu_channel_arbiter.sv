@@ -6,10 +6,11 @@
 // winner one cycle later, and their "can grant" terms look ahead over it, so the
 // decision stays exact. The request path ends at the winner registers and, by a
 // shorter branch from the candidates, at the busy report.
-// We round-robin over the eligible requesters rather than over the channel
-// matches alone. The bank check is a short AND-OR on registered free bits, and
-// synthesis gives both forms about the same depth, so a busy bank is never
-// allowed to block the channel.
+// We round-robin over the tiles, since a tile may offer an element on either
+// of its request registers, and over the eligible requests rather than the
+// channel matches alone, so a busy bank never blocks the channel. A refused
+// request is away from the arbiter for two cycles on its way back to its
+// window, and the round robin keeps its tile's turn for it meanwhile.
 module vlsu_channel_arbiter
   import vlsu_pkg::*;
 (
@@ -33,16 +34,17 @@ module vlsu_channel_arbiter
   localparam int CREDIT_W = $clog2(CHANNEL_CREDITS + 1);
 
   // Ones at every position above the lowest set bit, in log depth.
-  function automatic logic [REQUESTERS-1:0] above_lowest(input logic [REQUESTERS-1:0] bits);
-    logic [REQUESTERS-1:0] seen;
+  function automatic logic [TILES-1:0] above_lowest(input logic [TILES-1:0] bits);
+    logic [TILES-1:0] seen;
     seen = bits << 1;
-    for (int shift = 1; shift < REQUESTERS; shift = shift * 2) begin
+    for (int shift = 1; shift < TILES; shift = shift * 2) begin
       seen = seen | (seen << shift);
     end
     return seen;
   endfunction
 
   logic [REQUESTERS-1:0] candidates;
+  logic [REQUESTERS-1:0] eligible;
 
   // bank timers
   // The timers run one cycle behind the grants, so the bank of last cycle's
@@ -97,7 +99,7 @@ module vlsu_channel_arbiter
   // The timers cannot show this cycle's grant in time, so every bank that an
   // eligible requester names is reported for one cycle instead. That covers the
   // winner exactly and only delays picks for the others, and it comes from the
-  // candidates, not from the round robin.
+  // eligible requests, not from the round robin.
   logic [BANKS-1:0] claimed;
   logic [BANKS-1:0] timer_long;
 
@@ -105,7 +107,7 @@ module vlsu_channel_arbiter
     for (int b = 0; b < BANKS; b++) begin
       claimed[b] = 1'b0;
       for (int r = 0; r < REQUESTERS; r++) begin
-        claimed[b] = claimed[b] | (candidates[r] & request_claims[r*BANKS + b]);
+        claimed[b] = claimed[b] | (eligible[r] & request_claims[r*BANKS + b]);
       end
       timer_long[b] = loaded[b] ? busy_time > 4'd3 : timer[b] > 4'd3;
     end
@@ -135,11 +137,12 @@ module vlsu_channel_arbiter
     end
   end
 
-  // priority pointer
-  logic [REQUESTERS-1:0] priority_kept;
-  logic [REQUESTERS-1:0] priority_mask;
+  // priority pointer, over the tiles
+  logic [TILES-1:0] winner_tile;
+  logic [TILES-1:0] priority_kept;
+  logic [TILES-1:0] priority_mask;
 
-  assign priority_mask = winner_valid ? above_lowest(winner) : priority_kept;
+  assign priority_mask = winner_valid ? above_lowest(winner_tile) : priority_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,29 +156,99 @@ module vlsu_channel_arbiter
   // The reset also holds the grants low, which clears winner and winner_valid
   // without reset terms of their own.
   logic channel_open;
+  logic [REQUESTERS-1:0] waiting;
 
   assign channel_open = credit_free & tag_free & rst_n;
 
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      candidates[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free)) & channel_open;
+      waiting[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free));
+      candidates[r] = waiting[r] & channel_open;
     end
   end
 
-  // round robin
-  logic [REQUESTERS-1:0] upper;
-  logic [REQUESTERS-1:0] upper_above;
-  logic [REQUESTERS-1:0] all_above;
+  // turns kept for refused tiles
+  // A tile whose request found its bank free and was not granted is away for
+  // two cycles, on its way back to its window, and offers again in the third.
+  // The round robin passes a tile that is away once. The pass is noted, and
+  // the next time the turn comes to the tile while it is away, requests after
+  // it in round-robin order wait for it, for two cycles at most. Between two
+  // grants to a waiting tile there are then at most two rounds of the others.
+  // The pass is noted a cycle late, from the registered winner, which can let
+  // one more grant by in a round of one.
+  logic [TILES-1:0] tile_waiting;
+  logic [TILES-1:0] tile_candidates;
+  logic [TILES-1:0] tile_win;
+  logic [TILES-1:0] waiting_last;
+  logic [TILES-1:0] refused_last;
+  logic [TILES-1:0] refused_before;
+  logic [TILES-1:0] away;
+  logic [TILES-1:0] away_last;
+  logic [TILES-1:0] passed;
+  logic [TILES-1:0] skipped;
+  logic [TILES-1:0] due;
+  logic [TILES-1:0] due_upper;
+  logic [TILES-1:0] held;
 
-  assign upper = candidates & priority_mask;
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    assign tile_waiting[t] = waiting[2*t] | waiting[2*t+1];
+    assign tile_candidates[t] = candidates[2*t] | candidates[2*t+1];
+  end
+
+  assign refused_last = waiting_last & ~winner_tile;
+  assign away = refused_last | refused_before;
+
+  // Tiles between the pointer and the registered winner, in round-robin
+  // order. The pointer that the winner was chosen under is the kept one now.
+  assign passed = (|(winner_tile & priority_kept)) ? (priority_kept & ~above_lowest(winner_tile) & ~winner_tile)
+                                                   : (priority_kept | (~above_lowest(winner_tile) & ~winner_tile));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_last <= '0;
+      refused_before <= '0;
+      away_last <= '0;
+      skipped <= '0;
+    end else begin
+      waiting_last <= tile_waiting;
+      refused_before <= refused_last;
+      away_last <= away;
+      skipped <= (skipped | (passed & away_last & {TILES{winner_valid}})) & ~winner_tile & (away | tile_waiting);
+    end
+  end
+
+  // Tiles after the first one that is due, in round-robin order, are held.
+  assign due = away & skipped;
+  assign due_upper = due & priority_mask;
+  assign held = (|due_upper) ? (above_lowest(due_upper) | ~priority_mask)
+                             : (above_lowest(due) & ~priority_mask);
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_eligible
+    assign eligible[r] = candidates[r] & !held[r/2];
+  end
+
+  // round robin
+  logic [TILES-1:0] tile_eligible;
+  logic [TILES-1:0] upper;
+  logic [TILES-1:0] upper_above;
+  logic [TILES-1:0] all_above;
+
+  assign tile_eligible = tile_candidates & ~held;
+  assign upper = tile_eligible & priority_mask;
   assign upper_above = above_lowest(upper);
-  assign all_above = above_lowest(candidates);
-  assign win = (|upper) ? (upper & ~upper_above) : (candidates & ~all_above);
+  assign all_above = above_lowest(tile_eligible);
+  assign tile_win = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+
+  // A tile's two requests are on different channels, so at most one of them
+  // names this one.
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_win
+    assign win[r] = tile_win[r/2] & candidates[r];
+  end
 
   always_ff @(posedge clk) begin
     winner <= win;
-    winner_valid <= |candidates;
+    winner_tile <= tile_win;
+    winner_valid <= |tile_eligible;
   end
-
 
 endmodule

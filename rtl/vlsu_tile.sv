@@ -27,6 +27,8 @@ module vlsu_tile
   input  logic [CHANNELS*BANKS-1:0] bank_busy,
 
   // settings
+  input  logic [BUSY_W-1:0] load_busy,
+  input  logic [BUSY_W-1:0] store_busy,
   input  logic cfg_apply,
   input  logic ring_shift_en,
   input  logic ring_si,
@@ -44,10 +46,7 @@ module vlsu_tile
   localparam int POPS = (LANES + 1) / 2;
   localparam int POP_W = $clog2(POPS + 1);
 
-  // The store flag matters only to the top.
-  /* verilator lint_off UNUSEDSIGNAL */
   tile_command_t command_in;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [2:0] tile_id_q;
   logic command_valid;
@@ -60,6 +59,10 @@ module vlsu_tile
   logic index_push;
   logic [2*IDX_W-1:0] index_data;
   logic [CHANNELS*BANKS-1:0] busy;
+  logic command_store;
+  logic window_store;
+  logic spacing_one;
+  logic spacing_two;
   logic apply;
 
   logic accept;
@@ -109,6 +112,25 @@ module vlsu_tile
     command_base <= command_in.base;
     index_data <= idx_data;
     busy <= bank_busy;
+    command_store <= command_in.store;
+  end
+
+  // bank timing of the window's elements
+  // A store is broadcast only to an empty tile, and no command follows it
+  // until it is done, so the last command's type is that of every element in
+  // the window. The settings change only while the unit is idle, and here
+  // only decide how early the window offers an entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_store <= 1'b0;
+    end else if (command_valid) begin
+      window_store <= command_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spacing_one <= (window_store ? store_busy : load_busy) != '0;
+    spacing_two <= (window_store ? store_busy : load_busy) > BUSY_W'(1);
   end
 
   // commands
@@ -210,6 +232,8 @@ module vlsu_tile
     .slot_cid    (slot_cid),
     .pending     (window_pending),
     .bank_busy   (busy),
+    .spacing_one (spacing_one),
+    .spacing_two (spacing_two),
     .grant       (grant),
     .req_valid   (req_valid),
     .req         (req)

@@ -5,7 +5,10 @@
 // and the oldest ready one on another channel go into the two request
 // registers. A picked entry is in flight while it stands in its request
 // register and during the grant cycle after, and is then freed when granted
-// or made ready again when refused.
+// or made ready again when refused. While an entry is in flight, the busy
+// report cannot show its grant yet, so the window itself holds back the other
+// entries of its channel and bank for as long as the bank timing would refuse
+// them.
 module vlsu_tile_window
   import vlsu_pkg::*;
 #(
@@ -31,6 +34,8 @@ module vlsu_tile_window
 
   // issue
   input  logic [CHANNELS*BANKS-1:0] bank_busy,
+  input  logic spacing_one,
+  input  logic spacing_two,
   input  logic [1:0] grant,
   output logic [1:0] req_valid,
   output logic [2*TILE_REQ_W-1:0] req
@@ -59,6 +64,8 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] granted;
 
   logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] held_back;
+  logic [ENTRIES-1:0] offered;
   logic [ENTRIES-1:0] bank_free;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0][ENTRIES-1:0] same_channel;
@@ -212,6 +219,25 @@ module vlsu_tile_window
   // ready entries
   assign ready = valid & ~issued & ~granting;
 
+  // The busy report shows a grant only to picks from the third cycle after
+  // it. Another entry of the same channel and bank as one in flight would
+  // meet the arbiter one cycle after that request if picked while the
+  // request stands in its register, and two cycles after if picked in the
+  // grant cycle, and is refused there from a bank timing of 1 and 2. Such an
+  // entry is held back for the cycle, so that the pick goes to an entry that
+  // can be granted and the refused one does not come back ahead of it.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_held
+    logic [ENTRIES-1:0] same_place;
+
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_other
+      assign same_place[j] = same_channel[i][j] && (entry_bank[i] == entry_bank[j]);
+    end
+
+    assign held_back[i] = |(same_place & ((issued & {ENTRIES{spacing_one}}) | (granting & {ENTRIES{spacing_two}})));
+  end
+
+  assign offered = ready & ~held_back;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
     logic [BANKS-1:0] busy_row;
 
@@ -225,7 +251,7 @@ module vlsu_tile_window
     end
 
     assign bank_free[i] = !(|(busy_row & entry_bank_select[i]));
-    assign candidate[i] = ready[i] && bank_free[i];
+    assign candidate[i] = offered[i] && bank_free[i];
 
     for (genvar j = 0; j < ENTRIES; j++) begin : g_same
       assign same_channel[i][j] = (i != j) && (entry_channel[i] == entry_channel[j]);
@@ -242,7 +268,7 @@ module vlsu_tile_window
     logic [ENTRIES-1:0] ready_older;
     logic [ENTRIES-1:0] ready_older_same;
 
-    assign ready_older = ready & older[i];
+    assign ready_older = offered & older[i];
     assign ready_older_same = ready_older & same_channel[i];
     assign first[i] = candidate[i] && !(|(ready_older & bank_free));
     assign lead[i] = candidate[i] && !(|(ready_older_same & bank_free));

@@ -18,7 +18,7 @@ sdc = ["constraints/vlsu_tile.shift.sdc"]
 # to about 210 um away, which decide and register a grant in the same cycle;
 # grants come back from registers over the same distance; every other port
 # is registered at the tile edge on both sides. Grants, busy bits, command,
-# index and cfg_apply leave top registers, whose clock-to-output gives them
+# index, cfg_apply and the bank timings leave top registers, whose clock-to-output gives them
 # at least 25 ps outside (2.25% of clk, 0.25% of the shift clock).
 [[timing.port]]
 name = "req*"
@@ -49,6 +49,16 @@ output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "cfg_apply"
+modes = ["func"]
+input_ns = [0.025, 0.7]
+
+[[timing.port]]
+name = "load_busy*"
+modes = ["func"]
+input_ns = [0.025, 0.7]
+
+[[timing.port]]
+name = "store_busy*"
 modes = ["func"]
 input_ns = [0.025, 0.7]
 
@@ -94,7 +104,7 @@ reason = "scan flops and chains are inserted on the placed database, after synth
 scheme = "other"
 from = ["u_ring.segment"]
 to = ["u_hash.mask"]
-reason = "ring segment held stable by the ring_busy handshake and copied on cfg_apply, whose synchronizer is in the top"
+reason = "ring segment held stable by the ring_busy handshake and copied on cfg_apply, whose synchronizer is in the top, and cleared by a ring reset only after that copy because a ring_clk period spans at least six clk periods"
 
 # The store flag of the command broadcast is decoded in the top alone; the
 # tile takes the broadcast word whole.

@@ -53,7 +53,7 @@ set issue_pins [concat \
   [tile_ports req_valid*] [tile_ports {req[*]}] [tile_ports grant*] \
   [lrange [tile_ports bank_busy*] 64 end]]
 set control_pins [concat \
-  [tile_ports cfg_apply] [tile_ports ring_shift_en] [tile_ports rst_n] \
+  [tile_ports cfg_apply] [tile_ports load_busy*] [tile_ports store_busy*] [tile_ports ring_shift_en] [tile_ports rst_n] \
   [tile_ports tile_id*] [tile_ports scan_en] [tile_ports scan_in*] [tile_ports scan_out*]]
 
 # Pitch on the M5 grid, with 2 um clear at each corner and 2 um between groups
