@@ -153,14 +153,14 @@ excepted, because a tile makes at most two requests a cycle and a channel
 grants one: more than two of one tile's waiting banks becoming free in the
 same cycle, and another tile winning the channel in that cycle or the
 channel waiting for another tile's refused request, which the round robin
-below allows for up to two cycles.
+below allows.
 
 Each channel grants its requesters round-robin: while a tile holds an
 element for that channel in its window whose bank is free, at most 15
 requests of other tiles are placed on the channel between two of its
-requests. To keep that bound, a channel may leave a cycle without a request
-while the next tile in round-robin order has its refused request on the way
-back to its window, for two cycles at most.
+requests. To keep that bound, a channel may leave cycles without a request
+while the next tile in round-robin order, which has already seen seven
+requests of others, has its refused request on the way back to its window.
 
 Completions
 -----------

@@ -224,18 +224,22 @@ because a tile may offer an element on either of its two request registers.
 The winner is registered at the end of cycle A, and so is the grant to its
 tile.
 
-A request that found its bank free and was refused is away from the
-arbiter for two cycles, on its way back to its window (section Issue
-pipeline). A tile with only one or two elements for the channel is
-therefore absent in one cycle of three, and a plain round robin can pass it
-again and again. The arbiter notes a tile that its pointer passes while the
-tile is away. The next time the turn comes to that tile while it is away,
-the requests after it in round-robin order wait for it, for two cycles at
-most, and those before it go on. Between two grants to a waiting tile the
-others then have at most two rounds, fourteen requests, and one more where
-only one other tile requests, since the pass is noted from the registered
-winner. A tile with more elements for the channel offers another one in the
-meantime and is never waited for.
+A refused request is away from the arbiter for two cycles on its way back
+to its window (section Issue pipeline), and for three when its own bank
+claim made the busy report show the bank busy there. A tile with only one or
+two elements for the channel is therefore absent in one cycle of three or
+four, and a plain round robin can pass it again and again. Each arbiter
+counts, for each tile, the grants to other tiles while the tile waits, that
+is while it names a bank that frees within three cycles or is away after
+such a request. Once the count reaches seven, the turn of that tile is kept
+for it while it is away: the requests after it in round-robin order wait,
+and those before it go on. The wait ends when the tile's request is back,
+two or three cycles after its refusal, unless that request then finds its
+bank taken by a tile before it. A round of the others is seven grants and the
+count is taken from the registered winner, a cycle late, so a waiting tile
+sees at most fifteen requests of others between two of its own. The count
+makes the arbiter wait only on a busy channel: with few tiles on it, a
+tile's count does not reach seven before its turn comes round again.
 
 Nothing else is updated in cycle A. The eight bank timers, the credit count,
 the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow

@@ -9,8 +9,8 @@
 // We round-robin over the tiles, since a tile may offer an element on either
 // of its request registers, and over the eligible requests rather than the
 // channel matches alone, so a busy bank never blocks the channel. A refused
-// request is away from the arbiter for two cycles on its way back to its
-// window, and the round robin keeps its tile's turn for it meanwhile.
+// request is away from the arbiter for a few cycles on its way back to its
+// window, and the round robin keeps the turn of a tile that has waited long.
 module vlsu_channel_arbiter
   import vlsu_pkg::*;
 (
@@ -156,69 +156,89 @@ module vlsu_channel_arbiter
   // The reset also holds the grants low, which clears winner and winner_valid
   // without reset terms of their own.
   logic channel_open;
-  logic [REQUESTERS-1:0] waiting;
 
   assign channel_open = credit_free & tag_free & rst_n;
 
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      waiting[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free));
-      candidates[r] = waiting[r] & channel_open;
+      candidates[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free)) & channel_open;
     end
   end
 
   // turns kept for refused tiles
-  // A tile whose request found its bank free and was not granted is away for
-  // two cycles, on its way back to its window, and offers again in the third.
-  // The round robin passes a tile that is away once. The pass is noted, and
-  // the next time the turn comes to the tile while it is away, requests after
-  // it in round-robin order wait for it, for two cycles at most. Between two
-  // grants to a waiting tile there are then at most two rounds of the others.
-  // The pass is noted a cycle late, from the registered winner, which can let
-  // one more grant by in a round of one.
-  logic [TILES-1:0] tile_waiting;
+  // A refused request is away for two cycles on its way back to its window,
+  // and three when its bank claim showed it busy there, so the round robin can
+  // pass a tile with only one or two elements for the channel again and
+  // again. Each tile counts the grants to other tiles while it waits, that is
+  // while it names a bank that frees within three cycles or is away after
+  // such a request. Once the count reaches WAIT_LIMIT, the turn of a tile that
+  // is away is kept for it: requests after it in round-robin order wait, for
+  // three cycles at most, and those before it go on. A round of the others
+  // is seven grants, and the count runs a cycle late, so a waiting tile sees
+  // at most WAIT_LIMIT + 8 requests of others between two of its own.
+  localparam int WAIT_LIMIT = 7;
+  localparam int COUNT_W = 4;
+
+  logic [REQUESTERS-1:0] soon;
+  logic [TILES-1:0] tile_soon;
   logic [TILES-1:0] tile_candidates;
   logic [TILES-1:0] tile_win;
-  logic [TILES-1:0] waiting_last;
+  logic [TILES-1:0] soon_last;
   logic [TILES-1:0] refused_last;
   logic [TILES-1:0] refused_before;
+  logic [TILES-1:0] refused_third;
   logic [TILES-1:0] away;
-  logic [TILES-1:0] away_last;
-  logic [TILES-1:0] passed;
-  logic [TILES-1:0] skipped;
+  logic [TILES-1:0] in_line;
+  logic [TILES-1:0] in_line_last;
+  logic [TILES-1:0] overdue;
   logic [TILES-1:0] due;
   logic [TILES-1:0] due_upper;
   logic [TILES-1:0] held;
 
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_soon
+    assign soon[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & ~timer_long));
+  end
+
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    assign tile_waiting[t] = waiting[2*t] | waiting[2*t+1];
+    assign tile_soon[t] = soon[2*t] | soon[2*t+1];
     assign tile_candidates[t] = candidates[2*t] | candidates[2*t+1];
   end
 
-  assign refused_last = waiting_last & ~winner_tile;
-  assign away = refused_last | refused_before;
-
-  // Tiles between the pointer and the registered winner, in round-robin
-  // order. The pointer that the winner was chosen under is the kept one now.
-  assign passed = (|(winner_tile & priority_kept)) ? (priority_kept & ~above_lowest(winner_tile) & ~winner_tile)
-                                                   : (priority_kept | (~above_lowest(winner_tile) & ~winner_tile));
+  assign refused_last = soon_last & ~winner_tile;
+  assign away = refused_last | refused_before | refused_third;
+  assign in_line = tile_soon | away;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting_last <= '0;
+      soon_last <= '0;
       refused_before <= '0;
-      away_last <= '0;
-      skipped <= '0;
+      refused_third <= '0;
+      in_line_last <= '0;
     end else begin
-      waiting_last <= tile_waiting;
+      soon_last <= tile_soon;
       refused_before <= refused_last;
-      away_last <= away;
-      skipped <= (skipped | (passed & away_last & {TILES{winner_valid}})) & ~winner_tile & (away | tile_waiting);
+      refused_third <= refused_before;
+      in_line_last <= in_line;
     end
   end
 
+  // grants to others counted from the registered winner
+  for (genvar t = 0; t < TILES; t++) begin : g_count
+    logic [COUNT_W-1:0] others;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !in_line_last[t] || winner_tile[t]) begin
+        others <= '0;
+      end else if (winner_valid && others != '1) begin
+        others <= others + 1'b1;
+      end
+    end
+
+    assign overdue[t] = others >= COUNT_W'(WAIT_LIMIT);
+  end
+
   // Tiles after the first one that is due, in round-robin order, are held.
-  assign due = away & skipped;
+  assign due = away & overdue;
   assign due_upper = due & priority_mask;
   assign held = (|due_upper) ? (above_lowest(due_upper) | ~priority_mask)
                              : (above_lowest(due) & ~priority_mask);
