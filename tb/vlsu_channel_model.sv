@@ -19,6 +19,20 @@ module vlsu_channel_model
   bit withhold [CHANNELS];
   bit hold [CHANNELS];
 
+  // Credit pacing. With credit_delay above 0 the first credit_keep requests
+  // keep their credits and every later one returns its credit that many
+  // cycles after the request. With credit_chance above 0 each owed credit
+  // is returned with that percentage per cycle. Owed credits drain at one
+  // per cycle once both are 0. With scramble set, responses leave in due
+  // order rather than queue order.
+  int credit_delay [CHANNELS];
+  int credit_keep [CHANNELS];
+  int credit_chance [CHANNELS];
+  bit scramble [CHANNELS];
+  int owed [CHANNELS];
+  int kept [CHANNELS];
+  longint credit_due [CHANNELS][$];
+
   // the same knobs for every channel, applied at the next edge
   bit setup_pending;
   int setup_service_min;
@@ -65,6 +79,12 @@ module vlsu_channel_model
       response_max[c] = 4;
       withhold[c] = 0;
       hold[c] = 0;
+      credit_delay[c] = 0;
+      credit_keep[c] = 0;
+      credit_chance[c] = 0;
+      scramble[c] = 0;
+      owed[c] = 0;
+      kept[c] = 0;
       inject_credit[c] = 0;
       inject_response[c] = 0;
       inject_tag[c] = '0;
@@ -84,6 +104,15 @@ module vlsu_channel_model
     count = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       count += queue_tag[c].size() + response_tag[c].size();
+    end
+    return count;
+  endfunction
+
+  function automatic int credits_owed();
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count += owed[c] + credit_due[c].size();
     end
     return count;
   endfunction
@@ -127,26 +156,52 @@ module vlsu_channel_model
         response_tag[c].delete();
         response_time[c].delete();
         last_response[c] = 0;
+        owed[c] = 0;
+        kept[c] = 0;
+        credit_due[c].delete();
       end else if (req_valid[c]) begin
         queue_tag[c].push_back(int'(req_data[48*c+40 +: TRACK_TAG_W]));
         queue_time[c].push_back(cycle + pick(service_min[c], service_max[c]));
+        if (credit_delay[c] > 0) begin
+          if (kept[c] < credit_keep[c]) begin
+            kept[c]++;
+            owed[c]++;
+          end else begin
+            credit_due[c].push_back(cycle + credit_delay[c] - 1);
+          end
+        end
       end
 
-      // serve the queue head and return its credit
+      // serve the queue head and return its credit, unless paced
       if (live && !withhold[c] && queue_tag[c].size() > 0 && queue_time[c][0] <= cycle) begin
         longint due;
         due = cycle + pick(response_min[c], response_max[c]);
-        if (due < last_response[c]) begin
+        if (due < last_response[c] && !scramble[c]) begin
           due = last_response[c];
         end
         last_response[c] = due;
         response_tag[c].push_back(queue_tag[c].pop_front());
         response_time[c].push_back(due);
         void'(queue_time[c].pop_front());
+        if (credit_chance[c] > 0) begin
+          owed[c]++;
+        end else if (credit_delay[c] == 0) begin
+          next_credit[c] = 1'b1;
+        end
+      end
+
+      // paced and owed credits
+      if (live && credit_due[c].size() > 0 && credit_due[c][0] <= cycle) begin
+        void'(credit_due[c].pop_front());
+        next_credit[c] = 1'b1;
+      end else if (live && !next_credit[c] && owed[c] > 0 && credit_delay[c] == 0 &&
+                   (credit_chance[c] == 0 || int'($urandom_range(99)) < credit_chance[c])) begin
+        owed[c]--;
         next_credit[c] = 1'b1;
       end
 
-      // respond in queue order, after any injected response of this cycle
+      // respond in queue order, or by due time when scrambled, after any
+      // injected response of this cycle
       if (inject_response[c]) begin
         next_valid[c] = 1'b1;
         next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = inject_tag[c];
@@ -156,10 +211,25 @@ module vlsu_channel_model
         next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = TRACK_TAG_W'(stale_tags[c][0]);
         stale_tags[c].push_back(stale_tags[c].pop_front());
         stale_driven++;
-      end else if (live && !hold[c] && response_tag[c].size() > 0 && response_time[c][0] <= cycle) begin
-        next_valid[c] = 1'b1;
-        next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = TRACK_TAG_W'(response_tag[c].pop_front());
-        void'(response_time[c].pop_front());
+      end else if (live && !hold[c] && response_tag[c].size() > 0) begin
+        int ready;
+        ready = -1;
+        if (!scramble[c]) begin
+          ready = response_time[c][0] <= cycle ? 0 : -1;
+        end else begin
+          foreach (response_time[c][i]) begin
+            if (response_time[c][i] <= cycle) begin
+              ready = i;
+              break;
+            end
+          end
+        end
+        if (ready >= 0) begin
+          next_valid[c] = 1'b1;
+          next_tag[TRACK_TAG_W*c +: TRACK_TAG_W] = TRACK_TAG_W'(response_tag[c][ready]);
+          response_tag[c].delete(ready);
+          response_time[c].delete(ready);
+        end
       end
 
       if (inject_credit[c] && !next_credit[c]) begin

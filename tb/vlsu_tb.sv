@@ -198,6 +198,22 @@ module vlsu_tb;
   int fair_worst;
   int fair_grants;
 
+  // round-robin bound on one channel, for the tiles of one command
+  bit robin_on;
+  int robin_command;
+  int robin_channel;
+  int robin_busy;
+  int robin_element_channel [MAX_ELEMS];
+  int robin_element_bank [MAX_ELEMS];
+  bit robin_requested [MAX_ELEMS];
+  longint robin_bank_free [BANKS];
+  longint robin_since [TILES];
+  bit robin_open [TILES];
+  int robin_others [TILES];
+  int robin_last_count [TILES];
+  int robin_worst;
+  int robin_checked;
+
   // settings versions
   settings_t version_settings [MAX_VERSIONS];
   int version_count;
@@ -620,6 +636,84 @@ module vlsu_tb;
     fair_pending[c][tile]--;
   endfunction
 
+  // A tile waits on the robin channel while one of its elements for that
+  // channel is in its window and the element's bank is free. We take the
+  // window as the tile's 16 oldest elements not yet requested, which holds
+  // while the lanes keep it full, and the bank as busy for the busy time
+  // after its last request on the channel. Other tiles' requests count only
+  // once the tile has waited ROBIN_SETTLE cycles, which covers the pick to
+  // grant pipeline and the late busy view in the tile. A break in the wait
+  // drops the count until the tile's next request.
+  localparam int ROBIN_SETTLE = 4;
+  localparam int ROBIN_LIMIT = 15;
+
+  function automatic void update_robin();
+    for (int t = 0; t < TILES; t++) begin
+      int seen;
+      bit waiting;
+      seen = 0;
+      waiting = 1'b0;
+      for (int e = 2 * t; e < cmd_elements[robin_command] && seen < 16; e += (e & 1) ? 15 : 1) begin
+        if (robin_requested[e]) begin
+          continue;
+        end
+        seen++;
+        if (robin_element_channel[e] == robin_channel && robin_bank_free[robin_element_bank[e]] <= cycle + 1) begin
+          waiting = 1'b1;
+        end
+      end
+      if (!waiting) begin
+        robin_since[t] = -1;
+        robin_open[t] = 1'b0;
+      end else if (robin_since[t] < 0) begin
+        robin_since[t] = cycle + 1;
+      end
+    end
+  endfunction
+
+  function automatic void note_robin_request(int id, int c, logic [ADDR_W-1:0] addr);
+    int element;
+    int tile;
+    element = -1;
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      if (!robin_requested[e] && cmd_addr[id][e] == addr) begin
+        element = e;
+        break;
+      end
+    end
+    if (element < 0) begin
+      fail($sformatf("bench: round-robin request for address %h not found in command tag %0d", addr, cmd_word[id].tag));
+      return;
+    end
+    robin_requested[element] = 1'b1;
+    if (c != robin_channel) begin
+      return;
+    end
+    if (robin_element_channel[element] != c) begin
+      fail($sformatf("bench: element %0d planned for ch%0d seen on ch%0d", element, robin_element_channel[element], c));
+    end
+    robin_bank_free[robin_element_bank[element]] = cycle + robin_busy + 1;
+    tile = (element >> 1) & 7;
+    for (int t = 0; t < TILES; t++) begin
+      if (t != tile && robin_open[t] && robin_since[t] >= 0 && cycle - robin_since[t] >= ROBIN_SETTLE) begin
+        robin_others[t]++;
+      end
+    end
+    if (robin_open[tile]) begin
+      robin_checked++;
+      robin_last_count[tile] = robin_others[tile];
+      if (robin_others[tile] > robin_worst) begin
+        robin_worst = robin_others[tile];
+      end
+      if (robin_others[tile] > ROBIN_LIMIT) begin
+        fail($sformatf("ch%0d: %0d requests of other tiles between two requests of tile %0d while it waited (element %0d), at most %0d allowed",
+                       c, robin_others[tile], tile, element, ROBIN_LIMIT));
+      end
+    end
+    robin_open[tile] = 1'b1;
+    robin_others[tile] = 0;
+  endfunction
+
   function automatic void observe_requests();
     for (int c = 0; c < CHANNELS; c++) begin
       channel_request_t request;
@@ -683,6 +777,9 @@ module vlsu_tb;
         end
         if (fair_on && id >= fair_first) begin
           note_fair_grant(id, c, request.addr);
+        end
+        if (robin_on && id == robin_command) begin
+          note_robin_request(id, c, request.addr);
         end
         if (cmd_requested[id] == cmd_elements[id]) begin
           inflight.delete(owner);
@@ -935,6 +1032,9 @@ module vlsu_tb;
       core_edges++;
       observe_completions();
       observe_requests();
+      if (robin_on && tag_owner[cmd_word[robin_command].tag] == robin_command) begin
+        update_robin();
+      end
       if (core_edges >= 4) begin
         observe_responses();
         observe_credits();
@@ -1782,6 +1882,308 @@ module vlsu_tb;
     end
   endtask
 
+  // One indexed command of 256 8-byte elements in which every element of
+  // the given tile goes to one channel, on one bank or, with two_banks set,
+  // with its elements 16k+1 on the next bank. The other tiles use the other
+  // fifteen channels, so the tile alone requests these banks and no channel
+  // hold for another tile can arise. Each bank must be taken again at the
+  // first cycle after its busy time in which the channel does not carry the
+  // tile's request for its other bank.
+  task automatic waiting_tile(bit store, int busy, bit two_banks, int tile, int channel, int bank);
+    int id;
+    int wrong;
+    int checked;
+    int total;
+    string first_wrong;
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    int copies [CHANNELS][BANKS];
+    longint taken [BANKS][$];
+    int bank_at [longint];
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < 256; e++) begin
+      int number;
+      int c;
+      int b;
+      number = 2 * (e >> 4) + (e & 1);
+      if (((e >> 1) & 7) == tile) begin
+        c = channel;
+        b = (two_banks && (e & 1)) ? (bank + 1) % BANKS : bank;
+      end else begin
+        c = (channel + 1 + (32 * ((e >> 1) & 7) + number) % 15) % CHANNELS;
+        b = number % BANKS;
+      end
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)} ^ base_hash) + IDX_W'(copies[c][b] * 16512));
+      copies[c][b]++;
+    end
+    void'(push_vector(32, 1'b1, 4, 0));
+    wait_vectors_taken();
+    wait_cycles(36);
+    id = push_command(MODE_INDEXED, store, 2'd3, base, '0, 256);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    watch_banks.delete();
+    wait_idle(8000);
+    watch_command = -1;
+
+    total = 0;
+    foreach (watch_cycles[i]) begin
+      if (watch_channels[i] == channel) begin
+        taken[watch_banks[i]].push_back(watch_cycles[i]);
+        bank_at[watch_cycles[i]] = watch_banks[i];
+        total++;
+      end
+    end
+    if (total != 32) begin
+      fail($sformatf("bench: %0d requests of tile %0d on ch%0d, expected 32", total, tile, channel));
+      return;
+    end
+    wrong = 0;
+    checked = 0;
+    foreach (taken[b]) begin
+      for (int i = 1; i < taken[b].size(); i++) begin
+        longint expected;
+        expected = taken[b][i - 1] + busy + 1;
+        while (bank_at.exists(expected) && bank_at[expected] != b) begin
+          expected++;
+        end
+        checked++;
+        if (taken[b][i] != expected) begin
+          wrong++;
+          if (wrong == 1) begin
+            first_wrong = $sformatf("bank %0d request %0d taken %0d cycles after the previous, expected %0d",
+                                    b, i, taken[b][i] - taken[b][i - 1], expected - taken[b][i - 1]);
+          end
+        end
+      end
+    end
+    if (wrong > 0) begin
+      string kind;
+      string banks;
+      kind = store ? "stores" : "loads";
+      banks = two_banks ? "two banks" : "one bank";
+      fail($sformatf("waiting tile %0d, %s on %s of ch%0d, busy %0d: %0d of %0d gaps wrong, first %s",
+                     tile, kind, banks, channel, busy, wrong, checked, first_wrong));
+    end
+  endtask
+
+  // A unit-stride command of 256 8-byte elements under zero masks, so every
+  // tile waits on bank 0 of channel 0 and any grant takes that bank. With a
+  // busy time of 2 or less a refused request can still be on its way back
+  // to its window when the bank frees again, and the channel may then hold
+  // its grant for that tile up to two cycles, so only that bound is checked.
+  task automatic shared_bank(bit store, int busy);
+    int id;
+    int wrong;
+    int largest;
+    id = push_command(MODE_UNIT, store, 2'd3, random_address(8), '0, 256);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    watch_banks.delete();
+    wait_idle(8000);
+    watch_command = -1;
+    if (watch_cycles.size() != 256) begin
+      fail($sformatf("bench: %0d requests of the shared-bank command, expected 256", watch_cycles.size()));
+      return;
+    end
+    wrong = 0;
+    largest = 0;
+    for (int i = 1; i < watch_cycles.size(); i++) begin
+      int gap;
+      gap = int'(watch_cycles[i] - watch_cycles[i - 1]);
+      if (gap > largest) begin
+        largest = gap;
+      end
+      if (watch_channels[i] != 0 || (gap != busy + 1 && (busy > 2 || gap > busy + 3))) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      string kind;
+      kind = store ? "stores" : "loads";
+      fail($sformatf("eight tiles waiting on bank 0 of ch0, %s, busy %0d: %0d of 255 gaps wrong, largest %0d, expected %0d",
+                     kind, busy, wrong, largest, busy + 1));
+    end
+  endtask
+
+  // Every busy time from 0 to 15 for loads and stores, first under zero
+  // masks, which a ring reset and eight shifts load, then under the reset
+  // masks, which take a full ring image for each busy time.
+  task automatic test_bank_timing();
+    settings_t settings;
+    set_channels(0, 0, 1, 1);
+    for (int busy = 0; busy < 16; busy++) begin
+      ring_reset_assert();
+      ring_plans.delete();
+      ring_bits.delete();
+      ring_reset_release();
+      ring_load_short(busy, busy);
+      ring_apply();
+      wait_update_done(2000);
+      shared_bank(1'b0, busy);
+      shared_bank(1'b1, busy);
+    end
+    for (int busy = 0; busy < 16; busy++) begin
+      int tile;
+      int channel;
+      settings = reset_settings();
+      settings.load_busy = BUSY_W'(busy);
+      settings.store_busy = BUSY_W'(busy);
+      ring_load(settings);
+      wait_ring_loaded();
+      ring_apply();
+      wait_update_done(2000);
+      tile = (busy + 6) % TILES;
+      channel = (busy + 14) % CHANNELS;
+      waiting_tile(1'b0, busy, 1'b1, tile, channel, tile);
+      waiting_tile(1'b1, busy, 1'b1, tile, channel, tile);
+      waiting_tile(1'b0, busy, 1'b0, (tile + 3) % TILES, (channel + 5) % CHANNELS, busy % BANKS);
+      waiting_tile(1'b1, busy, 1'b0, (tile + 5) % TILES, (channel + 11) % CHANNELS, (busy + 4) % BANKS);
+      $display("bank timing with busy time %0d checked", busy);
+    end
+  endtask
+
+  // Starts the round-robin count for the next command, whose elements go to
+  // the planned channels and banks.
+  function automatic void robin_start(int channel, int busy);
+    robin_on = 1'b1;
+    robin_command = command_count;
+    robin_channel = channel;
+    robin_busy = busy;
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      robin_requested[e] = 1'b0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      robin_bank_free[b] = 0;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      robin_since[t] = -1;
+      robin_open[t] = 1'b0;
+      robin_others[t] = 0;
+      robin_last_count[t] = -1;
+    end
+  endfunction
+
+  // One indexed load of 256 8-byte elements under the planned channels and
+  // banks, with its vector taken first and the round-robin count on ch0.
+  task automatic robin_load(int elements, int limit);
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    int copies [CHANNELS][BANKS];
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < 8 * ((elements + 7) / 8); e++) begin
+      int c;
+      int b;
+      c = robin_element_channel[e];
+      b = robin_element_bank[e];
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)} ^ base_hash) + IDX_W'(copies[c][b] * 16512));
+      copies[c][b]++;
+    end
+    void'(push_vector((elements + 7) / 8, 1'b1, 4, 0));
+    wait_vectors_taken();
+    wait_cycles(36);
+    robin_start(0, 0);
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, elements));
+    wait_idle(limit);
+    robin_on = 1'b0;
+  endtask
+
+  task automatic drain_credits();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channels.credit_delay[c] = 0;
+      channels.credit_keep[c] = 0;
+      channels.credit_chance[c] = 0;
+      channels.scramble[c] = 1'b0;
+      channels.kept[c] = 0;
+    end
+    while (channels.credits_owed() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  // Tile x has its first two elements on ch0 and the rest elsewhere, while
+  // every other tile has all of its elements on ch0. Channel 0 keeps the
+  // credits of the first 15 requests and returns each later one delay
+  // cycles after its request, so from the 16th request on a single credit
+  // circulates, and x must be granted its second element within 15 requests
+  // of other tiles.
+  task automatic robin_pair(int tile, int delay);
+    for (int e = 0; e < 256; e++) begin
+      int number;
+      number = 2 * (e >> 4) + (e & 1);
+      if (((e >> 1) & 7) == tile && number >= 2) begin
+        robin_element_channel[e] = 1 + number % 15;
+        robin_element_bank[e] = number % BANKS;
+      end else begin
+        robin_element_channel[e] = 0;
+        robin_element_bank[e] = number % BANKS;
+      end
+    end
+    channels.credit_delay[0] = delay;
+    channels.credit_keep[0] = CHANNEL_CREDITS - 1;
+    robin_load(256, 12000);
+    if (robin_last_count[tile] < 0) begin
+      fail($sformatf("bench: tile %0d placed fewer than two requests on ch0 with credit delay %0d", tile, delay));
+    end
+    $display("round robin, credit delay %0d: %0d requests of other tiles between the two of tile %0d", delay,
+             robin_last_count[tile], tile);
+    drain_credits();
+  endtask
+
+  task automatic test_round_robin();
+    settings_t settings;
+    int scarce_worst;
+    settings = reset_settings();
+    settings.load_busy = '0;
+    settings.store_busy = '0;
+    ring_load(settings);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    robin_worst = 0;
+    robin_checked = 0;
+
+    // Scarce credits on every channel: each owed credit comes back with a
+    // chance of 1 in 4 per cycle, and responses return 10 to 60 cycles late
+    // and out of order. Every element goes to ch0, and the short commands
+    // add to the tails, where a tile has its last few elements waiting.
+    set_channels(0, 0, 10, 60);
+    for (int round = 0; round < 40; round++) begin
+      for (int e = 0; e < 256; e++) begin
+        robin_element_channel[e] = 0;
+        robin_element_bank[e] = (e >> 4) % BANKS;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        channels.credit_chance[c] = 25;
+        channels.scramble[c] = 1'b1;
+      end
+      robin_load(round % 2 == 0 ? 256 : 64, 30000);
+      drain_credits();
+    end
+    scarce_worst = robin_worst;
+    robin_worst = 0;
+
+    // one circulating credit on ch0
+    set_channels(0, 0, 1, 1);
+    for (int delay = 1; delay <= 9; delay++) begin
+      robin_pair((delay * 3) % TILES, delay);
+      robin_pair((delay * 3 + 5) % TILES, delay);
+    end
+    $display("round robin: %0d gaps checked, at most %0d requests of other tiles between two requests of a waiting tile with scarce credits, %0d with one credit",
+             robin_checked, scarce_worst, robin_worst);
+  endtask
+
   task automatic test_strided_scatter();
     logic [STRIDE_W-1:0] strides [8];
     strides = '{40'd8, 40'd72, 40'd4096, 40'd24, -40'd8, -40'd136, -40'd4096, 40'd0};
@@ -2576,6 +2978,10 @@ module vlsu_tb;
     fair_first = 0;
     fair_worst = 0;
     fair_grants = 0;
+    robin_on = 1'b0;
+    robin_command = 0;
+    robin_worst = 0;
+    robin_checked = 0;
     ring_update_burst = 0;
     updates_in_reset = 0;
     ring_model = '0;
@@ -2627,7 +3033,11 @@ module vlsu_tb;
     core_reset_cycles = minimum_core_reset();
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
-    limit_cycles = 120000;
+    case (test_name)
+      "strided_scatter", "bank_timing": limit_cycles = 600000;
+      "credits_tags", "round_robin": limit_cycles = 240000;
+      default: limit_cycles = 120000;
+    endcase
     fork
       begin
         #(real'(limit_cycles) * period_ns * 1ns);
@@ -2659,8 +3069,14 @@ module vlsu_tb;
       "unit_stride": test_unit_stride();
       "gather": test_gather();
       "narrow_unaligned": test_narrow_unaligned();
-      "strided_scatter": test_strided_scatter();
-      "credits_tags": test_credits_tags();
+      "strided_scatter": begin
+        test_strided_scatter();
+        test_bank_timing();
+      end
+      "credits_tags": begin
+        test_credits_tags();
+        test_round_robin();
+      end
       "index_stream": test_index_stream();
       "store_order": test_store_order();
       "ring_update": test_ring_update();
@@ -2668,6 +3084,8 @@ module vlsu_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "random": test_random();
+      "bank_timing": test_bank_timing();
+      "round_robin": test_round_robin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
