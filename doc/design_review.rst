@@ -6,6 +6,10 @@ it, and rows R1 to R12 are the faults they showed with a failing case. Rows S1
 to S4 come from a second review of the same kind. Rows M1 to M4 are faults
 that the protocol models found and that changed the interface specification
 (the Protocol models document, section Counterexamples and bench tests).
+Rows C1 to C4 come from a review of the change that holds back entries in
+the issue window and keeps a refused tile's turn in the channel arbiters
+(plan, sections Issue pipeline and Channel arbiters, credits and tags), in
+its first version.
 Bench runs are named by their ``+test=`` argument, and the status gives only
 what has been run.
 
@@ -250,6 +254,52 @@ what has been run.
      - bench run ``reset_core``, with the old tags driven on ``ch_rsp_*``
        from release until the first request
      - passes
+   * - C1
+     - Lone tiles with one element each on channel 0, beside tiles with a
+       backlog there, at ``load_busy`` 3 or 4. A refused request that claimed
+       its bank comes back in the fourth cycle, not the third, so the first
+       version no longer counted the tile away and cleared its mark, and the
+       tile waited for up to 97 requests of others.
+     - high
+     - The arbiter counts the grants to others while a tile waits, counts a
+       refused request away for three cycles, and keeps the turn of an away
+       tile once its count reaches seven.
+     - bench run ``credits_tags`` (round-robin bound, one circulating credit
+       and scarce random credits); the lone-tile case was run on the review's
+       own harness only
+     - passes
+   * - C2
+     - Holds chained: a tile held for another became away, and with its mark
+       already set it held the channel in turn, three idle cycles in a row
+       while waiting tiles had free banks (gather, seed 3, channel 4).
+     - medium
+     - Only a tile whose count has reached seven holds the channel, so a hold
+       arises on a busy channel alone. The interface specification lists the
+       wait as an exception of the bank rule.
+     - bench runs ``gather`` and ``strided_scatter`` (bank timing)
+     - passes
+   * - C3
+     - At bank timing 1 or 2 an entry is held back while another of its
+       channel and bank is in flight, also when that one is then refused, so
+       the held entry reaches the arbiter up to two cycles later than it
+       could have.
+     - medium
+     - None. The refusal means another tile won the channel, which the bank
+       rule excepts, and using the grant in the pick would put the tile's
+       grant input on the pick path. Measured against the window without
+       hold-back: gather 1% slower over six seeds, ``narrow4`` 18 cycles
+       against 26, ``narrow1`` 68 against 79.
+     - bench runs ``narrow_unaligned`` and ``gather``
+     - accepted
+   * - C4
+     - The change lengthens the arbiter's decision loop, the top's worst path
+       before it (about +10 ps at SS).
+     - medium
+     - The round robin is over eight tiles instead of sixteen requesters, and
+       the hold is computed from registers beside the candidates. In
+       isolation at SS the loop reads 592 ps against 582 before.
+     - top layout, slack at SS
+     - open
 
 Results
 -------
