@@ -65,6 +65,10 @@ module vlsu_tile_window
 
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] held_back;
+  logic [1:0][6:0] flight_place;
+  logic [1:0] flight_valid;
+  logic [1:0][6:0] granting_place;
+  logic [1:0] granting_valid;
   logic [ENTRIES-1:0] offered;
   logic [ENTRIES-1:0] bank_free;
   logic [ENTRIES-1:0] candidate;
@@ -110,7 +114,9 @@ module vlsu_tile_window
   end
 
   // Entries hold channel and bank one-hot, which makes the busy lookup in the
-  // pick a short AND-OR instead of a 128-way multiplexer.
+  // pick a short AND-OR instead of a 128-way multiplexer, and binary as well,
+  // for the request and for the hold-back compare, which then starts at a
+  // register.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     localparam int LANE = i % LANES;
 
@@ -118,6 +124,8 @@ module vlsu_tile_window
     logic [ADDR_W-1:0] addr;
     logic [CHANNELS-1:0] channel_select;
     logic [BANKS-1:0] bank_select;
+    logic [3:0] channel;
+    logic [2:0] bank;
     logic [4:0] group;
     logic slot;
 
@@ -132,6 +140,8 @@ module vlsu_tile_window
       addr <= lane_addr[LANE];
       channel_select <= lane_channel_select[LANE];
       bank_select <= lane_bank_select[LANE];
+      channel <= lane_channel[LANE];
+      bank <= lane_bank[LANE];
       group <= group_number;
       slot <= group_slot;
     end
@@ -140,26 +150,8 @@ module vlsu_tile_window
     assign entry_channel_select[i] = channel_select;
     assign entry_bank_select[i] = bank_select;
 
-    // binary channel and bank
-    for (genvar k = 0; k < 4; k++) begin : g_channel_bit
-      logic [CHANNELS-1:0] bit_set;
-
-      for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-        assign bit_set[c] = channel_select[c] && c[k];
-      end
-
-      assign entry_channel[i][k] = |bit_set;
-    end
-
-    for (genvar k = 0; k < 3; k++) begin : g_bank_bit
-      logic [BANKS-1:0] bit_set;
-
-      for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        assign bit_set[b] = bank_select[b] && b[k];
-      end
-
-      assign entry_bank[i][k] = |bit_set;
-    end
+    assign entry_channel[i] = channel;
+    assign entry_bank[i] = bank;
 
     // The lane offset is added after the register, so that at LANES = 4 the
     // low bits fold into constants instead of registers that hold them.
@@ -225,15 +217,19 @@ module vlsu_tile_window
   // request stands in its register, and two cycles after if picked in the
   // grant cycle, and is refused there from a bank timing of 1 and 2. Such an
   // entry is held back for the cycle, so that the pick goes to an entry that
-  // can be granted and the refused one does not come back ahead of it.
+  // can be granted and the refused one does not come back ahead of it. The
+  // places in flight are those of the request registers and of their copy
+  // in the grant cycle.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_held
-    logic [ENTRIES-1:0] same_place;
+    logic [1:0] at_arbiter;
+    logic [1:0] at_grant;
 
-    for (genvar j = 0; j < ENTRIES; j++) begin : g_other
-      assign same_place[j] = same_channel[i][j] && (entry_bank[i] == entry_bank[j]);
+    for (genvar s = 0; s < 2; s++) begin : g_port
+      assign at_arbiter[s] = flight_valid[s] && ({entry_channel[i], entry_bank[i]} == flight_place[s]);
+      assign at_grant[s] = granting_valid[s] && ({entry_channel[i], entry_bank[i]} == granting_place[s]);
     end
 
-    assign held_back[i] = |(same_place & ((issued & {ENTRIES{spacing_one}}) | (granting & {ENTRIES{spacing_two}})));
+    assign held_back[i] = (spacing_one && (|at_arbiter)) || (spacing_two && (|at_grant));
   end
 
   assign offered = ready & ~held_back;
@@ -343,9 +339,24 @@ module vlsu_tile_window
 
     assign request[s] = stored;
     assign req_valid[s] = stored_valid;
+    assign flight_place[s] = {stored.channel, stored.bank};
+    assign flight_valid[s] = stored_valid;
   end
 
   assign req = request;
+
+  // places of the requests in their grant cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granting_valid <= '0;
+    end else begin
+      granting_valid <= flight_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granting_place <= flight_place;
+  end
 
   // commands with elements still in the window
   for (genvar s = 0; s < 2; s++) begin : g_pending

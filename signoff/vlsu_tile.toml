@@ -106,13 +106,6 @@ from = ["u_ring.segment"]
 to = ["u_hash.mask"]
 reason = "ring segment held stable by the ring_busy handshake and copied on cfg_apply, whose synchronizer is in the top, and cleared by a ring reset only after that copy because a ring_clk period spans at least six clk periods"
 
-# The store flag of the command broadcast is decoded in the top alone; the
-# tile takes the broadcast word whole.
-[[allow]]
-what = "unread_input"
-names = ["cmd[92]"]
-reason = "bit 92 of the broadcast command is the store flag, which only the top uses"
-
 [power]
 workload = "test=gather"
 
