@@ -213,6 +213,10 @@ module vlsu_tb;
   int robin_last_count [TILES];
   int robin_worst;
   int robin_checked;
+  bit robin_lone_tile [TILES];
+  bit robin_lone_next [TILES];
+  bit robin_lone_only;
+  int lone_counted;
 
   // settings versions
   settings_t version_settings [MAX_VERSIONS];
@@ -686,6 +690,20 @@ module vlsu_tb;
       return;
     end
     robin_requested[element] = 1'b1;
+    tile = (element >> 1) & 7;
+
+    // A lone tile is counted from the request of one of its younger
+    // elements, which shows that its element for the channel has reached
+    // the window.
+    if (robin_lone_tile[tile] && !robin_open[tile]) begin
+      for (int e = 2 * tile; e < element; e += (e & 1) ? 15 : 1) begin
+        if (!robin_requested[e] && robin_element_channel[e] == robin_channel) begin
+          robin_open[tile] = 1'b1;
+          robin_others[tile] = 0;
+          break;
+        end
+      end
+    end
     if (c != robin_channel) begin
       return;
     end
@@ -693,13 +711,12 @@ module vlsu_tb;
       fail($sformatf("bench: element %0d planned for ch%0d seen on ch%0d", element, robin_element_channel[element], c));
     end
     robin_bank_free[robin_element_bank[element]] = cycle + robin_busy + 1;
-    tile = (element >> 1) & 7;
     for (int t = 0; t < TILES; t++) begin
       if (t != tile && robin_open[t] && robin_since[t] >= 0 && cycle - robin_since[t] >= ROBIN_SETTLE) begin
         robin_others[t]++;
       end
     end
-    if (robin_open[tile]) begin
+    if (robin_open[tile] && (!robin_lone_only || robin_lone_tile[tile])) begin
       robin_checked++;
       robin_last_count[tile] = robin_others[tile];
       if (robin_others[tile] > robin_worst) begin
@@ -1435,7 +1452,7 @@ module vlsu_tb;
   task automatic test_unit_stride();
     int id;
     set_channels(0, 0, 1, 4);
-    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(128), '0, 256);
+    id = push_command(MODE_UNIT, 1'b0, 2'd3, random_address(2048), '0, 256);
     wait_idle(2000);
     $display("FIGURE unit_stride_cycles %0d", span(id));
 
@@ -2056,6 +2073,7 @@ module vlsu_tb;
     robin_command = command_count;
     robin_channel = channel;
     robin_busy = busy;
+    robin_lone_only = 1'b0;
     for (int e = 0; e < MAX_ELEMS; e++) begin
       robin_requested[e] = 1'b0;
     end
@@ -2067,12 +2085,15 @@ module vlsu_tb;
       robin_open[t] = 1'b0;
       robin_others[t] = 0;
       robin_last_count[t] = -1;
+      robin_lone_tile[t] = robin_lone_next[t];
+      robin_lone_only |= robin_lone_next[t];
     end
   endfunction
 
-  // One indexed load of 256 8-byte elements under the planned channels and
-  // banks, with its vector taken first and the round-robin count on ch0.
-  task automatic robin_load(int elements, int limit);
+  // One indexed command of 8-byte elements under the planned channels and
+  // banks, with its vector taken first and the round-robin count on the
+  // given channel.
+  task automatic robin_load(int channel, int busy, bit store, int elements, int limit);
     logic [ADDR_W-1:0] base;
     logic [HASH_BITS-1:0] base_hash;
     int copies [CHANNELS][BANKS];
@@ -2092,8 +2113,8 @@ module vlsu_tb;
     void'(push_vector((elements + 7) / 8, 1'b1, 4, 0));
     wait_vectors_taken();
     wait_cycles(36);
-    robin_start(0, 0);
-    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, elements));
+    robin_start(channel, busy);
+    void'(push_command(MODE_INDEXED, store, 2'd3, base, '0, elements));
     wait_idle(limit);
     robin_on = 1'b0;
   endtask
@@ -2112,38 +2133,112 @@ module vlsu_tb;
     wait_cycles(4);
   endtask
 
-  // Tile x has its first two elements on ch0 and the rest elsewhere, while
-  // every other tile has all of its elements on ch0. Channel 0 keeps the
-  // credits of the first 15 requests and returns each later one delay
+  // Tile x has its first two elements on the channel and the rest elsewhere,
+  // while every other tile has all of its elements there. The channel keeps
+  // the credits of the first 15 requests and returns each later one delay
   // cycles after its request, so from the 16th request on a single credit
   // circulates, and x must be granted its second element within 15 requests
   // of other tiles.
-  task automatic robin_pair(int tile, int delay);
-    for (int e = 0; e < 256; e++) begin
+  task automatic robin_pair(int channel, int tile, int delay, int elements);
+    for (int e = 0; e < elements; e++) begin
       int number;
       number = 2 * (e >> 4) + (e & 1);
       if (((e >> 1) & 7) == tile && number >= 2) begin
-        robin_element_channel[e] = 1 + number % 15;
+        robin_element_channel[e] = (channel + 1 + number % 15) % CHANNELS;
         robin_element_bank[e] = number % BANKS;
       end else begin
-        robin_element_channel[e] = 0;
+        robin_element_channel[e] = channel;
         robin_element_bank[e] = number % BANKS;
       end
     end
-    channels.credit_delay[0] = delay;
-    channels.credit_keep[0] = CHANNEL_CREDITS - 1;
-    robin_load(256, 12000);
+    channels.credit_delay[channel] = delay;
+    channels.credit_keep[channel] = CHANNEL_CREDITS - 1;
+    robin_load(channel, 0, 1'b0, elements, 12000);
     if (robin_last_count[tile] < 0) begin
-      fail($sformatf("bench: tile %0d placed fewer than two requests on ch0 with credit delay %0d", tile, delay));
+      fail($sformatf("bench: tile %0d placed fewer than two requests on ch%0d with credit delay %0d", tile, channel, delay));
     end
-    $display("round robin, credit delay %0d: %0d requests of other tiles between the two of tile %0d", delay,
-             robin_last_count[tile], tile);
+    $display("round robin on ch%0d, credit delay %0d: %0d requests of other tiles between the two of tile %0d",
+             channel, delay, robin_last_count[tile], tile);
     drain_credits();
+  endtask
+
+  // At the reset bank timings the lone tiles have one element each for the
+  // channel, on a bank of their own, while the other tiles keep a backlog
+  // on the other banks that fills every cycle of the channel. A refused
+  // request whose bank claim showed its bank busy comes back a cycle later
+  // than the others, and the lone tile must still be granted within 15
+  // requests of other tiles. A lone tile granted before any of its younger
+  // elements shows no wait that can be timed from the ports. Only the lone
+  // tiles are held to the bound in these commands.
+  task automatic robin_lone(int channel, int first, int second, int number, bit store);
+    int lone_bank [TILES];
+    int banks [$];
+    int busy;
+    for (int t = 0; t < TILES; t++) begin
+      lone_bank[t] = -1;
+    end
+    lone_bank[first] = channel % BANKS;
+    if (second >= 0) begin
+      lone_bank[second] = (channel + 3) % BANKS;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (b != lone_bank[first] && (second < 0 || b != lone_bank[second])) begin
+        banks.push_back(b);
+      end
+    end
+    for (int e = 0; e < 256; e++) begin
+      int tile;
+      int element_number;
+      tile = (e >> 1) & 7;
+      element_number = 2 * (e >> 4) + (e & 1);
+      if (lone_bank[tile] < 0) begin
+        robin_element_channel[e] = channel;
+        robin_element_bank[e] = banks[(element_number + tile) % banks.size()];
+      end else if (element_number == number) begin
+        robin_element_channel[e] = channel;
+        robin_element_bank[e] = lone_bank[tile];
+      end else begin
+        robin_element_channel[e] = (channel + 1 + element_number % 15) % CHANNELS;
+        robin_element_bank[e] = element_number % BANKS;
+      end
+    end
+    busy = busy_cycles(reset_settings(), store);
+    for (int t = 0; t < TILES; t++) begin
+      robin_lone_next[t] = lone_bank[t] >= 0;
+    end
+    robin_load(channel, busy, store, 256, 12000);
+    for (int t = 0; t < TILES; t++) begin
+      robin_lone_next[t] = 1'b0;
+      if (lone_bank[t] >= 0 && robin_last_count[t] >= 0) begin
+        lone_counted++;
+        $display("round robin on ch%0d, busy time %0d: %0d requests of other tiles while lone tile %0d waited",
+                 channel, busy, robin_last_count[t], t);
+      end
+    end
   endtask
 
   task automatic test_round_robin();
     settings_t settings;
     int scarce_worst;
+    int lone_worst;
+
+    // lone tiles under the reset settings
+    set_channels(0, 0, 1, 4);
+    robin_worst = 0;
+    robin_checked = 0;
+    lone_counted = 0;
+    for (int i = 0; i < 4 * CHANNELS; i++) begin
+      int channel;
+      int tile;
+      channel = i % CHANNELS;
+      tile = (i / CHANNELS + channel) % TILES;
+      robin_lone(channel, tile, (tile + 4) % TILES, 16 + i % 13, 1'(i % 5 == 4));
+    end
+    if (lone_counted < 2 * CHANNELS) begin
+      fail($sformatf("bench: only %0d of %0d waits of lone tiles timed", lone_counted, 8 * CHANNELS));
+    end
+    lone_worst = robin_worst;
+
     settings = reset_settings();
     settings.load_busy = '0;
     settings.store_busy = '0;
@@ -2152,7 +2247,6 @@ module vlsu_tb;
     ring_apply();
     wait_update_done(2000);
     robin_worst = 0;
-    robin_checked = 0;
 
     // Scarce credits on every channel: each owed credit comes back with a
     // chance of 1 in 4 per cycle, and responses return 10 to 60 cycles late
@@ -2168,7 +2262,7 @@ module vlsu_tb;
         channels.credit_chance[c] = 25;
         channels.scramble[c] = 1'b1;
       end
-      robin_load(round % 2 == 0 ? 256 : 64, 30000);
+      robin_load(0, 0, 1'b0, round % 2 == 0 ? 256 : 64, 30000);
       drain_credits();
     end
     scarce_worst = robin_worst;
@@ -2177,11 +2271,11 @@ module vlsu_tb;
     // one circulating credit on ch0
     set_channels(0, 0, 1, 1);
     for (int delay = 1; delay <= 9; delay++) begin
-      robin_pair((delay * 3) % TILES, delay);
-      robin_pair((delay * 3 + 5) % TILES, delay);
+      robin_pair(0, (delay * 3) % TILES, delay, 256);
+      robin_pair(0, (delay * 3 + 5) % TILES, delay, 256);
     end
-    $display("round robin: %0d gaps checked, at most %0d requests of other tiles between two requests of a waiting tile with scarce credits, %0d with one credit",
-             robin_checked, scarce_worst, robin_worst);
+    $display("round robin: %0d gaps checked, at most %0d requests of other tiles between two requests of a waiting tile with lone tiles, %0d with scarce credits, %0d with one credit",
+             robin_checked, lone_worst, scarce_worst, robin_worst);
   endtask
 
   task automatic test_strided_scatter();
@@ -2275,7 +2369,7 @@ module vlsu_tb;
       @(posedge clk);
     end
     wait_cycles(20);
-    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(128), '0, 256);
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(2048), '0, 256);
     wait_idle(2000);
     $display("FIGURE index_buffered_cycles %0d", span(id));
     if (span(id) > 20) begin
@@ -2284,7 +2378,7 @@ module vlsu_tb;
 
     // vector still arriving at the port rate
     void'(push_vector(32, 1'b1, 1, 0));
-    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(128), '0, 256);
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, random_address(2048), '0, 256);
     wait_idle(2000);
     $display("FIGURE index_stream_cycles %0d", span(id));
     if (span(id) > 48) begin
@@ -2318,6 +2412,51 @@ module vlsu_tb;
                          1 + int'($urandom_range(255))));
     end
     wait_idle(6000);
+
+    // index FIFOs held full
+    for (int round = 0; round < 8; round++) begin
+      full_index_fifos((5 + 3 * round) % CHANNELS);
+    end
+  endtask
+
+  // Sixteen elements on one channel use up its credits while its controller
+  // holds the queue, so two commands of 256 elements on the same channel
+  // stop with every tile's window full and index pairs waiting in its FIFO,
+  // and they drain once the queue is served. Each tile takes 33 index pairs
+  // in a call, so over eight calls the FIFO write pointers stand on every
+  // entry while the FIFOs are full or nearly so. An entry must not take new
+  // indices while it holds pairs not yet read.
+  task automatic full_index_fifos(int channel);
+    logic [ADDR_W-1:0] base;
+    logic [HASH_BITS-1:0] base_hash;
+    int copies [BANKS];
+    int sizes [3];
+    base = random_address(1 << 24);
+    base_hash = bank_hash(reset_settings(), base);
+    sizes = '{16, 256, 256};
+    foreach (copies[b]) begin
+      copies[b] = 0;
+    end
+    foreach (sizes[i]) begin
+      for (int e = 0; e < sizes[i]; e++) begin
+        int b;
+        b = (e + i) % BANKS;
+        listed_indices.push_back(IDX_W'({3'(b), 4'(channel)} ^ base_hash) + IDX_W'(copies[b] * 16512));
+        copies[b]++;
+      end
+    end
+    channels.withhold[channel] = 1'b1;
+    foreach (sizes[i]) begin
+      void'(push_vector(sizes[i] / 8, 1'b1, 4, 0));
+      void'(push_command(MODE_INDEXED, 1'b0, 2'd3, base, '0, sizes[i]));
+    end
+    wait_cycles(200);
+    if (channels.queued(channel) != CHANNEL_CREDITS) begin
+      fail($sformatf("bench: %0d requests queued on ch%0d with its queue held, expected %0d",
+                     channels.queued(channel), channel, CHANNEL_CREDITS));
+    end
+    channels.withhold[channel] = 1'b0;
+    wait_idle(4000);
   endtask
 
   task automatic test_store_order();
