@@ -228,10 +228,12 @@ A refused request is away from the arbiter for two cycles on its way back
 to its window (section Issue pipeline), and for three when its own bank
 claim made the busy report show the bank busy there. A tile with only one or
 two elements for the channel is therefore absent in one cycle of three or
-four, and a plain round robin can pass it again and again. Each arbiter
-counts, for each tile, the grants to other tiles while the tile waits, that
-is while it names a bank that frees within three cycles or is away after
-such a request. Once the count reaches seven, the turn of that tile is kept
+four, and a plain round robin can pass it again and again. A tile can also
+offer, on its late busy view, the one element whose bank another tile has
+just taken while others of its elements could go. Each arbiter counts, for
+each tile, the grants to other tiles while the tile requests the channel,
+whatever the bank, or is away after such a request. Once the count reaches
+seven, the turn of that tile is kept
 for it while it is away: the requests after it in round-robin order wait,
 and those before it go on. The wait ends when the tile's request is back,
 two or three cycles after its refusal, unless that request then finds its

@@ -169,21 +169,22 @@ module vlsu_channel_arbiter
   // A refused request is away for two cycles on its way back to its window,
   // and three when its bank claim showed it busy there, so the round robin can
   // pass a tile with only one or two elements for the channel again and
-  // again. Each tile counts the grants to other tiles while it waits, that is
-  // while it names a bank that frees within three cycles or is away after
-  // such a request. Once the count reaches WAIT_LIMIT, the turn of a tile that
-  // is away is kept for it: requests after it in round-robin order wait, for
-  // three cycles at most, and those before it go on. A round of the others
-  // is seven grants, and the count runs a cycle late, so a waiting tile sees
-  // at most WAIT_LIMIT + 8 requests of others between two of its own.
+  // again. A tile can also be offering the one element whose bank another
+  // tile has just taken, on its late busy view, while others of its elements
+  // could go. Each tile therefore counts the grants to other tiles while it
+  // requests the channel or is away after such a request, whatever the bank.
+  // Once the count reaches WAIT_LIMIT, the turn of a tile that is away is kept
+  // for it: requests after it in round-robin order wait, for three cycles at
+  // most, and those before it go on. A round of the others is seven grants,
+  // and the count runs a cycle late, so a waiting tile sees at most
+  // WAIT_LIMIT + 8 requests of others between two of its own.
   localparam int WAIT_LIMIT = 7;
   localparam int COUNT_W = 4;
 
-  logic [REQUESTERS-1:0] soon;
-  logic [TILES-1:0] tile_soon;
+  logic [TILES-1:0] tile_hit;
   logic [TILES-1:0] tile_candidates;
   logic [TILES-1:0] tile_win;
-  logic [TILES-1:0] soon_last;
+  logic [TILES-1:0] hit_last;
   logic [TILES-1:0] refused_last;
   logic [TILES-1:0] refused_before;
   logic [TILES-1:0] refused_third;
@@ -195,27 +196,23 @@ module vlsu_channel_arbiter
   logic [TILES-1:0] due_upper;
   logic [TILES-1:0] held;
 
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_soon
-    assign soon[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & ~timer_long));
-  end
-
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    assign tile_soon[t] = soon[2*t] | soon[2*t+1];
+    assign tile_hit[t] = request_hit[2*t] | request_hit[2*t+1];
     assign tile_candidates[t] = candidates[2*t] | candidates[2*t+1];
   end
 
-  assign refused_last = soon_last & ~winner_tile;
+  assign refused_last = hit_last & ~winner_tile;
   assign away = refused_last | refused_before | refused_third;
-  assign in_line = tile_soon | away;
+  assign in_line = tile_hit | away;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      soon_last <= '0;
+      hit_last <= '0;
       refused_before <= '0;
       refused_third <= '0;
       in_line_last <= '0;
     end else begin
-      soon_last <= tile_soon;
+      hit_last <= tile_hit;
       refused_before <= refused_last;
       refused_third <= refused_before;
       in_line_last <= in_line;
