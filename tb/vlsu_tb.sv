@@ -215,7 +215,6 @@ module vlsu_tb;
   int robin_checked;
   bit robin_lone_tile [TILES];
   bit robin_lone_next [TILES];
-  bit robin_lone_only;
   int lone_counted;
 
   // settings versions
@@ -716,7 +715,7 @@ module vlsu_tb;
         robin_others[t]++;
       end
     end
-    if (robin_open[tile] && (!robin_lone_only || robin_lone_tile[tile])) begin
+    if (robin_open[tile]) begin
       robin_checked++;
       robin_last_count[tile] = robin_others[tile];
       if (robin_others[tile] > robin_worst) begin
@@ -2073,7 +2072,6 @@ module vlsu_tb;
     robin_command = command_count;
     robin_channel = channel;
     robin_busy = busy;
-    robin_lone_only = 1'b0;
     for (int e = 0; e < MAX_ELEMS; e++) begin
       robin_requested[e] = 1'b0;
     end
@@ -2086,7 +2084,6 @@ module vlsu_tb;
       robin_others[t] = 0;
       robin_last_count[t] = -1;
       robin_lone_tile[t] = robin_lone_next[t];
-      robin_lone_only |= robin_lone_next[t];
     end
   endfunction
 
@@ -2168,8 +2165,8 @@ module vlsu_tb;
   // request whose bank claim showed its bank busy comes back a cycle later
   // than the others, and the lone tile must still be granted within 15
   // requests of other tiles. A lone tile granted before any of its younger
-  // elements shows no wait that can be timed from the ports. Only the lone
-  // tiles are held to the bound in these commands.
+  // elements shows no wait that can be timed from the ports. The tiles with
+  // a backlog are held to the bound as well.
   task automatic robin_lone(int channel, int first, int second, int number, bit store);
     int lone_bank [TILES];
     int banks [$];
