@@ -2130,17 +2130,17 @@ module vlsu_tb;
     wait_cycles(4);
   endtask
 
-  // Tile x has its first two elements on the channel and the rest elsewhere,
-  // while every other tile has all of its elements there. The channel keeps
-  // the credits of the first 15 requests and returns each later one delay
-  // cycles after its request, so from the 16th request on a single credit
-  // circulates, and x must be granted its second element within 15 requests
-  // of other tiles.
-  task automatic robin_pair(int channel, int tile, int delay, int elements);
+  // Tile x has two elements on the channel, its first two or the two after
+  // lead elements of its own, and the rest elsewhere, while every other tile
+  // has all of its elements there. The channel keeps the credits of the
+  // first 15 requests and returns each later one delay cycles after its
+  // request, so from the 16th request on a single credit circulates, and x
+  // must be granted its second element within 15 requests of other tiles.
+  task automatic robin_pair(int channel, int tile, int delay, int elements, int lead);
     for (int e = 0; e < elements; e++) begin
       int number;
       number = 2 * (e >> 4) + (e & 1);
-      if (((e >> 1) & 7) == tile && number >= 2) begin
+      if (((e >> 1) & 7) == tile && (number < lead || number >= lead + 2)) begin
         robin_element_channel[e] = (channel + 1 + number % 15) % CHANNELS;
         robin_element_bank[e] = number % BANKS;
       end else begin
@@ -2268,8 +2268,21 @@ module vlsu_tb;
     // one circulating credit on ch0
     set_channels(0, 0, 1, 1);
     for (int delay = 1; delay <= 9; delay++) begin
-      robin_pair(0, (delay * 3) % TILES, delay, 256);
-      robin_pair(0, (delay * 3 + 5) % TILES, delay, 256);
+      robin_pair(0, (delay * 3) % TILES, delay, 256, 0);
+      robin_pair(0, (delay * 3 + 5) % TILES, delay, 256, 0);
+    end
+
+    // one circulating credit, every tile of every channel
+    // A tile whose wait goes uncounted in the arbiter is passed over only
+    // while its returning request keeps missing the single credit, and that
+    // depends on how its pair meets the 16 full credits. Each tile therefore
+    // runs with its pair first and again behind two lead elements, at a
+    // credit delay of 3, so that one of the two runs shows a missed turn.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        robin_pair(channel, tile, 3, 64, 0);
+        robin_pair(channel, tile, 3, 64, 2);
+      end
     end
     $display("round robin: %0d gaps checked, at most %0d requests of other tiles between two requests of a waiting tile with lone tiles, %0d with scarce credits, %0d with one credit",
              robin_checked, lone_worst, scarce_worst, robin_worst);
