@@ -82,9 +82,10 @@ tile-cts: tile-place
 
 # Global route first, judged on its overflow, then detailed route and fill,
 # then the post-route slew ECO (flow/tile/eco_slew.tcl) on the route's own
-# parasitics: a buffer at every cell input over 300 ps at any corner, with
-# only the changed nets routed again
+# parasitics: the cell inputs over 300 ps at any corner get one buffer for
+# each group of up to 12 on a net, with only the changed nets routed again
 TILE_ECO_SLEW_LIMIT = 300
+TILE_ECO_SLEW_GROUP = 12
 tile-route: tile-cts
 	$(TILE_ORFS_LATE) grt
 	awk '/^Total +[0-9]+ +[0-9]+ /{ seen = 1; if ($$NF != 0) over = 1 } END { exit !seen || over }' $(TILE_LOGS)/5_1_grt.log
@@ -95,7 +96,7 @@ $(TILE_RESULTS)/5_5_eco.done: $(TILE_RESULTS)/5_2_route.odb $(ROOT)/flow/tile/ec
 	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=5_5_eco_parasitics \
 	  PARASITICS_STAGE=5_route
 	$(TILE_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/tile/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_SLEW_LIMIT=$(TILE_ECO_SLEW_LIMIT)
+	  ECO_SLEW_LIMIT=$(TILE_ECO_SLEW_LIMIT) ECO_SLEW_GROUP=$(TILE_ECO_SLEW_GROUP)
 	touch $@
 
 # Final database, parasitics, GDS. The threshold swap ahead of the final
