@@ -33,21 +33,11 @@ module vlsu_channel_arbiter
 
   localparam int CREDIT_W = $clog2(CHANNEL_CREDITS + 1);
 
-  // Ones at every position above the lowest set bit, in log depth, over
-  // tiles and over requesters.
+  // Ones at every position above the lowest set bit, in log depth.
   function automatic logic [TILES-1:0] above_lowest(input logic [TILES-1:0] bits);
     logic [TILES-1:0] seen;
     seen = bits << 1;
     for (int shift = 1; shift < TILES; shift = shift * 2) begin
-      seen = seen | (seen << shift);
-    end
-    return seen;
-  endfunction
-
-  function automatic logic [REQUESTERS-1:0] above_lowest_requester(input logic [REQUESTERS-1:0] bits);
-    logic [REQUESTERS-1:0] seen;
-    seen = bits << 1;
-    for (int shift = 1; shift < REQUESTERS; shift = shift * 2) begin
       seen = seen | (seen << shift);
     end
     return seen;
@@ -192,6 +182,7 @@ module vlsu_channel_arbiter
   localparam int COUNT_W = 4;
 
   logic [TILES-1:0] tile_hit;
+  logic [TILES-1:0] tile_candidates;
   logic [TILES-1:0] tile_win;
   logic [TILES-1:0] hit_last;
   logic [TILES-1:0] refused_last;
@@ -207,6 +198,7 @@ module vlsu_channel_arbiter
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     assign tile_hit[t] = request_hit[2*t] | request_hit[2*t+1];
+    assign tile_candidates[t] = candidates[2*t] | candidates[2*t+1];
   end
 
   assign refused_last = hit_last & ~winner_tile;
@@ -248,43 +240,32 @@ module vlsu_channel_arbiter
   assign held = (|due_upper) ? (above_lowest(due_upper) | ~priority_mask)
                              : (above_lowest(due) & ~priority_mask);
 
-  // pointer and hold on both requesters of each tile
-  logic [REQUESTERS-1:0] requester_upper;
-  logic [REQUESTERS-1:0] requester_open;
-
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_mask
-    assign requester_open[r] = !held[r/2];
-    assign requester_upper[r] = priority_mask[r/2] && !held[r/2];
-  end
-
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_eligible
-    assign eligible[r] = candidates[r] & requester_open[r];
+    assign eligible[r] = candidates[r] & !held[r/2];
   end
 
   // round robin
-  // The round robin runs over the requesters with each tile's pointer and
-  // hold bit on both of its requesters. A tile's two requests are on
-  // different channels, so at most one of them names this one, and the
-  // choice is that of a round robin over tiles without an OR of the pair
-  // ahead of it or an AND behind it. The pointer and hold terms are combined
-  // before the late candidates.
-  logic [REQUESTERS-1:0] upper;
-  logic [REQUESTERS-1:0] upper_above;
-  logic [REQUESTERS-1:0] all_above;
+  logic [TILES-1:0] tile_eligible;
+  logic [TILES-1:0] upper;
+  logic [TILES-1:0] upper_above;
+  logic [TILES-1:0] all_above;
 
-  assign upper = candidates & requester_upper;
-  assign upper_above = above_lowest_requester(upper);
-  assign all_above = above_lowest_requester(eligible);
-  assign win = (|upper) ? (upper & ~upper_above) : (eligible & ~all_above);
+  assign tile_eligible = tile_candidates & ~held;
+  assign upper = tile_eligible & priority_mask;
+  assign upper_above = above_lowest(upper);
+  assign all_above = above_lowest(tile_eligible);
+  assign tile_win = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
 
-  for (genvar t = 0; t < TILES; t++) begin : g_tile_win
-    assign tile_win[t] = win[2*t] | win[2*t+1];
+  // A tile's two requests are on different channels, so at most one of them
+  // names this one.
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_win
+    assign win[r] = tile_win[r/2] & candidates[r];
   end
 
   always_ff @(posedge clk) begin
     winner <= win;
     winner_tile <= tile_win;
-    winner_valid <= |eligible;
+    winner_valid <= |tile_eligible;
   end
 
 endmodule
