@@ -43,6 +43,7 @@ module vlsu_channel_arbiter
     return seen;
   endfunction
 
+  logic [REQUESTERS-1:0] bank_ready;
   logic [REQUESTERS-1:0] candidates;
   logic [REQUESTERS-1:0] eligible;
 
@@ -159,9 +160,13 @@ module vlsu_channel_arbiter
 
   assign channel_open = credit_free & tag_free & rst_n;
 
+  // The credit and tag terms come late, from the registered winner through
+  // the look-ahead, so the round robin runs on the bank check alone and the
+  // channel's open term gates its result.
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      candidates[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free)) & channel_open;
+      bank_ready[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free));
+      candidates[r] = bank_ready[r] & channel_open;
     end
   end
 
@@ -182,7 +187,7 @@ module vlsu_channel_arbiter
   localparam int COUNT_W = 4;
 
   logic [TILES-1:0] tile_hit;
-  logic [TILES-1:0] tile_candidates;
+  logic [TILES-1:0] tile_ready;
   logic [TILES-1:0] tile_win;
   logic [TILES-1:0] hit_last;
   logic [TILES-1:0] refused_last;
@@ -198,7 +203,7 @@ module vlsu_channel_arbiter
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     assign tile_hit[t] = request_hit[2*t] | request_hit[2*t+1];
-    assign tile_candidates[t] = candidates[2*t] | candidates[2*t+1];
+    assign tile_ready[t] = bank_ready[2*t] | bank_ready[2*t+1];
   end
 
   assign refused_last = hit_last & ~winner_tile;
@@ -246,26 +251,28 @@ module vlsu_channel_arbiter
 
   // round robin
   logic [TILES-1:0] tile_eligible;
+  logic [TILES-1:0] tile_pick;
   logic [TILES-1:0] upper;
   logic [TILES-1:0] upper_above;
   logic [TILES-1:0] all_above;
 
-  assign tile_eligible = tile_candidates & ~held;
+  assign tile_eligible = tile_ready & ~held;
   assign upper = tile_eligible & priority_mask;
   assign upper_above = above_lowest(upper);
   assign all_above = above_lowest(tile_eligible);
-  assign tile_win = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+  assign tile_pick = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+  assign tile_win = tile_pick & {TILES{channel_open}};
 
   // A tile's two requests are on different channels, so at most one of them
-  // names this one.
+  // names this one, and its channel match, which comes early, marks it.
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_win
-    assign win[r] = tile_win[r/2] & candidates[r];
+    assign win[r] = tile_pick[r/2] & request_hit[r] & channel_open;
   end
 
   always_ff @(posedge clk) begin
     winner <= win;
     winner_tile <= tile_win;
-    winner_valid <= |tile_eligible;
+    winner_valid <= (|tile_eligible) & channel_open;
   end
 
 endmodule
