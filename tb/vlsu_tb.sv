@@ -183,6 +183,11 @@ module vlsu_tb;
   int watch_channels [$];
   int watch_banks [$];
 
+  // requests of the issue-rate commands, by tile
+  int rate_first;
+  int rate_last;
+  longint rate_cycles [TILES][$];
+
   // requests of the commands from chain_first on, by channel and bank
   int chain_first;
 
@@ -730,6 +735,16 @@ module vlsu_tb;
     robin_others[tile] = 0;
   endfunction
 
+  function automatic void note_rate_request(int id, logic [ADDR_W-1:0] addr);
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      if (cmd_addr[id][e] == addr) begin
+        rate_cycles[(e >> 1) & 7].push_back(cycle);
+        return;
+      end
+    end
+    fail($sformatf("bench: issue-rate request for address %h not found in command tag %0d", addr, cmd_word[id].tag));
+  endfunction
+
   function automatic void observe_requests();
     for (int c = 0; c < CHANNELS; c++) begin
       channel_request_t request;
@@ -790,6 +805,9 @@ module vlsu_tb;
           watch_cycles.push_back(cycle);
           watch_channels.push_back(c);
           watch_banks.push_back(int'(bank_hash(reset_settings(), request.addr)[6:4]));
+        end
+        if (id >= rate_first && id <= rate_last) begin
+          note_rate_request(id, request.addr);
         end
         if (fair_on && id >= fair_first) begin
           note_fair_grant(id, c, request.addr);
@@ -1455,12 +1473,154 @@ module vlsu_tb;
     wait_idle(2000);
     $display("FIGURE unit_stride_cycles %0d", span(id));
 
+    // two elements per cycle from every tile, with tile t odd twice
+    for (int t = 0; t < TILES; t++) begin
+      int lengths [$];
+      lengths = {256, 225 + 2 * t, 256, 241 + 2 * t, 256};
+      issue_rate(lengths);
+    end
+
     // a few more unit-stride commands of both kinds
     for (int i = 0; i < 6; i++) begin
       void'(push_command(MODE_UNIT, 1'(i % 3 == 2), 2'($urandom()), random_address(8), '0,
                          1 + int'($urandom_range(255))));
     end
     wait_idle(4000);
+  endtask
+
+  // Under the reset masks address bits 17 to 23 feed hash bits 0 to 6 as
+  // bits 3 to 9 do, so flipping them steers an address and keeps its low
+  // bits.
+  function automatic logic [ADDR_W-1:0] steer_high(logic [ADDR_W-1:0] addr, int channel, int bank);
+    logic [HASH_BITS-1:0] wanted;
+    wanted = {3'(bank), 4'(channel)};
+    return addr ^ (ADDR_W'(wanted ^ bank_hash(reset_settings(), addr)) << 17);
+  endfunction
+
+  // Unit-stride loads of 8-byte elements from bases with address bits 10:3
+  // clear put elements 16k+2t and 16k+2t+1 of tile t on channels 2t and
+  // 2t+1, in either order, and on bank k under a bank offset. Every tile
+  // thus has two channels of its own, and each channel takes the tile's
+  // requests in element order. Each load gets the channel and bank offset
+  // under which no bank comes back within five requests of its channel,
+  // neither channel of a tile runs more than two elements ahead, and the
+  // tiles end the load closest to even between their channels. The loads
+  // are offered back to back, and from its first request to its last a
+  // tile must then place two requests in every cycle in which both of its
+  // channels still have elements. A load with an odd count for a tile pairs
+  // its last element with the first of the next load, so through that load
+  // the tile's second pick falls on the even lanes instead of the odd ones.
+  task automatic issue_rate(int lengths [$]);
+    int recent [TILES][2][4];
+    int balance [TILES];
+    int on_side [TILES][2];
+    foreach (recent[t, side, k]) begin
+      recent[t][side][k] = -1;
+    end
+    foreach (balance[t]) begin
+      balance[t] = 0;
+      on_side[t] = '{0, 0};
+      rate_cycles[t].delete();
+    end
+
+    rate_first = command_count;
+    foreach (lengths[k]) begin
+      logic [ADDR_W-1:0] origin;
+      logic [ADDR_W-1:0] chosen;
+      int best;
+      int best_recent [TILES][2][4];
+      int best_balance [TILES];
+      origin = random_address(2048);
+      best = -1;
+      for (int option = 0; option < 16; option++) begin
+        logic [ADDR_W-1:0] base;
+        int trial_recent [TILES][2][4];
+        int trial_balance [TILES];
+        int left;
+        bit fits;
+        base = steer_high(origin, option % 2, option / 2);
+        trial_recent = recent;
+        trial_balance = balance;
+        fits = 1'b1;
+        for (int e = 0; e < lengths[k] && fits; e++) begin
+          logic [HASH_BITS-1:0] hash;
+          int tile;
+          int side;
+          hash = bank_hash(reset_settings(), base + ADDR_W'(8 * e));
+          tile = (e >> 1) & 7;
+          side = int'(hash[0]);
+          if (int'(hash[3:1]) != tile) begin
+            fits = 1'b0;
+          end
+          for (int r = 0; r < 4; r++) begin
+            if (trial_recent[tile][side][r] == int'(hash[6:4])) begin
+              fits = 1'b0;
+            end
+          end
+          trial_recent[tile][side] = '{int'(hash[6:4]), trial_recent[tile][side][0],
+                                       trial_recent[tile][side][1], trial_recent[tile][side][2]};
+          trial_balance[tile] += side == 0 ? 1 : -1;
+          if (trial_balance[tile] > 2 || trial_balance[tile] < -2) begin
+            fits = 1'b0;
+          end
+        end
+        left = 0;
+        foreach (trial_balance[t]) begin
+          left += trial_balance[t] < 0 ? -trial_balance[t] : trial_balance[t];
+        end
+        if (fits && (best < 0 || left < best)) begin
+          best = left;
+          chosen = base;
+          best_recent = trial_recent;
+          best_balance = trial_balance;
+        end
+      end
+      if (best < 0) begin
+        fail($sformatf("bench: no bank offset fits issue-rate load %0d of %0d elements", k, lengths[k]));
+        continue;
+      end
+      recent = best_recent;
+      balance = best_balance;
+      rate_last = push_command(MODE_UNIT, 1'b0, 2'd3, chosen, '0, lengths[k]);
+      for (int e = 0; e < lengths[k]; e++) begin
+        on_side[(e >> 1) & 7][bank_hash(reset_settings(), chosen + ADDR_W'(8 * e))[0]]++;
+      end
+    end
+    wait_idle(4000);
+    rate_first = -1;
+    rate_last = -2;
+
+    // Each channel takes one request per cycle, so a tile needs as many
+    // cycles as its busier channel has elements, and no more.
+    for (int t = 0; t < TILES; t++) begin
+      int count;
+      int expected;
+      longint span_cycles;
+      longint short_cycle;
+      count = rate_cycles[t].size();
+      if (count != on_side[t][0] + on_side[t][1]) begin
+        fail($sformatf("bench: %0d issue-rate requests of tile %0d seen, expected %0d", count, t,
+                       on_side[t][0] + on_side[t][1]));
+        continue;
+      end
+      expected = on_side[t][0] > on_side[t][1] ? on_side[t][0] : on_side[t][1];
+      span_cycles = rate_cycles[t][count - 1] - rate_cycles[t][0] + 1;
+      if (span_cycles == expected) begin
+        continue;
+      end
+      short_cycle = -1;
+      for (int i = 0; i < count && short_cycle < 0; i++) begin
+        if (i + 1 < count && rate_cycles[t][i + 1] > rate_cycles[t][i] + 1) begin
+          short_cycle = rate_cycles[t][i] + 1;
+        end
+        if ((i == 0 || rate_cycles[t][i - 1] != rate_cycles[t][i]) &&
+            (i + 1 == count || rate_cycles[t][i + 1] != rate_cycles[t][i])) begin
+          short_cycle = rate_cycles[t][i];
+        end
+      end
+      fail($sformatf("tile %0d placed %0d requests of the back-to-back loads in %0d cycles, expected %0d, first with fewer than two %0d cycles after its first",
+                     t, count, span_cycles, expected, short_cycle - rate_cycles[t][0]));
+    end
   endtask
 
   task automatic test_gather();
@@ -3123,6 +3283,8 @@ module vlsu_tb;
     first_request_edge = -1;
     watch_command = -1;
     chain_first = -1;
+    rate_first = -1;
+    rate_last = -2;
     fair_on = 1'b0;
     fair_first = 0;
     fair_worst = 0;
