@@ -92,6 +92,8 @@ module vlsu
   logic ring_shift_en;
   logic [BUSY_W-1:0] load_busy;
   logic [BUSY_W-1:0] store_busy;
+  logic [BUSY_W-1:0] tile_load_busy;
+  logic [BUSY_W-1:0] tile_store_busy;
   logic [TILES:0] ring_chain;
   logic [2:0] unused_tile_scan [TILES];
   logic unused_inputs;
@@ -202,6 +204,15 @@ module vlsu
 
   assign ring_so = ring_chain[TILES];
 
+  // The tiles take the bank timings from a copy of their own, so that the
+  // timing registers stay beside the arbiters, whose timers they load. The
+  // copy follows a cycle later, which only delays how early a window offers
+  // an entry, and the timings change only while the unit is idle anyway.
+  always_ff @(posedge clk) begin
+    tile_load_busy <= load_busy;
+    tile_store_busy <= store_busy;
+  end
+
   // tiles
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     vlsu_tile u_tile (
@@ -220,8 +231,8 @@ module vlsu
       .req          (req[2*TILE_REQ_W*t +: 2*TILE_REQ_W]),
       .grant        (grant[2*t +: 2]),
       .bank_busy    (bank_busy),
-      .load_busy    (load_busy),
-      .store_busy   (store_busy),
+      .load_busy    (tile_load_busy),
+      .store_busy   (tile_store_busy),
       .cfg_apply    (cfg_apply),
       .ring_shift_en(ring_shift_en),
       .ring_si      (ring_chain[t]),
