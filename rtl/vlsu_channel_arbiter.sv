@@ -73,7 +73,19 @@ module vlsu_channel_arbiter
     end
   end
 
-  assign busy_time = winner_store ? store_busy : load_busy;
+  // Each arbiter keeps a copy of the bank timings beside its timers, since
+  // the ring's registers would otherwise lie a spine's length away on the
+  // path into the decision. The timings change only while the unit is idle,
+  // so the copy a cycle later changes no grant.
+  logic [BUSY_W-1:0] load_time;
+  logic [BUSY_W-1:0] store_time;
+
+  always_ff @(posedge clk) begin
+    load_time <= load_busy;
+    store_time <= store_busy;
+  end
+
+  assign busy_time = winner_store ? store_time : load_time;
   assign busy_time_zero = busy_time == '0;
   assign loaded = winner_valid ? (BANKS'(1) << winner_bank) : '0;
   assign bank_free = timer_zero & ~(loaded & {BANKS{!busy_time_zero}});
