@@ -295,9 +295,12 @@ what has been run.
      - The change lengthens the arbiter's decision loop, the top's worst path
        before it (about +10 ps at SS).
      - medium
-     - The round robin is over eight tiles instead of sixteen requesters, and
-       the hold is computed from registers beside the candidates. In
-       isolation at SS the loop reads 592 ps against 582 before.
+     - The round robin is over eight tiles and runs on the bank check alone,
+       with the channel's credit and tag term after it, the hold comes from
+       registers beside the candidates, each arbiter keeps a copy of the bank
+       timings, and the tiles read a copy of their own. The top's placements
+       on the way there repaired to -21.7 to about -250 ps at SS, against
+       -0.8 ps before the change (runs R33a to R33e).
      - top layout, slack at SS
      - open
 
@@ -311,19 +314,23 @@ command, and the other checks are the project's own.
 check                                       result
 ==========================================  ================================================================
 bench, twelve runs                          16 of 16 items pass
-bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,106 cycles for 16,384
-                                            elements, ``narrow4`` 26, ``narrow2`` 42, ``narrow1`` 84,
-                                            ``unaligned4`` 29, ``index_buffered`` 17, ``index_stream`` 30
+bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,088 cycles for 16,384
+                                            elements, ``narrow4`` 18, ``narrow2`` 37, ``narrow1`` 68,
+                                            ``unaligned4`` 30, ``offset64`` 17, ``index_buffered`` 17,
+                                            ``index_stream`` 30
 coverage                                    passes, lines and branches over 90%
 mutants                                     pass, 27 of 30 and 19 of 20 caught
 ``make model``, message model               passes, 1,114,734 states in 33 s
 ``make model``, pipeline model              passes, 7,039,593 states in 217 s
 four-state reset check (Icarus)             passes
-top global route                            overflow 71,984 on an earlier placement
-flat timing, IR maps at 1.25 times          not run
+bench rule checks                           round-robin bound: at most 14 requests of others (limit 15);
+                                            bank timing exact at every setting; both fail on the RTL
+                                            before the change of rows C1 to C4
+top layout of the present RTL               not yet routed (run R33)
 ==========================================  ================================================================
 
-The top's global route overflowed because the channel output and index input
-registers were placed near the middle of the spine, so their port nets ran
-along it to the pins. It is being run again with placement regions that hold
-those registers to their edges.
+The bench, coverage and four-state figures are those of the RTL at the head
+of the run records. The model figures come from an earlier run of ``make
+model``; the models are unchanged, and they do not cover the window's
+hold-back or the arbiters' kept turn (one entry per tile in the pipeline
+model).

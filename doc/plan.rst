@@ -1109,3 +1109,15 @@ register, so synthesis folds the constant bits into logic and the four
 registers go (3,431 flops against 3,439). The function is unchanged, and
 the bench passes on it. Every tile instance is rebuilt with the second
 outline anyway.
+
+A second change followed, to both levels, for two rules of the interface
+specification (section Channel requests) that the bench did not test and
+that failed at the ports: a waiting tile's bank was taken again a cycle
+late at bank timings 2 and 3, and a tile with one or two elements for a
+channel could wait for 21 requests of other tiles. The window holds back an
+entry whose channel and bank are in flight (section Issue pipeline) and
+takes the bank timings on two new inputs, and the arbiters keep a waiting
+tile's turn (section Channel arbiters, credits and tags). The pipeline and
+its stated figures are unchanged, the design review records the change's
+findings as rows C1 to C4, and the bench checks both rules at every bank
+timing. Both levels are laid out again from synthesis.
