@@ -742,6 +742,96 @@ measure that figure.
      - 0 (detailed route); drc and LVS not run on it
      - 122,654 die
      - 1 input over 0.32 ns (eco_tile_slew_2440246/A 0.329 ns at SS); the ring_clk pin passes
+   * - tile
+     - R20
+     - RTL with the window's hold-back over every pair of entries and the bank-timing inputs; routed clean, timing met; the floorplan check failed on utilization
+     - +10.3 (final report)
+     - 0
+     - +7.2 (final report)
+     - 0
+     - 0
+     - 3,353
+     - 63.0% routed (check failed)
+   * - tile
+     - R21
+     - hold-back against the four places in flight, binary place per entry; sign-off failed electrical only (16 inputs of slew buffers at 0.331 ns at FF)
+     - +6.6 (final report)
+     - 0
+     - +8.0 (final report)
+     - 0
+     - 0
+     - 3,242
+     - 61.0% routed (check failed)
+   * - tile
+     - R21b
+     - R21's route with the slew ECO one buffer per twelve inputs of a net; whole sign-off PASS
+     - +6.6 (sign-off SS)
+     - 0
+     - +8.0 (sign-off FF)
+     - 0
+     - 0
+     - 3,210.9
+     - 60.8% routed (check failed), 20,769 cells
+   * - top
+     - R33a
+     - make top on R21, arbiter over tiles with kept turns; stopped after placement (tile changed)
+     - -21.7 (placed, after repair; -269.9 before)
+     - -162.7
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R33b
+     - round robin over requesters with tile masks; stopped in the placement repair
+     - about -250 (placed, repair stalled; -404.0 before)
+     - -19,800
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R33c
+     - arbiter of R33a on R21b; stopped at the tree
+     - -140.3 (placed, after repair; -308.2 before)
+     - -16,591
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R33d
+     - round robin on the bank check, the channel's open term after it; stopped in the placement repair (worst path from u_ring/load_busy, now also reaching the tiles)
+     - -242 (placed, repair stopped; -498.1 before)
+     - -23,496
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R33e
+     - the tiles read a copy of the bank timings; stopped in the placement repair (worst path from u_ring/load_busy to the far arbiter)
+     - -515.6 (placed, before repair)
+     - -179,210
+     -
+     -
+     -
+     -
+     -
+   * - top
+     - R33f
+     - each arbiter keeps a copy of the bank timings; make top running (placement repair at the time of this row)
+     - -369.1 (placed, before repair); -179.8 during the repair
+     - -134,315 (before repair)
+     -
+     -
+     -
+     -
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -781,3 +871,5 @@ Records:
 - `Tile second outline (R19 to R19e) <tile_r19_outline.rst>`_
 - `Route stability, R29 against R30 <top_r30_stability.rst>`_
 - `Top production flow on the second tile outline (R32) <top_r32_production.rst>`_
+- `Tile with the window's hold-back (R20, R21, R21b) <tile_r20_window.rst>`_
+- `Top on the window and arbiter change (R33a to R33f) <top_r33_window.rst>`_

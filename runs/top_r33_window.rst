@@ -1,0 +1,91 @@
+Top on the window and arbiter change (R33a to R33f)
+===================================================
+
+The top was built again from synthesis by ``make top`` on the tile of
+the window's hold-back (runs R21 and R21b, ``runs/tile_r20_window.rst``),
+with the arbiter that round-robins over tiles and keeps a waiting tile's
+turn (plan, section Channel arbiters, credits and tags). The floorplan,
+flow and thread counts are those of R32.
+
+Placement
+---------
+
+R33a (commit ``8a6af9b``, on R21's first tile) placed with its setup repair
+to -21.7 ps at SS, against R32's -0.8 ps, on paths from a tile's request
+through an arbiter to the grant registers::
+
+   g_tile[0].u_tile/req[50] (vlsu_tile)            424.4  (tile's clock to output)
+   place36068 .. place36066 (three buffers)        609.0
+   u_channels/g_arbiter[7].u_arbiter (10 cells)    961.2
+   u_channels/_1284_ .. _1288_ (OR over channels) 1058.2
+   u_channels/grant[13]$_DFF_P_/D                  -21.7   slack (VIOLATED)
+
+The round robin over tiles puts an OR of a tile's two candidates ahead of
+its prefix and an AND with the candidate behind it. R33b (commit
+``b527dcc``) ran the round robin over the sixteen requesters with each
+tile's pointer and hold bit on both, which chooses the same tile without
+those two levels, but it placed worse: -404.0 ps before the repair, against
+-269.9 ps, and the repair stalled near -250 ps (-245.3 to -260.7 ps over
+its last 150 moves). It was stopped, and the arbiter of R33a came back
+(commit ``78d9db6``). R33a had been stopped too, since R21's tile then
+changed its slew ECO (R21b).
+
+R33c, R33a's arbiter on R21b, placed at -308.2 ps and repaired to -140.3
+ps, on the loop from a ``winner_valid`` register through the tag free
+list's look-ahead and the channel's open term into the candidates, the
+round robin and the grant registers::
+
+   u_channels/g_arbiter[15].u_arbiter/winner_valid$_DFF_P_/QN   123.8
+   u_channels/g_arbiter[15].u_tags/_500_ .. _507_              420.6
+   u_channels/g_arbiter[15].u_arbiter/_1406_ (AND3, candidates) 530.7
+   place26691 (BUFx10), place26690 (BUFx2, 12 loads)           696.2
+   ... round robin (6 cells) .. _2126_ (AO32)                  989.9
+   u_channels/_1320_, _1323_ (OR over channels)               1163.0
+   u_channels/grant[6]$_DFF_P_/D                               -140.3   slack (VIOLATED)
+
+R33d (commit ``e42fdbf``) runs the round robin on the bank check alone and
+gates its result with the open term, which takes the loop out of the round
+robin. It placed at -498.1 ps before the repair, with a new worst path: from
+``u_ring/load_busy[2]``, whose nets now reach the eight tiles as well as the
+sixteen arbiters, through five placement buffers (500 ps) to an arbiter's
+busy-time decode. The tiles read the timings from a register copy of their
+own since commit ``7403716``; R33e is that build. It placed at -515.6 ps,
+its worst path again from ``u_ring/load_busy[1]``, now through seven
+placement and wire buffers (457 ps) to the far arbiter's busy-time select.
+Each arbiter keeps a copy of the timings beside its timers since commit
+``81d7501``, and R33f is that build.
+
+=================================  =========  =========  =========  =========  =========  =========  =========
+placed top, SS, ideal clocks       R32        R33a       R33b       R33c       R33d       R33e       R33f
+=================================  =========  =========  =========  =========  =========  =========  =========
+detailed placement, ps             -110.3     -269.9     -404.0     -308.2     -498.1     -515.6     -369.1
+after the setup repair, ps         -0.8       -21.7      stopped    -140.3     stopped    stopped    see below
+=================================  =========  =========  =========  =========  =========  =========  =========
+
+The placed results swing by more than the logic that changed between the
+runs, so they read the arbiter's loop through the placement of its
+registers and of the timing registers as much as through its depth. The
+design review's row C4 stays open until R33f's routed timing is known.
+
+R33f
+----
+
+With the timing copies in place, R33f's worst placed path is again the
+request path of R33a, from a tile's request through the channel decode and
+an arbiter to the grant registers (447.4 ps of the tile's clock to output,
+then 210 ps of placement buffers to the channel decode)::
+
+   g_tile[0].u_tile/req[51] (vlsu_tile)                 447.4
+   place36111 .. place36109, u_channels/_1139_ (AND3)   770.4
+   u_channels/g_arbiter[7].u_arbiter (9 cells)         1136.5
+   wire36560, wire36559, place23709                    1255.7
+   u_channels/_1284_ .. _1288_ (OR over channels)      1423.1
+   u_channels/grant[13]$_DFF_P_/D                      -369.1   slack (VIOLATED)
+
+Its placement repair had reached -179.8 ps (TNS -23,697 ps) after 2,150
+moves when this record was written, and was still running; the run goes on
+through the tree and global route as ``make top`` does. The grant path
+crosses from a tile's request pin over the spine twice (to its arbiter and
+back from the OR over channels to the grant registers), which the placement
+of the grant registers and of the channel decode decides as much as the
+arbiter's depth.
