@@ -320,8 +320,8 @@ bench figures                               ``unit_stride_cycles`` 16, ``gather`
                                             ``index_stream`` 30
 coverage                                    passes, lines and branches over 90%
 mutants                                     pass, 27 of 30 and 19 of 20 caught
-``make model``, message model               passes, 1,114,734 states in 33 s
-``make model``, pipeline model              passes, 7,039,593 states in 217 s
+``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
+``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)
 four-state reset check (Icarus)             passes
 bench rule checks                           round-robin bound: at most 14 requests of others (limit 15);
                                             bank timing exact at every setting; both fail on the RTL
@@ -329,8 +329,6 @@ bench rule checks                           round-robin bound: at most 14 reques
 top layout of the present RTL               not yet routed (run R33)
 ==========================================  ================================================================
 
-The bench, coverage and four-state figures are those of the RTL at the head
-of the run records. The model figures come from an earlier run of ``make
-model``; the models are unchanged, and they do not cover the window's
-hold-back or the arbiters' kept turn (one entry per tile in the pipeline
-model).
+The bench, coverage, model and four-state figures are those of the RTL at
+the head of the run records. The models do not cover the window's hold-back
+or the arbiters' kept turn (one entry per tile in the pipeline model).

@@ -824,9 +824,9 @@ measure that figure.
      -
    * - top
      - R33f
-     - each arbiter keeps a copy of the bank timings; make top running (placement repair at the time of this row)
-     - -369.1 (placed, before repair); -179.8 during the repair
-     - -134,315 (before repair)
+     - each arbiter keeps a copy of the bank timings; make top running (at the tree when this row was written)
+     - -157.5 (placed, after repair; -369.1 before)
+     - -22,232
      -
      -
      -

@@ -59,7 +59,7 @@ Each arbiter keeps a copy of the timings beside its timers since commit
 placed top, SS, ideal clocks       R32        R33a       R33b       R33c       R33d       R33e       R33f
 =================================  =========  =========  =========  =========  =========  =========  =========
 detailed placement, ps             -110.3     -269.9     -404.0     -308.2     -498.1     -515.6     -369.1
-after the setup repair, ps         -0.8       -21.7      stopped    -140.3     stopped    stopped    see below
+after the setup repair, ps         -0.8       -21.7      stopped    -140.3     stopped    stopped    -157.5
 =================================  =========  =========  =========  =========  =========  =========  =========
 
 The placed results swing by more than the logic that changed between the
@@ -82,9 +82,9 @@ then 210 ps of placement buffers to the channel decode)::
    u_channels/_1284_ .. _1288_ (OR over channels)      1423.1
    u_channels/grant[13]$_DFF_P_/D                      -369.1   slack (VIOLATED)
 
-Its placement repair had reached -179.8 ps (TNS -23,697 ps) after 2,150
-moves when this record was written, and was still running; the run goes on
-through the tree and global route as ``make top`` does. The grant path
+Its placement repair ended at -157.5 ps (TNS -22,231.7 ps), against R33a's
+-21.7 ps on the same kind of path; the run goes on through the tree and
+global route as ``make top`` does. The grant path
 crosses from a tile's request pin over the spine twice (to its arbiter and
 back from the OR over channels to the grant registers), which the placement
 of the grant registers and of the channel decode decides as much as the
