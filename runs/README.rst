@@ -824,9 +824,9 @@ measure that figure.
      -
    * - top
      - R33f
-     - each arbiter keeps a copy of the bank timings; make top running (at the tree when this row was written)
-     - -157.5 (placed, after repair; -369.1 before)
-     - -22,232
+     - each arbiter keeps a copy of the bank timings; make top running (at global route when this row was written)
+     - -98.6 after the tree's repair (placed -157.5 after repair, -369.1 before)
+     - -4,081 (after the tree)
      -
      -
      -

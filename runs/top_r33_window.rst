@@ -83,8 +83,11 @@ then 210 ps of placement buffers to the channel decode)::
    u_channels/grant[13]$_DFF_P_/D                      -369.1   slack (VIOLATED)
 
 Its placement repair ended at -157.5 ps (TNS -22,231.7 ps), against R33a's
--21.7 ps on the same kind of path; the run goes on through the tree and
-global route as ``make top`` does. The grant path
+-21.7 ps on the same kind of path. After the tree the repair began at
+-199.7 ps setup and -109.9 ps hold and ended at -98.6 ps setup (TNS
+-4,080.6 ps) and -17.4 ps hold, in 33 minutes; R33a, stopped at the same
+step, had gone from -69.0 to +0.3 ps, and R32 ended it at +0.5 ps setup and
+-18.0 ps hold. The run goes on into global route as ``make top`` does. The grant path
 crosses from a tile's request pin over the spine twice (to its arbiter and
 back from the OR over channels to the grant registers), which the placement
 of the grant registers and of the channel decode decides as much as the

@@ -99,7 +99,8 @@ Open, each with its figure in `signoff/pending`:
   path before the change (+10.6 ps at SS on R32f), is longer with the kept
   turn (design review C4): R33a's placement repaired to -21.7 ps at SS
   against R32's -0.8 ps, and the placements since read -140.3 ps and worse
-  after repair; R33f placed at -369.1 ps and repaired to -157.5 ps.
+  after repair; R33f placed at -369.1 ps and repaired to -157.5 ps, and
+  after the tree its repair ended at -98.6 ps (R32: +0.5 ps).
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
