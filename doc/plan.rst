@@ -276,16 +276,17 @@ decides how early a tile offers an entry.
 Staging registers and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sixteen staging registers, one per requester, take the payload (store flag,
-bank, cid, element number and address) of every valid request in cycle A. In
-cycle G the crossbar (``vlsu_channel_crossbar``) selects, for each channel,
-the staged cid, element number and address named by the registered winner,
-and looks up the command's store flag, size, register and tag by cid. The
-result goes east to the channel port with the tag that the free list
-prepared. Each arbiter selects the staged bank and store flag of its own
-winner to load the bank timer, so that neither the crossbar nor the command
-table lies in the loop from the winner registers back into the next
-decision.
+Sixteen staging registers, one per requester, take the payload (cid, element
+number and address) of every valid request in cycle A. In cycle G the
+crossbar (``vlsu_channel_crossbar``) selects, for each channel, the staged
+payload named by the registered winner, and looks up the command's store
+flag, size, register and tag by cid. The result goes east to the channel port
+with the tag that the free list prepared. Each arbiter registers the bank and
+store flag of its own winner beside the winner register, so that neither the
+staging registers nor the crossbar and the command table lie in the loop from
+the winner registers back into the next decision. The staging registers sit
+behind clock gates a spine's width from the arbiters, and on that loop they
+were the top's worst path (run R33f).
 
 Channel ports and tracking memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,10 +340,10 @@ P       The window picks up to two entries, marks them in
         flight and loads the request registers.
 A       The request registers drive ``req_valid`` and ``req``.   Each arbiter takes its own bit of every decoded
                                                                  request and grants one eligible requester. The
-                                                                 winner, the grant and the busy report are
-                                                                 registered at the end of A, and each staging
-                                                                 register with a valid request takes its
-                                                                 payload.
+                                                                 winner with its bank and store flag, the grant
+                                                                 and the busy report are registered at the end
+                                                                 of A, and each staging register with a valid
+                                                                 request takes its payload.
 G       ``grant`` arrives. Granted entries are freed and         Timers, credits, free list and round-robin
         refused entries return to ready.                         pointer follow the registered winner. The
                                                                  crossbar selects each channel's staged payload

@@ -19,8 +19,7 @@ module vlsu_channel_arbiter
   input  logic [REQUESTERS-1:0] request_hit,
   input  logic [REQUESTERS*BANKS-1:0] request_bank,
   input  logic [REQUESTERS*BANKS-1:0] request_claims,
-  input  logic [REQUESTERS*3-1:0] staged_bank,
-  input  logic [REQUESTERS-1:0] staged_store,
+  input  logic [REQUESTERS-1:0] request_store,
   input  logic [BUSY_W-1:0] load_busy,
   input  logic [BUSY_W-1:0] store_busy,
   input  logic credit_return,
@@ -57,20 +56,27 @@ module vlsu_channel_arbiter
   logic [BUSY_W-1:0] busy_time;
   logic busy_time_zero;
 
-  // The winner's bank and store flag come from the staged requests, which
-  // were registered with the winner. Taken through the crossbar and the
-  // command table, they made the loop back into the next decision too long,
-  // and selected before the winner registers they lengthen the request path.
-  logic [2:0] winner_bank;
+  // The winner's bank and store flag are registered with the winner. Taken
+  // from the staging registers, a spine's width away behind their clock
+  // gates, they were the top's worst path into the next decision (run R33f),
+  // and through the crossbar and the command table the loop was longer still.
+  logic [BANKS-1:0] winner_banks;
   logic winner_store;
+  logic [BANKS-1:0] win_banks;
+  logic win_store;
 
   always_comb begin
-    winner_bank = '0;
-    winner_store = 1'b0;
+    win_banks = '0;
+    win_store = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      winner_bank = winner_bank | ({3{winner[r]}} & staged_bank[r*3 +: 3]);
-      winner_store = winner_store | (winner[r] & staged_store[r]);
+      win_banks = win_banks | ({BANKS{win[r]}} & request_bank[r*BANKS +: BANKS]);
+      win_store = win_store | (win[r] & request_store[r]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    winner_banks <= win_banks;
+    winner_store <= win_store;
   end
 
   // Each arbiter keeps a copy of the bank timings beside its timers, since
@@ -87,7 +93,7 @@ module vlsu_channel_arbiter
 
   assign busy_time = winner_store ? store_time : load_time;
   assign busy_time_zero = busy_time == '0;
-  assign loaded = winner_valid ? (BANKS'(1) << winner_bank) : '0;
+  assign loaded = winner_banks;
   assign bank_free = timer_zero & ~(loaded & {BANKS{!busy_time_zero}});
 
   // A bank granted in cycle A with a busy setting of N can be granted again in

@@ -41,8 +41,7 @@ module vlsu_channels
   output logic [16*3-1:0] cp_offset
 );
 
-  localparam int SELECT_W = CID_W + ELEM_W + ADDR_W;
-  localparam int PAYLOAD_W = 4 + SELECT_W;
+  localparam int PAYLOAD_W = CID_W + ELEM_W + ADDR_W;
   localparam int INFO_W = 16;
   localparam int REQUEST_W = $bits(channel_request_t);
   localparam int ENTRY_W = $bits(track_entry_t);
@@ -66,7 +65,7 @@ module vlsu_channels
     // eligible, shared by all sixteen arbiters.
     assign request_claims[r*BANKS +: BANKS] = (request_store[r] ? store_busy > 4'd2 : load_busy > 4'd2)
                                             ? request_bank[r*BANKS +: BANKS] : '0;
-    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request_store[r], request.bank, request.cid, request.elem, request.addr};
+    assign payload[r*PAYLOAD_W +: PAYLOAD_W] = {request.cid, request.elem, request.addr};
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       assign request_hit[c*REQUESTERS + r] = channel_select[c];
@@ -75,9 +74,6 @@ module vlsu_channels
 
   // staging and crossbar
   logic [REQUESTERS*PAYLOAD_W-1:0] staged;
-  logic [REQUESTERS*SELECT_W-1:0] staged_select;
-  logic [REQUESTERS*3-1:0] staged_bank;
-  logic [REQUESTERS-1:0] staged_store;
   logic [CHANNELS*REQUESTERS-1:0] winner;
   logic [CHANNELS*ADDR_W-1:0] channel_addr;
   logic [CHANNELS*ELEM_W-1:0] channel_elem;
@@ -93,23 +89,12 @@ module vlsu_channels
     .staged   (staged)
   );
 
-  // The staged bank and store flag of each requester feed the arbiters'
-  // timers from the registered winner, the crossbar the rest.
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_staged
-    logic [PAYLOAD_W-1:0] held;
-
-    assign held = staged[r*PAYLOAD_W +: PAYLOAD_W];
-    assign staged_select[r*SELECT_W +: SELECT_W] = held[SELECT_W-1:0];
-    assign staged_bank[r*3 +: 3] = held[SELECT_W +: 3];
-    assign staged_store[r] = held[PAYLOAD_W-1];
-  end
-
   vlsu_channel_crossbar #(
-    .PAYLOAD_W(SELECT_W),
+    .PAYLOAD_W(PAYLOAD_W),
     .INFO_W   (INFO_W)
   ) u_crossbar (
     .winner  (winner),
-    .staged  (staged_select),
+    .staged  (staged),
     .cmd_info(cmd_info),
     .addr    (channel_addr),
     .elem    (channel_elem),
@@ -134,8 +119,7 @@ module vlsu_channels
       .request_hit  (request_hit[c*REQUESTERS +: REQUESTERS]),
       .request_bank (request_bank),
       .request_claims(request_claims),
-      .staged_bank  (staged_bank),
-      .staged_store (staged_store),
+      .request_store(request_store),
       .load_busy    (load_busy),
       .store_busy   (store_busy),
       .credit_return(credit_return[c]),

@@ -71,21 +71,50 @@ proc delay_early_port_registers {registers} {
   set count 0
   set moved 0
   dict for {key pins} $groups {
-    set stages [lindex $key 1]
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
-      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
-      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
-    }
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      incr count
-      insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
-        -buffer_name ${::clock_fix_stem}_clock_skew_$count -net_name ${::clock_fix_stem}_clock_skew_net_$count
-    }
+    incr count [delay_clock_pins $pins [lindex $key 1]]
     incr moved [llength $pins]
   }
   puts "clock: $count clock buffers delay $moved early port registers"
 }
 
+# A chain of clock buffers in front of clock pins of one net, at their centre
+proc delay_clock_pins {pins stages} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+    set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr ::clock_delay_count
+    insert_buffer -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name ${::clock_fix_stem}_clock_skew_$::clock_delay_count \
+      -net_name ${::clock_fix_stem}_clock_skew_net_$::clock_delay_count
+  }
+  return $stages
+}
+set ::clock_delay_count 0
+
+# Grant registers later by useful skew. Their requests come from the tiles'
+# request registers, clocked about 100 ps after the top's registers, and the
+# arbiters' decision and the OR over the sixteen channels fill the cycle,
+# while the grants reach the tiles with over 350 ps to spare (run R33f: -100
+# ps from the tile pins, +364 ps on to the tiles, after the tree). Seven
+# stages of about 24 ps at SS bring them near the tiles' registers.
+proc delay_grant_registers {stages} {
+  set groups [dict create]
+  foreach pin [get_pins u_channels/grant*/CLK] {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  if {[dict size $groups] == 0} {
+    utl::error FLW 878 "clock: no grant registers"
+  }
+  set count 0
+  set moved 0
+  dict for {net pins} $groups {
+    incr count [delay_clock_pins $pins $stages]
+    incr moved [llength $pins]
+  }
+  puts "clock: $count clock buffers delay $moved grant registers"
+}

@@ -9,10 +9,11 @@ read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
 source $::env(TOP_FLOW)/memory_clock_skew.tcl
 
-# Slow clock sinks and early port registers, before the data paths are
+# Slow clock sinks, the grant registers' skew and early port registers, before the data paths are
 # repaired against the clock arrivals
 source $::env(TOP_FLOW)/clock_fixes.tcl
 buffer_slow_clock_sinks
+delay_grant_registers 7
 delay_early_port_registers [port_registers]
 estimate_parasitics -placement
 
