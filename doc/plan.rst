@@ -285,8 +285,7 @@ with the tag that the free list prepared. Each arbiter registers the bank and
 store flag of its own winner beside the winner register, so that neither the
 staging registers nor the crossbar and the command table lie in the loop from
 the winner registers back into the next decision. The staging registers sit
-behind clock gates a spine's width from the arbiters, and on that loop they
-were the top's worst path (run R33f).
+behind clock gates a spine's width from the arbiters.
 
 Channel ports and tracking memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

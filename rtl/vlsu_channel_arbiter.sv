@@ -56,10 +56,9 @@ module vlsu_channel_arbiter
   logic [BUSY_W-1:0] busy_time;
   logic busy_time_zero;
 
-  // The winner's bank and store flag are registered with the winner. Taken
-  // from the staging registers, a spine's width away behind their clock
-  // gates, they were the top's worst path into the next decision (run R33f),
-  // and through the crossbar and the command table the loop was longer still.
+  // The winner's bank and store flag are registered with the winner, since
+  // the staging registers lie a spine's width away behind their clock gates
+  // and would put that distance into the loop back to the next decision.
   logic [BANKS-1:0] winner_banks;
   logic winner_store;
   logic [BANKS-1:0] win_banks;
