@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck clean signoff ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
+.PHONY: all model ci ci-function ci-flow ci-early xcheck lanes clean signoff ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
 
 all: tile top
 
@@ -51,6 +51,10 @@ ci-early: ci-flow
 
 xcheck:
 	bash tests/reset_x_check.sh
+
+# The top-level bench with every tile at 2 and at 3 lanes, outside CI
+lanes:
+	bash tests/lanes_check.sh $(BUILD)/lanes
 
 # Static IR maps at 1.25 times the gather power. Each level's activity comes
 # from a sign-off power run in a folder of its own.
