@@ -134,9 +134,13 @@ lanes the step is always 32 elements (32 times the stride, or 32 times the
 element size). With two or three lanes it is 16 or 32 elements, and one stride
 is added or taken away where the distance is 17 or 31. Indexed lanes add the
 index, scaled by the element size, to the base. They take their indices from
-the index queue, which the top fills two indices at a time. Two lanes would be
-enough for the issue rate, and the other two keep the window full while
-entries wait on busy banks.
+the index queue, which the top fills two indices at a time. Two lanes match
+the window's issue rate of two requests a cycle but leave it nothing to spare.
+A group never spans two commands, so with two lanes a command that leaves a
+tile one element in its last group costs that tile an issue cycle when the
+next command follows at once (``make lanes``, unit-stride run at two lanes).
+Four lanes hide such groups and keep the window full while entries wait on
+busy banks.
 
 Bank hash
 ~~~~~~~~~
@@ -664,6 +668,18 @@ their registers. Every memory input has a 50 ps hold check, and clocked one
 buffer after their registers the index buffers needed over a thousand delay
 cells in their channels (run R22). The read side keeps its hold, because a
 memory's clock to output is 218 ps.
+
+The channel arbiters are clocked late by useful skew. Their requests come
+from the tiles' request registers, which are clocked about 100 ps after the
+top's registers, and the decision fills the cycle, while its results reach
+the tiles with over 500 ps to spare and the channel ports with about 250 ps.
+After the tree, each arbiter's winner, winner bank and store flag and busy
+report registers take their clock four buffers after their tree node (about
+95 ps at the slow corner), and the sixteen grant registers, which follow the
+OR over the channels, seven (about 170 ps). The turn, valid and tag
+registers keep their clock, since the counts and the free lists follow them
+within the cycle.
+
 ``ring_clk`` drives only a few hundred flops per tile and is slow, so its tree
 is small and is not balanced against ``clk``.
 
