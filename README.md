@@ -62,9 +62,9 @@ Paths through the SRAMs rest on their typical-only timing views.
 | shift mode at 10 ns | slack >= 0 | +888.3 ps setup at SS, hold as above | +862.7 ps setup at SS, hold as above |
 | slew | 0.32 ns data, 60 ps clock, 0.26 ns at the tile's clock pins | passed | 4 pins over at SS (worst `eco_tile_slew_9040312/A` 0.401 ns; 3 at TT and FF, among them `g_tile[6].u_tile/ring_clk` 0.2675 ns at FF); R32g: 1 pin over, `eco_tile_slew_2440246/A` 0.329 ns at SS (`runs/excerpts/vlsu_r32g_close_quick.txt`) |
 | port registers against the mean clock arrival | 5% of the period, 55.6 ps | 11.4 ps from the mean at SS, 6.4 ps at FF (`scripts/clock_report.tcl`) | first ECO: 39.8 ps at SS, 27.6 ps at FF (`scripts/clock_report.tcl`); the command's clocks check passed on R32f |
-| flat timing across the hierarchy | slack >= 0 | not run on R21b | first ECO: fails only at that database's -16.0 ps setup (SS func, the path that R32f's closing ECO mended); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`); not run on R32f |
+| flat timing across the hierarchy | slack >= 0 | passes: setup +6.6 ps at SS, hold +8.0 ps at FF, both modes (`make flat-timing-tile`) | first ECO: fails only at that database's -16.0 ps setup (SS func, the path that R32f's closing ECO mended); inside the tiles +1.8 ps setup at SS and +5.3 ps hold at FF, the ports +1.2 ps setup and +12.8 ps hold (`runs/excerpts/vlsu_r32_eco_flat_timing.txt`); not run on R32f |
 | scan flush through every chain | every chain | passed (1,652, 1,652, 259 flops; `scripts/scan_shift.py`) | first ECO: passed, all eight chains (6,278 flops in the longest; `scripts/scan_shift.py`, 40 min at two runs at once); not run on R32f |
-| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.142% (0.995 mV) at the workload (the command); the 1.25 times map not run on R21b | first ECO, at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command on R32f, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD, 6.74% VSS at the workload (`tool:` row) |
+| static IR drop | 0.4% tile, 2.0% top at the workload (3% at 1.25 times shared 0.5% and 2.5%) | 0.142% (0.995 mV) at the workload (the command); at 1.25 times 0.174% VDD, 0.179% VSS against the 0.5% share (`runs/ir/vlsu_tile.ir.rst`) | first ECO, at the stated memory power, 1.25 times: 1.871% VDD, 1.932% VSS; each tile instance 1.05 to 1.86% with its own drop (`scripts/ir_map.py --stated-power`); the command on R32f, with the tracking memories at their kit view's 4.99 mW: 7.06% VDD, 6.74% VSS at the workload (`tool:` row) |
 | power in the gather workload | no limit; the plan estimated about 100 mW | 4.05 mW a tile | 159.8 mW, with each tracking memory at its kit view's 4.99 mW (16 x 3.99 mW above the stated power) |
 | SLVT share | at most 28% of cells | 10.7% | 18.5% of 75,522 cells (`scripts/vt_share.py`) |
 | utilization | tile 58% at 2:1 (held to 57 to 59%) | 60.8% routed, 2:1 (fails 57 to 59%) | 17.5% of the rows between the macros (`scripts/check_floorplan.py`, 10 to 35%; floorplan check passes) |
