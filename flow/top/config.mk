@@ -105,9 +105,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # global route
-# The repair on global-route parasitics, like the one after the tree, aims
-# 20% inside every slew limit.
+# The repairs after the tree and after the route aim 20% inside every slew
+# limit. Global route repairs nothing: its repair took over an hour at the
+# top (run R33f, stopped near -145 ps), its buffers failed to legalize in
+# run R34b (DPL-0036, the step's own displacement of 100 rows does not reach
+# out of a tile's footprint), and the post-route ECO repairs slew, setup and
+# hold on extracted parasitics.
 export SLEW_MARGIN = 20
+export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_merge.tcl
 
