@@ -298,9 +298,14 @@ what has been run.
      - The round robin is over eight tiles and runs on the bank check alone,
        with the channel's credit and tag term after it, the hold comes from
        registers beside the candidates, each arbiter keeps a copy of the bank
-       timings, and the tiles read a copy of their own. The top's placements
-       on the way there repaired to -21.7 to about -250 ps at SS, against
-       -0.8 ps before the change (runs R33a to R33e).
+       timings and registers its winner's bank and store flag, and the tiles
+       read a copy of the timings of their own. After the tree the
+       arbiter's winner, bank, store-flag and busy-report registers are
+       clocked about 95 ps late and the grant registers about 170 ps, by
+       useful skew, since the requests come from the later-clocked tiles and
+       the results have time to spare. After the tree's repair at SS: -29.2
+       ps (run R34b), against -98.6 ps without the last two changes (R33f)
+       and +0.5 ps before the change (R32).
      - top layout, slack at SS
      - open
 
@@ -326,7 +331,8 @@ four-state reset check (Icarus)             passes
 bench rule checks                           round-robin bound: at most 14 requests of others (limit 15);
                                             bank timing exact at every setting; both fail on the RTL
                                             before the change of rows C1 to C4
-top layout of the present RTL               not yet routed (run R33)
+top layout of the present RTL               not yet signed off: -29.2 ps at SS after the tree (run R34b), detailed
+                                            route running (R34c)
 ==========================================  ================================================================
 
 The bench, coverage, model and four-state figures are those of the RTL at

@@ -824,12 +824,42 @@ measure that figure.
      -
    * - top
      - R33f
-     - each arbiter keeps a copy of the bank timings; make top running (at global route when this row was written)
-     - -98.6 after the tree's repair (placed -157.5 after repair, -369.1 before)
-     - -4,081 (after the tree)
+     - each arbiter keeps a copy of the bank timings; stopped in the global route's repair
+     - about -145 (global route, repair stopped; -223.6 before it, -98.6 after the tree)
+     - -56,180 (global route)
      -
      -
      -
+     -
+     -
+   * - top
+     - R34
+     - each arbiter registers its winner's bank and store flag; grant registers seven clock buffers late; stopped after the tree
+     - -100.8 after the tree's repair (placed -164.8 after repair, -418.7 before)
+     - -15,441 (after the tree)
+     - -20.2 (after the tree)
+     -
+     -
+     -
+     -
+   * - top
+     - R34b
+     - R34's placement; winner, bank, store and busy registers four clock buffers late too; global route's repair failed to legalize (DPL-0036)
+     - -29.2 after the tree's repair (-75.9 before it)
+     - -714 (after the tree)
+     - -20.2 (after the tree)
+     - 0 (global route)
+     -
+     -
+     -
+   * - top
+     - R34c
+     - R34b's tree; global route without repair; detailed route running when this row was written
+     -
+     -
+     -
+     - 0 (global route)
+     - 138,684 after the first detailed-route pass
      -
      -
 
@@ -873,3 +903,4 @@ Records:
 - `Top production flow on the second tile outline (R32) <top_r32_production.rst>`_
 - `Tile with the window's hold-back (R20, R21, R21b) <tile_r20_window.rst>`_
 - `Top on the window and arbiter change (R33a to R33f) <top_r33_window.rst>`_
+- `Top arbiter registers and useful skew (R34, R34b, R34c) <top_r34_arbiter.rst>`_

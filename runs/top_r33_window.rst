@@ -92,3 +92,17 @@ crosses from a tile's request pin over the spine twice (to its arbiter and
 back from the OR over channels to the grant registers), which the placement
 of the grant registers and of the channel decode decides as much as the
 arbiter's depth.
+
+Global route ended with no overflow (30.8% of the resources used), and its
+repair began at -223.6 ps setup (TNS -61,190 ps on 2,260 endpoints). It
+stood near -145 ps after 1,280 iterations when the session's end stopped
+it. After the tree, the worst paths had come from two places::
+
+   held[51] (staging, clock 826.3 ps) -> winner's bank select -> grant[10]   -123.2 ps
+   g_tile[*].u_tile/req[*] -> channel decode -> arbiter -> grant[10]          -100.1 ps
+
+The staging registers sit behind the requesters' clock gates and were
+clocked 142 ps after the grant registers (684 ps), and the bank of last
+cycle's winner came from them through a select over sixteen requesters.
+The paths on from the grant registers reached the tiles with +364 ps.
+R34 takes both up (record: Top arbiter registers and useful skew).

@@ -34,13 +34,20 @@ PASS (27 checks; setup +6.6 ps at SS, hold +8.0 ps at FF, both modes), and
 the project's SLVT, port-register and scan-flush checks pass. Its routed
 utilization is 60.8% against
 the 57% to 59% held for the specification's 58%, on an outline that the
-specification's 5,700 um2 goal does not let grow. The top on the present
-RTL is being built by `make top` (run R33f, started at commit `81d7501`)
-and has not reached its detailed route; none of its sign-off figures
-exist yet. The top's figures in the table are those of run R32f on the RTL
-before the change, and hold for that RTL only. `make signoff` has not been
-run whole from a clean checkout: the tile's stages of R21b ran from an
-empty build folder, the top's take longer than a session.
+specification's 5,700 um2 goal does not let grow. On the top, each channel
+arbiter now also registers its winner's bank and store flag (commit
+`196b04e`), and after the clock tree the arbiters' decision registers are
+clocked late by useful skew (commit `5e6eeac`). The top on the present RTL
+repaired to -29.2 ps setup and -20.2 ps hold at SS after the tree (run
+R34b, commit `5e6eeac`, placement parasitics; R33f before these changes:
+-98.6 ps). From that tree, run R34c (commit `df64f45`) has a global route
+without overflow, and its detailed route was running when this was
+written. Its post-route ECO, final report and
+sign-off have not run, so none of its sign-off figures exist yet. The top's
+figures in the table are those of run R32f on the RTL before the change,
+and hold for that RTL only. `make signoff` has not been run whole from a
+clean checkout: the tile's stages of R21b ran from an empty build folder,
+the top's take longer than a session.
 
 ## Targets against results
 
@@ -83,7 +90,7 @@ which do not cover the hold-back or the kept turn), the RTL of both levels,
 the testbench with twelve runs that all pass, among them the bank-timing
 check at every setting and the round-robin bound at every channel and tile,
 coverage over 90% of lines and branches, the four-state reset check, and
-CI on a clean clone of commit `81d7501` with an empty HOME (`.ci/run`:
+CI on a clean clone of commit `786ad09` with an empty HOME (`.ci/run`:
 "ci: 4 of 4 steps passed, 0 failed"). The tile on the present RTL (run
 R21b) gives SIGNOFF PASS, and of the project's own checks on it the SLVT
 share, the port-register clocks and the scan flush through every chain
@@ -91,16 +98,18 @@ pass; the floorplan check fails on utilization (below).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the present RTL: not routed, so none of its layout checks
-  has run (each stands in `signoff/pending`). Run R33f (`make top` from
-  synthesis on the R21b tile) is the build that will give its figures; the
-  placements of R33a to R33f and the arbiter's timing are in
-  `runs/top_r33_window.rst`. The arbiter's decision loop, the top's worst
-  path before the change (+10.6 ps at SS on R32f), is longer with the kept
-  turn (design review C4): R33a's placement repaired to -21.7 ps at SS
-  against R32's -0.8 ps, and the placements since read -140.3 ps and worse
-  after repair; R33f placed at -369.1 ps and repaired to -157.5 ps, and
-  after the tree its repair ended at -98.6 ps (R32: +0.5 ps).
+- The top on the present RTL: not signed off, and none of its layout
+  checks has run (each stands in `signoff/pending`). Run R34c (`make top`
+  stages on the R21b tile, commit `df64f45`) is in its detailed route; its
+  placement, tree and global route are in `runs/top_r34_arbiter.rst`, and
+  R33a to R33f in `runs/top_r33_window.rst`. The arbiter's decision loop,
+  the top's worst path before the change (+10.6 ps at SS on R32f), is
+  longer with the kept turn (design review C4): after the tree's repair
+  R33f read -98.6 ps at SS and R34b, with the winner's bank registered in
+  the arbiter and the decision registers clocked late, -29.2 ps (R32:
+  +0.5 ps). The useful skew takes 790 clock buffers (one chain for each
+  leaf net's chosen registers), and R34c's first detailed-route pass left
+  138,684 violations, against 56,777 in R21's.
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
@@ -111,6 +120,14 @@ Open, each with its figure in `signoff/pending`:
   with its bank free for longer than fifteen requests of others without the
   arbiter seeing it wait. The bench's round-robin cases pass (at most 14),
   but no test forces this case.
+- Two lanes per tile, which the plan allows, miss the issue rate by one
+  cycle a tile on back-to-back commands (`make lanes`, a listed miss): at
+  two lanes the unit-stride run's issue check fails (tile 0 places 156
+  requests of the back-to-back loads in 79 cycles, expected 78), because a
+  group never spans two commands and two lanes leave the window nothing to
+  cover a command's last one-element group. The bank-timing and
+  round-robin checks and the other runs pass at two and three lanes, and
+  the built configuration has four.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view
   (tried again on signoff 1.6d), so its drop check reads each tracking
@@ -118,9 +135,10 @@ Open, each with its figure in `signoff/pending`:
   map at the stated power stands in (on R32's first ECO: 1.932% worst rail
   at 1.25 times, share 2.5%).
 - Flat timing, port-register clocks, scan shift and `make ir-maps` on the
-  present top: not run (no routed database).
+  present top: not run (no routed database). On the tile (R21b) flat timing
+  and the 1.25 times IR map pass.
 - One mutant of the top's draw on the present RTL survives (CI at
-  `81d7501`): bit 6 of the window's busy-row OR chain in one entry of tile
+  `786ad09`): bit 6 of the window's busy-row OR chain in one entry of tile
   4, which no legal input can show. Each step of the chain passes its OR on
   only when the entry's channel select bit is set, the OR for channel 0
   folds away, and the selects are one-hot, since every entry is written
@@ -157,6 +175,7 @@ steps passed. It takes about 25 minutes.
 | `make tile-abstract` | the tile's LEF and timing views, the three corners side by side |
 | `make top` | the top from RTL to GDS in one sequence, ending in the closing ECO's variant `close` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-close`, `top-final` | the same sequence up to one stage |
+| `make lanes` | eight bench runs with every tile at 2 and at 3 lanes, outside CI (2 lanes: one listed miss) |
 | `make top-congestion`, `make top-pictures` | global-route congestion per spine cut and its pictures, for a placed or routed variant |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
