@@ -100,8 +100,14 @@ Open and unchecked
   chosen registers (528 arbiter registers on 173 leaf nets, 16 grant
   registers on 14), all in the spine's middle. A single delayed branch for
   each group, placed before the tree is built as the memories' clock
-  buffers are, would need far fewer. Its share of the first pass's
-  violations was not measured.
+  buffers are, would need far fewer. A trial on R34's tree that moved each
+  arbiter's 33 registers onto one leaf net and one chain (64 buffers in
+  place of 692) left each group behind a single BUFx12 with 215 to 226 ps
+  of clock slew and arrivals about 250 ps late (hold -268.7 ps, setup
+  -105.1 ps at a tracking memory's write data), so each group needs a
+  subtree of its own, which the tree builder would make if the chain stood
+  in front of the group before the tree is built. The skew buffers' share
+  of the first pass's violations was not measured.
 - Nothing after the tree has been timed on the present top: the global
   route's repair did not run, and the slew misses (941 on the
   global-route parasitics) and any setup and hold misses are left to the
