@@ -859,7 +859,7 @@ measure that figure.
      -
      -
      - 0 (global route)
-     - 138,684 after the first detailed-route pass
+     - 138,684 and 73,648 after the first two detailed-route passes
      -
      -
 

@@ -91,7 +91,8 @@ detailed route.
 R34c's global route, from R34b's tree, again ended with no overflow and the
 same congestion (33.7%). Its detailed route (12 threads) left 138,684
 violations after its first pass (45 minutes), against 56,777 in R21's
-first pass, and was in its second pass when this record was written.
+first pass, and 73,648 after its second (50 minutes); it was in its third
+pass when this record was written.
 
 Open and unchecked
 ------------------

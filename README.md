@@ -108,8 +108,9 @@ Open, each with its figure in `signoff/pending`:
   R33f read -98.6 ps at SS and R34b, with the winner's bank registered in
   the arbiter and the decision registers clocked late, -29.2 ps (R32:
   +0.5 ps). The useful skew takes 790 clock buffers (one chain for each
-  leaf net's chosen registers), and R34c's first detailed-route pass left
-  138,684 violations, against 56,777 in R21's.
+  leaf net's chosen registers), and R34c's detailed route left 138,684
+  violations after its first pass and 73,648 after its second (about 45
+  minutes a pass at 12 threads), against 56,777 after R21's first.
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
