@@ -90,7 +90,7 @@ which do not cover the hold-back or the kept turn), the RTL of both levels,
 the testbench with twelve runs that all pass, among them the bank-timing
 check at every setting and the round-robin bound at every channel and tile,
 coverage over 90% of lines and branches, the four-state reset check, and
-CI on a clean clone of commit `786ad09` with an empty HOME (`.ci/run`:
+CI on a clean clone of commit `0aefa9a` with an empty HOME (`.ci/run`:
 "ci: 4 of 4 steps passed, 0 failed"). The tile on the present RTL (run
 R21b) gives SIGNOFF PASS, and of the project's own checks on it the SLVT
 share, the port-register clocks and the scan flush through every chain
@@ -139,7 +139,7 @@ Open, each with its figure in `signoff/pending`:
   present top: not run (no routed database). On the tile (R21b) flat timing
   and the 1.25 times IR map pass.
 - One mutant of the top's draw on the present RTL survives (CI at
-  `786ad09`): bit 6 of the window's busy-row OR chain in one entry of tile
+  `0aefa9a`): bit 6 of the window's busy-row OR chain in one entry of tile
   4, which no legal input can show. Each step of the chain passes its OR on
   only when the entry's channel select bit is set, the OR for channel 0
   folds away, and the selects are one-hot, since every entry is written
