@@ -52,7 +52,7 @@ ci-early: ci-flow
 xcheck:
 	bash tests/reset_x_check.sh
 
-# The top-level bench with every tile at 2 and at 3 lanes, outside CI
+# The top-level bench with every tile at 3 lanes, and the refusal of 2 and 5, outside CI
 lanes:
 	bash tests/lanes_check.sh $(BUILD)/lanes
 

@@ -10,7 +10,8 @@
 // of its request registers, and over the eligible requests rather than the
 // channel matches alone, so a busy bank never blocks the channel. A refused
 // request is away from the arbiter for a few cycles on its way back to its
-// window, and the round robin keeps the turn of a tile that has waited long.
+// window, and the round robin keeps the turn and the bank of a tile that has
+// waited long.
 module vlsu_channel_arbiter
   import vlsu_pkg::*;
 (
@@ -45,6 +46,8 @@ module vlsu_channel_arbiter
   logic [REQUESTERS-1:0] bank_ready;
   logic [REQUESTERS-1:0] candidates;
   logic [REQUESTERS-1:0] eligible;
+  logic [TILES-1:0][BANKS-1:0] bank_open;
+  logic credit_free;
 
   // bank timers
   // The timers run one cycle behind the grants, so the bank of last cycle's
@@ -131,11 +134,28 @@ module vlsu_channel_arbiter
     end
   end
 
+  // A channel that has been without a credit or a free tag for three cycles
+  // is reported busy in every bank, so that the windows offer elements of
+  // other channels meanwhile. A credit that comes back within a few cycles,
+  // as it does under the bank spacing, never shows.
+  logic channel_closed;
+  logic [2:0] closed_cycles;
+
+  assign channel_closed = !(credit_free && tag_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !channel_closed) begin
+      closed_cycles <= '0;
+    end else if (closed_cycles != '1) begin
+      closed_cycles <= closed_cycles + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy <= '0;
     end else begin
-      bank_busy <= timer_long | claimed;
+      bank_busy <= timer_long | claimed | {BANKS{channel_closed && closed_cycles >= 3'd3}};
     end
   end
 
@@ -143,7 +163,6 @@ module vlsu_channel_arbiter
   // The count leaves out last cycle's grant, so one credit is free when the
   // count exceeds that grant.
   logic [CREDIT_W-1:0] credit_count;
-  logic credit_free;
 
   assign credit_free = credit_count != CREDIT_W'(winner_valid);
 
@@ -160,7 +179,23 @@ module vlsu_channel_arbiter
   logic [TILES-1:0] priority_kept;
   logic [TILES-1:0] priority_mask;
 
-  assign priority_mask = winner_valid ? above_lowest(winner_tile) : priority_kept;
+  // The pointer stays ahead of the tile that keeps a bank.
+  logic [TILES-1:0] keeper_kept;
+  logic winner_after_keeper;
+
+  always_comb begin
+    logic [TILES-1:0] keeper_upper;
+    logic [TILES-1:0] winner_upper;
+    keeper_upper = keeper_kept & priority_kept;
+    winner_upper = winner_tile & priority_kept;
+    if (|keeper_upper) begin
+      winner_after_keeper = (|winner_upper) ? |(winner_upper & above_lowest(keeper_upper)) : 1'b1;
+    end else begin
+      winner_after_keeper = !(|winner_upper) && |(winner_tile & above_lowest(keeper_kept));
+    end
+  end
+
+  assign priority_mask = (winner_valid && !winner_after_keeper) ? above_lowest(winner_tile) : priority_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,63 +217,93 @@ module vlsu_channel_arbiter
   // channel's open term gates its result.
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      bank_ready[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_free));
+      bank_ready[r] = request_hit[r] & (|(request_bank[r*BANKS +: BANKS] & bank_open[r/2]));
       candidates[r] = bank_ready[r] & channel_open;
     end
   end
 
   // turns kept for refused tiles
   // A refused request is away for two cycles on its way back to its window,
-  // and three when its bank claim showed it busy there, so the round robin can
-  // pass a tile with only one or two elements for the channel again and
-  // again. A tile can also be offering the one element whose bank another
-  // tile has just taken, on its late busy view, while others of its elements
-  // could go. Each tile therefore counts the grants to other tiles while it
-  // requests the channel or is away after such a request, whatever the bank.
-  // Once the count reaches WAIT_LIMIT, the turn of a tile that is away is kept
-  // for it: requests after it in round-robin order wait, for three cycles at
-  // most, and those before it go on. A round of the others is seven grants,
-  // and the count runs a cycle late, so a waiting tile sees at most
-  // WAIT_LIMIT + 8 requests of others between two of its own.
+  // and three when its bank claim showed it busy there, while its element
+  // stays in the window until it is granted. Meanwhile a plain round robin
+  // can pass the tile again and again, and other tiles can take its bank
+  // each time the bank frees. Each tile therefore counts the grants to other
+  // tiles while it requests the channel or has been refused since its own
+  // last grant, and the arbiter keeps the bank of its first refusal. The
+  // first refused tile in round-robin order that has seen KEEP_LIMIT grants
+  // to others keeps that bank, from the next cycle until it wins: no other
+  // tile's request for the bank is eligible, and the pointer does not pass
+  // the tile. While the first tile with WAIT_LIMIT grants to others has its
+  // refused request away, the requests after it in round-robin order wait,
+  // for three cycles at most, and those before it go on. The count includes
+  // last cycle's grant, from the registered winner, so all of this starts at
+  // registers and meets the requests only at the bank check.
   localparam int WAIT_LIMIT = 7;
+  localparam int KEEP_LIMIT = 5;
   localparam int COUNT_W = 4;
 
   logic [TILES-1:0] tile_hit;
   logic [TILES-1:0] tile_ready;
   logic [TILES-1:0] tile_win;
   logic [TILES-1:0] hit_last;
+  logic [TILES-1:0][2:0] hit_bank;
+  logic [TILES-1:0][2:0] hit_bank_last;
   logic [TILES-1:0] refused_last;
   logic [TILES-1:0] refused_before;
   logic [TILES-1:0] refused_third;
+  logic [TILES-1:0] refused_kept;
+  logic [TILES-1:0][2:0] refused_bank_kept;
+  logic [TILES-1:0] refused;
+  logic [TILES-1:0] refused_still;
+  logic [TILES-1:0][2:0] refused_bank;
   logic [TILES-1:0] away;
-  logic [TILES-1:0] in_line;
-  logic [TILES-1:0] in_line_last;
   logic [TILES-1:0] overdue;
+  logic [TILES-1:0] keep_due;
   logic [TILES-1:0] due;
   logic [TILES-1:0] due_upper;
   logic [TILES-1:0] held;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic [BANKS-1:0] bank_select;
+
     assign tile_hit[t] = request_hit[2*t] | request_hit[2*t+1];
     assign tile_ready[t] = bank_ready[2*t] | bank_ready[2*t+1];
+    assign bank_select = ({BANKS{request_hit[2*t]}} & request_bank[2*t*BANKS +: BANKS])
+                       | ({BANKS{request_hit[2*t+1]}} & request_bank[(2*t+1)*BANKS +: BANKS]);
+    assign hit_bank[t] = {|(bank_select & 8'b1111_0000), |(bank_select & 8'b1100_1100),
+                          |(bank_select & 8'b1010_1010)};
   end
 
   assign refused_last = hit_last & ~winner_tile;
   assign away = refused_last | refused_before | refused_third;
-  assign in_line = tile_hit | away;
+
+  // A granted tile has no refused request left. The first refusal since the
+  // tile's last grant names the bank, whose element stays in the window
+  // until it is granted.
+  assign refused_still = refused_kept & ~winner_tile;
+  assign refused = refused_last | refused_still;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_refused
+    assign refused_bank[t] = refused_still[t] ? refused_bank_kept[t] : hit_bank_last[t];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_last <= '0;
       refused_before <= '0;
       refused_third <= '0;
-      in_line_last <= '0;
+      refused_kept <= '0;
     end else begin
       hit_last <= tile_hit;
       refused_before <= refused_last;
       refused_third <= refused_before;
-      in_line_last <= in_line;
+      refused_kept <= refused;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_bank_last <= hit_bank;
+    refused_bank_kept <= refused_bank;
   end
 
   // grants to others counted from the registered winner
@@ -246,14 +311,58 @@ module vlsu_channel_arbiter
     logic [COUNT_W-1:0] others;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || !in_line_last[t] || winner_tile[t]) begin
+      if (!rst_n || winner_tile[t] || !(hit_last[t] || refused_kept[t])) begin
         others <= '0;
       end else if (winner_valid && others != '1) begin
         others <= others + 1'b1;
       end
     end
 
-    assign overdue[t] = others >= COUNT_W'(WAIT_LIMIT);
+    assign overdue[t] = !winner_tile[t]
+                      && (others >= COUNT_W'(WAIT_LIMIT)
+                          || (winner_valid && others == COUNT_W'(WAIT_LIMIT - 1)));
+    assign keep_due[t] = !winner_tile[t]
+                       && (others >= COUNT_W'(KEEP_LIMIT)
+                           || (winner_valid && others == COUNT_W'(KEEP_LIMIT - 1)));
+  end
+
+  // bank kept for the first waiting tile in round-robin order
+  // The keeper and its bank are registered, which keeps the pick over the
+  // waiting tiles out of the decision loop, and the bank is released in the
+  // cycle after the keeper wins.
+  logic [TILES-1:0] waiting;
+  logic [TILES-1:0] waiting_upper;
+  logic [TILES-1:0] keeper;
+  logic [BANKS-1:0] kept_bank;
+  logic [BANKS-1:0] kept_bank_kept;
+  logic keeper_granted;
+
+  assign waiting = refused & keep_due;
+  assign waiting_upper = waiting & priority_mask;
+  assign keeper = (|waiting_upper) ? (waiting_upper & ~above_lowest(waiting_upper))
+                                   : (waiting & ~above_lowest(waiting));
+
+  always_comb begin
+    kept_bank = '0;
+    for (int t = 0; t < TILES; t++) begin
+      kept_bank = kept_bank | ({BANKS{keeper[t]}} & (BANKS'(1) << refused_bank[t]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keeper_kept <= '0;
+      kept_bank_kept <= '0;
+    end else begin
+      keeper_kept <= keeper;
+      kept_bank_kept <= kept_bank;
+    end
+  end
+
+  assign keeper_granted = |(keeper_kept & winner_tile);
+
+  for (genvar t = 0; t < TILES; t++) begin : g_open
+    assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted}});
   end
 
   // Tiles after the first one that is due, in round-robin order, are held.

@@ -43,6 +43,12 @@ module vlsu_tile
   output logic [2:0] scan_out
 );
 
+  // Two lanes fall short of two requests a cycle over back-to-back commands,
+  // since a group never spans two commands.
+  if (LANES < 3 || LANES > 4) begin : g_lanes_check
+    $error("vlsu_tile: LANES must be 3 or 4");
+  end
+
   localparam int POPS = (LANES + 1) / 2;
   localparam int POP_W = $clog2(POPS + 1);
 

@@ -222,6 +222,31 @@ module vlsu_tb;
   bit robin_lone_next [TILES];
   int lone_counted;
 
+  // round-robin bound on every channel, for the commands from bound_first on
+  typedef struct {
+    int channel;
+    int bank;
+    int busy;
+    bit requested;
+  } bound_element_t;
+
+  bit bound_on;
+  bit bound_full_window;
+  int bound_first;
+  int bound_start [MAX_COMMANDS][TILES];
+  bound_element_t bound_elements [TILES][$];
+  int bound_oldest [TILES];
+  int bound_youngest [TILES];
+  longint bound_free [CHANNELS][BANKS];
+  bit bound_open [TILES][CHANNELS];
+  int bound_others [TILES][CHANNELS];
+  int bound_last_count [TILES][CHANNELS];
+  int bound_worst [TILES];
+  int bound_placed_channel [$];
+  int bound_placed_tile [$];
+  int bound_placed_bank [$];
+  int bound_placed_busy [$];
+
   // settings versions
   settings_t version_settings [MAX_VERSIONS];
   int version_count;
@@ -455,6 +480,9 @@ module vlsu_tb;
     inflight.push_back(id);
     epoch_commands.push_back(id);
     last_progress = cycle;
+    if (bound_on && id >= bound_first) begin
+      bound_add(id);
+    end
   endfunction
 
   // order and settings checks over one reset epoch
@@ -735,6 +763,153 @@ module vlsu_tb;
     robin_others[tile] = 0;
   endfunction
 
+  // Between two requests of tile t on channel c, a request of another tile
+  // on c counts when t holds an element for c in its window whose bank is
+  // free by the spacing rule (last request plus busy time plus one).
+  // We take an element as in its window once a younger element of its tile
+  // has been requested, so one still in the lanes never counts. With
+  // bound_full_window set the tile's 16 oldest unrequested elements count
+  // instead, for windows that cannot drain.
+  localparam int BOUND_LIMIT = 15;
+
+  function automatic void bound_begin(bit full_window);
+    bound_on = 1'b1;
+    bound_full_window = full_window;
+    bound_first = command_count;
+    for (int t = 0; t < TILES; t++) begin
+      bound_elements[t].delete();
+      bound_oldest[t] = 0;
+      bound_youngest[t] = -1;
+      bound_worst[t] = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        bound_open[t][c] = 1'b0;
+        bound_others[t][c] = 0;
+        bound_last_count[t][c] = -1;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bound_free[c][b] = 0;
+      end
+    end
+  endfunction
+
+  // A tile takes the elements of one command after those of the previous one.
+  function automatic void bound_add(int id);
+    settings_t settings;
+    int busy;
+    settings = version_settings[lowest_version(allowed_versions, 0)];
+    busy = busy_cycles(settings, cmd_word[id].store);
+    for (int t = 0; t < TILES; t++) begin
+      bound_start[id][t] = bound_elements[t].size();
+    end
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      logic [HASH_BITS-1:0] hash;
+      hash = bank_hash(settings, cmd_addr[id][e]);
+      bound_elements[(e >> 1) & 7].push_back('{channel: int'(hash[3:0]), bank: int'(hash[6:4]), busy: busy,
+                                                requested: 1'b0});
+    end
+  endfunction
+
+  function automatic void note_bound_request(int id, int c, logic [ADDR_W-1:0] addr);
+    for (int e = 0; e < cmd_elements[id]; e++) begin
+      int tile;
+      int place;
+      tile = (e >> 1) & 7;
+      place = bound_start[id][tile] + 2 * (e >> 4) + (e & 1);
+      if (cmd_addr[id][e] != addr || bound_elements[tile][place].requested) begin
+        continue;
+      end
+      if (bound_elements[tile][place].channel != c) begin
+        fail($sformatf("bench: element %0d of command tag %0d expected on ch%0d, seen on ch%0d", e,
+                       cmd_word[id].tag, bound_elements[tile][place].channel, c));
+      end
+      bound_elements[tile][place].requested = 1'b1;
+      if (place > bound_youngest[tile]) begin
+        bound_youngest[tile] = place;
+      end
+      while (bound_oldest[tile] < bound_elements[tile].size() && bound_elements[tile][bound_oldest[tile]].requested) begin
+        bound_oldest[tile]++;
+      end
+      bound_placed_channel.push_back(c);
+      bound_placed_tile.push_back(tile);
+      bound_placed_bank.push_back(bound_elements[tile][place].bank);
+      bound_placed_busy.push_back(bound_elements[tile][place].busy);
+      return;
+    end
+    fail($sformatf("bench: request for address %h not found in command tag %0d", addr, cmd_word[id].tag));
+  endfunction
+
+  // Runs after the requests of the cycle have been noted.
+  function automatic void update_bound();
+    logic [CHANNELS-1:0] waiting [TILES];
+    if (bound_placed_channel.size() == 0) begin
+      return;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      int seen;
+      seen = 0;
+      waiting[t] = '0;
+      for (int i = bound_oldest[t]; i < bound_elements[t].size(); i++) begin
+        bound_element_t element;
+        if (bound_full_window ? seen == 16 : i >= bound_youngest[t]) begin
+          break;
+        end
+        element = bound_elements[t][i];
+        if (element.requested) begin
+          continue;
+        end
+        seen++;
+        if (bound_free[element.channel][element.bank] <= cycle) begin
+          waiting[t][element.channel] = 1'b1;
+        end
+      end
+    end
+
+    foreach (bound_placed_channel[i]) begin
+      int c;
+      int tile;
+      c = bound_placed_channel[i];
+      tile = bound_placed_tile[i];
+      for (int t = 0; t < TILES; t++) begin
+        if (t != tile && bound_open[t][c] && waiting[t][c]) begin
+          bound_others[t][c]++;
+        end
+      end
+      if (bound_open[tile][c]) begin
+        bound_last_count[tile][c] = bound_others[tile][c];
+        if (bound_others[tile][c] > bound_worst[tile]) begin
+          bound_worst[tile] = bound_others[tile][c];
+        end
+        if (bound_others[tile][c] > BOUND_LIMIT) begin
+          fail($sformatf("ch%0d: %0d requests of other tiles between two requests of tile %0d while it held an element with a free bank, at most %0d allowed",
+                         c, bound_others[tile][c], tile, BOUND_LIMIT));
+        end
+      end
+      bound_open[tile][c] = 1'b1;
+      bound_others[tile][c] = 0;
+    end
+
+    foreach (bound_placed_channel[i]) begin
+      bound_free[bound_placed_channel[i]][bound_placed_bank[i]] = cycle + bound_placed_busy[i] + 1;
+    end
+    bound_placed_channel.delete();
+    bound_placed_tile.delete();
+    bound_placed_bank.delete();
+    bound_placed_busy.delete();
+  endfunction
+
+  function automatic int bound_largest();
+    int largest;
+    largest = -1;
+    foreach (bound_worst[t]) begin
+      if (bound_worst[t] > largest) begin
+        largest = bound_worst[t];
+      end
+    end
+    return largest;
+  endfunction
+
   function automatic void note_rate_request(int id, logic [ADDR_W-1:0] addr);
     for (int e = 0; e < cmd_elements[id]; e++) begin
       if (cmd_addr[id][e] == addr) begin
@@ -814,6 +989,9 @@ module vlsu_tb;
         end
         if (robin_on && id == robin_command) begin
           note_robin_request(id, c, request.addr);
+        end
+        if (bound_on && id >= bound_first) begin
+          note_bound_request(id, c, request.addr);
         end
         if (cmd_requested[id] == cmd_elements[id]) begin
           inflight.delete(owner);
@@ -1068,6 +1246,9 @@ module vlsu_tb;
       observe_requests();
       if (robin_on && tag_owner[cmd_word[robin_command].tag] == robin_command) begin
         update_robin();
+      end
+      if (bound_on) begin
+        update_bound();
       end
       if (core_edges >= 4) begin
         observe_responses();
@@ -2188,6 +2369,51 @@ module vlsu_tb;
     end
   endtask
 
+  // Random loads and stores on ch0 under the reset masks. Indexed commands
+  // spread over the eight banks by their indices. A stride of 2^10 + 2^24
+  // bytes changes no hash bit, since its two halves fold into the same bits,
+  // so a strided command waits on one bank throughout. Addresses must be
+  // distinct, or the bound count cannot tell which tile made a request.
+  localparam logic [ADDR_W-1:0] FOLD_STRIDE = 40'h100_0400;
+
+  task automatic window_sweep();
+    bound_begin(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      logic store;
+      logic [ADDR_W-1:0] base;
+      int elements;
+      store = $urandom_range(3) == 0;
+      if ($urandom_range(1) == 0) begin
+        logic [HASH_BITS-1:0] base_hash;
+        int copies [BANKS];
+        elements = 16 + int'($urandom_range(112));
+        base = random_address(1 << 24);
+        base_hash = bank_hash(reset_settings(), base);
+        foreach (copies[b]) begin
+          copies[b] = 0;
+        end
+        for (int e = 0; e < 8 * ((elements + 7) / 8); e++) begin
+          int b;
+          b = int'($urandom_range(BANKS - 1));
+          listed_indices.push_back(IDX_W'({3'(b), 4'd0} ^ base_hash) + IDX_W'(copies[b] * 16512));
+          copies[b]++;
+        end
+        void'(push_vector((elements + 7) / 8, 1'b1, 4, 0));
+        void'(push_command(MODE_INDEXED, store, 2'd3, base, '0, elements));
+      end else begin
+        elements = 8 + int'($urandom_range(16));
+        base = steer(random_address(8) & ~(FOLD_STRIDE * 40'hff), 0, int'($urandom_range(BANKS - 1)));
+        if ($urandom_range(1) == 0) begin
+          void'(push_command(MODE_STRIDED, store, 2'd3, base, FOLD_STRIDE, elements));
+        end else begin
+          void'(push_command(MODE_STRIDED, store, 2'd3, base | FOLD_STRIDE * 40'hff, -FOLD_STRIDE, elements));
+        end
+      end
+    end
+    wait_idle(8000);
+    bound_on = 1'b0;
+  endtask
+
   // Every busy time from 0 to 15 for loads and stores, first under zero
   // masks, which a ring reset and eight shifts load, then under the reset
   // masks, which take a full ring image for each busy time.
@@ -2221,7 +2447,9 @@ module vlsu_tb;
       waiting_tile(1'b1, busy, 1'b1, tile, channel, tile);
       waiting_tile(1'b0, busy, 1'b0, (tile + 3) % TILES, (channel + 5) % CHANNELS, busy % BANKS);
       waiting_tile(1'b1, busy, 1'b0, (tile + 5) % TILES, (channel + 11) % CHANNELS, (busy + 4) % BANKS);
-      $display("bank timing with busy time %0d checked", busy);
+      window_sweep();
+      $display("bank timing with busy time %0d checked, at most %0d requests of other tiles between two of a tile with random commands on ch0",
+               busy, bound_largest());
     end
   endtask
 
@@ -2374,10 +2602,91 @@ module vlsu_tb;
     end
   endtask
 
+  // A first load uses up the credits of channels first and second, whose
+  // controllers keep them for 400 cycles into the second load. There the
+  // tile has its elements 0 and 13 on channel shared and the rest on first
+  // and second, so elements that cannot go fill its window ahead of its
+  // second element for shared. Every other tile has all of its elements on
+  // shared.
+  task automatic starved_window(int first, int second, int shared, int tile);
+    int copies [CHANNELS][BANKS];
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < 32; e++) begin
+      int c;
+      c = e < 16 ? first : second;
+      listed_indices.push_back(IDX_W'({3'(e % BANKS), 4'(c)}) + IDX_W'(copies[c][e % BANKS] * 16512));
+      copies[c][e % BANKS]++;
+    end
+    void'(push_vector(4, 1'b1, 4, 0));
+    channels.credit_delay[first] = 1;
+    channels.credit_delay[second] = 1;
+    channels.credit_keep[first] = CHANNEL_CREDITS;
+    channels.credit_keep[second] = CHANNEL_CREDITS;
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, 32));
+    wait_idle(2000);
+    if (credits[first] != 0 || credits[second] != 0) begin
+      fail($sformatf("bench: ch%0d and ch%0d hold %0d and %0d credits, expected none", first, second,
+                     credits[first], credits[second]));
+    end
+
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      int number;
+      int c;
+      int b;
+      number = 2 * (e >> 4) + (e & 1);
+      if (((e >> 1) & 7) != tile || number == 0 || number == 13) begin
+        c = shared;
+      end else begin
+        c = number % 2 == 1 ? first : second;
+      end
+      b = number % BANKS;
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)}) + IDX_W'(copies[c][b] * 16512));
+      copies[c][b]++;
+    end
+    void'(push_vector(32, 1'b1, 4, 0));
+    wait_vectors_taken();
+    bound_begin(1'b1);
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, MAX_ELEMS));
+    wait_cycles(400);
+    channels.credit_delay[first] = 0;
+    channels.credit_delay[second] = 0;
+    wait_idle(4000);
+    bound_on = 1'b0;
+    if (bound_last_count[tile][shared] < 0) begin
+      fail($sformatf("bench: tile %0d placed fewer than two requests on ch%0d", tile, shared));
+    end
+    $display("window held by channels without credits: %0d requests of other tiles on ch%0d between the two of tile %0d, at most %0d for any tile",
+             bound_last_count[tile][shared], shared, tile, bound_largest());
+    drain_credits();
+  endtask
+
+  // A strided load on ch0 at a load busy time of 5, in which a refused tile
+  // often finds its bank taken again and has to wait out the spacing anew.
+  task automatic restarted_waits();
+    bound_begin(1'b0);
+    void'(push_command(MODE_STRIDED, 1'b0, 2'd3, 40'hbc_bccd_5360, 40'd64, 176));
+    wait_idle(4000);
+    bound_on = 1'b0;
+    $display("strided load on ch0 at load busy time 5: at most %0d %0d %0d %0d %0d %0d %0d %0d requests of other tiles between two of tiles 0 to 7",
+             bound_worst[0], bound_worst[1], bound_worst[2], bound_worst[3], bound_worst[4], bound_worst[5],
+             bound_worst[6], bound_worst[7]);
+  endtask
+
   task automatic test_round_robin();
     settings_t settings;
     int scarce_worst;
     int lone_worst;
+
+    // The ring shifts in the settings of the strided check below while the
+    // lone tiles run, which hides most of a full ring load.
+    settings = reset_settings();
+    for (int h = 0; h < 4; h++) begin
+      settings.mask[h] = '0;
+    end
+    settings.load_busy = 4'd5;
+    ring_load(settings);
 
     // lone tiles under the reset settings
     set_channels(0, 0, 1, 4);
@@ -2396,6 +2705,13 @@ module vlsu_tb;
     end
     lone_worst = robin_worst;
 
+    // every address on ch0, banks by the reset masks
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    set_channels(0, 0, 0, 0);
+    restarted_waits();
+
     settings = reset_settings();
     settings.load_busy = '0;
     settings.store_busy = '0;
@@ -2404,6 +2720,11 @@ module vlsu_tb;
     ring_apply();
     wait_update_done(2000);
     robin_worst = 0;
+
+    // windows held by channels without credits
+    set_channels(0, 0, 0, 0);
+    starved_window(5, 9, 12, 3);
+    starved_window(14, 1, 0, 7);
 
     // Scarce credits on every channel: each owed credit comes back with a
     // chance of 1 in 4 per cycle, and responses return 10 to 60 cycles late
@@ -3291,6 +3612,9 @@ module vlsu_tb;
     fair_grants = 0;
     robin_on = 1'b0;
     robin_command = 0;
+    bound_on = 1'b0;
+    bound_full_window = 1'b0;
+    bound_first = 0;
     robin_worst = 0;
     robin_checked = 0;
     ring_update_burst = 0;
@@ -3346,7 +3670,7 @@ module vlsu_tb;
 
     case (test_name)
       "strided_scatter", "bank_timing": limit_cycles = 600000;
-      "credits_tags", "round_robin": limit_cycles = 240000;
+      "credits_tags", "round_robin": limit_cycles = 300000;
       default: limit_cycles = 120000;
     endcase
     fork

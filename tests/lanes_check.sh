@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Top-level bench with every tile at 2 and at 3 lanes, on patched copies of the RTL
+# Top-level bench with every tile at 3 lanes, on patched copies of the RTL, and
+# the tile's refusal of the lane counts that the plan does not allow
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,18 +14,15 @@ fi
 
 rtl_dir="${RTL_DIR:-rtl}"
 kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-lane_counts=(2 3)
+lane_counts=(3)
+refused_counts=(2 5)
 run_seconds=120
 
-# Two builds run side by side, so each gets half of the threads.
 threads="${THREADS:-4}"
 if [ "$threads" -gt 4 ]; then
   threads=4
 fi
-make_jobs=$((threads / 2))
-if [ "$make_jobs" -lt 1 ]; then
-  make_jobs=1
-fi
+make_jobs=$threads
 
 mapfile -t rtl_files < <(jq -r '.files[]' designs/vlsu.json)
 mapfile -t bench_files < <(jq -r '.bench.files[]' designs/vlsu.json)
@@ -91,7 +89,30 @@ compile() {
     > "$work/compile.log" 2>&1
 }
 
-# stage and build both lane counts
+# A lane count outside the plan must stop elaboration of the tile.
+passed=0
+failed=0
+tile_files=()
+mapfile -t tile_files < <(jq -r '.files[]' designs/vlsu_tile.json)
+for lanes in "${refused_counts[@]}"; do
+  stage "$lanes" || { echo "lanes $lanes  refusal FAIL  not staged"; failed=$((failed + 1)); continue; }
+  sources=()
+  for file in "${tile_files[@]}"; do
+    sources+=("$build/lanes$lanes/source/$file")
+  done
+  status=0
+  verilator --lint-only -Wno-lint -Wno-style --top-module vlsu_tile -v "$kit_cells" "${sources[@]}" \
+    > "$build/lanes$lanes/refusal.log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ] && grep -q "LANES must be 3 or 4" "$build/lanes$lanes/refusal.log"; then
+    echo "lanes $lanes  refusal PASS  elaboration stopped"
+    passed=$((passed + 1))
+  else
+    echo "lanes $lanes  refusal FAIL  elaborated (exit $status; $build/lanes$lanes/refusal.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+# stage and build the allowed lane counts
 declare -A build_ok
 pids=()
 for lanes in "${lane_counts[@]}"; do
@@ -115,8 +136,6 @@ for entry in "${pids[@]}"; do
 done
 
 # runs
-passed=0
-failed=0
 for lanes in "${lane_counts[@]}"; do
   for plusargs in "${runs[@]}"; do
     name=${plusargs#+test=}
