@@ -104,3 +104,77 @@ foreach iterm [$clock_net getITerms] {
   incr tap_sinks
 }
 utl::info FLW 875 "cts: $tap_sinks clock sinks on $tap_count taps"
+
+# Useful skew for the channel arbiters' decision
+# The requests come from the tiles' request registers, clocked about 100 ps
+# after the top's registers, and the decision with the OR over the sixteen
+# channels fills the cycle, while the grants and busy bits reach the tiles
+# with over 500 ps to spare and the winners the channel ports with about
+# 250 ps (run R34, placed). Each arbiter's winner, winner bank, store flag
+# and busy report registers, and the grant registers of each quarter, get a
+# branch of their own behind a short chain of clock buffers. The builder
+# balances the chain's input with the registers and builds a tree under its
+# end, so the group is clocked the chain and that tree late: about 95 ps for
+# the arbiters and 170 ps for the grants at SS. A chain in front of each leaf
+# net after the tree took 790 buffers for the same skew (run R34b).
+proc skew_branch {name iterms stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $iterms])}]
+  set y [expr {round($sum_y / [llength $iterms])}]
+  set net [[lindex $iterms 0] getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${name}_$stage"]
+    set next [odb::dbNet_create $block "${name}_${stage}_net"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $stages
+}
+
+set skew_groups [dict create]
+foreach pattern {winner\[* loaded* winner_store* bank_busy*} {
+  set pins [get_pins u_channels/g_arbiter*.u_arbiter/$pattern/CLK]
+  if {[llength $pins] == 0} {
+    utl::error FLW 880 "cts: no arbiter clock pins match $pattern"
+  }
+  foreach pin $pins {
+    if {![regexp {g_arbiter\[([0-9]+)\]} [get_full_name $pin] -> channel]} {
+      utl::error FLW 881 "cts: no channel in [get_full_name $pin]"
+    }
+    dict lappend skew_groups [list clkskew_arbiter_$channel 2] [sta::sta_to_db_pin $pin]
+  }
+}
+set grant_pins [get_pins u_channels/grant*/CLK]
+if {[llength $grant_pins] == 0} {
+  utl::error FLW 882 "cts: no grant clock pins"
+}
+foreach pin $grant_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set tap [expr {min($tap_count - 1, int(($x - [$die xMin]) / $quarter))}]
+  dict lappend skew_groups [list clkskew_grant_$tap 5] $iterm
+}
+set skew_buffers 0
+set skew_sinks 0
+dict for {key iterms} $skew_groups {
+  lassign $key name stages
+  incr skew_buffers [skew_branch $name $iterms $stages]
+  incr skew_sinks [llength $iterms]
+}
+utl::info FLW 883 "cts: $skew_buffers clock buffers delay $skew_sinks arbiter and grant registers in [dict size $skew_groups] branches"
