@@ -9,7 +9,11 @@ that the protocol models found and that changed the interface specification
 Rows C1 to C4 come from a review of the change that holds back entries in
 the issue window and keeps a refused tile's turn in the channel arbiters
 (plan, sections Issue pipeline and Channel arbiters, credits and tags), in
-its first version.
+its first version. Rows D1 to D6 come from a review of the change that
+keeps a waiting tile's bank, reports a channel without credits as busy and
+limits the tile to three or four lanes (plan, sections Channel arbiters,
+credits and tags, Busy report and Address lanes), in its first version, and
+row D1 from the bench's random sweep on one channel.
 Bench runs are named by their ``+test=`` argument, and the status gives only
 what has been run.
 
@@ -308,6 +312,62 @@ what has been run.
        and +0.5 ps before the change (R32).
      - top layout, slack at SS
      - open
+   * - D1
+     - Random loads and stores on channel 0 at bank timings 8 to 14: a tile
+       became the one that keeps a bank just as another tile took that bank,
+       the round-robin pointer then passed it while it waited out the
+       spacing, and it saw 16 or 17 requests of others.
+     - high
+     - The pointer stays ahead of the tile that keeps a bank, and a tile
+       keeps its bank once it has seen five grants to others.
+     - bench run ``strided_scatter`` (the sweep at every bank timing), and
+       ``bank_timing`` at seeds 1 to 12
+     - passes
+   * - D2
+     - At bank timing 15 a tile with elements on banks 1 and 2 was refused
+       on each in turn, so the bank it kept, that of its last refusal, was
+       always the one it was not offering (19 requests of others).
+     - high
+     - The tile keeps the bank of its first refusal since its last grant,
+       whose element stays in its window until it is granted.
+     - bench run ``strided_scatter``
+     - passes
+   * - D3
+     - A channel reported busy whenever it had no credit: with the first 15
+       credits kept and each later one returned a cycle after its request,
+       a stride-0 load at ``load_busy`` 4 was spaced 8 cycles instead of 5,
+       which the bank rule does not allow.
+     - high
+     - Only a channel that has been without a credit or tag for three cycles
+       is reported busy.
+     - the review's own harness (gaps of 5 at credit delays 1 to 10)
+     - passes
+   * - D4
+     - The count of grants to others ran while a tile was off the channel,
+       so a tile coming back was overdue at once and its first refusal held
+       the channel. ``gather`` took 2,624 cycles against 2,088.
+     - high
+     - The count runs while the tile requests the channel or has been
+       refused since its last grant. ``gather`` takes 2,116 cycles.
+     - bench run ``gather``
+     - passes
+   * - D5
+     - The pick of the tile that keeps a bank lay in the decision loop, from
+       the winner registers back to them: 1,523 ps against 1,124 in an
+       unsized synthesis of the arbiter alone.
+     - high
+     - The keeper and its bank are registered, so the decision path gains
+       one gate at the bank check.
+     - top layout, slack at SS
+     - open
+   * - D6
+     - The tile refuses two lanes, which the requirements accept.
+     - medium
+     - None. The requirements accept two to four lanes, and the plan takes
+       three or four, which keep the issue rate. Two lanes lose a request
+       cycle over back-to-back commands.
+     - ``make lanes`` (refusal of two and five lanes)
+     - accepted
 
 Results
 -------
@@ -319,7 +379,7 @@ command, and the other checks are the project's own.
 check                                       result
 ==========================================  ================================================================
 bench, twelve runs                          16 of 16 items pass
-bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,088 cycles for 16,384
+bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,116 cycles for 16,384
                                             elements, ``narrow4`` 18, ``narrow2`` 37, ``narrow1`` 68,
                                             ``unaligned4`` 30, ``offset64`` 17, ``index_buffered`` 17,
                                             ``index_stream`` 30
@@ -328,11 +388,12 @@ mutants                                     pass, 27 of 30 and 19 of 20 caught
 ``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
 ``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)
 four-state reset check (Icarus)             passes
-bench rule checks                           round-robin bound: at most 14 requests of others (limit 15);
-                                            bank timing exact at every setting; both fail on the RTL
-                                            before the change of rows C1 to C4
-top layout of the present RTL               not yet signed off: -29.2 ps at SS after the tree (run R34b), detailed
-                                            route running (R34c)
+bench rule checks                           round-robin bound: at most 12 requests of others (limit 15) in
+                                            every case of the bench; bank timing exact at every setting; the
+                                            window held by channels without credit gives 213 and 210 and the
+                                            restarted waits 18 to 24 on the RTL before the change of rows D1
+                                            to D6
+top layout of the present RTL               not yet laid out through the tree (run R35 running)
 ==========================================  ================================================================
 
 The bench, coverage, model and four-state figures are those of the RTL at

@@ -134,13 +134,16 @@ lanes the step is always 32 elements (32 times the stride, or 32 times the
 element size). With two or three lanes it is 16 or 32 elements, and one stride
 is added or taken away where the distance is 17 or 31. Indexed lanes add the
 index, scaled by the element size, to the base. They take their indices from
-the index queue, which the top fills two indices at a time. Two lanes match
-the window's issue rate of two requests a cycle but leave it nothing to spare.
-A group never spans two commands, so with two lanes a command that leaves a
-tile one element in its last group costs that tile an issue cycle when the
-next command follows at once (``make lanes``, unit-stride run at two lanes).
-Four lanes hide such groups and keep the window full while entries wait on
-busy banks.
+the index queue, which the top fills two indices at a time.
+
+The tile has three or four lanes, and it stops elaboration at any other
+count. A group never spans two commands, so a command whose last group holds
+a single element spends a lane cycle on it. With two lanes that cycle costs
+the window one of its two requests when the next command follows at once,
+and two lanes would fall short of 16 requests a cycle. Three and four lanes
+form more elements a cycle than the window issues, which keeps it full over
+such groups and while entries wait on busy banks (``make lanes`` runs the
+bench at three lanes and checks that two and five are refused).
 
 Bank hash
 ~~~~~~~~~
@@ -230,22 +233,25 @@ tile.
 
 A refused request is away from the arbiter for two cycles on its way back
 to its window (section Issue pipeline), and for three when its own bank
-claim made the busy report show the bank busy there. A tile with only one or
-two elements for the channel is therefore absent in one cycle of three or
-four, and a plain round robin can pass it again and again. A tile can also
-offer, on its late busy view, the one element whose bank another tile has
-just taken while others of its elements could go. Each arbiter counts, for
-each tile, the grants to other tiles while the tile requests the channel,
-whatever the bank, or is away after such a request. Once the count reaches
-seven, the turn of that tile is kept
-for it while it is away: the requests after it in round-robin order wait,
-and those before it go on. The wait ends when the tile's request is back,
-two or three cycles after its refusal, unless that request then finds its
-bank taken by a tile before it. A round of the others is seven grants and the
-count is taken from the registered winner, a cycle late, so a waiting tile
-sees at most fifteen requests of others between two of its own. The count
-makes the arbiter wait only on a busy channel: with few tiles on it, a
-tile's count does not reach seven before its turn comes round again.
+claim made the busy report show the bank busy there. Its element stays in
+the window until it is granted. A plain round robin can pass such a tile
+again and again: while its request is away, while it waits out the spacing
+of a bank that another tile took, and while it offers a bank that another
+tile is taking. Each arbiter therefore counts, for each tile, the grants to
+other tiles while the tile requests the channel or has been refused since
+its own last grant, and keeps the bank of the tile's first refusal since
+then. The first refused tile in round-robin order that has seen five grants
+to others keeps that bank from the next cycle until it wins. No other
+tile's request for the bank is eligible meanwhile, and the round-robin
+pointer stays ahead of the tile, so every tile before it wins once at most
+before its turn. While the first tile that has seen seven grants to others
+has its refused request away, the requests after it in round-robin order
+also wait, for three cycles at most, and those before it go on. The count
+includes last cycle's grant from the registered winner, and the keeper and
+its bank are registered, so the decision path gains only a gate at the bank
+check. In the bench runs ``credits_tags`` and ``strided_scatter`` a waiting
+tile sees at most twelve requests of others between two of its own, against
+the fifteen of the interface specification.
 
 Nothing else is updated in cycle A. The eight bank timers, the credit count,
 the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow
@@ -274,8 +280,15 @@ arrives. The timer does not yet show the grant of the present cycle, so every
 bank named by an eligible requester is also reported busy for one cycle,
 unless its setting is too short to matter by then. That covers the winner
 exactly and delays the other requesters' picks of that bank by one cycle at
-most. The arbiter still checks the exact timer itself, so the report only
-decides how early a tile offers an entry.
+most. A channel that has been without a credit or a free tracking tag for
+three cycles is reported busy in every bank, so that the windows offer
+elements of other channels instead of offering the refused ones again and
+again. A credit that comes back sooner, as under the bank spacing, never
+shows. After a longer wait the channel's elements are offered again about
+four cycles after a credit or tag comes back, and the credits that come back
+meanwhile wait in the count. The arbiter still checks the exact timer,
+credit and tag itself, so the report only decides how early a tile offers an
+entry.
 
 Staging registers and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,3 +1150,17 @@ tile's turn (section Channel arbiters, credits and tags). The pipeline and
 its stated figures are unchanged, the design review records the change's
 findings as rows C1 to C4, and the bench checks both rules at every bank
 timing. Both levels are laid out again from synthesis.
+
+A third change followed, to the arbiters and to the tile's parameter check,
+for the round-robin bound in cases that the bench did not test and for the
+issue rate at two lanes. A tile whose oldest entries were on channels
+without credit never offered its element for another channel, and at bank
+timings 3 to 6 a tile's count of grants to others started again while it
+waited out a bank's spacing. The arbiters now report a channel without
+credit as busy, count a tile's wait until its grant and keep the bank of
+the first waiting tile (sections Busy report and Channel arbiters, credits
+and tags), and the tile takes three or four lanes (section Address lanes).
+The pipeline and its stated figures are unchanged, the design review records
+the change's findings as rows D1 to D6, and the bench checks the bound from
+the rule's text in both cases and in a random sweep on one channel at every
+bank timing.

@@ -101,13 +101,13 @@ for lanes in "${refused_counts[@]}"; do
     sources+=("$build/lanes$lanes/source/$file")
   done
   status=0
-  verilator --lint-only -Wno-lint -Wno-style --top-module vlsu_tile -v "$kit_cells" "${sources[@]}" \
+  verilator --lint-only -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module vlsu_tile -v "$kit_cells" "${sources[@]}" \
     > "$build/lanes$lanes/refusal.log" 2>&1 || status=$?
   if [ "$status" -ne 0 ] && grep -q "LANES must be 3 or 4" "$build/lanes$lanes/refusal.log"; then
     echo "lanes $lanes  refusal PASS  elaboration stopped"
     passed=$((passed + 1))
   else
-    echo "lanes $lanes  refusal FAIL  elaborated (exit $status; $build/lanes$lanes/refusal.log)"
+    echo "lanes $lanes  refusal FAIL  not refused (exit $status; $build/lanes$lanes/refusal.log)"
     failed=$((failed + 1))
   fi
 done
