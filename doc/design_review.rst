@@ -338,9 +338,11 @@ what has been run.
        a stride-0 load at ``load_busy`` 4 was spaced 8 cycles instead of 5,
        which the bank rule does not allow.
      - high
-     - Only a channel that has been without a credit or tag for three cycles
-       is reported busy.
-     - the review's own harness (gaps of 5 at credit delays 1 to 10)
+     - Only a channel that stays without a credit or tag for longer than the
+       larger bank timing is reported busy, since no bank of it could be
+       granted sooner.
+     - bench run ``strided_scatter`` (one circulating credit at the reset
+       timings and at bank timings 9 to 15)
      - passes
    * - D4
      - The count of grants to others ran while a tile was off the channel,

@@ -280,13 +280,14 @@ arrives. The timer does not yet show the grant of the present cycle, so every
 bank named by an eligible requester is also reported busy for one cycle,
 unless its setting is too short to matter by then. That covers the winner
 exactly and delays the other requesters' picks of that bank by one cycle at
-most. A channel that has been without a credit or a free tracking tag for
-three cycles is reported busy in every bank, so that the windows offer
-elements of other channels instead of offering the refused ones again and
-again. A credit that comes back sooner, as under the bank spacing, never
-shows. After a longer wait the channel's elements are offered again about
-four cycles after a credit or tag comes back, and the credits that come back
-meanwhile wait in the count. The arbiter still checks the exact timer,
+most. A channel that stays without a credit or a free tracking tag for
+longer than the larger of the two bank timings is reported busy in every
+bank, so that the windows offer elements of other channels instead of
+offering the refused ones again and again. A shorter wait never shows, since
+no bank of the channel could be granted again any sooner. After a longer
+wait the channel's elements are offered again about four cycles after a
+credit or tag comes back, and the credits that come back meanwhile wait in
+the count. The arbiter still checks the exact timer,
 credit and tag itself, so the report only decides how early a tile offers an
 entry.
 

@@ -134,14 +134,16 @@ module vlsu_channel_arbiter
     end
   end
 
-  // A channel that has been without a credit or a free tag for three cycles
-  // is reported busy in every bank, so that the windows offer elements of
-  // other channels meanwhile. A credit that comes back within a few cycles,
-  // as it does under the bank spacing, never shows.
+  // A channel that stays without a credit or a free tag for longer than the
+  // bank timings is reported busy in every bank, so that the windows offer
+  // elements of other channels meanwhile. A shorter wait never shows, since
+  // no bank of the channel could be granted again any sooner.
   logic channel_closed;
-  logic [2:0] closed_cycles;
+  logic [BUSY_W-1:0] closed_cycles;
+  logic [BUSY_W-1:0] longest_time;
 
   assign channel_closed = !(credit_free && tag_free);
+  assign longest_time = load_time > store_time ? load_time : store_time;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !channel_closed) begin
@@ -155,7 +157,7 @@ module vlsu_channel_arbiter
     if (!rst_n) begin
       bank_busy <= '0;
     end else begin
-      bank_busy <= timer_long | claimed | {BANKS{channel_closed && closed_cycles >= 3'd3}};
+      bank_busy <= timer_long | claimed | {BANKS{channel_closed && closed_cycles >= longest_time}};
     end
   end
 

@@ -2192,9 +2192,47 @@ module vlsu_tb;
     end
   endtask
 
+  // The channel keeps its first 15 credits and returns each later one
+  // delay cycles after its request, so one credit circulates but is back
+  // before the bank frees. A stride-0 load on one bank must then stay
+  // exactly busy + 1 apart.
+  task automatic credit_spacing(int delay, int busy);
+    int id;
+    int wrong;
+    string gaps;
+    id = push_command(MODE_STRIDED, 1'b0, 2'd3, steer(random_address(8), 3, 5), '0, 24);
+    channels.credit_delay[3] = delay;
+    channels.credit_keep[3] = CHANNEL_CREDITS - 1;
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    watch_banks.delete();
+    wait_cycles(40 + 24 * (busy + 1));
+    drain_credits();
+    wait_idle(4000);
+    watch_command = -1;
+    if (watch_cycles.size() != 24) begin
+      fail($sformatf("bench: %0d requests of the credit spacing load, expected 24", watch_cycles.size()));
+      return;
+    end
+    wrong = 0;
+    gaps = "";
+    for (int i = 1; i < watch_cycles.size(); i++) begin
+      gaps = {gaps, $sformatf(" %0d", watch_cycles[i] - watch_cycles[i - 1])};
+      if (watch_cycles[i] - watch_cycles[i - 1] != busy + 1) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("ch3 bank 5 at busy %0d with one circulating credit back after %0d cycles: %0d of 23 gaps wrong:%s, expected %0d",
+                     busy, delay, wrong, gaps, busy + 1));
+    end
+  endtask
+
   task automatic test_bank_spacing();
     settings_t settings;
     set_channels(0, 0, 1, 4);
+    credit_spacing(1, int'(RESET_LOAD_BUSY));
     for (int c = 0; c < CHANNELS; c++) begin
       for (int b = 0; b < BANKS; b++) begin
         bank_reuse(1'b0, 4, "reset", c, b);
@@ -2447,6 +2485,9 @@ module vlsu_tb;
       waiting_tile(1'b1, busy, 1'b1, tile, channel, tile);
       waiting_tile(1'b0, busy, 1'b0, (tile + 3) % TILES, (channel + 5) % CHANNELS, busy % BANKS);
       waiting_tile(1'b1, busy, 1'b0, (tile + 5) % TILES, (channel + 11) % CHANNELS, (busy + 4) % BANKS);
+      if (busy >= 9) begin
+        credit_spacing(2, busy);
+      end
       window_sweep();
       $display("bank timing with busy time %0d checked, at most %0d requests of other tiles between two of a tile with random commands on ch0",
                busy, bound_largest());
