@@ -95,3 +95,32 @@ proc delay_clock_pins {pins stages} {
   return $stages
 }
 set ::clock_delay_count 0
+
+# Useful skew for the channel arbiters' decision. Their requests come from
+# the tiles' request registers, clocked about 100 ps after the top's
+# registers, and the decision with the OR over the sixteen channels fills
+# the cycle, while the grants and busy bits reach the tiles with over 500 ps
+# to spare and the winners the channel ports with about 250 ps (run R34,
+# placed). The grant registers, after the OR, get seven clock buffers of
+# about 24 ps at SS, and the winner, its bank and store flag and the busy
+# report four. The turn, valid and tag registers keep their clock, since
+# the counts and the free lists follow them within the cycle.
+proc delay_registers {patterns stages} {
+  set groups [dict create]
+  foreach pattern $patterns {
+    set pins [get_pins $pattern]
+    if {[llength $pins] == 0} {
+      utl::error FLW 878 "clock: no clock pins match $pattern"
+    }
+    foreach pin $pins {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  set moved 0
+  dict for {net pins} $groups {
+    incr count [delay_clock_pins $pins $stages]
+    incr moved [llength $pins]
+  }
+  puts "clock: $count clock buffers delay $moved registers of $patterns"
+}
