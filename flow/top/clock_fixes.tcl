@@ -101,26 +101,109 @@ set ::clock_delay_count 0
 # registers, and the decision with the OR over the sixteen channels fills
 # the cycle, while the grants and busy bits reach the tiles with over 500 ps
 # to spare and the winners the channel ports with about 250 ps (run R34,
-# placed). The grant registers, after the OR, get seven clock buffers of
-# about 24 ps at SS, and the winner, its bank and store flag and the busy
-# report four. The turn, valid and tag registers keep their clock, since
-# the counts and the free lists follow them within the cycle.
-proc delay_registers {patterns stages} {
+# placed). Each arbiter's winner, winner bank, store flag and busy report
+# registers, and the grant registers after the OR, move onto a subtree of
+# their own: a chain of clock buffers from the net above one of their leaf
+# buffers, then a leaf buffer for each cluster of up to ten registers within
+# 30 um. Two chain buffers put an arbiter about 95 ps late at SS and five
+# put the grants about 170 ps late. The turn, valid and tag registers keep
+# their clock, since the counts and the free lists follow them within the
+# cycle. A chain in front of each leaf net took 790 buffers (run R34b), and
+# one chain for a whole group without leaf buffers left 215 to 226 ps of
+# clock slew (R34 trial).
+proc delay_register_group {name pins stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $x $y $iterm]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $loads])}]
+  set y [expr {round($sum_y / [llength $loads])}]
+
+  set leaf [[[lindex $loads 0 2] getNet] getFirstOutput]
+  if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+    utl::error FLW 879 "clock: no leaf buffer above [get_full_name [lindex $pins 0]]"
+  }
+  set net [[[$leaf getInst] findITerm A] getNet]
+  set count 0
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${::clock_fix_stem}_skew_${name}_$stage"]
+    set next [odb::dbNet_create $block "${::clock_fix_stem}_skew_${name}_${stage}_net"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr count
+  }
+
+  set clusters {}
+  set cluster {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $cluster] >= 10 || ([llength $cluster] > 0 && [lindex $load 0] - [lindex $cluster 0 0] > 30000)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $load
+  }
+  lappend clusters $cluster
+  set index 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    set buffer [odb::dbInst_create $block $master "${::clock_fix_stem}_skew_${name}_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "${::clock_fix_stem}_skew_${name}_leaf_${index}_net"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+    $buffer setPlacementStatus PLACED
+    foreach load $cluster {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $leaf_net
+    }
+    incr index
+    incr count
+  }
+  return $count
+}
+
+proc delay_arbiters {arbiter_stages grant_stages} {
   set groups [dict create]
-  foreach pattern $patterns {
-    set pins [get_pins $pattern]
+  foreach pattern {winner\[* loaded* winner_store* bank_busy*} {
+    set pins [get_pins u_channels/g_arbiter*.u_arbiter/$pattern/CLK]
     if {[llength $pins] == 0} {
-      utl::error FLW 878 "clock: no clock pins match $pattern"
+      utl::error FLW 878 "clock: no arbiter clock pins match $pattern"
     }
     foreach pin $pins {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      if {![regexp {g_arbiter\[([0-9]+)\]} [get_full_name $pin] -> channel]} {
+        utl::error FLW 884 "clock: no channel in [get_full_name $pin]"
+      }
+      dict lappend groups [list arbiter_$channel $arbiter_stages] $pin
     }
   }
+  set grants [get_pins u_channels/grant*/CLK]
+  if {[llength $grants] == 0} {
+    utl::error FLW 876 "clock: no grant clock pins"
+  }
+  dict set groups [list grant $grant_stages] $grants
   set count 0
   set moved 0
-  dict for {net pins} $groups {
-    incr count [delay_clock_pins $pins $stages]
+  dict for {key pins} $groups {
+    incr count [delay_register_group [lindex $key 0] $pins [lindex $key 1]]
     incr moved [llength $pins]
   }
-  puts "clock: $count clock buffers delay $moved registers of $patterns"
+  puts "clock: $count clock buffers delay $moved arbiter and grant registers in [dict size $groups] groups"
 }

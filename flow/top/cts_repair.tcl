@@ -13,10 +13,7 @@ source $::env(TOP_FLOW)/memory_clock_skew.tcl
 # data paths are repaired against the clock arrivals
 source $::env(TOP_FLOW)/clock_fixes.tcl
 buffer_slow_clock_sinks
-delay_registers u_channels/grant*/CLK 7
-delay_registers [lmap name {winner\[* loaded* winner_store* bank_busy*} {
-  string cat u_channels/g_arbiter*.u_arbiter/ $name /CLK
-}] 4
+delay_arbiters 2 5
 delay_early_port_registers [port_registers]
 estimate_parasitics -placement
 
