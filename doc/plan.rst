@@ -687,12 +687,16 @@ The channel arbiters are clocked late by useful skew. Their requests come
 from the tiles' request registers, which are clocked about 100 ps after the
 top's registers, and the decision fills the cycle, while its results reach
 the tiles with over 500 ps to spare and the channel ports with about 250 ps.
-After the tree, each arbiter's winner, winner bank and store flag and busy
-report registers take their clock four buffers after their tree node (about
-95 ps at the slow corner), and the sixteen grant registers, which follow the
-OR over the channels, seven (about 170 ps). The turn, valid and tag
-registers keep their clock, since the counts and the free lists follow them
-within the cycle.
+After the tree, each arbiter's winner, winner bank, store flag and busy
+report registers move onto a subtree of their own: a chain of two clock
+buffers from the net above one of their leaf buffers, then a leaf buffer for
+each cluster of up to ten registers. The sixteen grant registers, which
+follow the OR over the channels, get a chain of five. That puts an arbiter
+about 80 to 95 ps and the grants about 150 to 170 ps late at the slow
+corner. The turn, valid and tag registers keep their clock, since the counts
+and the free lists follow them within the cycle. Chains built before the
+tree buy nothing, because the builder balances every leaf below them with
+the other registers (run R35).
 
 ``ring_clk`` drives only a few hundred flops per tile and is slow, so its tree
 is small and is not balanced against ``clk``.

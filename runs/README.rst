@@ -862,6 +862,36 @@ measure that figure.
      - 138,684 and 73,648 after the first two detailed-route passes
      -
      -
+   * - tile
+     - R21c
+     - R21b's flow rebuilt from an empty build folder on the arbiter with the kept bank and the lane check (commit 8e60172); sign-off PASS
+     - +6.6
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 5,658.4
+     - 60.8%, 18,119 cells at synthesis
+   * - top
+     - R35
+     - the kept bank (commit 8e60172); skew as a branch per group before the tree, which bought no skew; stopped at global route
+     - -129.1 after the tree's repair (-235.3 before it; -194.0 placed)
+     - -18,781 (after the tree)
+     - -17.0 (after the tree)
+     -
+     -
+     -
+     -
+   * - top
+     - R36
+     - the present arbiter (commit c0f0663); skew as a subtree per group after the tree (commit a8991b5); through the tree, running when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -904,3 +934,4 @@ Records:
 - `Tile with the window's hold-back (R20, R21, R21b) <tile_r20_window.rst>`_
 - `Top on the window and arbiter change (R33a to R33f) <top_r33_window.rst>`_
 - `Top arbiter registers and useful skew (R34, R34b, R34c) <top_r34_arbiter.rst>`_
+- `Top on the kept bank, skew branches before the tree (R35, R36) <top_r35_skew.rst>`_

@@ -1,0 +1,80 @@
+Top on the kept bank: skew branches before the tree (R35, R36)
+===============================================================
+
+R35 took the top through the tree on the arbiter with the kept bank (commit
+``8e60172``), with the tile of run R21c and the arbiters' useful skew built
+as one clock branch per group before the tree (commit ``da18d47``). Each
+arbiter's winner, winner bank, store flag and busy report registers hung from
+a chain of two BUFx12 from their quarter's tap, and the grant registers from
+a chain of five. The idea was to let the tree builder make the subtree under
+each chain, after R34's trial had shown that one chain after the tree
+cannot drive a whole group (215 to 226 ps of clock slew).
+
+The builder took the chains' inputs as nothing special. It balanced every
+leaf below them with the other registers, so the chains bought no skew::
+
+   [INFO FLW-0883] cts: 37 clock buffers delay 544 arbiter and grant registers in 17 branches
+   mean register clock arrival 831.9 over 11471
+   clock arrival winner[*:      n 256 min 793.9 max 850.4 mean 821.3
+   clock arrival bank_busy*:    n 128 min 796.8 max 848.6 mean 817.4
+   clock arrival grant*:        n 16  min 785.7 max 821.6 mean 805.8
+
+The repair after the tree ended far short of R34b, and the worst paths were
+again the grants and the completion outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew
+     - setup before the tree's repair
+     - after it
+     - TNS after
+     - hold after
+   * - R34b
+     - a chain in front of each leaf net after the tree (790 buffers)
+     - -75.9 ps
+     - -29.2 ps
+     - -714 ps
+     - -20.2 ps
+   * - R35
+     - a branch per group before the tree (37 buffers)
+     - -235.3 ps
+     - -129.1 ps
+     - -18,781 ps
+     - -17.0 ps
+
+The tree took 71 minutes, most of it in the repair after it (4,033 s). R35
+was stopped at the start of its global route.
+
+Subtree per group after the tree
+--------------------------------
+
+A scratch session on R35's tree database moved each group onto a subtree of
+its own after the tree: a chain from the net above one of its leaf
+buffers, then a leaf buffer for each cluster of up to ten registers within
+30 um (``delay_arbiters`` in ``flow/top/clock_fixes.tcl``, commit
+``a8991b5``). With two chain buffers for an arbiter and five for the grants
+it took 113 buffers, against 790 for R34b's chains::
+
+   before: arbiters n 256 min 793.9 max 850.4 mean 821.3 grants n 16 min 785.7 max 821.6 mean 805.8
+   clock: 113 clock buffers delay 544 arbiter and grant registers in 17 groups
+   after:  arbiters n 256 min 859.7 max 949.5 mean 902.5 grants n 16 min 949.8 max 960.9 mean 956.2
+
+The moved registers saw at most 32 ps of clock slew. On that database,
+already repaired without skew, the worst setup slack went from -133.8 to
+-103.6 ps before any new repair, and hold to -107.8 ps, which the repair
+after the tree mends as it did for R34b.
+
+R36 is the top on the present arbiter (commit ``c0f0663``, where a channel
+is reported busy only once its wait outlasts the bank timings) with this
+skew, from synthesis through the tree.
+
+Open and unchecked
+------------------
+
+- R36's tree and repair, its global route and everything after it.
+- The spread of the moved arbiters' arrivals (859 to 950 ps) came from
+  R35's branches, whose leaves stood at different depths; on a plain tree
+  it was not measured.
+- Hold at FF and the shift mode were not read on R35.

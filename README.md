@@ -15,39 +15,48 @@ completion pipeline), with a configuration ring on its own clock.
 
 The picture is the routed top of run R32f (649.89 x 188.73 um; variant
 `close` of `make top`, built at commit `fcff99d`), drawn by
-`scripts/top_picture.tcl`. It shows the RTL before the change described
+`scripts/top_picture.tcl`. It shows the RTL before the changes described
 below; the top on the present RTL has not been routed yet. The tile of run
-R21b on the present RTL (106.38 x 53.19 um) is in
-`doc/images/vlsu_tile_r21_layout.png`.
+R21b (106.38 x 53.19 um), whose layout R21c rebuilt alike on the present
+RTL, is in `doc/images/vlsu_tile_r21_layout.png`.
 
-**Status: not signed off.** Two request-timing rules of the interface
-specification (section Channel requests) failed at the ports and were
-mended in the RTL of both levels (commits `74f8d79` to `81d7501`): the issue
-window holds back an entry whose channel and bank are in flight, by the
-bank timings that the tile now takes on two inputs, and each channel
-arbiter round-robins over tiles and keeps the turn of a tile that has
-waited for seven grants to others while its refused request is away. The
-bench checks both rules at every bank timing and fails on the RTL before
-the change. On the present RTL the tile was laid out again (run R21b,
-built at commit `548cfbd`): the sign-off command's whole run gives SIGNOFF
-PASS (27 checks; setup +6.6 ps at SS, hold +8.0 ps at FF, both modes), and
-the project's SLVT, port-register and scan-flush checks pass. Its routed
-utilization is 60.8% against
-the 57% to 59% held for the specification's 58%, on an outline that the
-specification's 5,700 um2 goal does not let grow. On the top, each channel
-arbiter now also registers its winner's bank and store flag (commit
-`196b04e`), and after the clock tree the arbiters' decision registers are
-clocked late by useful skew (commit `5e6eeac`). The top on the present RTL
-repaired to -29.2 ps setup and -20.2 ps hold at SS after the tree (run
-R34b, commit `5e6eeac`, placement parasitics; R33f before these changes:
--98.6 ps). From that tree, run R34c (commit `df64f45`) has a global route
-without overflow, and its detailed route was running when this was
-written. Its post-route ECO, final report and
-sign-off have not run, so none of its sign-off figures exist yet. The top's
-figures in the table are those of run R32f on the RTL before the change,
-and hold for that RTL only. `make signoff` has not been run whole from a
-clean checkout: the tile's stages of R21b ran from an empty build folder,
-the top's take longer than a session.
+**Status: not signed off.** The tile signs off on the present RTL; the top
+on the present RTL has not been routed. Three changes to the RTL followed
+the layouts in the table below, for the request-timing rules of the
+interface specification (section Channel requests) and the issue rate:
+
+- The issue window holds back an entry whose channel and bank are in
+  flight, by the bank timings that the tile takes on two inputs (commits
+  `74f8d79` to `81d7501`).
+- Each channel arbiter counts a tile's wait from its first request until its
+  grant, and the first waiting tile with five grants to others keeps the
+  bank of its first refusal until it wins, with the round-robin pointer held
+  ahead of it; a channel that stays without a credit or tag for longer than
+  the bank timings is reported busy in every bank (commits `8e60172` and
+  `c0f0663`).
+- The tile takes three or four lanes and stops elaboration at any other
+  count, since two lanes lose an issue cycle over back-to-back commands
+  (commit `8e60172`).
+
+The bench checks the bank rule at every bank timing and the round-robin
+bound from the rule's text, in the cases that failed before each change and
+in a random sweep on one channel at every bank timing (at most 12 requests
+of others against 15). The tile was laid out again on commit `8e60172`
+(run R21c, the flow of R21b from an empty build folder; the tile's RTL is
+unchanged since): the sign-off command's whole run gives SIGNOFF PASS (27
+checks; setup +6.6 ps at SS, hold +8.0 ps at FF, both modes). Its routed
+utilization is 60.8% against the 57% to 59% held for the specification's
+58%, on an outline that the specification's 5,700 um2 goal does not let
+grow. The top on the present RTL is run R36 (commit `a8991b5`), in
+placement and its clock tree when this was written, with the arbiters'
+useful skew as a subtree per group after the tree. R35, on the arbiter of
+commit `8e60172`, built that skew before the tree instead, which the tree
+builder balanced away, and stopped after the tree at -129.1 ps setup
+(`runs/top_r35_skew.rst`). No sign-off figure of the present top exists.
+The top's figures in the table are those of run R32f on the RTL before the
+window change, and hold for that RTL only. `make signoff` has not been run
+whole from a clean checkout: the tile's stages ran from an empty build
+folder, the top's take longer than a session.
 
 ## Targets against results
 
@@ -55,14 +64,16 @@ The tile's figures come from the sign-off command's whole run on run R21b
 (`signoff run signoff/vlsu_tile.toml --record`, excerpt
 `runs/excerpts/vlsu_tile_r21b_signoff.txt`, record
 `runs/tile_r20_window.rst`) and the project's SLVT and floorplan scripts on
-the same database. The top's figures are those of run R32f (variant
+the same database. R21c rebuilt that layout on the present RTL with the
+same setup, hold, area and cell figures, and its whole sign-off run passes
+too (excerpt `runs/excerpts/vlsu_tile_r21c_signoff.txt`). The top's figures are those of run R32f (variant
 `close`, built at commit `fcff99d`, record `runs/top_r32_production.rst`,
 excerpt `runs/excerpts/vlsu_r32f_close_signoff.txt`), on the RTL and tile
 before the change, and say nothing of the present top. Where a row says
 "first ECO", the figure is that of R32's database before its closing ECO.
 Paths through the SRAMs rest on their typical-only timing views.
 
-| target | limit | tile (R21b, present RTL) | top (R32f, earlier RTL) |
+| target | limit | tile (R21b and R21c, present RTL) | top (R32f, earlier RTL) |
 | --- | --- | --- | --- |
 | setup at SS 0.63 V 100 C, 1.111 ns | slack >= 0 | +6.6 ps; TT +124.9 ps, FF +168.1 ps | +10.6 ps (`g_arbiter[13]` `winner_valid` to `u_channels/grant[4]`), TNS 0; TT +110.4 ps, FF +164.6 ps |
 | hold at SS, TT and FF | slack >= 0 | +15.2 / +14.9 / +8.0 ps | +12.5 / +11.9 / +7.1 ps (func and shift alike) |
@@ -84,51 +95,47 @@ Paths through the SRAMs rest on their typical-only timing views.
 ## What is closed and what is open
 
 Closed: the specification (the plan and the interface specification, in
-`doc/`), the design review table with the rows of the window and arbiter
-change, two Murphi models of the protocol and the pipeline (`make model`,
-which do not cover the hold-back or the kept turn), the RTL of both levels,
-the testbench with twelve runs that all pass, among them the bank-timing
-check at every setting and the round-robin bound at every channel and tile,
-coverage over 90% of lines and branches, the four-state reset check, and
-CI on a clean clone of commit `0aefa9a` with an empty HOME (`.ci/run`:
-"ci: 4 of 4 steps passed, 0 failed"). The tile on the present RTL (run
-R21b) gives SIGNOFF PASS, and of the project's own checks on it the SLVT
-share, the port-register clocks and the scan flush through every chain
-pass; the floorplan check fails on utilization (below).
+`doc/`), the design review table with the rows of the window, arbiter and
+kept-bank changes, two Murphi models of the protocol and the pipeline
+(`make model`, which do not cover the hold-back, the kept turn or the kept
+bank), the RTL of both levels, the testbench with twelve runs that all
+pass, among them the bank-timing check at every setting and the
+round-robin bound from the rule's text, coverage over 90% of lines and
+branches, the four-state reset check, and `make lanes` (ten bench runs at
+three lanes pass, and the tile refuses two and five). CI passed on a clean
+clone of commit `0aefa9a` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
+passed, 0 failed"); for the present commit see the end of this section.
+The tile on the present RTL (run R21c) gives SIGNOFF PASS, and of the
+project's own checks on its layout (R21b, the same layout) the SLVT share,
+the port-register clocks and the scan flush through every chain pass; the
+floorplan check fails on utilization (below).
 
 Open, each with its figure in `signoff/pending`:
 
 - The top on the present RTL: not signed off, and none of its layout
-  checks has run (each stands in `signoff/pending`). Run R34c (`make top`
-  stages on the R21b tile, commit `df64f45`) is in its detailed route; its
-  placement, tree and global route are in `runs/top_r34_arbiter.rst`, and
-  R33a to R33f in `runs/top_r33_window.rst`. The arbiter's decision loop,
-  the top's worst path before the change (+10.6 ps at SS on R32f), is
-  longer with the kept turn (design review C4): after the tree's repair
-  R33f read -98.6 ps at SS and R34b, with the winner's bank registered in
-  the arbiter and the decision registers clocked late, -29.2 ps (R32:
-  +0.5 ps). The useful skew takes 790 clock buffers (one chain for each
-  leaf net's chosen registers), and R34c's detailed route left 138,684
-  violations after its first pass and 73,648 after its second (about 45
-  minutes a pass at 12 threads), against 56,777 after R21's first.
+  checks has run (each stands in `signoff/pending`). Run R36 (commit
+  `a8991b5`, on the R21c tile) was in placement and its tree when this was
+  written; R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
+  `runs/top_r34_arbiter.rst`. The arbiter's decision loop, the top's worst
+  path before the window change (+10.6 ps at SS on R32f), is longer with
+  the kept turn (design review C4, D5): after the tree's repair R34b read
+  -29.2 ps at SS with a chain of clock buffers in front of each leaf net of
+  the decision registers (790 buffers), and R35, whose skew the tree
+  builder balanced away, -129.1 ps. R36 builds that skew as a subtree per
+  group after the tree (113 buffers in a scratch session on R35's tree).
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
-- Round-robin rule, weakness found by reasoning and not closed: the
-  arbiter sees only the requests that a window offers, and a window offers
-  two entries a cycle, the oldest and the oldest on another channel. A tile
-  whose element for a channel is not among those can hold it in its window
-  with its bank free for longer than fifteen requests of others without the
-  arbiter seeing it wait. The bench's round-robin cases pass (at most 14),
-  but no test forces this case.
-- Two lanes per tile, which the plan allows, miss the issue rate by one
-  cycle a tile on back-to-back commands (`make lanes`, a listed miss): at
-  two lanes the unit-stride run's issue check fails (tile 0 places 156
-  requests of the back-to-back loads in 79 cycles, expected 78), because a
-  group never spans two commands and two lanes leave the window nothing to
-  cover a command's last one-element group. The bank-timing and
-  round-robin checks and the other runs pass at two and three lanes, and
-  the built configuration has four.
+- Round-robin and bank rules, weaknesses found by reasoning that no test
+  forces. A channel is reported busy only once it has been without a
+  credit or tag for longer than the bank timings (up to 16 cycles), so a
+  tile whose oldest entries are on a channel that has just lost its last
+  credit can hold its element for another channel unoffered for that long,
+  with other tiles' requests counting against its bound. And a request for
+  the bank that a waiting tile keeps is refused; if the keeper's window
+  offers older elements of other channels in that cycle and no other tile
+  is eligible, the channel leaves the cycle empty, which the bank rule's
+  two exceptions do not name.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view
   (tried again on signoff 1.6d), so its drop check reads each tracking
@@ -138,9 +145,12 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing, port-register clocks, scan shift and `make ir-maps` on the
   present top: not run (no routed database). On the tile (R21b) flat timing
   and the 1.25 times IR map pass.
-- One mutant of the top's draw on the present RTL survives (CI at
-  `0aefa9a`): bit 6 of the window's busy-row OR chain in one entry of tile
-  4, which no legal input can show. Each step of the chain passes its OR on
+- Three mutants of the top's draw survive (a run on commit `43397e0`;
+  the bars pass). Two take the reset off the count of closed cycles in the
+  arbiters of channels 6 and 7; the count is cleared in the first cycle
+  after reset anyway, since the channel then holds all its credits and
+  tags, so no input can show them. The third is bit 6 of the window's
+  busy-row OR chain in one entry of tile 4, which no legal input can show. Each step of the chain passes its OR on
   only when the entry's channel select bit is set, the OR for channel 0
   folds away, and the selects are one-hot, since every entry is written
   from `1 << lane_channel`, so the mutated bit never changes the output.
@@ -176,7 +186,7 @@ steps passed. It takes about 25 minutes.
 | `make tile-abstract` | the tile's LEF and timing views, the three corners side by side |
 | `make top` | the top from RTL to GDS in one sequence, ending in the closing ECO's variant `close` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-close`, `top-final` | the same sequence up to one stage |
-| `make lanes` | eight bench runs with every tile at 2 and at 3 lanes, outside CI (2 lanes: one listed miss) |
+| `make lanes` | ten bench runs with every tile at 3 lanes, and the tile's refusal of 2 and 5 lanes, outside CI |
 | `make top-congestion`, `make top-pictures` | global-route congestion per spine cut and its pictures, for a placed or routed variant |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
@@ -199,7 +209,7 @@ tile's at about 15 GB, so nothing large runs beside a top route.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, channel controller model, SRAM models |
-| `tests/` | four-state reset check |
+| `tests/` | four-state reset check, lane-count check |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level |
