@@ -23,7 +23,7 @@ vlsu,setup_slack_ns,0.010635
 vlsu,synth_cells,57565
 vlsu,timed_endpoints,47398
 vlsu,wire_length_um,1.65724e+06
-vlsu_tile,bench_gather_cycles,2088
+vlsu_tile,bench_gather_cycles,2116
 vlsu_tile,bench_gather_elements,16384
 vlsu_tile,bench_index_buffered_cycles,17
 vlsu_tile,bench_index_stream_cycles,30
@@ -42,7 +42,7 @@ vlsu_tile,exceptions,6
 vlsu_tile,hold_slack_ns,0.007957
 vlsu_tile,max_delays_ns,1.111
 vlsu_tile,period_ns,1.111
-vlsu_tile,power_mw,4.04967
+vlsu_tile,power_mw,4.0573
 vlsu_tile,setup_slack_ns,0.006618
 vlsu_tile,synth_cells,18119
 vlsu_tile,timed_endpoints,14574
