@@ -84,3 +84,17 @@ holds for the specification's 58%. The outline cannot grow: the
 specification's goal for the tile is at most 5,700 um2 and the die is
 already 5,658 um2. That row stays open in ``signoff/pending``, and flat
 timing and the 1.25 times IR map of the tile were not run on R21b.
+
+R21c rebuilt the tile from an empty build folder on commit ``8e60172``,
+whose only change to the tile's RTL is the check of the lane count, which
+synthesis drops. The flow and its thread counts are R21b's, and so is the
+result: setup +6.6 ps at SS, hold +8.0 ps at FF, 18,119 cells at synthesis
+and 3,210.9 um2 routed. The sign-off command's whole run on it, with the
+bench and top RTL of commit ``c0f0663``, gives SIGNOFF PASS (27 checks;
+excerpt ``runs/excerpts/vlsu_tile_r21c_signoff.txt``), and the recorded
+figures move only in the gather workload (2,116 cycles against 2,088, power
+4.06 mW against 4.05). The project's checks on R21c: flat timing passes
+(setup +6.6 ps at SS, hold +8.0 ps at FF, both modes), SLVT 10.7%, port
+registers at most 11.4 ps from their mean at SS, the scan flush passes on
+all three chains, and utilization stays at 60.8%. The 1.25 times IR map
+was not run again.

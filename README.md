@@ -106,9 +106,10 @@ three lanes pass, and the tile refuses two and five). CI passed on a clean
 clone of commit `0aefa9a` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
 passed, 0 failed"); for the present commit see the end of this section.
 The tile on the present RTL (run R21c) gives SIGNOFF PASS, and of the
-project's own checks on its layout (R21b, the same layout) the SLVT share,
-the port-register clocks and the scan flush through every chain pass; the
-floorplan check fails on utilization (below).
+project's own checks on it flat timing (setup +6.6 ps at SS, hold +8.0 ps
+at FF), the SLVT share (10.7%), the port-register clocks (11.4 ps from the
+mean at SS) and the scan flush through every chain pass; the floorplan
+check fails on utilization (below).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -143,8 +144,9 @@ Open, each with its figure in `signoff/pending`:
   map at the stated power stands in (on R32's first ECO: 1.932% worst rail
   at 1.25 times, share 2.5%).
 - Flat timing, port-register clocks, scan shift and `make ir-maps` on the
-  present top: not run (no routed database). On the tile (R21b) flat timing
-  and the 1.25 times IR map pass.
+  present top: not run (no routed database). On the tile flat timing passes
+  on R21c, and the 1.25 times IR map on R21b, whose layout R21c rebuilt
+  alike (not run again).
 - Three mutants of the top's draw survive (a run on commit `43397e0`;
   the bars pass). Two take the reset off the count of closed cycles in the
   arbiters of channels 6 and 7; the count is cleared in the first cycle
