@@ -103,8 +103,8 @@ pass, among them the bank-timing check at every setting and the
 round-robin bound from the rule's text, coverage over 90% of lines and
 branches, the four-state reset check, and `make lanes` (ten bench runs at
 three lanes pass, and the tile refuses two and five). CI passed on a clean
-clone of commit `0aefa9a` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
-passed, 0 failed"); for the present commit see the end of this section.
+clone of commit `d4b484d` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
+passed, 0 failed", 32 minutes); later commits change only documents.
 The tile on the present RTL (run R21c) gives SIGNOFF PASS, and of the
 project's own checks on it flat timing (setup +6.6 ps at SS, hold +8.0 ps
 at FF), the SLVT share (10.7%), the port-register clocks (11.4 ps from the
@@ -147,8 +147,8 @@ Open, each with its figure in `signoff/pending`:
   present top: not run (no routed database). On the tile flat timing passes
   on R21c, and the 1.25 times IR map on R21b, whose layout R21c rebuilt
   alike (not run again).
-- Three mutants of the top's draw survive (a run on commit `43397e0`;
-  the bars pass). Two take the reset off the count of closed cycles in the
+- Three mutants of the top's draw survive (CI at `d4b484d`; the bars
+  pass). Two take the reset off the count of closed cycles in the
   arbiters of channels 6 and 7; the count is cleared in the first cycle
   after reset anyway, since the channel then holds all its credits and
   tags, so no input can show them. The third is bit 6 of the window's
