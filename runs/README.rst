@@ -884,10 +884,10 @@ measure that figure.
      -
    * - top
      - R36
-     - the present arbiter (commit c0f0663); skew as a subtree per group after the tree (commit a8991b5); through the tree, running when this row was written
-     -
-     -
-     -
+     - the present arbiter (commit c0f0663); skew as a subtree per group after the tree (commit a8991b5); in the tree's repair when this row was written
+     - -211.1 before the tree's repair (-252.0 placed)
+     - -70,515 (before the tree's repair)
+     - -299.7 (before the tree's repair)
      -
      -
      -

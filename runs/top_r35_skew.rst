@@ -68,12 +68,35 @@ after the tree mends as it did for R34b.
 
 R36 is the top on the present arbiter (commit ``c0f0663``, where a channel
 is reported busy only once its wait outlasts the bank timings) with this
-skew, from synthesis through the tree.
+skew, from synthesis through the tree (commit ``a8991b5``). Its placement
+repair ended at -252.0 ps (TNS -116,770 ps) with ideal clocks, against
+R35's -194.0 ps on the arbiter before the report's delay, which adds no
+logic to the decision. The worst placed path runs from tile 3's request
+(469 ps out of the tile's view) through arbiter 15 to a grant register. The
+tree step then applied the skew and the other clock fixes::
+
+   clock: 30 clock buffers on 13 nets with sinks over 55.0 ps
+   clock: 115 clock buffers delay 544 arbiter and grant registers in 17 groups
+   clock: 106 clock buffers delay 866 early port registers
+   tile inputs: 53 buffers at tile inputs slower than 250 ps (slowest 265.2 ps)
+   cts: before repair
+   worst slack max -211.1
+   tns max -70515.0
+   worst slack min -299.7
+
+That is well short of R34b's -75.9 ps before the same repair, on the same
+kind of placement a stage earlier (-164.8 ps). The repair after the tree was
+running when this record was written.
 
 Open and unchecked
 ------------------
 
-- R36's tree and repair, its global route and everything after it.
+- R36's repair after the tree, its global route and everything after it.
+- Why R36 placed 58 ps worse than R35 on a decision path that the last
+  change does not touch was not found: the two placements were not
+  compared path by path.
+- Hold after the skew (-299.7 ps before the repair) was not broken down by
+  path.
 - The spread of the moved arbiters' arrivals (859 to 950 ps) came from
   R35's branches, whose leaves stood at different depths; on a plain tree
   it was not measured.
