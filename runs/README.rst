@@ -884,10 +884,20 @@ measure that figure.
      -
    * - top
      - R36
-     - the present arbiter (commit c0f0663); skew as a subtree per group after the tree (commit a8991b5); in the tree's repair when this row was written
-     - -211.1 before the tree's repair (-252.0 placed)
-     - -70,515 (before the tree's repair)
-     - -299.7 (before the tree's repair)
+     - the present arbiter (commit c0f0663); skew as a subtree per group after the tree (commit a8991b5), two arbiters 230 ps late; stopped after the tree
+     - -59.5 after the tree's repair (-211.1 before it; -252.0 placed)
+     - -14,240 (after the tree)
+     - -164.0 (after the tree)
+     -
+     -
+     -
+     -
+   * - top
+     - R36b
+     - R36's placement; each skew group's chain grown to its target arrival (commit 4f9987d); tree and global route running when this row was written
+     -
+     -
+     -
      -
      -
      -

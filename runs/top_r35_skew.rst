@@ -85,18 +85,36 @@ tree step then applied the skew and the other clock fixes::
    worst slack min -299.7
 
 That is well short of R34b's -75.9 ps before the same repair, on the same
-kind of placement a stage earlier (-164.8 ps). The repair after the tree was
-running when this record was written.
+kind of placement a stage earlier (-164.8 ps). After the repair R36 read
+-59.5 ps setup (TNS -14,240 ps) and -164.0 ps hold at SS. Timed again with
+the tree's clock wire setting, the worst setup paths end at arbiters'
+winner-tile registers and at the grants, all near -58 ps, and the worst
+hold paths at the scan inputs of the bank registers (``loaded``) of
+arbiters 11 and 15::
+
+   u_channels/g_arbiter[15].u_arbiter/winner_tile[1]$_DFF_P_/D   -59.5 (VIOLATED)
+   u_channels/grant[3]$_DFF_P_/D                                 -58.2 (VIOLATED)
+   u_channels/g_arbiter[11].u_arbiter/loaded[6]$_DFF_P_/SI       -164.0 (VIOLATED, hold)
+
+Those two arbiters had their chain hung from the parent of a deep leaf
+buffer, and their registers came out about 230 ps late instead of 95, which
+breaks setup into the registers that keep their clock and hold from the
+scan chain's previous register. R36b therefore builds each group's leaves
+from the net above the earliest of its leaf buffers and grows every chain a
+buffer a round until the group's mean arrival reaches its arrival before
+the move plus 95 ps (arbiters) or 170 ps (grants), with one parasitic
+estimate a round (commit ``4f9987d``). In a scratch run on R36's tree it
+placed all 17 groups in 36 s. R36b is R36's placement through a new tree and
+its global route.
 
 Open and unchecked
 ------------------
 
-- R36's repair after the tree, its global route and everything after it.
+- R36b's tree, its global route and everything after it.
 - Why R36 placed 58 ps worse than R35 on a decision path that the last
   change does not touch was not found: the two placements were not
   compared path by path.
-- Hold after the skew (-299.7 ps before the repair) was not broken down by
-  path.
+- Hold after R36's repair was read only at its worst paths.
 - The spread of the moved arbiters' arrivals (859 to 950 ps) came from
   R35's branches, whose leaves stood at different depths; on a plain tree
   it was not measured.

@@ -48,10 +48,12 @@ checks; setup +6.6 ps at SS, hold +8.0 ps at FF, both modes). Its routed
 utilization is 60.8% against the 57% to 59% held for the specification's
 58%, on an outline that the specification's 5,700 um2 goal does not let
 grow. The top on the present RTL is run R36 (commit `a8991b5`), with the
-arbiters' useful skew as a subtree per group after the tree. It read
--211.1 ps setup and -299.7 ps hold at SS after the tree and before the
-repair that follows it (placement parasitics), which was running when this
-was written. R35, on the arbiter of
+arbiters' useful skew as a subtree per group after the tree. After the
+tree's repair it read -59.5 ps setup and -164.0 ps hold at SS (placement
+parasitics); two arbiters' registers came out 230 ps late instead of 95.
+R36b (commit `4f9987d`), from R36's placement with each group's chain grown
+to its target arrival, was in its tree and global route when this was
+written. R35, on the arbiter of
 commit `8e60172`, built that skew before the tree instead, which the tree
 builder balanced away, and stopped after the tree at -129.1 ps setup
 (`runs/top_r35_skew.rst`). No sign-off figure of the present top exists.
@@ -117,15 +119,16 @@ Open, each with its figure in `signoff/pending`:
 
 - The top on the present RTL: not signed off, and none of its layout
   checks has run (each stands in `signoff/pending`). Run R36 (commit
-  `a8991b5`, on the R21c tile) was in the repair after its tree when this
-  was written (-211.1 ps setup before it); R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
+  `a8991b5`, on the R21c tile) read -59.5 ps setup and -164.0 ps hold after
+  its tree's repair, and R36b (commit `4f9987d`) was in its tree and global
+  route when this was written; R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
   `runs/top_r34_arbiter.rst`. The arbiter's decision loop, the top's worst
   path before the window change (+10.6 ps at SS on R32f), is longer with
   the kept turn (design review C4, D5): after the tree's repair R34b read
   -29.2 ps at SS with a chain of clock buffers in front of each leaf net of
   the decision registers (790 buffers), and R35, whose skew the tree
-  builder balanced away, -129.1 ps. R36 builds that skew as a subtree per
-  group after the tree (113 buffers in a scratch session on R35's tree).
+  builder balanced away, -129.1 ps. R36 and R36b build that skew as a
+  subtree per group after the tree (115 buffers in R36).
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
