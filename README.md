@@ -108,7 +108,8 @@ round-robin bound from the rule's text, coverage over 90% of lines and
 branches, the four-state reset check, and `make lanes` (ten bench runs at
 three lanes pass, and the tile refuses two and five). CI passed on a clean
 clone of commit `d4b484d` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
-passed, 0 failed", 32 minutes); later commits change only documents.
+passed, 0 failed", 32 minutes); later commits change documents and the
+top's tree-stage scripts, which CI does not run.
 The tile on the present RTL (run R21c) gives SIGNOFF PASS, and of the
 project's own checks on it flat timing (setup +6.6 ps at SS, hold +8.0 ps
 at FF), the SLVT share (10.7%), the port-register clocks (11.4 ps from the
