@@ -103,63 +103,47 @@ set ::clock_delay_count 0
 # to spare and the winners the channel ports with about 250 ps (run R34,
 # placed). Each arbiter's winner, winner bank, store flag and busy report
 # registers, and the grant registers after the OR, move onto a subtree of
-# their own, about 95 ps and 170 ps later than they arrive now at SS: a
-# chain of clock buffers from the net above the earliest of their leaf
+# their own: a chain of clock buffers from the net above one of their leaf
 # buffers, then a leaf buffer for each cluster of up to ten registers within
-# 30 um. The chain grows a buffer at a time until the group's mean arrival
-# reaches the target, since a fixed chain from an arbitrary leaf put two
-# arbiters 230 ps late (run R36). The turn, valid and tag registers keep
+# 30 um. Two chain buffers put an arbiter about 95 ps late at SS and five
+# put the grants about 170 ps late. The turn, valid and tag registers keep
 # their clock, since the counts and the free lists follow them within the
 # cycle. A chain in front of each leaf net took 790 buffers (run R34b), and
 # one chain for a whole group without leaf buffers left 215 to 226 ps of
 # clock slew (R34 trial).
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc add_clock_buffer {name net x y} {
+proc delay_register_group {name pins stages} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set next [odb::dbNet_create $block "${name}_net"]
-  $next setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $next
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Leaf buffers of one group, driven from the net above its earliest leaf
-# buffer; returns the root net, the chain's place and the leaf buffers.
-proc group_leaves {name pins} {
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set loads {}
   set sum_x 0
   set sum_y 0
-  set root NULL
-  set root_arrival 1e9
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] ok x y
     lappend loads [list $x $y $iterm]
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set input [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] 0]
-    if {$input eq ""} {
-      utl::error FLW 879 "clock: no leaf buffer above [get_full_name $pin]"
-    }
-    set arrival [get_property $input arrival_max_rise]
-    if {$arrival < $root_arrival} {
-      set root_arrival $arrival
-      set root [[sta::sta_to_db_pin $input] getNet]
-    }
   }
   set x [expr {round($sum_x / [llength $loads])}]
   set y [expr {round($sum_y / [llength $loads])}]
+
+  set leaf [[[lindex $loads 0 2] getNet] getFirstOutput]
+  if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+    utl::error FLW 879 "clock: no leaf buffer above [get_full_name [lindex $pins 0]]"
+  }
+  set net [[[$leaf getInst] findITerm A] getNet]
+  set count 0
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${::clock_fix_stem}_skew_${name}_$stage"]
+    set next [odb::dbNet_create $block "${::clock_fix_stem}_skew_${name}_${stage}_net"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr count
+  }
 
   set clusters {}
   set cluster {}
@@ -171,7 +155,6 @@ proc group_leaves {name pins} {
     lappend cluster $load
   }
   lappend clusters $cluster
-  set leaves {}
   set index 0
   foreach cluster $clusters {
     set sum_x 0
@@ -180,19 +163,24 @@ proc group_leaves {name pins} {
       set sum_x [expr {$sum_x + [lindex $load 0]}]
       set sum_y [expr {$sum_y + [lindex $load 1]}]
     }
-    set buffer [add_clock_buffer "${::clock_fix_stem}_skew_${name}_leaf_$index" $root \
-      [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]]
+    set buffer [odb::dbInst_create $block $master "${::clock_fix_stem}_skew_${name}_leaf_$index"]
+    set leaf_net [odb::dbNet_create $block "${::clock_fix_stem}_skew_${name}_leaf_${index}_net"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+    $buffer setPlacementStatus PLACED
     foreach load $cluster {
       [lindex $load 2] disconnect
-      [lindex $load 2] connect [[$buffer findITerm Y] getNet]
+      [lindex $load 2] connect $leaf_net
     }
-    lappend leaves $buffer
     incr index
+    incr count
   }
-  return [list $root $x $y $leaves]
+  return $count
 }
 
-proc delay_arbiters {arbiter_skew grant_skew} {
+proc delay_arbiters {arbiter_stages grant_stages} {
   set groups [dict create]
   foreach pattern {winner\[* loaded* winner_store* bank_busy*} {
     set pins [get_pins u_channels/g_arbiter*.u_arbiter/$pattern/CLK]
@@ -203,56 +191,19 @@ proc delay_arbiters {arbiter_skew grant_skew} {
       if {![regexp {g_arbiter\[([0-9]+)\]} [get_full_name $pin] -> channel]} {
         utl::error FLW 884 "clock: no channel in [get_full_name $pin]"
       }
-      dict lappend groups arbiter_$channel $pin
+      dict lappend groups [list arbiter_$channel $arbiter_stages] $pin
     }
   }
   set grants [get_pins u_channels/grant*/CLK]
   if {[llength $grants] == 0} {
     utl::error FLW 876 "clock: no grant clock pins"
   }
-  dict set groups grant $grants
-
+  dict set groups [list grant $grant_stages] $grants
   set count 0
   set moved 0
-  set state [dict create]
-  dict for {name pins} $groups {
-    set skew [expr {$name eq "grant" ? $grant_skew : $arbiter_skew}]
-    set target [expr {[mean_arrival $pins] + $skew}]
-    lassign [group_leaves $name $pins] root x y leaves
-    dict set state $name [list $target $root $x $y $leaves 0]
-    incr count [llength $leaves]
+  dict for {key pins} $groups {
+    incr count [delay_register_group [lindex $key 0] $pins [lindex $key 1]]
     incr moved [llength $pins]
-  }
-
-  # Every group short of its target grows its chain by one buffer between
-  # the root and its leaves, a round at a time.
-  estimate_parasitics -placement
-  for {set round 0} {$round < 12} {incr round} {
-    set grown 0
-    dict for {name entry} $state {
-      lassign $entry target root x y leaves stages
-      if {[mean_arrival [dict get $groups $name]] >= $target - 12.0} {
-        continue
-      }
-      set buffer [add_clock_buffer "${::clock_fix_stem}_skew_${name}_$stages" $root $x $y]
-      set chain_net [[$buffer findITerm Y] getNet]
-      foreach leaf $leaves {
-        [$leaf findITerm A] disconnect
-        [$leaf findITerm A] connect $chain_net
-      }
-      dict set state $name [list $target $root $x $y [list $buffer] [expr {$stages + 1}]]
-      incr count
-      incr grown
-    }
-    if {$grown == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  dict for {name entry} $state {
-    lassign $entry target root x y leaves stages
-    puts [format "clock: %s %d chain buffers, mean arrival %.1f ps for a target of %.1f" \
-      $name $stages [mean_arrival [dict get $groups $name]] $target]
   }
   puts "clock: $count clock buffers delay $moved arbiter and grant registers in [dict size $groups] groups"
 }

@@ -13,7 +13,7 @@ source $::env(TOP_FLOW)/memory_clock_skew.tcl
 # data paths are repaired against the clock arrivals
 source $::env(TOP_FLOW)/clock_fixes.tcl
 buffer_slow_clock_sinks
-delay_arbiters 95.0 170.0
+delay_arbiters 2 5
 delay_early_port_registers [port_registers]
 estimate_parasitics -placement
 
