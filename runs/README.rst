@@ -894,10 +894,10 @@ measure that figure.
      -
    * - top
      - R36b
-     - R36's placement; each skew group's chain grown to its target arrival (commit 4f9987d); tree and global route running when this row was written
-     -
-     -
-     -
+     - R36's placement; each skew group's chain grown to its target arrival (commit 4f9987d); three arbiters past target with no chain; stopped in the tree's repair, not converging
+     - -124.7 in the tree's repair after 1,540 iterations (-199.0 before it)
+     - -33,407 (in the repair)
+     - -278.5 (before the tree's repair)
      -
      -
      -

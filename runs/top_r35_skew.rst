@@ -104,13 +104,34 @@ from the net above the earliest of its leaf buffers and grows every chain a
 buffer a round until the group's mean arrival reaches its arrival before
 the move plus 95 ps (arbiters) or 170 ps (grants), with one parasitic
 estimate a round (commit ``4f9987d``). In a scratch run on R36's tree it
-placed all 17 groups in 36 s. R36b is R36's placement through a new tree and
-its global route.
+placed all 17 groups in 36 s. R36b took R36's placement through a new tree
+with it. Three arbiters still came out past their target with no chain
+buffer at all::
+
+   clock: arbiter_11 0 chain buffers, mean arrival 920.0 ps for a target of 910.4
+   clock: arbiter_13 0 chain buffers, mean arrival 936.8 ps for a target of 911.8
+   clock: arbiter_15 0 chain buffers, mean arrival 998.3 ps for a target of 911.6
+   clock: grant 6 chain buffers, mean arrival 998.3 ps for a target of 993.8
+   clock: 102 clock buffers delay 544 arbiter and grant registers in 17 groups
+   cts: before repair
+   worst slack max -199.0
+   worst slack min -278.5
+
+The leaf buffers of those groups hang from a net whose own arrival is
+already late, presumably a trunk net that the new loads slow further; this
+was not checked. The repair after the tree stood at -124.7 ps (TNS -33,407
+ps) after 1,540 iterations, against R36's -59.5 ps at the end of its
+repair, and R36b was stopped as not converging. The flow went back to R36's
+fixed chains (commit ``8137237``), and R36's tree is the one kept for the
+global route.
 
 Open and unchecked
 ------------------
 
-- R36b's tree, its global route and everything after it.
+- R36's global route and everything after it. Its tree leaves -59.5 ps
+  setup and -164.0 ps hold, two arbiters 230 ps late; a skew built from
+  each group's measured arrivals, with the root chosen near the group and
+  checked for its own arrival, was not tried.
 - Why R36 placed 58 ps worse than R35 on a decision path that the last
   change does not touch was not found: the two placements were not
   compared path by path.

@@ -51,9 +51,10 @@ grow. The top on the present RTL is run R36 (commit `a8991b5`), with the
 arbiters' useful skew as a subtree per group after the tree. After the
 tree's repair it read -59.5 ps setup and -164.0 ps hold at SS (placement
 parasitics); two arbiters' registers came out 230 ps late instead of 95.
-R36b (commit `4f9987d`), from R36's placement with each group's chain grown
-to its target arrival, was in its tree and global route when this was
-written. R35, on the arbiter of
+R36b, from R36's placement with each group's chain grown to its target
+arrival (commit `4f9987d`), did worse (-124.7 ps in its repair) and was
+stopped; the flow is back to R36's (commit `8137237`), and R36's tree is the
+starting point of the global route. R35, on the arbiter of
 commit `8e60172`, built that skew before the tree instead, which the tree
 builder balanced away, and stopped after the tree at -129.1 ps setup
 (`runs/top_r35_skew.rst`). No sign-off figure of the present top exists.
@@ -121,8 +122,7 @@ Open, each with its figure in `signoff/pending`:
 - The top on the present RTL: not signed off, and none of its layout
   checks has run (each stands in `signoff/pending`). Run R36 (commit
   `a8991b5`, on the R21c tile) read -59.5 ps setup and -164.0 ps hold after
-  its tree's repair, and R36b (commit `4f9987d`) was in its tree and global
-  route when this was written; R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
+  its tree's repair, and R36b (commit `4f9987d`) did worse and was stopped; R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
   `runs/top_r34_arbiter.rst`. The arbiter's decision loop, the top's worst
   path before the window change (+10.6 ps at SS on R32f), is longer with
   the kept turn (design review C4, D5): after the tree's repair R34b read
