@@ -395,7 +395,8 @@ bench rule checks                           round-robin bound: at most 12 reques
                                             window held by channels without credit gives 213 and 210 and the
                                             restarted waits 18 to 24 on the RTL before the change of rows D1
                                             to D6
-top layout of the present RTL               not yet laid out through the tree (run R35 running)
+top layout of the present RTL               through the tree only: -59.5 ps setup, -164.0 ps hold at SS after its
+                                            repair (run R36, placement parasitics)
 ==========================================  ================================================================
 
 The bench, coverage, model and four-state figures are those of the RTL at
