@@ -122,7 +122,9 @@ Open, each with its figure in `signoff/pending`:
 - The top on the present RTL: not signed off, and none of its layout
   checks has run (each stands in `signoff/pending`). Run R36 (commit
   `a8991b5`, on the R21c tile) read -59.5 ps setup and -164.0 ps hold after
-  its tree's repair, and R36b (commit `4f9987d`) did worse and was stopped; R35 is in `runs/top_r35_skew.rst`, R34 to R34c in
+  its tree's repair, and R36b (commit `4f9987d`) did worse and was
+  stopped; R36's global route was started at landing. R35 to R36b are in
+  `runs/top_r35_skew.rst`, R34 to R34c in
   `runs/top_r34_arbiter.rst`. The arbiter's decision loop, the top's worst
   path before the window change (+10.6 ps at SS on R32f), is longer with
   the kept turn (design review C4, D5): after the tree's repair R34b read
