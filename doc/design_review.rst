@@ -13,7 +13,9 @@ its first version. Rows D1 to D6 come from a review of the change that
 keeps a waiting tile's bank, reports a channel without credits as busy and
 limits the tile to three or four lanes (plan, sections Channel arbiters,
 credits and tags, Busy report and Address lanes), in its first version, and
-row D1 from the bench's random sweep on one channel.
+row D1 from the bench's random sweep on one channel. Rows E1 to E3 are failing
+cases of that change's second version, two with channels short of credit
+and one with contended channels, each now a case of the bench.
 Bench runs are named by their ``+test=`` argument, and the status gives only
 what has been run.
 
@@ -338,9 +340,10 @@ what has been run.
        a stride-0 load at ``load_busy`` 4 was spaced 8 cycles instead of 5,
        which the bank rule does not allow.
      - high
-     - Only a channel that stays without a credit or tag for longer than the
-       larger bank timing is reported busy, since no bank of it could be
-       granted sooner.
+     - A bank is reported busy for a closure only once it is free while the
+       channel has no credit or tag, never while it runs its timer, so a
+       credit that comes back before the bank frees finds the waiting
+       tile's request on time (row E1).
      - bench run ``strided_scatter`` (one circulating credit at the reset
        timings and at bank timings 9 to 15)
      - passes
@@ -370,6 +373,44 @@ what has been run.
        cycle over back-to-back commands.
      - ``make lanes`` (refusal of two and five lanes)
      - accepted
+   * - E1
+     - Channels with one circulating credit, each returned four cycles after
+       its request, at ``store_busy`` 15: their spells without credit were
+       shorter than the bank timings and never reported, so a tile whose
+       older entries were on two such channels offered them every cycle and
+       never its element for a third, which saw 28 requests of others.
+     - high
+     - A bank that is free while the channel has no credit or tag is
+       reported busy from the next cycle until the channel has both again,
+       however short the spell.
+     - bench run ``credits_tags`` (one circulating credit on two channels,
+       two tiles)
+     - passes
+   * - E2
+     - A tile kept bank 0 of channel 0 while its window offered elements of
+       two channels short of credit, so the bank stayed kept and idle: no
+       request on the channel for 27 cycles at ``load_busy`` 10, with six
+       tiles waiting for the bank.
+     - high
+     - The bank is kept only while its keeper requests the channel or has
+       its refused request away; otherwise it is open to every tile.
+     - bench run ``credits_tags`` (kept bank at ``load_busy`` 7, 9, 10 and
+       12, one form with four tiles on banks 1 to 7)
+     - passes
+   * - E3
+     - Every channel open and the bank timings at 0, but two channels
+       contended by every tile: a tile whose oldest entries were on those
+       two offered them in both request registers every cycle, as each
+       refused one came back, and its element for a third channel waited
+       through 21 requests of others.
+     - high
+     - The second pick prefers a channel that the tile did not request in
+       the previous cycle, so every channel with a candidate is offered at
+       least every third cycle. The channels come from the request
+       registers; the pick gains a 16-way OR and a selection.
+     - bench run ``credits_tags`` (two contended channels, two tiles), tile
+       layout slack at SS
+     - passes in the bench; tile layout open
 
 Results
 -------

@@ -165,10 +165,20 @@ number, and its channel and bank one-hot, which turns the busy lookup into a
 short AND-OR.
 
 An entry is free, ready or in flight. Each cycle the window picks the oldest
-ready entry whose bank is free in the tile's copy of the busy bits, and the
-oldest such entry on another channel. When every ready entry shares the first
-pick's channel there is no second pick, because that channel grants only one
-of them. A picked entry is in flight while it stands in its request register
+ready entry whose bank is free in the tile's copy of the busy bits, and for
+its second request register the oldest such entry on another channel, taken
+among the channels that the tile did not request in the previous cycle when
+there are any. When every ready entry shares the first pick's channel there
+is no second pick, because that channel grants only one of them. An entry
+refused on a channel that other tiles keep winning comes back to be offered
+again, so the age order alone would let a few such channels fill both
+request registers while the tile's element for a third channel waits. With
+the second pick's preference every channel on which the tile has an entry
+with a free bank is offered at least every third cycle, which the round
+robin of section Channel arbiters, credits and tags needs to see the tile
+and keep its turn. The preference comes from the request registers' own
+channel fields, so the pick gains only a 16-way OR and a selection after
+the busy lookup. A picked entry is in flight while it stands in its request register
 and during the grant cycle after it. Section Issue pipeline gives what
 follows.
 
@@ -241,8 +251,11 @@ tile is taking. Each arbiter therefore counts, for each tile, the grants to
 other tiles while the tile requests the channel or has been refused since
 its own last grant, and keeps the bank of the tile's first refusal since
 then. The first refused tile in round-robin order that has seen five grants
-to others keeps that bank from the next cycle until it wins. No other
-tile's request for the bank is eligible meanwhile, and the round-robin
+to others keeps that bank from the next cycle until it wins. While it
+requests the channel or has its refused request on the way back, no other
+tile's request for the bank is eligible. In a cycle in which it does
+neither, because its window offers other channels, the bank is open to
+every tile, so a kept bank never leaves the channel idle. The round-robin
 pointer stays ahead of the tile, so every tile before it wins once at most
 before its turn. While the first tile that has seen seven grants to others
 has its refused request away, the requests after it in round-robin order
@@ -280,14 +293,15 @@ arrives. The timer does not yet show the grant of the present cycle, so every
 bank named by an eligible requester is also reported busy for one cycle,
 unless its setting is too short to matter by then. That covers the winner
 exactly and delays the other requesters' picks of that bank by one cycle at
-most. A channel that stays without a credit or a free tracking tag for
-longer than the larger of the two bank timings is reported busy in every
-bank, so that the windows offer elements of other channels instead of
-offering the refused ones again and again. A shorter wait never shows, since
-no bank of the channel could be granted again any sooner. After a longer
-wait the channel's elements are offered again about four cycles after a
-credit or tag comes back, and the credits that come back meanwhile wait in
-the count. The arbiter still checks the exact timer,
+most. A bank that is free, or becomes free, in a cycle in which the channel
+has no credit or no free tracking tag is reported busy from the next cycle
+until the channel has both again, however short the spell, so that the
+windows offer elements of other channels instead of offering the refused
+ones again and again. A bank still running its timer is not reported for
+the closure: the bank rule binds only in a bank's first free cycle, and a
+credit that comes back before then finds the waiting tile's request on
+time. After a closure the channel's elements are offered again about three
+cycles after a credit or tag comes back. The arbiter still checks the exact timer,
 credit and tag itself, so the report only decides how early a tile offers an
 entry.
 
@@ -1169,3 +1183,14 @@ The pipeline and its stated figures are unchanged, the design review records
 the change's findings as rows D1 to D6, and the bench checks the bound from
 the rule's text in both cases and in a random sweep on one channel at every
 bank timing.
+
+A fourth change, to the arbiters and the window, covers channels that are
+short of credits or tags in short spells, a kept bank whose keeper offers
+other channels, and a window whose oldest entries are on channels that
+other tiles keep winning. The arbiters report each bank that is free while
+the channel is closed (section Busy report) and keep a bank only while its
+keeper requests the channel or has its refused request away, and the
+window's second pick prefers a channel that the tile did not request in
+the previous cycle (section Issue window). The pipeline and its stated
+figures are unchanged, the design review records the cases as rows E1 to
+E3, and the bench checks each of them.

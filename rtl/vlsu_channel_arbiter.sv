@@ -134,30 +134,26 @@ module vlsu_channel_arbiter
     end
   end
 
-  // A channel that stays without a credit or a free tag for longer than the
-  // bank timings is reported busy in every bank, so that the windows offer
-  // elements of other channels meanwhile. A shorter wait never shows, since
-  // no bank of the channel could be granted again any sooner.
+  // A bank that becomes free, or is free, while the channel has no credit or
+  // no free tag is reported busy until the channel opens again, so that the
+  // windows offer elements of other channels meanwhile. The bank rule binds
+  // only in a bank's first free cycle, so a bank still running its timer is
+  // not reported for the closure: a credit that returns before the bank
+  // frees finds its waiting tile's request on time.
   logic channel_closed;
-  logic [BUSY_W-1:0] closed_cycles;
-  logic [BUSY_W-1:0] longest_time;
+  logic [BANKS-1:0] closed_free;
+  logic [BANKS-1:0] closed_free_next;
 
   assign channel_closed = !(credit_free && tag_free);
-  assign longest_time = load_time > store_time ? load_time : store_time;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !channel_closed) begin
-      closed_cycles <= '0;
-    end else if (closed_cycles != '1) begin
-      closed_cycles <= closed_cycles + 1'b1;
-    end
-  end
+  assign closed_free_next = {BANKS{channel_closed}} & (bank_free | closed_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      closed_free <= '0;
       bank_busy <= '0;
     end else begin
-      bank_busy <= timer_long | claimed | {BANKS{channel_closed && closed_cycles >= longest_time}};
+      closed_free <= closed_free_next;
+      bank_busy <= timer_long | claimed | closed_free_next;
     end
   end
 
@@ -233,9 +229,10 @@ module vlsu_channel_arbiter
   // tiles while it requests the channel or has been refused since its own
   // last grant, and the arbiter keeps the bank of its first refusal. The
   // first refused tile in round-robin order that has seen KEEP_LIMIT grants
-  // to others keeps that bank, from the next cycle until it wins: no other
-  // tile's request for the bank is eligible, and the pointer does not pass
-  // the tile. While the first tile with WAIT_LIMIT grants to others has its
+  // to others keeps that bank, from the next cycle until it wins: while it
+  // requests the channel or has its refused request away, no other tile's
+  // request for the bank is eligible, and the pointer does not pass the
+  // tile. While the first tile with WAIT_LIMIT grants to others has its
   // refused request away, the requests after it in round-robin order wait,
   // for three cycles at most, and those before it go on. The count includes
   // last cycle's grant, from the registered winner, so all of this starts at
@@ -361,10 +358,16 @@ module vlsu_channel_arbiter
     end
   end
 
+  // The bank is kept only while the keeper requests the channel or has its
+  // refused request on the way back, so a keeper whose window offers other
+  // channels does not leave the bank idle. Both terms are registered.
+  logic keeper_present;
+
   assign keeper_granted = |(keeper_kept & winner_tile);
+  assign keeper_present = |(keeper_kept & (hit_last | refused_before | refused_third));
 
   for (genvar t = 0; t < TILES; t++) begin : g_open
-    assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted}});
+    assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted && keeper_present}});
   end
 
   // Tiles after the first one that is due, in round-robin order, are held.

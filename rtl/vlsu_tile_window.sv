@@ -2,7 +2,8 @@
 //
 // Sixteen entries hold formed elements until their requests are granted, and
 // an age matrix keeps them in element order. Each cycle the oldest ready entry
-// and the oldest ready one on another channel go into the two request
+// and the oldest ready one on another channel, preferring a channel that the
+// tile did not request in the previous cycle, go into the two request
 // registers. A picked entry is in flight while it stands in its request
 // register and during the grant cycle after, and is then freed when granted
 // or made ready again when refused. While an entry is in flight, the busy
@@ -77,6 +78,10 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] lead;
   logic [ENTRIES-1:0] later_lead;
   logic [ENTRIES-1:0] second;
+  logic [ENTRIES-1:0] recent;
+  logic [ENTRIES-1:0] fresh_lead;
+  logic [ENTRIES-1:0] second_fresh;
+  logic [ENTRIES-1:0] second_any;
   logic [1:0][ENTRIES-1:0] pick;
   logic [ENTRIES-1:0][CID_W-1:0] entry_cid;
   logic request_enable;
@@ -272,10 +277,25 @@ module vlsu_tile_window
 
   assign later_lead = lead & ~first;
 
+  // The second pick goes to a channel that the tile did not request in the
+  // previous cycle where it can, so that entries of channels that keep
+  // refusing the tile cannot hold its other channels off: every channel
+  // with a candidate is then offered at least every third cycle. The
+  // channels of the request registers come from registers.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_recent
+    assign recent[i] = (flight_valid[0] && entry_channel[i] == flight_place[0][6:3])
+                    || (flight_valid[1] && entry_channel[i] == flight_place[1][6:3]);
+  end
+
+  assign fresh_lead = later_lead & ~recent;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_second
-    assign second[i] = later_lead[i] && !(|(later_lead & older[i]));
+    assign second_fresh[i] = fresh_lead[i] && !(|(fresh_lead & older[i]));
+    assign second_any[i] = later_lead[i] && !(|(later_lead & older[i]));
     assign entry_cid[i] = slot_cid[entry_slot[i]];
   end
+
+  assign second = (|fresh_lead) ? second_fresh : second_any;
 
   assign pick[0] = first;
   assign pick[1] = second;

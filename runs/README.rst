@@ -902,6 +902,16 @@ measure that figure.
      -
      -
      -
+   * - tile
+     - R23
+     - R21c's flow on the window whose second pick prefers a channel not requested in the previous cycle; not finished at landing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the

@@ -231,6 +231,13 @@ module vlsu_tb;
   } bound_element_t;
 
   bit bound_on;
+
+  // bank rule on one channel, on the bound's window
+  bit bank_wait_on;
+  int bank_wait_channel;
+  longint bank_wait_start;
+  int bank_wait_worst;
+  int bank_wait_misses;
   bit bound_full_window;
   int bound_first;
   int bound_start [MAX_COMMANDS][TILES];
@@ -899,6 +906,56 @@ module vlsu_tb;
     bound_placed_busy.delete();
   endfunction
 
+  // The bank rule on one channel: in the first free cycle of a bank for
+  // which a tile holds an element among its 16 oldest unrequested ones, the
+  // channel places a request, for that bank or, when another tile wins the
+  // channel, for another, or it waits for a refused request for three cycles
+  // at most. Runs after update_bound, which sets the free cycles.
+  localparam int BANK_WAIT_LIMIT = 3;
+
+  function automatic void check_bank_wait();
+    int c;
+    bit placed;
+    c = bank_wait_channel;
+    placed = ch_req_valid[c];
+    if (placed) begin
+      if (bank_wait_start >= 0 && int'(cycle - bank_wait_start) > bank_wait_worst) begin
+        bank_wait_worst = int'(cycle - bank_wait_start);
+      end
+      bank_wait_start = -1;
+      return;
+    end
+    if (bank_wait_start >= 0 && cycle - bank_wait_start > BANK_WAIT_LIMIT) begin
+      bank_wait_misses++;
+      if (bank_wait_misses <= 4) begin
+        fail($sformatf("ch%0d: no request for %0d cycles from cycle %0d, in which a bank freed with a tile waiting for it, at most %0d allowed",
+                       c, cycle - bank_wait_start, bank_wait_start, BANK_WAIT_LIMIT));
+      end
+      bank_wait_start = -1;
+    end
+    if (bank_wait_start >= 0) begin
+      return;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (bound_free[c][b] != cycle) begin
+        continue;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        int seen;
+        seen = 0;
+        for (int i = bound_oldest[t]; i < bound_elements[t].size() && seen < 16; i++) begin
+          if (bound_elements[t][i].requested) begin
+            continue;
+          end
+          seen++;
+          if (bound_elements[t][i].channel == c && bound_elements[t][i].bank == b) begin
+            bank_wait_start = cycle;
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic int bound_largest();
     int largest;
     largest = -1;
@@ -1249,6 +1306,9 @@ module vlsu_tb;
       end
       if (bound_on) begin
         update_bound();
+      end
+      if (bound_on && bank_wait_on) begin
+        check_bank_wait();
       end
       if (core_edges >= 4) begin
         observe_responses();
@@ -2703,6 +2763,235 @@ module vlsu_tb;
     drain_credits();
   endtask
 
+  // An index offset that leaves the bank hash of the reset masks unchanged,
+  // for up to 256 elements on one bank: every mask takes address bits that
+  // are seven apart, so bits 7 to 13 repeated at 14 to 20, and bits 21 and
+  // 28, cancel in each parity.
+  function automatic logic [IDX_W-1:0] copy_offset(int copy);
+    return IDX_W'((copy % 128) * 16512) + IDX_W'((copy / 128) * ((1 << 21) | (1 << 28)));
+  endfunction
+
+  // The first load leaves channels first and second without credit. Each
+  // then gets one credit back, and from there on returns one credit four
+  // cycles after each request, so a single credit circulates on each and
+  // every spell without it is short. The second load has the layout of
+  // starved_window, so the tile's elements for first and second lie ahead of
+  // its second element for shared in its window.
+  task automatic circulating_window(int first, int second, int shared, int tile);
+    int copies [CHANNELS][BANKS];
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < 32; e++) begin
+      int c;
+      c = e < 16 ? first : second;
+      listed_indices.push_back(IDX_W'({3'(e % BANKS), 4'(c)}) + IDX_W'(copies[c][e % BANKS] * 16512));
+      copies[c][e % BANKS]++;
+    end
+    void'(push_vector(4, 1'b1, 4, 0));
+    channels.credit_delay[first] = 1;
+    channels.credit_delay[second] = 1;
+    channels.credit_keep[first] = CHANNEL_CREDITS;
+    channels.credit_keep[second] = CHANNEL_CREDITS;
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, 32));
+    wait_idle(2000);
+    if (credits[first] != 0 || credits[second] != 0) begin
+      fail($sformatf("bench: ch%0d and ch%0d hold %0d and %0d credits, expected none", first, second,
+                     credits[first], credits[second]));
+    end
+    channels.credit_delay[first] = 4;
+    channels.credit_delay[second] = 4;
+    channels.owed[first]--;
+    channels.owed[second]--;
+    channels.inject_credit[first] = 1'b1;
+    channels.inject_credit[second] = 1'b1;
+    wait_cycles(4);
+
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      int number;
+      int c;
+      int b;
+      number = 2 * (e >> 4) + (e & 1);
+      if (((e >> 1) & 7) != tile || number == 0 || number == 13) begin
+        c = shared;
+      end else begin
+        c = number % 2 == 1 ? first : second;
+      end
+      b = number % BANKS;
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)}) + IDX_W'(copies[c][b] * 16512));
+      copies[c][b]++;
+    end
+    void'(push_vector(32, 1'b1, 4, 0));
+    wait_vectors_taken();
+    bound_begin(1'b1);
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, MAX_ELEMS));
+    wait_idle(8000);
+    bound_on = 1'b0;
+    if (bound_last_count[tile][shared] < 0) begin
+      fail($sformatf("bench: tile %0d placed fewer than two requests on ch%0d", tile, shared));
+    end
+    $display("window with one circulating credit on ch%0d and ch%0d: %0d requests of other tiles on ch%0d between the two of tile %0d, at most %0d for any tile",
+             first, second, bound_last_count[tile][shared], shared, tile, bound_largest());
+    drain_credits();
+  endtask
+
+  // A first load leaves channels first and second without credit. In the
+  // second, every tile but one has all 32 of its elements on ch0 bank 0, or
+  // with spread set tiles 1, 3, 4 and 7 (others than the one) have theirs on
+  // banks 1 to 7 instead. The remaining tile has its elements 12 and 13 on
+  // ch0 bank 0, its other even ones on second and its odd ones on first. At
+  // the twelfth request on ch0 each of first and second gets one credit
+  // back, and from there on returns one credit four cycles after each
+  // request. The tile can be keeping a bank while its window offers the
+  // other two channels. The bank rule is checked on ch0 throughout
+  // (check_bank_wait), and the round-robin bound on every channel.
+  task automatic kept_bank_idle(int first, int second, int tile, int busy, bit spread);
+    int copies [CHANNELS][BANKS];
+    int id;
+    int seen;
+    int placed;
+    settings_t settings;
+    settings = reset_settings();
+    settings.load_busy = BUSY_W'(busy);
+    settings.store_busy = 4'd15;
+    ring_load(settings);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < 32; e++) begin
+      int c;
+      c = e < 16 ? first : second;
+      listed_indices.push_back(IDX_W'({3'(e % BANKS), 4'(c)}) + IDX_W'(copies[c][e % BANKS] * 16512));
+      copies[c][e % BANKS]++;
+    end
+    void'(push_vector(4, 1'b1, 4, 0));
+    channels.credit_delay[first] = 1;
+    channels.credit_delay[second] = 1;
+    channels.credit_keep[first] = CHANNEL_CREDITS;
+    channels.credit_keep[second] = CHANNEL_CREDITS;
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, 32));
+    wait_idle(2000);
+
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      int number;
+      int t;
+      int c;
+      int b;
+      number = 2 * (e >> 4) + (e & 1);
+      t = (e >> 1) & 7;
+      if (t == tile) begin
+        c = (number == 12 || number == 13) ? 0 : (number % 2 == 1 ? first : second);
+        b = c == 0 ? 0 : number % BANKS;
+      end else if (spread && (t == 1 || t == 3 || t == 4 || t == 7)) begin
+        c = 0;
+        b = 1 + (number + t) % 7;
+      end else begin
+        c = 0;
+        b = 0;
+      end
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)}) + copy_offset(copies[c][b]));
+      copies[c][b]++;
+    end
+    void'(push_vector(32, 1'b1, 4, 0));
+    wait_vectors_taken();
+    bound_begin(1'b1);
+    bank_wait_on = 1'b1;
+    bank_wait_channel = 0;
+    bank_wait_start = -1;
+    bank_wait_worst = 0;
+    bank_wait_misses = 0;
+    id = push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, MAX_ELEMS);
+    watch_command = id;
+    watch_cycles.delete();
+    watch_channels.delete();
+    watch_banks.delete();
+    seen = 0;
+    while (seen < 12) begin
+      @(posedge clk);
+      seen = 0;
+      foreach (watch_channels[i]) begin
+        if (watch_channels[i] == 0) begin
+          seen++;
+        end
+      end
+    end
+    channels.credit_delay[first] = 4;
+    channels.credit_delay[second] = 4;
+    channels.owed[first]--;
+    channels.owed[second]--;
+    channels.inject_credit[first] = 1'b1;
+    channels.inject_credit[second] = 1'b1;
+    wait_idle(12000);
+    watch_command = -1;
+    bound_on = 1'b0;
+    bank_wait_on = 1'b0;
+    placed = 0;
+    foreach (watch_channels[i]) begin
+      if (watch_channels[i] == 0) begin
+        placed++;
+      end
+    end
+    if (placed != 7 * 32 + 2) begin
+      fail($sformatf("bench: %0d requests of the kept bank load on ch0, expected %0d", placed, 7 * 32 + 2));
+    end
+    $display("kept bank with tile %0d at load busy %0d, spread %0d: %0d bank waits longer than %0d cycles on ch0, longest wait %0d cycles, at most %0d requests of other tiles between two of one tile",
+             tile, busy, spread, bank_wait_misses, BANK_WAIT_LIMIT, bank_wait_worst, bound_largest());
+    drain_credits();
+  endtask
+
+  // Every channel answers at once and the bank timings are 0, but channels
+  // first and second are contended: the tile has its elements 0 and 13 on
+  // shared and the rest on first and second in turn, and every other tile
+  // has its elements on shared, first and second in turn. The tile's
+  // elements for first and second lie ahead of its second element for
+  // shared in its window and are refused while other tiles win those
+  // channels.
+  task automatic contended_window(int first, int second, int shared, int tile);
+    int copies [CHANNELS][BANKS];
+    foreach (copies[c, b]) begin
+      copies[c][b] = 0;
+    end
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      int number;
+      int c;
+      int b;
+      number = 2 * (e >> 4) + (e & 1);
+      if (((e >> 1) & 7) == tile) begin
+        c = (number == 0 || number == 13) ? shared : (number % 2 == 1 ? first : second);
+      end else begin
+        c = number % 3 == 0 ? shared : (number % 3 == 1 ? first : second);
+      end
+      b = number % BANKS;
+      listed_indices.push_back(IDX_W'({3'(b), 4'(c)}) + IDX_W'(copies[c][b] * 16512));
+      copies[c][b]++;
+    end
+    void'(push_vector(32, 1'b1, 4, 0));
+    wait_vectors_taken();
+    bound_begin(1'b1);
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, MAX_ELEMS));
+    wait_idle(8000);
+    bound_on = 1'b0;
+    $display("window behind contended channels ch%0d and ch%0d: %0d requests of other tiles on ch%0d between the two of tile %0d, at most %0d for any tile",
+             first, second, bound_last_count[tile][shared], shared, tile, bound_largest());
+  endtask
+
+  task automatic test_window_contention();
+    settings_t settings;
+    settings = reset_settings();
+    settings.load_busy = '0;
+    settings.store_busy = '0;
+    ring_load(settings);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    set_channels(0, 0, 1, 1);
+    contended_window(5, 9, 12, 3);
+    contended_window(14, 1, 0, 7);
+  endtask
+
   // A strided load on ch0 at a load busy time of 5, in which a refused tile
   // often finds its bank taken again and has to wait out the spacing anew.
   task automatic restarted_waits();
@@ -2808,6 +3097,27 @@ module vlsu_tb;
     end
     $display("round robin: %0d gaps checked, at most %0d requests of other tiles between two requests of a waiting tile with lone tiles, %0d with scarce credits, %0d with one credit",
              robin_checked, lone_worst, scarce_worst, robin_worst);
+
+    // short spells without credit, at the longest store busy time
+    settings = reset_settings();
+    settings.load_busy = '0;
+    settings.store_busy = 4'd15;
+    ring_load(settings);
+    wait_ring_loaded();
+    ring_apply();
+    wait_update_done(2000);
+    set_channels(0, 0, 1, 1);
+    circulating_window(5, 9, 12, 3);
+    circulating_window(14, 1, 0, 7);
+
+    // a kept bank whose keeper offers channels short of credit
+    for (int role = 3; role < 6; role++) begin
+      kept_bank_idle(1 + role, 9 + role % 7, role, 7 + role % 6, 1'b0);
+    end
+    kept_bank_idle(9, 13, 5, 9, 1'b1);
+
+    // a window behind channels that other tiles keep winning
+    test_window_contention();
   endtask
 
   task automatic test_strided_scatter();
@@ -3711,7 +4021,7 @@ module vlsu_tb;
 
     case (test_name)
       "strided_scatter", "bank_timing": limit_cycles = 600000;
-      "credits_tags", "round_robin": limit_cycles = 300000;
+      "credits_tags", "round_robin": limit_cycles = 450000;
       default: limit_cycles = 120000;
     endcase
     fork
@@ -3762,6 +4072,7 @@ module vlsu_tb;
       "random": test_random();
       "bank_timing": test_bank_timing();
       "round_robin": test_round_robin();
+      "window_contention": test_window_contention();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

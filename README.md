@@ -20,8 +20,9 @@ below; the top on the present RTL has not been routed yet. The tile of run
 R21b (106.38 x 53.19 um), whose layout R21c rebuilt alike on the present
 RTL, is in `doc/images/vlsu_tile_r21_layout.png`.
 
-**Status: not signed off.** The tile signs off on the present RTL; the top
-on the present RTL has not been routed. Three changes to the RTL followed
+**Status: not signed off.** Neither level is signed off on the present RTL:
+the tile's layout of it (run R23) had not finished at landing, and the top
+on the present RTL has not been routed. Four changes to the RTL followed
 the layouts in the table below, for the request-timing rules of the
 interface specification (section Channel requests) and the issue rate:
 
@@ -37,14 +38,23 @@ interface specification (section Channel requests) and the issue rate:
 - The tile takes three or four lanes and stops elaboration at any other
   count, since two lanes lose an issue cycle over back-to-back commands
   (commit `8e60172`).
+- A bank that is free while its channel has no credit or tag is reported
+  busy until the channel opens, however short the spell (this replaces the
+  report after a wait longer than the bank timings); a kept bank is kept
+  only while its keeper requests the channel or has its refused request
+  away; and the window's second pick prefers a channel that the tile did
+  not request in the previous cycle, so that channels that keep refusing
+  the tile cannot hold its other channels off. The last is a change of the
+  tile.
 
 The bench checks the bank rule at every bank timing and the round-robin
 bound from the rule's text, in the cases that failed before each change and
-in a random sweep on one channel at every bank timing (at most 12 requests
-of others against 15). The tile was laid out again on commit `8e60172`
-(run R21c, the flow of R21b from an empty build folder; the tile's RTL is
-unchanged since): the sign-off command's whole run gives SIGNOFF PASS (27
-checks; setup +6.6 ps at SS, hold +8.0 ps at FF, both modes). Its routed
+in a random sweep on one channel at every bank timing. The tile was laid
+out on commit `8e60172` as run R21c, before the window's second-pick
+preference: the sign-off command's whole run gave SIGNOFF PASS (27 checks;
+setup +6.6 ps at SS, hold +8.0 ps at FF, both modes). That result does not
+cover the present window; run R23 lays the present tile out with the same
+flow. Its routed
 utilization is 60.8% against the 57% to 59% held for the specification's
 58%, on an outline that the specification's 5,700 um2 goal does not let
 grow. The top on the present RTL is run R36 (commit `a8991b5`), with the
