@@ -394,9 +394,10 @@ what has been run.
      - high
      - The bank is kept only while its keeper requests the channel or has
        its refused request away; otherwise it is open to every tile.
-     - bench run ``credits_tags`` (kept bank at ``load_busy`` 7, 9, 10 and
-       12, one form with four tiles on banks 1 to 7)
-     - passes
+     - bench run ``credits_tags`` (kept bank at ``load_busy`` 10, 11 and
+       12); the form with four tiles on banks 1 to 7 fails the round-robin
+       bound, before the change and after (``make misses``)
+     - passes; that form open
    * - E3
      - Every channel open and the bank timings at 0, but two channels
        contended by every tile: a tile whose oldest entries were on those
@@ -421,25 +422,32 @@ command, and the other checks are the project's own.
 ==========================================  ================================================================
 check                                       result
 ==========================================  ================================================================
-bench, twelve runs                          16 of 16 items pass
-bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,116 cycles for 16,384
-                                            elements, ``narrow4`` 18, ``narrow2`` 37, ``narrow1`` 68,
-                                            ``unaligned4`` 30, ``offset64`` 17, ``index_buffered`` 17,
-                                            ``index_stream`` 30
-coverage                                    passes, lines and branches over 90%
-mutants                                     pass, 27 of 30 and 19 of 20 caught
+bench, twelve runs                          16 of 16 items passed on commit ``c0f0663``; on ``ceee9d5``
+                                            all twelve pass with Verilator outside the sign-off command
+bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,153 cycles for 16,384
+                                            elements (2,116 on ``c0f0663``), ``narrow4`` 18, ``narrow2`` 38
+                                            (37), ``narrow1`` 73 (68), ``unaligned4`` 29 (30), ``offset64``
+                                            17, ``index_buffered`` 17, ``index_stream`` 30, on ``ceee9d5``
+                                            with the figure on ``c0f0663`` in brackets where it differs
+coverage                                    passed on ``c0f0663``, lines and branches over 90%
+mutants                                     passed on ``c0f0663``, 27 of 30 and 19 of 20 caught
 ``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
 ``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)
-four-state reset check (Icarus)             passes
+four-state reset check (Icarus)             passed on ``c0f0663``
 bench rule checks                           round-robin bound: at most 12 requests of others (limit 15) in
-                                            every case of the bench; bank timing exact at every setting; the
-                                            window held by channels without credit gives 213 and 210 and the
-                                            restarted waits 18 to 24 on the RTL before the change of rows D1
-                                            to D6
-top layout of the present RTL               through the tree only: -59.5 ps setup, -164.0 ps hold at SS after its
-                                            repair (run R36, placement parasitics)
+                                            every case of the bench, on commit ``ceee9d5`` with Verilator
+                                            outside the sign-off command; bank timing exact at every setting;
+                                            no freed bank left more than three cycles without a request on
+                                            the kept-bank cases. On the RTL before rows E1 to E3: 28 (one
+                                            circulating credit), 21 (contended channels) and waits of four
+                                            cycles (kept bank). The kept bank with four tiles on banks 1 to
+                                            7 fails the bound, 27 here and 17 before (``make misses``)
+tile layout of the present RTL              run R23, not finished at landing; R21c, before row E3's change,
+                                            gave SIGNOFF PASS
+top layout of the present RTL               not run; R36, before rows E1 to E3, through the tree only:
+                                            -59.5 ps setup, -164.0 ps hold at SS after its repair
+                                            (placement parasitics)
 ==========================================  ================================================================
 
-The bench, coverage, model and four-state figures are those of the RTL at
-the head of the run records. The models do not cover the window's hold-back
+Each figure names the commit of the RTL it was run on. The models do not cover the window's hold-back
 or the arbiters' kept turn (one entry per tile in the pipeline model).

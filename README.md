@@ -113,27 +113,35 @@ Closed: the specification (the plan and the interface specification, in
 `doc/`), the design review table with the rows of the window, arbiter and
 kept-bank changes, two Murphi models of the protocol and the pipeline
 (`make model`, which do not cover the hold-back, the kept turn or the kept
-bank), the RTL of both levels, the testbench with twelve runs that all
-pass, among them the bank-timing check at every setting and the
-round-robin bound from the rule's text, coverage over 90% of lines and
-branches, the four-state reset check, and `make lanes` (ten bench runs at
-three lanes pass, and the tile refuses two and five). CI passed on a clean
-clone of commit `d4b484d` with an empty HOME (`.ci/run`: "ci: 4 of 4 steps
-passed, 0 failed", 32 minutes); later commits change documents and the
-top's tree-stage scripts, which CI does not run.
-The tile on the present RTL (run R21c) gives SIGNOFF PASS, and of the
-project's own checks on it flat timing (setup +6.6 ps at SS, hold +8.0 ps
-at FF), the SLVT share (10.7%), the port-register clocks (11.4 ps from the
-mean at SS) and the scan flush through every chain pass; the floorplan
-check fails on utilization (below).
+bank), the RTL of both levels, and the testbench, among them the bank-timing
+check at every setting, the round-robin bound from the rule's text and the
+bank rule on a kept bank. On the RTL of commit `ceee9d5` (unchanged since)
+and the present bench, the twelve runs, built with Verilator outside the
+sign-off command, all pass (round robin at most 12
+requests of others against 15 in every case of those runs; `gather` 2,153 cycles for
+16,384 elements against 2,116 before the second-pick preference), and the
+three new cases fail on the RTL before it (28 and 21 requests of others,
+and waits of four cycles for a freed bank). CI on the present commit, and with it
+the sign-off command's bench, coverage and mutant checks of this RTL, had
+not finished at landing; CI last passed on a clean clone of commit
+`d4b484d` (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed", 32 minutes).
+`make lanes` and the four-state reset check have not been run on this RTL.
+The tile of run R21c, before the second-pick preference, gave SIGNOFF PASS,
+and of the project's own checks on it flat timing (setup +6.6 ps at SS,
+hold +8.0 ps at FF), the SLVT share (10.7%), the port-register clocks (11.4
+ps from the mean at SS) and the scan flush through every chain passed; the
+floorplan check failed on utilization (below).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the present RTL: not signed off, and none of its layout
+- The tile on the present RTL: run R23, R21c's flow on commit `ceee9d5`,
+  had not finished at landing; its sign-off checks stand in
+  `signoff/pending`.
+- The top on the present RTL: not laid out, and none of its layout
   checks has run (each stands in `signoff/pending`). Run R36 (commit
-  `a8991b5`, on the R21c tile) read -59.5 ps setup and -164.0 ps hold after
+  `a8991b5`, on the R21c tile and the RTL before `ceee9d5`) read -59.5 ps setup and -164.0 ps hold after
   its tree's repair, and R36b (commit `4f9987d`) did worse and was
-  stopped; R36's global route was started at landing. R35 to R36b are in
+  stopped; R36's global route did not finish before the session ended. R35 to R36b are in
   `runs/top_r35_skew.rst`, R34 to R34c in
   `runs/top_r34_arbiter.rst`. The arbiter's decision loop, the top's worst
   path before the window change (+10.6 ps at SS on R32f), is longer with
@@ -145,16 +153,23 @@ Open, each with its figure in `signoff/pending`:
 - Tile utilization: 60.8% routed on R21b against 57% to 59%
   (`scripts/check_floorplan.py`); the hold-back costs about 90 um2 of
   synthesized area, and the outline is at the 5,700 um2 goal.
-- Round-robin and bank rules, weaknesses found by reasoning that no test
-  forces. A channel is reported busy only once it has been without a
-  credit or tag for longer than the bank timings (up to 16 cycles), so a
-  tile whose oldest entries are on a channel that has just lost its last
-  credit can hold its element for another channel unoffered for that long,
-  with other tiles' requests counting against its bound. And a request for
-  the bank that a waiting tile keeps is refused; if the keeper's window
-  offers older elements of other channels in that cycle and no other tile
-  is eligible, the channel leaves the cycle empty, which the bank rule's
-  two exceptions do not name.
+- Round-robin bound, a listed miss: the bench run `kept_bank_spread`
+  (`make misses`, outside CI and the sign-off command's bench list) fails.
+  One tile keeps ch0 bank 0 at `load_busy` 9 while its other elements are
+  on two channels with one circulating credit, four tiles have their
+  elements on banks 1 to 7 and three on bank 0; tiles on banks 1 to 7 see
+  up to 27 requests of others between two of their own against 15 (17 on
+  the RTL before `ceee9d5`, inside the `credits_tags` sequence). The cause has not been found; releasing the
+  kept bank or not makes no difference to it.
+- Bank rule, a weakness found by reasoning that no test forces: a tile
+  makes two requests a cycle, and the window picks the oldest candidate and
+  one on another channel. When a tile waits for a bank while it holds
+  candidates on two or more other channels, its request for the freed bank
+  can be passed over for a cycle or more, with only one of its banks
+  freeing, which the rule's exceptions do not name. The second-pick
+  preference moves which of those cases occur; the bench's bank-rule
+  checks have the waiting tile alone on its channels or every tile on one
+  channel.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view
   (tried again on signoff 1.6d), so its drop check reads each tracking
@@ -165,18 +180,12 @@ Open, each with its figure in `signoff/pending`:
   present top: not run (no routed database). On the tile flat timing passes
   on R21c, and the 1.25 times IR map on R21b, whose layout R21c rebuilt
   alike (not run again).
-- Three mutants of the top's draw survive (CI at `d4b484d`; the bars
-  pass). Two take the reset off the count of closed cycles in the
-  arbiters of channels 6 and 7; the count is cleared in the first cycle
-  after reset anyway, since the channel then holds all its credits and
-  tags, so no input can show them. The third is bit 6 of the window's
-  busy-row OR chain in one entry of tile 4, which no legal input can show. Each step of the chain passes its OR on
-  only when the entry's channel select bit is set, the OR for channel 0
-  folds away, and the selects are one-hot, since every entry is written
-  from `1 << lane_channel`, so the mutated bit never changes the output.
-  The survivors of this stop's earlier draws (an arbiter's wait count, the
-  window's lead term, an index FIFO entry written without a push) each got
-  a test that kills them.
+- Mutants of the present RTL: not drawn yet (CI on the present commit had
+  not finished at landing). At `d4b484d` three survived with the bars passing:
+  two on the count of closed cycles, which `ceee9d5` removed, and bit 6 of
+  the window's busy-row OR chain in one entry of tile 4, which no legal
+  input can show (the channel selects are one-hot, since every entry is
+  written from `1 << lane_channel`).
 - Release 1.0 is not made: with items open, `signoff run --release` cannot
   pass.
 
@@ -207,6 +216,7 @@ steps passed. It takes about 25 minutes.
 | `make top` | the top from RTL to GDS in one sequence, ending in the closing ECO's variant `close` |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-eco-final`, `top-close`, `top-final` | the same sequence up to one stage |
 | `make lanes` | ten bench runs with every tile at 3 lanes, and the tile's refusal of 2 and 5 lanes, outside CI |
+| `make misses` | the bench runs that fail on the present RTL and are listed as open, outside CI |
 | `make top-congestion`, `make top-pictures` | global-route congestion per spine cut and its pictures, for a placed or routed variant |
 | `make top-checks` | the top's SLVT share, floorplan, port-register clocks and scan shift through every chain |
 | `make ir-maps` | static IR maps at 1.25 times the gather power of the tile and the top, the top also with the memories at their stated power |
