@@ -422,14 +422,14 @@ command, and the other checks are the project's own.
 ==========================================  ================================================================
 check                                       result
 ==========================================  ================================================================
-bench, twelve runs                          16 of 16 items passed on commit ``c0f0663``; on ``ceee9d5``
-                                            all twelve pass with Verilator outside the sign-off command
+bench, twelve runs                          16 of 16 items pass on commit ``f933e94`` (RTL of ``ceee9d5``),
+                                            through the sign-off command in CI at both levels
 bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,153 cycles for 16,384
                                             elements (2,116 on ``c0f0663``), ``narrow4`` 18, ``narrow2`` 38
                                             (37), ``narrow1`` 73 (68), ``unaligned4`` 29 (30), ``offset64``
                                             17, ``index_buffered`` 17, ``index_stream`` 30, on ``ceee9d5``
                                             with the figure on ``c0f0663`` in brackets where it differs
-coverage                                    passed on ``c0f0663``, lines and branches over 90%
+coverage                                    passes on ``f933e94``, lines and branches over 90%
 mutants                                     passed on ``c0f0663``, 27 of 30 and 19 of 20 caught
 ``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
 ``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)

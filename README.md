@@ -121,9 +121,10 @@ sign-off command, all pass (round robin at most 12
 requests of others against 15 in every case of those runs; `gather` 2,153 cycles for
 16,384 elements against 2,116 before the second-pick preference), and the
 three new cases fail on the RTL before it (28 and 21 requests of others,
-and waits of four cycles for a freed bank). CI on the present commit, and with it
-the sign-off command's bench, coverage and mutant checks of this RTL, had
-not finished at landing; CI last passed on a clean clone of commit
+and waits of four cycles for a freed bank). CI on a clean clone of commit `f933e94`
+(RTL of `ceee9d5`) had passed the sign-off command's lock, design and bench
+(16 of 16 items) at both levels, coverage and the mutant check at the top,
+and its flow steps were still running at landing; CI last passed on a clean clone of commit
 `d4b484d` (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed", 32 minutes).
 `make lanes` and the four-state reset check have not been run on this RTL.
 The tile of run R21c, before the second-pick preference, gave SIGNOFF PASS,
@@ -180,12 +181,14 @@ Open, each with its figure in `signoff/pending`:
   present top: not run (no routed database). On the tile flat timing passes
   on R21c, and the 1.25 times IR map on R21b, whose layout R21c rebuilt
   alike (not run again).
-- Mutants of the present RTL: not drawn yet (CI on the present commit had
-  not finished at landing). At `d4b484d` three survived with the bars passing:
-  two on the count of closed cycles, which `ceee9d5` removed, and bit 6 of
-  the window's busy-row OR chain in one entry of tile 4, which no legal
-  input can show (the channel selects are one-hot, since every entry is
-  written from `1 << lane_channel`).
+- Mutants of the present RTL (CI on `f933e94`: the mutant check passes, with
+  three survivors): bit 7 (tile 7) of the kept bank's keeper-present term
+  stuck at 0 in one arbiter, which no bench case shows yet and which needs a
+  better test; `refused_kept[3]` stuck at 0 in the wait count of one
+  arbiter's tile 3, not analysed yet; and bit 6 of the window's busy-row OR
+  chain in one entry of tile 4, which no legal input can show (the channel
+  selects are one-hot, since every entry is written from
+  `1 << lane_channel`).
 - Release 1.0 is not made: with items open, `signoff run --release` cannot
   pass.
 
