@@ -3277,6 +3277,14 @@ module vlsu_tb;
   // entry while the FIFOs are full or nearly so. An entry must not take new
   // indices while it holds pairs not yet read.
   task automatic full_index_fifos(int channel);
+    fill_index_fifos(channel);
+    channels.withhold[channel] = 1'b0;
+    wait_idle(4000);
+  endtask
+
+  // The commands of full_index_fifos, stopped with the FIFOs full and the
+  // channel still held
+  task automatic fill_index_fifos(int channel);
     logic [ADDR_W-1:0] base;
     logic [HASH_BITS-1:0] base_hash;
     int copies [BANKS];
@@ -3305,8 +3313,6 @@ module vlsu_tb;
       fail($sformatf("bench: %0d requests queued on ch%0d with its queue held, expected %0d",
                      channels.queued(channel), channel, CHANNEL_CREDITS));
     end
-    channels.withhold[channel] = 1'b0;
-    wait_idle(4000);
   endtask
 
   task automatic test_store_order();
@@ -3589,7 +3595,34 @@ module vlsu_tb;
     end
   endtask
 
+  // A core reset while every tile's index FIFO holds pairs, from the
+  // commands of full_index_fifos. The reset empties the FIFOs: a tile that
+  // still counted pairs after it would read entries before the next vector
+  // writes them, and its requests would carry the old vector's indices. The
+  // next vector comes at about a fifth of the port rate, so the tiles wait
+  // on it, and every request is checked against its own indices. This runs
+  // under the reset settings, which full_index_fifos aims its indices with.
+  task automatic reset_with_full_index_fifos(int channel);
+    int gap;
+    stop_traffic_and_drain(20000);
+    set_channels(0, 0, 1, 4);
+    fill_index_fifos(channel);
+    core_reset(core_reset_cycles);
+    channels.withhold[channel] = 1'b0;
+    wait_idle(4000);
+    gap = idx_gap_pct;
+    idx_gap_pct = 80;
+    for (int i = 0; i < 2; i++) begin
+      void'(push_vector(32, 1'b1, 0, 0));
+      void'(push_command(MODE_INDEXED, 1'(i), 2'd3, random_address(2048), '0, 256));
+    end
+    wait_idle(8000);
+    idx_gap_pct = gap;
+  endtask
+
   task automatic test_reset_core();
+    reset_with_full_index_fifos(5);
+
     set_channels(0, 2, 1, 8);
     traffic_max_elements = 128;
     traffic_store_pct = 25;
