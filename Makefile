@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck lanes misses clean signoff ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
+.PHONY: all model ci ci-function ci-flow ci-early xcheck lanes misses clean signoff signoff-tile signoff-top ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
 
 all: tile top
 
@@ -102,13 +102,31 @@ flat-timing-tile:
 	python3 scripts/flat_timing.py --level vlsu_tile --threads $(THREADS) --out $(BUILD)/flat_timing/vlsu_tile
 
 # Every level from a clean checkout to GDS, the sign-off command on each and
-# the project's own checks. It takes hours and runs outside CI. After a
-# change that moves the main figures, SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, which is then committed.
+# the project's own checks. It takes hours and runs outside CI. Every step
+# runs even when an earlier one failed, unless a step that it reads (after
+# the colon) failed, and the last line names every step that failed or could
+# not run; the target then fails. After a change that moves the main
+# figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then
+# committed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = tile signoff-tile:tile tile-checks:tile \
+  top:tile signoff-top:top top-checks:top flat-timing:top ir-maps:top xcheck
 
-signoff: tile-checks top-checks xcheck
+signoff:
+	@failed=""; \
+	for entry in $(SIGNOFF_STEPS); do \
+	  step=$${entry%%:*}; need=$${entry#*:}; \
+	  if [ "$$need" != "$$entry" ] && [[ " $$failed " == *" $$need "* ]]; then \
+	    failed="$$failed $$step"; echo "signoff: $$step not run, since $$need failed"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+	  else failed="$$failed $$step"; echo "signoff: $$step failed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-tile: tile
 	signoff run signoff/vlsu_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top: top
 	signoff run signoff/vlsu.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) flat-timing
-	$(MAKE) ir-maps

@@ -142,14 +142,19 @@ tile-abstract:
 	test $$failed -eq 0
 
 # The project's own checks of the routed tile: SLVT share, utilization,
-# port-register clocks at each corner and a shift through every chain
+# port-register clocks at each corner and a shift through every chain. Every
+# check runs, and the last line names those that failed.
 tile-checks: tile-final
-	python3 $(ROOT)/scripts/vt_share.py $(TILE_RESULTS)/6_final.def --max-slvt 0.28
-	python3 $(ROOT)/scripts/check_floorplan.py vlsu_tile --routed
+	failed=""; \
+	python3 $(ROOT)/scripts/vt_share.py $(TILE_RESULTS)/6_final.def --max-slvt 0.28 || failed="$$failed vt_share"; \
+	python3 $(ROOT)/scripts/check_floorplan.py vlsu_tile --routed || failed="$$failed check_floorplan"; \
 	for corner in slow fast; do \
 	  $(TILE_ORFS_LATE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
 	    CLOCK_ODB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    CLOCK_SDC=$(ROOT)/constraints/vlsu_tile.func.sdc || exit 1; \
-	done
+	    CLOCK_SDC=$(ROOT)/constraints/vlsu_tile.func.sdc || failed="$$failed clock_report_$$corner"; \
+	done; \
 	python3 $(ROOT)/scripts/scan_shift.py $(TILE_RESULTS)/6_final.v --work $(TILE_WORK)/scan_shift \
-	  --chain 'scan_in[0]:scan_out[0]:clk' --chain 'scan_in[1]:scan_out[1]:clk' --chain 'scan_in[2]:scan_out[2]:ring_clk'
+	  --chain 'scan_in[0]:scan_out[0]:clk' --chain 'scan_in[1]:scan_out[1]:clk' --chain 'scan_in[2]:scan_out[2]:ring_clk' \
+	  || failed="$$failed scan_shift"; \
+	if [ -n "$$failed" ]; then echo "tile-checks: failed:$$failed"; exit 1; fi; \
+	echo "tile-checks: every check passed"

@@ -208,22 +208,27 @@ top-timing:
 	  -log $(TOP_ANALYSIS)/place_timing.log $(ROOT)/scripts/top_place_timing.tcl
 
 # The project's own checks of the routed top: SLVT share, utilization and
-# floorplan, port-register clocks at each corner and a shift through every chain
+# floorplan, port-register clocks at each corner and a shift through every
+# chain. Every check runs, and the last line names those that failed.
 TOP_CHAINS = $(foreach k,0 1 2 3 4 5,--chain 'scan_in[$(k)]:scan_out[$(k)]:clk') \
   $(foreach k,6 7,--chain 'scan_in[$(k)]:scan_out[$(k)]:ring_clk')
 
 TOP_FINAL = $(TOP_CLOSE_RESULTS)
 
 top-checks: top
-	python3 $(ROOT)/scripts/check_bump_sources.py $(TOP_WORK)/bump_sources.toml $(ROOT)/signoff/vlsu.toml
-	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28
-	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed
+	failed=""; \
+	python3 $(ROOT)/scripts/check_bump_sources.py $(TOP_WORK)/bump_sources.toml $(ROOT)/signoff/vlsu.toml || failed="$$failed check_bump_sources"; \
+	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28 || failed="$$failed vt_share"; \
+	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed || failed="$$failed check_floorplan"; \
 	for corner in slow fast; do \
 	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
 	    CLOCK_ODB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
-	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || exit 1; \
-	done
+	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || failed="$$failed clock_report_$$corner"; \
+	done; \
 	python3 $(ROOT)/scripts/scan_shift.py $(TOP_FINAL)/6_final.v --top vlsu \
 	  --block vlsu_tile=$(TILE_RESULTS)/6_final.v \
 	  --model $(ROOT)/tb/models/fakeram7_64x256.sv --model $(ROOT)/tb/models/fakeregfile_32x46.sv \
-	  --hold scan_mode=1 --work $(TOP_WORK)/scan_shift --jobs $(THREADS) $(TOP_CHAINS)
+	  --hold scan_mode=1 --work $(TOP_WORK)/scan_shift --jobs $(THREADS) $(TOP_CHAINS) \
+	  || failed="$$failed scan_shift"; \
+	if [ -n "$$failed" ]; then echo "top-checks: failed:$$failed"; exit 1; fi; \
+	echo "top-checks: every check passed"
