@@ -26,13 +26,14 @@ Outline and pins
 level      outline, um           core inset  signal layers   supply pins
 =========  ====================  ==========  ==============  ==================================
 ``vlsu``   649.89 x 188.73       1.08 um     M1 to M7        M9 straps under the bumps
-tile       106.38 x 53.19        1.08 um     M1 to M6        M6 straps, a pair every 10.8 um
+tile       106.38 x 53.19        see text    M1 to M6        M6 straps, a pair every 10.8 um
 =========  ====================  ==========  ==============  ==================================
 
-M8 and M9 carry power only, and over a tile the top routes only on M7. Every
-pin is placed by script, fixed, and centred on a routing track. Positions
-below are given by rule. The LEF abstract in the hand-off holds the exact
-rectangles.
+The tile's rows stand 0.054 um in from its west and east edges, 0.27 um from
+its north edge and 0.54 um from its south edge. M8 and M9 carry power only,
+and over a tile the top routes only on M7. Every pin is placed by script,
+fixed, and centred on a routing track. Positions below are given by rule. The
+LEF abstract in the hand-off holds the exact rectangles.
 
 .. list-table:: Pins of ``vlsu``
    :header-rows: 1

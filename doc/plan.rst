@@ -741,8 +741,9 @@ Floorplan
 ---------
 
 The tile is one hardened block, placed eight times unchanged. Its outline is
-106.38 x 53.19 um (2:1) with a core inset of 1.08 um, and its signals use M1 to
-M6. The first outline, 109.08 x 54.54 um, held the tile up to RTL freeze
+106.38 x 53.19 um (2:1). Its rows stand one site in from the west and east
+edges, one row in from the north edge and two rows in from the south edge
+(1,968 sites by 194 rows, 5,566 um2), and its signals use M1 to M6. The first outline, 109.08 x 54.54 um, held the tile up to RTL freeze
 (section Tile outline). All pins but the four ring pins stand on the south long edge on M5, at a
 pitch of 0.192 um (four M5 tracks), in three groups. The ring pins
 (``ring_si``, ``ring_clk`` and ``ring_rst_n`` west, ``ring_so`` east) are on
@@ -879,7 +880,22 @@ the same area in the new core                       58.3%
 ==================================================  =========================
 
 The next 2:1 outline on the row grid, 106.92 x 53.46 um, is 5,716 um2, over
-the goal. The floorplan check holds the routed tile to 57% to 59%. The 424
+the goal. The floorplan check holds the routed tile to 57% to 59%.
+
+The issue window's hold-back and second pick brought the routed tile to
+about 3,270 um2 of cells and taps, 61.5% of the 5,318 um2 core above. The
+outline stays at the goal, and the rows fill it but for one site at the
+west and east edges, which keeps the M1 and M2 rails off the die edge, one
+row at the north edge, and two rows at the south edge, which leave 0.33 um
+between the ends of the M5 straps and those of the south edge's M5 pins
+for the pins' vias and M4 jogs.
+
+==================================================  =========================
+step                                                value
+==================================================  =========================
+core, 1,968 sites by 194 rows                       106.27 x 52.38 um, 5,566 um2
+routed cells and taps, run R24b                     see the run's record
+==================================================  ========================= The 424
 pins of the south edge take 81.4 um of the 106.38 um at four M5 tracks each,
 with 2 um clear at each corner and between the groups.
 

@@ -42,11 +42,17 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
-# Outline 106.38 x 53.19 um (2:1, 1,970 sites by 197 rows), core inset
-# 1.08 um on every side. The routed tile of the first outline held 3,103 um2
-# of cells and taps, which is 58.3% of this 5,318 um2 core.
+# Outline 106.38 x 53.19 um (2:1, 1,970 sites by 197 rows), held by the
+# specification's goal of at most 5,700 um2. The rows leave one site at the
+# west and east edges, one row at the north edge and two at the south edge:
+# 1,968 sites by 194 rows, a 5,566 um2 core.
+# - The site at each end keeps the M1 and M2 rails off the die edge, where
+#   the grid would make them supply pins.
+# - The M5 straps end at the core's south edge. Two rows leave 0.33 um
+#   between their ends and the ends of the M5 pins, for the vias and M4
+#   jogs of the pins beneath the straps.
 export DIE_AREA = 0 0 106.38 53.19
-export CORE_AREA = 1.08 1.08 105.30 52.11
+export CORE_AREA = 0.054 0.54 106.326 52.92
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
