@@ -904,7 +904,7 @@ measure that figure.
      -
    * - tile
      - R23
-     - R21c's flow on the window whose second pick prefers a channel not requested in the previous cycle; not finished at landing
+     - R21c's flow on the window whose second pick prefers a channel not requested in the previous cycle; not finished, and its build folder did not survive
      -
      -
      -
@@ -912,6 +912,36 @@ measure that figure.
      -
      -
      -
+   * - tile
+     - R24
+     - core rows out to the die edge; placed check failed, supply pins on M1, M2 and M6 at the die edge
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile
+     - R24b
+     - core inset 0.054 um west and east, one row north and south; detailed route stopped at 57 M5 faults under the straps at the south edge
+     - +1.0 (global route)
+     -
+     - +10.0 (global route)
+     - 0
+     - 57 (stopped)
+     - 3,272.4 (global route)
+     - 53.1% (placed)
+   * - tile
+     - R24c
+     - core inset 0.054 um west and east, one row north, two south (commit 12786c3); routed, final, SIGNOFF PASS
+     - +7.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 3,278.6
+     - 58.9% (routed)
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -955,3 +985,4 @@ Records:
 - `Top on the window and arbiter change (R33a to R33f) <top_r33_window.rst>`_
 - `Top arbiter registers and useful skew (R34, R34b, R34c) <top_r34_arbiter.rst>`_
 - `Top on the kept bank, skew branches before the tree (R35, R36) <top_r35_skew.rst>`_
+- `Tile core rows to the outline (R24, R24b, R24c) <tile_r24_core.rst>`_
