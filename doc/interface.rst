@@ -150,8 +150,9 @@ for the first cycle in which the bank is free. With no other request for
 that bank in between, its request therefore follows the first exactly
 ``load_busy + 1`` or ``store_busy + 1`` cycles later. Two cases are
 excepted, because a tile makes at most two requests a cycle and a channel
-grants one: more than two of one tile's waiting banks becoming free in the
-same cycle, and another tile winning the channel in that cycle or the
+grants one: more than two of one tile's elements ready in the same cycle,
+among them those whose banks become free then (the window offers the two
+that section Issue window of the plan ranks first), and another tile winning the channel in that cycle or the
 channel waiting for another tile's refused request, which the round robin
 below allows.
 

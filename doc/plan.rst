@@ -894,9 +894,10 @@ for the pins' vias and M4 jogs.
 step                                                value
 ==================================================  =========================
 core, 1,968 sites by 194 rows                       106.27 x 52.38 um, 5,566 um2
-routed cells and taps, run R24b                     see the run's record
-==================================================  ========================= The 424
-pins of the south edge take 81.4 um of the 106.38 um at four M5 tracks each,
+routed cells and taps, run R24c                     3,278.6 um2, 58.9%
+==================================================  =========================
+
+The 424 pins of the south edge take 81.4 um of the 106.38 um at four M5 tracks each,
 with 2 um clear at each corner and between the groups.
 
 Lanes and cell counts

@@ -162,15 +162,6 @@ Open, each with its figure in `signoff/pending`:
   up to 27 requests of others between two of their own against 15 (17 on
   the RTL before `ceee9d5`, inside the `credits_tags` sequence). The cause has not been found; releasing the
   kept bank or not makes no difference to it.
-- Bank rule, a weakness found by reasoning that no test forces: a tile
-  makes two requests a cycle, and the window picks the oldest candidate and
-  one on another channel. When a tile waits for a bank while it holds
-  candidates on two or more other channels, its request for the freed bank
-  can be passed over for a cycle or more, with only one of its banks
-  freeing, which the rule's exceptions do not name. The second-pick
-  preference moves which of those cases occur; the bench's bank-rule
-  checks have the waiting tile alone on its channels or every tile on one
-  channel.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view
   (tried again on signoff 1.6d), so its drop check reads each tracking
