@@ -370,11 +370,19 @@ module vlsu_channel_arbiter
     assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted && keeper_present}});
   end
 
-  // Tiles after the first one that is due, in round-robin order, are held.
+  // Tiles after the first one that is due are held. The order runs from
+  // last cycle's winner, not from the pointer, since a pointer that stays
+  // ahead of a keeper would let the tiles between the keeper and the due tile
+  // win every grant while the keeper waits for its bank. The keeper itself
+  // is never held, because the due tile may be waiting for the kept bank.
+  logic [TILES-1:0] robin_mask;
+
+  assign robin_mask = winner_valid ? above_lowest(winner_tile) : priority_kept;
   assign due = away & overdue;
-  assign due_upper = due & priority_mask;
-  assign held = (|due_upper) ? (above_lowest(due_upper) | ~priority_mask)
-                             : (above_lowest(due) & ~priority_mask);
+  assign due_upper = due & robin_mask;
+  assign held = ((|due_upper) ? (above_lowest(due_upper) | ~robin_mask)
+                              : (above_lowest(due) & ~robin_mask))
+              & ~keeper_kept;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_eligible
     assign eligible[r] = candidates[r] & !held[r/2];

@@ -2,14 +2,14 @@
 //
 // Sixteen entries hold formed elements until their requests are granted, and
 // an age matrix keeps them in element order. Each cycle the oldest ready entry
-// and the oldest ready one on another channel, preferring a channel that the
-// tile did not request in the previous cycle, go into the two request
-// registers. A picked entry is in flight while it stands in its request
-// register and during the grant cycle after, and is then freed when granted
-// or made ready again when refused. While an entry is in flight, the busy
-// report cannot show its grant yet, so the window itself holds back the other
-// entries of its channel and bank for as long as the bank timing would refuse
-// them.
+// and the oldest ready one on another channel go into the two request
+// registers. The second passes over a channel that the tile requested in the
+// previous cycle and that refused it last, where it can. A picked entry is in
+// flight while it stands in its request register and during the grant cycle
+// after, and is then freed when granted or made ready again when refused.
+// While an entry is in flight, the busy report cannot show its grant yet, so
+// the window itself holds back the other entries of its channel and bank for
+// as long as the bank timing would refuse them.
 module vlsu_tile_window
   import vlsu_pkg::*;
 #(
@@ -277,14 +277,22 @@ module vlsu_tile_window
 
   assign later_lead = lead & ~first;
 
-  // The second pick goes to a channel that the tile did not request in the
-  // previous cycle where it can, so that entries of channels that keep
-  // refusing the tile cannot hold its other channels off: every channel
-  // with a candidate is then offered at least every third cycle. The
-  // channels of the request registers come from registers.
+  // The second pick passes over a channel that the tile requested in the
+  // previous cycle and that refused its last answered request there, where
+  // it can, so that entries of channels that keep refusing the tile cannot
+  // hold its other channels off. A channel that grants keeps the age order,
+  // which a conflict-free load needs to issue a block a cycle. The channels
+  // of the request registers and the refusals come from registers.
+  logic [CHANNELS-1:0] refusing;
+  logic [1:0] flight_refusing;
+
+  for (genvar s = 0; s < 2; s++) begin : g_flight
+    assign flight_refusing[s] = flight_valid[s] && refusing[flight_place[s][6:3]];
+  end
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_recent
-    assign recent[i] = (flight_valid[0] && entry_channel[i] == flight_place[0][6:3])
-                    || (flight_valid[1] && entry_channel[i] == flight_place[1][6:3]);
+    assign recent[i] = (flight_refusing[0] && entry_channel[i] == flight_place[0][6:3])
+                    || (flight_refusing[1] && entry_channel[i] == flight_place[1][6:3]);
   end
 
   assign fresh_lead = later_lead & ~recent;
@@ -376,6 +384,28 @@ module vlsu_tile_window
 
   always_ff @(posedge clk) begin
     granting_place <= flight_place;
+  end
+
+  // channels that refused the tile's last answered request
+  // The marks clear while the window is empty, so none is left from an
+  // earlier command.
+  logic [CHANNELS-1:0] refusing_next;
+
+  always_comb begin
+    refusing_next = refusing;
+    for (int s = 0; s < 2; s++) begin
+      if (granting_valid[s]) begin
+        refusing_next[granting_place[s][6:3]] = !grant[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !(|valid)) begin
+      refusing <= '0;
+    end else begin
+      refusing <= refusing_next;
+    end
   end
 
   // commands with elements still in the window
