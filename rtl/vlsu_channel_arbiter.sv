@@ -370,14 +370,23 @@ module vlsu_channel_arbiter
     assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted && keeper_present}});
   end
 
-  // Tiles after the first one that is due are held. The order runs from
-  // last cycle's winner, not from the pointer, since a pointer that stays
-  // ahead of a keeper would let the tiles between the keeper and the due tile
-  // win every grant while the keeper waits for its bank. The keeper itself
-  // is never held, because the due tile may be waiting for the kept bank.
+  // Tiles after the first one that is due are held. The order runs from the
+  // last winner, not from the pointer, since a pointer that stays ahead of a
+  // keeper would let the tiles between the keeper and the due tile win every
+  // grant while the keeper waits for its bank. The keeper itself is never
+  // held, because the due tile may be waiting for the kept bank.
   logic [TILES-1:0] robin_mask;
+  logic [TILES-1:0] robin_kept;
 
-  assign robin_mask = winner_valid ? above_lowest(winner_tile) : priority_kept;
+  assign robin_mask = winner_valid ? above_lowest(winner_tile) : robin_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      robin_kept <= '0;
+    end else begin
+      robin_kept <= robin_mask;
+    end
+  end
   assign due = away & overdue;
   assign due_upper = due & robin_mask;
   assign held = ((|due_upper) ? (above_lowest(due_upper) | ~robin_mask)

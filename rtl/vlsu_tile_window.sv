@@ -80,8 +80,6 @@ module vlsu_tile_window
   logic [ENTRIES-1:0] second;
   logic [ENTRIES-1:0] recent;
   logic [ENTRIES-1:0] fresh_lead;
-  logic [ENTRIES-1:0] second_fresh;
-  logic [ENTRIES-1:0] second_any;
   logic [1:0][ENTRIES-1:0] pick;
   logic [ENTRIES-1:0][CID_W-1:0] entry_cid;
   logic request_enable;
@@ -297,13 +295,16 @@ module vlsu_tile_window
 
   assign fresh_lead = later_lead & ~recent;
 
+  // One age network serves both cases: the passed-over channels drop out
+  // only while another candidate is left.
+  logic [ENTRIES-1:0] second_lead;
+
+  assign second_lead = (|fresh_lead) ? fresh_lead : later_lead;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_second
-    assign second_fresh[i] = fresh_lead[i] && !(|(fresh_lead & older[i]));
-    assign second_any[i] = later_lead[i] && !(|(later_lead & older[i]));
+    assign second[i] = second_lead[i] && !(|(second_lead & older[i]));
     assign entry_cid[i] = slot_cid[entry_slot[i]];
   end
-
-  assign second = (|fresh_lead) ? second_fresh : second_any;
 
   assign pick[0] = first;
   assign pick[1] = second;
