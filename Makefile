@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all model ci ci-function ci-flow ci-early xcheck lanes misses clean signoff signoff-tile signoff-top ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
+.PHONY: all model ci ci-function ci-flow ci-early xcheck lanes clean signoff signoff-tile signoff-top ir-maps ir-map-tile ir-map-top-power ir-map-top ir-map-top-stated flat-timing flat-timing-tile handoff
 
 all: tile top
 
@@ -55,10 +55,6 @@ xcheck:
 # The top-level bench with every tile at 3 lanes, and the refusal of 2 and 5, outside CI
 lanes:
 	bash tests/lanes_check.sh $(BUILD)/lanes
-
-# The bench runs that fail on the present RTL and are listed as open, outside CI
-misses:
-	bash tests/bench_misses.sh $(BUILD)/bench_misses
 
 # Static IR maps at 1.25 times the gather power. Each level's activity comes
 # from a sign-off power run in a folder of its own.

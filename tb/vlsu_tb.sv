@@ -922,8 +922,10 @@ module vlsu_tb;
       if (bank_wait_start >= 0 && int'(cycle - bank_wait_start) > bank_wait_worst) begin
         bank_wait_worst = int'(cycle - bank_wait_start);
       end
-      bank_wait_start = -1;
-      return;
+      if (bank_wait_start < 0 || cycle - bank_wait_start <= BANK_WAIT_LIMIT) begin
+        bank_wait_start = -1;
+        return;
+      end
     end
     if (bank_wait_start >= 0 && cycle - bank_wait_start > BANK_WAIT_LIMIT) begin
       bank_wait_misses++;
@@ -1727,6 +1729,92 @@ module vlsu_tb;
                          1 + int'($urandom_range(255))));
     end
     wait_idle(4000);
+
+    conflict_free_loads(256);
+  endtask
+
+  // A load of 256 8-byte elements from a base aligned to 128 bytes puts
+  // block k (elements 16k to 16k+15) on the channels in cycle k. It is
+  // conflict-free when every block uses sixteen channels and no channel
+  // meets a bank again within busy blocks.
+  function automatic bit conflict_free(logic [ADDR_W-1:0] base, int busy);
+    settings_t settings;
+    int last_block [CHANNELS][BANKS];
+    int used_block [CHANNELS];
+    settings = reset_settings();
+    foreach (last_block[c, b]) begin
+      last_block[c][b] = -1;
+    end
+    foreach (used_block[c]) begin
+      used_block[c] = -1;
+    end
+    for (int e = 0; e < MAX_ELEMS; e++) begin
+      logic [HASH_BITS-1:0] hash;
+      int c;
+      int b;
+      int block;
+      hash = bank_hash(settings, base + ADDR_W'(8 * e));
+      c = int'(hash[3:0]);
+      b = int'(hash[6:4]);
+      block = e >> 4;
+      if (used_block[c] == block || (last_block[c][b] >= 0 && block - last_block[c][b] <= busy)) begin
+        return 1'b0;
+      end
+      used_block[c] = block;
+      last_block[c][b] = block;
+    end
+    return 1'b1;
+  endfunction
+
+  // Conflict-free loads one at a time from an idle unit, each of which must
+  // issue in 16 cycles from its first request to its last. The base of the
+  // plan's hash example and the two after it have a carry into address bit
+  // 14 within the load, which moves the bank order. Then come count random
+  // bases.
+  task automatic conflict_free_loads(int count);
+    logic [ADDR_W-1:0] bases [$];
+    int busy;
+    int worst;
+    int slow;
+    busy = busy_cycles(reset_settings(), 1'b0);
+    bases = '{40'h12_3456_7880, 40'h94_e5d5_7d00, 40'h3f_a1cf_7b00};
+    foreach (bases[i]) begin
+      if (!conflict_free(bases[i], busy)) begin
+        fail($sformatf("bench: base %h is not conflict-free", bases[i]));
+      end
+    end
+    while (bases.size() < count + 3) begin
+      logic [ADDR_W-1:0] base;
+      base = random_address(128);
+      if (conflict_free(base, busy)) begin
+        bases.push_back(base);
+      end
+    end
+
+    set_channels(0, 0, 1, 1);
+    worst = 0;
+    slow = 0;
+    foreach (bases[i]) begin
+      int id;
+      id = push_command(MODE_UNIT, 1'b0, 2'd3, bases[i], '0, MAX_ELEMS);
+      wait_idle(2000);
+      if (span(id) > worst) begin
+        worst = span(id);
+      end
+      if (span(id) != 16) begin
+        slow++;
+        if (slow <= 4) begin
+          fail($sformatf("conflict-free load from %h issued in %0d cycles, expected 16", bases[i], span(id)));
+        end else begin
+          $display("conflict-free load from %h issued in %0d cycles", bases[i], span(id));
+        end
+      end
+    end
+    $display("FIGURE conflict_free_cycles %0d", worst);
+    $display("conflict-free loads: %0d of %0d took more than 16 cycles, the slowest %0d", slow, bases.size(), worst);
+    if (slow > 4) begin
+      fail($sformatf("%0d conflict-free loads took more than 16 cycles", slow));
+    end
   endtask
 
   // Under the reset masks address bits 17 to 23 feed hash bits 0 to 6 as
@@ -2835,29 +2923,52 @@ module vlsu_tb;
     drain_credits();
   endtask
 
-  // A first load leaves channels first and second without credit. In the
-  // second, every tile but one has all 32 of its elements on ch0 bank 0, or
-  // with spread set tiles 1, 3, 4 and 7 (others than the one) have theirs on
-  // banks 1 to 7 instead. The remaining tile has its elements 12 and 13 on
-  // ch0 bank 0, its other even ones on second and its odd ones on first. At
-  // the twelfth request on ch0 each of first and second gets one credit
-  // back, and from there on returns one credit four cycles after each
-  // request. The tile can be keeping a bank while its window offers the
-  // other two channels. The bank rule is checked on ch0 throughout
-  // (check_bank_wait), and the round-robin bound on every channel.
-  task automatic kept_bank_idle(int first, int second, int tile, int busy, bit spread);
-    int copies [CHANNELS][BANKS];
-    int id;
-    int seen;
-    int placed;
+  // Kept-bank loads run with store_busy at its longest.
+  function automatic settings_t kept_bank_settings(int busy);
     settings_t settings;
     settings = reset_settings();
     settings.load_busy = BUSY_W'(busy);
     settings.store_busy = 4'd15;
-    ring_load(settings);
+    return settings;
+  endfunction
+
+  // waits for the ring shift and applies it
+  task automatic ring_finish();
     wait_ring_loaded();
     ring_apply();
     wait_update_done(2000);
+  endtask
+
+  // A generator of the bench's own gives the same draw whatever ran before.
+  function automatic int unsigned next_draw(int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // A first load leaves channels first and second without credit. In the
+  // second, the tiles in spread have all 32 of their elements on ch0 banks
+  // 1 to 7, in turn or, with draw above 0, drawn at random from that seed,
+  // and the other tiles but one have theirs on ch0 bank 0. The remaining
+  // tile has its elements 12 and 13 on ch0 bank 0, its other even ones on
+  // second and its odd ones on first. At request number release_at on ch0,
+  // counting only those on bank 0 with on_bank set, each of first and
+  // second gets one credit back, and from there on returns one credit four
+  // cycles after each request. The tile can be keeping a bank while its
+  // window offers the other two channels. The bank rule is checked on ch0
+  // throughout (check_bank_wait), and the round-robin bound on every
+  // channel. The caller applies the bank timings.
+  task automatic kept_bank_idle(int first, int second, int tile, logic [TILES-1:0] spread, int draw,
+                                int release_at, bit on_bank);
+    int copies [CHANNELS][BANKS];
+    int id;
+    int seen;
+    int placed;
+    int unsigned state;
+    string where;
+    state = 32'(draw) * 32'h9e37_79b9;
+    where = on_bank ? " bank 0" : "";
     foreach (copies[c, b]) begin
       copies[c][b] = 0;
     end
@@ -2885,9 +2996,14 @@ module vlsu_tb;
       if (t == tile) begin
         c = (number == 12 || number == 13) ? 0 : (number % 2 == 1 ? first : second);
         b = c == 0 ? 0 : number % BANKS;
-      end else if (spread && (t == 1 || t == 3 || t == 4 || t == 7)) begin
+      end else if (spread[t]) begin
         c = 0;
-        b = 1 + (number + t) % 7;
+        if (draw > 0) begin
+          state = next_draw(state);
+          b = 1 + int'(state % 7);
+        end else begin
+          b = 1 + (number + t) % 7;
+        end
       end else begin
         c = 0;
         b = 0;
@@ -2909,11 +3025,11 @@ module vlsu_tb;
     watch_channels.delete();
     watch_banks.delete();
     seen = 0;
-    while (seen < 12) begin
+    while (seen < release_at) begin
       @(posedge clk);
       seen = 0;
       foreach (watch_channels[i]) begin
-        if (watch_channels[i] == 0) begin
+        if (watch_channels[i] == 0 && (!on_bank || watch_banks[i] == 0)) begin
           seen++;
         end
       end
@@ -2937,8 +3053,9 @@ module vlsu_tb;
     if (placed != 7 * 32 + 2) begin
       fail($sformatf("bench: %0d requests of the kept bank load on ch0, expected %0d", placed, 7 * 32 + 2));
     end
-    $display("kept bank with tile %0d at load busy %0d, spread %0d: %0d bank waits longer than %0d cycles on ch0, longest wait %0d cycles, at most %0d requests of other tiles between two of one tile",
-             tile, busy, spread, bank_wait_misses, BANK_WAIT_LIMIT, bank_wait_worst, bound_largest());
+    $display("kept bank with tile %0d at load busy %0d, tiles %b on banks 1 to 7 (draw %0d), credits from request %0d on ch0%s: %0d bank waits longer than %0d cycles on ch0, longest wait %0d cycles, at most %0d requests of other tiles between two of one tile",
+             tile, version_settings[lowest_version(allowed_versions, 0)].load_busy, spread, draw, release_at,
+             where, bank_wait_misses, BANK_WAIT_LIMIT, bank_wait_worst, bound_largest());
     drain_credits();
   endtask
 
@@ -2978,13 +3095,23 @@ module vlsu_tb;
              first, second, bound_last_count[tile][shared], shared, tile, bound_largest());
   endtask
 
-  // The kept bank with four tiles on banks 1 to 7, a run of its own: the
-  // round-robin bound fails here (17 requests of others before the closure
-  // report per bank and the second-pick preference, 27 after), a miss that
-  // is listed as open and run by make misses.
+  // Tiles 4 to 6 have all of their elements on ch0 bank 0 and tiles 7, 0, 1
+  // and 2 theirs on banks 1 to 7 drawn at random, while tile 3 keeps bank 0
+  // with its elements 12 and 13 and offers ch3 and ch10 short of credit.
+  // Those two get credits back from request m on ch0 bank 0, for m from 4
+  // to 11, each with a draw of its own. The caller applies the bank timings.
+  task automatic kept_bank_sweep(int busy);
+    for (int m = 4; m < 12; m++) begin
+      kept_bank_idle(3, 10, 3, 8'b1000_0111, 16 * busy + m, m, 1'b1);
+    end
+  endtask
+
+  // kept bank at load_busy 9 with tiles 1, 3, 4 and 7 on banks 1 to 7
   task automatic test_kept_bank_spread();
     set_channels(0, 0, 1, 1);
-    kept_bank_idle(9, 13, 5, 9, 1'b1);
+    ring_load(kept_bank_settings(9));
+    ring_finish();
+    kept_bank_idle(9, 13, 5, 8'b1001_1010, 0, 12, 1'b0);
   endtask
 
   task automatic test_window_contention();
@@ -3055,10 +3182,13 @@ module vlsu_tb;
     settings.load_busy = '0;
     settings.store_busy = '0;
     ring_load(settings);
-    wait_ring_loaded();
-    ring_apply();
-    wait_update_done(2000);
+    ring_finish();
     robin_worst = 0;
+
+    // The settings of the credit spells below shift in while the next
+    // checks run, which hides their ring load.
+    settings.store_busy = 4'd15;
+    ring_load(settings);
 
     // windows held by channels without credits
     set_channels(0, 0, 0, 0);
@@ -3108,24 +3238,34 @@ module vlsu_tb;
              robin_checked, lone_worst, scarce_worst, robin_worst);
 
     // short spells without credit, at the longest store busy time
-    settings = reset_settings();
-    settings.load_busy = '0;
-    settings.store_busy = 4'd15;
-    ring_load(settings);
-    wait_ring_loaded();
-    ring_apply();
-    wait_update_done(2000);
+    ring_finish();
+    ring_load(kept_bank_settings(7));
     set_channels(0, 0, 1, 1);
     circulating_window(5, 9, 12, 3);
     circulating_window(14, 1, 0, 7);
 
-    // a kept bank whose keeper offers channels short of credit
+    // a kept bank contended by tiles on the other banks, each load with the
+    // next bank timings shifting in
+    for (int busy = 7; busy < 10; busy++) begin
+      ring_finish();
+      ring_load(kept_bank_settings(busy + 1));
+      kept_bank_sweep(busy);
+    end
+
+    // a kept bank whose keeper offers channels short of credit, from the
+    // timings that the last sweep shifted in
     for (int role = 3; role < 6; role++) begin
-      kept_bank_idle(1 + role, 9 + role % 7, role, 7 + role % 6, 1'b0);
+      if (role > 3) begin
+        ring_load(kept_bank_settings(7 + role % 6));
+      end
+      ring_finish();
+      kept_bank_idle(1 + role, 9 + role % 7, role, '0, 0, 12, 1'b0);
     end
 
     // a window behind channels that other tiles keep winning
     test_window_contention();
+
+    test_kept_bank_spread();
   endtask
 
   task automatic test_strided_scatter();
