@@ -394,10 +394,11 @@ module vlsu_tile_window
 
   always_comb begin
     refusing_next = refusing;
-    for (int s = 0; s < 2; s++) begin
-      if (granting_valid[s]) begin
-        refusing_next[granting_place[s][6:3]] = !grant[s];
-      end
+    if (granting_valid[0]) begin
+      refusing_next[granting_place[0][6:3]] = !grant[0];
+    end
+    if (granting_valid[1]) begin
+      refusing_next[granting_place[1][6:3]] = !grant[1];
     end
   end
 
