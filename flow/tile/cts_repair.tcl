@@ -4,6 +4,15 @@
 # the constraints are read again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FUNC)
+
+# The chains are stitched again by clock leaf ahead of the hold repair
+# (flow/common/scan_insert.tcl, scan_restitch_by_leaf).
+source $::env(PROJECT_ROOT)/flow/common/scan_insert.tcl
+scan_restitch_by_leaf {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+  {scan_in[2] scan_out[2]}
+}
 estimate_parasitics -placement
 
 puts "cts: before repair"
