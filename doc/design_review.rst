@@ -395,9 +395,8 @@ what has been run.
      - The bank is kept only while its keeper requests the channel or has
        its refused request away; otherwise it is open to every tile.
      - bench run ``credits_tags`` (kept bank at ``load_busy`` 10, 11 and
-       12); the form with four tiles on banks 1 to 7 fails the round-robin
-       bound, before the change and after (``make misses``)
-     - passes; that form open
+       12), and with four tiles on banks 1 to 7 (row F1)
+     - passes
    * - E3
      - Every channel open and the bank timings at 0, but two channels
        contended by every tile: a tile whose oldest entries were on those
@@ -405,13 +404,49 @@ what has been run.
        refused one came back, and its element for a third channel waited
        through 21 requests of others.
      - high
-     - The second pick prefers a channel that the tile did not request in
-       the previous cycle, so every channel with a candidate is offered at
-       least every third cycle. The channels come from the request
-       registers; the pick gains a 16-way OR and a selection.
+     - The second pick passes over a channel that the tile requested in the
+       previous cycle and that refused its last answered request there
+       (row F2). The channels come from the request registers and the
+       refusals from a register per channel; the pick gains a 16-way OR and
+       a selection ahead of its age network.
      - bench run ``credits_tags`` (two contended channels, two tiles), tile
        layout slack at SS
-     - passes in the bench; tile layout open
+     - passes in the bench; tile layout in the results below
+   * - F1
+     - A contended kept bank: tiles 4 to 6 on bank 0 of channel 0 took the
+       kept bank in turn, each keeper waiting about ``load_busy`` + 1 cycles
+       for it, and the pointer stayed ahead of the keeper meanwhile. The
+       held tiles were those after the first overdue tile in the order from
+       that pointer, so the first eligible tile after the keeper (tile 7)
+       won every grant on banks 1 to 7, and tile 0 saw 16 requests of
+       others at ``load_busy`` 7 (27 in ``kept_bank_spread`` at 9).
+     - high
+     - The tiles after the first due tile are held in the round-robin order
+       from the last winner rather than from the pointer, kept in a register
+       of its own through cycles without a grant, and the keeper is never
+       held, since the due tile may be waiting for the kept bank. Both terms
+       come from registers, so the decision path is unchanged.
+     - bench run ``credits_tags`` (the kept bank at ``load_busy`` 9 with
+       tiles 1, 3, 4 and 7 on banks 1 to 7, and the sweep with tiles 7, 0,
+       1 and 2 on random banks at ``load_busy`` 7 to 9, credits back from
+       the 4th to the 11th request on bank 0)
+     - passes
+   * - F2
+     - The second pick of row E3 passed over every channel requested in
+       the previous cycle. In a conflict-free unit-stride load a tile's
+       block-11 pair lies on the channels of its block-10 pair, so the pick
+       went to the tile's block-15 element, whose bank block 10 had just
+       taken and which the busy copy did not show yet. The request was
+       refused and the load took 17 cycles from 0x12_3456_7880, and up to
+       20 from other conflict-free bases (about one in 64).
+     - high
+     - The window keeps a mark per channel of whether that channel refused
+       the tile's last answered request there, cleared while the window is
+       empty, and passes over a recently requested channel only when it is
+       marked. A channel that grants keeps the age order.
+     - bench run ``unit_stride`` (the three bases above and 256 random
+       conflict-free ones)
+     - passes
 
 Results
 -------
@@ -422,32 +457,32 @@ command, and the other checks are the project's own.
 ==========================================  ================================================================
 check                                       result
 ==========================================  ================================================================
-bench, twelve runs                          16 of 16 items pass on commit ``f933e94`` (RTL of ``ceee9d5``),
-                                            through the sign-off command in CI at both levels
-bench figures                               ``unit_stride_cycles`` 16, ``gather`` 2,153 cycles for 16,384
-                                            elements (2,116 on ``c0f0663``), ``narrow4`` 18, ``narrow2`` 38
-                                            (37), ``narrow1`` 73 (68), ``unaligned4`` 29 (30), ``offset64``
-                                            17, ``index_buffered`` 17, ``index_stream`` 30, on ``ceee9d5``
-                                            with the figure on ``c0f0663`` in brackets where it differs
-coverage                                    passes on ``f933e94``, lines and branches over 90%
-mutants                                     passed on ``c0f0663``, 27 of 30 and 19 of 20 caught
+bench, twelve runs                          16 of 16 items pass on commit ``045cd08``, through the sign-off
+                                            command at both levels (``make ci-function``)
+bench figures                               ``unit_stride_cycles`` 16, ``conflict_free_cycles`` 16 (the
+                                            example base and 256 random conflict-free bases), ``gather``
+                                            2,096 cycles for 16,384 elements, ``narrow4`` 18, ``narrow2``
+                                            37, ``narrow1`` 68, ``unaligned4`` 30, ``offset64`` 17,
+                                            ``index_buffered`` 17, ``index_stream`` 30, on ``045cd08``
+coverage                                    passes on ``045cd08``, lines and branches over 90%
+mutants                                     passes on ``045cd08``, 28 of 30 and 20 of 20 caught; the two
+                                            survivors are listed in the README
 ``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
 ``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)
-four-state reset check (Icarus)             passed on ``c0f0663``
-bench rule checks                           round-robin bound: at most 12 requests of others (limit 15) in
-                                            every case of the bench, on commit ``ceee9d5`` with Verilator
-                                            outside the sign-off command; bank timing exact at every setting;
-                                            no freed bank left more than three cycles without a request on
-                                            the kept-bank cases. On the RTL before rows E1 to E3: 28 (one
-                                            circulating credit), 21 (contended channels) and waits of four
-                                            cycles (kept bank). The kept bank with four tiles on banks 1 to
-                                            7 fails the bound, 27 here and 17 before (``make misses``)
-tile layout of the present RTL              run R23, not finished at landing; R21c, before row E3's change,
-                                            gave SIGNOFF PASS
-top layout of the present RTL               not run; R36, before rows E1 to E3, through the tree only:
-                                            -59.5 ps setup, -164.0 ps hold at SS after its repair
-                                            (placement parasitics)
+four-state reset check (Icarus)             passes on ``045cd08``
+bench rule checks                           round-robin bound: at most 14 requests of others (limit 15) in
+                                            every case of the bench on ``045cd08``, read from the sign-off
+                                            command's bench logs (the kept-bank sweep of row F1 14 over its
+                                            24 draws, four tiles on banks 1 to 7 at ``load_busy`` 9: 10,
+                                            the contended channels of row E3 12, the random sweep 12); bank
+                                            timing exact at every setting; no freed bank left more than three
+                                            cycles without a request on the kept-bank cases
+tile layout of the present RTL              run R26b (flow of ``1073c12``): SIGNOFF PASS, setup +5.5 ps at SS,
+                                            hold +8.9 ps at FF, routed utilization 57.2%
+top layout of the present RTL               run R37b (``1073c12``) placed only: -116.5 ps setup at SS after the
+                                            placement repair, ideal clocks
 ==========================================  ================================================================
 
-Each figure names the commit of the RTL it was run on. The models do not cover the window's hold-back
+Each figure names the commit of the RTL it was run on. The model figures come from an earlier
+session's run and were not run again on ``045cd08``; the models do not cover the window's hold-back
 or the arbiters' kept turn (one entry per tile in the pipeline model).

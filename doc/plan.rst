@@ -166,19 +166,26 @@ short AND-OR.
 
 An entry is free, ready or in flight. Each cycle the window picks the oldest
 ready entry whose bank is free in the tile's copy of the busy bits, and for
-its second request register the oldest such entry on another channel, taken
-among the channels that the tile did not request in the previous cycle when
-there are any. When every ready entry shares the first pick's channel there
-is no second pick, because that channel grants only one of them. An entry
-refused on a channel that other tiles keep winning comes back to be offered
-again, so the age order alone would let a few such channels fill both
-request registers while the tile's element for a third channel waits. With
-the second pick's preference every channel on which the tile has an entry
-with a free bank is offered at least every third cycle, which the round
-robin of section Channel arbiters, credits and tags needs to see the tile
-and keep its turn. The preference comes from the request registers' own
-channel fields, so the pick gains only a 16-way OR and a selection after
-the busy lookup. A picked entry is in flight while it stands in its request register
+its second request register the oldest such entry on another channel. When
+every ready entry shares the first pick's channel there is no second pick,
+because that channel grants only one of them. An entry refused on a channel
+that other tiles keep winning comes back to be offered again, so the age
+order alone would let a few such channels fill both request registers while
+the tile's element for a third channel waits, and the round robin of
+section Channel arbiters, credits and tags would never see the tile there.
+The window therefore keeps a mark per channel, set when the channel refuses
+the tile's request in its grant cycle and cleared when it grants one, and
+the second pick passes over a channel that the tile requested in the
+previous cycle and that is marked, where another candidate is left. A
+channel that grants keeps the age order. That matters in a conflict-free
+unit-stride load, where a tile's pair of block 11 lies on the channels of
+its pair of block 10: passing over those channels would send the second
+pick to the tile's element of block 15, whose bank block 10 took a cycle
+before and which the busy copy does not show yet. The marks clear while
+the window is empty, so none is left from an earlier command. The
+preference comes from the request registers' channel fields and the
+marks, so the pick gains only a 16-way OR and a selection after the busy
+lookup. A picked entry is in flight while it stands in its request register
 and during the grant cycle after it. Section Issue pipeline gives what
 follows.
 
@@ -258,13 +265,16 @@ neither, because its window offers other channels, the bank is open to
 every tile, so a kept bank never leaves the channel idle. The round-robin
 pointer stays ahead of the tile, so every tile before it wins once at most
 before its turn. While the first tile that has seen seven grants to others
-has its refused request away, the requests after it in round-robin order
-also wait, for three cycles at most, and those before it go on. The count
-includes last cycle's grant from the registered winner, and the keeper and
-its bank are registered, so the decision path gains only a gate at the bank
-check. In the bench runs ``credits_tags`` and ``strided_scatter`` a waiting
-tile sees at most twelve requests of others between two of its own, against
-the fifteen of the interface specification.
+has its refused request away, the requests after it also wait, for three
+cycles at most, and those before it go on. That order runs from the last
+winner, which a register of its own keeps through cycles without a grant,
+not from the pointer. While a keeper waits out its bank's timer the pointer
+stays put, and an order from the pointer would let the first eligible tile
+after the keeper win every grant on the other banks.
+The keeper itself never waits for a due tile, since that tile may be
+waiting for the kept bank. The count includes last cycle's grant from the
+registered winner, and the keeper and its bank are registered, so the
+decision path gains only a gate at the bank check.
 
 Nothing else is updated in cycle A. The eight bank timers, the credit count,
 the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow
@@ -883,7 +893,7 @@ The next 2:1 outline on the row grid, 106.92 x 53.46 um, is 5,716 um2, over
 the goal. The floorplan check holds the routed tile to 57% to 59%.
 
 The issue window's hold-back and second pick brought the routed tile to
-about 3,270 um2 of cells and taps, 61.5% of the 5,318 um2 core above. The
+3,182 um2 of cells and taps, 59.8% of the 5,318 um2 core above. The
 outline stays at the goal, and the rows fill it but for one site at the
 west and east edges, which keeps the M1 and M2 rails off the die edge, one
 row at the north edge, and two rows at the south edge, which leave 0.33 um
@@ -894,7 +904,7 @@ for the pins' vias and M4 jogs.
 step                                                value
 ==================================================  =========================
 core, 1,968 sites by 194 rows                       106.27 x 52.38 um, 5,566 um2
-routed cells and taps, run R24c                     3,278.6 um2, 58.9%
+routed cells and taps, run R26b                     3,182 um2, 57.2%
 ==================================================  =========================
 
 The 424 pins of the south edge take 81.4 um of the 106.38 um at four M5 tracks each,
@@ -1206,8 +1216,10 @@ short of credits or tags in short spells, a kept bank whose keeper offers
 other channels, and a window whose oldest entries are on channels that
 other tiles keep winning. The arbiters report each bank that is free while
 the channel is closed (section Busy report) and keep a bank only while its
-keeper requests the channel or has its refused request away, and the
-window's second pick prefers a channel that the tile did not request in
-the previous cycle (section Issue window). The pipeline and its stated
+keeper requests the channel or has its refused request away, the tiles
+held behind a due tile follow the round-robin order from the last winner
+(section Channel arbiters, credits and tags), and the window's second pick
+passes over a channel that the tile requested in the previous cycle and
+that refused it (section Issue window). The pipeline and its stated
 figures are unchanged, the design review records the cases as rows E1 to
-E3, and the bench checks each of them.
+E3, F1 and F2, and the bench checks each of them.

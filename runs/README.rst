@@ -942,6 +942,66 @@ measure that figure.
      - 0
      - 3,278.6
      - 58.9% (routed)
+   * - tile
+     - R25
+     - window with the refusal marks and two age networks (commit 7a864af); stopped in detailed route
+     - +0.025 (global route)
+     -
+     -
+     - 0
+     -
+     - 3,298 (global route)
+     - 59.2% (global route)
+   * - tile
+     - R25b
+     - window with one age network (commit 96f83ed); routed, final, SIGNOFF PASS; routed floorplan check failed
+     - +8.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,296
+     - 59.2% (routed, check failed)
+   * - tile
+     - R26
+     - R25b's flow on the refusal marks written out (commit 045cd08); 1,512 hold buffers at the tree; stopped in global route
+     - -0.2 (after the tree)
+     -
+     - +9.6 (after the tree)
+     -
+     -
+     - 3,286.5 (after the tree)
+     -
+   * - tile
+     - R26b
+     - R26's placement, chains stitched again by clock leaf after the tree (424 hold buffers)
+     - +5.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,182
+     - 57.2% (routed); SIGNOFF PASS (commit 1073c12)
+   * - top
+     - R37
+     - present RTL (commit 045cd08) on R26's placed tile views; placement repair -119.6 to -4.3; stopped in the tree, whose clock fixes read views without a tree
+     - -637.5 (tree, before its repair)
+     - -290,692 (tree, before its repair)
+     - -796.8 (tree, before its repair)
+     -
+     -
+     -
+     -
+   * - top
+     - R37b
+     - present RTL on R26b's routed tile views (commit 1073c12); placement only
+     - -116.5 (placed, after repair; -347.2 before)
+     - -27,875 (placed)
+     -
+     -
+     -
+     -
+     -
 
 The overflow of R3 is the placer's gcell overflow, and that of R7 and R12a is
 the global router's total. Area is the figure the run reported, which is the
@@ -986,3 +1046,4 @@ Records:
 - `Top arbiter registers and useful skew (R34, R34b, R34c) <top_r34_arbiter.rst>`_
 - `Top on the kept bank, skew branches before the tree (R35, R36) <top_r35_skew.rst>`_
 - `Tile core rows to the outline (R24, R24b, R24c) <tile_r24_core.rst>`_
+- `Tile on the mended window (R25 to R26b) <tile_r25_window.rst>`_
