@@ -1047,3 +1047,4 @@ Records:
 - `Top on the kept bank, skew branches before the tree (R35, R36) <top_r35_skew.rst>`_
 - `Tile core rows to the outline (R24, R24b, R24c) <tile_r24_core.rst>`_
 - `Tile on the mended window (R25 to R26b) <tile_r25_window.rst>`_
+- `Top on the present RTL (R37, R37b) <top_r37_present.rst>`_
