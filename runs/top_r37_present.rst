@@ -62,5 +62,64 @@ and the placement repair ended with 197 buffers and 3,304 resized cells
 against R36's -252.0 ps (TNS -116,770 ps) on the earlier arbiter and the
 R21c tile. The worst endpoints are the grant registers after the arbiters'
 decision, which the tree's useful skew (``flow/top/clock_fixes.tcl``) delays
-afterwards. R37b was not taken through its tree in this session; the paths
-were not read beyond the repair's worst endpoint.
+afterwards.
+
+Clock tree
+----------
+
+The tree step (``make top-cts``, same commit) took 13 minutes at 8 threads.
+Its clock fixes and repair read, at the placement estimate::
+
+   clock: 31 clock buffers on 16 nets with sinks over 55.0 ps
+   clock: 103 clock buffers delay 544 arbiter and grant registers in 17 groups
+   clock: 143 clock buffers delay 1470 early port registers
+   tile inputs: 3 buffers at tile inputs slower than 250 ps (slowest 253.0 ps)
+   cts: before repair
+   worst slack max -83.3
+   tns max -1968.3
+   worst slack min -175.6
+   cts: after repair
+   worst slack max -1.6
+   tns max -3.3
+   worst slack min -15.9
+
+against R36's -59.5 ps setup and -164.0 ps hold after the same repair. The
+hold repair stopped on RSZ-0064 after 77 buffers, at
+``u_channels/g_port[7].u_port/response_tag[3]`` (-15.8 ps, TNS -506.5 ps),
+which the post-route ECO takes up.
+
+Global route
+------------
+
+The first global route (``make top-grt``, 20 minutes) ended with no
+overflow, but its parasitics read -373.4 ps setup (TNS -18,127 ps) with 344
+setup, 332 hold and 309 slew misses. The worst path ends at tile 5's
+``cmd[87]``, whose last leg from the spine's command buffers takes 367 ps
+with a transition of 1,128 ps. Its guides leave the spine channel, run
+along the die's south edge below tiles 4 and 5 on M2 and climb back on M3,
+M5 and a staircase of M2 and M3 to the pin: 115 um of half-perimeter, over
+400 um routed. The congestion reports of the rip-up rounds put the overflow
+(35 gcells after five rounds, two after fifteen) over the arbiters at
+x = 400 to 425 um, where the placed cells stand at 0.55 of the area, the
+placement density, and most of them are the arbiters' own. The tile-input
+nets that cross that area on their way to tiles 3 and 5 were the ones moved
+out of it.
+
+Two variants ran from the tree's database, each in a folder of its own:
+
+====================================================  =========  =========  ======  ======  ======
+global route                                          WNS ps     TNS ps     setup   hold    slew
+====================================================  =========  =========  ======  ======  ======
+flow's arguments                                      -373.4     -18,127    344     332     309
+worst 20% of nets first, resistance-aware layers      -25.4      -988       88      45      296
+CUGR (``-use_cugr``)                                  170,037 wire overflow, not timed
+====================================================  =========  =========  ======  ======  ======
+
+The second now stands in the flow (``GLOBAL_ROUTE_ARGS`` and
+``ENABLE_RESISTANCE_AWARE`` in ``flow/top/config.mk``), and its database
+became the base folder's global route, from which the detailed route
+started. Its worst slew is still 837 ps (``u_channels/u_completion``
+``fields[1022]``), on nets that are not among the worst fifth by slack;
+the post-route ECO's slew buffers take them up. The arbiters' density was
+not changed, since a new placement would have cost the route in this
+session.

@@ -113,6 +113,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 # hold on extracted parasitics.
 export SLEW_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
+# The worst fifth of the nets by slack are routed first, and the router
+# weighs each layer's resistance. Without this, run R37b's global route
+# detoured tile-input nets around the arbiters' congestion on M2 and M3
+# (-373 ps, 344 setup and 309 slew misses); with it, -25.4 ps and 88.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 20
+export ENABLE_RESISTANCE_AWARE = 1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_merge.tcl
 
