@@ -479,8 +479,9 @@ bench rule checks                           round-robin bound: at most 14 reques
                                             cycles without a request on the kept-bank cases
 tile layout of the present RTL              run R26b (flow of ``1073c12``): SIGNOFF PASS, setup +5.5 ps at SS,
                                             hold +8.9 ps at FF, routed utilization 57.2%
-top layout of the present RTL               run R37b (``1073c12``) placed only: -116.5 ps setup at SS after the
-                                            placement repair, ideal clocks
+top layout of the present RTL               run R37b (flow of ``229f0b4``) through tree and global route: -1.6 ps
+                                            setup and -15.9 ps hold at SS after the tree, -25.4 ps at global
+                                            route; detailed route not finished, no sign-off
 ==========================================  ================================================================
 
 Each figure names the commit of the RTL it was run on. The model figures come from an earlier

@@ -994,11 +994,21 @@ measure that figure.
      -
    * - top
      - R37b
-     - present RTL on R26b's routed tile views (commit 1073c12); placement only
-     - -116.5 (placed, after repair; -347.2 before)
-     - -27,875 (placed)
+     - present RTL on R26b's routed tile views (commit 1073c12); tree; global route with the worst fifth of nets first, resistance-aware (commit 229f0b4); detailed route not finished at landing
+     - -25.4 (global route; -1.6 after the tree, -116.5 placed)
+     - -988 (global route)
+     - -15.9 (after the tree)
+     - 0 (global route)
+     - 4,834 after seven detailed-route passes
      -
      -
+   * - top
+     - R37c
+     - R37b's flow at a placement density of 0.42 (0.55 in R37b); stopped at global route
+     - -23.3 (global route; +0.1 after the tree, -154.7 placed)
+     - -210 (global route)
+     - -51.7 (after the tree)
+     - 0 (global route)
      -
      -
      -
@@ -1047,4 +1057,4 @@ Records:
 - `Top on the kept bank, skew branches before the tree (R35, R36) <top_r35_skew.rst>`_
 - `Tile core rows to the outline (R24, R24b, R24c) <tile_r24_core.rst>`_
 - `Tile on the mended window (R25 to R26b) <tile_r25_window.rst>`_
-- `Top on the present RTL (R37, R37b) <top_r37_present.rst>`_
+- `Top on the present RTL (R37 to R37c) <top_r37_present.rst>`_

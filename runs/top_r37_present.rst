@@ -1,5 +1,5 @@
-Top on the present RTL (R37, R37b)
-==================================
+Top on the present RTL (R37 to R37c)
+====================================
 
 R37 is the top of commit ``045cd08`` from an empty top folder with the flow
 of R36 (``make top-cts``), started as soon as the tile run R26 had placed,
@@ -123,3 +123,67 @@ started. Its worst slew is still 837 ps (``u_channels/u_completion``
 the post-route ECO's slew buffers take them up. The arbiters' density was
 not changed, since a new placement would have cost the route in this
 session.
+
+Detailed route
+--------------
+
+The detailed route (``make top-route``, 12 threads) started at 22:02 from
+that global route. Its passes took 35 to 40 minutes each, against about five
+in R32's route, and the operating system showed the router at about 2 of its
+12 threads for most of them: a few regions held the work. The violations
+went::
+
+   [INFO DRT-0199]   Number of violations = 112491.
+   [INFO DRT-0199]   Number of violations = 44850.
+   [INFO DRT-0199]   Number of violations = 40654.
+   [INFO DRT-0199]   Number of violations = 13179.
+
+The regions were not located, since the router writes its violation report
+only at its end; the arbiters' congestion of the global route is the likely
+cause and was not confirmed.
+
+After the sixth pass the count stood at 6,082, and at 4,834 after the
+seventh (passes of about eight minutes by then). The route was still
+running when this record was written.
+
+R37c: placement density 0.42
+----------------------------
+
+R37c runs R37b's flow again from its floorplan in a folder of its own
+(``FLOW_VARIANT=dens``) with ``PLACE_DENSITY`` at 0.42 in place of 0.55,
+to spread the arbiters and so lower the routing demand over them. It ran
+beside R37b's detailed route, at 8 threads.
+
+=========================================  ===========  ===========
+stage, SS                                  R37b (0.55)  R37c (0.42)
+=========================================  ===========  ===========
+placed, after repair (ideal clocks)        -116.5 ps    -154.7 ps
+after the tree's repair, setup             -1.6 ps      +0.1 ps
+after the tree's repair, hold              -15.9 ps     -51.7 ps
+global route, WNS                          -25.4 ps     -23.3 ps
+global route, TNS                          -988 ps      -210 ps
+global route, setup / hold / slew misses   88 / 45 /    25 / 58 /
+                                           296          205
+global route, wire length                  2,023,736    2,137,443
+                                           um           um
+gcells over capacity after 5 / 10 / 15     35 / 7 / 2   45 / 13 / 2
+rip-up rounds
+=========================================  ===========  ===========
+
+The congestion stayed where it was (21 of the 45 gcells at x = 375 to
+400 um, y = 60 to 80 um) and grew a little, the wire grew by 5.6%, and the
+tree left a hold miss of -51.7 ps on a scan input of the grant registers
+(``u_channels/grant[3]`` ``SI``), where its repair stopped. Spreading the
+whole spine therefore does not remove the arbiters' hot spot, and R37b's
+route is the one carried on. A density limit over the arbiters alone, or
+padding of their cells, was not tried.
+
+Open and unchecked
+------------------
+
+- R37b's detailed route, the post-route ECO and its patch route, the final
+  report, the closing ECO and the sign-off of the top. The ECO has to take
+  up about 300 slew misses on detoured nets and R37b's hold misses.
+- Where the detailed route's slow regions were; whether they are the
+  arbiters' hot spot was not checked.
+- Hold after R37b's tree was read only at its worst endpoint.

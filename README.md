@@ -22,7 +22,7 @@ routed.
 
 **Status: not signed off.** The tile is signed off on the present RTL: run R26b (flow of commit `1073c12`, RTL of commit `045cd08`) gives SIGNOFF PASS in the sign-off command's whole run (27 checks), and every one of the project's checks on it passes (`make tile-checks`, `make flat-timing-tile`, `make ir-map-tile`), among them a routed utilization of 57.2%. The top is not laid
 out on the present RTL, so `make signoff` fails at its top steps and no
-sign-off of the top exists. Its run on this RTL, R37b (commit `1073c12`), has placed only: the placement repair ended at -116.5 ps setup at SS with ideal clocks (`runs/top_r37_present.rst`).
+sign-off of the top exists. Its run on this RTL, R37b (flow of commit `229f0b4`), has passed its tree (-1.6 ps setup and -15.9 ps hold at SS on the placement estimate) and its global route (-25.4 ps on the global route's parasitics, 296 slew misses), and its detailed route had not finished at the commit named in this README's last change (`runs/top_r37_present.rst`).
 
 ## Targets against results
 
@@ -71,39 +71,48 @@ conflict-free load from random bases. On the present RTL (commit
 `045cd08`) the sign-off command's lock, design and bench (16 of 16 items)
 pass at both levels, with coverage and the mutant check at the top
 (`make ci-function`). CI last passed on a clean clone of
-commit `045cd08` (`.ci/run`: "ci: 4 of 4 steps passed, 0 failed", 43
-minutes at 8 threads, with a tile run beside it); later commits change the
-tile's flow after its placement, the run records and the documents. The tile of run R26b is signed off (above); its record is
+commit `b6b8c1d` (`.ci/run`, 28 minutes); later commits change the top's
+global-route settings, the run records and the documents. The tile of run R26b is signed off (above); its record is
 `runs/tile_r25_window.rst`, and the excerpt of its sign-off run
 `runs/excerpts/vlsu_tile_r26b_signoff.txt`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top on the present RTL: not laid out, and none of its layout
-  checks has run (each stands in `signoff/pending`, and `make signoff`
-  fails at its top steps). R37 (commit `045cd08`) started on the placed
-  tile's views and was stopped in its tree, whose clock fixes read those
-  views; R37b (commit `1073c12`), on R26b's routed views, placed at
-  -347.2 ps and its placement repair ended at -116.5 ps (TNS -27,875 ps)
-  with ideal clocks, worst at `u_channels/grant[6]`, and was not taken
-  further in this session. The last top that
-  reached the tree on an earlier arbiter, R36 (commit `a8991b5`), read
-  -59.5 ps setup and -164.0 ps hold after its tree's repair
-  (`runs/top_r35_skew.rst`); the arbiter's decision loop has been the top's
-  worst path since the kept turn (design review C4, D5).
+- The top on the present RTL: not routed, and none of its layout checks
+  has run (each stands in `signoff/pending`, and `make signoff` fails at
+  its top steps). R37b (commit `1073c12` up to placement, `229f0b4` from
+  global route) on R26b's routed views placed at -116.5 ps after its
+  placement repair with ideal clocks; its tree left -1.6 ps setup and
+  -15.9 ps hold at SS on the placement estimate. Its first global route
+  detoured tile-input nets around the arbiters' congestion (-373.4 ps, 309
+  slew misses); with the worst fifth of the nets routed first and
+  resistance-aware layers, -25.4 ps (TNS -988 ps) and 296 slew misses,
+  which the post-route ECO is to take up. Its detailed route passes took
+  35 to 40 minutes each at first (112,491, 44,850, 40,654, 13,179, 7,982,
+  6,082 and 4,834 violations after the first seven) and had not ended at
+  landing. R37c, the same flow at a placement density of 0.42 in place of
+  0.55, reached -23.3 ps and 205 slew misses at global route but did not
+  move the arbiters' congestion, so R37b is the run carried on
+  (`runs/top_r37_present.rst`). No ECO, final report,
+  sign-off, flat timing, scan shift or IR map of the present top exists.
 - Top IR drop in the sign-off command (`tool:`): the command refuses the
   tracking memory's power stated as a negative difference to its kit view,
   so its drop check reads each tracking memory at 4.99 mW in place of the
   specification's 1 mW. The project's map at the stated power stands in
   (on R32's first ECO: 1.932% worst rail at 1.25 times, share 2.5%). It
   was last tried on signoff 1.6d on 2026-12-27; it can only be tried again
-  on a routed top, and there is none on the present RTL.
+  on a routed top, and there is none on the present RTL. The command on
+  this machine is still 1.6d.
 - Flat timing, port-register clocks, scan shift and `make ir-maps` on the
   present top: not run (no routed database).
 - Mutants of the present RTL (`make ci-function` on `045cd08`: the mutant
   check passes, 28 of 30 and 20 of 20 caught, with two survivors): bit 7
   (tile 7) of the kept bank's keeper-present term stuck at 0 in arbiter 8,
-  which no bench case shows yet and which needs a better test; and bit 6
+  which no bench case shows yet and which needs a better test (a probe of
+  kept-bank loads on channel 8 with tile 7 keeping the bank, on a scratch
+  copy with the term forced, saw other tiles take the kept bank, but no
+  bank wait over three cycles and no round-robin bound broken, so no case
+  was added); and bit 6
   of the window's busy-row OR chain in one entry of tile 4, which no legal
   input can show (the channel selects are one-hot, since every entry is
   written from `1 << lane_channel`).
