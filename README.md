@@ -112,14 +112,26 @@ Open, each with its figure in `signoff/pending`:
   kept-bank loads on channel 8 with tile 7 keeping the bank, on a scratch
   copy with the term forced, saw other tiles take the kept bank, but no
   bank wait over three cycles and no round-robin bound broken, so no case
-  was added); and bit 6
+  was added: about 700 layouts on channel 8 found tile 7 held at 14 or
+  fewer requests of others by the arbiter's pointer and its due-tile hold
+  whenever the bench's count was right, so the term may not be needed for
+  the stated rules); and bit 6
   of the window's busy-row OR chain in one entry of tile 4, which no legal
   input can show (the channel selects are one-hot, since every entry is
   written from `1 << lane_channel`).
 - The bench's round-robin monitor models each tile's window as its 16
   oldest elements not yet requested, which can count a wait that the real
   window does not see, and bounds only the first wait of a tile by its
-  watchdog; it has not failed on the present RTL.
+  watchdog; it has not failed on the present RTL. Exploratory runs outside
+  the bench found three cases that are not settled: layouts where one
+  lane's entries stay full give the monitor false counts over 15; with
+  tile 7 as the tile short of credits in the kept-bank load, tiles 0 and 1
+  spread, `load_busy` 9, on channels 0, 5 or 8, bank 7 stood idle for four
+  cycles while tiles 0 and 1 waited for it (two due tiles' turns, tile 3's
+  and then tile 7's, back to back, each within three cycles; the interface
+  gives no figure for this wait, the bench checks three); and the channel 0
+  sweep at `load_busy` 7 started straight after reset gave tile 2 19
+  requests of others, not yet checked for false counts.
 - The interface specification's section Throughput defines its
   conflict-free unit-stride load from a 2 KB aligned base, while the bench
   also runs 128-byte aligned conflict-free bases (all 16 cycles); the two
