@@ -232,11 +232,10 @@ module vlsu_channel_arbiter
   // to others keeps that bank, from the next cycle until it wins: while it
   // requests the channel or has its refused request away, no other tile's
   // request for the bank is eligible, and the pointer does not pass the
-  // tile. While the first tile with WAIT_LIMIT grants to others has its
-  // refused request away, the requests after it in round-robin order wait,
-  // for three cycles at most, and those before it go on. The count includes
-  // last cycle's grant, from the registered winner, so all of this starts at
-  // registers and meets the requests only at the bank check.
+  // tile. A tile that has seen WAIT_LIMIT grants to others is overdue, and
+  // overdue tiles win ahead of the others (below). The count includes last cycle's grant, from the
+  // registered winner, so all of this starts at registers and meets the
+  // requests only at the bank check.
   localparam int WAIT_LIMIT = 7;
   localparam int KEEP_LIMIT = 5;
   localparam int COUNT_W = 4;
@@ -250,6 +249,7 @@ module vlsu_channel_arbiter
   logic [TILES-1:0] refused_last;
   logic [TILES-1:0] refused_before;
   logic [TILES-1:0] refused_third;
+  logic [TILES-1:0] refused_fourth;
   logic [TILES-1:0] refused_kept;
   logic [TILES-1:0][2:0] refused_bank_kept;
   logic [TILES-1:0] refused;
@@ -259,7 +259,6 @@ module vlsu_channel_arbiter
   logic [TILES-1:0] overdue;
   logic [TILES-1:0] keep_due;
   logic [TILES-1:0] due;
-  logic [TILES-1:0] due_upper;
   logic [TILES-1:0] held;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
@@ -291,11 +290,13 @@ module vlsu_channel_arbiter
       hit_last <= '0;
       refused_before <= '0;
       refused_third <= '0;
+      refused_fourth <= '0;
       refused_kept <= '0;
     end else begin
       hit_last <= tile_hit;
       refused_before <= refused_last;
       refused_third <= refused_before;
+      refused_fourth <= refused_third;
       refused_kept <= refused;
     end
   end
@@ -306,6 +307,8 @@ module vlsu_channel_arbiter
   end
 
   // grants to others counted from the registered winner
+  logic [TILES-1:0][COUNT_W-1:0] others_seen;
+
   for (genvar t = 0; t < TILES; t++) begin : g_count
     logic [COUNT_W-1:0] others;
 
@@ -317,6 +320,7 @@ module vlsu_channel_arbiter
       end
     end
 
+    assign others_seen[t] = others;
     assign overdue[t] = !winner_tile[t]
                       && (others >= COUNT_W'(WAIT_LIMIT)
                           || (winner_valid && others == COUNT_W'(WAIT_LIMIT - 1)));
@@ -370,28 +374,52 @@ module vlsu_channel_arbiter
     assign bank_open[t] = bank_free & ~(kept_bank_kept & {BANKS{!keeper_kept[t] && !keeper_granted && keeper_present}});
   end
 
-  // Tiles after the first one that is due are held. The order runs from the
-  // last winner, not from the pointer, since a pointer that stays ahead of a
-  // keeper would let the tiles between the keeper and the due tile win every
-  // grant while the keeper waits for its bank. The keeper itself is never
-  // held, because the due tile may be waiting for the kept bank.
-  logic [TILES-1:0] robin_mask;
-  logic [TILES-1:0] robin_kept;
+  // tile due for the next turn
+  // Of the tiles with WAIT_LIMIT grants to others that requested last cycle
+  // or were refused in the last four cycles, the one with the most grants to
+  // others is due, the lowest number on a tie. A grant to a third tile adds
+  // one to the count of every waiting tile, so this is the order in which
+  // they began to wait, and no later tile overtakes it, whoever keeps a bank
+  // meanwhile. The fourth cycle covers the return of a request that was
+  // away for three. The due tile wins whenever its request is eligible.
+  // While its refused request is away and it does not request, every other
+  // tile but the keeper is held. The keeper goes on, since the due tile may
+  // be waiting for the kept bank.
+  logic [TILES-1:0] due_ready;
+  logic due_away;
 
-  assign robin_mask = winner_valid ? above_lowest(winner_tile) : robin_kept;
+  assign due_ready = overdue & (hit_last | away | refused_fourth);
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      due[t] = due_ready[t];
+      for (int other = 0; other < TILES; other++) begin
+        if (other != t && due_ready[other]) begin
+          if (other < t ? others_seen[other] >= others_seen[t] : others_seen[other] > others_seen[t]) begin
+            due[t] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A hold never makes a fourth cycle in a row without a grant, also when
+  // the due tile changes, which keeps the bank rule's wait for a refused
+  // request to three cycles.
+  logic [1:0] grant_missed;
+  logic hold_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      robin_kept <= '0;
+      grant_missed <= '0;
     end else begin
-      robin_kept <= robin_mask;
+      grant_missed <= {grant_missed[0], !winner_valid};
     end
   end
-  assign due = away & overdue;
-  assign due_upper = due & robin_mask;
-  assign held = ((|due_upper) ? (above_lowest(due_upper) | ~robin_mask)
-                              : (above_lowest(due) & ~robin_mask))
-              & ~keeper_kept;
+
+  assign hold_allowed = !(!winner_valid && (&grant_missed));
+  assign due_away = |(due & away & ~tile_hit) && hold_allowed;
+  assign held = {TILES{due_away}} & ~due & ~keeper_kept;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_eligible
     assign eligible[r] = candidates[r] & !held[r/2];
@@ -399,6 +427,7 @@ module vlsu_channel_arbiter
 
   // round robin
   logic [TILES-1:0] tile_eligible;
+  logic [TILES-1:0] robin_pick;
   logic [TILES-1:0] tile_pick;
   logic [TILES-1:0] upper;
   logic [TILES-1:0] upper_above;
@@ -408,7 +437,17 @@ module vlsu_channel_arbiter
   assign upper = tile_eligible & priority_mask;
   assign upper_above = above_lowest(upper);
   assign all_above = above_lowest(tile_eligible);
-  assign tile_pick = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+  assign robin_pick = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+
+  // due tile, then overdue tiles in round-robin order
+  logic [TILES-1:0] late;
+  logic [TILES-1:0] late_upper;
+  logic [TILES-1:0] late_pick;
+
+  assign late = tile_eligible & overdue;
+  assign late_upper = late & priority_mask;
+  assign late_pick = (|late_upper) ? (late_upper & ~above_lowest(late_upper)) : (late & ~above_lowest(late));
+  assign tile_pick = (|(due & tile_eligible)) ? due : ((|late) ? late_pick : robin_pick);
   assign tile_win = tile_pick & {TILES{channel_open}};
 
   // A tile's two requests are on different channels, so at most one of them
