@@ -45,7 +45,7 @@ ci-flow:
 
 ci-early: ci-flow
 	$(MAKE) tile-abstract
-	$(MAKE) top-synth
+	$(MAKE) top-synth TILE_ABSTRACT_TREE=$(TILE_WORK)/abstract
 	signoff run signoff/vlsu_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_tile_early
 	signoff run signoff/vlsu.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
 

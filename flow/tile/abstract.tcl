@@ -5,16 +5,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Functional mode as signed off, scan_en held at 0. The routed tile has its
-# tree, whose insertion delay belongs in every arc of the view.
+# Functional mode as signed off, scan_en held at 0. Once the tile has its
+# tree, the insertion delay belongs in every arc of the view. Before the
+# route, its wires are estimated from placement.
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
-if {$routed} {
+set tree [expr {$routed || ([info exists ::env(ABSTRACT_TREE)] && $::env(ABSTRACT_TREE))}]
+if {$tree} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ABSTRACT_SDC)
-if {$routed} {
+if {$tree} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement

@@ -37,7 +37,7 @@ TILE_ORFS_ROUTE = $(TILE_ORFS_LATE) NUM_CORES=$(TILE_ROUTE_THREADS)
 # Constraint warnings that mean an SDC name matched nothing
 TILE_SDC_FAULTS = \[WARNING STA-[0-9]+\] ((port|pin|clock|net|instance|cell) .* not found\.$$|no valid objects)
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract tile-checks
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-final tile-abstract tile-abstract-tree tile-checks
 
 # The abstract is taken from the final database, so it follows the GDS.
 tile: tile-final
@@ -109,37 +109,46 @@ tile-final: tile-route
 # Timing views and LEF of the tile, each corner in a session of its own (the
 # three side by side, one thread each) and
 # from an SDC without the driving cell, which would otherwise be counted into
-# every arc of the view. The routed database with its extracted parasitics
-# is used once it exists, else the placed one, so the top can start early.
-# abstract/ holds write_timing_model's views, valid for ideal transitions
-# and without the derates, which the tables are checked against;
-# abstract/tables/ holds the hand-off views of scripts/tile_view_tables.py,
-# which the top reads from synthesis on, and whose setup, hold and
-# clock-to-output values follow the transitions at the tile's pins over the
-# grid below (ps; the top drives up to about 170 ps into a tile input and
-# 150 ps into its clock pin at SS) and whose checks carry the mode's derates.
+# every arc of the view. write_timing_model's views, valid for ideal
+# transitions and without the derates, which the tables are checked
+# against, go in the folder itself; tables/ holds the hand-off views of
+# scripts/tile_view_tables.py, whose setup, hold and clock-to-output values
+# follow the transitions at the tile's pins over the grid below (ps; the top
+# drives up to about 170 ps into a tile input and 150 ps into its clock pin
+# at SS) and whose checks carry the mode's derates.
 TILE_VIEW_CLOCK_SLEWS = 0 40 80 120 160 200 260
 TILE_VIEW_DATA_SLEWS = 0 40 80 120 160 200 260 330
-tile-abstract:
-	$(TILE_ORFS) place
-	mkdir -p $(TILE_WORK)/abstract/tables
-	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/abstract/vlsu_tile.abstract.sdc
-	if [ -f $(TILE_RESULTS)/6_final.odb ]; then \
-	  source="ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef"; \
-	else \
-	  source="ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb"; \
-	fi; \
+
+# $(1): folder under the tile's work folder, $(2): the database and its options
+define tile_views
+	mkdir -p $(TILE_WORK)/$(1)/tables
+	grep -v set_driving_cell $(ROOT)/constraints/vlsu_tile.func.sdc > $(TILE_WORK)/$(1)/vlsu_tile.abstract.sdc
 	for corner in slow fast typical; do \
-	  ( $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner $$source \
-	      ABSTRACT_SDC=$(TILE_WORK)/abstract/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/abstract \
-	      ABSTRACT_GRID_DIR=$(TILE_WORK)/abstract/grid ABSTRACT_CLOCK_SLEWS="$(TILE_VIEW_CLOCK_SLEWS)" \
+	  ( $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=$(1)_$$corner CORNERS=$$corner $(2) \
+	      ABSTRACT_SDC=$(TILE_WORK)/$(1)/vlsu_tile.abstract.sdc ABSTRACT_DIR=$(TILE_WORK)/$(1) \
+	      ABSTRACT_GRID_DIR=$(TILE_WORK)/$(1)/grid ABSTRACT_CLOCK_SLEWS="$(TILE_VIEW_CLOCK_SLEWS)" \
 	      ABSTRACT_DATA_SLEWS="$(TILE_VIEW_DATA_SLEWS)" NUM_CORES=1 && \
-	    python3 $(ROOT)/scripts/tile_view_tables.py $(TILE_WORK)/abstract/grid $$corner \
-	      $(TILE_WORK)/abstract/tables/vlsu_tile_$$corner.lib ) > $(TILE_WORK)/abstract/views_$$corner.log 2>&1 & \
+	    python3 $(ROOT)/scripts/tile_view_tables.py $(TILE_WORK)/$(1)/grid $$corner \
+	      $(TILE_WORK)/$(1)/tables/vlsu_tile_$$corner.lib ) > $(TILE_WORK)/$(1)/views_$$corner.log 2>&1 & \
 	done; \
 	failed=0; for job in 1 2 3; do wait -n || failed=1; done; \
-	tail -n 3 $(TILE_WORK)/abstract/views_*.log; \
+	tail -n 3 $(TILE_WORK)/$(1)/views_*.log; \
 	test $$failed -eq 0
+endef
+
+# abstract/: the routed database with its extracted parasitics once it
+# exists, else the placed one (CI's early top synthesis)
+tile-abstract:
+	$(TILE_ORFS) place
+	$(call tile_views,abstract,$(if $(wildcard $(TILE_RESULTS)/6_final.odb),ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef,ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb))
+
+# abstract_tree/: the tile with its tree, before its route, on placement
+# parasitics. The top runs on these from synthesis to its detailed route, so
+# that it need not wait for the tile's route, and on abstract/ from its
+# post-route ECO on. The LEF is the same, since the tile's grid already
+# fills every layer that its route uses.
+tile-abstract-tree: $(TILE_RESULTS)/4_cts.odb
+	$(call tile_views,abstract_tree,ABSTRACT_ODB=$(TILE_RESULTS)/4_cts.odb ABSTRACT_TREE=1)
 
 # The project's own checks of the routed tile: SLVT share, utilization,
 # port-register clocks at each corner and a shift through every chain. Every

@@ -30,16 +30,25 @@ TOP_ORFS_BASE = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   $(if $(TOP_VERILOG),TOP_VERILOG="$(TOP_VERILOG)")
 TOP_ORFS_WITH = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_FLOW_THREADS)
-TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)"
+# Up to its detailed route the top reads the tile's views from its tree
+# stage (make tile-abstract-tree), so that it runs beside the tile's route;
+# from the post-route ECO on it reads the routed tile's (make tile-abstract).
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TILE_ABSTRACT = $(ROOT)/$(BUILD)/vlsu_tile/abstract
+TILE_TABLES = $(TILE_ABSTRACT)/tables
+TILE_ABSTRACT_TREE = $(ROOT)/$(BUILD)/vlsu_tile/abstract_tree
+TILE_TABLES_TREE = $(TILE_ABSTRACT_TREE)/tables
+TOP_ORFS = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE)" TILE_ABSTRACT=$(TILE_ABSTRACT_TREE)
 
 # With the tree built, clocks are propagated and the tile is timed by its
 # hand-off views as written, whose clock tree arcs also give the tree
 # builder the tile's insertion delay.
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-TILE_ABSTRACT = $(ROOT)/$(BUILD)/vlsu_tile/abstract
-TILE_TABLES = $(TILE_ABSTRACT)/tables
-TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
-TOP_ORFS_ROUTE = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
+TOP_ORFS_TREE = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES_TREE) \
+  TILE_ABSTRACT=$(TILE_ABSTRACT_TREE)
+TOP_ORFS_ROUTE = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" \
+  TILE_VIEWS=$(TILE_TABLES_TREE) TILE_ABSTRACT=$(TILE_ABSTRACT_TREE)
+TOP_ORFS_FINAL = $(TOP_ORFS_WITH) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
+TOP_ORFS_PATCH = $(TOP_ORFS_BASE) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE_LATE)" TILE_VIEWS=$(TILE_TABLES)
 
 .PHONY: top top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-eco-final top-close top-final \
   top-congestion top-bumps top-pictures top-timing top-tile-views top-checks
@@ -49,12 +58,12 @@ TILE_VIEWS = $(TOP_WORK)/tile_views
 
 top-tile-views: $(TILE_VIEWS)/vlsu_tile_slow.lib
 
-$(TILE_TABLES)/vlsu_tile_slow.lib:
-	$(MAKE) tile-abstract
+$(TILE_TABLES_TREE)/vlsu_tile_slow.lib:
+	$(MAKE) tile-abstract-tree
 
-$(TILE_VIEWS)/vlsu_tile_slow.lib: $(TILE_TABLES)/vlsu_tile_slow.lib $(ROOT)/scripts/top_tile_views.py
+$(TILE_VIEWS)/vlsu_tile_slow.lib: $(TILE_TABLES_TREE)/vlsu_tile_slow.lib $(ROOT)/scripts/top_tile_views.py
 	mkdir -p $(TILE_VIEWS)
-	python3 $(ROOT)/scripts/top_tile_views.py $(TILE_TABLES) $(TILE_VIEWS)
+	python3 $(ROOT)/scripts/top_tile_views.py $(TILE_TABLES_TREE) $(TILE_VIEWS)
 
 top-synth: top-tile-views
 	$(TOP_ORFS) synth
@@ -114,10 +123,11 @@ top-eco: top-route
 	$(MAKE) $(TOP_ECO) $(TOP_ECO_RESULTS)/5_route.odb
 
 $(TOP_ECO_RESULTS)/5_4_eco_guided.odb: $(TOP_BASE_RESULTS)/6_1_fill.spef $(ROOT)/flow/top/eco_close.tcl $(ROOT)/flow/top/clock_fixes.tcl
+	test -f $(TILE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory tile
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/5_4_eco_in.odb
 	cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_4_eco_in.sdc
-	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_ORFS_FINAL) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP_BASE_RESULTS)/6_1_fill.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_PATCH=1 ECO_CLOCK_FIXES=1
 
 # A try that stops on DRT-1231 is run again with that pin's net routed too
@@ -130,7 +140,7 @@ $(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_RESULTS)/5_4_eco_guided.odb $(ROOT)/fl
   $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/eco_patch_pins.txt
 	$(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/eco_patch_pins.txt $(TOP_ECO_PINS) \
 	  $(TOP_ECO_LOGS)/5_5_eco_route.log 3 -- \
-	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	  $(TOP_ORFS_PATCH) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 	  ECO_PATCH_SCAN_ENABLE=1 ECO_PATCH_PIN_FILE=$(TOP_ECO_PINS)
 
 # Final database, parasitics, the final report and the GDS merged with the
@@ -141,9 +151,9 @@ top-eco-final: top-eco
 	$(MAKE) $(TOP_ECO) $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS_TREE) do-6_1_fill do-6_1_fill.sdc
-	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
-	$(TOP_ORFS_TREE) do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS_FINAL) run RUN_SCRIPT=$(ROOT)/flow/common/route_parasitics.tcl RUN_LOG_NAME_STEM=route_parasitics
+	$(TOP_ORFS_FINAL) do-6_final.sdc do-6_report do-gds
 
 # Closing ECO in the variant close, on the ECO's final database and its
 # final parasitics, all nets extracted as routed: the same script with
@@ -164,7 +174,7 @@ $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/
 	mkdir -p $(TOP_CLOSE_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/5_4_eco_in.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/5_4_eco_in.sdc
-	$(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_ORFS_FINAL) run RUN_SCRIPT=$(ROOT)/flow/top/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_TILE_SLEW=250 ECO_SLEW_BUFFERS=300 ECO_SLEW_BUFFERS_ESTIMATED=220 ECO_SLEW_MIDPOINT=1 \
 	  ECO_TILE_CLOCK_SLEW=230 ECO_PATCH=1 ECO_SETUP_MARGIN=20
 
@@ -175,7 +185,7 @@ $(TOP_CLOSE_RESULTS)/5_route.odb: $(TOP_CLOSE_RESULTS)/5_4_eco_guided.odb $(ROOT
   $(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt $(ROOT)/flow/common/eco_wires.tcl
 	$(ROOT)/flow/top/eco_patch_retry.sh $(ROOT)/flow/top/close_patch_pins.txt $(TOP_CLOSE_PINS) \
 	  $(TOP_CLOSE_LOGS)/5_5_eco_route.log 3 -- \
-	  $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+	  $(TOP_ORFS_PATCH) run RUN_SCRIPT=$(ROOT)/flow/top/eco_patch_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 	  ECO_PATCH_PIN_FILE=$(TOP_CLOSE_PINS) ECO_UNROUTED_RETRY=1
 
 top-final: top-close
@@ -221,7 +231,7 @@ top-checks: top
 	python3 $(ROOT)/scripts/vt_share.py $(TOP_FINAL)/6_final.def --max-slvt 0.28 || failed="$$failed vt_share"; \
 	python3 $(ROOT)/scripts/check_floorplan.py vlsu --routed || failed="$$failed check_floorplan"; \
 	for corner in slow fast; do \
-	  $(TOP_ORFS_TREE) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner CORNERS=$$corner \
 	    CLOCK_ODB=$(TOP_FINAL)/6_final.odb CLOCK_SPEF=$(TOP_FINAL)/6_final.spef \
 	    CLOCK_SDC=$(ROOT)/constraints/vlsu.func.sdc || failed="$$failed clock_report_$$corner"; \
 	done; \
