@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=kept_bank_turns"
     ],
     "timescale": "1ns/1ps"
   },

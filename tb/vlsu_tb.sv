@@ -3114,6 +3114,225 @@ module vlsu_tb;
     kept_bank_idle(9, 13, 5, 8'b1001_1010, 0, 12, 1'b0);
   endtask
 
+  // Ends a short load with a ch0 grant to the given tile, so that the ch0
+  // round robin goes on from the tile after it. Only that tile has elements
+  // for ch0, and the tiles before it have theirs on ch1.
+  task automatic robin_behind(int tile);
+    int elements;
+    elements = 2 * tile + 2;
+    for (int e = 0; e < 8 * ((elements + 7) / 8); e++) begin
+      int c;
+      c = (e >> 1) == tile ? 0 : 1;
+      listed_indices.push_back(IDX_W'({3'(e % BANKS), 4'(c)}) + copy_offset(e));
+    end
+    void'(push_vector((elements + 7) / 8, 1'b1, 4, 0));
+    wait_vectors_taken();
+    void'(push_command(MODE_INDEXED, 1'b0, 2'd3, '0, '0, elements));
+    wait_idle(2000);
+  endtask
+
+  // strided store with every address on ch0
+  task automatic strided_store_waits();
+    bound_begin(1'b0);
+    void'(push_command(MODE_STRIDED, 1'b1, 2'd3, 40'h3a_e6c6_d688, 40'd32, 227));
+    wait_idle(4000);
+    bound_on = 1'b0;
+    $display("strided store on ch0 at store busy time 3: at most %0d %0d %0d %0d %0d %0d %0d %0d requests of other tiles between two of tiles 0 to 7",
+             bound_worst[0], bound_worst[1], bound_worst[2], bound_worst[3], bound_worst[4], bound_worst[5],
+             bound_worst[6], bound_worst[7]);
+  endtask
+
+  localparam int TURN_DRAWS = 144;
+
+  task automatic test_kept_bank_turns();
+    // load_busy, last ch0 tile before the load, first, second, keeper, draw, release_at
+    int turns [TURN_DRAWS][7] = '{
+      '{7, 1, 2, 13, 6, 7078, 11},
+      '{7, 1, 5, 13, 5, 7079, 8},
+      '{7, 1, 11, 2, 4, 7080, 9},
+      '{7, 1, 10, 9, 3, 7518, 7},
+      '{7, 1, 10, 9, 3, 7519, 10},
+      '{7, 1, 10, 9, 3, 7521, 7},
+      '{7, 3, 5, 6, 5, 7225, 4},
+      '{7, 3, 7, 12, 3, 7226, 11},
+      '{7, 3, 13, 2, 4, 7228, 10},
+      '{7, 3, 10, 9, 3, 7670, 7},
+      '{7, 3, 10, 9, 3, 7671, 9},
+      '{7, 3, 10, 9, 3, 7673, 11},
+      '{7, 5, 9, 3, 5, 7083, 4},
+      '{7, 5, 5, 2, 3, 7084, 5},
+      '{7, 5, 8, 10, 7, 7085, 10},
+      '{7, 5, 10, 9, 3, 7659, 7},
+      '{7, 5, 10, 9, 3, 7661, 9},
+      '{7, 5, 10, 9, 3, 7664, 5},
+      '{7, 6, 10, 9, 3, 7622, 8},
+      '{7, 6, 10, 9, 3, 7623, 4},
+      '{7, 6, 10, 9, 3, 7624, 10},
+      '{7, 7, 7, 14, 5, 7039, 11},
+      '{7, 7, 5, 15, 5, 7040, 6},
+      '{7, 7, 10, 6, 7, 7041, 7},
+      '{8, 0, 10, 9, 3, 8522, 7},
+      '{8, 0, 10, 9, 3, 8523, 7},
+      '{8, 0, 10, 9, 3, 8524, 10},
+      '{8, 1, 12, 3, 7, 8046, 9},
+      '{8, 1, 3, 8, 3, 8047, 5},
+      '{8, 1, 4, 14, 5, 8048, 7},
+      '{8, 2, 15, 3, 2, 8137, 9},
+      '{8, 2, 15, 4, 3, 8138, 5},
+      '{8, 2, 8, 5, 6, 8139, 4},
+      '{8, 2, 10, 9, 3, 8522, 7},
+      '{8, 2, 10, 9, 3, 8523, 7},
+      '{8, 2, 10, 9, 3, 8524, 10},
+      '{8, 4, 15, 3, 2, 8137, 9},
+      '{8, 4, 15, 4, 3, 8138, 5},
+      '{8, 4, 8, 5, 6, 8139, 4},
+      '{8, 5, 15, 3, 2, 8137, 9},
+      '{8, 5, 15, 4, 3, 8138, 5},
+      '{8, 5, 8, 5, 6, 8139, 4},
+      '{8, 5, 10, 9, 3, 8664, 5},
+      '{8, 5, 10, 9, 3, 8665, 10},
+      '{8, 5, 10, 9, 3, 8666, 5},
+      '{8, 7, 10, 9, 3, 8763, 8},
+      '{8, 7, 10, 9, 3, 8764, 9},
+      '{8, 7, 10, 9, 3, 8765, 8},
+      '{9, 2, 1, 5, 2, 9096, 5},
+      '{9, 2, 8, 5, 5, 9097, 4},
+      '{9, 2, 12, 8, 7, 9098, 4},
+      '{9, 2, 12, 9, 0, 9111, 10},
+      '{9, 2, 13, 14, 4, 9112, 10},
+      '{9, 2, 1, 12, 2, 9113, 5},
+      '{9, 2, 3, 9, 0, 9269, 7},
+      '{9, 2, 1, 11, 3, 9270, 4},
+      '{9, 2, 4, 12, 5, 9271, 9},
+      '{9, 2, 10, 9, 3, 9681, 9},
+      '{9, 2, 10, 9, 3, 9682, 6},
+      '{9, 2, 10, 9, 3, 9683, 8},
+      '{9, 4, 10, 9, 3, 9627, 4},
+      '{9, 4, 10, 9, 3, 9628, 9},
+      '{9, 4, 10, 9, 3, 9629, 10},
+      '{9, 5, 10, 13, 4, 9134, 11},
+      '{9, 5, 13, 9, 6, 9135, 4},
+      '{9, 5, 2, 14, 7, 9136, 5},
+      '{9, 5, 10, 9, 3, 9703, 10},
+      '{9, 5, 10, 9, 3, 9704, 4},
+      '{9, 5, 10, 9, 3, 9705, 4},
+      '{9, 6, 10, 9, 3, 9532, 4},
+      '{9, 6, 10, 9, 3, 9533, 4},
+      '{9, 6, 10, 9, 3, 9534, 11},
+      '{10, 0, 1, 10, 0, 10219, 4},
+      '{10, 0, 7, 8, 5, 10220, 6},
+      '{10, 0, 13, 14, 1, 10221, 4},
+      '{10, 0, 10, 9, 3, 10572, 6},
+      '{10, 0, 10, 9, 3, 10573, 4},
+      '{10, 0, 10, 9, 3, 10574, 6},
+      '{10, 1, 10, 9, 3, 10505, 11},
+      '{10, 1, 10, 9, 3, 10506, 10},
+      '{10, 1, 10, 9, 3, 10507, 11},
+      '{10, 2, 10, 6, 5, 10156, 9},
+      '{10, 2, 7, 6, 3, 10157, 11},
+      '{10, 2, 10, 4, 1, 10158, 7},
+      '{10, 3, 1, 9, 1, 10052, 9},
+      '{10, 3, 9, 8, 6, 10053, 6},
+      '{10, 3, 8, 10, 6, 10054, 11},
+      '{10, 4, 14, 13, 2, 10096, 10},
+      '{10, 4, 2, 10, 4, 10097, 9},
+      '{10, 4, 12, 11, 5, 10098, 9},
+      '{10, 6, 10, 9, 3, 10750, 4},
+      '{10, 6, 10, 9, 3, 10751, 8},
+      '{10, 6, 10, 9, 3, 10752, 11},
+      '{10, 7, 10, 9, 3, 10685, 5},
+      '{10, 7, 10, 9, 3, 10686, 7},
+      '{10, 7, 10, 9, 3, 10687, 7},
+      '{11, 1, 15, 3, 6, 11136, 5},
+      '{11, 1, 2, 13, 4, 11137, 6},
+      '{11, 1, 3, 10, 4, 11138, 10},
+      '{11, 2, 4, 8, 7, 11147, 11},
+      '{11, 2, 7, 12, 3, 11148, 10},
+      '{11, 2, 15, 12, 7, 11149, 5},
+      '{11, 2, 10, 9, 3, 11720, 4},
+      '{11, 2, 10, 9, 3, 11721, 8},
+      '{11, 2, 10, 9, 3, 11722, 4},
+      '{11, 3, 10, 9, 3, 11758, 4},
+      '{11, 3, 10, 9, 3, 11759, 7},
+      '{11, 3, 10, 9, 3, 11760, 7},
+      '{11, 4, 10, 9, 3, 11782, 11},
+      '{11, 4, 10, 9, 3, 11783, 5},
+      '{11, 4, 10, 9, 3, 11784, 10},
+      '{11, 5, 11, 8, 2, 11135, 10},
+      '{11, 5, 15, 3, 6, 11136, 5},
+      '{11, 5, 2, 13, 4, 11137, 6},
+      '{11, 5, 10, 9, 3, 11689, 5},
+      '{11, 5, 10, 9, 3, 11690, 4},
+      '{11, 5, 10, 9, 3, 11691, 11},
+      '{11, 6, 5, 13, 1, 11001, 11},
+      '{11, 6, 15, 14, 6, 11002, 9},
+      '{11, 6, 10, 8, 6, 11003, 7},
+      '{12, 0, 5, 10, 5, 12036, 11},
+      '{12, 0, 4, 15, 6, 12037, 4},
+      '{12, 0, 15, 9, 7, 12038, 11},
+      '{12, 1, 14, 4, 7, 12068, 6},
+      '{12, 1, 12, 8, 4, 12069, 9},
+      '{12, 1, 3, 8, 4, 12070, 6},
+      '{12, 1, 10, 9, 3, 12664, 8},
+      '{12, 1, 10, 9, 3, 12665, 11},
+      '{12, 1, 10, 9, 3, 12666, 5},
+      '{12, 2, 8, 9, 1, 12033, 10},
+      '{12, 2, 9, 15, 6, 12034, 6},
+      '{12, 2, 5, 13, 5, 12035, 6},
+      '{12, 2, 10, 9, 3, 12727, 4},
+      '{12, 2, 10, 9, 3, 12728, 8},
+      '{12, 2, 10, 9, 3, 12729, 7},
+      '{12, 5, 10, 9, 3, 12502, 4},
+      '{12, 5, 10, 9, 3, 12503, 6},
+      '{12, 5, 10, 9, 3, 12504, 7},
+      '{12, 6, 10, 9, 3, 12690, 5},
+      '{12, 6, 10, 9, 3, 12691, 4},
+      '{12, 6, 10, 9, 3, 12692, 10},
+      '{12, 7, 7, 12, 2, 12270, 10},
+      '{12, 7, 3, 14, 4, 12271, 7},
+      '{12, 7, 7, 14, 7, 12272, 7}
+    };
+    settings_t shared_ch0;
+    int over;
+
+    // every address on ch0 at load busy 5 and store busy 3
+    shared_ch0 = reset_settings();
+    for (int h = 0; h < 4; h++) begin
+      shared_ch0.mask[h] = '0;
+    end
+    shared_ch0.load_busy = 4'd5;
+    shared_ch0.store_busy = 4'd3;
+    ring_load(shared_ch0);
+    ring_finish();
+    ring_load(kept_bank_settings(7));
+    set_channels(0, 0, 0, 0);
+    strided_store_waits();
+
+    // Tiles 7, 0, 1 and 2 other than the keeper wait on banks 1 to 7 while
+    // the rest take ch0 bank 0 in turn. Whether a draw breaks the bound
+    // depends on where the ch0 round robin stands at its start, so each draw
+    // sets it first and gives the same result whatever ran before.
+    set_channels(0, 0, 1, 1);
+    over = 0;
+    for (int busy = 7; busy <= 12; busy++) begin
+      ring_finish();
+      if (busy < 12) begin
+        ring_load(kept_bank_settings(busy + 1));
+      end
+      for (int i = 0; i < TURN_DRAWS; i++) begin
+        if (turns[i][0] != busy) begin
+          continue;
+        end
+        robin_behind(turns[i][1]);
+        kept_bank_idle(turns[i][2], turns[i][3], turns[i][4], 8'b1000_0111, turns[i][5], turns[i][6], 1'b1);
+        if (bound_largest() > BOUND_LIMIT) begin
+          over++;
+        end
+      end
+    end
+    $display("kept bank turns: %0d of %0d draws over the round-robin bound", over, TURN_DRAWS);
+  endtask
+
   task automatic test_window_contention();
     settings_t settings;
     settings = reset_settings();
@@ -4203,6 +4422,7 @@ module vlsu_tb;
     case (test_name)
       "strided_scatter", "bank_timing": limit_cycles = 600000;
       "credits_tags", "round_robin": limit_cycles = 450000;
+      "kept_bank_turns": limit_cycles = 400000;
       default: limit_cycles = 120000;
     endcase
     fork
@@ -4255,6 +4475,7 @@ module vlsu_tb;
       "round_robin": test_round_robin();
       "window_contention": test_window_contention();
       "kept_bank_spread": test_kept_bank_spread();
+      "kept_bank_turns": test_kept_bank_turns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
