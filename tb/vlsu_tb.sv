@@ -907,10 +907,14 @@ module vlsu_tb;
   endfunction
 
   // The bank rule on one channel: in the first free cycle of a bank for
-  // which a tile holds an element among its 16 oldest unrequested ones, the
-  // channel places a request, for that bank or, when another tile wins the
-  // channel, for another, or it waits for a refused request for three cycles
-  // at most. Runs after update_bound, which sets the free cycles.
+  // which a tile holds an element in its window, the channel places a
+  // request, for that bank or, when another tile wins the channel, for
+  // another, or it waits for a refused request for three cycles at most.
+  // We take an element as in its window, as update_bound does, once a
+  // younger element of its tile has been requested, and only among the
+  // tile's 16 oldest unrequested ones. bound_full_window does not apply
+  // here, because a tile that drains can still hold some of its 16 oldest
+  // in the lanes. Runs after update_bound, which sets the free cycles.
   localparam int BANK_WAIT_LIMIT = 3;
 
   function automatic void check_bank_wait();
@@ -945,7 +949,7 @@ module vlsu_tb;
       for (int t = 0; t < TILES; t++) begin
         int seen;
         seen = 0;
-        for (int i = bound_oldest[t]; i < bound_elements[t].size() && seen < 16; i++) begin
+        for (int i = bound_oldest[t]; i < bound_youngest[t] && seen < 16; i++) begin
           if (bound_elements[t][i].requested) begin
             continue;
           end
