@@ -77,8 +77,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=random +seed=7",
-      "+test=kept_bank_turns"
+      "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

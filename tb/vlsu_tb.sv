@@ -4425,7 +4425,8 @@ module vlsu_tb;
 
     case (test_name)
       "strided_scatter", "bank_timing": limit_cycles = 600000;
-      "credits_tags", "round_robin": limit_cycles = 450000;
+      "credits_tags": limit_cycles = 850000;
+      "round_robin": limit_cycles = 450000;
       "kept_bank_turns": limit_cycles = 400000;
       default: limit_cycles = 120000;
     endcase
@@ -4467,6 +4468,7 @@ module vlsu_tb;
       "credits_tags": begin
         test_credits_tags();
         test_round_robin();
+        test_kept_bank_turns();
       end
       "index_stream": test_index_stream();
       "store_order": test_store_order();
