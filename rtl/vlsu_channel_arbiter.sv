@@ -425,29 +425,46 @@ module vlsu_channel_arbiter
     assign eligible[r] = candidates[r] & !held[r/2];
   end
 
-  // round robin
-  logic [TILES-1:0] tile_eligible;
-  logic [TILES-1:0] robin_pick;
+  // pick order
+  // The due tile ranks first, then the overdue tiles, then the rest, each
+  // group in round-robin order from the pointer. Every rank comes from
+  // registers, so a tile wins when it is eligible and no eligible tile ranks
+  // above it, and the pick stays as shallow as a plain round robin.
   logic [TILES-1:0] tile_pick;
-  logic [TILES-1:0] upper;
-  logic [TILES-1:0] upper_above;
-  logic [TILES-1:0] all_above;
+  logic [TILES-1:0][TILES-1:0] ahead;
 
-  assign tile_eligible = tile_ready & ~held;
-  assign upper = tile_eligible & priority_mask;
-  assign upper_above = above_lowest(upper);
-  assign all_above = above_lowest(tile_eligible);
-  assign robin_pick = (|upper) ? (upper & ~upper_above) : (tile_eligible & ~all_above);
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      for (int other = 0; other < TILES; other++) begin
+        logic [1:0] rank_t;
+        logic [1:0] rank_other;
+        logic robin_before;
+        rank_t = {due[t], overdue[t]};
+        rank_other = {due[other], overdue[other]};
+        robin_before = (priority_mask[other] && !priority_mask[t])
+                    || (priority_mask[other] == priority_mask[t] && other < t);
+        ahead[t][other] = other != t
+                       && (rank_other > rank_t || (rank_other == rank_t && robin_before));
+      end
+    end
+  end
 
-  // due tile, then overdue tiles in round-robin order
-  logic [TILES-1:0] late;
-  logic [TILES-1:0] late_upper;
-  logic [TILES-1:0] late_pick;
+  // The pick is formed both without the hold and with only the due tile
+  // and the keeper, and the hold, which comes late from the due tile's
+  // request, selects between them.
+  logic [TILES-1:0] hold_set;
+  logic [TILES-1:0] pick_free;
+  logic [TILES-1:0] pick_held;
 
-  assign late = tile_eligible & overdue;
-  assign late_upper = late & priority_mask;
-  assign late_pick = (|late_upper) ? (late_upper & ~above_lowest(late_upper)) : (late & ~above_lowest(late));
-  assign tile_pick = (|(due & tile_eligible)) ? due : ((|late) ? late_pick : robin_pick);
+  assign hold_set = tile_ready & (due | keeper_kept);
+
+  for (genvar t = 0; t < TILES; t++) begin : g_pick
+    assign pick_free[t] = tile_ready[t] && !(|(tile_ready & ahead[t]));
+    assign pick_held[t] = hold_set[t] && !(|(hold_set & ahead[t]));
+  end
+
+  assign tile_pick = due_away ? pick_held : pick_free;
+
   assign tile_win = tile_pick & {TILES{channel_open}};
 
   // A tile's two requests are on different channels, so at most one of them
@@ -459,7 +476,7 @@ module vlsu_channel_arbiter
   always_ff @(posedge clk) begin
     winner <= win;
     winner_tile <= tile_win;
-    winner_valid <= (|tile_eligible) & channel_open;
+    winner_valid <= (|tile_pick) & channel_open;
   end
 
 endmodule
