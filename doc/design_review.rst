@@ -15,7 +15,9 @@ limits the tile to three or four lanes (plan, sections Channel arbiters,
 credits and tags, Busy report and Address lanes), in its first version, and
 row D1 from the bench's random sweep on one channel. Rows E1 to E3 are failing
 cases of that change's second version, two with channels short of credit
-and one with contended channels, each now a case of the bench.
+and one with contended channels, each now a case of the bench. Rows F1 to
+F3 are failing cases that later bench cases and exploratory runs found in
+those fixes, also each a case of the bench now.
 Bench runs are named by their ``+test=`` argument, and the status gives only
 what has been run.
 
@@ -421,11 +423,7 @@ what has been run.
        won every grant on banks 1 to 7, and tile 0 saw 16 requests of
        others at ``load_busy`` 7 (27 in ``kept_bank_spread`` at 9).
      - high
-     - The tiles after the first due tile are held in the round-robin order
-       from the last winner rather than from the pointer, kept in a register
-       of its own through cycles without a grant, and the keeper is never
-       held, since the due tile may be waiting for the kept bank. Both terms
-       come from registers, so the decision path is unchanged.
+     - The order of row F3.
      - bench run ``credits_tags`` (the kept bank at ``load_busy`` 9 with
        tiles 1, 3, 4 and 7 on banks 1 to 7, and the sweep with tiles 7, 0,
        1 and 2 on random banks at ``load_busy`` 7 to 9, credits back from
@@ -447,6 +445,30 @@ what has been run.
      - bench run ``unit_stride`` (the three bases above and 256 random
        conflict-free ones)
      - passes
+   * - F3
+     - With the fix of row F1, tiles 4 to 6 still took the kept bank 0 in
+       turn while tiles 7, 0, 1 and 2 were on banks 1 to 7 and the keeping
+       tile offered two channels short of credit. The keeper was never held
+       and won although an overdue tile's request was at the arbiter on a
+       free bank, and each keeper's grant restarted the hold order from the
+       last winner, so the tiles between the keeper and the overdue tile won
+       again. A tile on banks 1 to 7, mostly tile 2, saw 16 to 28 requests
+       of others in 1,209 of 28,800
+       draws at ``load_busy`` 7 to 12 (banks, the two short channels, the
+       keeping tile, the credit return and the round-robin start drawn).
+     - high
+     - Overdue tiles win ahead of the others. Of those that requested last
+       cycle or were refused in the last four cycles, the one with the most
+       grants to others is due and wins whenever its request is eligible,
+       whoever keeps a bank. The others but the keeper are held while its
+       refused request is away, never into a fourth cycle in a row without
+       a grant. The counts, the due tile and every tile's rank come from
+       registers, so the pick stays as shallow as a plain round robin, and
+       the three cycles from pick to grant are unchanged.
+     - bench run ``credits_tags`` (``kept_bank_turns``: 144 draws of the
+       case, 48 of them over the bound on the fix of row F1, and a strided
+       store on channel 0 at ``store_busy`` 3)
+     - passes in the bench; top layout in the results below
 
 Results
 -------

@@ -159,9 +159,10 @@ below allows.
 Each channel grants its requesters round-robin: while a tile holds an
 element for that channel in its window whose bank is free, at most 15
 requests of other tiles are placed on the channel between two of its
-requests. To keep that bound, a channel may leave cycles without a request
-while the next tile in round-robin order, which has already seen seven
-requests of others, has its refused request on the way back to its window.
+requests. To keep that bound, a channel may leave up to three cycles in a
+row without a request while the tile that has waited longest of those that
+have already seen seven requests of others has its refused request on the
+way back to its window.
 
 Completions
 -----------

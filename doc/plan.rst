@@ -263,18 +263,33 @@ requests the channel or has its refused request on the way back, no other
 tile's request for the bank is eligible. In a cycle in which it does
 neither, because its window offers other channels, the bank is open to
 every tile, so a kept bank never leaves the channel idle. The round-robin
-pointer stays ahead of the tile, so every tile before it wins once at most
-before its turn. While the first tile that has seen seven grants to others
-has its refused request away, the requests after it also wait, for three
-cycles at most, and those before it go on. That order runs from the last
-winner, which a register of its own keeps through cycles without a grant,
-not from the pointer. While a keeper waits out its bank's timer the pointer
-stays put, and an order from the pointer would let the first eligible tile
-after the keeper win every grant on the other banks.
-The keeper itself never waits for a due tile, since that tile may be
-waiting for the kept bank. The count includes last cycle's grant from the
-registered winner, and the keeper and its bank are registered, so the
-decision path gains only a gate at the bank check.
+pointer stays ahead of the keeper, so every tile before it wins once at
+most before its turn.
+
+A tile that has seen seven grants to others is overdue, and an eligible
+overdue tile wins ahead of the others, in round-robin order among the
+overdue ones. Of the overdue tiles that requested last cycle or were
+refused in the last four cycles, the one with the most grants to others is
+due, the lowest number on a tie. A grant to a third tile adds one to the
+count of every waiting tile, so the largest count belongs to the tile that
+began to wait first, and a keeper's grant does not move it. The due tile
+wins whenever its request is eligible. While its refused request is away
+and it does not request, every other tile waits, except the keeper, which
+may hold the bank that the due tile waits for. A hold never makes a fourth
+cycle in a row without a grant, so the channel waits for a refused request
+three cycles at most. For example, with tiles 4, 5 and 6 keeping bank 0 in
+turn at ``load_busy`` 7, each for about eight cycles, a tile on bank 5
+that has seen seven grants wins as soon as its request comes back, ahead
+of the keeper and of the tiles between the keeper and it.
+
+The counts, the keeper, its bank and the due tile all come from registers,
+and so does each tile's rank against every other: the due tile first, then
+the overdue tiles, then the rest, each group in round-robin order from the
+pointer. A tile wins when its request is ready and no ready tile ranks
+above it, which is as shallow as a plain round robin. The pick is formed
+with and without the hold, and the hold, which depends on whether the due
+tile requests in the cycle, selects between the two, so the decision path
+gains only the bank check's gate and that selection.
 
 Nothing else is updated in cycle A. The eight bank timers, the credit count,
 the tag free list (``vlsu_channel_tags``) and the round-robin pointer follow
@@ -1216,10 +1231,17 @@ short of credits or tags in short spells, a kept bank whose keeper offers
 other channels, and a window whose oldest entries are on channels that
 other tiles keep winning. The arbiters report each bank that is free while
 the channel is closed (section Busy report) and keep a bank only while its
-keeper requests the channel or has its refused request away, the tiles
-held behind a due tile follow the round-robin order from the last winner
-(section Channel arbiters, credits and tags), and the window's second pick
+keeper requests the channel or has its refused request away (section
+Channel arbiters, credits and tags), and the window's second pick
 passes over a channel that the tile requested in the previous cycle and
 that refused it (section Issue window). The pipeline and its stated
 figures are unchanged, the design review records the cases as rows E1 to
 E3, F1 and F2, and the bench checks each of them.
+
+A fifth change, to the arbiters alone, covers a bank that several tiles
+keep in turn while other tiles wait on the other banks. Overdue tiles win
+ahead of the rest, the one that has waited longest is due and wins
+whenever its request is eligible, and every tile's rank comes from
+registers (section Channel arbiters, credits and tags). The pipeline and
+its stated figures are unchanged, the design review records the case as
+row F3, and the bench checks it in 144 draws.
