@@ -3337,6 +3337,24 @@ module vlsu_tb;
     $display("kept bank turns: %0d of %0d draws over the round-robin bound", over, TURN_DRAWS);
   endtask
 
+  // lone tile 3 on ch2 from several window positions
+  // Whether the round robin passes a lone tile again and again depends on
+  // where its returning request meets the pointer, so we move the tile's
+  // element for the channel along its window to try several phases.
+  task automatic test_lone_phases();
+    int counted;
+    ring_load(reset_settings());
+    ring_finish();
+    set_channels(0, 0, 1, 4);
+    counted = lone_counted;
+    for (int number = 16; number < 22; number++) begin
+      robin_lone(2, 3, -1, number, 1'b0);
+    end
+    if (lone_counted - counted < 3) begin
+      fail($sformatf("bench: only %0d of 6 waits of lone tile 3 on ch2 timed", lone_counted - counted));
+    end
+  endtask
+
   task automatic test_window_contention();
     settings_t settings;
     settings = reset_settings();
@@ -4469,6 +4487,7 @@ module vlsu_tb;
         test_credits_tags();
         test_round_robin();
         test_kept_bank_turns();
+        test_lone_phases();
       end
       "index_stream": test_index_stream();
       "store_order": test_store_order();
@@ -4482,6 +4501,7 @@ module vlsu_tb;
       "window_contention": test_window_contention();
       "kept_bank_spread": test_kept_bank_spread();
       "kept_bank_turns": test_kept_bank_turns();
+      "lone_phases": test_lone_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
