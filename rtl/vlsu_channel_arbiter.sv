@@ -433,18 +433,20 @@ module vlsu_channel_arbiter
   logic [TILES-1:0] tile_pick;
   logic [TILES-1:0][TILES-1:0] ahead;
 
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      for (int other = 0; other < TILES; other++) begin
+  for (genvar t = 0; t < TILES; t++) begin : g_rank
+    for (genvar other = 0; other < TILES; other++) begin : g_other
+      if (other == t) begin : g_self
+        assign ahead[t][other] = 1'b0;
+      end else begin : g_pair
         logic [1:0] rank_t;
         logic [1:0] rank_other;
         logic robin_before;
-        rank_t = {due[t], overdue[t]};
-        rank_other = {due[other], overdue[other]};
-        robin_before = (priority_mask[other] && !priority_mask[t])
-                    || (priority_mask[other] == priority_mask[t] && other < t);
-        ahead[t][other] = other != t
-                       && (rank_other > rank_t || (rank_other == rank_t && robin_before));
+
+        assign rank_t = {due[t], overdue[t]};
+        assign rank_other = {due[other], overdue[other]};
+        assign robin_before = (priority_mask[other] && !priority_mask[t])
+                           || (priority_mask[other] == priority_mask[t] && other < t);
+        assign ahead[t][other] = rank_other > rank_t || (rank_other == rank_t && robin_before);
       end
     end
   end
