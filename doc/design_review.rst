@@ -479,33 +479,35 @@ command, and the other checks are the project's own.
 ==========================================  ================================================================
 check                                       result
 ==========================================  ================================================================
-bench, twelve runs                          16 of 16 items pass on commit ``045cd08``, through the sign-off
+bench, twelve runs                          16 of 16 items pass on commit ``7a5ec1e``, through the sign-off
                                             command at both levels (``make ci-function``)
 bench figures                               ``unit_stride_cycles`` 16, ``conflict_free_cycles`` 16 (the
                                             example base and 256 random conflict-free bases), ``gather``
-                                            2,096 cycles for 16,384 elements, ``narrow4`` 18, ``narrow2``
+                                            2,123 cycles for 16,384 elements, ``narrow4`` 18, ``narrow2``
                                             37, ``narrow1`` 68, ``unaligned4`` 30, ``offset64`` 17,
-                                            ``index_buffered`` 17, ``index_stream`` 30, on ``045cd08``
-coverage                                    passes on ``045cd08``, lines and branches over 90%
-mutants                                     passes on ``045cd08``, 28 of 30 and 20 of 20 caught; the two
-                                            survivors are listed in the README
+                                            ``index_buffered`` 17, ``index_stream`` 30, on ``7a5ec1e``
+coverage                                    passes on ``7a5ec1e``, lines and branches over 90%
+mutants                                     passes on ``7a5ec1e``, 29 of 30 and 20 of 20 caught; the
+                                            survivor is listed in the README
 ``make model``, message model               passes, 1,114,734 states in 26 s (4 threads)
 ``make model``, pipeline model              passes, 7,039,593 states in 163 s (4 threads)
-four-state reset check (Icarus)             passes on ``045cd08``
-bench rule checks                           round-robin bound: at most 14 requests of others (limit 15) in
-                                            every case of the bench on ``045cd08``, read from the sign-off
-                                            command's bench logs (the kept-bank sweep of row F1 14 over its
-                                            24 draws, four tiles on banks 1 to 7 at ``load_busy`` 9: 10,
-                                            the contended channels of row E3 12, the random sweep 12); bank
-                                            timing exact at every setting; no freed bank left more than three
-                                            cycles without a request on the kept-bank cases
-tile layout of the present RTL              run R26b (flow of ``1073c12``): SIGNOFF PASS, setup +5.5 ps at SS,
-                                            hold +8.9 ps at FF, routed utilization 57.2%
-top layout of the present RTL               run R37b (flow of ``229f0b4``) through tree and global route: -1.6 ps
-                                            setup and -15.9 ps hold at SS after the tree, -25.4 ps at global
-                                            route; detailed route not finished, no sign-off
+four-state reset check (Icarus)             passes on ``7a5ec1e`` (CI)
+bench rule checks                           round-robin bound: ``kept_bank_turns`` 0 of 144 draws over 15
+                                            on ``7a5ec1e``, 48 of 144 on ``0c22754``; no freed bank left
+                                            more than three cycles without a request in the kept-bank cases
+                                            on either; bank timing exact at every setting
+exploratory kept-bank draws                 1,200 draws outside the bench (``load_busy`` 7 to 12, eight
+                                            round-robin starts): 0 over the bound (worst 14) and 0 bank
+                                            waits over three cycles on ``cc72caf``, 34 and 14 on ``0c22754``
+tile layout of the present RTL              run R26c (``make tile`` at ``924c68a``, the same layout as
+                                            R26b): SIGNOFF PASS with the bench of ``c6f898b``, setup +5.5 ps
+                                            at SS, hold +8.9 ps at FF, routed utilization 57.2%
+top layout of the present RTL               run R38 (``cc72caf``) through tree and global route: -8.8 ps
+                                            setup and -17.4 ps hold at SS after the tree, -40.2 ps and 479
+                                            slew misses at global route with no overflow; detailed route not
+                                            finished, no sign-off
 ==========================================  ================================================================
 
-Each figure names the commit of the RTL it was run on. The model figures come from an earlier
-session's run and were not run again on ``045cd08``; the models do not cover the window's hold-back
-or the arbiters' kept turn (one entry per tile in the pipeline model).
+Each figure names the commit of the RTL it was run on. The model figures come from an earlier run
+and were not run again on ``045cd08`` or later; the models do not cover the window's hold-back or
+the arbiters' kept turn and due tile (one entry per tile in the pipeline model).

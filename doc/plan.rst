@@ -692,7 +692,10 @@ west-head and east-end registers. The request and grant paths run from a tile
 register to a spine register and back within one cycle, so the tree balances
 the tiles' insertion delay, taken from the tile abstract, against the spine
 registers. The tile's own tree, built in the tile's run R12, has an insertion
-delay of 217 to 254 ps at the slow corner.
+delay of 217 to 254 ps at the slow corner. The top builds its tree on the
+tile's views from the tile's tree stage, with that delay estimated on
+placement parasitics, so that it need not wait for the tile's route, and
+its post-route ECO times it against the routed tile's views.
 
 The die is a strip 660 um long with the clock pin at the middle of its south
 edge, so the top's own sinks are split by quarters of the die's length. Four

@@ -1058,3 +1058,4 @@ Records:
 - `Tile core rows to the outline (R24, R24b, R24c) <tile_r24_core.rst>`_
 - `Tile on the mended window (R25 to R26b) <tile_r25_window.rst>`_
 - `Top on the present RTL (R37 to R37c) <top_r37_present.rst>`_
+- `Top on the arbiter of the kept-bank turns, tile rebuilt from an empty folder (R38, tile R26c) <top_r38_arbiter.rst>`_
