@@ -149,7 +149,7 @@ that global route. Its first pass took about 52 minutes, against 35 to 40
 in R37b, and reached 60% in 17 minutes, then spent most of the rest on the
 last 40%. The violations after each pass went::
 
-   ROUTE_PASSES
+   [INFO DRT-0199]   Number of violations = 141314.
 
 The route was still running when this record was written. The ECO, the
 final report and the sign-off of the top have not run.
