@@ -233,9 +233,9 @@ module vlsu_channel_arbiter
   // requests the channel or has its refused request away, no other tile's
   // request for the bank is eligible, and the pointer does not pass the
   // tile. A tile that has seen WAIT_LIMIT grants to others is overdue, and
-  // overdue tiles win ahead of the others (below). The count includes last cycle's grant, from the
-  // registered winner, so all of this starts at registers and meets the
-  // requests only at the bank check.
+  // overdue tiles win ahead of the others (below). The count includes last
+  // cycle's grant, from the registered winner, so all of this starts at
+  // registers and meets the requests only at the bank check.
   localparam int WAIT_LIMIT = 7;
   localparam int KEEP_LIMIT = 5;
   localparam int COUNT_W = 4;
