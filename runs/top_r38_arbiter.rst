@@ -150,6 +150,10 @@ in R37b, and reached 60% in 17 minutes, then spent most of the rest on the
 last 40%. The violations after each pass went::
 
    [INFO DRT-0199]   Number of violations = 141314.
+   [INFO DRT-0199]   Number of violations = 68787.
+
+against R37b's 112,491 and 44,850. The second pass took about 50 minutes
+as well.
 
 The route was still running when this record was written. The ECO, the
 final report and the sign-off of the top have not run.

@@ -74,7 +74,8 @@ the sign-off command's lock, design and bench (16 of 16 items) pass at
 both levels, with coverage and the mutant check at the top (`make
 ci-function`: 29 of 30 and 20 of 20 caught). CI last passed on a clean
 clone of commit `7a5ec1e` (`.ci/run`, 32 minutes); later commits change
-the documents, the run records and the pending list. The tile of run
+a comment of the arbiter, the documents, the run records and the pending
+list. The tile of run
 R26c is signed off (above); its records are `runs/tile_r25_window.rst` (as
 R26b) and `runs/top_r38_arbiter.rst`, and the excerpt of its sign-off run
 `runs/excerpts/vlsu_tile_r26c_signoff.txt`.
@@ -90,8 +91,10 @@ Open, each with its figure in `signoff/pending`:
   placement estimate. Its global route ended with no overflow after 30
   rounds of rip-up (-40.2 ps, TNS -1,657 ps, 120 setup, 119 hold and 479
   slew misses, worst slew 1,255 ps on detoured nets), the last overflow on
-  two columns of tap cells over the arbiters. Its detailed route had not
-  ended at landing. The spine's arbiters are the densest
+  two columns of tap cells over the arbiters. Its detailed route (12
+  threads) left 141,314 and 68,787 violations after its first two passes
+  of about 50 minutes each (R37b: 112,491 and 44,850) and had not ended at
+  landing. The spine's arbiters are the densest
   part of the top (about 12,500 of their 48,800 cells within x = 380 to
   430 um, y = 50 to 135 um), and every global route of this RTL family has
   overflowed there first. R37b's detailed route on the earlier arbiter took
@@ -112,11 +115,15 @@ Open, each with its figure in `signoff/pending`:
 - Mutants of the present RTL (`make ci-function` on `7a5ec1e`: the mutant
   check passes, 29 of 30 and 20 of 20 caught, with one survivor): bit 7
   (tile 7) of the kept bank's keeper-present term stuck at 0 in arbiter 8,
-  which no bench case shows yet and which needs a better test (on the
-  arbiter before the due tile, a probe of kept-bank loads on channel 8
-  with tile 7 keeping the bank and the term forced saw other tiles take
-  the kept bank but no bank wait over three cycles and no round-robin
-  bound broken; it was not repeated on the present arbiter). The draw on
+  which no bench case shows yet and which needs a better test. A probe on
+  the present arbiter, with the term ignored for tile 7 on every channel,
+  ran about 840 drawn kept-bank loads with tile 7 keeping bank 0 of
+  channel 0 (`load_busy` 3 to 12) and the 144 draws of `kept_bank_turns`:
+  no rule broke on either copy (at most 13 requests of others, no bank wait
+  over three cycles), since tile 7 becomes overdue and wins at the next
+  free cycle even when another tile takes its bank. Only 13 of 500 paired
+  draws ever reached a cycle that the term changes. No case was added, and
+  layouts outside the kept-bank load were not tried. The draw on
   `3eadf66`, which differs only in how the arbiter's ranks are written,
   also left bit 6 of the window's busy-row OR chain in one entry of tile
   4, which no legal input can show (the channel selects are one-hot, since
